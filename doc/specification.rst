@@ -1,0 +1,282 @@
+Clownfish-SLP specification
+===========================
+
+Clownfish-SLP turns the readout lines of a CMOS sensor into laser profiles. The sensor is mounted so that
+each 1,024-pixel readout line crosses all eight projected laser lines, so one readout line is one profile
+column and 1,024 columns make a frame. The chip finds the intensity peaks in each column, links them to
+the peaks of the previous column, merges the links into fragments with a streaming union-find, and at the
+end of each frame assigns every fragment to a laser line. Each column's points are sent as soon as their
+links are known, and the fragment-to-line map of a frame is sent once the frame has been assigned.
+
+The chip is built in IHP SG13G2 as one flat core inside a 64-pad ring. The sign-off level is ``clownfish``.
+Ports, registers, record formats and protocols are defined in :doc:`interface`. The unit boundaries are
+described in :doc:`microarchitecture`, the clock and test structure in :doc:`clocking` and :doc:`scan`, and
+the floorplan in :doc:`floorplan`.
+
+Rates and budgets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Core clock
+     - 115 MHz, 8.6956 ns
+     - requirement
+   * - Pixel rate
+     - 200 Mpixel/s
+     - two 8-bit pixels per pixel clock at 100 MHz
+   * - Column period
+     - 588.8 core cycles or more
+     - 512 pixel clocks of 10 ns, plus line blanking
+   * - Link and merge budget
+     - 512 core cycles per column
+     - 32 cycles per peak at ``PEAKS`` = 16, counted from the column's hand-off
+   * - Peak spacing for the divider
+     - 24 pixels
+     - the core reads at most two pixels a cycle and the divider takes 12 cycles
+   * - Fragment labels
+     - 512 per frame
+     - depth of the fragment and equivalence tables
+   * - Line assigner pass
+     - at most 120,000 core cycles
+     - derived in `Line assigner`_
+   * - Output bandwidth
+     - 294 bytes per column period
+     - one byte per two core cycles
+
+``PEAKS``, the number of peaks held per column, is the main size parameter. It is 16 and may be set
+from 12 to 18.
+
+Pixel input
+-----------
+
+A frame starts at a rising edge of ``pix_fval``. While ``pix_fval`` is high, each interval in which
+``pix_lval`` is high is one readout line, and the n-th line of the frame (from 0) is column n. On every
+rising edge of ``pix_clk`` with ``pix_lval`` high, ``pix_data[7:0]`` carries pixel 2m and
+``pix_data[15:8]`` pixel 2m+1 of the line, where m counts the edges from 0. Pixels from index 1,024 on
+and lines from index 1,024 on are ignored. The frame ends at the falling edge of ``pix_fval``.
+The sensor must keep ``pix_lval`` low for at least two pixel clocks between lines, and must raise
+``pix_lval`` only while ``pix_fval`` is high.
+
+The pixel interface writes these events into a 16-entry asynchronous FIFO, one word per pixel clock at
+most, and the core reads one word a cycle. The core is faster than the sensor, so the FIFO drains during
+each line.
+
+Peak finder
+-----------
+
+A pixel is lit when its value is greater than ``THRESHOLD``, and its weight is its value minus
+``THRESHOLD``. A run is a maximal sequence of lit pixels within one line, from pixel s to pixel e. For
+each run the peak finder accumulates
+
+* the weight sum S, the sum of the weights, and
+* the first moment M, the sum of each weight times its offset from s,
+
+and the centroid depth in 1/32 pixel is ``32*s + floor(32*M/S)`` (15 bits). The division is done by one
+iterative divider shared by the column.
+
+A run is accepted as a peak only if all of the following hold, in this order.
+
+#. Its width, ``e - s + 1``, is at most 64 pixels.
+#. It is the first accepted run of the column, or its last pixel e is at least 24 pixels after the last
+   pixel of the previous accepted run of the same column.
+#. Fewer than ``PEAKS`` runs have been accepted in the column.
+
+A run that is not accepted is counted in ``RUNS_DROPPED`` and leaves no trace. The spacing rule keeps the
+divider ahead of the run ends at the full pixel rate, because the core reads at most two pixels a cycle,
+so accepted runs end at least 12 cycles apart. Peaks are therefore always in increasing depth order.
+
+When the line ends and the last division is done, the column's peak list is handed to the linker as one
+batch. The peak finder holds one finished list while it builds the next. If a line ends while the
+previous list has still not been taken, the new list is discarded and ``COLUMNS_LOST`` counts it. No
+column record is sent for a lost column, and no link is made across it.
+
+Depth windows
+-------------
+
+The depth-limit table ``u_limit`` holds a window for each laser line l (0 to 7) at 64 column knots,
+one knot every 16 columns. The word at address ``8*k + l`` holds the lower bound of line l at knot k in
+bits 14:0 and the upper bound in bits 30:16, in 1/32 pixel. Bits 15 and 31 are ignored.
+
+The bound v(c) at column c, with k = c / 16 and f = c mod 16 (integer division), is
+
+* ``v(c) = v_k + floor((v_(k+1) - v_k) * f / 16)`` for k < 63, and
+* ``v(c) = v_63 + floor((v_63 - v_62) * f / 16)`` for k = 63, clamped to 0 to 32,767.
+
+Columns 1,009 to 1,023 therefore continue the slope between knots 62 and 63. The floor is taken of the
+signed product, which is an arithmetic right shift by 4.
+
+A point of depth d in column c lies inside line l's window when ``lower_l(c) <= d <= upper_l(c)``. Its line
+mask has bit l set for each such line.
+
+Linker
+------
+
+The linker holds the previous column's peaks: for each, its depth, its line mask, and its fragment label,
+if it has one. A new column's batch is linked only if it is the next column of the same frame. Otherwise
+the previous list is sent out unchanged first.
+
+New peak i matches previous peak j when ``|d_i - d_j| <= LINK_WINDOW``. Both lists are in depth order, so
+the matches of a new peak form one contiguous range of previous peaks. The new peaks are processed in
+depth order, and for each one the linker issues these requests to the merge engine, in this order.
+
+#. Each previous peak in the range that has no label receives the next free label, in order of j, and an
+   allocation request writes its fragment with one point (column n-1, its depth, its mask). If the 512
+   labels of the frame are used up, the peak keeps no label and ``LABEL_OVERFLOW`` counts it.
+#. The new peak takes the label of the first previous peak in its range that has a label, and an add
+   request adds the point (column n, its depth, its mask) to that fragment. A new peak with no match, or
+   whose range has no label, has no label. It is held as a fragment start.
+#. For each adjacent pair j, j+1 in the range, both labelled, that has not been requested in this column,
+   a union request joins their fragments. A column therefore issues at most ``PEAKS`` - 1 unions.
+
+A fragment start spends no label. It receives one only if a peak of the next column links to it, so
+isolated reflections and noise use no labels.
+
+When the batch is done, the column record of the previous column is sent. Each of its points carries its
+depth and either its label or the no-fragment flag. Column records therefore leave one column after their
+peaks are found. At the end of the frame, the last column's record is sent, followed by the frame record.
+
+Merge engine
+------------
+
+The merge engine keeps one fragment table and one equivalence table per frame. Labels are written when
+they are allocated, so no table is cleared between frames.
+
+.. list-table:: Fragment word (64 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 9:0
+     - first column
+   * - 19:10
+     - last column
+   * - 31:20
+     - point count, saturating at 4,095
+   * - 55:32
+     - depth sum, of depth bits 14:3 (1/4 pixel), saturating at 16,777,215
+   * - 63:56
+     - line mask
+
+.. list-table:: Equivalence word (16 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 8:0
+     - parent label
+   * - 9
+     - line valid, written by the line assigner
+   * - 12:10
+     - line index, written by the line assigner
+   * - 15:13
+     - zero
+
+A depth sum of 24 bits holds 4,095 points of the largest depth at 1/4 pixel (4,095 times 4,095 is below
+2 to the 24th), so the mean is exact to 1/4 pixel until the count saturates.
+
+The requests are carried out as follows, where find(x) returns the root of x with path halving.
+
+* Allocate L: the equivalence word of L gets parent L and no line, and its fragment word gets first and
+  last column c, count 1, depth sum ``d >> 3`` and the point's mask.
+* Add to L: with r = find(L), the fragment word of r takes the minimum first column, the maximum last
+  column, count plus one, depth sum plus ``d >> 3`` (both saturating) and the mask ANDed with the point's.
+* Union of A and B: with ra = find(A) and rb = find(B), nothing happens if they are equal. Otherwise the
+  larger root is linked under the smaller one, and the smaller root's fragment word takes the minimum
+  first column, the maximum last column, the saturating sums of count and depth sum, and the AND of the
+  masks.
+
+Parents always point to lower labels, so the root of a fragment is its lowest label, whatever the order
+of the unions. Saturating addition of non-negative numbers is associative, so the fragment words do not
+depend on the order either.
+
+The find loop is fixed by the macro's clock-to-output time of 6.48 ns at the slow corner. Each
+equivalence-table read issues at most three cycles after the previous one: the read data is registered
+beside the macro, the next address is compared and selected in the following cycle, and that address is
+registered at the macro pins.
+
+The link and merge of a column must finish within 512 core cycles of its hand-off. The chip measures the
+span from hand-off to the column's last table write, and keeps the largest in ``COLUMN_CYCLES_MAX``.
+
+Frames and table pairs
+----------------------
+
+The two table pairs (``u_frag0`` with ``u_equiv0``, and ``u_frag1`` with ``u_equiv1``) alternate between
+labelled frames. At the start of a frame, the linker takes the pair that the previous labelled frame did
+not use. If that pair is still held by the line assigner, either in its pass or waiting for it, the frame
+is skipped. It gets no labels, all of its points are sent with the no-fragment flag, its frame record
+carries the skipped flag, no map is sent for it, and ``FRAMES_SKIPPED`` counts it.
+
+Line assigner
+-------------
+
+Once a labelled frame has ended and its last request has been carried out, the line assigner takes its
+table pair. It performs these steps.
+
+#. Compaction. Each root label r (its own parent, below the frame's label count) whose point count is at
+   least ``MIN_POINTS`` becomes a candidate fragment with sort key
+   ``floor(S/N) - (centre_0(m) >> 3)``. S and N are its depth sum and count, m is
+   ``(first + last) >> 1``, and ``centre_0(m)`` is ``(lower_0(m) + upper_0(m)) >> 1`` from the depth
+   windows. The key is in 1/4 pixel, so a tilted surface whose windows follow the tilt keeps the pieces
+   of one line together.
+#. Sort. Candidates are sorted by key, and equal keys by label, in increasing order.
+#. Viterbi pass over the sorted candidates, described below.
+#. Traceback, which writes the line index of each assigned root into its equivalence word.
+#. Map readout. For each label of the frame in increasing order, the line of its root is sent.
+
+The Viterbi pass has eight states. State l means that line l is the last line assigned so far. Each state
+keeps a score (the number of points assigned), and the column intervals (first and last column) of the
+fragments that it has assigned to line l, at most four. At the start, state 0 is valid with score 0 and
+no intervals, and states 1 to 7 are invalid.
+
+For a candidate with columns a to b, count n and mask m, the new state l is chosen from these
+candidates, in this order.
+
+#. Assigned from state s, for s = 0 to l. It is allowed when state s is valid, bit l of m is set, and
+   either s < l, or s = l and the fragment overlaps none of state l's intervals and state l has fewer
+   than four. Its score is the score of s plus n. Its intervals are a to b alone if s < l, or state s's
+   intervals plus a to b if s = l.
+#. Unassigned from state l, allowed when state l is valid, with state l's score and intervals.
+
+The allowed candidate with the highest score wins, and among equal scores the first in the order above.
+If none is allowed, state l becomes invalid. The choice is kept as the candidate's back pointer. After the
+last candidate, the valid state with the highest score is taken, the lowest index among equal scores, and
+the traceback follows the back pointers from the last candidate to the first. A candidate whose step was
+an assignment gets line l, where l is the state after that step.
+
+Fragments of one line are therefore consecutive in the sorted order along the chosen path, fragments that
+share a column get increasing line indices, and a line can consist of up to four fragments in any column
+order. Every fragment must lie inside its line's window at every one of its points, because its mask is
+the AND of its points' masks.
+
+The pass takes at most about 120,000 cycles at 512 candidates: compaction 512 times about 25 cycles (reads,
+a 12-cycle division and two window reads), a heap sort of about 512 times 9 levels times 8 cycles, the
+Viterbi pass at 8 cycles per candidate, the traceback at 4, and the map readout, whose finds take about
+three reads each. A frame that ends within that time after a labelled frame is therefore skipped.
+
+Output formatter
+----------------
+
+Records are sent as bytes on ``out_data`` with ``out_valid``, one byte per ``out_clk`` period (two core
+cycles). The formats are in :doc:`interface`. The formatter holds one column or frame record from the
+linker and one map record of at most 32 labels from the line assigner, and sends a waiting column or
+frame record before the next map record. A map record therefore never delays the column records by more
+than one map record, 21 bytes. The relative order of map records and the next frame's column records is
+not specified. The order of records of one kind is fixed.
+
+SPI, registers and memory BIST
+------------------------------
+
+The SPI slave carries configuration, status, counters, depth-limit table access, soft resets and
+memory BIST, as defined in :doc:`interface`. Memory BIST runs a March C- test on all six macros through
+their BIST ports at core speed, and is accepted only while the core-datapath soft reset is held.
+
+Resets
+------
+
+``rst_n`` resets the whole chip asynchronously and is released through a two-stage synchronizer in each
+clock domain. The pixel-path soft reset and the core-datapath soft reset are register bits. What each
+reset covers, and what a port does while the logic behind it is in reset, is given in :doc:`interface`.
