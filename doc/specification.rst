@@ -61,6 +61,9 @@ and lines from index 1,024 on are ignored. The frame ends at the falling edge of
 The sensor must keep ``pix_lval`` low for at least two pixel clocks between lines, and must raise
 ``pix_lval`` only while ``pix_fval`` is high.
 
+A frame cut short by a reset of the pixel path ends at the next frame start, with the lines that were
+complete. A partial line is discarded and is not counted in the frame's column count.
+
 The pixel interface writes these events into a 16-entry asynchronous FIFO, one word per pixel clock at
 most, and the core reads one word a cycle. The core is faster than the sensor, so the FIFO drains during
 each line.
@@ -125,7 +128,9 @@ depth order, and for each one the linker issues these requests to the merge engi
 
 #. Each previous peak in the range that has no label receives the next free label, in order of j, and an
    allocation request writes its fragment with one point (column n-1, its depth, its mask). If the 512
-   labels of the frame are used up, the peak keeps no label and ``LABEL_OVERFLOW`` counts it.
+   labels of the frame are used up, the peak keeps no label and ``LABEL_OVERFLOW`` counts the refused
+   allocation. A previous peak in the ranges of two new peaks is refused, and counted, twice. The frame
+   record's flag for labels that ran out is set when at least one allocation of the frame was refused.
 #. The new peak takes the label of the first previous peak in its range that has a label, and an add
    request adds the point (column n, its depth, its mask) to that fragment. A new peak with no match, or
    whose range has no label, has no label. It is held as a fragment start.
@@ -208,7 +213,10 @@ The two table pairs (``u_frag0`` with ``u_equiv0``, and ``u_frag1`` with ``u_equ
 labelled frames. At the start of a frame, the linker takes the pair that the previous labelled frame did
 not use. If that pair is still held by the line assigner, either in its pass or waiting for it, the frame
 is skipped. It gets no labels, all of its points are sent with the no-fragment flag, its frame record
-carries the skipped flag, no map is sent for it, and ``FRAMES_SKIPPED`` counts it.
+carries the skipped flag, no map is sent for it, and ``FRAMES_SKIPPED`` counts it. A skipped frame has a
+label count of 0 and refuses no allocations, but its dropped runs are still counted. A frame that is not
+skipped takes a pair and passes through the line assigner even if it uses no label. After ``rst_n`` or
+the core-datapath soft reset no pair is held, and the next frame takes pair 0.
 
 Line assigner
 -------------
@@ -229,7 +237,8 @@ table pair. It performs these steps.
 
 The Viterbi pass has eight states. State l means that line l is the last line assigned so far. Each state
 keeps a score (the number of points assigned), and the column intervals (first and last column) of the
-fragments that it has assigned to line l, at most four. At the start, state 0 is valid with score 0 and
+fragments that it has assigned to line l, at most four. Two fragments overlap when they share a column,
+both ends included. Scores do not saturate and need 21 bits. At the start, state 0 is valid with score 0 and
 no intervals, and states 1 to 7 are invalid.
 
 For a candidate with columns a to b, count n and mask m, the new state l is chosen from these
@@ -255,7 +264,9 @@ the AND of its points' masks.
 The pass takes at most about 120,000 cycles at 512 candidates: compaction 512 times about 25 cycles (reads,
 a 12-cycle division and two window reads), a heap sort of about 512 times 9 levels times 8 cycles, the
 Viterbi pass at 8 cycles per candidate, the traceback at 4, and the map readout, whose finds take about
-three reads each. A frame that ends within that time after a labelled frame is therefore skipped.
+three reads each. A frame that starts while its pair is still held is skipped. After a full frame,
+the next frame takes the other pair and waits for the assigner if it ends early, so the frame after that
+is the one that is skipped.
 
 Output formatter
 ----------------

@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a
+second review of the plan followed. Each finding below held for the plan. The last column names the
+bench run or flow run that covers it, as listed in :doc:`verification`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 35 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Fragments sorted by plain mean depth on a surface tilted by 0.3 pixel per column put the two pieces
+       of a broken line on either side of the next line, so the second piece cannot take its index.
+       The order check also looked only at the previous fragment.
+     - high
+     - The sort key is the mean depth less the centre of line 0's window at the fragment's middle column.
+       Each Viterbi state keeps the column intervals of its line.
+     - bench run ``tilted``
+   * - R2
+     - Eight single-column reflections per column use up the 512 labels by column 62, and a 9-bit label had
+       no code for an unlabelled point.
+     - high
+     - A fragment start gets a label only when the next column links to it. Points that never link carry
+       the no-fragment flag, so column records leave one column late.
+     - bench run ``reflections``
+   * - R3
+     - Nine states of 4 bits do not fit the 32-bit traceback word, and a path through an unassigned
+       fragment could not be traced.
+     - high
+     - State l means line l was the last assigned. An unassigned fragment keeps the state. The choice
+       index of each state fits with the sorted label in one word.
+     - bench run ``noise``
+   * - R4
+     - A curved line inside its window at every knot has a mean outside the window at the middle and end
+       knots, so a test of the mean and extent rejects it.
+     - medium
+     - Each point is tested against the windows as it is merged, and the fragment keeps the AND of the
+       masks. The depth sum shrinks to 24 bits of 1/4 pixel.
+     - bench run ``curved``
+   * - R5
+     - Measured from a column's first link request, link and merge spans 515 to 552 cycles only because
+       peaks arrive spread over the readout.
+     - medium
+     - Each column is linked and merged as one batch after its last pixel, and the span is measured from
+       that hand-off to the column's last table write (``COLUMN_CYCLES_MAX``).
+     - bench run ``workload`` (``FIGURE column_cycles``)
+   * - L1
+     - A shift-group multiplexer switching on ``scan_en`` while an edge is still in its delay line clocks
+       G3 twice or drops an edge. Three slow steps also exceeded half the shift period.
+     - high
+     - ``scan_en`` changes only with ``scan_clk`` held low for a full period on each side. Groups are
+       built for 0.3 ns of skew, so a step is about 1.4 ns fast and 3.1 ns slow.
+     - bench run ``shift``, stagger measurement on the routed database
+   * - L2
+     - Memory BIST started during traffic breaks the macro's idle-cycle rule around ``A_BIST_EN``, runs on
+       live tables and leaves the depth limits cleared.
+     - high
+     - BIST is refused unless the core-datapath soft reset is held. Macros are idle one cycle on each side
+       of a ``bist_en`` change, checked by an assertion in each SRAM wrapper. ``LIMITS_INVALID`` marks
+       the cleared limits.
+     - bench run ``bist``, BIST on the final netlist
+   * - L3
+     - The first two bits of the first SPI transfer after reset are lost in a synchronizer, and a write is
+       cleared when ``spi_cs_n`` rises before the core has taken it.
+     - high
+     - The shift logic is reset asynchronously by ``rst_n`` low or ``spi_cs_n`` high. A completed write is
+       held outside that reset until the core acknowledges it. The minimum ``spi_cs_n`` high time is 80 ns.
+     - bench runs ``resets`` and ``spi``
+   * - L4
+     - A soft reset of one side of the pixel FIFO corrupts the Gray pointer crossing and creates up to 24
+       phantom pairs, and the pixel port kept accepting while the core was in reset.
+     - high
+     - Both soft resets reset both FIFO sides by request and acknowledge. The pixel port drops input in
+       reset and resumes at the next rise of ``pix_fval``.
+     - bench run ``resets``
+   * - L5
+     - A short frame after a full one reuses the table pair that the assigner still holds.
+     - medium
+     - A frame whose pair is still held is skipped, with a skipped flag in its frame record and a counter.
+     - bench run ``labels``
+   * - B1
+     - SPI mode 0 with MISO launched on the falling edge leaves 0.8 ns against a pad path of at least
+       5.5 ns at the slow corner.
+     - high
+     - MISO is launched on the rising edge and held a whole period, after one turnaround bit.
+     - sign-off timing of ``spi_miso``; bench run ``spi``
+   * - B2
+     - In shift, paths from G3 to G0 launch about 11 ns late at the slow corner.
+     - medium
+     - Tighter group skew gives a smaller step, and G3 to G0 paths start at registers with little logic.
+     - sign-off timing in ``shift`` at both corners
+   * - B3
+     - The south gap between ``u_trace`` and ``u_equiv1`` (0.03 mm2) was given cells needing 0.11 mm2.
+     - medium
+     - Only SPI, clock, reset and stagger logic stay in the gap. Registers and BIST move to the channel.
+     - placement run, density map and layout picture
+   * - B4
+     - 2,000 cells of allowance for trees, hold cells and repair was too small.
+     - medium
+     - Units re-estimated at 27,000 cells with 5,000 of overhead, and the core sized for 0.68 mm2 of cells.
+     - synthesis and placement counts in ``runs/``
+   * - S1
+     - One last column per line cannot tell whether two pieces overlap: a piece at columns 600 to 1023
+       sorted before a piece at columns 0 to 500 of the same line is rejected as overlapping.
+     - high
+     - Each state keeps the intervals of up to four fragments of its line, and a new fragment is tested
+       against each of them. The suggested walk back through the traceback table was not used, because
+       the intervals give the exact answer within the pass's bound.
+     - bench run ``tilted``
+   * - S2
+     - On a tilted surface with constant windows, a short line above a long one sorts before it by mean
+       depth, so one of them is left unassigned.
+     - medium
+     - Not fixed. The key of the plan is kept. Ordering by the neighbours in the start column needs more
+       storage and cycles than have been budgeted. The outcome is recorded by the model.
+     - bench run ``case2``; listed as open
+   * - S3
+     - Sixteen closely spaced peaks that all match each other would give 240 union requests in one column.
+     - high
+     - Matches of a peak are contiguous, and each adjacent pair is requested at most once per column, so a
+       column issues at most ``PEAKS`` - 1 unions. Accepted peaks are at least 24 pixels apart.
+     - bench run ``dense``
+   * - S4
+     - A full map of 512 labels occupies the output bus for over 1,000 cycles while column records fall due.
+     - high
+     - Maps are sent as records of at most 32 labels with their first label and frame number, and a waiting
+       column record goes before the next map record.
+     - bench run ``labels``
+   * - S5
+     - Reloading the depth limits while the core-datapath soft reset is held, after BIST, locks up the SPI
+       write path, because the depth-limit port is in that reset.
+     - high
+     - The depth-limit port and the SPI acknowledge path are outside the core-datapath soft reset. During
+       BIST a limit command is acknowledged, not performed, and sets ``LIMIT_ERROR``.
+     - bench run ``bist``
+   * - S6
+     - Depth windows are undefined for columns 1,009 to 1,023, after the last knot.
+     - medium
+     - Those columns continue the slope between knots 62 and 63, clamped to the depth range.
+     - bench run ``lastknot``

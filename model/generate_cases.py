@@ -1,0 +1,174 @@
+#!/usr/bin/env python3
+import os
+import sys
+
+import clownfish_model as model
+import scenes
+
+CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+PAIRS_MAX = 600000
+
+ADDRESS = {"ID": 0x00, "THRESHOLD": 0x02, "LINK_WINDOW": 0x03, "MIN_POINTS": 0x04, "STATUS": 0x05,
+           "FRAMES": 0x11, "FRAMES_SKIPPED": 0x12, "RUNS_DROPPED": 0x13, "COLUMNS_LOST": 0x14,
+           "LABEL_OVERFLOW": 0x15, "COLUMN_CYCLES_MAX": 0x16, "LABELS_LAST": 0x17}
+
+# STATUS bits checked after a run: all but ASSIGNER_BUSY read 0 after ordinary traffic
+STATUS_MASK = 0xFF7F
+# after the BIST run: BIST_PASS set, the sticky bits left to the run's own checks
+STATUS_MASK_BIST = 0xFF2B
+STATUS_BIST = 0x0020
+
+
+def write(folder, name, values, digits):
+    with open(os.path.join(folder, name), "w") as handle:
+        for value in values:
+            handle.write("%0*x\n" % (digits, value))
+
+
+def build(scene):
+    random = scenes.Random(scene.seed * 1000 + 17)
+    frames = []
+    pixels = []
+    for scene_frame in scene.frames:
+        columns = []
+        for spots in scene_frame.spots:
+            values = scenes.render(spots, random, scene.threshold, scene.noise)
+            columns.append(values)
+            for m in range(model.PIXELS // 2):
+                pixels.append((values[2 * m + 1] << 8) | values[2 * m])
+        frames.append(model.Frame(columns, scene_frame.blanking, scene_frame.gap, scene_frame.cut,
+                                  scene_frame.wait_idle, scene_frame.reset_before))
+
+    limits = scene.limits + [None] * (model.KNOTS * model.LINES - len(scene.limits))
+    config = model.Config(scene.threshold, scene.link_window, scene.min_points, limits)
+    chip = model.run(config, frames)
+    return frames, pixels, config, chip
+
+
+def registers(scene, config, chip):
+    checks = [("ID", 0xC15F, 0xFFFF), ("THRESHOLD", config.threshold, 0xFFFF),
+              ("LINK_WINDOW", config.link_window, 0xFFFF), ("MIN_POINTS", config.min_points, 0xFFFF)]
+    for name in ("FRAMES", "FRAMES_SKIPPED", "RUNS_DROPPED", "COLUMNS_LOST", "LABEL_OVERFLOW",
+                 "LABELS_LAST"):
+        checks.append((name, chip.counters[name], 0xFFFF))
+    # the budget is 512 cycles, so bits 15:10 are zero in every run
+    checks.append(("COLUMN_CYCLES_MAX", 0, 0xFC00))
+    if scene.name == "bist":
+        checks.append(("STATUS", STATUS_BIST, STATUS_MASK_BIST))
+    else:
+        checks.append(("STATUS", 0, STATUS_MASK))
+    return [(ADDRESS[name] << 40) | (value << 16) | mask for name, value, mask in checks]
+
+
+def fragments_of(detail):
+    tables = detail["tables"]
+    found = []
+    for label in range(detail["labels"]):
+        if tables.parent[label] == label:
+            fragment = tables.fragment[label]
+            found.append((label, fragment.first, fragment.last, fragment.count, fragment.mask,
+                          tables.line[label]))
+    return found
+
+
+def line_of_columns(detail, first, last):
+    for label, begin, end, count, mask, line in fragments_of(detail):
+        if begin == first and end == last:
+            return line
+    raise AssertionError("no fragment over columns %d to %d" % (first, last))
+
+
+def check(scene, frames, chip):
+    details = chip.frame_details
+    peak_counts = [[len(model.find_peaks(column, scene.threshold)[0]) for column in frame.columns]
+                   for frame in frames]
+    if scene.name == "workload":
+        assert all(count == 16 for counts in peak_counts for count in counts)
+        assert chip.counters["RUNS_DROPPED"] == 0
+    if scene.name == "tilted":
+        assert line_of_columns(details[0], 0, 50) == 5
+        assert line_of_columns(details[0], 60, 100) == 5
+        assert line_of_columns(details[0], 0, 40) in (2, 3)
+        assert line_of_columns(details[0], 56, 111) == 2
+    if scene.name == "reflections":
+        assert details[0]["labels"] == 8
+        assert all(count == 16 for count in peak_counts[0])
+    if scene.name == "noise":
+        lines = details[0]["assignment"]["lines"]
+        first = lines.index(0)
+        assert any(line is None for line in lines[first:])
+    if scene.name == "curved":
+        for label, first, last, count, mask, line in fragments_of(details[0]):
+            assert line is not None and first == 0 and last == 127
+    if scene.name == "dense":
+        assert sum(count == 16 for count in peak_counts[0]) >= 50
+        assert any(line is not None for label, *rest, line in fragments_of(details[0]))
+    if scene.name == "lastknot":
+        assigned = sorted(line for label, *rest, line in fragments_of(details[0]) if line is not None)
+        assert assigned == [0, 3, 7]
+    if scene.name == "labels":
+        assert details[0]["labels"] == 512 and details[0]["ran_out"]
+        assert not details[1]["skipped"] and details[2]["skipped"] and not details[3]["skipped"]
+        assert chip.counters["LABEL_OVERFLOW"] > 0
+    assert chip.counters["COLUMNS_LOST"] == 0
+
+
+def summary(scene, chip):
+    parts = []
+    for detail in chip.frame_details:
+        text = "f%d:%dc/%dl" % (detail["frame"], detail["columns"], detail["labels"])
+        if detail["skipped"]:
+            text += "/skipped"
+        if detail["discarded"]:
+            text += "/cut"
+        if "assignment" in detail:
+            assigned = sum(line is not None for line in detail["assignment"]["lines"])
+            text += "/%da" % assigned
+        parts.append(text)
+    return " ".join(parts)
+
+
+def main():
+    names = sys.argv[1:]
+    maxima = {"pairs": 0, "records": 0, "maps": 0, "frames": 0}
+    print("%-12s %6s %7s %7s %5s %4s %3s  %s" % ("case", "frames", "pairs", "records", "maps", "L", "K",
+                                                  "per frame: columns, labels, assigned"))
+    for make in scenes.SCENES:
+        scene = make()
+        if names and scene.name not in names:
+            continue
+        frames, pixels, config, chip = build(scene)
+        check(scene, frames, chip)
+        assert len(pixels) < PAIRS_MAX
+
+        folder = os.path.join(CASES, scene.name)
+        os.makedirs(folder, exist_ok=True)
+        frame_words = [(frame.gap << 24) | (frame.blanking << 16) | len(frame.columns) for frame in frames]
+        config_words = [(0x02 << 16) | config.threshold, (0x03 << 16) | config.link_window,
+                        (0x04 << 16) | config.min_points]
+        limit_words = [word if word is not None else 0 for word in config.limits]
+        register_words = registers(scene, config, chip)
+        meta = [len(frames), len(pixels), len(chip.records), len(chip.maps), len(config_words),
+                len(scene.limits), len(register_words), scene.seed]
+        write(folder, "meta.hex", meta, 8)
+        write(folder, "frames.hex", frame_words, 8)
+        write(folder, "pixels.hex", pixels, 4)
+        write(folder, "config.hex", config_words, 6)
+        write(folder, "limits.hex", limit_words, 8)
+        write(folder, "records.hex", chip.records, 2)
+        write(folder, "maps.hex", chip.maps, 2)
+        write(folder, "registers.hex", register_words, 12)
+
+        maxima["pairs"] = max(maxima["pairs"], len(pixels))
+        maxima["records"] = max(maxima["records"], len(chip.records))
+        maxima["maps"] = max(maxima["maps"], len(chip.maps))
+        maxima["frames"] = max(maxima["frames"], len(frames))
+        print("%-12s %6d %7d %7d %5d %4d %3d  %s" % (scene.name, len(frames), len(pixels), len(chip.records),
+                                                      len(chip.maps), len(scene.limits), len(register_words),
+                                                      summary(scene, chip)))
+    print("maxima: frames %d, pixel pairs %d, record bytes %d, map bytes %d" % (
+        maxima["frames"], maxima["pairs"], maxima["records"], maxima["maps"]))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,375 @@
+from clownfish_model import COLUMNS, KNOTS, LINES, PIXELS, make_limit_word
+
+THRESHOLD = 64
+NOISE = 48
+PIXEL = 32
+
+
+class Random:
+    # xorshift32, so that the scenes do not depend on the library's generator
+    def __init__(self, seed):
+        self.state = (seed * 2654435761 + 1) & 0xFFFFFFFF or 1
+
+    def next(self):
+        x = self.state
+        x ^= (x << 13) & 0xFFFFFFFF
+        x ^= x >> 17
+        x ^= (x << 5) & 0xFFFFFFFF
+        self.state = x
+        return x
+
+    def below(self, limit):
+        return self.next() % limit
+
+    def between(self, low, high):
+        return low + self.next() % (high - low + 1)
+
+
+class Spot:
+    __slots__ = ("centre", "peak", "half")
+
+    def __init__(self, centre, peak=220, half=3):
+        self.centre = centre
+        self.peak = peak
+        self.half = half
+
+
+# A pixel is background noise, uniform in 0 to noise, plus the profile of any spot that covers it.
+# A spot at depth centre with peak value peak and half-width half pixels adds, to each pixel x with
+# distance |32x - centre| below 32*half, the value
+#     (threshold + 1) + (peak - threshold - 1) * (32*half - distance) // (32*half)
+# so every covered pixel is lit whatever its noise, and no other pixel is, because noise stays at or
+# below the threshold. A spot gives one run of at most 2*half + 1 pixels, and its centroid lies within
+# about a pixel of centre. Pixels saturate at 255.
+# Depths are in 1/32 pixel, as in the chip, and all arithmetic is integer.
+def render(spots, random, threshold=THRESHOLD, noise=NOISE):
+    values = [random.below(noise + 1) for x in range(PIXELS)]
+    for spot in spots:
+        reach = PIXEL * spot.half
+        first = max(0, (spot.centre - reach) // PIXEL)
+        last = min(PIXELS - 1, (spot.centre + reach) // PIXEL + 1)
+        for x in range(first, last + 1):
+            distance = abs(PIXEL * x - spot.centre)
+            if distance >= reach:
+                continue
+            profile = (threshold + 1) + (spot.peak - threshold - 1) * (reach - distance) // reach
+            values[x] = min(255, values[x] + profile)
+    return values
+
+
+class SceneFrame:
+    def __init__(self, spots, blanking=2, gap=1, cut=None, wait_idle=False, reset_before=None):
+        # spots: one list of Spot per column
+        self.spots = spots
+        self.blanking = blanking
+        self.gap = gap
+        self.cut = cut
+        self.wait_idle = wait_idle
+        self.reset_before = reset_before
+
+
+class Scene:
+    def __init__(self, name, seed, frames, limits, threshold=THRESHOLD, link_window=0x40,
+                 min_points=8, noise=NOISE):
+        self.name = name
+        self.seed = seed
+        self.frames = frames
+        self.limits = limits
+        self.threshold = threshold
+        self.link_window = link_window
+        self.min_points = min_points
+        self.noise = noise
+
+
+def windows(columns, centre, lower, upper):
+    # knot k of line l is centre(l, 16k) less lower(l) to plus upper(l), for the knots that columns use
+    knots = min(KNOTS, (columns - 1) // 16 + 2)
+    limits = []
+    for knot in range(knots):
+        for line in range(LINES):
+            middle = centre(line, 16 * knot)
+            limits.append(make_limit_word(max(0, middle - lower(line)), min(0x7FFF, middle + upper(line))))
+    return limits
+
+
+def lines_of(columns, position, present=lambda line, column: True, peak=220, half=3):
+    return [[Spot(position(line, column), peak, half) for line in range(LINES) if present(line, column)]
+            for column in range(columns)]
+
+
+def merge(*layers):
+    merged = []
+    for spots in zip(*layers):
+        column = []
+        for part in spots:
+            column += part
+        merged.append(sorted(column, key=lambda spot: spot.centre))
+    return merged
+
+
+# full rate: eight lines and eight further peaks in every column
+
+def workload():
+    random = Random(1)
+    columns = 96
+
+    def line(l, c):
+        return PIXEL * (64 + 120 * l) + 3 * c
+
+    frames = []
+    for index in range(2):
+        offsets = [0] * LINES
+        further = []
+        for c in range(columns):
+            spots = []
+            for l in range(LINES):
+                offsets[l] = max(-28 * PIXEL, min(28 * PIXEL, offsets[l] + random.between(-80, 80)))
+                spots.append(Spot(line(l, c) + 60 * PIXEL + offsets[l], 160, 3))
+            further.append(spots)
+        frames.append(SceneFrame(merge(lines_of(columns, line), further), blanking=2, gap=1))
+    limits = windows(columns, line, lambda l: 10 * PIXEL, lambda l: 10 * PIXEL)
+    return Scene("workload", 1, frames, limits)
+
+
+# tilted surface, windows following the tilt
+
+def tilted():
+    columns = 112
+
+    def nominal(l, c):
+        return PIXEL * (60 + 40 * l) + 24 * c
+
+    def position(l, c):
+        if l == 5:
+            return nominal(l, c) + (6 * PIXEL if c <= 50 else -6 * PIXEL)
+        return nominal(l, c)
+
+    def present(l, c):
+        if l == 2:
+            return not 41 <= c <= 55
+        if l == 3:
+            return c <= 40
+        if l == 5:
+            return c <= 50 or 60 <= c <= 100
+        return True
+
+    limits = windows(columns, nominal, lambda l: 12 * PIXEL, lambda l: 12 * PIXEL)
+    frame = SceneFrame(lines_of(columns, position, present))
+    return Scene("tilted", 2, [frame], limits)
+
+
+# a tilted line under a short line, constant windows
+
+def case2():
+    columns = 96
+
+    def position(l, c):
+        return PIXEL * 440 - 40 * c if l == 3 else PIXEL * 400
+
+    def present(l, c):
+        return l == 3 or (l == 2 and c <= 11)
+
+    bounds = [(40, 60), (100, 120), (385, 415), (310, 450), (600, 640), (700, 740), (800, 840), (900, 940)]
+    limits = []
+    for knot in range(min(KNOTS, (columns - 1) // 16 + 2)):
+        for lower, upper in bounds:
+            limits.append(make_limit_word(PIXEL * lower, PIXEL * upper))
+    frame = SceneFrame(lines_of(columns, position, present))
+    return Scene("case2", 3, [frame], limits)
+
+
+# isolated single-column reflections between the lines
+
+def reflections():
+    random = Random(4)
+    columns = 64
+
+    def line(l, c):
+        return PIXEL * (64 + 120 * l) + 2 * c
+
+    layer = []
+    previous = [None] * LINES
+    for c in range(columns):
+        spots = []
+        for l in range(LINES):
+            while True:
+                centre = line(l, c) + PIXEL * 60 + random.between(-20 * PIXEL, 20 * PIXEL)
+                if previous[l] is None or abs(centre - previous[l]) > 6 * PIXEL:
+                    break
+            previous[l] = centre
+            spots.append(Spot(centre, 180, 2))
+        layer.append(spots)
+    limits = windows(columns, line, lambda l: 10 * PIXEL, lambda l: 10 * PIXEL)
+    frame = SceneFrame(merge(lines_of(columns, line), layer))
+    return Scene("reflections", 4, [frame], limits)
+
+
+# short noise fragments between the lines
+
+def noise():
+    random = Random(5)
+    columns = 96
+
+    def line(l, c):
+        return PIXEL * (64 + 120 * l) + 4 * c
+
+    def present(l, c):
+        return not (l == 4 and 30 <= c <= 40)
+
+    layer = [[] for c in range(columns)]
+    for l in range(LINES):
+        c = random.between(0, 4)
+        while c < columns:
+            length = random.between(2, 10)
+            offset = random.between(42, 75) * PIXEL
+            for k in range(c, min(columns, c + length)):
+                offset += random.between(-24, 24)
+                if l == 4 and 28 <= k <= 42:
+                    continue
+                layer[k].append(Spot(line(l, k) + offset, 150, 2))
+            c += length + random.between(1, 6)
+    for k in range(32, 39):
+        layer[k].append(Spot(line(4, k) + 30 * PIXEL, 150, 2))
+    limits = windows(columns, line, lambda l: 20 * PIXEL, lambda l: 50 * PIXEL)
+    frame = SceneFrame(merge(lines_of(columns, line, present), layer))
+    return Scene("noise", 5, [frame], limits, min_points=4)
+
+
+# curved surface inside every window, its mean outside
+
+def curved():
+    columns = 128
+
+    def bulge(c):
+        return 40 * PIXEL * (4096 - (c - 64) * (c - 64)) // 4096
+
+    def line(l, c):
+        return PIXEL * (80 + 110 * l) + bulge(c)
+
+    limits = windows(columns, line, lambda l: 5 * PIXEL, lambda l: 5 * PIXEL)
+    frame = SceneFrame(lines_of(columns, line))
+    return Scene("curved", 6, [frame], limits)
+
+
+# peaks at the minimum spacing, each new peak within the link window of several previous ones
+
+def dense():
+    random = Random(7)
+    columns = 64
+    layer = []
+    for c in range(columns):
+        if c % 7 == 6:
+            layer.append([])
+            continue
+        shift = random.between(-3 * PIXEL, 3 * PIXEL)
+        layer.append([Spot(PIXEL * (100 + 26 * i) + shift + random.between(-8, 8), 200, 2)
+                      for i in range(16)])
+    limits = [make_limit_word(0, 0x7FFF)] * (LINES * min(KNOTS, (columns - 1) // 16 + 2))
+    frame = SceneFrame(layer)
+    return Scene("dense", 7, [frame], limits, link_window=48 * PIXEL)
+
+
+# a sloping line over the last knot, whose window continues the slope of knots 62 to 63
+
+def lastknot():
+    columns = COLUMNS
+    start = 992
+
+    def middle(c):
+        return PIXEL * 460 + 16 * (c - start)
+
+    def position(l, c):
+        if l == 0:
+            return PIXEL * 2 + 16
+        if l == 3:
+            return middle(c)
+        return PIXEL * 1016
+
+    def present(l, c):
+        return c >= start and l in (0, 3, 7)
+
+    limits = []
+    for knot in range(KNOTS):
+        for l in range(LINES):
+            lower, upper = PIXEL * (20 + 120 * l), PIXEL * (60 + 120 * l)
+            if l == 0 and knot >= 62:
+                lower, upper = (40, 200) if knot == 62 else (8, 200)
+            if l == 3 and knot >= 62:
+                centre = middle(16 * knot)
+                lower, upper = centre - 3 * PIXEL, centre + 3 * PIXEL
+            if l == 7 and knot >= 62:
+                lower, upper = 32400, (32600 if knot == 62 else 32760)
+            limits.append(make_limit_word(lower, upper))
+    spots = lines_of(columns, position, present, half=2)
+    frame = SceneFrame(spots)
+    return Scene("lastknot", 8, [frame], limits)
+
+
+# all 512 labels, then a held pair
+
+def labels():
+    columns = 80
+
+    def line(l, c):
+        return PIXEL * (80 + 120 * l)
+
+    full = []
+    for c in range(columns):
+        base = 40 if (c // 2) % 2 == 0 else 70
+        full.append([Spot(PIXEL * (base + 60 * i) + (c % 2) * 8, 200, 2) for i in range(16)])
+    short = lines_of(2, line)
+    after = lines_of(32, line)
+    frames = [SceneFrame(full, gap=1), SceneFrame(short, gap=1), SceneFrame(lines_of(2, line), gap=0xFF),
+              SceneFrame(after, wait_idle=True)]
+    limits = windows(columns, lambda l, c: PIXEL * (85 + 120 * l), lambda l: 55 * PIXEL,
+                     lambda l: 55 * PIXEL)
+    return Scene("labels", 9, frames, limits, min_points=2)
+
+
+# short frames of eight lines, for the runs that test resets, BIST, SPI and scan
+
+def plain_lines(columns, tilt):
+    def line(l, c):
+        return PIXEL * (70 + 118 * l) + tilt * c
+    return line
+
+
+def resets():
+    columns = 32
+    line = plain_lines(columns, 5)
+    frames = [SceneFrame(lines_of(columns, line), gap=0xFF),
+              SceneFrame(lines_of(columns, line), gap=0xFF, cut=("rst", 8), wait_idle=True),
+              SceneFrame(lines_of(columns, line), gap=0xFF, wait_idle=True),
+              SceneFrame(lines_of(columns, line), gap=0xFF, cut=("pixel", 8), wait_idle=True),
+              SceneFrame(lines_of(columns, line), gap=0xFF, wait_idle=True),
+              SceneFrame(lines_of(columns, line), gap=0xFF, cut=("core", 8), wait_idle=True),
+              SceneFrame(lines_of(columns, line), wait_idle=True)]
+    limits = windows(columns, line, lambda l: 10 * PIXEL, lambda l: 10 * PIXEL)
+    return Scene("resets", 10, frames, limits)
+
+
+def bist():
+    columns = 32
+    line = plain_lines(columns, -4)
+    frames = [SceneFrame(lines_of(columns, line), gap=0xFF),
+              SceneFrame(lines_of(columns, line), wait_idle=True, reset_before="core")]
+    limits = windows(columns, line, lambda l: 10 * PIXEL, lambda l: 10 * PIXEL)
+    return Scene("bist", 11, frames, limits)
+
+
+def spi():
+    columns = 32
+    line = plain_lines(columns, 7)
+    limits = windows(columns, line, lambda l: 10 * PIXEL, lambda l: 10 * PIXEL)
+    return Scene("spi", 12, [SceneFrame(lines_of(columns, line))], limits)
+
+
+def shift():
+    columns = 32
+    line = plain_lines(columns, -6)
+    limits = windows(columns, line, lambda l: 10 * PIXEL, lambda l: 10 * PIXEL)
+    return Scene("shift", 13, [SceneFrame(lines_of(columns, line))], limits)
+
+
+SCENES = [workload, tilted, case2, reflections, noise, curved, dense, lastknot, labels, resets, bist, spi,
+          shift]
