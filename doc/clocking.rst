@@ -1,0 +1,260 @@
+Clocks, resets and test modes
+=============================
+
+Clownfish-SLP has three clock pads and one forwarded clock. The core clock drives four shift groups, G0 to G3, whose roots are multiplexers in ``clock_ctrl``. In functional operation and in scan capture the four roots take the core clock directly and the trees are balanced as one. While shifting, group k takes the core clock after k steps of a delay line, so that the groups shift one after the other. In test mode the pixel and SPI domains are switched onto G0, and the tester then times every register from the core clock pad.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - SDC name
+     - source
+     - period (ns)
+     - modes
+     - reaches
+   * - ``core_clk``
+     - pad ``core_clk``
+     - 8.6956
+     - func, bist
+     - ``clk_g0`` to ``clk_g3``
+   * - ``pix_clk``
+     - pad ``pix_clk``
+     - 10.0
+     - func, bist
+     - ``pix_clk_int``
+   * - ``spi_sclk``
+     - pad ``spi_sclk``
+     - 40.0
+     - func, bist
+     - ``spi_clk_int``
+   * - ``out_clk``
+     - port ``out_clk``, core clock divided by two
+     - 17.3912
+     - func, bist
+     - the output bus only
+   * - ``scan_clk``
+     - pad ``core_clk``
+     - 20.0
+     - shift, capture
+     - every register
+
+The functional clocks are mutually asynchronous. The units are assigned to the groups as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - units
+   * - ``clk_g0``
+     - output formatter, SPI read multiplexer
+   * - ``clk_g1``
+     - pixel FIFO read side, peak finder
+   * - ``clk_g2``
+     - linker
+   * - ``clk_g3``
+     - merge engine, line assigner, control registers, memory BIST, all six SRAMs
+   * - ``pix_clk_int``
+     - pixel interface and FIFO write side (G0 in test mode)
+   * - ``spi_clk_int``
+     - SPI shift logic (G0 in test mode)
+
+Clock control
+-------------
+
+Every clock multiplexer is an ``sg13g2_mux2_2`` inside the ``clock_mux`` wrapper, kept through synthesis. The stagger select is ``test_mode`` AND ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance in ``u_clock_ctrl``
+     - output
+     - select low
+     - select high
+     - select
+   * - ``u_mux_g0``
+     - ``clk_g0``
+     - core clock
+     - core clock
+     - stagger
+   * - ``u_mux_g1``
+     - ``clk_g1``
+     - core clock
+     - tap 1 (one step)
+     - stagger
+   * - ``u_mux_g2``
+     - ``clk_g2``
+     - core clock
+     - tap 2 (two steps)
+     - stagger
+   * - ``u_mux_g3``
+     - ``clk_g3``
+     - core clock
+     - tap 3 (three steps)
+     - stagger
+   * - ``u_mux_pix``
+     - ``pix_clk_int``
+     - ``pix_clk``
+     - ``clk_g0``
+     - ``test_mode``
+   * - ``u_mux_spi``
+     - ``spi_clk_int``
+     - ``spi_sclk``
+     - ``clk_g0``
+     - ``test_mode``
+
+G0 has no delay step, but its root is a multiplexer like the others so that all four roots have the same insertion delay when the line is bypassed. In test mode the pixel and SPI trees hang from ``clk_g0`` behind one more multiplexer, so they must be balanced with G0.
+
+The multiplexers switch without any glitch protection. ``scan_en`` must therefore change only while the tester holds ``scan_clk`` low, for at least one full period before and after the change, so that no delay line still carries an edge when its multiplexer switches. ``test_mode`` is static.
+
+Delay line
+----------
+
+``stagger_line`` (instance ``u_stagger``) is a chain of 18 ``sg13g2_dlygate4sd3_1`` cells, tapped after every sixth cell. The cells are instantiated directly and kept, and the flow must not resize or buffer them.
+
+Group k+1 must be clocked at least 1.0 ns after group k at the fast corner, and each group's tree is built for 0.3 ns of skew, so a step must be at least 1.3 ns after the 5% early derate. The kit's Liberty gives the following rising-edge delays for a cell that drives the next one of the line (input transition 0.02 to 0.06 ns, load 1.6 fF without wire to 4 fF with a short wire).
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - one cell (ns)
+     - one step, six cells (ns)
+     - three steps (ns)
+   * - fast_1p32V_m40C
+     - 0.24 to 0.25
+     - 1.45 to 1.50
+     - 4.4 to 4.5
+   * - typ_1p20V_25C
+     - 0.35 to 0.37
+     - 2.12 to 2.20
+     - 6.4 to 6.6
+   * - slow_1p08V_125C
+     - 0.56 to 0.58
+     - 3.36 to 3.49
+     - 10.1 to 10.5
+
+Six cells give 1.38 to 1.43 ns at the fast corner after the early derate, which leaves about 0.1 ns for the derates on the two trees. Five cells would give 1.15 to 1.19 ns, which is too short. Every buffer and delay cell of the kit is 2.3 to 2.5 times slower at the slow corner than at the fast one, so no other cell gives a shorter slow step for the same fast step.
+
+At the slow corner the three steps are slightly longer than half the 20 ns shift period. Paths from G3 to G0 then have 8.4 to 8.8 ns in shift after the late derate and the 0.6 ns uncertainty, which is about the time that a functional cycle gives them (8.43 ns). Any path into a later group, from a pad or from an earlier group, must carry at least the stagger that it crosses as hold delay. This applies to the scan-in branch of every chain, whose first register is in G3.
+
+The delays above were computed from the Liberty tables without wire parasitics. The stagger and group skew of the built trees are measured on the routed design.
+
+Resets
+------
+
+``rst_n`` asserts asynchronously. The core and pixel domains release it through their own ``reset_sync`` (``u_reset_core`` on ``clk_g3`` and ``u_reset_pixel`` on ``pix_clk_int``), whose two flip-flops are cleared by ``rst_n`` and then load a one, so the output ``rst_n_sync`` rises on the second rising edge of the domain clock after ``rst_n`` rises. In test mode a multiplexer in ``reset_sync`` passes ``rst_n`` straight to the output, so the tester controls reset directly and its timing is checked against ``scan_clk``. The tester holds ``rst_n`` high while shifting.
+
+``synchronizer`` carries a level of WIDTH bits into another domain through two flip-flops per bit, cleared to zero by its ``rst_n``. Its flip-flops are the registers ``first_stage`` and ``q``, so after synthesis they are named ``first_stage[i]_reg`` and ``q[i]_reg`` under the instance. No scan chain may end on a ``first_stage`` flip-flop.
+
+Clock gates and scan outputs
+----------------------------
+
+``clock_gate`` holds one ``sg13g2_slgcp_1``. Its test enable is tied to ``scan_en`` by every user, so all gated registers are clocked while shifting. ``scan_out_mux`` holds one ``sg13g2_mux2_2`` that drives ``y`` from ``scan_tail`` while ``test_mode`` is high. The RTL ties ``scan_tail`` low and the scan stitching connects it to the chain tail.
+
+SRAM wrappers
+-------------
+
+``sram_512x64``, ``sram_512x16`` and ``sram_512x32`` each hold one macro, named ``u_macro``, with both ports on the same clock, ``A_DLY`` and all bit-mask pins tied high. Every macro pin is active high. ``A_WEN`` is ``enable`` AND ``write`` and ``A_REN`` is ``enable`` AND NOT ``write``, and the BIST port is driven alike. The macro allows no access in the cycle before and the cycle after a change of ``A_BIST_EN``. An assertion in each wrapper checks that ``enable`` and ``bist_enable`` are both low at the clock edge before and the edge at which a new ``bist_en`` is first sampled. Synthesis reads the RTL without assertions.
+
+Constraints
+-----------
+
+Each mode has one entry file under ``constraints/``, which sources the shared parts by paths relative to the project root. The files are read from the root.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``func.sdc``, ``bist.sdc``, ``shift.sdc``, ``capture.sdc``
+     - entry file of each mode, with its case analysis
+   * - ``clocks_func.sdc``
+     - functional clocks, their uncertainty, crossings and ``rst_n``
+   * - ``ports_func.sdc``
+     - functional port budgets, input transitions and loads
+   * - ``clocks_test.sdc``
+     - ``scan_clk`` and its uncertainty
+   * - ``ports_test.sdc``
+     - tester budgets, input transitions and loads
+   * - ``derate.sdc``
+     - 5% early and late derates on cells and nets
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - other case analysis
+     - clocks
+   * - func
+     - 0
+     - 0
+     - none
+     - ``core_clk``, ``pix_clk``, ``spi_sclk``, ``out_clk``
+   * - bist
+     - 0
+     - 0
+     - ``bist_en`` register of ``u_mbist`` at 1
+     - ``core_clk``, ``pix_clk``, ``spi_sclk``, ``out_clk``
+   * - shift
+     - 1
+     - 1
+     - ``rst_n`` 1
+     - ``scan_clk``
+   * - capture
+     - 1
+     - 0
+     - none
+     - ``scan_clk``
+
+In the functional modes every port counts from its clock's edge at the pin. Inputs see 1.0 ns transitions at the pads and every output drives 10 pF. The output bus is timed against ``out_clk`` at its own pin, so the two pad delays cancel. In the test modes every pin except the clock has 0 to 9 ns of input delay and 0 to 8 ns of output delay against ``scan_clk``, and ``out_clk`` is an ordinary output. In shift every functional path stays timed with the real stagger of the propagated clocks.
+
+The output bus must change only on the core clock edge that takes ``out_clk`` low. The receiver's rising edge then comes half an ``out_clk`` period after each change, which the setup check sees as 8.6956 ns. The BIST enable is left free in func, so that the paths from its register to the macros are timed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - exception
+     - reason
+   * - ``func.sdc``, ``bist.sdc``
+     - ``set_case_analysis 0`` on ``test_mode`` and ``scan_en``
+     - Functional operation and BIST hold both low, so the pixel and SPI domains take their own pads and the groups are aligned.
+   * - ``bist.sdc``
+     - ``set_case_analysis 1`` on ``u_core.u_mbist.bist_en_reg/Q``
+     - BIST holds its enable register set, so every macro takes its BIST port.
+   * - ``shift.sdc``
+     - ``set_case_analysis 1`` on ``test_mode``, ``scan_en`` and ``rst_n``
+     - Shifting runs every domain on the staggered groups with reset held inactive, because an asynchronous reset would clear the chains.
+   * - ``capture.sdc``
+     - ``set_case_analysis`` 1 on ``test_mode``, 0 on ``scan_en``
+     - Capture runs every domain on the aligned groups.
+   * - ``clocks_func.sdc``
+     - ``set_max_delay -ignore_clock_latency`` 8.6956 ns from ``core_clk`` to ``pix_clk``
+     - The FIFO read pointer is Gray coded, so its bits must arrive within one period of the clock that launches them.
+   * - ``clocks_func.sdc``
+     - ``set_max_delay -ignore_clock_latency`` 8.6956 ns from ``pix_clk`` to ``core_clk``
+     - The FIFO write pointer is Gray coded and its words are held, so the destination period bounds them.
+   * - ``clocks_func.sdc``
+     - ``set_max_delay -ignore_clock_latency`` 8.6956 ns from ``spi_sclk`` to ``core_clk``
+     - The completed write is held and its flag synchronized, so the destination period bounds the word.
+   * - ``clocks_func.sdc``
+     - ``set_max_delay -ignore_clock_latency`` 40 ns from ``core_clk`` to ``spi_sclk``
+     - The core holds the read word until it is shifted out, so the destination period bounds it.
+   * - ``clocks_func.sdc``
+     - ``set_false_path -hold`` for each of the four pairs above
+     - The clocks are asynchronous, so hold has no meaning, and the maximum delay stays in force.
+   * - ``clocks_func.sdc``
+     - ``set_max_delay -ignore_clock_latency`` 8.6956 ns from ``rst_n``
+     - The release must reach every register that ``rst_n`` clears directly within the shortest destination period.
+   * - ``clocks_func.sdc``
+     - ``set_false_path -hold`` from ``rst_n``
+     - Removal has no meaning for an asynchronous release. The synchronizers resolve it in the core and pixel domains, and ``spi_sclk`` is idle while ``rst_n`` rises.
+   * - ``ports_func.sdc``
+     - ``set_multicycle_path -hold 1`` from ``core_clk`` to ``out_clk``
+     - The output bus changes only when ``out_clk`` falls, so hold is checked against the core edge before the one that raises ``out_clk``.
+
+No clock groups and no full false paths are used. The pixel and SPI domains have no path between them, so they carry no exception. A path that appears there is reported as an unbounded crossing.

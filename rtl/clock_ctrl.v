@@ -1,0 +1,71 @@
+module clock_ctrl (
+  input  core_clk,
+  input  pix_clk,
+  input  spi_sclk,
+  input  test_mode,
+  input  scan_en,
+  output clk_g0,
+  output clk_g1,
+  output clk_g2,
+  output clk_g3,
+  output pix_clk_int,
+  output spi_clk_int
+);
+
+  wire       stagger;
+  wire [3:1] tap;
+
+  // groups are staggered only while shifting
+  assign stagger = test_mode & scan_en;
+
+  stagger_line u_stagger (
+    .clk(core_clk),
+    .tap(tap)
+  );
+
+  // shift group roots
+  // g0 has no delay step, but keeps a mux so that its root matches the other three
+  clock_mux u_mux_g0 (
+    .a0(core_clk),
+    .a1(core_clk),
+    .select(stagger),
+    .y(clk_g0)
+  );
+
+  clock_mux u_mux_g1 (
+    .a0(core_clk),
+    .a1(tap[1]),
+    .select(stagger),
+    .y(clk_g1)
+  );
+
+  clock_mux u_mux_g2 (
+    .a0(core_clk),
+    .a1(tap[2]),
+    .select(stagger),
+    .y(clk_g2)
+  );
+
+  clock_mux u_mux_g3 (
+    .a0(core_clk),
+    .a1(tap[3]),
+    .select(stagger),
+    .y(clk_g3)
+  );
+
+  // pixel and spi domains join g0 in test mode
+  clock_mux u_mux_pix (
+    .a0(pix_clk),
+    .a1(clk_g0),
+    .select(test_mode),
+    .y(pix_clk_int)
+  );
+
+  clock_mux u_mux_spi (
+    .a0(spi_sclk),
+    .a1(clk_g0),
+    .select(test_mode),
+    .y(spi_clk_int)
+  );
+
+endmodule

@@ -1,0 +1,48 @@
+module sram_512x16 (
+  input         clk,
+  input         enable,
+  input         write,
+  input  [8:0]  addr,
+  input  [15:0] wdata,
+  output [15:0] rdata,
+  input         bist_en,
+  input         bist_enable,
+  input         bist_write,
+  input  [8:0]  bist_addr,
+  input  [15:0] bist_wdata
+);
+
+  wire write_enable;
+  wire read_enable;
+  wire bist_write_enable;
+  wire bist_read_enable;
+
+  assign write_enable = enable & write;
+  assign read_enable = enable & ~write;
+  assign bist_write_enable = bist_enable & bist_write;
+  assign bist_read_enable = bist_enable & ~bist_write;
+
+  RM_IHPSG13_1P_512x16_c2_bm_bist u_macro (
+    .A_CLK(clk),
+    .A_DLY(1'b1),
+    .A_MEN(enable),
+    .A_WEN(write_enable),
+    .A_REN(read_enable),
+    .A_ADDR(addr),
+    .A_DIN(wdata),
+    .A_BM({16{1'b1}}),
+    .A_DOUT(rdata),
+    .A_BIST_CLK(clk),
+    .A_BIST_EN(bist_en),
+    .A_BIST_MEN(bist_enable),
+    .A_BIST_WEN(bist_write_enable),
+    .A_BIST_REN(bist_read_enable),
+    .A_BIST_ADDR(bist_addr),
+    .A_BIST_DIN(bist_wdata),
+    .A_BIST_BM({16{1'b1}})
+  );
+
+  // the macro allows no access in the cycle before or after a change of A_BIST_EN
+  bist_switch_idle: assert property (@(posedge clk) bist_en == $past(bist_en) || !(enable || bist_enable || $past(enable) || $past(bist_enable)));
+
+endmodule
