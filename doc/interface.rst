@@ -61,7 +61,7 @@ Every port is on a pad. Outputs drive a 10 pF board load.
      - out
      -
      - forwarded output clock, core clock divided by two
-     - core clock divided by two
+     - the divider register is on a scan chain, so the pin carries chain data in shift
    * - ``out_valid``
      - out
      - ``out_clk``
@@ -388,6 +388,12 @@ in the middle of an update.
 Depth limits are loaded by writing ``LIMIT_ADDR`` once, then ``LIMIT_LOWER``, ``LIMIT_UPPER`` and
 ``LIMIT_COMMAND`` = 1 for each word. The host waits for ``LIMIT_BUSY`` to clear before it reads
 ``LIMIT_READ_LOWER`` and ``LIMIT_READ_UPPER`` after a read command.
+
+Writes to ``LIMIT_ADDR``, ``LIMIT_LOWER``, ``LIMIT_UPPER`` and ``LIMIT_COMMAND`` are ignored while
+``LIMIT_BUSY`` is high, so a waiting command keeps its values. ``LIMIT_ADDR`` is also incremented after
+a refused command. A BIST start while BIST is running is ignored. ``STATUS_CLEAR`` clears bits 2, 4, 6
+and 9, and an event in the same cycle as its clear wins. ``LABELS_LAST`` is taken when a labelled frame
+ends, and ``COUNTER_CLEAR`` does not clear it.
 
 Resets
 ------
