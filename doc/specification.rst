@@ -238,7 +238,7 @@ table pair. It performs these steps.
 The Viterbi pass has eight states. State l means that line l is the last line assigned so far. Each state
 keeps a score (the number of points assigned), and the column intervals (first and last column) of the
 fragments that it has assigned to line l, at most four. Two fragments overlap when they share a column,
-both ends included. Scores do not saturate and need 21 bits. At the start, state 0 is valid with score 0 and
+both ends included. A score is at most 1,024 columns of 18 points, so 15 bits hold it without saturation. At the start, state 0 is valid with score 0 and
 no intervals, and states 1 to 7 are invalid.
 
 For a candidate with columns a to b, count n and mask m, the new state l is chosen from these
