@@ -245,9 +245,10 @@ input ``owner_assigner``. ``equiv_port`` offers both clients the same interface.
      - out
      - a request is in progress; a new request is taken only while low
 
-``frag_port`` has the same access interface with 64-bit data, and ``trace_port`` with 32-bit data and only
-the line assigner as client. ``limit_port`` serves the linker's window requests, the line assigner's point
-requests (``point_request``, ``point_column[9:0]`` for line 0 only, answered by ``point_valid``,
+``frag_port`` has the same access interface with 64-bit data. ``trace_port`` has only the line assigner
+as client and 32-bit data. It takes a request in every cycle, has no ``busy``, returns read data three
+cycles later with ``access_done`` (reads only), and keeps it until the next read. ``limit_port`` serves the linker's window requests, the line assigner's point
+requests (``point_request`` as a one-cycle pulse, ``point_column[9:0]`` for line 0 only, answered by ``point_valid``,
 ``point_lower[14:0]``, ``point_upper[14:0]``), and the register file's commands, in that priority.
 
 .. list-table:: ``limit_port`` command interface
