@@ -93,3 +93,44 @@ early: $(FLOW_DIR)/3_place.odb
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# reference model and test cases
+CASE_NAMES := $(notdir $(patsubst %/,%,$(sort $(dir $(wildcard tests/cases/*/meta.hex)))))
+
+.PHONY: model-selftest cases check-cases bench mutants check-floorplan check-floorplan-faults early-check
+
+model-selftest:
+	python3 model/clownfish_model.py --selftest
+
+cases: model-selftest
+	python3 model/generate_cases.py
+
+# the committed cases must be what the generator writes
+check-cases: model-selftest
+	rm -rf build/cases-check
+	CASES_DIR=build/cases-check python3 model/generate_cases.py >/dev/null
+	for name in $(CASE_NAMES); do diff -r -q tests/cases/$$name build/cases-check/$$name || exit 1; done
+
+# sign-off of the sources and the bench
+bench:
+	signoff run signoff/clownfish.toml --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run signoff/clownfish.toml --only mutants --out build/signoff/mutants
+
+# floorplan and scan targets on the placed design, and the check's own fault test
+check-floorplan: $(FLOW_DIR)/4_detail.odb
+	openroad -exit -no_init -db $(FLOW_DIR)/4_detail.odb scripts/check_floorplan.tcl
+
+# the check must name every fault that tests/cases/floorplan_faults.tcl plants in a copy
+FAULT_LOG := build/scan/check/floorplan_faults.log
+check-floorplan-faults: $(FLOW_DIR)/4_detail.odb
+	mkdir -p build/scan/check
+	openroad -exit -no_init -db $(FLOW_DIR)/4_detail.odb tests/cases/floorplan_faults.tcl >build/scan/check/plant.log
+	openroad -exit -no_init -db build/scan/check/floorplan_faults.odb scripts/check_floorplan.tcl >$(FAULT_LOG); test $$? -eq 1
+	grep -q 'miss: pins of u_core.u_frag1.u_macro' $(FAULT_LOG)
+	grep -q 'miss: pad u_pad_spi_miso of port spi_miso is on the east edge' $(FAULT_LOG)
+	grep -q 'miss: pad u_pad_out_data_0 of port out_data\[0\] is on the south edge' $(FAULT_LOG)
+	grep -q 'miss: pad u_pad_out_valid faces the reserved corner' $(FAULT_LOG)
+	grep -q 'miss: chain lengths differ' $(FAULT_LOG)
+	@echo "floorplan check named every planted fault"

@@ -52,8 +52,38 @@ proc read_constraints {file} {
 proc check_constrained {} {
   tee -quiet -variable log {check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks}
   puts $log
-  if {[regexp {unconstrained|no clock|not clocked} $log]} {
-    error "timing is not fully constrained"
+
+  # a forwarded clock's own port is the source of its clock, not a data endpoint
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+
+  set misses {}
+  set section ""
+  foreach line [split $log "\n"] {
+    if {[regexp -nocase {unconstrained endpoint} $line]} {
+      set section unconstrained
+      continue
+    }
+    if {[regexp -nocase {no clock|not clocked|generated clock} $line]} {
+      lappend misses $line
+      set section other
+      continue
+    }
+    if {[regexp {^\s+(\S+)} $line -> name]} {
+      if {$section eq "unconstrained" && $name in $clock_ports} {
+        continue
+      }
+      if {$section ne ""} {
+        lappend misses $name
+      }
+    }
+  }
+  if {$misses != {}} {
+    error "timing is not fully constrained: [join $misses {, }]"
   }
 }
 

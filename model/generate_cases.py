@@ -5,7 +5,7 @@ import sys
 import clownfish_model as model
 import scenes
 
-CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+CASES = os.environ.get("CASES_DIR", os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
 PAIRS_MAX = 600000
 
 ADDRESS = {"ID": 0x00, "THRESHOLD": 0x02, "LINK_WINDOW": 0x03, "MIN_POINTS": 0x04, "STATUS": 0x05,
