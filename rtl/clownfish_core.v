@@ -371,6 +371,7 @@ module clownfish_core #(
   merge_engine u_merge_engine (
     .clk(clk_g3),
     .rst_n(rst_core_n),
+    .scan_en(scan_en),
     .datapath_reset(datapath_reset),
     .request_valid(request_valid),
     .request_ready(request_ready),
@@ -434,6 +435,7 @@ module clownfish_core #(
   equiv_port u_equiv_port0 (
     .clk(clk_g3),
     .rst_n(rst_core_n),
+    .scan_en(scan_en),
     .datapath_reset(datapath_reset),
     .owner_assigner(pair_held[0]),
     .merge_find_request(merge_equiv_find_request & merge_select[0]),
@@ -470,6 +472,7 @@ module clownfish_core #(
   equiv_port u_equiv_port1 (
     .clk(clk_g3),
     .rst_n(rst_core_n),
+    .scan_en(scan_en),
     .datapath_reset(datapath_reset),
     .owner_assigner(pair_held[1]),
     .merge_find_request(merge_equiv_find_request & merge_select[1]),
@@ -508,6 +511,7 @@ module clownfish_core #(
   frag_port u_frag_port0 (
     .clk(clk_g3),
     .rst_n(rst_core_n),
+    .scan_en(scan_en),
     .datapath_reset(datapath_reset),
     .owner_assigner(pair_held[0]),
     .merge_access_request(merge_frag_access_request & merge_select[0]),
@@ -534,6 +538,7 @@ module clownfish_core #(
   frag_port u_frag_port1 (
     .clk(clk_g3),
     .rst_n(rst_core_n),
+    .scan_en(scan_en),
     .datapath_reset(datapath_reset),
     .owner_assigner(pair_held[1]),
     .merge_access_request(merge_frag_access_request & merge_select[1]),
@@ -560,6 +565,7 @@ module clownfish_core #(
   limit_port u_limit_port (
     .clk(clk_g3),
     .rst_n(rst_core_n),
+    .scan_en(scan_en),
     .window_request(window_request),
     .window_column(window_column),
     .window_valid(window_valid),
