@@ -10,4 +10,4 @@ set_case_analysis 1 [get_pins u_core.u_mbist.bist_en_reg/Q]
 source constraints/ports_func.sdc
 source constraints/derate.sdc
 
-source constraints/scan_data_off.sdc
+source constraints/scan_in_branch.sdc

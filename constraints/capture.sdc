@@ -8,4 +8,4 @@ set_case_analysis 0 [get_ports scan_en]
 source constraints/ports_test.sdc
 source constraints/derate.sdc
 
-source constraints/scan_data_off.sdc
+source constraints/scan_in_branch.sdc
