@@ -7,7 +7,7 @@ The committed stage scripts keep the check. Synthesis had run again because the 
 working tree (29,795 cells, 567,141 um2 without ABC buffers). The two stages took 4 min 20 s together on
 eight threads.
 
-.. image:: flow_02_placement.png
+.. image:: flow_04_placement.png
 
 .. list-table::
    :header-rows: 1
