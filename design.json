@@ -62,19 +62,18 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 30,
     "plusargs": [
       "+test=workload",
-      "+test=shift",
+      "+test=shift +seed=2",
       "+test=bist",
-      "+test=resets",
+      "+test=resets +seed=3",
       "+test=spi",
       "+test=tilted",
-      "+test=case2",
-      "+test=reflections",
+      "+test=case2+reflections",
       "+test=noise",
-      "+test=curved",
-      "+test=dense",
+      "+test=dense+curved",
+      "+test=lastknot",
       "+test=labels"
     ]
   },
