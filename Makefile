@@ -97,7 +97,7 @@ clean-flow:
 # reference model and test cases
 CASE_NAMES := $(notdir $(patsubst %/,%,$(sort $(dir $(wildcard tests/cases/*/meta.hex)))))
 
-.PHONY: model-selftest cases check-cases bench mutants check-floorplan check-floorplan-faults early-check
+.PHONY: ci model-selftest cases check-cases bench mutants check-floorplan check-floorplan-faults early-check
 
 model-selftest:
 	python3 model/clownfish_model.py --selftest
@@ -115,8 +115,13 @@ check-cases: model-selftest
 bench:
 	signoff run signoff/clownfish.toml --only lock,design,bench --out build/signoff/bench
 
+MUTANT_JOBS ?= 8
 mutants:
-	signoff run signoff/clownfish.toml --only mutants --out build/signoff/mutants
+	signoff run signoff/clownfish.toml --only mutants -j $(MUTANT_JOBS) --out build/signoff/mutants
+
+# the whole of CI: each step runs, and the last line counts the steps that passed and failed
+ci:
+	scripts/ci.sh
 
 # floorplan and scan targets on the placed design, and the check's own fault test
 check-floorplan: $(FLOW_DIR)/4_detail.odb
@@ -134,3 +139,174 @@ check-floorplan-faults: $(FLOW_DIR)/4_detail.odb
 	grep -q 'miss: pad u_pad_out_valid faces the reserved corner' $(FAULT_LOG)
 	grep -q 'miss: chain lengths differ' $(FAULT_LOG)
 	@echo "floorplan check named every planted fault"
+
+# physical flow, clock trees to gds
+TREE_INPUTS := flow/cts.tcl flow/reports.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/4_detail.odb
+REPAIR_INPUTS := flow/cts_repair.tcl flow/reports.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/5_1_tree.odb
+SHIFT_INPUTS := flow/cts_shift.tcl flow/reports.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/5_2_repair.odb
+ROUTE_INPUTS := flow/route.tcl flow/reports.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/5_cts.odb
+FINAL_INPUTS := flow/final.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/6_route.odb
+GDS_INPUTS := flow/gds.py $(FLOW_COMMON) $(FLOW_DIR)/final.def
+
+.PHONY: cts route final gds
+
+cts: $(FLOW_DIR)/5_cts.odb
+route: $(FLOW_DIR)/6_route.odb
+final: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/tree.inputs: $(TREE_INPUTS) FORCE
+	$(update_hash)
+$(FLOW_DIR)/repair.inputs: $(REPAIR_INPUTS) FORCE
+	$(update_hash)
+$(FLOW_DIR)/shift.inputs: $(SHIFT_INPUTS) FORCE
+	$(update_hash)
+$(FLOW_DIR)/route.inputs: $(ROUTE_INPUTS) FORCE
+	$(update_hash)
+$(FLOW_DIR)/final.inputs: $(FINAL_INPUTS) FORCE
+	$(update_hash)
+$(FLOW_DIR)/gds.inputs: $(GDS_INPUTS) FORCE
+	$(update_hash)
+
+$(FLOW_DIR)/5_1_tree.odb: $(FLOW_DIR)/tree.inputs
+	$(call run_stage,$(OPENROAD) flow/cts.tcl,cts)
+	@cat $(FLOW_DIR)/reports/5_1_tree_groups.txt
+
+$(FLOW_DIR)/5_2_repair.odb: $(FLOW_DIR)/repair.inputs
+	$(call run_stage,$(OPENROAD) flow/cts_repair.tcl,cts_repair)
+	@cat $(FLOW_DIR)/reports/5_2_repair_timing.txt
+
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/shift.inputs
+	$(call run_stage,$(OPENROAD) flow/cts_shift.tcl,cts_shift)
+	@cat $(FLOW_DIR)/reports/5_3_shift_timing.txt $(FLOW_DIR)/reports/5_cts_cells.txt
+
+$(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/route.inputs
+	$(call run_stage,$(OPENROAD) flow/route.tcl,route)
+	@cat $(FLOW_DIR)/reports/6_route_timing.txt $(FLOW_DIR)/reports/6_route_figures.txt
+
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def &: $(FLOW_DIR)/final.inputs
+	$(call run_stage,$(OPENROAD) flow/final.tcl,final)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.inputs
+	$(call run_stage,klayout -n sg13g2 -zz -r flow/gds.py,gds)
+
+# own simulations: scan shift through every chain of a netlist, and reset with four-state values on the rtl
+OWN_SIMS := build/own-sims
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT_REF)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v
+SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(foreach size,512x16 512x32 512x64,$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v)
+
+SHIFT_ODB ?= $(FLOW_DIR)/4_detail.odb
+SHIFT_DIR := $(OWN_SIMS)/shift
+SHIFT_FAULT_DIR := $(OWN_SIMS)/shift-fault
+NETLIST ?= $(SHIFT_DIR)/netlist.v
+CHAIN_REPORT ?= $(FLOW_DIR)/reports/scan_chains.rpt
+SHIFT_SEED ?= 1
+SHIFT_OPENROAD := openroad -exit -no_init -threads 1
+SHIFT_SOURCES := scripts/shift_sim/shift_tb.sv scripts/shift_sim/clock_gate_cell.sv $(OWN_SIMS)/cells.v $(SRAM_MODELS)
+
+SHIFT_VERILATOR := verilator --binary --timing -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+  --trace-saif --trace-underscore --top-module shift_tb
+
+# the build takes minutes, so it runs again only when its command or the content of its sources changes
+define shift_hash
+	@mkdir -p $(@D)
+	@{ echo "$(SHIFT_VERILATOR)"; sha256sum $(filter-out FORCE,$^); } | sha256sum >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define shift_build
+	@mkdir -p $(@D)
+	$(SHIFT_VERILATOR) --Mdir $(@D) -o shift_sim $(SHIFT_SOURCES) $(1) >$(@D)/../build.log 2>&1 \
+	  || { tail -n 20 $(@D)/../build.log; exit 1; }
+	@touch $@
+endef
+
+define shift_trace
+	SHIFT_NETLIST=$(1) SHIFT_CHAINS=$(2) SHIFT_CHAIN_REPORT=$(CHAIN_REPORT) $(SHIFT_OPENROAD) scripts/shift_sim/chains.tcl
+endef
+
+.PHONY: shift-netlist shift-chains shift-sim shift-sim-fault four-state four-state-fault
+
+shift-netlist: $(SHIFT_DIR)/netlist.v
+
+$(SHIFT_DIR)/netlist.v: $(SHIFT_ODB) scripts/shift_sim/netlist.tcl
+	SHIFT_NETLIST=$@ $(SHIFT_OPENROAD) -db $(SHIFT_ODB) scripts/shift_sim/netlist.tcl
+
+# logic of the kit's cells from their liberty, without the clock gate, whose model is the project's own
+$(OWN_SIMS)/cells.v: $(CELL_LIBERTY)
+	@mkdir -p $(@D)
+	$(YOSYS) -q -p "$(foreach lib,$(CELL_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
+
+$(SHIFT_DIR)/sim.inputs: $(NETLIST) $(SHIFT_SOURCES) FORCE
+	$(shift_hash)
+
+$(SHIFT_DIR)/obj/shift_sim: $(SHIFT_DIR)/sim.inputs
+	$(call shift_build,$(NETLIST))
+
+shift-chains: $(NETLIST)
+	@mkdir -p $(SHIFT_DIR)
+	$(call shift_trace,$(NETLIST),$(SHIFT_DIR)/chains.hex) >$(SHIFT_DIR)/chains.log 2>&1 || { grep 'shift chains' $(SHIFT_DIR)/chains.log; exit 1; }
+	grep -A 9 '^chain ' $(SHIFT_DIR)/chains.txt
+
+# chains are traced ahead of the long build, so that a broken chain stops at once
+shift-sim: shift-chains $(SHIFT_DIR)/obj/shift_sim
+	$(SHIFT_DIR)/obj/shift_sim +chains=$(SHIFT_DIR)/chains.hex +seed=$(SHIFT_SEED) +activity=$(SHIFT_DIR)/shift.saif \
+	  >$(SHIFT_DIR)/run.log 2>&1 || { grep -v '^- ' $(SHIFT_DIR)/run.log | tail -n 60; exit 1; }
+	grep -E '^(chain|FIGURE|SHIFT)' $(SHIFT_DIR)/run.log
+	grep -q '^SHIFT PASS$$' $(SHIFT_DIR)/run.log
+	SHIFT_NETLIST=$(NETLIST) SHIFT_ACTIVITY=$(SHIFT_DIR)/shift.saif $(SHIFT_OPENROAD) scripts/shift_sim/activity.tcl \
+	  >$(SHIFT_DIR)/activity.log 2>&1 || { tail -n 5 $(SHIFT_DIR)/activity.log; exit 1; }
+	grep 'shift activity' $(SHIFT_DIR)/activity.log
+
+# flop 100 of chain 2 and flop 400 of chain 5 exchange scan inputs: the trace and the simulation must both fail
+$(SHIFT_FAULT_DIR)/netlist.v: $(SHIFT_ODB) tests/cases/shift_faults.tcl scripts/shift_sim/netlist.tcl
+	@mkdir -p $(@D)
+	SHIFT_NETLIST=$@ $(SHIFT_OPENROAD) -db $(SHIFT_ODB) tests/cases/shift_faults.tcl >$(SHIFT_FAULT_DIR)/plant.log
+
+$(SHIFT_FAULT_DIR)/sim.inputs: $(SHIFT_FAULT_DIR)/netlist.v $(SHIFT_SOURCES) FORCE
+	$(shift_hash)
+
+$(SHIFT_FAULT_DIR)/obj/shift_sim: $(SHIFT_FAULT_DIR)/sim.inputs
+	$(call shift_build,$(SHIFT_FAULT_DIR)/netlist.v)
+
+shift-sim-fault: $(SHIFT_DIR)/netlist.v $(SHIFT_FAULT_DIR)/obj/shift_sim
+	$(call shift_trace,$(SHIFT_DIR)/netlist.v,$(SHIFT_FAULT_DIR)/chains.hex) >$(SHIFT_FAULT_DIR)/chains.log 2>&1
+	$(call shift_trace,$(SHIFT_FAULT_DIR)/netlist.v,$(SHIFT_FAULT_DIR)/fault_chains.hex) >$(SHIFT_FAULT_DIR)/trace.log 2>&1; test $$? -eq 1
+	grep 'shift chains: fault' $(SHIFT_FAULT_DIR)/trace.log
+	grep -q 'fault: chain 2 has [0-9]* flops in the netlist' $(SHIFT_FAULT_DIR)/trace.log
+	grep -q 'fault: chain 5 has [0-9]* flops in the netlist' $(SHIFT_FAULT_DIR)/trace.log
+	$(SHIFT_FAULT_DIR)/obj/shift_sim +chains=$(SHIFT_FAULT_DIR)/chains.hex +seed=$(SHIFT_SEED) >$(SHIFT_FAULT_DIR)/run.log 2>&1; test $$? -ne 0
+	grep -E '^chain|SHIFT FAIL' $(SHIFT_FAULT_DIR)/run.log
+	test $$(grep -c -E '^chain [25] length .* [1-9][0-9]* wrong;' $(SHIFT_FAULT_DIR)/run.log) -eq 2
+	test $$(grep -c -E '^chain [013467] length .* 0 wrong;' $(SHIFT_FAULT_DIR)/run.log) -eq 6
+	@echo "shift simulation failed on the two chains whose links were exchanged, and only on them"
+
+FOUR_STATE_DIR := $(OWN_SIMS)/four-state
+FOUR_STATE_FAULT_DIR := $(OWN_SIMS)/four-state-fault
+ICARUS := iverilog -g2012 -gsupported-assertions -DFUNCTIONAL -s four_state_tb
+
+four-state:
+	@mkdir -p $(FOUR_STATE_DIR)
+	$(ICARUS) -o $(FOUR_STATE_DIR)/four_state.vvp scripts/four_state/four_state_tb.sv $(RTL_FILES) $(CELL_MODELS) $(SRAM_MODELS) \
+	  >$(FOUR_STATE_DIR)/build.log 2>&1 || { grep -v 'ifnone with an edge' $(FOUR_STATE_DIR)/build.log | tail -n 20; exit 1; }
+	vvp -n $(FOUR_STATE_DIR)/four_state.vvp >$(FOUR_STATE_DIR)/run.log 2>&1 || { tail -n 30 $(FOUR_STATE_DIR)/run.log; exit 1; }
+	grep -E '^(four-state|FIGURE|FOUR-STATE)' $(FOUR_STATE_DIR)/run.log
+	grep -q '^FOUR-STATE PASS$$' $(FOUR_STATE_DIR)/run.log
+
+# a copy of the output formatter whose out_data register has lost its reset must fail
+four-state-fault:
+	rm -rf $(FOUR_STATE_FAULT_DIR)
+	mkdir -p $(FOUR_STATE_FAULT_DIR)/rtl
+	cp $(RTL_FILES) $(FOUR_STATE_FAULT_DIR)/rtl/
+	sed -i "/^      out_data <= 8'd0;$$/d" $(FOUR_STATE_FAULT_DIR)/rtl/out_formatter.v
+	test $$(diff rtl/out_formatter.v $(FOUR_STATE_FAULT_DIR)/rtl/out_formatter.v | grep -c '^<') -eq 1
+	$(ICARUS) -o $(FOUR_STATE_FAULT_DIR)/four_state.vvp scripts/four_state/four_state_tb.sv $(addprefix $(FOUR_STATE_FAULT_DIR)/,$(RTL_FILES)) \
+	  $(CELL_MODELS) $(SRAM_MODELS) >$(FOUR_STATE_FAULT_DIR)/build.log 2>&1
+	vvp -n $(FOUR_STATE_FAULT_DIR)/four_state.vvp >$(FOUR_STATE_FAULT_DIR)/run.log 2>&1; test $$? -ne 0
+	grep -m 3 'FOUR-STATE ERROR' $(FOUR_STATE_FAULT_DIR)/run.log
+	grep -q 'out_data xxxxxxxx' $(FOUR_STATE_FAULT_DIR)/run.log
+	grep -q 'FOUR-STATE FAIL' $(FOUR_STATE_FAULT_DIR)/run.log
+	@echo "four-state simulation failed on the register without reset"

@@ -258,3 +258,295 @@ Model self-check
      - the later piece left out, and the lowest source state chosen
    * - three columns of single-pixel runs
      - labels given only when the next column links, and the map record that follows
+
+Testbench
+---------
+
+The testbench (``tb/clownfish_tb.sv``) is written from :doc:`specification` and :doc:`interface` and sees the
+chip only at its ports, with the design instantiated once as ``dut``. Verilator builds it with ``--binary
+--timing``. A run is selected with ``+test=NAME``, and ``+seed=N`` (1 by default) sets the clock phases, the
+start times of SPI transactions and the random data. Each run ends with ``BENCH PASS``, or with ``BENCH FAIL``
+and the number of errors, of which the first 40 are printed with their simulated time. A watchdog ends a run
+whose simulated time exceeds a limit set from its case's frames, and every wait for the chip has its own
+time-out, so a hung chip fails instead of stopping the run.
+
+``core_clk`` runs at the period given by ``+period_ns`` (8.6956 ns by default), ``pix_clk`` at 10 ns and
+``spi_sclk`` at 40 ns. The core and pixel clocks start at phases drawn from the seed, and each SPI transaction
+starts after a random delay of up to 8 ns, so the three clocks have no fixed relation. ``spi_sclk`` toggles
+only during a transaction and is low otherwise.
+
+Stimulus and checks
+~~~~~~~~~~~~~~~~~~~
+
+The pixel source plays ``frames.hex`` and ``pixels.hex``. A frame raises ``pix_fval``, and each line is
+preceded by the frame's line blanking with ``pix_lval`` low and then carries 512 pixel pairs with ``pix_lval``
+high. The blanking is repeated after the last line, and ``pix_fval`` then falls. Inputs change at the falling
+edge of ``pix_clk``, half a period before the rising edge that samples them, which adds no time step of its
+own to the simulation. While ``pix_lval`` is low, ``pix_data`` carries random values, which the chip must
+ignore. Between frames the bench keeps the gap of ``frames.hex``. For the gap code 0xFF it first waits for the
+frame records of every frame played so far, reads ``STATUS`` until ``ASSIGNER_BUSY`` is low, waits for the map
+records of those frames and then waits 64 pixel clocks. The extra waits for records make the poll independent
+of when the line assigner takes a frame.
+
+The SPI master works in mode 0 and samples ``spi_miso`` at each rising edge of ``spi_sclk``. It keeps
+``spi_cs_n`` high for 80 ns between transactions, the minimum of the interface. It reports an error when
+``spi_miso`` is high while no read data is due: before the turnaround bit of a read, during a write and while
+``spi_cs_n`` is high. Depth limits are loaded as :doc:`interface` describes, and the registers of
+``registers.hex`` are read after a write to ``SNAPSHOT`` once the case's last record has arrived.
+
+The output receiver samples ``out_valid`` and ``out_data`` at each rising edge of ``out_clk``. It splits the
+bytes into records by their type byte and length byte, and compares column and frame records with
+``records.hex`` and map records with ``maps.hex``, each stream in order. It also reports an unknown record
+type, ``out_valid`` low inside a record, a byte beyond the expected streams, a stream that stops inside a
+record, ``out_valid`` or ``out_data`` changing anywhere but at the fall of ``out_clk``, and an ``out_clk``
+whose edges are not exactly one core period apart from eight core cycles after ``rst_n`` is released. While
+``rst_n`` is held low, ``out_clk``, ``out_valid``, ``out_data`` and ``spi_miso`` are checked to be low.
+
+Runs
+~~~~
+
+The bench has eleven runs. A run that names several cases plays them one after the other, each from ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Plusargs
+     - What the run does beyond playing its case
+   * - ``+test=workload``
+     - Prints ``FIGURE column_cycles`` with ``COLUMN_CYCLES_MAX`` read after the run, and fails when it is
+       above 512 or reads 0. The lines ``FIGURE workload_start_ns`` and ``FIGURE workload_end_ns`` mark the
+       traffic, for the power window.
+   * - ``+test=shift +seed=2``
+     - With ``test_mode`` high, shifts 2,048 cycles at 20 ns with random data on ``pix_data[7:0]``, takes one
+       capture cycle and shifts 2,048 more. ``scan_en`` changes only while ``core_clk`` is held low for 20 ns
+       before and after the change. ``out_valid`` and ``spi_miso`` must stay low, also during 40 capture
+       cycles that follow a pulse of ``rst_n``, with ``spi_cs_n`` low and a read of ``ID`` on ``spi_mosi``.
+       ``out_data`` and ``out_clk`` are not checked, because the scan chains exist only in the netlist. Test
+       mode is then left, ``rst_n`` applied, and the ``shift`` case played.
+   * - ``+test=bist``
+     - A ``BIST_START`` during frame 0 must set ``BIST_REFUSED`` and leave the frame's output intact. Under
+       the core-datapath soft reset, BIST must run, and a limit command issued during it must set
+       ``LIMIT_ERROR`` and still advance ``LIMIT_ADDR``. ``CONTROL`` is cleared while BIST runs, and the pixel
+       FIFO must stay in reset until BIST ends. Then ``BIST_PASS`` and ``LIMITS_INVALID`` must be set,
+       ``BIST_FAIL`` must read 0 and limit word 0 must read 0, with ``LIMITS_INVALID`` still set after that
+       read. The limits are reloaded under the soft reset, which must clear ``LIMITS_INVALID``, and a write of
+       all ones to ``STATUS_CLEAR`` must clear the sticky bits and leave ``BIST_PASS`` and
+       ``PIXEL_RESET_ACTIVE``. Frame 1 starts right after the release.
+   * - ``+test=resets +seed=3``
+     - Cuts frames 1, 3 and 5 as described in `Frames cut by a reset`_, and checks each access that follows a
+       reset, as described below.
+   * - ``+test=spi``
+     - Checks the first transfer after ``rst_n``, every reset value, the writable fields of each read and
+       write register, ``CONTROL`` against ``PIXEL_RESET_ACTIVE``, writes ignored by read-only and unlisted
+       addresses, a write ended at edge 22 (discarded), transfers with extra edges, two rounds of six
+       back-to-back writes at the minimum ``spi_cs_n`` high time, and 18 depth-limit words written and read
+       back at addresses 0, 250 and 506 with ``LIMIT_ADDR`` counting and wrapping to 0 after 511. After a
+       second ``rst_n`` and the reset values again, the ``spi`` case is played. ``COUNTER_CLEAR`` must then
+       leave the snapshot registers unchanged until the next ``SNAPSHOT``, after which the counters and
+       ``COLUMN_CYCLES_MAX`` read 0 and ``LABELS_LAST`` keeps its value.
+   * - ``+test=tilted``
+     - The case alone.
+   * - ``+test=case2+reflections``
+     - Both cases.
+   * - ``+test=noise``
+     - The case alone.
+   * - ``+test=dense+curved``
+     - Both cases.
+   * - ``+test=lastknot``
+     - The case alone, 1,024 columns.
+   * - ``+test=labels``
+     - The case alone, including the skipped frame.
+
+The ``resets`` run first plays six columns of frame 0 without comparing the output, and asserts ``rst_n``
+three bytes after the first byte 0x02 that follows the frame, so that the reset meets the line assigner and
+the output formatter at work. The case then starts from that reset. ``rst_n`` falls at pixel pair 256 of line
+8 of frame 1. While it is low, a write to ``THRESHOLD`` and a read of ``ID`` are sent, and the read must
+return 0. ``rst_n`` is released about 2.2 us later, still in line 8, and ``spi_cs_n`` falls at the same moment
+for a write to ``LINK_WINDOW``. That write must read back, the write to ``THRESHOLD`` must have had no effect,
+and the chip must ignore the rest of frame 1, which is played while the configuration and limits are written
+again. The soft resets are written to ``CONTROL`` so that the write completes at about pixel pair 256 of line
+8, and ``STATUS`` must then show ``PIXEL_RESET_ACTIVE``. While the core-datapath soft reset is held,
+``out_valid`` must stay low and ``out_clk`` must keep running. Each soft reset is released after the gap
+before the next frame, and that frame's ``pix_fval`` rises at the first pixel clock after a ``STATUS`` read
+shows ``PIXEL_RESET_ACTIVE`` low. This is the earliest moment that the host can observe, because the interface
+states no latency for the release.
+
+Some outcomes are not provoked. ``SPI_WRITE_LOST`` cannot be reached within the SPI protocol, because a write
+takes 24 SPI clocks and the core takes it within five core cycles. No case overruns a column, so
+``COLUMNS_LOST`` is only checked to stay 0. A limit command that waits behind the datapath's window reads
+cannot be held long enough for an SPI write to meet it, so the writes ignored under ``LIMIT_BUSY`` are not
+exercised.
+
+Own simulations
+---------------
+
+Two simulations of the project's own cover what the sign-off command does not check. The scan shift
+simulation runs every chain of a placed or routed netlist, and the four-state simulation resets the RTL
+from unknown register values. Each has a fault test, which must fail, and every target fails when a step
+cannot run.
+
+.. code-block:: sh
+
+   make shift-sim                                   # netlist of build/flow/4_detail.odb
+   make shift-sim SHIFT_ODB=build/flow/final.odb    # the routed database
+   make shift-sim NETLIST=FILE.v                    # a netlist written elsewhere
+   make shift-sim-fault
+   make four-state
+   make four-state-fault
+
+Scan shift simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/shift_sim/netlist.tcl`` writes the Verilog netlist of the database (``SHIFT_ODB``) to
+``build/own-sims/shift/netlist.v``. Bond pads, corner cells and I/O fillers are left out because they
+have no logic, and supply pins are not written. ``scripts/shift_sim/chains.tcl`` reads the netlist back
+and follows each chain from pin ``A1`` of ``u_core.u_scan_out_<k>.u_mux`` through the ``SCD`` pins and
+any buffers or delay cells to pad ``u_pad_pix_data_<k>``. It fails when a chain reaches another pad or
+any other cell, when a flip-flop is reached twice or by no chain, and when a length differs from the
+flow's chain report (``CHAIN_REPORT``, which may be set empty for a netlist without one). It writes each
+chain's length and polarity for the testbench.
+
+Verilator builds ``scripts/shift_sim/shift_tb.sv`` with the netlist. The cell models are written by Yosys
+from the kit's Liberty (``read_liberty``), which gives the integrated clock gate no model, so
+``scripts/shift_sim/clock_gate_cell.sv`` models ``sg13g2_slgcp_1`` as a latch that is open while ``CLK``
+is low, followed by an AND gate. The SRAMs use the kit's functional models. None of these models has a
+delay, so all four shift groups are clocked in the same time step and the simulation does not measure the
+stagger. The stagger and group skew are measured on the routed database by a timing script.
+
+The testbench follows the test protocol of :doc:`interface`. ``test_mode`` is high throughout and
+``rst_n`` is low for the first 100 ns. ``scan_en`` changes only after ``core_clk`` has been low for 20 ns,
+and the next rising edge follows at least 20 ns later. The scan clock period is 20 ns. Scan inputs change
+at each falling edge, and ``out_data`` is sampled 1 ns before each rising edge. Each chain gets its own
+random bits (``SHIFT_SEED``, 1 by default).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Step
+     - Stimulus
+     - Check
+   * - load
+     - 3,000 shift edges
+     - From edge L of chain k on, ``out_data[k]`` carries the bit applied exactly L edges earlier, where L
+       is the chain's length from the netlist
+   * - capture
+     - one edge with ``scan_en`` low
+     -
+   * - unload
+     - 2,000 shift edges with new bits
+     - The first L bits are the captured response. It must differ from the loaded pattern shifted by one
+       more edge and from the loaded pattern left in place, so that a capture that still shifts or does not
+       clock is caught. From edge L on, the same check as in the load
+   * - throughout
+     -
+     - ``out_valid`` and ``spi_miso`` low
+
+The activity of the whole run is written as SAIF to ``build/own-sims/shift/shift.saif`` for the IR drop
+check in ``shift`` mode, with the scope ``shift_tb/dut``. The run lasts 100.24 us, of which 100.0 us are
+the 5,000 shift edges. ``scripts/shift_sim/activity.tcl`` annotates it onto the netlist in OpenSTA and
+fails when fewer than 95% of the pins receive activity. Verilator leaves out of its traces every signal
+and instance whose name starts with an underscore, which is most of a synthesized netlist, so the build
+uses ``--trace-underscore``. Without it only 54,247 of 128,834 pins were annotated.
+
+``tests/cases/shift_faults.tcl`` makes flip-flop 100 of chain 2 and flip-flop 400 of chain 5 exchange
+their scan inputs in the database and writes the netlist to ``build/own-sims/shift-fault/``.
+``make shift-sim-fault`` requires that the chain trace fails and names chains 2 and 5, and that the
+simulation, given the lengths of the intact netlist, fails on chains 2 and 5 and passes on the other six.
+
+.. list-table:: Results on the database of detailed placement (33,315 standard cells, 7,493 scan flip-flops)
+   :header-rows: 1
+
+   * - Run
+     - Chain lengths
+     - Bits checked a chain
+     - Wrong bits
+     - Captured bits changed
+     - Result
+   * - ``shift-sim``
+     - 937 (chains 0 to 4), 936 (chains 5 to 7)
+     - 3,126 or 3,128
+     - 0
+     - 3,659 against one more shift, 1,052 against no clock
+     - pass
+   * - ``shift-sim-fault``, trace
+     - 1,237 (chain 2) and 636 (chain 5) against 937 and 936 in the chain report
+     -
+     -
+     -
+     - fails as required
+   * - ``shift-sim-fault``, simulation
+     - lengths of the intact netlist
+     - 3,126 or 3,128
+     - 1,570 (chain 2), 1,608 (chain 5), 0 on the other chains
+     -
+     - fails as required
+
+Writing the netlist takes 2 s and the chain trace 4 s. The Verilator build took 6 to 11 minutes on two
+jobs of a shared machine and runs again only when its command or the content of its sources changes. The
+run takes about 60 s with the activity trace, and the annotation check 3 s.
+
+Four-state simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+Icarus Verilog (``-g2012``) runs ``scripts/four_state/four_state_tb.sv`` on the RTL of ``clownfish`` with
+the kit's Verilog models of the standard cells and pads and its functional SRAM models. No register is
+initialized, so every register starts at X. Icarus does not support concurrent assertions, so
+``-gsupported-assertions`` leaves out the assertion in the SRAM wrappers, which the testbench runs under
+Verilator. ``core_clk`` (8.6956 ns), ``pix_clk`` (10 ns) and ``spi_sclk`` (40 ns) run throughout at
+unrelated phases. ``test_mode``, ``scan_en``, ``pix_fval``, ``pix_lval``, ``pix_data`` and ``spi_mosi``
+are held low and ``spi_cs_n`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time
+     - Event
+     - Check
+   * - 0 to 20 ns
+     - ``rst_n`` high, registers unknown
+     - ``out_clk`` is X at 19 ns, which shows that the registers started unknown
+   * - 20 ns
+     - ``rst_n`` falls
+     -
+   * - 21 ns until release
+     - ``rst_n`` held low for 32 core cycles
+     - ``out_clk``, ``out_valid``, ``out_data[7:0]`` and ``spi_miso`` are 0
+   * - 295.5 ns
+     - ``rst_n`` rises, 2.9 ns after a rising edge of ``core_clk``
+     -
+   * - 400 core cycles after release
+     - idle inputs
+     - The same outputs are 0 or 1, never X or Z. ``spi_miso`` is 0. ``out_clk`` changes at least 392
+       times
+
+The outputs are checked at every change of any of them, at both edges of ``core_clk`` and at each rising
+edge of ``pix_clk`` and ``spi_sclk``, because an output that stays unknown never changes.
+
+``make four-state-fault`` copies the RTL to ``build/own-sims/four-state-fault/rtl/`` and removes the reset
+of the ``out_data`` register from the copy of ``out_formatter.v``. The register then stays unknown, because
+no byte is sent while the inputs are idle. The target requires that exactly one line was removed and that
+the simulation fails with ``out_data`` unknown.
+
+.. list-table:: Results
+   :header-rows: 1
+
+   * - Run
+     - Samples
+     - Failing samples
+     - ``out_clk`` changes after release
+     - Result
+   * - ``four-state``
+     - 1,732
+     - 0
+     - 398
+     - pass
+   * - ``four-state-fault``
+     - 1,732
+     - 1,732, the first at 21.0 ns
+     - 398
+     - fails as required
+
+Each run, with its compilation, takes 1 to 2 s. The four-state simulation covers only the idle chip after
+``rst_n``. The soft resets and resets in mid-traffic are covered by the testbench.

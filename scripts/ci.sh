@@ -1,0 +1,29 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+passed=0
+failed=0
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  if "$@"; then
+    echo "=== $name: pass"
+    passed=$((passed + 1))
+  else
+    echo "=== $name: FAIL"
+    failed=$((failed + 1))
+  fi
+}
+
+step model-selftest make model-selftest
+step check-cases make check-cases
+step bench make bench
+step mutants make mutants
+step flow make place
+step early make early
+step check-floorplan make check-floorplan
+step check-floorplan-faults make check-floorplan-faults
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
