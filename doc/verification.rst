@@ -41,9 +41,9 @@ Each case folder holds plain hexadecimal text, one value per line, for ``$readme
      - Lines
      - Content
    * - ``meta.hex``
-     - 8
+     - 9
      - frames F, pixel pairs P, record bytes R, map bytes M, register writes C, limit words L, register
-       checks K, seed
+       checks K, seed, first limit word A
    * - ``frames.hex``
      - F
      - bits 15:0 columns, bits 23:16 line blanking in pixel clocks, bits 31:24 gap after the frame in units
@@ -56,8 +56,8 @@ Each case folder holds plain hexadecimal text, one value per line, for ``$readme
      - register address in bits 23:16 and data in bits 15:0, written in order after reset
    * - ``limits.hex``
      - 512
-     - depth-limit words, upper bound in bits 30:16 and lower bound in bits 14:0, of which words 0 to L-1
-       are loaded
+     - depth-limit words by address, upper bound in bits 30:16 and lower bound in bits 14:0, of which words
+       A to A+L-1 are loaded, starting with ``LIMIT_ADDR`` = A
    * - ``records.hex``
      - R
      - expected bytes of the column and frame records, in order
@@ -74,7 +74,9 @@ A gap code of 0xFF means that the next frame starts only after ``STATUS`` has be
 the frame of the ``labels`` case that must be skipped, and before every frame after the first in the
 ``resets`` and ``bist`` cases. The second frame of a case takes the table pair that no earlier frame has
 used, so it needs no wait. Only the knots that a case's columns use are loaded, which are
-knots 0 to ``(columns - 1) / 16 + 1``.
+knots 0 to ``(columns - 1) / 16 + 1``. The ``lastknot`` case has points only from column 992 on and loads
+knots 62 and 63 alone (A = 496, L = 16). The model refuses a window of a knot that is not loaded, so no
+expected byte depends on the words left out.
 
 Every case checks the registers in the table below after its last record has been received.
 
@@ -319,18 +321,24 @@ The bench has eleven runs. A run that names several cases plays them one after t
        traffic, for the power window.
    * - ``+test=shift +seed=2``
      - With ``test_mode`` high, shifts 2,048 cycles at 20 ns with random data on ``pix_data[7:0]``, takes one
-       capture cycle and shifts 2,048 more. ``scan_en`` changes only while ``core_clk`` is held low for 20 ns
-       before and after the change. ``out_valid`` and ``spi_miso`` must stay low, also during 40 capture
-       cycles that follow a pulse of ``rst_n``, with ``spi_cs_n`` low and a read of ``ID`` on ``spi_mosi``.
-       ``out_data`` and ``out_clk`` are not checked, because the scan chains exist only in the netlist. Test
-       mode is then left, ``rst_n`` applied, and the ``shift`` case played.
+       capture cycle and shifts 2,048 more. It then shifts 4,608 cycles of zeros while ``pix_fval``,
+       ``pix_lval`` and ``pix_data[15:8]``, which test mode leaves unused, carry a frame of eight lines with
+       every odd pixel at 255. ``out_data`` must read 0 from cycle 1,536 on, when zeros fill every chain of
+       the netlist, so no functional byte may reach it. ``scan_en`` changes only while ``core_clk`` is held
+       low for 20 ns before and after the change. ``out_valid`` and ``spi_miso`` must stay low, also during
+       40 capture cycles that follow a pulse of ``rst_n``, with ``spi_cs_n`` low and a read of ``ID`` on
+       ``spi_mosi``. ``out_data`` is not checked during the random shifts, and ``out_clk`` not at all,
+       because the scan chains exist only in the netlist. Test mode is then left, ``rst_n`` applied, and the
+       ``shift`` case played.
    * - ``+test=bist``
      - A ``BIST_START`` during frame 0 must set ``BIST_REFUSED`` and leave the frame's output intact. Under
        the core-datapath soft reset, BIST must run, and a limit command issued during it must set
        ``LIMIT_ERROR`` and still advance ``LIMIT_ADDR``. ``CONTROL`` is cleared while BIST runs, and the pixel
        FIFO must stay in reset until BIST ends. Then ``BIST_PASS`` and ``LIMITS_INVALID`` must be set,
        ``BIST_FAIL`` must read 0 and limit word 0 must read 0, with ``LIMITS_INVALID`` still set after that
-       read. The limits are reloaded under the soft reset, which must clear ``LIMITS_INVALID``, and a write of
+       read. A second BIST follows under the soft reset, and a limit command refused during it must leave
+       ``LIMITS_INVALID`` set. The limits are reloaded under the soft reset, which must clear
+       ``LIMITS_INVALID``, and a write of
        all ones to ``STATUS_CLEAR`` must clear the sticky bits and leave ``BIST_PASS`` and
        ``PIXEL_RESET_ACTIVE``. Frame 1 starts right after the release.
    * - ``+test=resets +seed=3``

@@ -39,7 +39,8 @@ def build(scene):
         frames.append(model.Frame(columns, scene_frame.blanking, scene_frame.gap, scene_frame.cut,
                                   scene_frame.wait_idle, scene_frame.reset_before))
 
-    limits = scene.limits + [None] * (model.KNOTS * model.LINES - len(scene.limits))
+    limits = [None] * scene.first_limit + scene.limits
+    limits += [None] * (model.KNOTS * model.LINES - len(limits))
     config = model.Config(scene.threshold, scene.link_window, scene.min_points, limits)
     chip = model.run(config, frames)
     return frames, pixels, config, chip
@@ -149,7 +150,7 @@ def main():
         limit_words = [word if word is not None else 0 for word in config.limits]
         register_words = registers(scene, config, chip)
         meta = [len(frames), len(pixels), len(chip.records), len(chip.maps), len(config_words),
-                len(scene.limits), len(register_words), scene.seed]
+                len(scene.limits), len(register_words), scene.seed, scene.first_limit]
         write(folder, "meta.hex", meta, 8)
         write(folder, "frames.hex", frame_words, 8)
         write(folder, "pixels.hex", pixels, 4)

@@ -69,12 +69,14 @@ class SceneFrame:
 
 
 class Scene:
+    # limits holds the words loaded from address first_limit on
     def __init__(self, name, seed, frames, limits, threshold=THRESHOLD, link_window=0x40,
-                 min_points=8, noise=NOISE):
+                 min_points=8, noise=NOISE, first_limit=0):
         self.name = name
         self.seed = seed
         self.frames = frames
         self.limits = limits
+        self.first_limit = first_limit
         self.threshold = threshold
         self.link_window = link_window
         self.min_points = min_points
@@ -288,21 +290,23 @@ def lastknot():
     def present(l, c):
         return c >= start and l in (0, 3, 7)
 
+    # only knots 62 and 63 are loaded, because no point lies in an earlier knot
+    first_knot = 62
     limits = []
-    for knot in range(KNOTS):
+    for knot in range(first_knot, KNOTS):
         for l in range(LINES):
             lower, upper = PIXEL * (20 + 120 * l), PIXEL * (60 + 120 * l)
-            if l == 0 and knot >= 62:
+            if l == 0:
                 lower, upper = (40, 200) if knot == 62 else (8, 200)
-            if l == 3 and knot >= 62:
+            if l == 3:
                 centre = middle(16 * knot)
                 lower, upper = centre - 3 * PIXEL, centre + 3 * PIXEL
-            if l == 7 and knot >= 62:
+            if l == 7:
                 lower, upper = 32400, (32600 if knot == 62 else 32760)
             limits.append(make_limit_word(lower, upper))
     spots = lines_of(columns, position, present, half=2)
     frame = SceneFrame(spots)
-    return Scene("lastknot", 8, [frame], limits)
+    return Scene("lastknot", 8, [frame], limits, first_limit=LINES * first_knot)
 
 
 # all 512 labels, then a held pair

@@ -135,7 +135,7 @@ module clownfish_tb;
   end
 
   // case data
-  logic [31:0] meta [0:7];
+  logic [31:0] meta [0:8];
   logic [31:0] frame_words [0:FRAMES_MAX-1];
   logic [15:0] pixels [0:PAIRS_MAX-1];
   logic [23:0] config_words [0:CONFIG_MAX-1];
@@ -150,6 +150,7 @@ module clownfish_tb;
   int record_bytes;
   int map_bytes;
   int config_count;
+  int limit_first;
   int limit_count;
   int check_count;
 
@@ -530,8 +531,10 @@ module clownfish_tb;
     config_count = meta[4];
     limit_count = meta[5];
     check_count = meta[6];
+    limit_first = meta[8];
     if (frame_count < 1 || frame_count > FRAMES_MAX || pair_count > PAIRS_MAX || record_bytes > BYTES_MAX ||
-        map_bytes > BYTES_MAX || config_count > CONFIG_MAX || check_count > CHECKS_MAX || limit_count > 512) begin
+        map_bytes > BYTES_MAX || config_count > CONFIG_MAX || check_count > CHECKS_MAX ||
+        limit_first + limit_count > 512) begin
       fail($sformatf("case %s is larger than the bench allows", name));
       bench_end();
     end
@@ -604,8 +607,8 @@ module clownfish_tb;
   endtask
 
   task automatic load_limits();
-    spi_write(LIMIT_ADDR, 16'h0000);
-    for (int index = 0; index < limit_count; index++) begin
+    spi_write(LIMIT_ADDR, limit_first[15:0]);
+    for (int index = limit_first; index < limit_first + limit_count; index++) begin
       spi_write(LIMIT_LOWER, {1'b0, limit_words[index][14:0]});
       spi_write(LIMIT_UPPER, {1'b0, limit_words[index][30:16]});
       spi_write(LIMIT_COMMAND, 16'h0001);
@@ -959,6 +962,20 @@ module clownfish_tb;
     spi_expect(LIMIT_READ_UPPER, 16'h0000, 16'hFFFF, "limit word 0 after BIST");
     spi_expect(STATUS, 16'h0001, 16'h0001, "LIMITS_INVALID after a limit read");
 
+    // a limit command refused during a second BIST writes nothing, so LIMITS_INVALID stays set
+    spi_write(CONTROL, 16'h0002);
+    spi_write(STATUS_CLEAR, 16'h0014);
+    spi_write(BIST_START, 16'h0001);
+    spi_write(LIMIT_COMMAND, 16'h0001);
+    spi_read(STATUS, value);
+    if (value[BIST_BUSY] !== 1'b1 || value[LIMIT_ERROR] !== 1'b1 || value[LIMITS_INVALID] !== 1'b1 ||
+        value[BIST_DONE] !== 1'b0)
+      fail($sformatf("limit command during the second BIST: STATUS %04x", value));
+    status_wait(BIST_DONE, 1'b1, 3000, "second BIST end");
+    spi_read(STATUS, value);
+    if (value[BIST_PASS] !== 1'b1 || value[LIMITS_INVALID] !== 1'b1)
+      fail($sformatf("after the second BIST: STATUS %04x", value));
+
     // limits reloaded under the soft reset, then a frame right after its release
     spi_write(CONTROL, 16'h0002);
     load_limits();
@@ -1115,6 +1132,34 @@ module clownfish_tb;
     end
   endtask
 
+  // zeros on the scan inputs, and on the pins that test mode leaves unused a frame with every odd pixel lit,
+  // which must not reach out_data once the zeros fill every chain
+  task automatic scan_flush(input int cycles, input int filled, input int lines);
+    int position;
+    int line;
+    int offset;
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      core_scan_clock = 1'b1;
+      #2;
+      position = cycle - 8;
+      line = position / (PAIRS_PER_LINE + 2);
+      offset = position % (PAIRS_PER_LINE + 2);
+      pix_fval = position >= 0 && position < lines * (PAIRS_PER_LINE + 2) + 2;
+      pix_lval = position >= 0 && line < lines && offset >= 2;
+      pix_data = pix_lval ? 16'hFF00 : 16'h0000;
+      #(SCAN_PERIOD / 2.0 - 2.0);
+      core_scan_clock = 1'b0;
+      if (out_valid !== 1'b0 || spi_miso !== 1'b0)
+        fail($sformatf("out_valid %b, spi_miso %b in test mode", out_valid, spi_miso));
+      if (cycle >= filled && out_data !== 8'h00)
+        fail($sformatf("out_data %02x after %0d shift cycles of zeros", out_data, cycle));
+      #(SCAN_PERIOD / 2.0);
+    end
+    pix_fval = 1'b0;
+    pix_lval = 1'b0;
+    pix_data = 16'h0000;
+  endtask
+
   task automatic scan_enable_change(input logic level);
     // core_clk is held low for a whole scan period on each side of the change
     scan_low(SCAN_PERIOD);
@@ -1146,6 +1191,11 @@ module clownfish_tb;
       scan_cycles(1, 1'b0);
     end
     note($sformatf("shifted %0d cycles of random scan data in two passes", 2 * cycles));
+
+    scan_enable_change(1'b1);
+    scan_flush(4608, 1536, 8);
+    scan_enable_change(1'b0);
+    note("out_data stayed 0 once zeros filled the chains");
 
     // a read of ID in capture must leave spi_miso low
     rst_n = 1'b0;
