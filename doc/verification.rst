@@ -558,3 +558,48 @@ the simulation fails with ``out_data`` unknown.
 
 Each run, with its compilation, takes 1 to 2 s. The four-state simulation covers only the idle chip after
 ``rst_n``. The soft resets and resets in mid-traffic are covered by the testbench.
+
+Mutants
+-------
+
+``make mutants`` at commit 4c2aea8 caught 20 of the 30 mutants of the whole-design draw (66.7%, against a
+bar of 85%) and 16 of the 20 in control logic (80%, against 70%). The draw and the design are left as they
+are. The survivors of the whole-design draw, and what each changes, are listed below. They stand as open
+in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no port shows it in this bench
+   * - 0
+     - ``frag_port`` read done one cycle early
+     - in a zero-delay simulation the read register still takes the new memory output on that edge, so
+       only ``COLUMN_CYCLES_MAX`` could differ, and its exact value is not specified
+   * - 2
+     - ``limit_port`` difference valid held high
+     - the window registers are recomputed from the same data in idle cycles
+   * - 15
+     - ``equiv_port`` state without reset
+     - after ``rst_n`` the port finishes a find that nobody asked for, and the merge engine ignores it
+   * - 16
+     - ``pix_if`` writing flag without reset
+     - pixel words written after ``rst_n`` carry no frame start, and the peak finder drops them
+   * - 17
+     - ``group_relay`` first stage without reset
+     - the stale acknowledge lasts one cycle while both ends are idle
+   * - 19
+     - equivalence-table read enable during BIST writes
+     - the BIST compare register samples only the cycle after each read
+   * - 21, 23
+     - stagger select and delay line
+     - they change only clock delays in test mode, which a zero-delay simulation does not show
+   * - 28
+     - ``limit_port`` command kind compare
+     - a command never enters the interpolation stage, so the changed condition is never reached
+   * - 29
+     - ``line_assigner`` sort slot compare
+     - one extra read outside the used range, whose data is ignored
+
+Each of these was analysed from the RTL and is a weakness of the bench, not a proof of equivalence.

@@ -32,7 +32,7 @@ routing, GDS and the full sign-off run are still open (see below and `signoff/pe
 | Scan chains | eight, equal length | 936 to 937 flip-flops (0.11%), order G3, G2, G1, G0 | flow_04, 6b7415b |
 | Floorplan and scan targets | own check | pass, and the check names all five planted faults | flow_04, 6b7415b |
 | Constraints (`signoff --early`) | every mode and corner | lock, constrained (33 of 33), exceptions, sdc (40 of 40) pass | flow_04, 6b7415b |
-| Mutants | 85% of 30, 70% of 20 in control | 18 of 30 caught (60%), control draw passed | make mutants, 9c496c8 |
+| Mutants | 85% of 30, 70% of 20 in control | 20 of 30 caught (66.7%); control 16 of 20 (80%) | make mutants, 4c2aea8 |
 | Coverage on RTL | 90% of lines and branches | 97.97% of lines, 96.84% of branches | signoff --only coverage, 9c496c8 |
 | Static IR drop | 1.6% at measured power | not run | |
 | Shift stagger and group skew | 1.0 ns per step, 0.6 ns within a group, fast corner | not yet measured on a routed database | |
