@@ -145,7 +145,7 @@ TREE_INPUTS := flow/cts.tcl flow/reports.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) $
 REPAIR_INPUTS := flow/cts_repair.tcl flow/reports.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/5_1_tree.odb
 SHIFT_INPUTS := flow/cts_shift.tcl flow/reports.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/5_2_repair.odb
 ROUTE_INPUTS := flow/route.tcl flow/reports.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/5_cts.odb
-FINAL_INPUTS := flow/final.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/6_route.odb
+FINAL_INPUTS := flow/final.tcl flow/reports.tcl flow/layout_image.py $(OPENROAD_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/6_route.odb
 GDS_INPUTS := flow/gds.py $(FLOW_COMMON) $(FLOW_DIR)/final.def
 
 .PHONY: cts route final gds
@@ -186,6 +186,7 @@ $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/route.inputs
 
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def &: $(FLOW_DIR)/final.inputs
 	$(call run_stage,$(OPENROAD) flow/final.tcl,final)
+	@cat $(FLOW_DIR)/reports/final_timing.txt $(FLOW_DIR)/reports/final_cells.txt
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.inputs
 	$(call run_stage,klayout -n sg13g2 -zz -r flow/gds.py,gds)

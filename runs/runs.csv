@@ -7,3 +7,10 @@ flow_02,3402602,place,-9.637,-107.627,-0.701,0.10,,704290,33450,constraint check
 flow_02,3402602,detail,-9.682,-107.881,-0.699,,,704290,33450,legal; core_clk group +0.89 ns; utilization 0.555; floorplan check passes
 flow_03,4554573,detail,-4.175,-36.439,-0.706,,,703552,33204,SCD false paths in func; core_clk +1.057 ns; out_clk misses only by the forwarded clock's ideal latency; early run failed constrained
 flow_04,6b7415b,detail,-4.194,-36.494,-0.709,,,704421,33315,scan-in branches bounded by the shift period; core_clk +0.906 ns pix_clk +3.722 ns spi_sclk +8.103 ns; early run partial with lock constrained exceptions sdc passing
+backend_01,4554573,cts,-4.017,-35.628,0.097,,,904671,41965,placement of flow_03; stock tree left gated branches 0.46 ns apart in G0; hold cells 2343 func and 3754 shift; wns is out_clk with both corners loaded
+backend_01,4554573,route,,,,795,,904671,41965,failed: global route overflow; scan_en_p2c unbuffered with 7599 pins
+backend_02,4554573,cts,-3.854,-33.568,0.050,,,899021,41974,balanced tree with group skew 0.13 ns or less at fast; scan_en tree and split ties; hold cells 730 func and 3667 shift
+backend_03,6b7415b,cts,-3.866,-34.219,0.045,,,896733,41969,placement of flow_04; group skew 0.14 ns or less at fast; shift steps 1.36 to 1.43 ns; hold cells 756 func and 3562 shift; utilization 0.640; wns is out_clk with both corners loaded
+backend_03,6b7415b,global route,-4.818,-71.604,0.020,0,,,,no overflow with adjustments 0.5 0.35 0.1 0.05; after repair 23 endpoints miss on scan-in branch bounds and linker crossings
+backend_03,6b7415b,route,,,,0,71,,,stopped: detailed routing did not converge; 42 to 201 markers from the fifth iteration to the fifty-fourth after 104 min
+backend_04,6b7415b,cts tree,,,,,,,,tree stage only; buffers 8x with a 16x root; group skew 0.114 ns or less at fast and 0.316 ns at slow; repair and routing not run

@@ -1,0 +1,28 @@
+source flow/setup.tcl
+source flow/reports.tcl
+read_db $flow_dir/6_route.odb
+
+# extraction drops the router's patches, so the views are written first
+write_db $flow_dir/final.odb
+write_verilog $flow_dir/final.v
+write_verilog -include_pwr_gnd $flow_dir/final_pg.v
+write_def $flow_dir/final.def
+
+# parasitics
+# The kit has no OpenRCX rules, so the flow platform's typical rules are read in place. Both corners get
+# the same typical parasitics here; sign-off extracts its own per corner.
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+write_spef $flow_dir/final.spef
+read_spef $flow_dir/final.spef
+
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
+report_corner_timing final
+report_cell_figures final
+
+# layout picture of the routed die
+set lefs [concat [list $tech_lef $stdcell_lef $io_lef] $sram_lefs [list $bondpad_lef]]
+exec klayout -zz -rd def_file=$flow_dir/final.def -rd image=$report_dir/final.png -rd size=800 \
+  -rd lefs=[join $lefs] -r flow/layout_image.py

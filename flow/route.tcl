@@ -1,0 +1,67 @@
+source flow/setup.tcl
+source flow/reports.tcl
+read_db $flow_dir/5_cts.odb
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
+set_wire_rc -signal -layer Metal3
+set_wire_rc -clock -layer Metal5
+set_dont_use $dont_use_cells
+
+# global routing
+# Crowding Metal2 and Metal3 slows detailed routing most, so their capacity is cut hardest. Cuts of 0.65 and
+# 0.5 left overflow where the north-west arm reaches the channel past row N.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.05
+
+# global_route stops with an error on any overflow left after its iterations
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/6_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corner_timing 6_1_grt
+
+# repair with the parasitics of the routes
+# Nets that cross row N detour through the gap beside u_limit and come out longer than placement
+# estimated, so their drivers are sized again. Kept cells stay, the shift hold delay cells among them.
+set kept [kept_cells]
+set_dont_touch $kept
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -hold_margin 0.02 -max_passes 20
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/6_1_congestion_incremental.rpt
+unset_dont_touch $kept
+estimate_parasitics -global_routing
+report_corner_timing 6_2_grt_repair
+
+# antennas
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_antennas -report_file $report_dir/6_1_antennas.rpt
+
+# filler, without decap cells
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $filler_cells
+check_placement -verbose
+global_connect
+
+# detailed routing
+# The markers level off at 40 to 90 from the fifth iteration, and iterations after the fiftieth take
+# two to five minutes each, so routing stops at the thirtieth. A marker report every five iterations
+# shows where they stay.
+set drc_report $report_dir/6_route_drc.rpt
+detailed_route \
+  -output_drc $drc_report \
+  -drc_report_iter_step 5 \
+  -droute_end_iter 30 \
+  -verbose 1
+check_antennas -report_file $report_dir/6_antennas.rpt
+
+write_db $flow_dir/6_route.odb
+
+estimate_parasitics -global_routing
+report_corner_timing 6_route
+report_route_figures 6_route $drc_report
