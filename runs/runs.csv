@@ -14,3 +14,4 @@ backend_03,6b7415b,cts,-3.866,-34.219,0.045,,,896733,41969,placement of flow_04;
 backend_03,6b7415b,global route,-4.818,-71.604,0.020,0,,,,no overflow with adjustments 0.5 0.35 0.1 0.05; after repair 23 endpoints miss on scan-in branch bounds and linker crossings
 backend_03,6b7415b,route,,,,0,71,,,stopped: detailed routing did not converge; 42 to 201 markers from the fifth iteration to the fifty-fourth after 104 min
 backend_04,6b7415b,cts tree,,,,,,,,tree stage only; buffers 8x with a 16x root; group skew 0.114 ns or less at fast and 0.316 ns at slow; repair and routing not run
+bench_01,4c2aea8,bench,,,,,,,,all bench runs pass; column_cycles 138; mutants 20 of 30 all and 16 of 20 control; coverage 97.97% lines 96.84% branches at 9c496c8

@@ -13,8 +13,9 @@ shift clocks, and the project's own Yosys and OpenROAD flow. The sign-off level 
 
 ![Placed design](runs/flow_04_placement.png)
 
-The design is **not signed off**. It has been placed and the bench passes on the RTL; the clock tree,
-routing, GDS and the full sign-off run are still open (see below and `signoff/pending`).
+The design is **not signed off**. It has been placed, the bench passes on the RTL, and the clock trees
+are built; detailed routing has not converged yet, so there is no final database, GDS or full sign-off
+run. Every open item stands in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -35,8 +36,11 @@ routing, GDS and the full sign-off run are still open (see below and `signoff/pe
 | Mutants | 85% of 30, 70% of 20 in control | 20 of 30 caught (66.7%); control 16 of 20 (80%) | make mutants, 4c2aea8 |
 | Coverage on RTL | 90% of lines and branches | 97.97% of lines, 96.84% of branches | signoff --only coverage, 9c496c8 |
 | Static IR drop | 1.6% at measured power | not run | |
-| Shift stagger and group skew | 1.0 ns per step, 0.6 ns within a group, fast corner | not yet measured on a routed database | |
-| Hold, DRC, LVS, antennas | clean | not run | |
+| Shift stagger and group skew | 1.0 ns per step, 0.6 ns within a group, fast corner | steps of 1.40, 1.43 and 1.36 ns, group skew 0.137 ns or less, after the clock tree with estimated parasitics; not yet measured on a routed database | backend_03, 6b7415b |
+| Hold after the clock tree | 0 ns or more | func +0.045 ns fast, +0.107 ns slow; shift +0.042 ns fast, +0.156 ns slow | backend_03, 6b7415b |
+| Placed cells after the clock tree and hold repair | | 41,969, utilization 64.0% | backend_03, 6b7415b |
+| Global route | no overflow | 0 overflow | backend_03, 6b7415b |
+| Detailed route, DRC, LVS, antennas | clean | detailed routing stopped with 71 markers after 54 iterations; DRC and LVS not run | backend_03, 6b7415b |
 
 ## Using the repository
 
@@ -49,14 +53,21 @@ It runs the model's self-check, checks that the committed test cases are what th
 detailed placement, runs `signoff --early` on the placed database, and runs the floorplan and scan check
 with its fault test. The last line counts the steps that passed and failed.
 
-Other targets: `make place` (flow through detailed placement), `make cases` (regenerate `tests/cases`
-from the model), `make bench`, `make mutants`, `make early`.
+Other targets: `make place` (flow through detailed placement), `make cts`, `make route`, `make final` and
+`make gds` (the stages after it), `make cases` (regenerate `tests/cases` from the model), `make bench`,
+`make mutants`, `make early`, `make shift-sim` (scan shift through every chain of a netlist) and
+`make four-state` (no unknown control output after reset).
 
 Tools needed: Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3,
 GNU make, the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`, and the `signoff` command, which is the project's
 sign-off tool. Only `SIGNOFF PASS` from `signoff run signoff/clownfish.toml` counts as signed off.
 
 There is one level, the flat chip, so flat timing across a hierarchy does not apply.
+
+The kit has no bond-pad abstract and no parasitic extraction rules for OpenROAD, so the flow reads the
+bond pad and the extraction rules of the IHP SG13G2 platform under `$FLOW_HOME` in place, without copying
+them. The bench's eleven runs take about 50 s together, above the 40 s that `signoff` suggests for
+gate-level simulation and mutants.
 
 ## Layout of the repository
 
