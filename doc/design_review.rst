@@ -55,7 +55,9 @@ bench run or flow run that covers it, as listed in :doc:`verification`.
        G3 twice or drops an edge. Three slow steps also exceeded half the shift period.
      - high
      - ``scan_en`` changes only with ``scan_clk`` held low for a full period on each side. Groups are
-       built for 0.3 ns of skew, so a step is about 1.4 ns fast and 3.1 ns slow.
+       built for 0.3 ns of skew or less. A step of six delay cells is 1.45 ns fast and 3.4 ns slow, because
+       every cell of the kit is 2.3 to 2.5 times slower at the slow corner. Three slow steps are 10.5 ns,
+       slightly over half the period, which leaves G3 to G0 paths 8.4 to 8.8 ns, about a functional cycle.
      - bench run ``shift``, stagger measurement on the routed database
    * - L2
      - Memory BIST started during traffic breaks the macro's idle-cycle rule around ``A_BIST_EN``, runs on
