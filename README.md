@@ -23,7 +23,8 @@ run. Every open item stands in `signoff/pending`.
 |---|---|---|---|
 | Core clock, slow corner, func | 8.6956 ns | `core_clk` paths +0.906 ns at detailed placement, ideal clocks | flow_04, 6b7415b |
 | Pixel and SPI clocks | 10 ns, 40 ns | +3.722 ns, +8.103 ns at detailed placement | flow_04, 6b7415b |
-| Output bus against `out_clk` | 7.0 ns | -4.19 ns with ideal clocks, which leave out the forwarded clock's own path; judged after the clock tree | flow_04, 6b7415b |
+| Output bus against `out_clk` | 7.0 ns | -4.19 ns with ideal clocks, which leave out the forwarded clock's own path | flow_04, 6b7415b |
+| Output bus after the clock tree | 7.0 ns | +0.839 ns with the slow corner alone; -3.87 ns in the flow's two-corner report, whose `out_clk` latency leaves out its pad; sign-off timing not run | backend_03, 6b7415b |
 | Link and merge of a column | 512 core cycles or less | 138 (`FIGURE column_cycles`, full-rate workload) | make bench, 9c496c8 |
 | Placed standard cells | about 32,000 | 33,315 | flow_04, 6b7415b |
 | Synthesized cells | at most 96,000 (1.5 times 64,000) | 33,254, of which 29,795 without ABC buffers; 7,493 flip-flops | flow_04, 6b7415b |
