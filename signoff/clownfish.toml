@@ -52,3 +52,9 @@ reason = "scan flip-flops and chain stitching are added by the flow after synthe
 [power]
 mode = "func"
 workload = "test=workload"
+
+# The output pads' Liberty limits (about 2 pF and 1.2 ns) lie below the 10 pF board load that the
+# specification gives, while their tables reach it. Their outside pins are held to the SDC's load.
+[[timing.macro_pin]]
+name = ["u_pad_out_clk/pad", "u_pad_out_valid/pad", "u_pad_out_data_*/pad", "u_pad_spi_miso/pad"]
+reason = "board load of 10 pF on every output, beyond the pad's Liberty limit but inside its tables"
