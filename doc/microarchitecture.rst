@@ -103,8 +103,9 @@ Resets
 ``rst_pixel_n`` for the pixel write side. The SPI shift logic is reset by ``rst_n`` low or ``spi_cs_n``
 high, asynchronously. ``reg_file`` drives ``datapath_reset`` (``CONTROL`` bit 1 or memory BIST running)
 and ``pixel_reset_request`` (``CONTROL`` bit 0 or ``datapath_reset``), both registered in ``clk_g3``. The
-datapath units take ``datapath_reset`` as a synchronous reset. ``limit_port``, ``reg_file``, ``mbist``,
-``spi_slave`` and the memory ports' idle state do not.
+datapath units take ``datapath_reset`` as a synchronous reset. ``equiv_port`` and ``frag_port`` return to
+idle on it, so that a long find cannot keep a macro busy into a BIST run. ``limit_port``, ``reg_file``,
+``mbist`` and ``spi_slave`` do not take it.
 
 Pixel interface and FIFO
 ------------------------
@@ -170,7 +171,8 @@ The peak finder passes items in stream order through a one-item slot, each taken
 The slot registers are the G1 side of the peak-list crossing. The linker copies them into its own
 registers with nothing but its load enable between. Frame start and frame end events wait in order behind
 the list ahead of them. A frame start while a frame is open first ends the open frame, and a partial line
-is discarded. ``runs_dropped`` and ``column_lost`` are one-cycle pulses to ``reg_file``.
+is discarded. A frame start carries column 0 and count 0. A frame end carries the number of lines received,
+bits 9:0 in ``item_column`` and bit 10 in ``item_count[0]``. ``runs_dropped`` and ``column_lost`` are one-cycle pulses to ``reg_file``.
 
 ``centroid_div`` divides a 24-bit numerator by a 14-bit divisor for an 11-bit quotient in at most 12
 cycles, with ``start``, ``busy`` and ``done``.
@@ -211,6 +213,10 @@ column end request, and reports ``column_cycles[15:0]`` with ``column_cycles_val
 is answered, once every earlier request has been carried out, by ``frame_ready`` (pulse) with
 ``frame_pair``, ``frame_labels[9:0]`` and ``frame_number[7:0]`` to the line assigner. A skipped frame sends
 no requests.
+
+The merge engine handles one frame at a time. At a frame start the linker waits until the previous frame
+end has been answered by ``frame_ready``, and one cycle more for ``pair_held`` to follow, so that an empty
+frame in between cannot reuse a pair that is still being merged.
 
 ``pair_held[1:0]`` from the line assigner marks the pairs that it holds or has been given. The linker
 chooses the pair of each frame at its frame start as :doc:`specification` defines. The linker gives
