@@ -168,8 +168,11 @@ The peak finder passes items in stream order through a one-item slot, each taken
      - peak finder to linker
      - depth of peak p in bits 15p+14 to 15p, in increasing order
 
-The slot registers are the G1 side of the peak-list crossing. The linker copies them into its own
-registers with nothing but its load enable between. Frame start and frame end events wait in order behind
+The slot registers are the G1 side of the peak-list crossing. The linker copies ``item_valid`` into a
+plain register every cycle and takes a list only from that copy, and it copies the list into its own
+registers with nothing but its load enable between; it decodes the kind, column and count in the next
+cycle from its own copy. Since the copy of ``item_valid`` lags by a cycle, no list is taken in the two
+cycles after ``item_take``. Frame start and frame end events wait in order behind
 the list ahead of them. A frame start while a frame is open first ends the open frame, and a partial line
 is discarded. A frame start carries column 0 and count 0. A frame end carries the number of lines received,
 bits 9:0 in ``item_column`` and bit 10 in ``item_count[0]``. ``runs_dropped`` and ``column_lost`` are one-cycle pulses to ``reg_file``.
@@ -207,7 +210,7 @@ registers in the linker to the merge engine's input queue, which must hold at le
    * - ``request_frame[7:0]``, ``request_labels[9:0]``
      - frame number and label count, with frame end
 
-``handoff`` is a one-cycle pulse from the linker when it takes a column list. The merge engine counts
+``handoff`` is a one-cycle pulse from the linker when it decodes a column list it has taken. The merge engine counts
 core cycles from it to the last table write of that column, which it knows when it has carried out the
 column end request, and reports ``column_cycles[15:0]`` with ``column_cycles_valid``. A frame end request
 is answered, once every earlier request has been carried out, by ``frame_ready`` (pulse) with

@@ -76,6 +76,7 @@ module linker #(
   localparam FRAME_RECORD_WAIT = 4'd12;
   localparam FRAME_DONE = 4'd13;
   localparam FRAME_BEGIN = 4'd14;
+  localparam ITEM_DECODE = 4'd15;
 
   reg  [3:0]          state;
   reg                 closing;
@@ -95,6 +96,9 @@ module linker #(
   reg                 window_waiting;
   reg                 window_ready;
 
+  reg                 item_valid_seen;
+  reg                 item_take_seen;
+  reg  [1:0]          new_kind;
   reg  [9:0]          new_column;
   reg  [4:0]          new_count;
   reg  [15*PEAKS-1:0] new_depth;
@@ -144,7 +148,7 @@ module linker #(
   integer index;
 
   assign slot_free = !request_valid | request_ready;
-  assign take = item_valid & !item_take;
+  assign take = item_valid_seen & !item_take & !item_take_seen;
   assign labels_left = !labels_used[9];
   assign last_peak = peak == new_count - 5'd1;
   assign window_here = window_ready && window_column == new_column;
@@ -276,12 +280,27 @@ module linker #(
     .gated_clk(item_clock)
   );
 
+  // The peak list arrives from an earlier shift group, so its valid flag is copied into a plain register
+  // before any logic reads it, and the list itself is decoded from the linker's own copy. The copy lags
+  // item_valid by a cycle, so a take is not repeated in the two cycles after item_take.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      item_valid_seen <= 1'b0;
+      item_take_seen <= 1'b0;
+    end else begin
+      item_valid_seen <= item_valid;
+      item_take_seen <= item_take;
+    end
+  end
+
   always @(posedge item_clock or negedge rst_n) begin
     if (!rst_n) begin
+      new_kind <= 2'd0;
       new_column <= 10'd0;
       new_count <= 5'd0;
       new_depth <= {15*PEAKS{1'b0}};
     end else begin
+      new_kind <= item_kind;
       new_column <= item_column;
       new_count <= item_count;
       new_depth <= item_depth;
@@ -448,20 +467,25 @@ module linker #(
         IDLE: begin
           if (take) begin
             item_take <= 1'b1;
-            link <= previous_valid && !frame_skip && item_column == previous_column + 10'd1;
-            peak <= 5'd0;
-            closing <= 1'b0;
-            if (item_kind == KIND_FRAME_START) begin
-              state <= FRAME_BEGIN;
-            end else if (!frame_open) begin
-              state <= IDLE;
-            end else if (item_kind == KIND_FRAME_END) begin
-              closing <= 1'b1;
-              state <= COLUMN_RECORD;
-            end else begin
-              handoff <= 1'b1;
-              state <= frame_skip ? ((item_count == 5'd0) ? COLUMN_DONE : PEAK_LOAD) : WINDOW_WAIT;
-            end
+            state <= ITEM_DECODE;
+          end
+        end
+
+        // the item taken in IDLE, from the linker's own copy
+        ITEM_DECODE: begin
+          link <= previous_valid && !frame_skip && new_column == previous_column + 10'd1;
+          peak <= 5'd0;
+          closing <= 1'b0;
+          if (new_kind == KIND_FRAME_START) begin
+            state <= FRAME_BEGIN;
+          end else if (!frame_open) begin
+            state <= IDLE;
+          end else if (new_kind == KIND_FRAME_END) begin
+            closing <= 1'b1;
+            state <= COLUMN_RECORD;
+          end else begin
+            handoff <= 1'b1;
+            state <= frame_skip ? ((new_count == 5'd0) ? COLUMN_DONE : PEAK_LOAD) : WINDOW_WAIT;
           end
         end
 
@@ -630,9 +654,6 @@ module linker #(
           end
         end
 
-        default: begin
-          state <= IDLE;
-        end
       endcase
     end
   end
