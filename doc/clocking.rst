@@ -1,7 +1,7 @@
 Clocks, resets and test modes
 =============================
 
-Clownfish-SLP has three clock pads and one forwarded clock. The core clock drives four shift groups, G0 to G3, whose roots are multiplexers in ``clock_ctrl``. In functional operation and in scan capture the four roots take the core clock directly and the trees are balanced as one. While shifting, group k takes the core clock after k steps of a delay line, so that the groups shift one after the other. In test mode the pixel and SPI domains are switched onto G0, and the tester then times every register from the core clock pad.
+Clownfish-SLP has three clock pads and one forwarded clock. The core clock drives four shift groups, G0 to G3, whose roots are multiplexers in ``clock_ctrl``. In functional operation and in scan capture the four roots take the core clock directly and the trees are balanced as one. While shifting, group k takes the core clock after k steps of a delay line, so that the groups shift one after the other. In test mode the pixel domain is switched onto G1 and the SPI domain onto G0, and the tester then times every register from the core clock pad.
 
 Clocks
 ------
@@ -56,7 +56,7 @@ The functional clocks are mutually asynchronous. The units are assigned to the g
    * - ``clk_g3``
      - merge engine, line assigner, control registers, memory BIST, all six SRAMs
    * - ``pix_clk_int``
-     - pixel interface and FIFO write side (G0 in test mode)
+     - pixel interface and FIFO write side (G1 in test mode)
    * - ``spi_clk_int``
      - SPI shift logic (G0 in test mode)
 
@@ -96,7 +96,7 @@ Every clock multiplexer is an ``sg13g2_mux2_2`` inside the ``clock_mux`` wrapper
    * - ``u_mux_pix``
      - ``pix_clk_int``
      - ``pix_clk``
-     - ``clk_g0``
+     - ``clk_g1``
      - ``test_mode``
    * - ``u_mux_spi``
      - ``spi_clk_int``
@@ -104,7 +104,7 @@ Every clock multiplexer is an ``sg13g2_mux2_2`` inside the ``clock_mux`` wrapper
      - ``clk_g0``
      - ``test_mode``
 
-G0 has no delay step, but its root is a multiplexer like the others so that all four roots have the same insertion delay when the line is bypassed. In test mode the pixel and SPI trees hang from ``clk_g0`` behind one more multiplexer, so they must be balanced with G0.
+G0 has no delay step, but its root is a multiplexer like the others so that all four roots have the same insertion delay when the line is bypassed. In test mode the pixel tree hangs from ``clk_g1`` and the SPI tree from ``clk_g0``, each behind one more multiplexer, so they must be balanced with those groups. The pixel domain shares G1 with the FIFO's read side because the read multiplexer lies between the FIFO storage and the read register, so that crossing could not take shift hold delay without costing functional setup.
 
 The multiplexers switch without any glitch protection. ``scan_en`` must therefore change only while the tester holds ``scan_clk`` low, for at least one full period before and after the change, so that no delay line still carries an edge when its multiplexer switches. ``test_mode`` is static.
 

@@ -91,10 +91,10 @@ Units and clocks
 
 All core-clock groups are the same clock in functional operation. In shift, group k is clocked k delay
 steps after G0. A signal that goes from an earlier group to a later one passes only registered crossings
-of one group step, with no logic between the two registers: the pixel FIFO read side (G0 to G1), the
-peak list (G1 to G2), the link requests (G2 to G3), and relays of one register per group for the SPI write
+of one group step, with no logic between the two registers: the peak list (G1 to G2), the link requests (G2 to G3), and relays of one register per group for the SPI write
 and the acknowledge toggles of the output formatter (G0 to G2 and G3). Paths from G3 to G0 start at
-registers and carry little logic.
+registers and carry little logic. The pixel FIFO's storage and read side are both in G1 while shifting, since
+its read multiplexer lies between them.
 
 Resets
 ------

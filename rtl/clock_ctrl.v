@@ -53,10 +53,10 @@ module clock_ctrl (
     .y(clk_g3)
   );
 
-  // pixel and spi domains join g0 in test mode
+  // in test mode the pixel domain joins g1, beside the fifo's read side, and spi joins g0
   clock_mux u_mux_pix (
     .a0(pix_clk),
-    .a1(clk_g0),
+    .a1(clk_g1),
     .select(test_mode),
     .y(pix_clk_int)
   );

@@ -80,6 +80,8 @@ module merge_engine (
   reg         handoff_seen;
   reg  [15:0] time_count;
   reg  [15:0] start_time;
+  reg  [7:0]  frame_number_seen;
+  reg  [9:0]  frame_labels_seen;
   reg  [7:0]  frame_number_held;
   reg  [9:0]  frame_labels_held;
 
@@ -178,6 +180,19 @@ module merge_engine (
   endgenerate
 
   // one frame is in the engine at a time, because the linker waits for frame_ready before the next frame
+  // The frame number and label count come from an earlier shift group, so they are copied into plain
+  // registers and taken from the copies when the frame end leaves the queue. The linker keeps both
+  // unchanged from its frame end request until frame_ready.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_number_seen <= 8'd0;
+      frame_labels_seen <= 10'd0;
+    end else begin
+      frame_number_seen <= request_frame;
+      frame_labels_seen <= request_labels;
+    end
+  end
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       table_pair <= 1'b0;
@@ -187,9 +202,9 @@ module merge_engine (
       if (transfer) begin
         table_pair <= request_pair;
       end
-      if (transfer && request_op == FRAME_END) begin
-        frame_number_held <= request_frame;
-        frame_labels_held <= request_labels;
+      if (pass && head_op == FRAME_END) begin
+        frame_number_held <= frame_number_seen;
+        frame_labels_held <= frame_labels_seen;
       end
     end
   end

@@ -268,7 +268,7 @@ proc group_of {flop} {
     }
     set inst [$driver getInst]
     if {[regexp {^u_core\.u_clock_ctrl\.u_mux_(g[0-3]|pix|spi)\.} [$inst getName] match root]} {
-      set ::group_of_net($clock) [expr {$root in {pix spi} ? 0 : [string index $root 1]}]
+      set ::group_of_net($clock) [dict get {g0 0 g1 1 g2 2 g3 3 pix 1 spi 0} $root]
       break
     }
     switch -glob [[$inst getMaster] getName] {
