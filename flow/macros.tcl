@@ -90,6 +90,13 @@ foreach inst $macros {
 # no rows under the macros and their halo
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# The gap between equiv0 and frag0 lies under the reserved corner. Wires from the north-west arm to cells
+# in it drop past the corner of the notch over equiv0, where detailed routing kept Metal5 shorts, so it
+# gets no cells.
+set pocket [list [expr {[[$equiv0 getBBox] xMax] / double($dbu)}] $row_n_y \
+  [expr {[[$frag0 getBBox] xMin] / double($dbu)}] $notch_y]
+create_blockage -region $pocket
+
 set handle [open $report_dir/macros.txt w]
 puts $handle [format "%-26s %-34s %10s %10s %6s" instance master x_um y_um orient]
 foreach inst $macros {
