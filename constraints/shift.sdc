@@ -1,6 +1,6 @@
 source constraints/clocks_test.sdc
 
-# Shifting holds test_mode high, so the pixel and spi domains run on group G0.
+# Shifting holds test_mode high, so the pixel domain runs on G1, its input registers and the spi domain on G0.
 set_case_analysis 1 [get_ports test_mode]
 # Shifting holds scan_en high, so group k takes the core clock after k steps of the delay line.
 set_case_analysis 1 [get_ports scan_en]

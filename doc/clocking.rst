@@ -1,7 +1,7 @@
 Clocks, resets and test modes
 =============================
 
-Clownfish-SLP has three clock pads and one forwarded clock. The core clock drives four shift groups, G0 to G3, whose roots are multiplexers in ``clock_ctrl``. In functional operation and in scan capture the four roots take the core clock directly and the trees are balanced as one. While shifting, group k takes the core clock after k steps of a delay line, so that the groups shift one after the other. In test mode the pixel domain is switched onto G1 and the SPI domain onto G0, and the tester then times every register from the core clock pad.
+Clownfish-SLP has three clock pads and one forwarded clock. The core clock drives four shift groups, G0 to G3, whose roots are multiplexers in ``clock_ctrl``. In functional operation and in scan capture the four roots take the core clock directly and the trees are balanced as one. While shifting, group k takes the core clock after k steps of a delay line, so that the groups shift one after the other. In test mode the pixel domain is switched onto G1, its input registers and the SPI domain onto G0, and the tester then times every register from the core clock pad.
 
 Clocks
 ------
@@ -57,6 +57,8 @@ The functional clocks are mutually asynchronous. The units are assigned to the g
      - merge engine, line assigner, control registers, memory BIST, all six SRAMs
    * - ``pix_clk_int``
      - pixel interface and FIFO write side (G1 in test mode)
+   * - ``pix_clk_in``
+     - input registers of the pixel interface (G0 in test mode)
    * - ``spi_clk_int``
      - SPI shift logic (G0 in test mode)
 
@@ -98,13 +100,18 @@ Every clock multiplexer is an ``sg13g2_mux2_2`` inside the ``clock_mux`` wrapper
      - ``pix_clk``
      - ``clk_g1``
      - ``test_mode``
+   * - ``u_mux_pix_in``
+     - ``pix_clk_in``
+     - ``pix_clk``
+     - ``clk_g0``
+     - ``test_mode``
    * - ``u_mux_spi``
      - ``spi_clk_int``
      - ``spi_sclk``
      - ``clk_g0``
      - ``test_mode``
 
-G0 has no delay step, but its root is a multiplexer like the others so that all four roots have the same insertion delay when the line is bypassed. In test mode the pixel tree hangs from ``clk_g1`` and the SPI tree from ``clk_g0``, each behind one more multiplexer, so they must be balanced with those groups. The pixel domain shares G1 with the FIFO's read side because the read multiplexer lies between the FIFO storage and the read register, so that crossing could not take shift hold delay without costing functional setup.
+G0 has no delay step, but its root is a multiplexer like the others so that all four roots have the same insertion delay when the line is bypassed. In test mode the pixel tree hangs from ``clk_g1``, and the pixel input registers' tree and the SPI tree from ``clk_g0``, each behind one more multiplexer, so they must be balanced with those groups. The pixel domain shares G1 with the FIFO's read side because the read multiplexer lies between the FIFO storage and the read register, so that crossing could not take shift hold delay without costing functional setup. The pixel input registers stay in G0, because the pads ahead of them would otherwise need a step more of hold delay in shift, which the functional input budget cannot spare; the registers they feed in G1 have over 8 ns of functional slack for that delay.
 
 The multiplexers switch without any glitch protection. ``scan_en`` must therefore change only while the tester holds ``scan_clk`` low, for at least one full period before and after the change, so that no delay line still carries an edge when its multiplexer switches. ``test_mode`` is static.
 

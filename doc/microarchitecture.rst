@@ -26,12 +26,12 @@ Units and clocks
      -
    * - ``u_pix_if``
      - ``pix_if``
-     - ``pix_clk_int``
-     - G0
+     - ``pix_clk_in`` (input registers), ``pix_clk_int``
+     - G0, G1
    * - ``u_pix_fifo``
      - ``pix_fifo``
      - ``pix_clk_int`` (write), ``clk_g1`` (read)
-     - G0, G1
+     - G1
    * - ``u_peak_finder``
      - ``peak_finder`` (with ``centroid_div``)
      - ``clk_g1``

@@ -66,7 +66,7 @@ Stitching
 ``flow/scan_stitch.tcl`` runs after global placement. It finds the shift group of each flip-flop by
 following its clock pin back through buffers and clock gates (``GCLK`` to ``CLK``) to a net that a cell of
 ``u_core.u_clock_ctrl`` drives. The roots are ranked by the number of delay cells ahead of them, which are
-0, 6, 12 and 18 for G0 to G3. ``pix_clk_int`` follows ``clk_g1`` in test mode and belongs to G1, and ``spi_clk_int`` has none and belongs to G0.
+0, 6, 12 and 18 for G0 to G3. ``pix_clk_int`` follows ``clk_g1`` in test mode and belongs to G1, and ``pix_clk_in`` and ``spi_clk_int`` have none and belong to G0.
 
 The registers of each group are cut into eight parts of given sizes by recursive cuts across the longer
 side of their placed area. The parts are matched to the chains, nearest first, and each part is ordered
@@ -141,7 +141,7 @@ W and H are the sides of the core rectangle and the reserved corner is the recta
        G2, G1, G0, none ending on a ``first_stage`` register
 
 The check reads each register's group from the clock control multiplexer that roots its clock
-(``u_mux_g0`` to ``u_mux_g3``, ``u_mux_pix`` for G1 and ``u_mux_spi`` for G0), so it does not share the
+(``u_mux_g0`` to ``u_mux_g3``, ``u_mux_pix`` for G1, ``u_mux_pix_in`` and ``u_mux_spi`` for G0), so it does not share the
 stitching script's way of ranking the roots.
 
 ``tests/cases/floorplan_faults.tcl`` shows that the check fails. It turns ``u_frag1`` so that its pins face

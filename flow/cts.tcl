@@ -72,7 +72,7 @@ buffer_fanout test_mode_p2c sg13g2_buf_4 sg13g2_buf_8
 detailed_placement
 
 # The trees are built and balanced in capture, where one clock reaches every register through the
-# aligned group roots, the pixel root hangs below clk_g1 and the spi root below clk_g0. Func sees the same four groups.
+# aligned group roots, the pixel root hangs below clk_g1, the pixel input and spi roots below clk_g0. Func sees the same four groups.
 read_constraints constraints/capture.sdc
 set_wire_rc -signal -layer Metal3
 set_wire_rc -clock -layer Metal5

@@ -9,6 +9,7 @@ module clock_ctrl (
   output clk_g2,
   output clk_g3,
   output pix_clk_int,
+  output pix_clk_in,
   output spi_clk_int
 );
 
@@ -59,6 +60,14 @@ module clock_ctrl (
     .a1(clk_g1),
     .select(test_mode),
     .y(pix_clk_int)
+  );
+
+  // the pixel input registers join g0 in test mode, so that the pads need no more hold delay than g0 asks
+  clock_mux u_mux_pix_in (
+    .a0(pix_clk),
+    .a1(clk_g0),
+    .select(test_mode),
+    .y(pix_clk_in)
   );
 
   clock_mux u_mux_spi (

@@ -24,6 +24,7 @@ module clownfish_core #(
   wire clk_g2;
   wire clk_g3;
   wire pix_clk_int;
+  wire pix_clk_in;
   wire spi_clk_int;
   wire rst_core_n;
   wire rst_pixel_n;
@@ -255,6 +256,7 @@ module clownfish_core #(
     .clk_g2(clk_g2),
     .clk_g3(clk_g3),
     .pix_clk_int(pix_clk_int),
+    .pix_clk_in(pix_clk_in),
     .spi_clk_int(spi_clk_int)
   );
 
@@ -275,6 +277,7 @@ module clownfish_core #(
   // pixel input
   pix_if u_pix_if (
     .clk(pix_clk_int),
+    .input_clk(pix_clk_in),
     .rst_n(rst_pixel_n),
     .pix_fval(pix_fval),
     .pix_lval(pix_lval),

@@ -1,5 +1,6 @@
 module pix_if (
   input             clk,
+  input             input_clk,
   input             rst_n,
   input             pix_fval,
   input             pix_lval,
@@ -24,7 +25,8 @@ module pix_if (
 
   // input registers beside the pads
   // frame valid is kept inverted, so that reset reads as a frame in progress and is never taken as a start
-  always @(posedge clk or negedge rst_n) begin
+  // input_clk is the pixel clock in functional operation and G0 while shifting
+  always @(posedge input_clk or negedge rst_n) begin
     if (!rst_n) begin
       fval_low <= 1'b0;
       lval_in <= 1'b0;

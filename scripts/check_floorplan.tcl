@@ -267,8 +267,8 @@ proc group_of {flop} {
       break
     }
     set inst [$driver getInst]
-    if {[regexp {^u_core\.u_clock_ctrl\.u_mux_(g[0-3]|pix|spi)\.} [$inst getName] match root]} {
-      set ::group_of_net($clock) [dict get {g0 0 g1 1 g2 2 g3 3 pix 1 spi 0} $root]
+    if {[regexp {^u_core\.u_clock_ctrl\.u_mux_(g[0-3]|pix|pix_in|spi)\.} [$inst getName] match root]} {
+      set ::group_of_net($clock) [dict get {g0 0 g1 1 g2 2 g3 3 pix 1 pix_in 0 spi 0} $root]
       break
     }
     switch -glob [[$inst getMaster] getName] {
