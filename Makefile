@@ -311,3 +311,37 @@ four-state-fault:
 	grep -q 'out_data xxxxxxxx' $(FOUR_STATE_FAULT_DIR)/run.log
 	grep -q 'FOUR-STATE FAIL' $(FOUR_STATE_FAULT_DIR)/run.log
 	@echo "four-state simulation failed on the register without reset"
+
+# shift stagger and group skew on the routed database with the sign-off run's parasitics
+STAGGER_ODB ?= $(FLOW_DIR)/final.odb
+STAGGER_SPEF_FAST ?= build/signoff/clownfish/parasitics/fast_1p32V_m40C.spef
+STAGGER_SPEF_SLOW ?= build/signoff/clownfish/parasitics/slow_1p08V_125C.spef
+export STAGGER_ODB STAGGER_SPEF_FAST STAGGER_SPEF_SLOW
+STAGGER_FAULT_DIR := build/stagger/faults
+
+.PHONY: stagger stagger-faults
+
+stagger:
+	tclsh scripts/stagger/stagger.tcl
+
+# the last delay step built from buffers must fail on that step, and a clock net missing from the
+# parasitics and a missing parasitics file must each fail the run
+stagger-faults:
+	@mkdir -p $(STAGGER_FAULT_DIR)
+	STAGGER_FAULTS=$(STAGGER_FAULT_DIR) openroad -exit -no_init -threads 1 -db $(STAGGER_ODB) tests/cases/stagger_faults.tcl \
+	  >$(STAGGER_FAULT_DIR)/plant.log
+	grep 'stagger faults' $(STAGGER_FAULT_DIR)/plant.log
+	STAGGER_ODB=$(STAGGER_FAULT_DIR)/delay_line.odb STAGGER_OUT=$(STAGGER_FAULT_DIR)/delay_line tclsh scripts/stagger/stagger.tcl \
+	  >$(STAGGER_FAULT_DIR)/delay_line.log; test $$? -eq 1
+	grep -E '^(FAIL|STAGGER)' $(STAGGER_FAULT_DIR)/delay_line.log
+	grep -q '^FAIL step G2 -> G3 at fast_1p32V_m40C' $(STAGGER_FAULT_DIR)/delay_line.log
+	! grep -q -E 'session|items judged' $(STAGGER_FAULT_DIR)/delay_line.log
+	STAGGER_SPEF_FAST=$(STAGGER_FAULT_DIR)/clock_net_dropped.spef STAGGER_OUT=$(STAGGER_FAULT_DIR)/clock_net \
+	  tclsh scripts/stagger/stagger.tcl >$(STAGGER_FAULT_DIR)/clock_net.log; test $$? -eq 1
+	grep -E '^(FAIL|STAGGER)' $(STAGGER_FAULT_DIR)/clock_net.log
+	grep -q '^FAIL fast_1p32V_m40C shift session: clock nets without parasitics' $(STAGGER_FAULT_DIR)/clock_net.log
+	rm -f $(STAGGER_FAULT_DIR)/missing.spef
+	STAGGER_SPEF_SLOW=$(STAGGER_FAULT_DIR)/missing.spef STAGGER_OUT=$(STAGGER_FAULT_DIR)/missing \
+	  tclsh scripts/stagger/stagger.tcl >$(STAGGER_FAULT_DIR)/missing.log; test $$? -eq 1
+	grep -q 'cannot read the parasitics of slow_1p08V_125C' $(STAGGER_FAULT_DIR)/missing.log
+	@echo "stagger measurement failed on the short step, the clock net without parasitics and the missing file"

@@ -603,3 +603,175 @@ in ``signoff/pending``.
      - one extra read outside the used range, whose data is ignored
 
 Each of these was analysed from the RTL and is a weakness of the bench, not a proof of equivalence.
+
+Stagger measurement
+-------------------
+
+``scripts/stagger/stagger.tcl`` measures the shift stagger and the skew inside each shift group on a routed
+database with extracted parasitics. It is run with ``tclsh`` from the project root and starts one OpenROAD
+session (``scripts/stagger/arrivals.tcl``) for each corner and mode, two at a time, because a session that
+holds several corners mixes their clock latencies. Each session reads the Liberty of its own corner for the
+standard cells, the pads and the three SRAM masters, then the database, the corner's SPEF and
+``constraints/shift.sdc`` or ``constraints/func.sdc``, and propagates the clocks. The fast corner is
+fast_1p32V_m40C with minimum RC and the slow corner is slow_1p08V_125C with maximum RC. The kit has no SRAM
+view at -40 C, so the fast session reads the SRAM view at -55 C, as the flow does.
+
+.. code-block:: sh
+
+   make stagger
+   make stagger STAGGER_ODB=FILE.odb STAGGER_SPEF_FAST=FAST.spef STAGGER_SPEF_SLOW=SLOW.spef
+   make stagger-faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+   * - ``STAGGER_ODB``
+     - ``build/flow/final.odb``
+   * - ``STAGGER_SPEF_FAST``
+     - ``build/signoff/clownfish/parasitics/fast_1p32V_m40C.spef``
+   * - ``STAGGER_SPEF_SLOW``
+     - ``build/signoff/clownfish/parasitics/slow_1p08V_125C.spef``
+   * - ``STAGGER_OUT``
+     - ``build/stagger``
+
+The defaults are the parasitics that ``signoff run signoff/clownfish.toml`` extracts for each corner. The
+output folder receives each session's log and figures and the report ``stagger.txt``.
+
+The registers are the standard cells with a ``CLK`` pin, clock gates excepted. Each register's group is
+found by ``clock_group`` of ``flow/reports.tcl``, which follows the clock pin back to a group root. In
+shift the pixel registers count in G1 and the pixel input and SPI registers in G0, because test mode hangs
+their trees from ``clk_g1`` and ``clk_g0``. In func they are printed as PIX, PIXIN and SPI without a limit. The SRAM clock pins are not counted. Each arrival is the
+rising edge at the register's ``CLK`` pin, early with the derate of 0.95 and late with the derate of 1.05
+from ``constraints/derate.sdc``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Figure
+     - Definition
+     - Limit
+   * - skew of a group
+     - the larger of the spread of its early arrivals and the spread of its late arrivals
+     - 0.6 ns or less for G0 to G3, in shift and func, at both corners
+   * - step from Gk to Gk+1
+     - the earliest early arrival in Gk+1 less the latest late arrival in Gk, plus the late less the early
+       arrival at the last pin that both clock paths share
+     - 1.0 ns or more in shift at the fast corner
+
+The step is the hold margin that a path from Gk+1 into Gk gains from the stagger. The derates act on it as
+they act on a hold check, so the shared part of the two clock paths (the pad and the delay line up to tap k)
+is not derated twice. The report also gives the step between early arrivals alone (``early_only``), which
+is what the estimate after the clock tree compared. The steps at the slow corner and the spread of all four
+groups together in func are printed without a limit.
+
+Every clock net from the core clock pad to each register must carry parasitics from the SPEF. A net whose
+driver ``report_parasitic_annotation`` lists as unannotated or partially annotated stops the session. The
+script also fails when the database or a SPEF cannot be read, a session stops, a register has no group root
+or no clock arrival, a group has no registers, or a group root multiplexer does not have the select that
+the mode's case analysis gives it. It prints a table of the arrivals and the steps, one PASS or FAIL line
+for each step and each group skew, and ``STAGGER PASS`` or ``STAGGER FAIL`` last. It exits with 1 on any
+miss.
+
+``tests/cases/stagger_faults.tcl`` replaces the six delay cells between tap 2 and tap 3 with
+``sg13g2_buf_1`` in a copy of the database, as a resizer would, and writes a copy of the fast SPEF without
+the net into the G3 root. A pin moved to another net without new wiring would be missing from the SPEF,
+which the annotation check reports first, so the fault changes cells and not connections.
+``make stagger-faults`` requires that the measurement fails on the step from G2 to G3 with every session
+complete, that the SPEF without the net stops the fast shift session and names the net's driver, and that a
+missing slow SPEF fails the run before any session starts.
+
+.. list-table:: Fault test on the routed database described below
+   :header-rows: 1
+
+   * - Fault
+     - Output
+     - Result
+   * - buffers between tap 2 and tap 3
+     - ``FAIL step G2 -> G3 at fast_1p32V_m40C: -0.131 ns, at least 1.0 ns`` (1.062 ns intact)
+     - fails as required
+   * - no parasitics for the net into the G3 root
+     - ``FAIL fast_1p32V_m40C shift session: clock nets without parasitics from ..., driven by
+       u_core.u_clock_ctrl.u_stagger.stage[17].u_delay/X``
+     - fails as required
+   * - slow SPEF missing
+     - ``stagger: cannot read the parasitics of slow_1p08V_125C``
+     - fails as required
+
+No sign-off run has extracted parasitics yet, and there is no final database. The figures below were
+measured on a routed database whose detailed routing stopped with 58 markers left, with parasitics that
+OpenROAD extracted from the extraction rules of its flow's IHP SG13G2 platform, without via resistance. The
+capacitance was scaled by 0.88 for the fast corner and 1.12 for the slow corner. They are development
+figures and not the sign-off result.
+
+.. list-table:: Steps in shift, ns
+   :header-rows: 1
+
+   * - Step
+     - fast_1p32V_m40C
+     - fast, early arrivals alone
+     - slow_1p08V_125C
+     - Result at the fast corner
+   * - G0 to G1
+     - 1.506
+     - 1.720
+     - 4.085
+     - pass
+   * - G1 to G2
+     - 0.982
+     - 1.186
+     - 2.686
+     - fail
+   * - G2 to G3
+     - 1.062
+     - 1.236
+     - 2.687
+     - pass
+
+.. list-table:: Group skew, ns
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - fast, shift
+     - fast, func
+     - slow, shift
+     - slow, func
+   * - G0
+     - 1,154 (1,610 in shift)
+     - 0.147
+     - 0.131
+     - 0.255
+     - 0.240
+   * - G1
+     - 969
+     - 0.258
+     - 0.258
+     - 0.512
+     - 0.511
+   * - G2
+     - 1,312
+     - 0.311
+     - 0.311
+     - 0.579
+     - 0.579
+   * - G3
+     - 3,602
+     - 0.193
+     - 0.193
+     - 0.514
+     - 0.514
+   * - G0 to G3 together, func
+     - 7,037
+     -
+     - 0.352
+     -
+     - 0.652
+
+Every group skew is within 0.6 ns, and G2 at the slow corner comes closest with 0.579 ns. The step from G1
+to G2 misses by 18 ps. Between early arrivals alone it is 1.186 ns, so the derates on the two trees below
+the shared pin take 0.204 ns of it. The trees below the group roots are 0.8 to 1.2 ns deep at the fast
+corner, which leaves less than the budget in :doc:`clocking` assumed for those derates. Each session takes
+about 35 s and the whole measurement 75 s. The fault test takes about 2.5 minutes.
