@@ -97,7 +97,7 @@ clean-flow:
 # reference model and test cases
 CASE_NAMES := $(notdir $(patsubst %/,%,$(sort $(dir $(wildcard tests/cases/*/meta.hex)))))
 
-.PHONY: ci model-selftest cases check-cases bench mutants check-floorplan check-floorplan-faults early-check
+.PHONY: ci model-selftest cases check-cases bench coverage mutants check-floorplan check-floorplan-faults early-check
 
 model-selftest:
 	python3 model/clownfish_model.py --selftest
@@ -114,6 +114,10 @@ check-cases: model-selftest
 # sign-off of the sources and the bench
 bench:
 	signoff run signoff/clownfish.toml --only lock,design,bench --out build/signoff/bench
+
+# line and branch coverage of the bench on the rtl, in CI from rtl freeze on
+coverage:
+	signoff run signoff/clownfish.toml --only coverage --out build/signoff/coverage
 
 MUTANT_JOBS ?= 8
 mutants:

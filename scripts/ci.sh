@@ -19,6 +19,7 @@ step() {
 step model-selftest make model-selftest
 step check-cases make check-cases
 step bench make bench
+step coverage make coverage
 step mutants make mutants
 step flow make place
 step early make early

@@ -1,0 +1,42 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit 794210f. Later RTL changes need a reason from a report, a review or a failing
+test, and each is listed here with that reason.
+
+The figures come from the flow's run of that commit on eight threads (``make route``, records flow_05 and
+backend_05): synthesis, floorplan and detailed placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - ``PEAKS``
+     - 16
+   * - synthesized standard cells
+     - 33,290, of which 29,768 without ABC buffers; 7,516 flip-flops
+   * - synthesized standard-cell area
+     - 568,252 um2 without ABC buffers (600,828 um2 with them)
+   * - placed standard cells (scan, tie and placement buffers included)
+     - 33,433
+   * - placed standard-cell area
+     - 705,796 um2
+   * - macro area (six SRAMs)
+     - 550,263 um2
+   * - L-shaped core
+     - 2,261,726 um2 (rectangle 1,648.32 um by 1,648.08 um, reserved corner from x 1,204.32 um, y 1,477.98 um)
+   * - utilization of the L-shaped core
+     - 49.5% at the floorplan (synthesized cells), 55.5% at detailed placement
+   * - die
+     - 2,409 um by 2,409 um, 5,803,281 um2
+
+At 52% utilization the frozen netlist's cells and macros would fill an L-shaped core whose rectangle is
+1,607 um on a side. Macro row N needs 1,647.92 um, so the floorplan takes the core from the macro row
+instead, and the die that 52% gives is the one above, 2,409 um by 2,409 um (5,803,281 um2), with the
+core at 49.5% after synthesis.
+
+The changes that led to the freeze are in flow_05: the linker and the merge engine take data from an
+earlier shift group only through plain registers, and the pixel domain is clocked from G1 in test mode
+with its input registers on G0. From the freeze on, coverage of the bench on the RTL is part of CI
+(``make coverage``).
