@@ -53,3 +53,51 @@ reason = "scan flip-flops and chain stitching are added by the flow after synthe
 [[timing.macro_pin]]
 name = ["u_pad_out_clk/pad", "u_pad_out_valid/pad", "u_pad_out_data_*/pad", "u_pad_spi_miso/pad"]
 reason = "board load of 10 pF on every output, beyond the pad's Liberty limit but inside its tables"
+
+# clock-domain crossings, as doc/clocking.rst and doc/microarchitecture.rst describe them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_pix_fifo.read_gray[*]_reg", "u_core.u_pix_fifo.write_gray[*]_reg", "u_core.u_pix_fifo.write_acknowledge_reg", "u_core.u_reg_file.write_ack_reg", "u_core.u_spi_slave.write_toggle_reg"]
+reason = "Gray-coded FIFO pointers and handshake levels, each bit into its own chain of flip-flops in the destination domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_pix_fifo.request_held_reg"]
+to = ["u_core.u_pix_fifo.u_request_sync.*"]
+reason = "the pixel reset request, a level held until acknowledged, into a two-stage synchronizer on the pixel clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_slave.write_address[*]_reg", "u_core.u_spi_slave.write_data[*]_reg"]
+reason = "a completed SPI write is held until the core acknowledges it; the word follows its toggle through the same relay stages and is taken only once the toggle has passed two more stages, so a relay stage that caught it changing has settled by then"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_pix_fifo.storage[*]_reg"]
+to = ["u_core.u_pix_fifo.read_word[*]_reg"]
+reason = "FIFO words, read only once the synchronized write pointer shows the entry written"
+
+[[crossing]]
+scheme = "static"
+from = ["u_core.u_reg_file.*", "u_core.u_mbist.*", "u_core.u_line_assigner.active_valid_reg", "u_core.u_pix_fifo.u_acknowledge_sync.q_reg", "u_core.u_pix_fifo.request_held_reg"]
+to = ["u_core.u_spi_slave.shift_out[*]_reg", "u_core.u_spi_slave.miso_bit_reg"]
+reason = "SPI read data, sampled on edge 8 of a read; configuration changes only by an SPI write, multi-bit status (snapshot, limit words, command fields) is held while the host reads it as the interface's protocol says, and a single status bit caught changing reads as either value"
+
+# In test mode reset_sync passes rst_n straight through, and the tester times it against scan_clk.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture"]
+reason = "test mode bypasses the reset synchronizers so that the tester controls reset; the tester holds rst_n high while it clocks and times it against scan_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core.u_reset_core.*", "u_core.u_reset_pixel.*"]
+reason = "asynchronous assertion, release through a two-stage reset synchronizer in the core and pixel domains"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi_slave.*"]
+reason = "the SPI shift logic is cleared by rst_n directly; spi_sclk is idle while rst_n rises, as the interface's reset sequence requires"
