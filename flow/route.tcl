@@ -10,6 +10,16 @@ set_wire_rc -signal -layer Metal3
 set_wire_rc -clock -layer Metal5
 set_dont_use $dont_use_cells
 
+# The gap between equiv0 and frag0 under the reserved corner has no cells and no pins, but global routing
+# still ran nets down through it past the corner of the notch, where detailed routing kept 60 or more
+# shorts on Metal2 to Metal5 (flow_05). It is closed to routing like the reserved corner.
+set equiv0_box [[$block findInst u_core.u_equiv0.u_macro] getBBox]
+set frag0_box [[$block findInst u_core.u_frag0.u_macro] getBBox]
+foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] \
+    [$equiv0_box xMax] [$equiv0_box yMin] [$frag0_box xMin] [$frag0_box yMax]
+}
+
 # global routing
 # Crowding Metal2 and Metal3 slows detailed routing most, so their capacity is cut hardest. Cuts of 0.65 and
 # 0.5 left overflow where the north-west arm reaches the channel past row N.
