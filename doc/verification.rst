@@ -123,7 +123,9 @@ Cases
      - A surface tilted by 0.75 pixel per column with windows that follow it. Line 2 is broken at columns
        41 to 55 and line 3 ends at column 40, so a mean-depth sort would put line 3 between the two pieces
        of line 2. Line 5 has a piece at columns 60 to 100 with the lower key and one at columns 0 to 50
-       with the higher key, and both get line 5.
+       with the higher key, and both get line 5. The upper bound of line 0 is fixed and its lower bound
+       rises at twice the tilt, so the sort key follows the tilt only when it takes the centre of both
+       bounds.
      - R1, S1
    * - ``case2``
      - 1 of 96
@@ -562,47 +564,92 @@ Each run, with its compilation, takes 1 to 2 s. The four-state simulation covers
 Mutants
 -------
 
-``make mutants`` at commit 4c2aea8 caught 20 of the 30 mutants of the whole-design draw (66.7%, against a
-bar of 85%) and 16 of the 20 in control logic (80%, against 70%). The draw and the design are left as they
-are. The survivors of the whole-design draw, and what each changes, are listed below. They stand as open
-in ``signoff/pending``.
+``make mutants`` on the RTL of commit 794210f, with the ``tilted`` case as described above, caught 20 of
+the 30 mutants of the whole-design draw (66.7%, against a bar of 85%) and 15 of the 20 in control logic
+(75%, against 70%). The draw and the design are left as they are. The survivors of the whole-design draw
+stand as open in ``signoff/pending``.
+
+Control mutant 91 holds ``product_upper`` high where the depth-limit port loads ``point_lower``, so the
+lower bound reads 0 and the sort key of the line assigner subtracts only half the upper bound of line 0.
+Where both bounds of line 0 follow the tilt, that key still follows half of it, and the earlier ``tilted``
+case sorted correctly with it. Line 0 of that case now has a fixed upper bound, so the mutant sorts by mean
+depth, leaves the first piece of line 3 unassigned, and the map differs.
+
+Each survivor below was traced from the RTL to the ports. None of them changes a port in a way that
+:doc:`interface` specifies, under any stimulus that the interface allows, so no test was added for them.
+The mutants that change only timing could be caught by a check of exact cycle counts, which the
+specification does not state and the model does not compute.
 
 .. list-table::
    :header-rows: 1
+   :widths: 10 30 60
 
    * - Mutant
      - Change
-     - Why no port shows it in this bench
+     - Why no port shows it
    * - 0
-     - ``frag_port`` read done one cycle early
-     - in a zero-delay simulation the read register still takes the new memory output on that edge, so
-       only ``COLUMN_CYCLES_MAX`` could differ, and its exact value is not specified
+     - ``frag_port`` of pair 1 ends every read after the first one cycle early
+     - The read register still takes the macro's new output in the zero-delay simulation, so only the
+       timing of the table accesses and ``COLUMN_CYCLES_MAX`` change, and that value is not specified
+       exactly.
    * - 2
      - ``limit_port`` difference valid held high
-     - the window registers are recomputed from the same data in idle cycles
+     - In idle cycles the bound registers are written again from the same operands. Other values reach
+       them only between a request and its answer, while the linker and the line assigner do not read
+       them.
    * - 15
-     - ``equiv_port`` state without reset
-     - after ``rst_n`` the port finishes a find that nobody asked for, and the merge engine ignores it
+     - ``equiv_port`` state of pair 0 without reset
+     - After ``rst_n`` the port finishes a find or read that nobody asked for within a few cycles. The
+       merge engine has no request open, and a word that the stray find writes is written again when its
+       label is allocated.
    * - 16
      - ``pix_if`` writing flag without reset
-     - pixel words written after ``rst_n`` carry no frame start, and the peak finder drops them
+     - Pixel words after ``rst_n`` reach the FIFO, and the peak finder, whose frame flag is reset, drops
+       every word outside an open frame.
    * - 17
      - ``group_relay`` first stage without reset
-     - the stale acknowledge lasts one cycle while both ends are idle
+     - A stale acknowledge lasts one core cycle after ``rst_n``, also when the clocks stop during the
+       reset, and neither the linker nor the line assigner waits for an acknowledge then.
    * - 19
-     - equivalence-table read enable during BIST writes
-     - the BIST compare register samples only the cycle after each read
-   * - 21, 23
-     - stagger select and delay line
-     - they change only clock delays in test mode, which a zero-delay simulation does not show
+     - equivalence table 1 read enable during BIST writes
+     - The macro then writes through to its output, in cycles that the BIST capture register does not
+       sample. The last March element reads, so the output holds read data when BIST ends.
+   * - 21
+     - stagger select also in capture
+     - The groups take taps of a delay line without delay in the simulation, so every edge is unchanged.
+   * - 23
+     - delay line cut at cell 10
+     - G2 and G3 stop only while shifting, when the RTL has no chains and its outputs are held by
+       ``test_mode``. Every register of theirs is reset before functional operation, and no table word
+       that they leave unwritten is read before it is written again. The steps of the delay line are
+       measured on the routed database, as described in `Stagger measurement`_.
    * - 28
      - ``limit_port`` command kind compare
-     - a command never enters the interpolation stage, so the changed condition is never reached
+     - The interpolation pipeline is empty whenever a command runs, so the changed term is never true.
    * - 29
-     - ``line_assigner`` sort slot compare
-     - one extra read outside the used range, whose data is ignored
-
-Each of these was analysed from the RTL and is a weakness of the bench, not a proof of equivalence.
+     - ``line_assigner`` right slot at the start of the heap build
+     - One extra read outside the heap, whose data the sort ignores. Only the length of the pass changes.
+   * - 92
+     - peak finder slot depths loaded in every cycle but the list's own
+     - The list reaches the slot one cycle late, and the linker copies it two cycles after the slot
+       fills. The next column's first peak could only overwrite it if a link and merge took longer than
+       a line, which the column budget excludes.
+   * - 93
+     - line assigner equivalence address following the label index in other states
+     - It changes only in states with no equivalence access pending, and the traceback's writes are
+       taken before the map readout resets the index.
+   * - 94
+     - linker frame end never marked pending
+     - A new frame asks for the other pair than the one whose frame end is pending, and the merge engine
+       carries out requests in order, so only the start of the frame moves.
+   * - 97
+     - merge engine known label loaded in every waiting cycle
+     - The head label does not change while the engine waits, so the same value is loaded.
+   * - 98
+     - ``equiv_port`` halving address held at the first label
+     - The halving writes go to the first label of the find instead, still with an ancestor as parent.
+       Line bits are zero in every word but a root's, so the roots and lines found are the same and only
+       the number of reads changes.
 
 Stagger measurement
 -------------------

@@ -156,6 +156,13 @@ def tilted():
         return True
 
     limits = windows(columns, nominal, lambda l: 12 * PIXEL, lambda l: 12 * PIXEL)
+
+    # line 0 has a fixed upper bound and a lower bound rising at twice the tilt, so only the centre of
+    # both bounds follows the tilt
+    top = nominal(0, columns - 1) + 12 * PIXEL
+    for knot in range(len(limits) // LINES):
+        limits[LINES * knot] = make_limit_word(max(0, 2 * nominal(0, 16 * knot) - top), top)
+
     frame = SceneFrame(lines_of(columns, position, present))
     return Scene("tilted", 2, [frame], limits)
 
