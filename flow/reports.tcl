@@ -120,16 +120,6 @@ proc report_route_figures {stage drc_report} {
     }
     close $handle
   }
-  set length 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire != "NULL"} {
-      set length [expr {$length + [$wire getLength]}]
-    }
-  }
   set fillers 0
   set cells 0
   foreach inst [$block getInsts] {
@@ -143,7 +133,6 @@ proc report_route_figures {stage drc_report} {
   set handle [open $::report_dir/${stage}_figures.txt w]
   puts $handle [format "%-30s %12s" item value]
   puts $handle [format "%-30s %12d" "router markers" $markers]
-  puts $handle [format "%-30s %12.0f" "signal wire length um" [expr {$length / double($dbu)}]]
   puts $handle [format "%-30s %12d" "standard cells without filler" $cells]
   puts $handle [format "%-30s %12d" "filler cells" $fillers]
   close $handle

@@ -49,7 +49,9 @@ estimate_parasitics -global_routing
 report_corner_timing 6_2_grt_repair
 
 # antennas
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+# A margin of 10 left 18 nets over the ratio once the wires were drawn (flow_05), so diodes go in with
+# room to spare.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_antennas -report_file $report_dir/6_1_antennas.rpt
 
 # filler, without decap cells
@@ -59,15 +61,27 @@ check_placement -verbose
 global_connect
 
 # detailed routing
-# The markers level off at 40 to 90 from the fifth iteration, and iterations after the fiftieth take
-# two to five minutes each, so routing stops at the thirtieth. A marker report every five iterations
-# shows where they stay.
+# Routing stops at the thirtieth iteration, since later ones take two to five minutes each and earlier
+# runs that kept markers had levelled off by the fifth. A marker report every five iterations shows where
+# they stay.
 set drc_report $report_dir/6_route_drc.rpt
 detailed_route \
   -output_drc $drc_report \
   -drc_report_iter_step 5 \
   -droute_end_iter 30 \
   -verbose 1
+
+# antennas on the drawn wires
+# Each round takes the fillers out, adds diodes, places them, fills again and routes what changed.
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  detailed_placement
+  filler_placement $filler_cells
+  check_placement -verbose
+  global_connect
+  detailed_route -output_drc $drc_report -verbose 1
+}
 check_antennas -report_file $report_dir/6_antennas.rpt
 
 write_db $flow_dir/6_route.odb
