@@ -1,4 +1,5 @@
 import os
+import re
 import subprocess
 import sys
 
@@ -69,6 +70,27 @@ streamed.dbu = layout.dbu
 streamed_top = streamed.create_cell(design)
 streamed_top.copy_tree(top)
 die = streamed_top.bbox()
+
+# The reader drops the DEF's routing obstructions, which keep the reserved corner empty. They are read
+# here and drawn as NoMetFiller, which the kit's metal fill and the own fill both keep out of.
+obstructions = pya.Region()
+in_blockages = False
+for line in open(os.path.join(flow_dir, "final.def")):
+    if line.startswith("BLOCKAGES"):
+        in_blockages = True
+    elif line.startswith("END BLOCKAGES"):
+        break
+    elif in_blockages and line.split()[:2] == ["-", "LAYER"]:
+        numbers = [int(value) for value in re.findall(r"-?\d+", line.split("RECT", 1)[-1])]
+        if "RECT" not in line or len(numbers) != 4:
+            sys.exit("obstruction not read: " + line.strip())
+        obstructions.insert(pya.Box(*numbers))
+if obstructions.is_empty():
+    sys.exit("final.def has no routing obstructions over the reserved corner")
+obstructions.merge()
+streamed_top.shapes(streamed.layer(160, 0)).insert(obstructions)
+print("obstructions {:.0f} um2".format(obstructions.area() * streamed.dbu * streamed.dbu))
+
 cells_gds = os.path.join(flow_dir, "final_cells.gds")
 streamed.write(cells_gds)
 print("die {:.3f} x {:.3f} um".format(die.width() * streamed.dbu, die.height() * streamed.dbu))
@@ -87,10 +109,17 @@ subprocess.run(
      "-rd", "output=" + sealed_gds],
     env=environment, check=True)
 
-# The kit's active fill does not finish on a die of this size, so metal fill alone is run here.
+# The kit's Activ fill does not finish on a die of this size, so it fills metal only, and the own fill
+# adds Activ and GatPoly.
+metal_gds = os.path.join(flow_dir, "final_metal.gds")
 subprocess.run(
     ["klayout", "-n", "sg13g2", "-zz", "-r", os.path.join(scripts, "filler.py"),
      "-rd", "no_activ",
-     "-rd", "output_file=" + os.path.join(flow_dir, "final.gds"),
+     "-rd", "output_file=" + metal_gds,
      sealed_gds],
+    env=environment, check=True)
+subprocess.run(
+    ["klayout", "-n", "sg13g2", "-zz", "-r", "flow/fill.py",
+     "-rd", "input=" + metal_gds,
+     "-rd", "output=" + os.path.join(flow_dir, "final.gds")],
     env=environment, check=True)

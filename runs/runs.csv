@@ -15,3 +15,7 @@ backend_03,6b7415b,global route,-4.818,-71.604,0.020,0,,,,no overflow with adjus
 backend_03,6b7415b,route,,,,0,71,,,stopped: detailed routing did not converge; 42 to 201 markers from the fifth iteration to the fifty-fourth after 104 min
 backend_04,6b7415b,cts tree,,,,,,,,tree stage only; buffers 8x with a 16x root; group skew 0.114 ns or less at fast and 0.316 ns at slow; repair and routing not run
 bench_01,4c2aea8,bench,,,,,,,,all bench runs pass; column_cycles 138; mutants 20 of 30 all and 16 of 20 control; coverage 97.97% lines 96.84% branches at 9c496c8
+flow_05,794210f,detail,-4.172,-36.450,-0.716,,,705796,33433,frozen rtl; crossings to later groups fixed; scan chains 939 to 940
+flow_05,794210f,cts,-3.876,-34.307,0.048,,,860750,41699,only the output bus under 0.3 ns in func after the shift pass; hold cells 3929
+backend_05,794210f,route,-3.973,-35.035,-0.125,0,0,861860,41888,no overflow; 0 markers; 0 antenna violations; estimate from global routing
+backend_05,794210f,signoff,-3.545,,-3.068,,,861860,41888,part a fails slack clocks electrical routing; part b fails drc (12 rules) and lvs (one short); ir 0.125%; power 37.12 mW

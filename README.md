@@ -11,37 +11,33 @@ The chip is implemented in IHP SG13G2 as one flat core at 115 MHz inside a 64-pa
 macros, an L-shaped core whose northeast corner is kept empty, full scan on eight chains with staggered
 shift clocks, and the project's own Yosys and OpenROAD flow. The sign-off level is `clownfish`.
 
-![Placed design](runs/flow_04_placement.png)
+![Routed design](runs/backend_05_final.png)
 
-The design is **not signed off**. It has been placed, the bench passes on the RTL, and the clock trees
-are built; detailed routing has not converged yet, so there is no final database, GDS or full sign-off
-run. Every open item stands in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at 794210f (`runs/rtl_freeze.rst`). The full design
+is routed with no router marker and no antenna violation, and a GDS with seal ring and fill exists, but
+sign-off fails slack, clocks, electrical, routing, drc and lvs (`runs/backend_05.rst`). Every open item
+stands in `signoff/pending`.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner, func | 8.6956 ns | `core_clk` paths +0.906 ns at detailed placement, ideal clocks | flow_04, 6b7415b |
-| Pixel and SPI clocks | 10 ns, 40 ns | +3.722 ns, +8.103 ns at detailed placement | flow_04, 6b7415b |
-| Output bus against `out_clk` | 7.0 ns | -4.19 ns with ideal clocks, which leave out the forwarded clock's own path | flow_04, 6b7415b |
-| Output bus after the clock tree | 7.0 ns | +0.839 ns with the slow corner alone; -3.87 ns in the flow's two-corner report, whose `out_clk` latency leaves out its pad; sign-off timing not run | backend_03, 6b7415b |
-| Link and merge of a column | 512 core cycles or less | 138 (`FIGURE column_cycles`, full-rate workload) | make bench, 9c496c8 |
-| Placed standard cells | about 32,000 | 33,315 | flow_04, 6b7415b |
-| Synthesized cells | at most 96,000 (1.5 times 64,000) | 33,254, of which 29,795 without ABC buffers; 7,493 flip-flops | flow_04, 6b7415b |
-| `PEAKS` | 16 (12 to 18) | 16 | |
-| Utilization of the L-shaped core | 52% at RTL freeze | 49.4% at synthesis, 55.5% at detailed placement | flow_04, 6b7415b |
-| Die | square | 2,409 um by 2,409 um, core rectangle 1,648.32 um by 1,648.08 um | flow_04, 6b7415b |
-| Scan chains | eight, equal length | 936 to 937 flip-flops (0.11%), order G3, G2, G1, G0 | flow_04, 6b7415b |
-| Floorplan and scan targets | own check | pass, and the check names all five planted faults | flow_04, 6b7415b |
-| Constraints (`signoff --early`) | every mode and corner | lock, constrained (33 of 33), exceptions, sdc (40 of 40) pass | flow_04, 6b7415b |
-| Mutants | 85% of 30, 70% of 20 in control | 20 of 30 caught (66.7%); control 16 of 20 (80%) | make mutants, 4c2aea8 |
-| Coverage on RTL | 90% of lines and branches | 97.97% of lines, 96.84% of branches | signoff --only coverage, 9c496c8 |
-| Static IR drop | 1.6% at measured power | not run | |
-| Shift stagger and group skew | 1.0 ns per step, 0.6 ns within a group, fast corner | steps of 1.40, 1.43 and 1.36 ns, group skew 0.137 ns or less, after the clock tree with estimated parasitics; not yet measured on a routed database | backend_03, 6b7415b |
-| Hold after the clock tree | 0 ns or more | func +0.045 ns fast, +0.107 ns slow; shift +0.042 ns fast, +0.156 ns slow | backend_03, 6b7415b |
-| Placed cells after the clock tree and hold repair | | 41,969, utilization 64.0% | backend_03, 6b7415b |
-| Global route | no overflow | 0 overflow | backend_03, 6b7415b |
-| Detailed route, DRC, LVS, antennas | clean | detailed routing stopped with 71 markers after 54 iterations; DRC and LVS not run | backend_03, 6b7415b |
+| Core clock, func, sign-off | 8.6956 ns | setup -3.545 ns at slow (1,233 endpoints), +1.061 ns typical, +1.052 ns fast; hold -0.017 ns at slow | backend_05, 794210f |
+| Shift and capture | 20 ns | shift setup +0.065 ns slow, shift hold -0.416 ns slow; capture setup -1.355 ns, removal -3.068 ns | backend_05 |
+| Link and merge of a column | 512 core cycles or less | 138 (`FIGURE column_cycles`) | signoff bench, backend_05 |
+| Synthesized cells | at most 96,000 | 33,290, 29,768 without ABC buffers, 7,516 flip-flops | flow_05, 794210f |
+| Placed standard cells | about 32,000 | 33,433 at detailed placement; 41,888 routed | flow_05, backend_05 |
+| `PEAKS` | 16 | 16 | rtl_freeze |
+| Utilization of the L-shaped core | 52% at RTL freeze | 49.5% at floorplan, 55.5% placed, 62.4% routed | flow_05, backend_05 |
+| Die | square | 2,409 um by 2,409 um | flow_05 |
+| Scan chains | eight, within 1% | 939 to 940 flip-flops, order G3, G2, G1, G0 | check-floorplan, 794210f |
+| Shift stagger | 1.0 ns per step at fast | 1.408, 1.411, 1.380 ns (early arrivals, placement parasitics); `make stagger` on the routed database not run | flow_05 cts |
+| Routing | no marker, no antenna violation | 0 markers, 0 antenna violations; signoff routing finds one supply short on TopMetal1 | backend_05 |
+| DRC, LVS | clean | drc fails 12 rules (density windows, slits, TopVia2); lvs fails on one VDD to VSS short | backend_05 |
+| Static IR drop | 1.6% | 0.125% (1.50 mV) at 37.12 mW, full-rate workload; shift workload not run | backend_05 |
+| Mutants | 85% of 30, 70% of 20 in control | 20 of 30 (66.7%); control 15 of 20 (75%) | make mutants, 7d55227 |
+| Coverage on RTL | 90% | 98.38% lines, 97.27% branches | make coverage, 794210f |
+| Gate simulation | bench on both netlists | 22 of 22 on the clock-tree netlist; not run on the routed netlist | gatesim, 794210f |
 
 ## Using the repository
 
@@ -57,7 +53,7 @@ with its fault test. The last line counts the steps that passed and failed.
 Other targets: `make place` (flow through detailed placement), `make cts`, `make route`, `make final` and
 `make gds` (the stages after it), `make cases` (regenerate `tests/cases` from the model), `make bench`,
 `make mutants`, `make early`, `make shift-sim` (scan shift through every chain of a netlist) and
-`make four-state` (no unknown control output after reset).
+`make four-state` (no unknown control output after reset), `make coverage` and `make stagger` (shift stagger and group skew on the routed database; `make stagger-faults` is its fault test).
 
 Tools needed: Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3,
 GNU make, the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`, and the `signoff` command, which is the project's
@@ -67,7 +63,7 @@ There is one level, the flat chip, so flat timing across a hierarchy does not ap
 
 The kit has no bond-pad abstract and no parasitic extraction rules for OpenROAD, so the flow reads the
 bond pad and the extraction rules of the IHP SG13G2 platform under `$FLOW_HOME` in place, without copying
-them. The bench's eleven runs take about 50 s together, above the 40 s that `signoff` suggests for
+them. The bench's eleven runs take about 40 to 50 s together, above the 40 s that `signoff` suggests for
 gate-level simulation and mutants.
 
 ## Layout of the repository
