@@ -123,16 +123,124 @@ proc via_array {swire rect} {
   set pitch [expr {round(1.96 * $dbu)}]
   set margin [expr {round(0.95 * $dbu)}]
   lassign $rect x0 y0 x1 y1
+  # cuts of the grid's own vias in the same place would merge with these into wider cuts
+  set keep_out [expr {round(1.06 * $dbu)}]
+  set taken {}
+  foreach box [via_boxes [$swire getNet] $rect] {
+    lassign $box bx0 by0 bx1 by1
+    lappend taken [list [expr {$bx0 - $keep_out}] [expr {$by0 - $keep_out}] [expr {$bx1 + $keep_out}] [expr {$by1 + $keep_out}]]
+  }
+  set half [expr {round(0.45 * $dbu)}]
   set count 0
   for {set x [expr {$x0 + $margin}]} {$x <= $x1 - $margin} {incr x $pitch} {
     for {set y [expr {$y0 + $margin}]} {$y <= $y1 - $margin} {incr y $pitch} {
-      odb::dbSBox_create $swire $::top_via $x $y STRIPE
-      incr count
+      set free 1
+      foreach box $taken {
+        lassign $box bx0 by0 bx1 by1
+        if {$x + $half > $bx0 && $x - $half < $bx1 && $y + $half > $by0 && $y - $half < $by1} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        odb::dbSBox_create $swire $::top_via $x $y STRIPE
+        incr count
+      }
     }
   }
   if {$count == 0} {
     error "no room for a via in $rect"
   }
+}
+
+# outlines of the TopVia2 arrays that the grid already has on a net and that touch a rectangle
+proc via_boxes {net rect} {
+  lassign $rect x0 y0 x1 y1
+  set boxes {}
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia]} {
+        continue
+      }
+      set via [$shape getTechVia]
+      if {$via == "NULL"} {
+        set via [$shape getBlockVia]
+      }
+      if {[[$via getBottomLayer] getName] != "TopMetal1"} {
+        continue
+      }
+      if {[$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1 && [$shape yMax] > $y0} {
+        lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+# the parts of the span along a pad's edge that a link may use: the other net's straps on the link's
+# layers are kept clear by the spacing, and no part is wider than the width above which TopMetal needs slits
+proc link_fingers {other_net layers rects side along0 along1} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set clearance [expr {round(2.5 * $dbu)}]
+  set blocked {}
+  foreach swire [[[ord::get_db_block] findNet $other_net] getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} {
+        continue
+      }
+      foreach layer $layers rect $rects {
+        if {[[$shape getTechLayer] getName] != [$layer getName]} {
+          continue
+        }
+        lassign $rect x0 y0 x1 y1
+        if {[$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1 && [$shape yMax] > $y0} {
+          if {$side == "south" || $side == "north"} {
+            lappend blocked [list [expr {[$shape xMin] - $clearance}] [expr {[$shape xMax] + $clearance}]]
+          } else {
+            lappend blocked [list [expr {[$shape yMin] - $clearance}] [expr {[$shape yMax] + $clearance}]]
+          }
+        }
+      }
+    }
+  }
+  set free [list [list $along0 $along1]]
+  foreach cut $blocked {
+    lassign $cut c0 c1
+    set next {}
+    foreach span $free {
+      lassign $span s0 s1
+      if {$c1 <= $s0 || $c0 >= $s1} {
+        lappend next $span
+        continue
+      }
+      if {$c0 > $s0} {
+        lappend next [list $s0 $c0]
+      }
+      if {$c1 < $s1} {
+        lappend next [list $c1 $s1]
+      }
+    }
+    set free $next
+  }
+  set max_width [expr {round(28.0 * $dbu)}]
+  set gap [expr {round(3.0 * $dbu)}]
+  set min_width [expr {round(5.0 * $dbu)}]
+  set fingers {}
+  foreach span [lsort -integer -index 0 $free] {
+    lassign $span s0 s1
+    set pieces [expr {int(ceil(double($s1 - $s0 + $gap) / ($max_width + $gap)))}]
+    set width [expr {($s1 - $s0 - ($pieces - 1) * $gap) / $pieces}]
+    for {set i 0} {$i < $pieces} {incr i} {
+      set f0 [expr {$s0 + $i * ($width + $gap)}]
+      if {$width >= $min_width} {
+        lappend fingers [list $f0 [expr {$f0 + $width}]]
+      }
+    }
+  }
+  if {$fingers == {}} {
+    error "no room for a supply link between the $other_net straps at $side"
+  }
+  return $fingers
 }
 
 proc overlap {a b} {
@@ -142,6 +250,36 @@ proc overlap {a b} {
 
 proc add_rect {swire layer rect} {
   odb::dbSBox_create $swire $layer {*}$rect STRIPE
+}
+
+# one finger of a link from a core supply pad to its ring
+proc add_link {swire pad side net_name ring_layer along0 along1 pin_depth pad_depth step target_depth0 target_depth1 \
+  other_depth0} {
+  set top_metal(1) $::top_metal(1)
+  set top_metal(2) $::top_metal(2)
+  set target_rect [pad_rect $pad $side $along0 $along1 $target_depth0 $target_depth1]
+  if {$net_name == "VDD"} {
+    if {$other_depth0 < $target_depth0} {
+      error "the VDD ring must lie outside the VSS ring"
+    }
+    set link [pad_rect $pad $side $along0 $along1 $pin_depth $target_depth1]
+    add_rect $swire $top_metal(2) $link
+    if {$ring_layer == 1} {
+      via_array $swire [overlap $link $target_rect]
+    }
+  } elseif {$ring_layer == 2} {
+    set link [pad_rect $pad $side $along0 $along1 $pin_depth $target_depth1]
+    add_rect $swire $top_metal(1) $link
+    via_array $swire [overlap $link $target_rect]
+  } else {
+    # TopMetal1 out of the pad, then TopMetal2 over the VDD ring
+    set inner [pad_rect $pad $side $along0 $along1 $pin_depth $step]
+    set bridge [pad_rect $pad $side $along0 $along1 $pad_depth $target_depth1]
+    add_rect $swire $top_metal(1) $inner
+    add_rect $swire $top_metal(2) $bridge
+    via_array $swire [overlap $inner $bridge]
+    via_array $swire [overlap $bridge $target_rect]
+  }
 }
 
 set link_count 0
@@ -166,31 +304,26 @@ foreach {net_name pattern} {VDD u_pad_vdd_* VSS u_pad_vss_*} {
     lassign [ring_segment $other_name $pad $side $along0 $along1] other other_depth0 other_depth1
     set pin_depth [expr {round($pad_pin_depth($net_name) * $dbu)}]
     set pad_depth [expr {round($pad_length * $dbu)}]
-    set target_rect [pad_rect $pad $side $along0 $along1 $target_depth0 $target_depth1]
     set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
-
+    set step [expr {($pad_depth + $other_depth0) / 2}]
     if {$net_name == "VDD"} {
-      if {$other_depth0 < $target_depth0} {
-        error "the VDD ring must lie outside the VSS ring"
-      }
-      set link [pad_rect $pad $side $along0 $along1 $pin_depth $target_depth1]
-      add_rect $swire $top_metal(2) $link
-      if {$ring_layer == 1} {
-        via_array $swire [overlap $link $target_rect]
-      }
+      set layers [list $top_metal(2)]
+      set spans [list [list $pin_depth $target_depth1]]
     } elseif {$ring_layer == 2} {
-      set link [pad_rect $pad $side $along0 $along1 $pin_depth $target_depth1]
-      add_rect $swire $top_metal(1) $link
-      via_array $swire [overlap $link $target_rect]
+      set layers [list $top_metal(1)]
+      set spans [list [list $pin_depth $target_depth1]]
     } else {
-      # TopMetal1 out of the pad, then TopMetal2 over the VDD ring
-      set step [expr {($pad_depth + $other_depth0) / 2}]
-      set inner [pad_rect $pad $side $along0 $along1 $pin_depth $step]
-      set bridge [pad_rect $pad $side $along0 $along1 $pad_depth $target_depth1]
-      add_rect $swire $top_metal(1) $inner
-      add_rect $swire $top_metal(2) $bridge
-      via_array $swire [overlap $inner $bridge]
-      via_array $swire [overlap $bridge $target_rect]
+      set layers [list $top_metal(1) $top_metal(2)]
+      set spans [list [list $pin_depth $step] [list $pad_depth $target_depth1]]
+    }
+    set rects {}
+    foreach span $spans {
+      lappend rects [pad_rect $pad $side $along0 $along1 {*}$span]
+    }
+    foreach finger [link_fingers $other_name $layers $rects $side $along0 $along1] {
+      lassign $finger along0 along1
+      add_link $swire $pad $side $net_name $ring_layer $along0 $along1 $pin_depth $pad_depth $step \
+        $target_depth0 $target_depth1 $other_depth0
     }
     incr link_count
   }
