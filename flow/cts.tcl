@@ -74,8 +74,7 @@ detailed_placement
 # The trees are built and balanced in capture, where one clock reaches every register through the
 # aligned group roots, the pixel root hangs below clk_g1, the pixel input and spi roots below clk_g0. Func sees the same four groups.
 read_constraints constraints/capture.sdc
-set_wire_rc -signal -layer Metal3
-set_wire_rc -clock -layer Metal5
+set_estimate_rc
 set_dont_use $dont_use_cells
 
 # stagger line and group multiplexers stay as placed

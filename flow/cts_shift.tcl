@@ -9,8 +9,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints constraints/shift.sdc
 set_propagated_clock [all_clocks]
-set_wire_rc -signal -layer Metal3
-set_wire_rc -clock -layer Metal5
+set_estimate_rc
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 report_corner_timing 5_3_shift_before_repair

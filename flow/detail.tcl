@@ -3,8 +3,7 @@ read_db $flow_dir/3_place.odb
 set block [ord::get_db_block]
 
 read_constraints constraints/func.sdc
-set_wire_rc -signal -layer Metal3
-set_wire_rc -clock -layer Metal5
+set_estimate_rc
 set_dont_use $dont_use_cells
 
 detailed_placement

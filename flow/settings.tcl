@@ -131,5 +131,8 @@ set macro_strap_width 3.0
 set macro_strap_pitch 20.0
 
 # cells placed by hand in rtl, which repair leaves alone
-set kept_masters {sg13g2_dlygate4sd* sg13g2_slgcp_*}
+# Clock gates are left out: repair stops (RSZ-3006) when a net it must buffer ends on a kept pin, as the
+# enable of a clock gate did once wires were estimated with the extraction rules' values. Repair neither
+# sizes nor removes a clock gate, and leaves its clock nets to the tree.
+set kept_masters {sg13g2_dlygate4sd*}
 set kept_names {*.u_mux}

@@ -11,6 +11,15 @@ foreach corner {slow fast} {
   }
 }
 
+# wire parasitics for the estimates at placement and global route
+# The tech LEF's layer values give Metal3 0.49 ohm and 0.092 fF a micron; the flow platform's extraction
+# rules, which sign-off also reads, give about 1.5 ohm and 0.18 fF. Estimated with the LEF's values, the
+# routed design missed slow-corner setup by 3.5 ns on paths the estimate passed (backend_05). The platform's
+# layer and wire values, correlated with those rules, are read in place like the rules themselves.
+proc set_estimate_rc {} {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+}
+
 # core rectangle and notch corner in microns, from the core polygon
 proc core_outline {} {
   set block [ord::get_db_block]
