@@ -149,13 +149,18 @@ TREE_INPUTS := flow/cts.tcl flow/reports.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) $
 REPAIR_INPUTS := flow/cts_repair.tcl flow/reports.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/5_1_tree.odb
 SHIFT_INPUTS := flow/cts_shift.tcl flow/reports.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/5_2_repair.odb
 ROUTE_INPUTS := flow/route.tcl flow/reports.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/5_cts.odb
-FINAL_INPUTS := flow/final.tcl flow/reports.tcl flow/layout_image.py $(OPENROAD_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/6_route.odb
+ECO_FUNC_INPUTS := flow/eco_func.tcl flow/eco.tcl flow/extract.tcl flow/reports.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/6_route.odb
+ECO_SHIFT_INPUTS := flow/eco_shift.tcl flow/eco.tcl flow/reports.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) \
+  $(FLOW_DIR)/7_1_eco_func.odb
+FINAL_INPUTS := flow/final.tcl flow/reports.tcl flow/layout_image.py $(OPENROAD_COMMON) $(CONSTRAINTS) \
+  $(FLOW_DIR)/7_2_eco_shift.odb
 GDS_INPUTS := flow/gds.py $(FLOW_COMMON) $(FLOW_DIR)/final.def
 
-.PHONY: cts route final gds
+.PHONY: cts route eco final gds
 
 cts: $(FLOW_DIR)/5_cts.odb
 route: $(FLOW_DIR)/6_route.odb
+eco: $(FLOW_DIR)/7_2_eco_shift.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
@@ -166,6 +171,10 @@ $(FLOW_DIR)/repair.inputs: $(REPAIR_INPUTS) FORCE
 $(FLOW_DIR)/shift.inputs: $(SHIFT_INPUTS) FORCE
 	$(update_hash)
 $(FLOW_DIR)/route.inputs: $(ROUTE_INPUTS) FORCE
+	$(update_hash)
+$(FLOW_DIR)/eco_func.inputs: $(ECO_FUNC_INPUTS) FORCE
+	$(update_hash)
+$(FLOW_DIR)/eco_shift.inputs: $(ECO_SHIFT_INPUTS) FORCE
 	$(update_hash)
 $(FLOW_DIR)/final.inputs: $(FINAL_INPUTS) FORCE
 	$(update_hash)
@@ -187,6 +196,16 @@ $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/shift.inputs
 $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/route.inputs
 	$(call run_stage,$(OPENROAD) flow/route.tcl,route)
 	@cat $(FLOW_DIR)/reports/6_route_timing.txt $(FLOW_DIR)/reports/6_route_figures.txt
+
+$(FLOW_DIR)/7_1_eco_func.odb: $(FLOW_DIR)/eco_func.inputs
+	$(call run_stage,EXTRACT_DB=$(FLOW_DIR)/6_route.odb EXTRACT_SPEF=$(FLOW_DIR)/6_route.spef \
+	  $(OPENROAD) flow/extract.tcl,extract_route)
+	$(call run_stage,$(OPENROAD) flow/eco_func.tcl,eco_func)
+	@cat $(FLOW_DIR)/reports/7_1_eco_func_timing.txt $(FLOW_DIR)/reports/7_1_eco_func_changes.txt
+
+$(FLOW_DIR)/7_2_eco_shift.odb: $(FLOW_DIR)/eco_shift.inputs
+	$(call run_stage,$(OPENROAD) flow/eco_shift.tcl,eco_shift)
+	@cat $(FLOW_DIR)/reports/7_2_eco_shift_timing.txt $(FLOW_DIR)/reports/7_2_eco_shift_changes.txt
 
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def &: $(FLOW_DIR)/final.inputs
 	$(call run_stage,$(OPENROAD) flow/final.tcl,final)

@@ -1,0 +1,202 @@
+# ECO rounds on the routed database
+# A round reads the drawn wires' parasitics, repairs, places only new and resized cells, destroys the wires
+# of every net whose pins changed or moved, and routes those nets again around the rest.
+
+set eco_filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# parasitics of the drawn wires, after the round's database is written
+# Extraction rewrites the wires it reads, so a round starts from the parasitics that flow/extract.tcl
+# wrote in a session of its own, and extracts in place only once its database is saved.
+proc eco_extract {name} {
+  define_process_corner -ext_model_index 0 typical
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+  write_spef $::flow_dir/$name.spef
+  read_spef $::flow_dir/$name.spef
+}
+
+# every signal net with its pins, each pin with its cell's master, location and orientation
+proc eco_snapshot {} {
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lassign [$inst getLocation] x y
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] $x $y \
+        [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [list PORT [$bterm getName]]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return $nets
+}
+
+# the masters of all placed cells, by name
+proc eco_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+proc eco_begin {} {
+  remove_fillers
+  global_route -start_incremental
+  set ::eco_nets [eco_snapshot]
+  set ::eco_cells [eco_masters]
+}
+
+# places new and resized cells, reroutes what changed, fills, and repairs antennas on the new wires
+proc eco_end {stage} {
+  set block [ord::get_db_block]
+  # cells that kept their master stay where they are
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::eco_cells $name] && [dict get $::eco_cells $name] == [[$inst getMaster] getName] && \
+      [$inst getPlacementStatus] == "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set after [eco_snapshot]
+  set changed 0
+  set added 0
+  dict for {name pins} $after {
+    if {[dict exists $::eco_nets $name] && [dict get $::eco_nets $name] == $pins} {
+      continue
+    }
+    if {[dict exists $::eco_nets $name]} {
+      incr changed
+    } else {
+      incr added
+    }
+    set wire [[$block findNet $name] getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set cells_added 0
+  set cells_resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::eco_cells $name]} {
+      incr cells_added
+    } elseif {[dict get $::eco_cells $name] != [[$inst getMaster] getName]} {
+      incr cells_resized
+    }
+  }
+  set cells_removed 0
+  dict for {name master} $::eco_cells {
+    if {[$block findInst $name] == "NULL"} {
+      incr cells_removed
+    }
+  }
+  set handle [open $::report_dir/${stage}_changes.txt w]
+  puts $handle [format "%-30s %12s" item value]
+  puts $handle [format "%-30s %12d" "cells added" $cells_added]
+  puts $handle [format "%-30s %12d" "cells resized" $cells_resized]
+  puts $handle [format "%-30s %12d" "cells removed" $cells_removed]
+  puts $handle [format "%-30s %12d" "nets changed" $changed]
+  puts $handle [format "%-30s %12d" "nets added" $added]
+  close $handle
+  puts [exec cat $::report_dir/${stage}_changes.txt]
+
+  global_route -end_incremental -congestion_report_file $::report_dir/${stage}_congestion.rpt
+  filler_placement $::eco_filler_cells
+  check_placement -verbose
+  global_connect
+
+  set drc_report $::report_dir/${stage}_drc.rpt
+  detailed_route -output_drc $drc_report -verbose 1
+  for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    detailed_placement
+    filler_placement $::eco_filler_cells
+    check_placement -verbose
+    global_connect
+    detailed_route -output_drc $drc_report -verbose 1
+  }
+  check_antennas -report_file $::report_dir/${stage}_antennas.rpt
+  report_route_figures $stage $drc_report
+}
+
+# clock pins whose slew passes a bound get a buffer of their own on their clock net, at their centre
+# A few registers far from the rest of their leaf cluster ended a long clock wire (249 ps at typical on
+# four relay registers, backend_05, against 150).
+proc eco_clock_slew {bound_ns buffer} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set slow_pins {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    # slews read in ns, the highest of the loaded corners
+    set slew [get_property $pin slew_max]
+    if {$slew > $bound_ns} {
+      lappend slow_pins $pin
+    }
+  }
+  if {[llength $slow_pins] > 64} {
+    error "clock slew: [llength $slow_pins] clock pins over $bound_ns ns, more than a local fix can serve"
+  }
+  set nets [dict create]
+  foreach pin $slow_pins {
+    dict lappend nets [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set count 0
+  dict for {net_name pins} $nets {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $pins]}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $pins]}]
+    }
+    insert_buffer -buffer_cell $buffer -load_pins $pins -location [list $x $y] \
+      -buffer_name clock_slew_$count -net_name clock_slew_net_$count
+    puts "clock slew: buffer clock_slew_$count on $net_name for [llength $pins] clock pins"
+    incr count
+  }
+  return $count
+}
+
+# input pads whose inside pin drives its net too slowly get a buffer just inside the core
+# The test_mode pad drives the first level of its own tree across the die (1.25 ns at slow, against 1.2).
+proc eco_pad_drivers {bound_ns buffer} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set core [$block getCoreArea]
+  set count 0
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm p2c]
+    if {$iterm == "NULL" || [$iterm getNet] == "NULL"} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/p2c]
+    if {[get_property $pin slew_max] <= $bound_ns} {
+      continue
+    }
+    set box [$inst getBBox]
+    set margin [expr {10.0 * $dbu}]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2.0, [$core xMin] + $margin), [$core xMax] - $margin)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2.0, [$core yMin] + $margin), [$core yMax] - $margin)}]
+    set net_name [[$iterm getNet] getName]
+    insert_buffer -net [get_nets $net_name] -buffer_cell $buffer -location [list [expr {$x / $dbu}] \
+      [expr {$y / $dbu}]] -buffer_name pad_driver_$count -net_name pad_driver_net_$count
+    puts "pad driver: buffer pad_driver_$count on $net_name"
+    incr count
+  }
+  return $count
+}
