@@ -71,25 +71,10 @@ streamed_top = streamed.create_cell(design)
 streamed_top.copy_tree(top)
 die = streamed_top.bbox()
 
-# The reader drops the DEF's routing obstructions, which keep the reserved corner empty. They are read
-# here and drawn as NoMetFiller, which the kit's metal fill and the own fill both keep out of.
-obstructions = pya.Region()
-in_blockages = False
-for line in open(os.path.join(flow_dir, "final.def")):
-    if line.startswith("BLOCKAGES"):
-        in_blockages = True
-    elif line.startswith("END BLOCKAGES"):
-        break
-    elif in_blockages and line.split()[:2] == ["-", "LAYER"]:
-        numbers = [int(value) for value in re.findall(r"-?\d+", line.split("RECT", 1)[-1])]
-        if "RECT" not in line or len(numbers) != 4:
-            sys.exit("obstruction not read: " + line.strip())
-        obstructions.insert(pya.Box(*numbers))
-if obstructions.is_empty():
-    sys.exit("final.def has no routing obstructions over the reserved corner")
-obstructions.merge()
-streamed_top.shapes(streamed.layer(160, 0)).insert(obstructions)
-print("obstructions {:.0f} um2".format(obstructions.area() * streamed.dbu * streamed.dbu))
+# The DEF's obstructions over the reserved corner keep cells and wires out of it, and are not drawn: the
+# fill covers the corner like the rest of the die, since the density rules count every window. Kept out
+# of the fill (NoMetFiller) in backend_05, the corner and its windows fell under 25% on Activ and Metal1 to
+# Metal5.
 
 cells_gds = os.path.join(flow_dir, "final_cells.gds")
 streamed.write(cells_gds)
@@ -109,12 +94,14 @@ subprocess.run(
      "-rd", "output=" + sealed_gds],
     env=environment, check=True)
 
-# The kit's Activ fill does not finish on a die of this size, so it fills metal only, and the own fill
-# adds Activ and GatPoly.
+# The kit's Activ fill does not finish on a die of this size, and its metal fill left Metal2 under the
+# global 35% (backend_05), so the kit fills TopMetal1 and TopMetal2 only, and the own fill adds Activ,
+# GatPoly and Metal1 to Metal5.
 metal_gds = os.path.join(flow_dir, "final_metal.gds")
 subprocess.run(
     ["klayout", "-n", "sg13g2", "-zz", "-r", os.path.join(scripts, "filler.py"),
      "-rd", "no_activ",
+     "-rd", "no_metal",
      "-rd", "output_file=" + metal_gds,
      sealed_gds],
     env=environment, check=True)
