@@ -19,3 +19,6 @@ flow_05,794210f,detail,-4.172,-36.450,-0.716,,,705796,33433,frozen rtl; crossing
 flow_05,794210f,cts,-3.876,-34.307,0.048,,,860750,41699,only the output bus under 0.3 ns in func after the shift pass; hold cells 3929
 backend_05,794210f,route,-3.973,-35.035,-0.125,0,0,861860,41888,no overflow; 0 markers; 0 antenna violations; estimate from global routing
 backend_05,794210f,signoff,-3.545,,-3.068,,,861860,41888,part a fails slack clocks electrical routing; part b fails drc (12 rules) and lvs (one short); ir 0.125%; power 37.12 mW
+backend_06,1e959eb,route,,,,1,0,,43299,estimates from the extraction rules; soft blockage over the row N channel; one overflowed gcell let through; 0 markers
+backend_06,1e959eb,eco,-0.33,,0.049,,0,890469,43941,functional and shift ECO rounds with extracted parasitics; final stage figures with the flow typical extraction, output bus aside
+backend_06,1e959eb,signoff,-0.968,,-2.476,,,890469,43941,func setup -0.968 at slow; capture removal from spi_cs_n; shift hold met; ir 0.154% func and 0.217% shift; gatesim passes

@@ -7,7 +7,7 @@ synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 
-# power and drop while shifting: the staggered groups and every scan chain toggling at the tester's period
+# power and drop while shifting: random data through every chain at the tester's 20 ns period
 [power]
 mode = "shift"
-workload = "test=shift +seed=2"
+workload = "+test=scan_power +period_ns=20"

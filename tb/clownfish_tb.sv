@@ -1225,6 +1225,29 @@ module clownfish_tb;
     finish_case();
   endtask
 
+  // shifting only, at the tester's period, as the workload for power and drop in shift mode
+  task automatic test_scan_power();
+    extend_deadline(1.0e6);
+    core_enable = 1'b0;
+    pix_enable = 1'b0;
+    #(2.0 * PIX_PERIOD);
+    core_scan_clock = 1'b0;
+    scan_clock_select = 1'b1;
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    rst_n = 1'b0;
+    #40;
+    rst_n = 1'b1;
+    scan_low(SCAN_PERIOD);
+
+    scan_enable_change(1'b1);
+    scan_cycles(4096, 1'b1);
+    note("shifted 4096 cycles of random scan data");
+    scan_flush(4608, 1536, 8);
+    scan_enable_change(1'b0);
+    note("out_data stayed 0 once zeros filled the chains");
+  endtask
+
   initial begin
     errors = 0;
     clocks_ready = 1'b0;
@@ -1270,6 +1293,7 @@ module clownfish_tb;
     case (test_name)
       "workload": test_workload();
       "shift": test_shift();
+      "scan_power": test_scan_power();
       "bist": test_bist();
       "resets": test_resets();
       "spi": test_spi();

@@ -11,33 +11,36 @@ The chip is implemented in IHP SG13G2 as one flat core at 115 MHz inside a 64-pa
 macros, an L-shaped core whose northeast corner is kept empty, full scan on eight chains with staggered
 shift clocks, and the project's own Yosys and OpenROAD flow. The sign-off level is `clownfish`.
 
-![Routed design](runs/backend_05_final.png)
+![Routed design](runs/backend_06_final.png)
 
 The design is **not signed off**. The RTL is frozen at 794210f (`runs/rtl_freeze.rst`). The full design
-is routed with no router marker and no antenna violation, and a GDS with seal ring and fill exists, but
-sign-off fails slack, clocks, electrical, routing, drc and lvs (`runs/backend_05.rst`). Every open item
-stands in `signoff/pending`.
+is routed and repaired by two ECO rounds on the routed database with no router marker and no antenna
+violation, and a GDS with seal ring and fill exists. Sign-off of that design (`runs/backend_06.rst`) still
+fails slack (func setup -0.968 ns at slow, capture), clocks (shift port skew of the staggered groups),
+electrical and routing (the bond-pad pins on TopMetal2), besides the items below. Every open item stands
+in `signoff/pending`.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, func, sign-off | 8.6956 ns | setup -3.545 ns at slow (1,233 endpoints), +1.061 ns typical, +1.052 ns fast; hold -0.017 ns at slow | backend_05, 794210f |
-| Shift and capture | 20 ns | shift setup +0.065 ns slow, shift hold -0.416 ns slow; capture setup -1.355 ns, removal -3.068 ns | backend_05 |
-| Link and merge of a column | 512 core cycles or less | 138 (`FIGURE column_cycles`) | signoff bench, backend_05 |
-| Synthesized cells | at most 96,000 | 33,290, 29,768 without ABC buffers, 7,516 flip-flops | flow_05, 794210f |
-| Placed standard cells | about 32,000 | 33,433 at detailed placement; 41,888 routed | flow_05, backend_05 |
+| Core clock, func, sign-off | 8.6956 ns | setup -0.968 ns at slow (125 endpoints), +0.978 ns typical, +1.007 ns fast; hold +0.075 ns at fast, met at every corner | backend_06 part a, 1e959eb |
+| Shift and capture | 20 ns | shift setup -0.162 ns at slow (2 endpoints), shift hold +0.097 ns at fast; capture setup -1.103 ns (7 scan-in branches), removal -2.476 ns at slow from `spi_cs_n` | backend_06 part a |
+| Link and merge of a column | 512 core cycles or less | 138 (`FIGURE column_cycles`) | backend_06 part a (bench) |
+| Synthesized cells | at most 96,000 | 33,290, 29,768 without ABC buffers, 7,516 flip-flops | flow_05, 794210f; unchanged in backend_06 |
+| Placed standard cells | about 32,000 | 33,872 at detailed placement; 43,941 routed | backend_06 |
 | `PEAKS` | 16 | 16 | rtl_freeze |
-| Utilization of the L-shaped core | 52% at RTL freeze | 49.5% at floorplan, 55.5% placed, 62.4% routed | flow_05, backend_05 |
+| Utilization of the L-shaped core | 52% at RTL freeze | 49.5% at floorplan (flow_05), 55.7% placed, 63.7% routed | backend_06 |
 | Die | square | 2,409 um by 2,409 um | flow_05 |
-| Scan chains | eight, within 1% | 939 to 940 flip-flops, order G3, G2, G1, G0 | check-floorplan, 794210f |
-| Shift stagger | 1.0 ns per step at fast | 1.408, 1.411, 1.380 ns (early arrivals, placement parasitics); `make stagger` on the routed database not run | flow_05 cts |
-| Routing | no marker, no antenna violation | 0 markers, 0 antenna violations; signoff routing finds one supply short on TopMetal1 | backend_05 |
-| DRC, LVS | clean | drc fails 12 rules (density windows, slits, TopVia2); lvs fails on one VDD to VSS short | backend_05 |
-| Static IR drop | 1.6% | 0.125% (1.50 mV) at 37.12 mW, full-rate workload; shift workload not run | backend_05 |
-| Mutants | 85% of 30, 70% of 20 in control | 20 of 30 (66.7%); control 15 of 20 (75%) | make mutants, 7d55227 |
-| Coverage on RTL | 90% | 98.38% lines, 97.27% branches | make coverage, 794210f |
-| Gate simulation | bench on both netlists | 22 of 22 on the clock-tree netlist; not run on the routed netlist | gatesim, 794210f |
+| Scan chains | eight, within 1% | 939 to 940 flip-flops, order G3, G2, G1, G0 | backend_06 placement |
+| Shift stagger | 1.0 ns per step at fast, group skew 0.6 ns | steps 1.306, 1.080, 1.161 ns at fast; group skew 0.295 ns at fast, 0.699 ns at slow (fails) | make stagger, backend_06 |
+| Routing | no marker, no antenna violation | 0 markers, 0 antenna violations, no short or open; signoff top_layer counts the bond-pad pins | backend_06 |
+| DRC, LVS | clean | see `runs/backend_06.rst` | backend_06 part b |
+| Static IR drop | 1.6% | 0.154% (1.85 mV) at 38.11 mW, full-rate workload; 0.217% (2.60 mV) at 54.86 mW, shift workload | backend_06 part a, shift run |
+| Mutants | 85% of 30, 70% of 20 in control | 20 of 30 (66.7%); control 15 of 20 (75%) | backend_06 mutants run, RTL of 794210f |
+| Coverage on RTL | 90% | 98.38% lines, 97.27% branches | backend_06 part a |
+| Gate simulation | bench on both netlists | every run passes on the synthesized and the final netlist (22 items) | backend_06 gatesim |
+| Scan shift simulation | every chain | 3,120 to 3,122 bits through each chain of the final netlist, none wrong | make shift-sim, backend_06 |
 
 ## Using the repository
 
@@ -50,8 +53,9 @@ It runs the model's self-check, checks that the committed test cases are what th
 detailed placement, runs `signoff --early` on the placed database, and runs the floorplan and scan check
 with its fault test. The last line counts the steps that passed and failed.
 
-Other targets: `make place` (flow through detailed placement), `make cts`, `make route`, `make final` and
-`make gds` (the stages after it), `make cases` (regenerate `tests/cases` from the model), `make bench`,
+Other targets: `make place` (flow through detailed placement), `make cts`, `make route`, `make eco` (two
+repair rounds on the routed database with extracted parasitics), `make final` and `make gds` (the stages
+after it), `make cases` (regenerate `tests/cases` from the model), `make bench`,
 `make mutants`, `make early`, `make shift-sim` (scan shift through every chain of a netlist) and
 `make four-state` (no unknown control output after reset), `make coverage` and `make stagger` (shift stagger and group skew on the routed database; `make stagger-faults` is its fault test).
 
