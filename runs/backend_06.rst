@@ -104,6 +104,19 @@ Sign-off
      - failed on the stale pending row for record, which is removed; 17 figures were written to
        ``runs/signoff.csv``
 
+.. list-table:: Part b (build/signoff/decks, 72 min on five jobs)
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lvs
+     - every item passes (25); the one VDD to VSS short of backend_05 is gone, and the check failed only
+       on its stale pending row, which is removed
+   * - drc
+     - open, 3 of 7 (12 rules failed in backend_05): local density under 25% in 800 um windows of Metal2
+       (7), Metal3 (5) and Metal4 (1), and one TM1.b marker at (1066.58, 2040.86) um by the north VSS pad
+       link; the slits, the TopVia2 widths, Activ, Metal1 and Metal5 and every global density pass
+
 .. list-table:: Other parts
    :header-rows: 1
 
@@ -134,6 +147,9 @@ and 0.640 ns, over the 0.6 ns bar, so the script fails.
 
 Not done
 --------
+
+The fill leaves routed windows of Metal2 to Metal4 under 25%, since its squares of 2.4 um 1.2 um apart do
+not fit between the wires; a finer pattern in those windows was not tried.
 
 The last functional setup misses, the ``spi_cs_n`` removal in capture, the scan-in branch setup in
 capture and the slew, capacitance and fanout items need a further ECO round that this run did not make.

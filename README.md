@@ -17,7 +17,8 @@ The design is **not signed off**. The RTL is frozen at 794210f (`runs/rtl_freeze
 is routed and repaired by two ECO rounds on the routed database with no router marker and no antenna
 violation, and a GDS with seal ring and fill exists. Sign-off of that design (`runs/backend_06.rst`) still
 fails slack (func setup -0.968 ns at slow, capture), clocks (shift port skew of the staggered groups),
-electrical and routing (the bond-pad pins on TopMetal2), besides the items below. Every open item stands
+electrical, drc (local metal density, one spacing marker) and routing (the bond-pad pins on TopMetal2);
+lvs, gate simulation and both drop checks pass. Every open item stands
 in `signoff/pending`.
 
 ## Targets and measured results
@@ -35,7 +36,7 @@ in `signoff/pending`.
 | Scan chains | eight, within 1% | 939 to 940 flip-flops, order G3, G2, G1, G0 | backend_06 placement |
 | Shift stagger | 1.0 ns per step at fast, group skew 0.6 ns | steps 1.306, 1.080, 1.161 ns at fast; group skew 0.295 ns at fast, 0.699 ns at slow (fails) | make stagger, backend_06 |
 | Routing | no marker, no antenna violation | 0 markers, 0 antenna violations, no short or open; signoff top_layer counts the bond-pad pins | backend_06 |
-| DRC, LVS | clean | see `runs/backend_06.rst` | backend_06 part b |
+| DRC, LVS | clean | lvs passes (25 items); drc fails 4 rules: local Metal2 to Metal4 density in 13 windows, one TM1.b marker | backend_06 part b |
 | Static IR drop | 1.6% | 0.154% (1.85 mV) at 38.11 mW, full-rate workload; 0.217% (2.60 mV) at 54.86 mW, shift workload | backend_06 part a, shift run |
 | Mutants | 85% of 30, 70% of 20 in control | 20 of 30 (66.7%); control 15 of 20 (75%) | backend_06 mutants run, RTL of 794210f |
 | Coverage on RTL | 90% | 98.38% lines, 97.27% branches | backend_06 part a |
