@@ -36,6 +36,9 @@ At 52% utilization the frozen netlist's cells and macros would fill an L-shaped 
 instead, and the die that 52% gives is the one above, 2,409 um by 2,409 um (5,803,281 um2), with the
 core at 49.5% after synthesis.
 
+From the freeze on, this outline is a target of its own: the limits file holds the die area at
+5,803,281 um2 at most (figure ``die_area_um2``), and every later run is judged against it.
+
 The changes that led to the freeze are in flow_05: the linker and the merge engine take data from an
 earlier shift group only through plain registers, and the pixel domain is clocked from G1 in test mode
 with its input registers on G0. From the freeze on, coverage of the bench on the RTL is part of CI

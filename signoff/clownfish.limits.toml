@@ -110,3 +110,9 @@ density = true
 [[goal]]
 figure = "bench_column_cycles"
 max = 512
+
+# Outline fixed at RTL freeze: a square die of 2,409 um, from 52% utilization of the L-shaped core by the
+# frozen netlist's cells and macros, widened to the northern macro row.
+[[goal]]
+figure = "die_area_um2"
+max = 5803281

@@ -32,7 +32,7 @@ in `signoff/pending`.
 | Placed standard cells | about 32,000 | 33,872 at detailed placement; 43,941 routed | backend_06 |
 | `PEAKS` | 16 | 16 | rtl_freeze |
 | Utilization of the L-shaped core | 52% at RTL freeze | 49.5% at floorplan (flow_05), 55.7% placed, 63.7% routed | backend_06 |
-| Die | square | 2,409 um by 2,409 um | flow_05 |
+| Die (outline fixed at RTL freeze) | at most 5,803,281 um2 | 2,409 um by 2,409 um, 5,803,281 um2 | flow_05 |
 | Scan chains | eight, within 1% | 939 to 940 flip-flops, order G3, G2, G1, G0 | backend_06 placement |
 | Shift stagger | 1.0 ns per step at fast, group skew 0.6 ns | steps 1.306, 1.080, 1.161 ns at fast; group skew 0.295 ns at fast, 0.699 ns at slow (fails) | make stagger, backend_06 |
 | Routing | no marker, no antenna violation | 0 markers, 0 antenna violations, no short or open; signoff top_layer counts the bond-pad pins | backend_06 |
