@@ -677,14 +677,15 @@ view at -40 C, so the fast session reads the SRAM view at -55 C, as the flow doe
    * - ``STAGGER_ODB``
      - ``build/flow/final.odb``
    * - ``STAGGER_SPEF_FAST``
-     - ``build/signoff/clownfish/parasitics/fast_1p32V_m40C.spef``
+     - ``build/flow/final_fast.spef``, the flow's extraction with sign-off's fast-corner scaling
    * - ``STAGGER_SPEF_SLOW``
-     - ``build/signoff/clownfish/parasitics/slow_1p08V_125C.spef``
+     - ``build/flow/final_slow.spef``, the flow's extraction with sign-off's slow-corner scaling
    * - ``STAGGER_OUT``
      - ``build/stagger``
 
-The defaults are the parasitics that ``signoff run signoff/clownfish.toml`` extracts for each corner. The
-output folder receives each session's log and figures and the report ``stagger.txt``.
+The default files are written by the final stage of the flow with the kit's extraction rules and the
+capacitance scaling that ``signoff run signoff/clownfish.toml`` applies at each corner, so they equal the
+sign-off run's parasitics of the same database except for the date line. The output folder receives each session's log and figures and the report ``stagger.txt``.
 
 The registers are the standard cells with a ``CLK`` pin, clock gates excepted. Each register's group is
 found by ``clock_group`` of ``flow/reports.tcl``, which follows the clock pin back to a group root. In

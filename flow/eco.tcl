@@ -8,10 +8,8 @@ set eco_filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # Extraction rewrites the wires it reads, so a round starts from the parasitics that flow/extract.tcl
 # wrote in a session of its own, and extracts in place only once its database is saved.
 proc eco_extract {name} {
-  define_process_corner -ext_model_index 0 typical
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-  write_spef $::flow_dir/$name.spef
-  read_spef $::flow_dir/$name.spef
+  extract_corners $::flow_dir/$name
+  read_corner_spefs $::flow_dir/$name
 }
 
 # every signal net with its pins, each pin with its cell's master, location and orientation

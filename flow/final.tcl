@@ -8,13 +8,9 @@ write_verilog $flow_dir/final.v
 write_verilog -include_pwr_gnd $flow_dir/final_pg.v
 write_def $flow_dir/final.def
 
-# parasitics
-# The kit has no OpenRCX rules, so the flow platform's typical rules are read in place. Both corners get
-# the same typical parasitics here; sign-off extracts its own per corner.
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-write_spef $flow_dir/final.spef
-read_spef $flow_dir/final.spef
+# parasitics at each corner, as sign-off extracts them
+extract_corners $flow_dir/final
+read_corner_spefs $flow_dir/final
 
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc

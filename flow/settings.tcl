@@ -19,9 +19,14 @@ set sram_masters {
   RM_IHPSG13_1P_512x16_c2_bm_bist
 }
 set corners {slow typ fast}
-set stdcell_lib(slow) $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set stdcell_lib(typ) $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-set stdcell_lib(fast) $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set synth_stdcell_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# Timing reads the cell views that sign-off reads, the flow platform's copies of the kit's Liberty (revision
+# 0.1.3, whose pin capacitances differ from the kit's 0.1.4). With the kit's, the flow read slow setup
+# 0.1 ns worse than sign-off on the same parasitics (backend_06).
+set stdcell_lib(slow) $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set stdcell_lib(typ) $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set stdcell_lib(fast) $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set io_lib(slow) $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 set io_lib(typ) $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 set io_lib(fast) $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
@@ -42,6 +47,12 @@ set sram_lefs {}
 foreach master $sram_masters {
   lappend sram_lefs $kit/sg13g2_sram/lef/$master.lef
 }
+
+# extraction
+# The kit's OpenRCX rules are read in place. Sign-off scales the extracted capacitance by these factors at its
+# slow and fast corners, so the flow times each corner with the same parasitics.
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+array set capacitance_factor {slow 1.12 typ 1.0 fast 0.88}
 
 # the kit has no bond pad abstract, so the flow's own platform view is read in place
 set bondpad_master bondpad_70x70
@@ -135,4 +146,6 @@ set macro_strap_pitch 20.0
 # enable of a clock gate did once wires were estimated with the extraction rules' values. Repair neither
 # sizes nor removes a clock gate, and leaves its clock nets to the tree.
 set kept_masters {sg13g2_dlygate4sd*}
-set kept_names {*.u_mux}
+# Clock tree cells are kept too, as timing repair at global route moved loads of a balancing buffer onto its
+# tree buffer (13 loads on one, backend_06).
+set kept_names {*.u_mux clkbuf_* clock_balance_* clock_slew_* *_tree_*}

@@ -12,12 +12,62 @@ foreach corner {slow fast} {
 }
 
 # wire parasitics for the estimates at placement and global route
-# The tech LEF's layer values give Metal3 0.49 ohm and 0.092 fF a micron; the flow platform's extraction
-# rules, which sign-off also reads, give about 1.5 ohm and 0.18 fF. Estimated with the LEF's values, the
-# routed design missed slow-corner setup by 3.5 ns on paths the estimate passed (backend_05). The platform's
-# layer and wire values, correlated with those rules, are read in place like the rules themselves.
+# The tech LEF's layer values give Metal3 0.49 ohm and 0.092 fF a micron; the flow platform's values, correlated
+# with the extraction rules, give about 1.5 ohm and 0.18 fF. Estimated with the LEF's values, the routed design
+# missed slow-corner setup by 3.5 ns on paths the estimate passed (backend_05). The platform's layer and wire
+# values are read in place, and each corner's capacitance is scaled as sign-off scales the extracted one.
+# Vias take the kit's resistance per cut (20 ohm on Via1 to Via4), ten times the platform's.
 proc set_estimate_rc {} {
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  set handle [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]
+  set text [read $handle]
+  close $handle
+  set layers [regexp -all -inline -line {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $text]
+  set wires [regexp -all -inline -line {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $text]
+  if {[llength $layers] != 20 || [llength $wires] != 8} {
+    error "setRC.tcl: expected five layer and two wire values"
+  }
+  foreach corner {slow fast} {
+    set factor $::capacitance_factor($corner)
+    foreach {line layer resistance capacitance} $layers {
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+    }
+    foreach {line kind resistance capacitance} $wires {
+      set_wire_rc -corner $corner -$kind -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+    }
+    foreach via {Via1 Via2 Via3 Via4 TopVia1 TopVia2} {
+      set ohms [[[ord::get_db_tech] findLayer $via] getResistance]
+      set_layer_rc -corner $corner -via $via -resistance [expr {$ohms / 1000.0}]
+    }
+  }
+}
+
+# parasitics of the drawn wires at each corner
+# The typical file is what OpenRCX writes; the slow and fast ones differ only in their capacitance unit.
+proc write_corner_spefs {prefix} {
+  set handle [open ${prefix}_typ.spef]
+  set text [read $handle]
+  close $handle
+  if {[regexp -all -line {^\*C_UNIT 1 PF$} $text] != 1} {
+    error "${prefix}_typ.spef: no single capacitance unit line of 1 PF"
+  }
+  foreach corner {slow fast} {
+    set handle [open ${prefix}_$corner.spef w]
+    puts -nonewline $handle [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $::capacitance_factor($corner) PF"]
+    close $handle
+  }
+}
+
+proc extract_corners {prefix} {
+  define_process_corner -ext_model_index 0 typical
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef ${prefix}_typ.spef
+  write_corner_spefs $prefix
+}
+
+proc read_corner_spefs {prefix} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
 }
 
 # core rectangle and notch corner in microns, from the core polygon

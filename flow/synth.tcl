@@ -3,7 +3,7 @@ source flow/settings.tcl
 file mkdir $report_dir
 
 set liberty_args {}
-foreach lib [concat [list $stdcell_lib(slow) $io_lib(slow)] $sram_lib(slow)] {
+foreach lib [concat [list $synth_stdcell_lib $io_lib(slow)] $sram_lib(slow)] {
   lappend liberty_args -liberty $lib
 }
 set dont_use_args {}
@@ -12,7 +12,7 @@ foreach cell $synth_dont_use_cells {
 }
 
 # kit cells as black boxes
-foreach lib [concat [list $stdcell_lib(slow) $io_lib(slow)] $sram_lib(slow)] {
+foreach lib [concat [list $synth_stdcell_lib $io_lib(slow)] $sram_lib(slow)] {
   read_liberty -lib -overwrite $lib
 }
 
@@ -30,7 +30,7 @@ yosys rename -wire -suffix _reg {t:$_*DFF*}
 flatten
 opt -full -purge
 
-dfflibmap -liberty $stdcell_lib(slow) {*}$dont_use_args
+dfflibmap -liberty $synth_stdcell_lib {*}$dont_use_args
 opt
 
 setundef -zero
@@ -48,7 +48,7 @@ write_verilog -noattr -noexpr -nohex -nodec $flow_dir/synth.v.tmp
 
 # summary
 set cell_area [dict create]
-foreach lib [concat [list $stdcell_lib(slow) $io_lib(slow)] $sram_lib(slow)] {
+foreach lib [concat [list $synth_stdcell_lib $io_lib(slow)] $sram_lib(slow)] {
   set handle [open $lib]
   set text [read $handle]
   close $handle

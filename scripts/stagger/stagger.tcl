@@ -9,8 +9,8 @@ set odb [setting STAGGER_ODB build/flow/final.odb]
 set out [setting STAGGER_OUT build/stagger]
 set corner_name(fast) fast_1p32V_m40C
 set corner_name(slow) slow_1p08V_125C
-set spef(fast) [setting STAGGER_SPEF_FAST build/signoff/clownfish/parasitics/$corner_name(fast).spef]
-set spef(slow) [setting STAGGER_SPEF_SLOW build/signoff/clownfish/parasitics/$corner_name(slow).spef]
+set spef(fast) [setting STAGGER_SPEF_FAST build/flow/final_fast.spef]
+set spef(slow) [setting STAGGER_SPEF_SLOW build/flow/final_slow.spef]
 set step_min 1.0
 set skew_max 0.6
 
