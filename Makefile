@@ -149,20 +149,26 @@ TREE_INPUTS := flow/cts.tcl flow/reports.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) $
 REPAIR_INPUTS := flow/cts_repair.tcl flow/reports.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/5_1_tree.odb
 SHIFT_INPUTS := flow/cts_shift.tcl flow/reports.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/5_2_repair.odb
 ROUTE_INPUTS := flow/route.tcl flow/reports.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/5_cts.odb
-ECO_FUNC_INPUTS := flow/eco_func.tcl flow/eco.tcl flow/extract.tcl flow/reports.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/6_route.odb
+ECO_BALANCE_INPUTS := flow/eco_balance.tcl flow/eco.tcl flow/extract.tcl flow/reports.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) \
+  $(FLOW_DIR)/6_route.odb
+ECO_FUNC_INPUTS := flow/eco_func.tcl flow/eco.tcl flow/reports.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/7_0_balance.odb
 ECO_SHIFT_INPUTS := flow/eco_shift.tcl flow/eco.tcl flow/reports.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) \
   $(FLOW_DIR)/7_1_eco_func.odb
 FINAL_INPUTS := flow/final.tcl flow/reports.tcl flow/layout_image.py $(OPENROAD_COMMON) $(CONSTRAINTS) \
   $(FLOW_DIR)/7_2_eco_shift.odb
 GDS_INPUTS := flow/gds.py $(FLOW_COMMON) $(FLOW_DIR)/final.def
 
-.PHONY: cts route eco final gds
+TIMING_INPUTS := flow/timing.tcl flow/reports.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/final.odb
+TIMING_RUNS := $(foreach mode,func bist shift capture,$(foreach corner,slow fast,$(mode):$(corner)))
+
+.PHONY: cts route eco final gds timing
 
 cts: $(FLOW_DIR)/5_cts.odb
 route: $(FLOW_DIR)/6_route.odb
 eco: $(FLOW_DIR)/7_2_eco_shift.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
+timing: $(FLOW_DIR)/reports/final_timing_modes.txt
 
 $(FLOW_DIR)/tree.inputs: $(TREE_INPUTS) FORCE
 	$(update_hash)
@@ -171,6 +177,8 @@ $(FLOW_DIR)/repair.inputs: $(REPAIR_INPUTS) FORCE
 $(FLOW_DIR)/shift.inputs: $(SHIFT_INPUTS) FORCE
 	$(update_hash)
 $(FLOW_DIR)/route.inputs: $(ROUTE_INPUTS) FORCE
+	$(update_hash)
+$(FLOW_DIR)/eco_balance.inputs: $(ECO_BALANCE_INPUTS) FORCE
 	$(update_hash)
 $(FLOW_DIR)/eco_func.inputs: $(ECO_FUNC_INPUTS) FORCE
 	$(update_hash)
@@ -197,9 +205,14 @@ $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/route.inputs
 	$(call run_stage,$(OPENROAD) flow/route.tcl,route)
 	@cat $(FLOW_DIR)/reports/6_route_timing.txt $(FLOW_DIR)/reports/6_route_figures.txt
 
-$(FLOW_DIR)/7_1_eco_func.odb: $(FLOW_DIR)/eco_func.inputs
-	$(call run_stage,EXTRACT_DB=$(FLOW_DIR)/6_route.odb EXTRACT_SPEF=$(FLOW_DIR)/6_route.spef \
+$(FLOW_DIR)/7_0_balance.odb: $(FLOW_DIR)/eco_balance.inputs
+	$(call run_stage,EXTRACT_DB=$(FLOW_DIR)/6_route.odb EXTRACT_PREFIX=$(FLOW_DIR)/6_route \
 	  $(OPENROAD) flow/extract.tcl,extract_route)
+	$(call run_stage,$(OPENROAD) flow/eco_balance.tcl,eco_balance)
+	@cat $(FLOW_DIR)/reports/7_0_balance_before_spread.txt $(FLOW_DIR)/reports/7_0_balance_spread.txt \
+	  $(FLOW_DIR)/reports/7_0_balance_changes.txt
+
+$(FLOW_DIR)/7_1_eco_func.odb: $(FLOW_DIR)/eco_func.inputs
 	$(call run_stage,$(OPENROAD) flow/eco_func.tcl,eco_func)
 	@cat $(FLOW_DIR)/reports/7_1_eco_func_timing.txt $(FLOW_DIR)/reports/7_1_eco_func_changes.txt
 
@@ -210,6 +223,22 @@ $(FLOW_DIR)/7_2_eco_shift.odb: $(FLOW_DIR)/eco_shift.inputs
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def &: $(FLOW_DIR)/final.inputs
 	$(call run_stage,$(OPENROAD) flow/final.tcl,final)
 	@cat $(FLOW_DIR)/reports/final_timing.txt $(FLOW_DIR)/reports/final_cells.txt
+
+$(FLOW_DIR)/timing.inputs: $(TIMING_INPUTS) FORCE
+	$(update_hash)
+
+# each mode at each corner in a session of its own, four at a time, as sign-off times them
+$(FLOW_DIR)/reports/final_timing_modes.txt: $(FLOW_DIR)/timing.inputs
+	@mkdir -p $(FLOW_DIR)/logs
+	rm -f $@
+	echo $(TIMING_RUNS) | tr ' ' '\n' | xargs -P 4 -I RUN sh -c 'run=RUN; mode=$${run%:*}; corner=$${run#*:}; \
+	  NUM_THREADS=2 TIMING_DB=$(FLOW_DIR)/final.odb TIMING_SPEF_PREFIX=$(FLOW_DIR)/final TIMING_MODE=$$mode \
+	  TIMING_CORNER=$$corner TIMING_STAGE=final $(OPENROAD) flow/timing.tcl \
+	  >$(FLOW_DIR)/logs/timing_$${mode}_$$corner.log 2>&1 || { echo "timing of $$mode at $$corner failed"; exit 1; }'
+	{ head -n 1 $(FLOW_DIR)/reports/final_func_slow.txt; for run in $(TIMING_RUNS); do \
+	  tail -n 1 $(FLOW_DIR)/reports/final_$${run%:*}_$${run#*:}.txt; done; } >$@.new
+	mv $@.new $@
+	@cat $@
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.inputs
 	$(call run_stage,klayout -n sg13g2 -zz -r flow/gds.py,gds)
@@ -335,10 +364,10 @@ four-state-fault:
 	grep -q 'FOUR-STATE FAIL' $(FOUR_STATE_FAULT_DIR)/run.log
 	@echo "four-state simulation failed on the register without reset"
 
-# shift stagger and group skew on the routed database with the sign-off run's parasitics
+# shift stagger and group skew on the routed database with the flow's parasitics at each corner
 STAGGER_ODB ?= $(FLOW_DIR)/final.odb
-STAGGER_SPEF_FAST ?= build/signoff/clownfish/parasitics/fast_1p32V_m40C.spef
-STAGGER_SPEF_SLOW ?= build/signoff/clownfish/parasitics/slow_1p08V_125C.spef
+STAGGER_SPEF_FAST ?= $(FLOW_DIR)/final_fast.spef
+STAGGER_SPEF_SLOW ?= $(FLOW_DIR)/final_slow.spef
 export STAGGER_ODB STAGGER_SPEF_FAST STAGGER_SPEF_SLOW
 STAGGER_FAULT_DIR := build/stagger/faults
 

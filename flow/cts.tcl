@@ -104,12 +104,33 @@ clock_tree_synthesis \
   -repair_clock_nets
 report_cts -out_file $report_dir/5_1_tree.txt
 
+# The builder gave the spi root buffer 16 loads (backend_06), over the kit's fanout limit, so any tree net
+# with more than eight gets a level of its own.
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver == "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > 8} {
+    buffer_fanout [$net getName] sg13g2_buf_8 sg13g2_buf_8
+  }
+}
+
 estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
 report_group_arrivals $report_dir/5_1_tree_groups_unbalanced.txt
 
-# latest register arrival below a clock pin, at the fast corner with the early derate
+# latest register arrival below a clock pin, at the slow corner with the late derate
+# Balanced at the fast corner, the groups came out within 0.12 ns there but 0.55 ns apart at the slow one
+# (backend_06), since delay cells slow down more than tree buffers. Balanced at the slow corner, the fast
+# corner follows with less than half the spread.
 proc subtree_latest {iterm} {
   set key [$iterm getId]
   if {[info exists ::latest($key)]} {
@@ -119,7 +140,7 @@ proc subtree_latest {iterm} {
   set master [$inst getMaster]
   set output [clock_node_output $iterm]
   if {$output == "NULL"} {
-    set latest [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_min_rise]
+    set latest [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
   } else {
     set latest -1.0
     foreach load [clock_loads [$output getNet]] {
@@ -161,17 +182,24 @@ proc clock_loads {net} {
 # cell also slows the edge into the buffer after it, and the target stays that of the first round.
 # Delay cells scale with the corners as the tree buffers do.
 set delay_steps {
-  sg13g2_dlygate4sd3_1 0.27
-  sg13g2_dlygate4sd2_1 0.14
-  sg13g2_dlygate4sd1_1 0.10
-  sg13g2_buf_2 0.04
+  sg13g2_dlygate4sd3_1 0.64
+  sg13g2_dlygate4sd2_1 0.33
+  sg13g2_dlygate4sd1_1 0.23
+  sg13g2_buf_2 0.12
 }
-set balance_tolerance 0.03
+set balance_tolerance 0.07
 set balance_index 0
 proc balance_net {net target} {
+  set early_pins {}
+  set early_need 1e9
   foreach load [clock_loads $net] {
     set output [clock_node_output $load]
     if {$output == "NULL"} {
+      set need [expr {$target - [subtree_latest $load]}]
+      if {$need > $::balance_tolerance && ![[[$load getInst] getMaster] isBlock]} {
+        lappend early_pins $load
+        set early_need [expr {min($early_need, $need)}]
+      }
       continue
     }
     set need [expr {$target - [subtree_latest $load]}]
@@ -195,6 +223,34 @@ proc balance_net {net target} {
       -buffer_name clock_balance_$::balance_index -net_name clock_balance_net_$::balance_index
     incr ::balance_index
   }
+
+  # registers that a tree buffer drives directly, beside buffers of later levels, share one delay cell
+  if {$early_pins == {}} {
+    return
+  }
+  set cell ""
+  foreach {master delay} $::delay_steps {
+    if {$delay <= 0.67 * $early_need} {
+      set cell $master
+      break
+    }
+  }
+  if {$cell == ""} {
+    return
+  }
+  set dbu [$::block getDbUnitsPerMicron]
+  set pins {}
+  set x 0.0
+  set y 0.0
+  foreach load $early_pins {
+    set box [[$load getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $early_pins]}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $early_pins]}]
+    lappend pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+  }
+  insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+    -buffer_name clock_balance_$::balance_index -net_name clock_balance_net_$::balance_index
+  incr ::balance_index
 }
 
 set group_roots {u_core.clk_g0 u_core.clk_g1 u_core.clk_g2 u_core.clk_g3}

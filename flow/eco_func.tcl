@@ -1,19 +1,19 @@
 source flow/setup.tcl
 source flow/reports.tcl
 source flow/eco.tcl
-read_db $flow_dir/6_route.odb
+read_db $flow_dir/7_0_balance.odb
 set block [ord::get_db_block]
 
 # functional ECO on the drawn wires
 # Timing at global route read the output bus as the only miss; with the wires' own parasitics the slow
 # corner missed setup on 1,233 endpoints (-3.545 ns), and 135 pins broke Liberty's slew and capacitance
-# limits (backend_05). This round repairs with extracted parasitics.
+# limits (backend_05). This round repairs with the parasitics that sign-off extracts at each corner.
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
 set_estimate_rc
 set_dont_use $dont_use_cells
-read_spef $flow_dir/6_route.spef
+read_corner_spefs $flow_dir/7_0_balance
 report_corner_timing 7_1_eco_func_before
 
 # With two corners loaded the forwarded out_clk takes the fast corner's latency against slow data, so the
@@ -32,8 +32,9 @@ foreach cell [kept_cells] {
   }
 }
 set_dont_touch $kept
+# Rerouting the changed nets moves slack by up to 0.1 ns either way, so setup is repaired with margin.
 repair_design
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 50
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_passes 50
 repair_timing -hold -hold_margin 0.05
 unset_dont_touch $kept
 report_corner_timing 7_1_eco_func_repaired

@@ -14,13 +14,13 @@ read_constraints constraints/shift.sdc
 set_propagated_clock [all_clocks]
 set_estimate_rc
 set_dont_use $dont_use_cells
-read_spef $flow_dir/7_1_eco_func.spef
+read_corner_spefs $flow_dir/7_1_eco_func
 report_corner_timing 7_2_eco_shift_before
 
 eco_begin
 set kept [get_cells {u_core.u_clock_ctrl.u_stagger.*.u_delay *.u_mux *.u_gate clock_balance_*}]
 set_dont_touch $kept
-repair_timing -setup -setup_margin 0.05 -max_passes 20
+repair_timing -setup -setup_margin 0.1 -max_passes 20
 repair_timing -hold -hold_margin 0.1
 unset_dont_touch $kept
 eco_end 7_2_eco_shift

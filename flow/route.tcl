@@ -47,11 +47,13 @@ report_corner_timing 6_1_grt
 # repair with the parasitics of the routes
 # Nets that cross row N detour through the gap beside u_limit and come out longer than placement
 # estimated, so their drivers are sized again. Kept cells stay, the shift hold delay cells among them.
+# Setup is repaired to a margin of 0.2 ns, since the estimate and the extracted wires differ path by path
+# even where their worst slacks agree.
 set kept [kept_cells]
 set_dont_touch $kept
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -hold_margin 0.02 -max_passes 20
+repair_timing -setup -hold -setup_margin 0.2 -hold_margin 0.02 -max_passes 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/6_1_congestion_incremental.rpt
 unset_dont_touch $kept
