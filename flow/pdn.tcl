@@ -179,26 +179,55 @@ proc via_boxes {net rect} {
 
 # the parts of the span along a pad's edge that a link may use: the other net's straps on the link's
 # layers are kept clear by the spacing, and no part is wider than the width above which TopMetal needs slits
-proc link_fingers {other_net layers rects side along0 along1} {
+# Straps of the link's own net just beside the span are kept clear too, since a finger beside one left a
+# TopMetal1 notch of 1.16 um at the north VSS pad (TM1.b, backend_06).
+proc link_fingers {own_net other_net layers rects side along0 along1} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set clearance [expr {round(2.5 * $dbu)}]
   set blocked {}
+  set shapes {}
   foreach swire [[[ord::get_db_block] findNet $other_net] getSWires] {
     foreach shape [$swire getWires] {
-      if {[$shape isVia]} {
+      lappend shapes $shape
+    }
+  }
+  foreach swire [[[ord::get_db_block] findNet $own_net] getSWires] {
+    foreach shape [$swire getWires] {
+      set across [expr {[$shape yMax] - [$shape yMin] > [$shape xMax] - [$shape xMin]}]
+      if {$side == "east" || $side == "west"} {
+        set across [expr {!$across}]
+      }
+      if {$side == "south" || $side == "north"} {
+        set outside [expr {[$shape xMax] <= $along0 || [$shape xMin] >= $along1}]
+      } else {
+        set outside [expr {[$shape yMax] <= $along0 || [$shape yMin] >= $along1}]
+      }
+      if {$across && $outside} {
+        lappend shapes $shape
+      }
+    }
+  }
+  foreach shape $shapes {
+    if {[$shape isVia]} {
+      continue
+    }
+    foreach layer $layers rect $rects {
+      if {[[$shape getTechLayer] getName] != [$layer getName]} {
         continue
       }
-      foreach layer $layers rect $rects {
-        if {[[$shape getTechLayer] getName] != [$layer getName]} {
-          continue
-        }
-        lassign $rect x0 y0 x1 y1
-        if {[$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1 && [$shape yMax] > $y0} {
-          if {$side == "south" || $side == "north"} {
-            lappend blocked [list [expr {[$shape xMin] - $clearance}] [expr {[$shape xMax] + $clearance}]]
-          } else {
-            lappend blocked [list [expr {[$shape yMin] - $clearance}] [expr {[$shape yMax] + $clearance}]]
-          }
+      lassign $rect x0 y0 x1 y1
+      if {$side == "south" || $side == "north"} {
+        set x0 [expr {$x0 - $clearance}]
+        set x1 [expr {$x1 + $clearance}]
+      } else {
+        set y0 [expr {$y0 - $clearance}]
+        set y1 [expr {$y1 + $clearance}]
+      }
+      if {[$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1 && [$shape yMax] > $y0} {
+        if {$side == "south" || $side == "north"} {
+          lappend blocked [list [expr {[$shape xMin] - $clearance}] [expr {[$shape xMax] + $clearance}]]
+        } else {
+          lappend blocked [list [expr {[$shape yMin] - $clearance}] [expr {[$shape yMax] + $clearance}]]
         }
       }
     }
@@ -320,7 +349,7 @@ foreach {net_name pattern} {VDD u_pad_vdd_* VSS u_pad_vss_*} {
     foreach span $spans {
       lappend rects [pad_rect $pad $side $along0 $along1 {*}$span]
     }
-    foreach finger [link_fingers $other_name $layers $rects $side $along0 $along1] {
+    foreach finger [link_fingers $net_name $other_name $layers $rects $side $along0 $along1] {
       lassign $finger along0 along1
       add_link $swire $pad $side $net_name $ring_layer $along0 $along1 $pin_depth $pad_depth $step \
         $target_depth0 $target_depth1 $other_depth0
