@@ -261,8 +261,8 @@ The output bus must change only on the core clock edge that takes ``out_clk`` lo
      - ``set_false_path -hold`` from ``rst_n``
      - Removal has no meaning for an asynchronous release. The synchronizers resolve it in the core and pixel domains, and ``spi_sclk`` is idle while ``rst_n`` rises.
    * - ``scan_in_branch.sdc`` (func, bist, capture)
-     - ``set_max_delay -ignore_clock_latency`` 33 ns through the scan-in delay cells
-     - ``scan_en`` is low, so nothing travels on the branch. Shift times it with the real clocks, here it is bounded by the shift period, three stagger steps at the slow corner (3 x 3.4 ns) and the tree's insertion delay to G3 at the slow corner (about 3 ns).
+     - ``set_max_delay -ignore_clock_latency`` 34.4 ns through the scan-in delay cells
+     - ``scan_en`` is low, so nothing travels on the branch. Shift times it with the real clocks, and here it keeps the shift budget as a bound: the shift period less its setup uncertainty, plus the earliest clock arrival at a G3 register in shift at the slow corner (:doc:`scan`, Bound in func, bist and capture).
    * - ``ports_func.sdc``
      - ``set_multicycle_path -hold 1`` from ``core_clk`` to ``out_clk``
      - The output bus changes only when ``out_clk`` falls, so hold is checked against the core edge before the one that raises ``out_clk``.

@@ -9,6 +9,7 @@ Clownfish-SLP
    microarchitecture
    clocking
    scan
+   bist
    floorplan
    verification
    design_review

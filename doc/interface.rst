@@ -81,7 +81,7 @@ Every port is on a pad. Outputs drive a 10 pF board load.
      - in
      - ``spi_sclk``
      - SPI chip select, active low
-     - unused
+     - held high
    * - ``spi_mosi``
      - in
      - ``spi_sclk``
@@ -463,4 +463,6 @@ shift runs at up to 50 MHz. Chain k (k = 0 to 7) shifts in on ``pix_data[k]`` an
 and after the change, so that no shift-group multiplexer switches while its delay line carries an edge.
 In shift the four clock groups are staggered, each at least 1.0 ns after the previous one at the fast
 corner. In capture (``scan_en`` low) they are aligned. ``rst_n`` is taken directly in test mode and must be
-held high while shifting.
+held high while shifting. ``spi_cs_n`` must be held high through shift and capture. In test mode the SPI
+shift logic is reset by ``rst_n`` alone, but the gate that combines the two resets is not timed for a
+``spi_cs_n`` change during capture.

@@ -1,45 +1,432 @@
 Scan
 ====
 
-Every flip-flop of Clownfish-SLP is a scan flip-flop of the kit, and all of them lie on eight chains of
-equal length. Chain k shifts in on ``pix_data[k]`` and out on ``out_data[k]`` while ``test_mode`` is high.
-The chains are built by the flow and not by the RTL. The flip-flops are replaced by their scan versions
-after the macros are placed, and the chains are stitched by location after global placement. Clock gates
-take ``scan_en`` on their test enable in the RTL, so every register is clocked while shifting. The test
-protocol is given in :doc:`interface`.
+Every flip-flop of Clownfish-SLP is a scan flip-flop of the kit, and all 7,516 of them lie on eight chains.
+Chain k shifts in on ``pix_data[k]`` and out on ``out_data[k]`` while ``test_mode`` is high. In test mode
+the tester's clock on ``core_clk`` clocks every register of the chip, the pixel and SPI domains included.
+While shifting, the four clock groups G0 to G3 receive it one delay step after another, and each chain
+runs from its G3 end to its G0 end, so every shift from one group into the next gains the stagger as
+hold margin. In capture the groups are aligned as in functional operation. Clock gates take ``scan_en``
+on their test enable, so every register is clocked while shifting.
+
+The chains are built by the flow and not by the RTL. Their order and every figure below belong to the
+routed design of run backend_06, and each table names the report it comes from, so that a later run can
+replace it.
+
+Test pins
+---------
+
+.. list-table:: Pin values by mode
+   :header-rows: 1
+
+   * - pin
+     - func
+     - bist
+     - shift
+     - capture
+   * - ``test_mode``
+     - 0
+     - 0
+     - 1
+     - 1
+   * - ``scan_en``
+     - 0
+     - 0
+     - 1
+     - 0
+   * - ``rst_n``
+     - 1 (0 resets the chip)
+     - 1
+     - 1
+     - pattern input, timed like the other inputs
+   * - ``spi_cs_n``
+     - SPI chip select
+     - SPI chip select (BIST is started over SPI)
+     - 1
+     - 1
+   * - ``core_clk``
+     - core clock, 115 MHz
+     - core clock, 115 MHz
+     - scan clock, 20 ns period or longer
+     - scan clock, 20 ns period or longer
+   * - ``pix_clk``, ``spi_sclk``
+     - pixel and SPI clocks
+     - pixel and SPI clocks
+     - unused, held constant
+     - unused, held constant
+   * - ``pix_data[7:0]``
+     - pixel data
+     - pixel data, dropped while BIST runs
+     - scan inputs of chains 0 to 7
+     - pattern inputs
+   * - ``pix_data[15:8]``, ``pix_fval``, ``pix_lval``, ``spi_mosi``
+     - functional inputs
+     - functional inputs
+     - any value
+     - pattern inputs
+   * - ``out_data[7:0]``
+     - output bus
+     - output bus
+     - scan outputs of chains 0 to 7
+     - scan outputs (chain tails)
+   * - ``out_clk``
+     - forwarded clock
+     - forwarded clock
+     - data of the divider register, which is on a chain
+     - data of the divider register
+   * - ``out_valid``, ``spi_miso``
+     - functional outputs
+     - functional outputs
+     - low
+     - low
+
+``test_mode`` moves the pixel domain onto G1 and the pixel input registers and the SPI domain onto G0,
+switches the scan-out multiplexers onto the chain tails, forces ``out_valid`` and ``spi_miso`` low, and
+bypasses the reset synchronizers, so that ``rst_n`` reaches every register directly. ``scan_en`` switches
+the scan flip-flops to ``SCD``, enables every clock gate and, together with ``test_mode``, staggers the
+groups. The bist mode is functional operation while memory BIST runs, as :doc:`bist` describes.
 
 Chains
 ------
 
-.. list-table::
+.. list-table:: Chains of backend_06 (``build/flow/reports/scan_chains.rpt``)
    :header-rows: 1
 
    * - chain
-     - scan input
-     - scan output
-     - order of the shift groups
-   * - k = 0 to 7
-     - pad ``u_pad_pix_data_<k>``, port ``pix_data[k]``
-     - pin ``A1`` of ``u_core.u_scan_out_<k>.u_mux``, port ``out_data[k]``
+     - length
      - G3, G2, G1, G0
+     - scan in
+     - scan out
+     - first register (G3)
+     - last register (G0)
+   * - 0
+     - 940
+     - 453, 165, 167, 155
+     - ``pix_data[0]``
+     - ``out_data[0]``
+     - ``u_core.u_reg_file.counter[35]_reg``
+     - ``u_core.u_out_formatter.out_data[1]_reg``
+   * - 1
+     - 940
+     - 453, 165, 167, 155
+     - ``pix_data[1]``
+     - ``out_data[1]``
+     - ``u_core.u_limit_port.point_lower[12]_reg``
+     - ``u_core.u_out_formatter.out_data[0]_reg``
+   * - 2
+     - 940
+     - 453, 165, 167, 155
+     - ``pix_data[2]``
+     - ``out_data[2]``
+     - ``u_core.u_limit_port.lower_knot[5]_reg``
+     - ``u_core.u_out_formatter.out_data[2]_reg``
+   * - 3
+     - 940
+     - 453, 165, 167, 155
+     - ``pix_data[3]``
+     - ``out_data[3]``
+     - ``u_core.u_limit_port.fraction[2]_reg``
+     - ``u_core.u_out_formatter.out_data[3]_reg``
+   * - 4
+     - 939
+     - 452, 165, 167, 155
+     - ``pix_data[4]``
+     - ``out_data[4]``
+     - ``u_core.u_frag_port0.read_data[2]_reg``
+     - ``u_core.u_out_formatter.storage[27].entry_data[0]_reg``
+   * - 5
+     - 939
+     - 452, 164, 167, 156
+     - ``pix_data[5]``
+     - ``out_data[5]``
+     - ``u_core.u_merge_engine.known_root_a[5]_reg``
+     - ``u_core.u_out_formatter.out_data[5]_reg``
+   * - 6
+     - 939
+     - 452, 164, 167, 156
+     - ``pix_data[6]``
+     - ``out_data[6]``
+     - ``u_core.u_mbist.frag0_capture[29]_reg``
+     - ``u_core.u_out_formatter.out_data[6]_reg``
+   * - 7
+     - 939
+     - 452, 164, 167, 156
+     - ``pix_data[7]``
+     - ``out_data[7]``
+     - ``u_core.u_line_assigner.path_intervals[310]_reg``
+     - ``u_core.u_out_formatter.out_data[7]_reg``
 
-Each chain visits G3 first and G0 last, so every step between two groups shifts from a later clock to an
-earlier one and gains the stagger as hold margin. The chains differ in length by one flip-flop at most.
-Which registers a chain holds, and in what order, is decided at placement. The flow prints it in
-``scan_chains.rpt`` in its report folder, and the shift simulation takes the order from the netlist by
-following each chain from its scan input.
+Scan input k enters at pad ``u_pad_pix_data_<k>`` and passes the chain's scan-in delay cells to the first
+register. Scan output k leaves the last register for pin ``A1`` of ``u_core.u_scan_out_<k>.u_mux`` and pad
+``u_pad_out_data_<k>``. No chain inverts its data, so the bit applied to ``pix_data[k]`` for shift edge n is
+strobed on ``out_data[k]`` before edge n + L, where L is the chain's length. The last register of each chain
+is the G0 register nearest to its scan-out multiplexer, which keeps the scan-out path within its 8 ns
+output budget. Which registers a chain holds, and in what order, is decided at placement and changes from
+run to run.
 
-The scan-in branch of each chain is a line of ``sg13g2_dlygate4sd3_1`` cells between the pad's core-side
-net and the first register. It has as many cells as the stagger line has ahead of G3 (18), so the branch
-delays the data by about the three steps that G3 lags behind G0, and follows them from corner to corner.
-Hold repair adds what the clock trees still need. The functional path from the pad is not delayed,
-because the line starts at the pad net as a branch of its own.
+Shift and capture protocol
+--------------------------
 
-The last register of each chain is the G0 register nearest to its scan-out multiplexer, so that the
-scan-out path, which has an 8 ns output budget, stays short.
+Every test pin is timed against the rising edge of ``core_clk`` at its pad, which the constraints call
+``scan_clk`` (``constraints/clocks_test.sdc`` and ``constraints/ports_test.sdc``).
+
+.. list-table:: Tester cycle
+   :header-rows: 1
+
+   * - item
+     - value
+   * - period
+     - 20 ns or longer (50 MHz at most), rising edge at 0 ns and falling edge at half the period
+   * - inputs, scan inputs and ``rst_n`` in capture
+     - change from 0 ns to 9 ns after the rising edge
+   * - outputs and scan outputs
+     - valid from 12 ns after the rising edge (8 ns before the next one) until the next rising edge
+   * - ``scan_en``
+     - changes only while ``core_clk`` is held low, at least 20 ns after its last falling edge and at least
+       20 ns before its next rising edge
+   * - ``test_mode``
+     - static, changed only while ``rst_n`` is low and ``core_clk`` is held low
+   * - ``rst_n``
+     - high throughout shift
+   * - ``spi_cs_n``
+     - high throughout test mode
+
+A test runs as follows.
+
+#. With ``rst_n`` low, ``scan_en`` low, ``spi_cs_n`` high and ``core_clk`` low, raise ``test_mode``.
+   The shift simulation then holds ``rst_n`` low for 100 ns.
+#. Release ``rst_n``. In test mode it is taken without synchronizer by every register.
+#. Raise ``scan_en`` by the rule above and shift L cycles, L being the longest chain (940 in backend_06).
+#. Lower ``scan_en`` by the rule above and apply the capture cycles with the groups aligned.
+#. Raise ``scan_en`` and shift the response out while the next pattern goes in.
+
+The stagger multiplexers switch without glitch protection, so ``scan_en`` must not change while a delay
+line still carries an edge, and the pixel and SPI clock multiplexers switch on ``test_mode`` alike.
+``scan_en`` and ``test_mode`` are constants in the constraints of each test mode, so their timing rests on
+these rules and not on the input budget. ``rst_n`` clears every register asynchronously in test mode, so a
+change while shifting would corrupt the chains, and ``constraints/shift.sdc`` holds it at 1. In capture it
+is timed like the other inputs, so a pattern may pulse it, and the eight ``reset_delay_*`` cells after its
+pad let its release meet removal against the capture clock (:doc:`clocking`).
+
+``spi_cs_n`` is held high, which is the SPI idle state, through shift and capture. It reaches the
+asynchronous reset of the ``spi_slave`` shift registers through the gate
+``shift_rst_n = rst_n & (test_mode | ~spi_cs_n)``, which ``test_mode`` disables logically. Static timing
+cannot see that in capture, where ``rst_n`` is not constant, and it times ``spi_cs_n`` as a reset that
+changes with the tester's inputs. ``constraints/capture.sdc`` therefore states the value as case analysis
+(``spi_cs_n`` at 1), and ATPG must treat ``spi_cs_n`` as a pin constrained to 1. In shift the case analysis
+on ``rst_n`` already makes the gate constant.
+
+Shift stagger
+-------------
+
+The stagger and group skew below were measured by ``make stagger`` on the routed database of run
+backend_06 (``build/flow/final.odb``) with the parasitics of its sign-off run, and are copied from
+``build/stagger/stagger.txt``. The method and the definitions are given in :doc:`verification`. A step is
+the hold margin that a path from one group into the previous group gains. The bars are 1.0 ns for a step
+at the fast corner and 0.6 ns for the skew of a group.
+
+.. list-table:: Steps in shift, ns (backend_06)
+   :header-rows: 1
+
+   * - step
+     - fast_1p32V_m40C
+     - slow_1p08V_125C
+   * - G0 to G1
+     - 1.306
+     - 3.226
+   * - G1 to G2
+     - 1.080
+     - 2.575
+   * - G2 to G3
+     - 1.161
+     - 2.742
+
+.. list-table:: Clock arrival at the registers in shift, ns (backend_06)
+   :header-rows: 1
+
+   * - group
+     - registers
+     - fast, earliest to latest
+     - fast, skew
+     - slow, earliest to latest
+     - slow, skew
+   * - G0
+     - 1,243
+     - 1.379 to 1.881
+     - 0.295
+     - 3.454 to 4.633
+     - 0.699
+   * - G1
+     - 1,336
+     - 3.172 to 3.747
+     - 0.176
+     - 7.800 to 9.217
+     - 0.477
+   * - G2
+     - 1,317
+     - 4.616 to 5.383
+     - 0.225
+     - 11.276 to 13.184
+     - 0.616
+   * - G3
+     - 3,620
+     - 6.162 to 7.121
+     - 0.227
+     - 15.006 to 17.384
+     - 0.640
+
+Every step passes at the fast corner. The skew of G0, G2 and G3 at the slow corner is over the bar, so the
+measurement fails in backend_06. The earliest arrival is the early-derated arrival and the latest the
+late-derated one. G0 and G1 include the SPI and pixel registers that test mode hangs from their trees.
+
+Scan-in branches
+----------------
+
+The first register of every chain is in G3, whose clock arrives three steps after G0, while the tester's
+inputs may change right at the clock edge (0 ns minimum input delay). The scan-in branch of each chain
+therefore carries a hold delay. Scan stitching places 18 ``sg13g2_dlygate4sd3_1`` cells
+(``scan_in_delay_<k>_0`` to ``scan_in_delay_<k>_17``), as many as the stagger line holds ahead of G3, along
+the line from the pad to the first register, so that the branch delay follows the stagger from corner to
+corner. The delay cells form a branch of their own beside the functional input. Hold repair adds cells
+on the branch. It also adds cells between the pad and the branch point for the pixel input register of
+the same pad, which is in G0 in test mode, and those shared cells delay the functional pixel input as
+well.
+
+.. list-table:: Cells on the scan-in paths, counted in the final database of backend_06
+   :header-rows: 1
+
+   * - chain
+     - ``scan_in_delay_*`` cells
+     - repair cells on the branch
+     - cells shared with the pixel input
+   * - 0
+     - 18
+     - 12
+     - 6
+   * - 1
+     - 18
+     - 11
+     - 5
+   * - 2
+     - 18
+     - 12
+     - 5
+   * - 3
+     - 18
+     - 12
+     - 5
+   * - 4
+     - 18
+     - 10
+     - 7
+   * - 5
+     - 18
+     - 10
+     - 7
+   * - 6
+     - 18
+     - 10
+     - 7
+   * - 7
+     - 18
+     - 9
+     - 6
+
+Bound in func, bist and capture
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``scan_en`` low every scan flip-flop takes ``D``, so nothing is captured from a scan-in branch in func,
+bist and capture. The timer still times the branch, with an aligned capture clock against which its hold
+delay cannot meet setup. ``constraints/scan_in_branch.sdc`` bounds it instead by
+``set_max_delay -ignore_clock_latency`` through the outputs of the ``scan_in_delay_*`` cells, and the bound
+stands for the shift timing of the same branch. In shift the branch's data must arrive within the shift
+period after the launching edge plus the clock's arrival at the chain's first register, less setup and
+uncertainty. The earliest clock arrival at any G3 register in shift at the slow corner is the tree's
+insertion delay to G0 plus three stagger steps. The bound ignores clock latency, so that arrival is added to
+the period. The timer takes the register's setup time off a maximum-delay bound but not the clock
+uncertainty (the capture reports of backend_06 show this), so the shift uncertainty is taken off in the
+bound itself. The sum is rounded down to 0.1 ns.
+
+.. list-table:: Bound on the scan-in branches (arrival from backend_06)
+   :header-rows: 1
+
+   * - term
+     - ns
+     - source
+   * - shift period
+     - 20.0
+     - ``constraints/clocks_test.sdc``
+   * - setup uncertainty of ``scan_clk``
+     - -0.6
+     - ``constraints/clocks_test.sdc``
+   * - earliest clock arrival at a G3 register in shift, slow corner
+     - 15.006
+     - ``build/stagger/stagger.txt``, slow shift G3 ``early_min``
+   * - bound, rounded down to 0.1 ns
+     - 34.4
+     - ``constraints/scan_in_branch.sdc``
+
+The bound must not exceed the sum, or capture would accept a branch that fails in shift. A run whose
+earliest G3 arrival at the slow corner falls below 15.0 ns needs the bound derived again. In backend_06
+every branch met setup in shift at the slow corner, with 0.513 ns (chain 7) to 2.091 ns (chain 1) of slack.
+Its capture figures were taken against the earlier bound of 33 ns.
+
+Shift simulation
+----------------
+
+``make shift-sim`` runs every chain of a netlist written from a database (``SHIFT_ODB``, by default the
+database of detailed placement). It traces each chain in the netlist from its scan-out multiplexer back to
+its scan-in pad and compares the lengths with the chain report, and then simulates the netlist without
+delays under the protocol above, with ``spi_cs_n`` high throughout. The method is described in
+:doc:`verification`.
+
+.. list-table:: Checks of the shift simulation
+   :header-rows: 1
+
+   * - check
+     - requirement
+   * - chain trace
+     - every scan flip-flop on exactly one chain, only buffers, inverters and delay cells between them, and
+       each length equal to the chain report's
+   * - load, 3,000 shift edges of random data
+     - from edge L on, ``out_data[k]`` carries the bit applied exactly L edges earlier
+   * - capture, one edge with ``scan_en`` low
+     - the response differs both from one more shift and from no clock at all
+   * - unload, 2,000 shift edges of new data
+     - the same check as in the load, after the response
+   * - throughout
+     - ``out_valid`` and ``spi_miso`` low
+   * - activity
+     - at least 95% of the netlist's pins annotated from the run's SAIF
+
+.. list-table:: ``make shift-sim SHIFT_ODB=build/flow/final.odb`` in backend_06 (``build/own-sims/shift/run.log``)
+   :header-rows: 1
+
+   * - chains
+     - length
+     - bits checked a chain
+     - wrong bits
+     - captured bits changed against one more shift, against no clock
+   * - 0 to 3
+     - 940
+     - 3,120
+     - 0
+     - 455 to 475, 68 to 97
+   * - 4 to 7
+     - 939
+     - 3,122
+     - 0
+     - 446 to 477, 4 to 97
+
+The run ended with ``SHIFT PASS``, and 149,521 of 149,521 pins were annotated with its activity. The
+simulation has no delays, so it shows the connection and order of the chains and the capture, and the
+timing of shift rests on static timing and the stagger measurement.
+
+Scan insertion
+--------------
 
 Scan flip-flops
----------------
+~~~~~~~~~~~~~~~
 
 ``flow/scan_replace.tcl`` runs after macro placement and before the power grid. It replaces each
 flip-flop by the kit's scan version and keeps its instance name, connections, place and orientation.
@@ -61,12 +448,13 @@ flip-flop stops the flow, because the kit has no scan version of it. The script 
 flip-flops replaced.
 
 Stitching
----------
+~~~~~~~~~
 
 ``flow/scan_stitch.tcl`` runs after global placement. It finds the shift group of each flip-flop by
 following its clock pin back through buffers and clock gates (``GCLK`` to ``CLK``) to a net that a cell of
 ``u_core.u_clock_ctrl`` drives. The roots are ranked by the number of delay cells ahead of them, which are
-0, 6, 12 and 18 for G0 to G3. ``pix_clk_int`` follows ``clk_g1`` in test mode and belongs to G1, and ``pix_clk_in`` and ``spi_clk_int`` have none and belong to G0.
+0, 6, 12 and 18 for G0 to G3. ``pix_clk_int`` follows ``clk_g1`` in test mode and belongs to G1, and
+``pix_clk_in`` and ``spi_clk_int`` have none and belong to G0.
 
 The registers of each group are cut into eight parts of given sizes by recursive cuts across the longer
 side of their placed area. The parts are matched to the chains, nearest first, and each part is ordered
@@ -79,6 +467,7 @@ chain ends on it. The tie that held ``A1`` of a scan-out multiplexer is removed 
 
 The script stops with an error when a group is missing, a clock comes from anything other than a group
 root, a synchronizer's first stage feeds more than one register, or the chains differ by more than 1%.
+It writes the chain report ``scan_chains.rpt`` to the flow's report folder.
 
 .. list-table:: Chain report
    :header-rows: 1
@@ -141,22 +530,11 @@ W and H are the sides of the core rectangle and the reserved corner is the recta
        G2, G1, G0, none ending on a ``first_stage`` register
 
 The check reads each register's group from the clock control multiplexer that roots its clock
-(``u_mux_g0`` to ``u_mux_g3``, ``u_mux_pix`` for G1, ``u_mux_pix_in`` and ``u_mux_spi`` for G0), so it does not share the
-stitching script's way of ranking the roots.
+(``u_mux_g0`` to ``u_mux_g3``, ``u_mux_pix`` for G1, ``u_mux_pix_in`` and ``u_mux_spi`` for G0), so it does
+not share the stitching script's way of ranking the roots.
 
 ``tests/cases/floorplan_faults.tcl`` shows that the check fails. It turns ``u_frag1`` so that its pins face
 the die edge, exchanges the pads of ``spi_miso`` and ``out_data[0]``, moves the pad of ``out_valid`` into
 the last slot of the east side, and cuts twenty registers out of chain 0. It writes the result to
 ``build/scan/check/floorplan_faults.odb``, on which the check must exit with 1 and name each fault.
-
-.. code-block:: sh
-
-   openroad -exit -no_init -db build/flow/4_detail.odb tests/cases/floorplan_faults.tcl \
-     && { openroad -exit -no_init -db build/scan/check/floorplan_faults.odb scripts/check_floorplan.tcl \
-          > build/scan/check/floorplan_faults.log; test $? -eq 1; } \
-     && grep -q 'miss: pins of u_core.u_frag1.u_macro' build/scan/check/floorplan_faults.log \
-     && grep -q 'miss: pad u_pad_spi_miso of port spi_miso is on the east edge' build/scan/check/floorplan_faults.log \
-     && grep -q 'miss: pad u_pad_out_data_0 of port out_data\[0\] is on the south edge' build/scan/check/floorplan_faults.log \
-     && grep -q 'miss: pad u_pad_out_valid faces the reserved corner' build/scan/check/floorplan_faults.log \
-     && grep -q 'miss: chain lengths differ' build/scan/check/floorplan_faults.log \
-     && grep -q 'scan flops on the chains' build/scan/check/floorplan_faults.log
+``make check-floorplan-faults`` runs it.
