@@ -205,6 +205,9 @@ registered at the macro pins.
 
 The link and merge of a column must finish within 512 core cycles of its hand-off. The chip measures the
 span from hand-off to the column's last table write, and keeps the largest in ``COLUMN_CYCLES_MAX``.
+Apart from waits for ``u_limit``, which the line assigner and limit commands also use, the span depends
+only on the frame's requests up to that column, so a frame gives each column the same span in either table
+pair.
 
 Frames and table pairs
 ----------------------

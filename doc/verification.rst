@@ -328,8 +328,8 @@ The bench has eleven runs. A run that names several cases plays them one after t
        every odd pixel at 255. ``out_data`` must read 0 from cycle 1,536 on, when zeros fill every chain of
        the netlist, so no functional byte may reach it. ``scan_en`` changes only while ``core_clk`` is held
        low for 20 ns before and after the change. ``out_valid`` and ``spi_miso`` must stay low, also during
-       40 capture cycles that follow a pulse of ``rst_n``, with ``spi_cs_n`` low and a read of ``ID`` on
-       ``spi_mosi``. ``out_data`` is not checked during the random shifts, and ``out_clk`` not at all,
+       40 capture cycles that follow a pulse of ``rst_n``, with ``spi_cs_n`` high, as the test protocol
+       requires, and a read of ``ID`` on ``spi_mosi``, which test mode shifts in regardless of ``spi_cs_n``. ``out_data`` is not checked during the random shifts, and ``out_clk`` not at all,
        because the scan chains exist only in the netlist. Test mode is then left, ``rst_n`` applied, and the
        ``shift`` case played.
    * - ``+test=bist``
@@ -354,7 +354,8 @@ The bench has eleven runs. A run that names several cases plays them one after t
        back at addresses 0, 250 and 506 with ``LIMIT_ADDR`` counting and wrapping to 0 after 511. After a
        second ``rst_n`` and the reset values again, the ``spi`` case is played. ``COUNTER_CLEAR`` must then
        leave the snapshot registers unchanged until the next ``SNAPSHOT``, after which the counters and
-       ``COLUMN_CYCLES_MAX`` read 0 and ``LABELS_LAST`` keeps its value.
+       ``COLUMN_CYCLES_MAX`` read 0 and ``LABELS_LAST`` keeps its value. The run ends with the table pair
+       test described in `Mutants`_.
    * - ``+test=tilted``
      - The case alone.
    * - ``+test=case2+reflections``
@@ -415,7 +416,7 @@ and follows each chain from pin ``A1`` of ``u_core.u_scan_out_<k>.u_mux`` throug
 any buffers or delay cells to pad ``u_pad_pix_data_<k>``. It fails when a chain reaches another pad or
 any other cell, when a flip-flop is reached twice or by no chain, and when a length differs from the
 flow's chain report (``CHAIN_REPORT``, which may be set empty for a netlist without one). It writes each
-chain's length and polarity for the testbench.
+chain's length and polarity for the testbench. ``spi_cs_n`` is held high throughout.
 
 Verilator builds ``scripts/shift_sim/shift_tb.sv`` with the netlist. The cell models are written by Yosys
 from the kit's Liberty (``read_liberty``), which gives the integrated clock gate no model, so
@@ -564,10 +565,32 @@ Each run, with its compilation, takes 1 to 2 s. The four-state simulation covers
 Mutants
 -------
 
-``make mutants`` on the RTL of commit 794210f, with the ``tilted`` case as described above, caught 20 of
-the 30 mutants of the whole-design draw (66.7%, against a bar of 85%) and 15 of the 20 in control logic
-(75%, against 70%). The draw and the design are left as they are. The survivors of the whole-design draw
-stand as open in ``signoff/pending``.
+``signoff run signoff/clownfish.toml --only mutants -j 3`` on the RTL of commit 1e85630, with the
+testbench as described here, caught 20 of the 30 mutants of the whole-design draw (66.7%, against a bar of
+85%) and 16 of the 20 in control logic (80%, against 70%). The run took 22 minutes. The draw and the design
+are left as they are, and the survivors of the whole-design draw stand as open in ``signoff/pending``. The
+output folder holds each mutant's place and change in ``mutants/mutants.csv``, the mutated netlist with
+every mutant behind a select in ``mutants/mutated.v``, and the command of its last run in
+``mutants/runs/NUMBER.log.cmd``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught
+     - Proved equivalent
+     - Set aside
+     - Survived
+   * - whole design
+     - 20 of 30
+     - 3
+     - 1
+     - 0, 2, 15, 16, 17, 19, 21, 23, 28, 29
+   * - control logic
+     - 16 of 20
+     - 1
+     - 0
+     - 92, 93, 94, 97
 
 Control mutant 91 holds ``product_upper`` high where the depth-limit port loads ``point_lower``, so the
 lower bound reads 0 and the sort key of the line assigner subtracts only half the upper bound of line 0.
@@ -575,10 +598,50 @@ Where both bounds of line 0 follow the tilt, that key still follows half of it, 
 case sorted correctly with it. Line 0 of that case now has a fixed upper bound, so the mutant sorts by mean
 depth, leaves the first piece of line 3 unassigned, and the map differs.
 
+Control mutant 98 holds the halving address of ``u_equiv_port0`` at the first label of a find, so the
+second halving write of a find lands on that label. Roots and lines stay the same, and only the number of
+reads of later finds changes. It is caught by the table pair test at the end of the ``spi`` run, which
+plays one frame of 12 columns twice, the first time on table pair 0 and the second on pair 1. The lines
+have 400 pixel clocks of blanking, and for each column the bench writes ``SNAPSHOT`` once 512 core cycles
+have passed since the line ended, reads ``COLUMN_CYCLES_MAX`` and writes ``COUNTER_CLEAR`` before the next
+line ends. Each column must take the same number of cycles in both pairs, as :doc:`specification` states,
+and at most 512. The bench keeps the bytes of the first frame, and the second frame must send the same
+bytes with frame number 1.
+
+The frame is built by the bench from spots of three pixels (74, 84, 74), whose centroid is the centre
+pixel, with ``LINK_WINDOW`` at 16 pixels and open windows at knots 0 and 1. Five lines 28 pixels apart start
+one column apart, the deepest first, so that their labels fall with depth. In column 7 each new peak lies
+between two of them, which links roots 4 to 0 into one chain without a find through it. A separate line
+200 pixels deeper than the shallowest takes the merge engine's last find, so in column 8 the find of
+label 4 takes five reads and two halving writes. The first frame must show labels 4, 3, 2, 1, 0 and 5 in
+column 6 and 4, 3, 2, 1 and 5 in column 7, six labels and 12 columns in its frame record, and 52 points
+in all.
+
+.. list-table:: Spans of the table pair test, core cycles
+   :header-rows: 1
+
+   * - Column
+     - 6
+     - 7
+     - 8
+     - 9
+   * - both pairs, RTL and final netlist
+     - 46
+     - 80
+     - 60
+     - 51
+   * - mutant 98, pair 0
+     - 46
+     - 80
+     - 66
+     - 51
+
+The test adds about 300 us of simulated time and 1 s to the ``spi`` run, and it passes on the final
+netlist from random starts.
+
 Each survivor below was traced from the RTL to the ports. None of them changes a port in a way that
 :doc:`interface` specifies, under any stimulus that the interface allows, so no test was added for them.
-The mutants that change only timing could be caught by a check of exact cycle counts, which the
-specification does not state and the model does not compute.
+The testbench may not reach inside the design, so it cannot probe an internal clock or state.
 
 .. list-table::
    :header-rows: 1
@@ -588,10 +651,10 @@ specification does not state and the model does not compute.
      - Change
      - Why no port shows it
    * - 0
-     - ``frag_port`` of pair 1 ends every read after the first one cycle early
-     - The read register still takes the macro's new output in the zero-delay simulation, so only the
-       timing of the table accesses and ``COLUMN_CYCLES_MAX`` change, and that value is not specified
-       exactly.
+     - ``frag_port`` of pair 1 holds ``output_cycle`` at 0 between reads
+     - ``output_cycle`` is set only while ``reading`` is high and cleared with it, so it is already 0
+       whenever the changed branch is taken. The mutant is equivalent in every reachable state, which the
+       proof did not settle in its time.
    * - 2
      - ``limit_port`` difference valid held high
      - In idle cycles the bound registers are written again from the same operands. Other values reach
@@ -599,13 +662,15 @@ specification does not state and the model does not compute.
        them.
    * - 15
      - ``equiv_port`` state of pair 0 without reset
-     - After ``rst_n`` the port finishes a find or read that nobody asked for within a few cycles. The
-       merge engine has no request open, and a word that the stray find writes is written again when its
-       label is allocated.
+     - After ``rst_n`` the port finishes a find or read that nobody asked for, starting from label 0 and
+       the word left at the macro's output. Parents point to lower labels, so the find ends at a root
+       within a few reads, long before a column can reach the merge engine. A word that it writes is
+       written again when its label is allocated, before any read of it.
    * - 16
      - ``pix_if`` writing flag without reset
-     - Pixel words after ``rst_n`` reach the FIFO, and the peak finder, whose frame flag is reset, drops
-       every word outside an open frame.
+     - The rest of a frame cut by ``rst_n`` reaches the FIFO without its frame start. The peak finder's
+       frame flag is reset, so it drops every word until the next frame start, which both designs take.
+       A soft reset clears the flag through the FIFO's write hold in both.
    * - 17
      - ``group_relay`` first stage without reset
      - A stale acknowledge lasts one core cycle after ``rst_n``, also when the clocks stop during the
@@ -616,19 +681,25 @@ specification does not state and the model does not compute.
        sample. The last March element reads, so the output holds read data when BIST ends.
    * - 21
      - stagger select also in capture
-     - The groups take taps of a delay line without delay in the simulation, so every edge is unchanged.
+     - Outside test mode the select is low in both designs. In test mode the RTL drives ``out_valid``,
+       ``spi_miso`` and ``out_data`` to constants and clocks ``out_clk`` from G0, which has no delay step,
+       so no port depends on the clocks of G1 to G3. A delay in the simulation model of the delay cells
+       would not change that. Capture timing is checked on the netlist by static timing in ``capture``.
    * - 23
      - delay line cut at cell 10
-     - G2 and G3 stop only while shifting, when the RTL has no chains and its outputs are held by
-       ``test_mode``. Every register of theirs is reset before functional operation, and no table word
-       that they leave unwritten is read before it is written again. The steps of the delay line are
-       measured on the routed database, as described in `Stagger measurement`_.
+     - G2 and G3 stop only while shifting, when no port depends on their clocks, as for mutant 21. Every
+       register of theirs is reset before functional operation, and no table word that they leave
+       unwritten is read before it is written again. The steps of the delay line are measured on the
+       routed database, as described in `Stagger measurement`_.
    * - 28
      - ``limit_port`` command kind compare
      - The interpolation pipeline is empty whenever a command runs, so the changed term is never true.
    * - 29
      - ``line_assigner`` right slot at the start of the heap build
-     - One extra read outside the heap, whose data the sort ignores. Only the length of the pass changes.
+     - One extra read outside the heap when the number of candidates is even, whose data the sort
+       ignores. Only the length of the pass changes. :doc:`specification` bounds the pass and does not
+       fix its length, and fixing it to the cycle would fix the read order of the heap sort, which the
+       model does not compute. ``ASSIGNER_BUSY`` is read over SPI, about 1 us a read.
    * - 92
      - peak finder slot depths loaded in every cycle but the list's own
      - The list reaches the slot one cycle late, and the linker copies it two cycles after the slot
@@ -645,11 +716,6 @@ specification does not state and the model does not compute.
    * - 97
      - merge engine known label loaded in every waiting cycle
      - The head label does not change while the engine waits, so the same value is loaded.
-   * - 98
-     - ``equiv_port`` halving address held at the first label
-     - The halving writes go to the first label of the find instead, still with an ancestor as parent.
-       Line bits are zero in every word but a root's, so the roots and lines found are the same and only
-       the number of reads changes.
 
 Stagger measurement
 -------------------

@@ -162,6 +162,7 @@ module clownfish_tb;
   // receiver state
   logic receiver_on = 1'b0;
   logic discard_bytes = 1'b0;
+  logic learn_bytes = 1'b0;
   int record_index;
   int map_index;
   int frame_records_seen;
@@ -187,6 +188,14 @@ module clownfish_tb;
   int hook_column;
   int hook_pair;
   logic hook_hit = 1'b0;
+
+  // table pair test
+  localparam int SCENE_COLUMNS = 12;
+  localparam int SCENE_BLANKING = 400;
+  localparam int SCENE_TOP = 300;
+  localparam int SCENE_POINTS = 52;
+  int scene_lines_done;
+  int spans [0:1][0:SCENE_COLUMNS-1];
 
   // spi master
   logic spi_busy = 1'b0;
@@ -260,6 +269,18 @@ module clownfish_tb;
     string stream;
     int index;
     logic [7:0] expected;
+    if (learn_bytes) begin
+      if (record_index >= BYTES_MAX || map_index >= BYTES_MAX) begin
+        fail("more output bytes than the bench can keep");
+      end else if (map) begin
+        expected_maps[map_index] = data;
+        map_index = map_index + 1;
+      end else begin
+        expected_records[record_index] = data;
+        record_index = record_index + 1;
+      end
+      return;
+    end
     if (map) begin
       stream = "map";
       index = map_index;
@@ -905,6 +926,186 @@ module clownfish_tb;
     for (int address = 'h11; address <= 'h16; address++)
       spi_expect(address[6:0], 16'h0000, 16'hFFFF, "counters after COUNTER_CLEAR");
     spi_expect(LABELS_LAST, labels, 16'hFFFF, "LABELS_LAST after COUNTER_CLEAR");
+
+    test_table_pairs();
+  endtask
+
+  // the same frame in either table pair
+  // five lines start one column apart, deepest first, so their labels fall with depth. In column 7 each new
+  // peak spans two of them, which chains labels 4 to 0 without a find through the chain, and the separate
+  // deeper line takes the last find, so column 8 finds label 4 in five reads with two halving writes.
+  function automatic logic [7:0] scene_pixel(input int column, input int pixel);
+    int offset;
+    for (int line = 0; line < 6; line++) begin
+      if (line == 5)
+        offset = (column >= 5) ? pixel - (SCENE_TOP + 200) : 1000;
+      else if (column >= 7)
+        offset = (line < 4) ? pixel - (SCENE_TOP + 14 + 28 * line) : 1000;
+      else
+        offset = (column >= 4 - line) ? pixel - (SCENE_TOP + 28 * line) : 1000;
+      if (offset == 0)
+        return 8'd84;
+      if (offset == 1 || offset == -1)
+        return 8'd74;
+    end
+    return 8'd20;
+  endfunction
+
+  task automatic play_scene_frame();
+    pix_step(1'b1, 1'b0, random_next()[15:0]);
+    for (int column = 0; column < SCENE_COLUMNS; column++) begin
+      repeat (SCENE_BLANKING)
+        pix_step(1'b1, 1'b0, random_next()[15:0]);
+      for (int pair = 0; pair < PAIRS_PER_LINE; pair++)
+        pix_step(1'b1, 1'b1, {scene_pixel(column, 2 * pair + 1), scene_pixel(column, 2 * pair)});
+      scene_lines_done = column + 1;
+    end
+    repeat (SCENE_BLANKING)
+      pix_step(1'b1, 1'b0, random_next()[15:0]);
+    pix_step(1'b0, 1'b0, random_next()[15:0]);
+  endtask
+
+  // each column's span alone, read once its 512-cycle budget has passed and cleared before the next hand-off
+  task automatic measure_spans(input int play);
+    logic [15:0] value;
+    for (int column = 0; column < SCENE_COLUMNS; column++) begin
+      wait (scene_lines_done > column);
+      #(512.0 * core_period + 400.0);
+      spi_write(SNAPSHOT, 16'h0001);
+      spi_read(COLUMN_CYCLES_MAX, value);
+      spi_write(COUNTER_CLEAR, 16'h0001);
+      spans[play][column] = int'(value);
+      if (value > 16'd512)
+        fail($sformatf("column %0d of table pair %0d took %0d cycles", column, play, value));
+    end
+  endtask
+
+  // labels of a column record in the bytes of the first frame
+  task automatic scene_labels_check(input int column, input int count, input logic [8:0] labels [0:5]);
+    int position;
+    int points;
+    logic [8:0] label;
+    position = 0;
+    while (position < record_bytes && !(expected_records[position] == 8'h01 &&
+           {expected_records[position + 2][1:0], expected_records[position + 3]} == 10'(column)))
+      position = position + ((expected_records[position] == 8'h01) ? 5 + 4 * expected_records[position + 4] : 6);
+    if (position >= record_bytes) begin
+      fail($sformatf("no column record of column %0d", column));
+      return;
+    end
+    points = int'(expected_records[position + 4]);
+    if (points != count) begin
+      fail($sformatf("column %0d has %0d points, the scene puts %0d in it", column, points, count));
+      return;
+    end
+    for (int point = 0; point < count; point++) begin
+      label = {expected_records[position + 7 + 4 * point][0], expected_records[position + 8 + 4 * point]};
+      if (expected_records[position + 5 + 4 * point][7] || label != labels[point])
+        fail($sformatf("column %0d point %0d: flag %b label %0d, expected label %0d", column, point,
+                       expected_records[position + 5 + 4 * point][7], label, labels[point]));
+    end
+  endtask
+
+  // the second frame's bytes are the first frame's with frame number 1
+  task automatic scene_expect_repeat(input int records, input int maps);
+    int position;
+    for (int index = 0; index < records; index++)
+      expected_records[records + index] = expected_records[index];
+    for (int index = 0; index < maps; index++)
+      expected_maps[maps + index] = expected_maps[index];
+    position = records;
+    while (position < 2 * records) begin
+      expected_records[position + 1] = 8'h01;
+      position = position + ((expected_records[position] == 8'h01) ? 5 + 4 * expected_records[position + 4] : 6);
+    end
+    position = maps;
+    while (position < 2 * maps) begin
+      expected_maps[position + 1] = 8'h01;
+      position = position + 5 + (int'(expected_maps[position + 4]) + 1) / 2;
+    end
+    record_bytes = 2 * records;
+    map_bytes = 2 * maps;
+  endtask
+
+  task automatic test_table_pairs();
+    logic [8:0] labels [0:5];
+    int records;
+    int maps;
+    extend_deadline(1.0e6);
+    case_name = "table pairs";
+    record_index = 0;
+    map_index = 0;
+    frame_records_seen = 0;
+    frame_records_expected = 0;
+    record_bytes = BYTES_MAX;
+    map_bytes = BYTES_MAX;
+    learn_bytes = 1'b1;
+    chip_reset();
+    spi_write(LINK_WINDOW, 16'd512);
+    spi_write(LIMIT_ADDR, 16'h0000);
+    for (int index = 0; index < 16; index++) begin
+      spi_write(LIMIT_LOWER, 16'h0000);
+      spi_write(LIMIT_UPPER, 16'h7FFF);
+      spi_write(LIMIT_COMMAND, 16'h0001);
+    end
+    spi_write(COUNTER_CLEAR, 16'h0001);
+
+    // first frame, on pair 0, records what it sends
+    scene_lines_done = 0;
+    fork
+      play_scene_frame();
+      measure_spans(0);
+    join
+    for (int step = 0; step < 2000 && frame_records_seen == 0; step++)
+      #100;
+    status_wait(ASSIGNER_BUSY, 1'b0, 2000, "assigner idle after the first frame");
+    #2000;
+    learn_bytes = 1'b0;
+    records = record_index;
+    maps = map_index;
+    record_bytes = records;
+    map_bytes = maps;
+    index_expected();
+    if (frame_record_total != 1 || parse_position != 0 || records != SCENE_COLUMNS * 5 + 4 * SCENE_POINTS + 6)
+      fail($sformatf("first frame: %0d frame records and %0d record bytes", frame_record_total, records));
+    else if ({expected_records[records - 4], expected_records[records - 3]} != 16'h0006 ||
+             {expected_records[records - 2], expected_records[records - 1]} != 16'(SCENE_COLUMNS))
+      fail($sformatf("first frame record %02x %02x %02x %02x", expected_records[records - 4],
+                     expected_records[records - 3], expected_records[records - 2], expected_records[records - 1]));
+    labels = '{9'd4, 9'd3, 9'd2, 9'd1, 9'd0, 9'd5};
+    scene_labels_check(6, 6, labels);
+    labels = '{9'd4, 9'd3, 9'd2, 9'd1, 9'd5, 9'd0};
+    scene_labels_check(7, 5, labels);
+
+    // the same frame on pair 1
+    scene_expect_repeat(records, maps);
+    index_expected();
+    frame_records_expected = 1;
+    pix_idle(64);
+    scene_lines_done = 0;
+    fork
+      play_scene_frame();
+      measure_spans(1);
+    join
+    frame_records_expected = 2;
+    wait_output(2, 1'b0, 1.0e6, "records of the second frame");
+    status_wait(ASSIGNER_BUSY, 1'b0, 2000, "assigner idle after the second frame");
+    wait_output(2, 1'b1, 1.0e6, "maps of the second frame");
+    #2000;
+    if (parse_position != 0 || record_index != record_bytes || map_index != map_bytes)
+      fail($sformatf("table pairs: received %0d of %0d record bytes and %0d of %0d map bytes", record_index,
+                     record_bytes, map_index, map_bytes));
+
+    for (int column = 0; column < SCENE_COLUMNS; column++)
+      if (spans[1][column] != spans[0][column])
+        fail($sformatf("column %0d took %0d cycles in table pair 0 and %0d in pair 1", column, spans[0][column],
+                       spans[1][column]));
+    if (spans[0][SCENE_COLUMNS - 1] == 0)
+      fail("the last column of the table pair test has no span");
+    spi_write(SNAPSHOT, 16'h0001);
+    spi_expect(LABELS_LAST, 16'h0006, 16'hFFFF, "LABELS_LAST after the table pair test");
+    note($sformatf("spans of columns 6 to 9 in either table pair: %0d %0d %0d %0d", spans[0][6], spans[0][7],
+                   spans[0][8], spans[0][9]));
   endtask
 
   // memory bist
@@ -1198,16 +1399,15 @@ module clownfish_tb;
     note("out_data stayed 0 once zeros filled the chains");
 
     // a read of ID in capture must leave spi_miso low
+    // spi_cs_n stays high, as the test protocol requires, and test mode shifts spi_mosi in regardless
     rst_n = 1'b0;
     scan_low(SCAN_PERIOD);
     rst_n = 1'b1;
     scan_low(SCAN_PERIOD);
-    spi_cs_n = 1'b0;
     for (int cycle = 0; cycle < 40; cycle++) begin
       spi_mosi = (cycle == 0);
       scan_cycles(1, 1'b0);
     end
-    spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
 
     // back to functional operation
