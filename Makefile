@@ -154,9 +154,11 @@ ECO_BALANCE_INPUTS := flow/eco_balance.tcl flow/eco.tcl flow/extract.tcl flow/re
 ECO_FUNC_INPUTS := flow/eco_func.tcl flow/eco.tcl flow/reports.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/7_0_balance.odb
 ECO_SHIFT_INPUTS := flow/eco_shift.tcl flow/eco.tcl flow/reports.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) \
   $(FLOW_DIR)/7_1_eco_func.odb
-FINAL_INPUTS := flow/final.tcl flow/reports.tcl flow/layout_image.py $(OPENROAD_COMMON) $(CONSTRAINTS) \
+ECO_LAST_INPUTS := flow/eco_func.tcl flow/eco.tcl flow/reports.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) \
   $(FLOW_DIR)/7_2_eco_shift.odb
-GDS_INPUTS := flow/gds.py $(FLOW_COMMON) $(FLOW_DIR)/final.def
+FINAL_INPUTS := flow/final.tcl flow/reports.tcl flow/layout_image.py $(OPENROAD_COMMON) $(CONSTRAINTS) \
+  $(FLOW_DIR)/7_3_eco_last.odb
+GDS_INPUTS := flow/gds.py flow/fill.py $(FLOW_COMMON) $(FLOW_DIR)/final.def
 
 TIMING_INPUTS := flow/timing.tcl flow/reports.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/final.odb
 TIMING_RUNS := $(foreach mode,func bist shift capture,$(foreach corner,slow fast,$(mode):$(corner)))
@@ -165,7 +167,7 @@ TIMING_RUNS := $(foreach mode,func bist shift capture,$(foreach corner,slow fast
 
 cts: $(FLOW_DIR)/5_cts.odb
 route: $(FLOW_DIR)/6_route.odb
-eco: $(FLOW_DIR)/7_2_eco_shift.odb
+eco: $(FLOW_DIR)/7_3_eco_last.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 timing: $(FLOW_DIR)/reports/final_timing_modes.txt
@@ -183,6 +185,8 @@ $(FLOW_DIR)/eco_balance.inputs: $(ECO_BALANCE_INPUTS) FORCE
 $(FLOW_DIR)/eco_func.inputs: $(ECO_FUNC_INPUTS) FORCE
 	$(update_hash)
 $(FLOW_DIR)/eco_shift.inputs: $(ECO_SHIFT_INPUTS) FORCE
+	$(update_hash)
+$(FLOW_DIR)/eco_last.inputs: $(ECO_LAST_INPUTS) FORCE
 	$(update_hash)
 $(FLOW_DIR)/final.inputs: $(FINAL_INPUTS) FORCE
 	$(update_hash)
@@ -213,14 +217,19 @@ $(FLOW_DIR)/7_0_balance.odb: $(FLOW_DIR)/eco_balance.inputs
 	  $(FLOW_DIR)/reports/7_0_balance_changes.txt
 
 $(FLOW_DIR)/7_1_eco_func.odb: $(FLOW_DIR)/eco_func.inputs
-	$(call run_stage,$(OPENROAD) flow/eco_func.tcl,eco_func)
+	$(call run_stage,ECO_SOURCE=7_0_balance ECO_STAGE=7_1_eco_func ECO_HOLD_CELLS=free $(OPENROAD) flow/eco_func.tcl,eco_func)
 	@cat $(FLOW_DIR)/reports/7_1_eco_func_timing.txt $(FLOW_DIR)/reports/7_1_eco_func_changes.txt
 
 $(FLOW_DIR)/7_2_eco_shift.odb: $(FLOW_DIR)/eco_shift.inputs
 	$(call run_stage,$(OPENROAD) flow/eco_shift.tcl,eco_shift)
 	@cat $(FLOW_DIR)/reports/7_2_eco_shift_timing.txt $(FLOW_DIR)/reports/7_2_eco_shift_changes.txt
 
-$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def &: $(FLOW_DIR)/final.inputs
+$(FLOW_DIR)/7_3_eco_last.odb: $(FLOW_DIR)/eco_last.inputs
+	$(call run_stage,ECO_SOURCE=7_2_eco_shift ECO_STAGE=7_3_eco_last ECO_HOLD_CELLS=kept $(OPENROAD) flow/eco_func.tcl,eco_last)
+	@cat $(FLOW_DIR)/reports/7_3_eco_last_timing.txt $(FLOW_DIR)/reports/7_3_eco_last_changes.txt
+
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(foreach corner,slow typ fast,$(FLOW_DIR)/final_$(corner).spef) &: \
+  $(FLOW_DIR)/final.inputs
 	$(call run_stage,$(OPENROAD) flow/final.tcl,final)
 	@cat $(FLOW_DIR)/reports/final_timing.txt $(FLOW_DIR)/reports/final_cells.txt
 
@@ -397,3 +406,63 @@ stagger-faults:
 	  tclsh scripts/stagger/stagger.tcl >$(STAGGER_FAULT_DIR)/missing.log; test $$? -eq 1
 	grep -q 'cannot read the parasitics of slow_1p08V_125C' $(STAGGER_FAULT_DIR)/missing.log
 	@echo "stagger measurement failed on the short step, the clock net without parasitics and the missing file"
+
+# no signal wire or via above Metal5 on the routed database, and the check's own fault test
+ROUTING_CHECK_DIR ?= build/routing-check
+
+.PHONY: check-routing-layers check-routing-layers-fault
+
+check-routing-layers: $(FLOW_DIR)/final.odb
+	openroad -exit -no_init -threads 1 -db $(FLOW_DIR)/final.odb scripts/check_routing_layers.tcl
+
+# a copy with one signal wire on TopMetal1 must fail, and the check must name that net and layer
+check-routing-layers-fault: $(FLOW_DIR)/final.odb
+	@mkdir -p $(ROUTING_CHECK_DIR)
+	ROUTING_FAULT_DB=$(ROUTING_CHECK_DIR)/routing_layer_fault.odb openroad -exit -no_init -threads 1 \
+	  -db $(FLOW_DIR)/final.odb tests/cases/routing_layer_fault.tcl >$(ROUTING_CHECK_DIR)/plant.log
+	grep 'routing layer fault' $(ROUTING_CHECK_DIR)/plant.log
+	openroad -exit -no_init -threads 1 -db $(ROUTING_CHECK_DIR)/routing_layer_fault.odb scripts/check_routing_layers.tcl \
+	  >$(ROUTING_CHECK_DIR)/check.log; test $$? -eq 1
+	grep -E '^(routing layers|ROUTING LAYERS)' $(ROUTING_CHECK_DIR)/check.log
+	net=$$(sed -n 's/^routing layer fault: net \([^ ]*\) on TopMetal1 .*/\1/p' $(ROUTING_CHECK_DIR)/plant.log); \
+	  test -n "$$net" && grep -q -F "routing layers: net $$net wire on TopMetal1 " $(ROUTING_CHECK_DIR)/check.log
+	tail -n 1 $(ROUTING_CHECK_DIR)/check.log | grep -q '^ROUTING LAYERS FAIL'
+	@echo "routing layer check named the planted TopMetal1 wire"
+
+# hand-off views of the routed die, each written by the tool in a session of its own corner or mode
+HANDOFF_DIR ?= $(FLOW_DIR)/handoff
+HANDOFF_SPEF_SLOW ?= $(FLOW_DIR)/final_slow.spef
+HANDOFF_SPEF_TYP ?= $(FLOW_DIR)/final_typ.spef
+HANDOFF_SPEF_FAST ?= $(FLOW_DIR)/final_fast.spef
+HANDOFF_MODES := func bist shift capture
+HANDOFF_VIEWS := clownfish.gds clownfish.lef clownfish.v clownfish_physical.v \
+  $(foreach corner,slow typ fast,clownfish_$(corner).lib clownfish_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),clownfish_$(mode).sdc)
+HANDOFF_OPENROAD := HANDOFF_DB=$(FLOW_DIR)/final.odb HANDOFF_DIR=$(HANDOFF_DIR) openroad -exit -no_init -threads $(NUM_THREADS)
+
+define handoff_session
+	$(2) $(HANDOFF_OPENROAD) $(3) >$(HANDOFF_DIR)/logs/$(1).log 2>&1 || { tail -n 20 $(HANDOFF_DIR)/logs/$(1).log; exit 1; }
+endef
+
+.PHONY: handoff
+
+handoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/logs
+	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/clownfish.gds
+	cp $(HANDOFF_SPEF_SLOW) $(HANDOFF_DIR)/clownfish_slow.spef
+	cp $(HANDOFF_SPEF_TYP) $(HANDOFF_DIR)/clownfish_typ.spef
+	cp $(HANDOFF_SPEF_FAST) $(HANDOFF_DIR)/clownfish_fast.spef
+	$(call handoff_session,layout,,flow/handoff.tcl)
+	$(call handoff_session,timing_slow,HANDOFF_CORNER=slow HANDOFF_SPEF=$(HANDOFF_SPEF_SLOW),flow/handoff_timing.tcl)
+	$(call handoff_session,timing_typ,HANDOFF_CORNER=typ HANDOFF_SPEF=$(HANDOFF_SPEF_TYP),flow/handoff_timing.tcl)
+	$(call handoff_session,timing_fast,HANDOFF_CORNER=fast HANDOFF_SPEF=$(HANDOFF_SPEF_FAST),flow/handoff_timing.tcl)
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_session,sdc_$(mode),HANDOFF_MODE=$(mode),flow/handoff_modes.tcl);)
+	@for view in $(HANDOFF_VIEWS); do test -s $(HANDOFF_DIR)/$$view || { echo "handoff: $$view missing or empty"; exit 1; }; done
+	@ls -l $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
+
+# the whole sign-off from a clean checkout, outside CI: flow to gds, both sign-off runs and the own scripts
+.PHONY: signoff
+
+signoff:
+	scripts/signoff.sh
