@@ -198,3 +198,53 @@ proc eco_pad_drivers {bound_ns buffer} {
   }
   return $count
 }
+
+# drivers whose pins still break a slew or capacitance limit after repair_design get a strong buffer
+# beside them, which then drives the whole net
+# repair_design judges a changed net by its placement estimate, and left weak gates on two-pin nets of up
+# to 344 um that detour through the row N channel, at 3.2 ns of slew against 2.5 (backend_06).
+proc eco_drive_long_nets {buffer} {
+  tee -quiet -variable report {report_check_types -max_slew -max_capacitance -violators}
+  set nets [dict create]
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    if {[string match u_pad_* $pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin == ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net == ""} {
+      continue
+    }
+    dict set nets [get_full_name $net] 1
+  }
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set count 0
+  foreach net_name [dict keys $nets] {
+    set db_net [$block findNet $net_name]
+    if {$db_net == "NULL" || [$db_net getSigType] == "CLOCK"} {
+      continue
+    }
+    set driver [$db_net getFirstOutput]
+    if {$driver == "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    set location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    if {[catch {insert_buffer -net [get_nets $net_name] -buffer_cell $buffer -location $location \
+      -buffer_name long_net_driver_$count -net_name long_net_$count} message]} {
+      puts "long net: $net_name left as it is: $message"
+      continue
+    }
+    puts "long net: buffer long_net_driver_$count drives $net_name"
+    incr count
+  }
+  return $count
+}
+
