@@ -18,6 +18,41 @@ read_corner_spefs $flow_dir/7_1_eco_func
 report_corner_timing 7_2_eco_shift_before
 
 eco_begin
+
+# balance cells of the first round that came out later than their group
+# A delay cell estimated at 0.33 ns made its two registers G2's latest by 0.29 ns once its wires were
+# drawn (backend_07), so a balance cell whose registers arrive more than 0.1 ns after the rest of their
+# group takes the smallest step instead.
+report_worst_slack -max > /dev/null
+set latest [dict create]
+set balanced [dict create]
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin == "NULL" || [$clock_pin getNet] == "NULL" || [string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set group [clock_group $clock_pin]
+  if {[dict exists {pix g1 pixin g0 spi g0} $group]} {
+    set group [dict get {pix g1 pixin g0 spi g0} $group]
+  }
+  set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  set driver [[[$clock_pin getNet] getFirstOutput] getInst]
+  if {[string match clock_balance_eco_* [$driver getName]]} {
+    dict lappend balanced [$driver getName] [list $group $arrival]
+  } elseif {![dict exists $latest $group] || $arrival > [dict get $latest $group]} {
+    dict set latest $group $arrival
+  }
+}
+dict for {name loads} $balanced {
+  foreach load $loads {
+    lassign $load group arrival
+    if {[dict exists $latest $group] && $arrival > [dict get $latest $group] + 0.1} {
+      [$block findInst $name] swapMaster [[ord::get_db] findMaster sg13g2_buf_2]
+      puts "balance cell $name is now sg13g2_buf_2: [format %.3f $arrival] ns against [format %.3f [dict get $latest $group]] in $group"
+      break
+    }
+  }
+}
 set kept [get_cells {u_core.u_clock_ctrl.u_stagger.*.u_delay *.u_mux *.u_gate clock_balance_*}]
 set_dont_touch $kept
 repair_timing -setup -setup_margin 0.1 -max_passes 20
