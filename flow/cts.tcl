@@ -190,16 +190,9 @@ set delay_steps {
 set balance_tolerance 0.07
 set balance_index 0
 proc balance_net {net target} {
-  set early_pins {}
-  set early_need 1e9
   foreach load [clock_loads $net] {
     set output [clock_node_output $load]
     if {$output == "NULL"} {
-      set need [expr {$target - [subtree_latest $load]}]
-      if {$need > $::balance_tolerance && ![[[$load getInst] getMaster] isBlock]} {
-        lappend early_pins $load
-        set early_need [expr {min($early_need, $need)}]
-      }
       continue
     }
     set need [expr {$target - [subtree_latest $load]}]
@@ -223,34 +216,6 @@ proc balance_net {net target} {
       -buffer_name clock_balance_$::balance_index -net_name clock_balance_net_$::balance_index
     incr ::balance_index
   }
-
-  # registers that a tree buffer drives directly, beside buffers of later levels, share one delay cell
-  if {$early_pins == {}} {
-    return
-  }
-  set cell ""
-  foreach {master delay} $::delay_steps {
-    if {$delay <= 0.67 * $early_need} {
-      set cell $master
-      break
-    }
-  }
-  if {$cell == ""} {
-    return
-  }
-  set dbu [$::block getDbUnitsPerMicron]
-  set pins {}
-  set x 0.0
-  set y 0.0
-  foreach load $early_pins {
-    set box [[$load getInst] getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $early_pins]}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $early_pins]}]
-    lappend pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
-  }
-  insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
-    -buffer_name clock_balance_$::balance_index -net_name clock_balance_net_$::balance_index
-  incr ::balance_index
 }
 
 set group_roots {u_core.clk_g0 u_core.clk_g1 u_core.clk_g2 u_core.clk_g3}

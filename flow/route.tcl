@@ -19,6 +19,19 @@ foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5} {
     [$equiv0_box xMax] [$equiv0_box yMin] [$frag0_box xMin] [$frag0_box yMax]
 }
 
+# slew and capacitance with margin before global routing
+# With the estimates scaled to the slow corner's capacitance, repair_design on the global routes rerouted
+# the channel for each repeater and had not ended after half an hour, even with the nets buffered here first
+# (backend_07). Nets are buffered here on placement estimates with a fifth to spare, and what the drawn
+# wires still break is left to the ECO rounds, which read the extracted parasitics.
+estimate_parasitics -placement
+set kept [kept_cells]
+set_dont_touch $kept
+repair_design -slew_margin 20 -cap_margin 20
+unset_dont_touch $kept
+detailed_placement
+check_placement -verbose
+
 # global routing
 # Crowding Metal2 and Metal3 slows detailed routing most, so their capacity is cut hardest. Cuts of 0.65 and
 # 0.5 left overflow where the north-west arm reaches the channel past row N, and so did 0.5 and 0.35 once
@@ -49,13 +62,12 @@ report_corner_timing 6_1_grt
 
 # repair with the parasitics of the routes
 # Nets that cross row N detour through the gap beside u_limit and come out longer than placement
-# estimated, so their drivers are sized again. Kept cells stay, the shift hold delay cells among them.
+# estimated, so their paths are repaired again. Kept cells stay, the shift hold delay cells among them.
 # Setup is repaired to a margin of 0.2 ns, since the estimate and the extracted wires differ path by path
 # even where their worst slacks agree.
 set kept [kept_cells]
 set_dont_touch $kept
 global_route -start_incremental
-repair_design
 repair_timing -setup -hold -setup_margin 0.2 -hold_margin 0.02 -max_passes 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/6_1_congestion_incremental.rpt
