@@ -2,17 +2,17 @@ name,figure,value
 clownfish,bench_column_cycles,138
 clownfish,bench_workload_end_ns,1.22688e+06
 clownfish,bench_workload_start_ns,179735
-clownfish,cell_area_um2,890469
+clownfish,cell_area_um2,884995
 clownfish,core_area_um2,2.71656e+06
 clownfish,die_area_um2,5.80328e+06
-clownfish,excepted_endpoints,761
-clownfish,exceptions,22
-clownfish,hold_slack_ns,-2.47587
-clownfish,max_delays_ns,81.6956
+clownfish,excepted_endpoints,798
+clownfish,exceptions,23
+clownfish,hold_slack_ns,0.045842
+clownfish,max_delays_ns,83.0956
 clownfish,multicycles,1
 clownfish,period_ns,8.6956
-clownfish,power_mw,38.1084
-clownfish,setup_slack_ns,-1.10343
+clownfish,power_mw,38.0342
+clownfish,setup_slack_ns,-0.134787
 clownfish,synth_cells,33327
-clownfish,timed_endpoints,85606
-clownfish,wire_length_um,2.60162e+06
+clownfish,timed_endpoints,85603
+clownfish,wire_length_um,2.63758e+06

@@ -54,14 +54,6 @@ reason = "scan flip-flops and chain stitching are added by the flow after synthe
 name = ["u_pad_out_clk/pad", "u_pad_out_valid/pad", "u_pad_out_data_*/pad", "u_pad_spi_miso/pad"]
 reason = "board load of 10 pF on every output, beyond the pad's Liberty limit but inside its tables"
 
-# The first register of each scan chain is in G3, which the stagger clocks three delay steps after G0 while
-# shifting, so that the groups' edges do not coincide. The scan-in pins are timed against that late clock,
-# and each scan-in branch carries the matching hold delay. These are the only port registers outside G0 in
-# shift; the list follows build/flow/reports/scan_chains.rpt of the placed design.
-[[timing.offset]]
-name = ["u_core.u_reg_file.counter[23]_reg", "u_core.u_limit_port.point_upper[10]_reg", "u_core.u_limit_port.lower_knot[1]_reg", "u_core.u_limit_port.fraction[1]_reg", "u_core.u_frag_port0.read_data[2]_reg", "u_core.u_merge_engine.known_valid_a_reg", "u_core.u_mbist.frag0_capture[31]_reg", "u_core.u_line_assigner.path_intervals[70]_reg"]
-reason = "first register of each scan chain, in shift group G3, clocked three stagger steps after G0 on purpose while shifting; its scan-in pin is timed against that clock and its branch carries the matching hold delay"
-
 # clock-domain crossings, as doc/clocking.rst and doc/microarchitecture.rst describe them
 [[crossing]]
 scheme = "synchroniser"
