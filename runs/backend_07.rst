@@ -286,9 +286,10 @@ func port skew, so the entry was removed again and the item stays pending. The p
 comes from the balance round, which counted the pixel input registers with G0, as they are in shift, and
 delayed 12 of them; the round must leave the pixel and spi registers alone.
 
-drc and lvs (``--only drc,lvs -j 5 --out build/signoff/decks``) and gate simulation (``--only gatesim
--j 3 --out build/signoff/gatesim``) were started on the backend_07 GDS and netlists and had not finished
-when this record was written; the mutants check was not run on this database (the RTL and bench are
+Gate simulation (``--only gatesim -j 3 --out build/signoff/gatesim``) passed 22 of 22 items in 31.6 min,
+every bench run on both netlists; its ``--record`` item failed only because a run of that check alone
+writes no figure. In ``--only drc,lvs -j 5 --out build/signoff/decks`` lvs passed 25 of 25 items; drc had
+not finished when this record was written; the mutants check was not run on this database (the RTL and bench are
 those of the mutants run of ef6fbab: 20 of 30, control 16 of 20). The density rules alone were run on a GDS
 of the backend_06 DEF with the new fill and reported no item.
 
@@ -301,5 +302,5 @@ Open after this run
 - The balance round must skip the pixel and spi registers, and a shift round that adds hold cells must
   buffer the nets they overload (the 337.6 fF pin).
 - A last functional round needs repair that is judged on routes, not on placement estimates.
-- drc, lvs, gate simulation and the whole sign-off run in one piece, then ``make signoff`` from a clean
-  checkout.
+- drc of the backend_07 GDS and the whole sign-off run in one piece, then ``make signoff`` from a clean
+  checkout. doc/scan.rst still gives the chains, stagger and scan-in figures of backend_06.

@@ -24,4 +24,4 @@ backend_06,1e959eb,eco,-0.33,,0.049,,0,890469,43941,functional and shift ECO rou
 backend_06,1e959eb,signoff,-0.968,,-2.476,,,890469,43941,func setup -0.968 at slow; capture removal from spi_cs_n; shift hold met; ir 0.154% func and 0.217% shift; gatesim passes
 backend_07,f7965e1,route,-3.212,-56.591,0.021,0,0,,43141,flow timing per corner at sign-off's parasitics; tree balanced at slow; 41 buffers before global route; 0 markers
 backend_07,f7965e1,eco,-0.135,-0.493,0.049,,0,884995,43661,balance func and shift rounds; make timing one mode and corner a session; a last func round was dropped (-1.389)
-backend_07,f7965e1,signoff,-0.135,-0.493,0.046,,,884995,43661,part a open on slack (8 pixel inputs) clocks electrical and the routing tool row; shift and capture slack pass; ir 0.154% and 0.217%; drc lvs gatesim not completed
+backend_07,f7965e1,signoff,-0.135,-0.493,0.046,,,884995,43661,part a open on slack (8 pixel inputs) clocks electrical and the routing tool row; shift and capture slack pass; ir 0.154% and 0.217%; lvs and gatesim pass; drc not completed

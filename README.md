@@ -19,9 +19,9 @@ f7965e1, routed with no router marker and no antenna violation, and repaired by 
 routed database with the parasitics that sign-off extracts (`runs/backend_07.rst`). Sign-off of that
 database passes 21 checks, among them slack in shift and capture, power and drop; it leaves open func and
 bist setup on eight pixel inputs (-0.135 ns at slow), port skew in shift (the stagger) and of the pixel
-input registers in func (0.503 ns against 0.5), one pin over capacitance, and the routing tool row. drc and
-lvs of the new GDS, gate simulation of the final netlist and the whole sign-off run in one piece had not
-completed when this was written. Every open item stands in `signoff/pending`:
+input registers in func (0.503 ns against 0.5), one pin over capacitance, and the routing tool row. lvs
+passes and the bench passes on both netlists in gate simulation; drc of the new GDS and the whole sign-off
+run in one piece had not completed when this was written. Every open item stands in `signoff/pending`:
 
 | Pending row | In plain words |
 |---|---|
@@ -50,11 +50,11 @@ completed when this was written. Every open item stands in `signoff/pending`:
 | Shift stagger | 1.0 ns per step at fast, group skew 0.6 ns | steps 1.426, 1.156, 1.259 ns at fast; group skew at most 0.197 ns at fast and 0.473 ns at slow | make stagger, backend_07 |
 | Clock pin slew | 150 ps at typical | 127.2 ps | backend_07 part a |
 | Routing | no marker, no antenna violation | 0 markers, 0 antenna violations; no signal wire above Metal5 (make check-routing-layers) | backend_07 |
-| DRC, LVS | clean | not completed on backend_07; backend_06: lvs passes, drc fails 4 rules | backend_06 part b |
+| DRC, LVS | clean | lvs passes (25 items); drc not completed on backend_07 (backend_06: 4 rules failed) | backend_07 part b |
 | Static IR drop | 1.6% | 0.154% (1.84 mV) at 38.03 mW, full-rate workload; 0.217% (2.61 mV) at 54.53 mW, shift workload | backend_07 part a, shift run |
 | Mutants | 85% of 30, 70% of 20 in control | 20 of 30 (66.7%); control 16 of 20 (80%) | mutants run on the bench of ef6fbab, RTL of 794210f |
 | Coverage on RTL | 90% | 98.92% lines, 97.69% branches | backend_07 part a, bench of ef6fbab |
-| Gate simulation | bench on both netlists | every run passes on both netlists of backend_06; backend_07 not completed | backend_06 gatesim |
+| Gate simulation | bench on both netlists | every run passes on the synthesized and the final netlist (22 items, 31.6 min) | backend_07 gatesim, bench of ef6fbab |
 | Scan shift simulation | every chain | 3,120 to 3,122 bits through each chain of the final netlist, none wrong | make shift-sim, backend_07 |
 | Four-state simulation | no unknown control output after reset | FOUR-STATE PASS | make four-state, backend_07 |
 
