@@ -154,8 +154,10 @@ ECO_BALANCE_INPUTS := flow/eco_balance.tcl flow/eco.tcl flow/extract.tcl flow/re
 ECO_FUNC_INPUTS := flow/eco_func.tcl flow/eco.tcl flow/reports.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/7_0_balance.odb
 ECO_SHIFT_INPUTS := flow/eco_shift.tcl flow/eco.tcl flow/reports.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) \
   $(FLOW_DIR)/7_1_eco_func.odb
+ECO_MODES_INPUTS := flow/eco_modes.tcl flow/modes.tcl flow/eco.tcl flow/reports.tcl $(OPENROAD_COMMON) \
+  $(CONSTRAINTS) $(FLOW_DIR)/7_2_eco_shift.odb
 FINAL_INPUTS := flow/final.tcl flow/reports.tcl flow/layout_image.py $(OPENROAD_COMMON) $(CONSTRAINTS) \
-  $(FLOW_DIR)/7_2_eco_shift.odb
+  $(FLOW_DIR)/7_3_eco_modes.odb
 GDS_INPUTS := flow/gds.py flow/fill.py $(FLOW_COMMON) $(FLOW_DIR)/final.def
 
 TIMING_INPUTS := flow/timing.tcl flow/reports.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/final.odb
@@ -165,7 +167,7 @@ TIMING_RUNS := $(foreach mode,func bist shift capture,$(foreach corner,slow fast
 
 cts: $(FLOW_DIR)/5_cts.odb
 route: $(FLOW_DIR)/6_route.odb
-eco: $(FLOW_DIR)/7_2_eco_shift.odb
+eco: $(FLOW_DIR)/7_3_eco_modes.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 timing: $(FLOW_DIR)/reports/final_timing_modes.txt
@@ -183,6 +185,8 @@ $(FLOW_DIR)/eco_balance.inputs: $(ECO_BALANCE_INPUTS) FORCE
 $(FLOW_DIR)/eco_func.inputs: $(ECO_FUNC_INPUTS) FORCE
 	$(update_hash)
 $(FLOW_DIR)/eco_shift.inputs: $(ECO_SHIFT_INPUTS) FORCE
+	$(update_hash)
+$(FLOW_DIR)/eco_modes.inputs: $(ECO_MODES_INPUTS) FORCE
 	$(update_hash)
 $(FLOW_DIR)/final.inputs: $(FINAL_INPUTS) FORCE
 	$(update_hash)
@@ -219,6 +223,11 @@ $(FLOW_DIR)/7_1_eco_func.odb: $(FLOW_DIR)/eco_func.inputs
 $(FLOW_DIR)/7_2_eco_shift.odb: $(FLOW_DIR)/eco_shift.inputs
 	$(call run_stage,$(OPENROAD) flow/eco_shift.tcl,eco_shift)
 	@cat $(FLOW_DIR)/reports/7_2_eco_shift_timing.txt $(FLOW_DIR)/reports/7_2_eco_shift_changes.txt
+
+$(FLOW_DIR)/7_3_eco_modes.odb: $(FLOW_DIR)/eco_modes.inputs
+	$(call run_stage,$(OPENROAD) flow/eco_modes.tcl,eco_modes)
+	@cat $(FLOW_DIR)/reports/7_3_eco_modes_before_timing.txt $(FLOW_DIR)/reports/7_3_eco_modes_repaired_timing.txt \
+	  $(FLOW_DIR)/reports/7_3_eco_modes_changes.txt
 
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(foreach corner,slow typ fast,$(FLOW_DIR)/final_$(corner).spef) &: \
   $(FLOW_DIR)/final.inputs

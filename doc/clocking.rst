@@ -113,6 +113,12 @@ Every clock multiplexer is an ``sg13g2_mux2_2`` inside the ``clock_mux`` wrapper
 
 G0 has no delay step, but its root is a multiplexer like the others so that all four roots have the same insertion delay when the line is bypassed. In test mode the pixel tree hangs from ``clk_g1``, and the pixel input registers' tree and the SPI tree from ``clk_g0``, each behind one more multiplexer, so they must be balanced with those groups. The pixel domain shares G1 with the FIFO's read side because the read multiplexer lies between the FIFO storage and the read register, so that crossing could not take shift hold delay without costing functional setup. The pixel input registers stay in G0, because the pads ahead of them would otherwise need a step more of hold delay in shift, which the functional input budget cannot spare; the registers they feed in G1 have over 8 ns of functional slack for that delay.
 
+In functional mode the pixel input registers' tree is short (18 registers behind ``u_mux_pix_in``), so
+without a correction it reaches them about 0.5 ns before the mean arrival of the pixel domain at the slow
+corner, which is the whole port skew bar of 0.5 ns and is taken from the pixel bus's input setup. The flow's
+last ECO round therefore puts one delay cell (``clock_balance_pixin``, ``sg13g2_dlygate4sd2_1``) on the
+``pix_clk`` input of ``u_mux_pix_in``. Test modes take the ``clk_g0`` input and do not pass through it.
+
 The multiplexers switch without any glitch protection. ``scan_en`` must therefore change only while the tester holds ``scan_clk`` low, for at least one full period before and after the change, so that no delay line still carries an edge when its multiplexer switches. ``test_mode`` is static.
 
 Delay line
