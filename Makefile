@@ -217,7 +217,7 @@ $(FLOW_DIR)/7_0_balance.odb: $(FLOW_DIR)/eco_balance.inputs
 	  $(FLOW_DIR)/reports/7_0_balance_changes.txt
 
 $(FLOW_DIR)/7_1_eco_func.odb: $(FLOW_DIR)/eco_func.inputs
-	$(call run_stage,ECO_SOURCE=7_0_balance ECO_STAGE=7_1_eco_func ECO_HOLD_CELLS=free $(OPENROAD) flow/eco_func.tcl,eco_func)
+	$(call run_stage,ECO_SOURCE=7_0_balance ECO_STAGE=7_1_eco_func $(OPENROAD) flow/eco_func.tcl,eco_func)
 	@cat $(FLOW_DIR)/reports/7_1_eco_func_timing.txt $(FLOW_DIR)/reports/7_1_eco_func_changes.txt
 
 $(FLOW_DIR)/7_2_eco_shift.odb: $(FLOW_DIR)/eco_shift.inputs

@@ -203,7 +203,8 @@ proc eco_pad_drivers {bound_ns buffer} {
 # beside them, which then drives the whole net
 # repair_design judges a changed net by its placement estimate, and left weak gates on two-pin nets of up
 # to 344 um that detour through the row N channel, at 3.2 ns of slew against 2.5 (backend_06).
-proc eco_drive_long_nets {buffer} {
+# PREFIX names the new buffers and nets, so that each round names its own.
+proc eco_drive_long_nets {buffer {prefix long_net}} {
   tee -quiet -variable report {report_check_types -max_slew -max_capacitance -violators}
   set nets [dict create]
   foreach line [split $report "\n"] {
@@ -221,13 +222,14 @@ proc eco_drive_long_nets {buffer} {
     if {$net == ""} {
       continue
     }
-    dict set nets [get_full_name $net] 1
+    dict set nets [get_full_name $net] $net
   }
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
   set count 0
   foreach net_name [dict keys $nets] {
-    set db_net [$block findNet $net_name]
+    # the timer's name of a net in an arrayed instance has bare brackets, which the database's name escapes
+    set db_net [sta::sta_to_db_net [dict get $nets $net_name]]
     if {$db_net == "NULL" || [$db_net getSigType] == "CLOCK"} {
       continue
     }
@@ -237,12 +239,12 @@ proc eco_drive_long_nets {buffer} {
     }
     lassign [$driver getAvgXY] found x y
     set location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
-    if {[catch {insert_buffer -net [get_nets $net_name] -buffer_cell $buffer -location $location \
-      -buffer_name long_net_driver_$count -net_name long_net_$count} message]} {
+    if {[catch {insert_buffer -net [dict get $nets $net_name] -buffer_cell $buffer -location $location \
+      -buffer_name ${prefix}_driver_$count -net_name ${prefix}_$count} message]} {
       puts "long net: $net_name left as it is: $message"
       continue
     }
-    puts "long net: buffer long_net_driver_$count drives $net_name"
+    puts "long net: buffer ${prefix}_driver_$count drives $net_name"
     incr count
   }
   return $count

@@ -26,12 +26,11 @@ eco_begin
 eco_clock_slew 0.2 sg13g2_buf_8
 eco_pad_drivers 1.1 sg13g2_buf_8
 
-# The first round leaves hold cells free, since shift hold repair at the tree stage strung up to nine on a
-# pixel input that functional setup then missed by 1.3 ns, and the shift round after it checks hold again.
-# The last round keeps them.
+# Hold cells are left free, since shift hold repair at the tree stage strung up to nine on a pixel input
+# that functional setup then missed by 1.3 ns, and the rounds after this one check hold again.
 set kept {}
 foreach cell [kept_cells] {
-  if {$::env(ECO_HOLD_CELLS) == "free" && [string match hold* [get_full_name $cell]]} {
+  if {[string match hold* [get_full_name $cell]]} {
     continue
   }
   lappend kept $cell

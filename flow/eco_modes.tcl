@@ -35,8 +35,11 @@ insert_buffer -load_pins [get_pins u_core.u_clock_ctrl.u_mux_pix_in.u_mux/A0] -b
 
 set kept [get_cells {u_core.u_clock_ctrl.u_stagger.*.u_delay *.u_mux *.u_gate clock_balance_* clkbuf_* clock_slew_*}]
 set_dont_touch $kept
-repair_design
-eco_drive_long_nets sg13g2_buf_8
+# Pins over Liberty's slew or capacitance get a strong driver, without repair_design, since this session's
+# timer counts a fanout of 15 on place12214/X where sign-off counts 8, and repair_design split that net with
+# two sg13g2_buf_1 whose drawn wires then took func slow setup to -1.374 ns on 322 endpoints (backend_08,
+# first try of this round).
+eco_drive_long_nets sg13g2_buf_8 long_net_modes
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 50
 repair_timing -hold -hold_margin 0.05
 unset_dont_touch $kept
