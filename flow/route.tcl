@@ -48,11 +48,17 @@ set_global_routing_layer_adjustment Metal5 0.05
 # limit and equiv0 kept an overflow of 1 each on Metal2 and Metal4 (backend_07). Lower capacity adjustments
 # over the channel alone made global routing overflow 4,123 times, so up to four such gcells are let
 # through to detailed routing, whose markers decide, and any more stop the stage.
+# The router writes the congestion report only when some gcell overflows, so a report left by an earlier
+# run is removed first, and no report means no overflowed gcell.
+file delete -force $report_dir/6_congestion.rpt
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/6_congestion.rpt -verbose \
   -allow_congestion
-set handle [open $report_dir/6_congestion.rpt]
-set overflowed [regexp -all {violation type:} [read $handle]]
-close $handle
+set overflowed 0
+if {[file exists $report_dir/6_congestion.rpt]} {
+  set handle [open $report_dir/6_congestion.rpt]
+  set overflowed [regexp -all {violation type:} [read $handle]]
+  close $handle
+}
 puts "global route: $overflowed overflowed gcells"
 if {$overflowed > 4} {
   error "global route left $overflowed overflowed gcells"
