@@ -271,6 +271,6 @@ The output bus must change only on the core clock edge that takes ``out_clk`` lo
      - ``scan_en`` is low, so nothing travels on the branch. Shift times it with the real clocks, and here it keeps the shift budget as a bound: the shift period less its setup uncertainty, plus the earliest clock arrival at a G3 register in shift at the slow corner (:doc:`scan`, Bound in func, bist and capture).
    * - ``ports_func.sdc``
      - ``set_multicycle_path -hold 1`` from ``core_clk`` to ``out_clk``
-     - The output bus changes only when ``out_clk`` falls, so hold is checked against the core edge before the one that raises ``out_clk``.
+     - The output bus changes only when ``out_clk`` falls, so hold is checked against the core edge before the one that raises ``out_clk``. The bench asserts it in every run: ``out_data`` and ``out_valid`` may change only between 0.75 and 1.25 core periods after a rise of ``out_clk``.
 
 No clock groups and no full false paths are used. The pixel and SPI domains have no path between them, so they carry no exception. A path that appears there is reported as an unbounded crossing.

@@ -10,8 +10,8 @@ hold margin. In capture the groups are aligned as in functional operation. Clock
 on their test enable, so every register is clocked while shifting.
 
 The chains are built by the flow and not by the RTL. Their order and every figure below belong to the
-routed design of run backend_06, and each table names the report it comes from, so that a later run can
-replace it.
+routed design of run backend_08, which the release run rebuilt from a clean checkout with the same
+reports, and each table names the report it comes from, so that a later run can replace it.
 
 Test pins
 ---------
@@ -89,7 +89,7 @@ groups. The bist mode is functional operation while memory BIST runs, as :doc:`b
 Chains
 ------
 
-.. list-table:: Chains of backend_06 (``build/flow/reports/scan_chains.rpt``)
+.. list-table:: Chains of backend_08 (``build/flow/reports/scan_chains.rpt``)
    :header-rows: 1
 
    * - chain
@@ -104,28 +104,28 @@ Chains
      - 453, 165, 167, 155
      - ``pix_data[0]``
      - ``out_data[0]``
-     - ``u_core.u_reg_file.counter[35]_reg``
-     - ``u_core.u_out_formatter.out_data[1]_reg``
+     - ``u_core.u_reg_file.counter[23]_reg``
+     - ``u_core.u_out_formatter.out_data[0]_reg``
    * - 1
      - 940
      - 453, 165, 167, 155
      - ``pix_data[1]``
      - ``out_data[1]``
-     - ``u_core.u_limit_port.point_lower[12]_reg``
-     - ``u_core.u_out_formatter.out_data[0]_reg``
+     - ``u_core.u_limit_port.point_upper[10]_reg``
+     - ``u_core.u_out_formatter.out_data[1]_reg``
    * - 2
      - 940
-     - 453, 165, 167, 155
+     - 453, 164, 167, 156
      - ``pix_data[2]``
      - ``out_data[2]``
-     - ``u_core.u_limit_port.lower_knot[5]_reg``
+     - ``u_core.u_limit_port.lower_knot[1]_reg``
      - ``u_core.u_out_formatter.out_data[2]_reg``
    * - 3
      - 940
      - 453, 165, 167, 155
      - ``pix_data[3]``
      - ``out_data[3]``
-     - ``u_core.u_limit_port.fraction[2]_reg``
+     - ``u_core.u_limit_port.fraction[1]_reg``
      - ``u_core.u_out_formatter.out_data[3]_reg``
    * - 4
      - 939
@@ -133,27 +133,27 @@ Chains
      - ``pix_data[4]``
      - ``out_data[4]``
      - ``u_core.u_frag_port0.read_data[2]_reg``
-     - ``u_core.u_out_formatter.storage[27].entry_data[0]_reg``
+     - ``u_core.u_out_formatter.out_data[4]_reg``
    * - 5
      - 939
      - 452, 164, 167, 156
      - ``pix_data[5]``
      - ``out_data[5]``
-     - ``u_core.u_merge_engine.known_root_a[5]_reg``
+     - ``u_core.u_merge_engine.known_valid_a_reg``
      - ``u_core.u_out_formatter.out_data[5]_reg``
    * - 6
      - 939
-     - 452, 164, 167, 156
+     - 452, 165, 167, 155
      - ``pix_data[6]``
      - ``out_data[6]``
-     - ``u_core.u_mbist.frag0_capture[29]_reg``
+     - ``u_core.u_mbist.frag0_capture[31]_reg``
      - ``u_core.u_out_formatter.out_data[6]_reg``
    * - 7
      - 939
      - 452, 164, 167, 156
      - ``pix_data[7]``
      - ``out_data[7]``
-     - ``u_core.u_line_assigner.path_intervals[310]_reg``
+     - ``u_core.u_line_assigner.path_intervals[70]_reg``
      - ``u_core.u_out_formatter.out_data[7]_reg``
 
 Scan input k enters at pad ``u_pad_pix_data_<k>`` and passes the chain's scan-in delay cells to the first
@@ -196,7 +196,7 @@ A test runs as follows.
 #. With ``rst_n`` low, ``scan_en`` low, ``spi_cs_n`` high and ``core_clk`` low, raise ``test_mode``.
    The shift simulation then holds ``rst_n`` low for 100 ns.
 #. Release ``rst_n``. In test mode it is taken without synchronizer by every register.
-#. Raise ``scan_en`` by the rule above and shift L cycles, L being the longest chain (940 in backend_06).
+#. Raise ``scan_en`` by the rule above and shift L cycles, L being the longest chain (940 in backend_08).
 #. Lower ``scan_en`` by the rule above and apply the capture cycles with the groups aligned.
 #. Raise ``scan_en`` and shift the response out while the next pattern goes in.
 
@@ -220,28 +220,28 @@ Shift stagger
 -------------
 
 The stagger and group skew below were measured by ``make stagger`` on the routed database of run
-backend_06 (``build/flow/final.odb``) with the parasitics of its sign-off run, and are copied from
-``build/stagger/stagger.txt``. The method and the definitions are given in :doc:`verification`. A step is
-the hold margin that a path from one group into the previous group gains. The bars are 1.0 ns for a step
-at the fast corner and 0.6 ns for the skew of a group.
+backend_08 (``build/flow/final.odb``) with the parasitics that the final stage extracts at each corner, as
+sign-off extracts them, and are copied from ``build/stagger/stagger.txt``. The method and the definitions
+are given in :doc:`verification`. A step is the hold margin that a path from one group into the previous
+group gains. The bars are 1.0 ns for a step at the fast corner and 0.6 ns for the skew of a group.
 
-.. list-table:: Steps in shift, ns (backend_06)
+.. list-table:: Steps in shift, ns (backend_08)
    :header-rows: 1
 
    * - step
      - fast_1p32V_m40C
      - slow_1p08V_125C
    * - G0 to G1
-     - 1.306
-     - 3.226
+     - 1.423
+     - 3.543
    * - G1 to G2
-     - 1.080
-     - 2.575
+     - 1.185
+     - 2.900
    * - G2 to G3
-     - 1.161
-     - 2.742
+     - 1.263
+     - 2.983
 
-.. list-table:: Clock arrival at the registers in shift, ns (backend_06)
+.. list-table:: Clock arrival at the registers in shift, ns (backend_08)
    :header-rows: 1
 
    * - group
@@ -252,32 +252,32 @@ at the fast corner and 0.6 ns for the skew of a group.
      - slow, skew
    * - G0
      - 1,243
-     - 1.379 to 1.881
-     - 0.295
-     - 3.454 to 4.633
-     - 0.699
+     - 1.432 to 1.742
+     - 0.158
+     - 3.513 to 4.230
+     - 0.338
    * - G1
      - 1,336
-     - 3.172 to 3.747
-     - 0.176
-     - 7.800 to 9.217
-     - 0.477
+     - 3.155 to 3.637
+     - 0.149
+     - 7.734 to 8.872
+     - 0.322
    * - G2
      - 1,317
-     - 4.616 to 5.383
-     - 0.225
-     - 11.276 to 13.184
-     - 0.616
+     - 4.631 to 5.316
+     - 0.193
+     - 11.305 to 12.977
+     - 0.477
    * - G3
      - 3,620
-     - 6.162 to 7.121
-     - 0.227
-     - 15.006 to 17.384
-     - 0.640
+     - 6.222 to 7.017
+     - 0.135
+     - 15.093 to 17.038
+     - 0.342
 
-Every step passes at the fast corner. The skew of G0, G2 and G3 at the slow corner is over the bar, so the
-measurement fails in backend_06. The earliest arrival is the early-derated arrival and the latest the
-late-derated one. G0 and G1 include the SPI and pixel registers that test mode hangs from their trees.
+Every step passes at the fast corner, and every group's skew passes at both corners. The earliest arrival
+is the early-derated arrival and the latest the late-derated one. G0 and G1 include the SPI and pixel
+registers that test mode hangs from their trees.
 
 Scan-in branches
 ----------------
@@ -292,7 +292,7 @@ on the branch. It also adds cells between the pad and the branch point for the p
 the same pad, which is in G0 in test mode, and those shared cells delay the functional pixel input as
 well.
 
-.. list-table:: Cells on the scan-in paths, counted in the final database of backend_06
+.. list-table:: Cells on the scan-in paths, counted in the final database of backend_08
    :header-rows: 1
 
    * - chain
@@ -301,36 +301,42 @@ well.
      - cells shared with the pixel input
    * - 0
      - 18
-     - 12
+     - 11
      - 6
    * - 1
      - 18
-     - 11
-     - 5
+     - 10
+     - 6
    * - 2
      - 18
-     - 12
+     - 11
      - 5
    * - 3
      - 18
-     - 12
+     - 11
      - 5
    * - 4
      - 18
      - 10
-     - 7
+     - 5
    * - 5
-     - 18
-     - 10
-     - 7
-   * - 6
-     - 18
-     - 10
-     - 7
-   * - 7
      - 18
      - 9
      - 6
+   * - 6
+     - 18
+     - 9
+     - 6
+   * - 7
+     - 18
+     - 9
+     - 7
+
+The counts follow the netlist from each pad: the shared cells lie between the pad and the point where the
+scan-in branch leaves the pixel input, the repair cells between that point and the first register, beside
+the ``scan_in_delay_*`` cells. Since backend_08 the last ECO round repairs hold with the functional setup of
+the pixel inputs in view, and a delay cell on the pixel input registers' functional clock gives that setup
+0.28 ns more at the slow corner (:doc:`clocking`).
 
 Bound in func, bist and capture
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -347,7 +353,7 @@ the period. The timer takes the register's setup time off a maximum-delay bound 
 uncertainty (the capture reports of backend_06 show this), so the shift uncertainty is taken off in the
 bound itself. The sum is rounded down to 0.1 ns.
 
-.. list-table:: Bound on the scan-in branches (arrival from backend_06)
+.. list-table:: Bound on the scan-in branches (arrival from backend_08)
    :header-rows: 1
 
    * - term
@@ -360,16 +366,17 @@ bound itself. The sum is rounded down to 0.1 ns.
      - -0.6
      - ``constraints/clocks_test.sdc``
    * - earliest clock arrival at a G3 register in shift, slow corner
-     - 15.006
+     - 15.093
      - ``build/stagger/stagger.txt``, slow shift G3 ``early_min``
    * - bound, rounded down to 0.1 ns
      - 34.4
      - ``constraints/scan_in_branch.sdc``
 
-The bound must not exceed the sum, or capture would accept a branch that fails in shift. A run whose
-earliest G3 arrival at the slow corner falls below 15.0 ns needs the bound derived again. In backend_06
-every branch met setup in shift at the slow corner, with 0.513 ns (chain 7) to 2.091 ns (chain 1) of slack.
-Its capture figures were taken against the earlier bound of 33 ns.
+The bound must not exceed the sum, or capture would accept a branch that fails in shift. The bound of
+34.4 ns was derived from the 15.006 ns of backend_06; in backend_08 the earliest G3 arrival is 15.093 ns,
+so the sum is 34.493 ns and the bound still lies within it. A run whose earliest G3 arrival at the slow
+corner falls below 15.0 ns needs the bound derived again. Sign-off of backend_08 meets capture setup at
+the slow corner with +0.322 ns and shift setup with +0.337 ns.
 
 Shift simulation
 ----------------
@@ -399,7 +406,7 @@ delays under the protocol above, with ``spi_cs_n`` high throughout. The method i
    * - activity
      - at least 95% of the netlist's pins annotated from the run's SAIF
 
-.. list-table:: ``make shift-sim SHIFT_ODB=build/flow/final.odb`` in backend_06 (``build/own-sims/shift/run.log``)
+.. list-table:: ``make shift-sim SHIFT_ODB=build/flow/final.odb`` in backend_08 (``build/own-sims/shift/run.log``)
    :header-rows: 1
 
    * - chains
@@ -411,14 +418,14 @@ delays under the protocol above, with ``spi_cs_n`` high throughout. The method i
      - 940
      - 3,120
      - 0
-     - 455 to 475, 68 to 97
+     - 446 to 477, 86 to 198
    * - 4 to 7
      - 939
      - 3,122
      - 0
-     - 446 to 477, 4 to 97
+     - 407 to 474, 162 to 276
 
-The run ended with ``SHIFT PASS``, and 149,521 of 149,521 pins were annotated with its activity. The
+The run ended with ``SHIFT PASS``, and 148,865 of 148,865 pins were annotated with its activity. The
 simulation has no delays, so it shows the connection and order of the chains and the capture, and the
 timing of shift rests on static timing and the stagger measurement.
 
