@@ -115,7 +115,7 @@ cycles, 44.6 us at 115 MHz (8.6956 ns), after the ``BIST_START`` write has been 
 the core clock period.
 
 The testbench's ``bist`` run reports ``BIST done within 39.0 us`` (at 302,722.7 ns) on the RTL and on both
-netlists in backend_06. It counts from the end of the sixth SPI transfer after the ``BIST_START`` write to
+netlists, in backend_06 and again in the release run (``runs/release_1.0.rst``). It counts from the end of the sixth SPI transfer after the ``BIST_START`` write to
 the end of the ``STATUS`` read that finds ``BIST_DONE``. Those six transfers take 6.36 us at the
 testbench's 40 ns SPI period and 80 ns ``spi_cs_n`` high time (three writes of 1.04 us and three reads of
 1.08 us), so ``BIST_DONE`` was found 45.4 us after the start, with a resolution of one 1.08 us read. That
@@ -244,7 +244,8 @@ refused, then runs it twice under the soft reset with a limit command in each ru
 ``BIST_FAIL`` = 0, ``LIMITS_INVALID``, ``LIMIT_ERROR``, limit word 0 reading 0 after the run, the datapath
 held in reset although ``CONTROL`` was cleared, and a frame after the limits have been reloaded.
 
-In backend_06 the sign-off gate-level simulation ran the ``bist`` run on the final netlist of
+In the release run the sign-off gate-level simulation ran the ``bist`` run on the final netlist of
 ``build/flow/final.odb`` and on the synthesized netlist, each from four initial register states (three
-random seeds and all ones). All eight runs passed (``build/signoff/gatesim/report.json``, item
-``final/test=bist``), and the run also passed on the RTL in part a of the same sign-off.
+random seeds and all ones). All eight runs passed with ``BENCH PASS`` (``build/signoff/clownfish``, check
+``gatesim``, 22 of 22 items), and the run also passed on the RTL in the same sign-off run. backend_06 gave
+the same result on its own database.

@@ -3,8 +3,9 @@ Integration notes
 
 Clownfish-SLP is a complete die, 2,409 um on a side, with a ring of 64 pads, a seal ring and fill. It is
 placed on a board between the CMOS sensor and the host, and this section lists what the board, the host
-and the tester must provide. Figures of the current routed design are those of run backend_06
-(``runs/backend_06.rst``) and are kept in tables, so that a later run can replace them.
+and the tester must provide. Figures of the current routed design are those of the release run
+(``runs/release_1.0.rst``), whose database is the one of run backend_08, and are kept in tables, so that
+a later run can replace them.
 
 Supplies
 --------
@@ -260,7 +261,7 @@ input budget gives the latest and earliest time after the edge at which the boar
 An output budget gives the time that the receiver needs before its capturing edge, and the hold it needs
 after it.
 
-.. list-table:: Budgets and the board behind them, with the worst slack of backend_06 (setup at slow, hold at fast)
+.. list-table:: Budgets and the board behind them, with the worst slack of the release run (setup at slow, hold at fast)
    :header-rows: 1
 
    * - ports
@@ -275,42 +276,44 @@ after it.
      - input 0.8 to 4.0
      - The sensor's outputs settle at the pins at most 4.0 ns after the rising edge and change no earlier
        than 0.8 ns after it, its output delay and the board skew between clock and data included.
-     - -0.307 (``pix_fval``), +2.191
+     - +0.163 (``pix_data[15]``), +1.990
    * - ``out_data[7:0]``, ``out_valid``
      - func, bist
      - rising ``out_clk`` at its own pin
      - output 0 to 7.0
      - The receiver needs the byte at the chip's pins 7.0 ns before the rising edge of ``out_clk`` there,
        its setup and the board skew between the two included, and no hold after it.
-     - +0.871, +7.960
+     - +1.070, +7.911
    * - ``spi_cs_n``, ``spi_mosi``
      - func, bist
      - rising ``spi_sclk``
      - input 0 to 18.0
      - The host's outputs settle at the pins at most 18 ns after a rising edge and change no earlier than
        the edge.
-     - +13.987, +1.789
+     - +14.775, +0.822
    * - ``spi_miso``
      - func, bist
      - rising ``spi_sclk``
      - output 0 to 18.0
      - The host samples on the next rising edge and needs the bit 18 ns before it at the chip's pin, the
        round trip on the board and its setup included, with no hold.
-     - +13.403, +2.265
+     - +13.426, +2.264
    * - every input but ``core_clk``
      - shift, capture
      - rising ``core_clk``
      - input 0 to 9.0
      - The tester applies inputs from 0 ns to 9 ns after the rising edge.
-     - shift +0.513, capture -1.103 against the former bound of the scan-in branches (:doc:`scan`);
-       hold +0.168
+     - shift +0.607, capture +0.322 (the scan-in branch of chain 7 against its bound of 34.4 ns,
+       :doc:`scan`); hold +0.104 in shift, +0.106 in capture
    * - every output
      - shift, capture
      - rising ``core_clk``
      - output 0 to 8.0
      - The tester strobes outputs from 8 ns before the next rising edge until that edge.
-     - +1.295 (``out_clk``), +3.245
+     - +1.447 (``out_clk``), +3.187
 
+The slacks were read on the final database with the flow's timing, one mode and one corner a session
+with the parasitics that sign-off extracts (for func setup at slow it reads +0.163 ns, as sign-off does).
 Every input is driven with a 1.0 ns transition at its pad, and every output drives a 10 pF board load.
 The outputs use the kit's 16 mA output pad, whose Liberty limits (about 2 pF and 1.2 ns) lie below that
 load while its tables reach it, and sign-off holds the pads' outside pins to the 10 pF
@@ -320,8 +323,8 @@ changes ``spi_mosi`` on the falling edge of a 25 MHz ``spi_sclk`` settles more t
 edge, which the setup slack above still covers.
 
 ``rst_n`` has no input budget in func and bist. It is asserted asynchronously, and its release must reach
-every register that it clears directly within 8.6956 ns of the pad (+0.977 ns of recovery slack at
-the slow corner in backend_06).
+every register that it clears directly within 8.6956 ns of the pad (+0.736 ns of recovery slack at
+the slow corner in the release run).
 ``test_mode`` and ``scan_en`` are static in func and bist, and in test mode they follow the protocol of
 :doc:`scan`.
 
@@ -366,7 +369,7 @@ Sign-off computes the static drop with ideal supplies at the five pin shapes of 
 the pads, leaving out the pads' own current and the I/O supplies. The limit is 1.6% of the supply at the
 measured power, which is 2% at 1.25 times that power.
 
-.. list-table:: Static drop in backend_06 (power at typ_1p20V_25C, limit 1.6%)
+.. list-table:: Static drop in the release run (power at typ_1p20V_25C, limit 1.6%)
    :header-rows: 1
 
    * - workload
@@ -374,16 +377,16 @@ measured power, which is 2% at 1.25 times that power.
      - drop on VDD
      - drop on VSS
    * - full-rate functional workload (``test=workload``, mode func)
-     - 38.11 mW
+     - 38.03 mW
      - 0.154% (1.85 mV)
-     - 0.121% (1.45 mV)
+     - 0.117% (1.40 mV)
    * - shift workload (``+test=scan_power`` at 20 ns, mode shift)
-     - 54.86 mW
-     - 0.178% (2.14 mV)
+     - 54.53 mW
+     - 0.171% (2.05 mV)
      - 0.217% (2.60 mV)
 
-The functional figures are from part a of the sign-off (``signoff/clownfish.toml``) and the shift figures
-from its run of ``signoff/clownfish_shift.toml``. The shift workload shifts random data through every
+The functional figures are from the sign-off run of ``signoff/clownfish.toml`` and the shift figures from
+the run of ``signoff/clownfish_shift.toml``, both on the database of backend_08. The shift workload shifts random data through every
 chain for 4,096 tester cycles of 20 ns.
 
 Rebuilding

@@ -173,6 +173,18 @@ then removed. Clocks leave only the shift port skew open (the stagger; ``signoff
      - 38.03 mW, 0.154%
      - 38.03 mW, 0.154% (1.85 mV)
 
+``signoff run signoff/clownfish.toml --only drc,lvs -j 5 --out build/signoff/b08_decks`` (74 min)::
+
+    PASS  lvs          25 of 25 items passed, 2065 s
+    FAIL  drc          3 of 4 items passed, 4452 s
+            fail pending/*: nothing fails under the pending row clownfish:drc: remove the row
+            note: not counted: 894 markers inside black boxes, where a bond pad meets its I/O cell
+            (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+Every rule of the kit's main, density and extra decks passes on the GDS with seal ring and fill: the
+1 um fill bars and the TopMetal1 change of backend_07 cleared the density and TM1.b items of backend_06.
+The run had read the pending list before the drc row was removed; the release run reads it without.
+
 Own checks on the final database: ``make stagger`` STAGGER PASS (steps 1.423, 1.185 and 1.263 ns at
 fast; group skew at most 0.193 ns at fast and 0.477 ns at slow), ``make check-routing-layers`` ROUTING
 LAYERS PASS (43,338 signal nets, none above Metal5), ``make four-state`` FOUR-STATE PASS.

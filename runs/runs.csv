@@ -25,3 +25,6 @@ backend_06,1e959eb,signoff,-0.968,,-2.476,,,890469,43941,func setup -0.968 at sl
 backend_07,f7965e1,route,-3.212,-56.591,0.021,0,0,,43141,flow timing per corner at sign-off's parasitics; tree balanced at slow; 41 buffers before global route; 0 markers
 backend_07,f7965e1,eco,-0.135,-0.493,0.049,,0,884995,43661,balance func and shift rounds; make timing one mode and corner a session; a last func round was dropped (-1.389)
 backend_07,f7965e1,signoff,-0.135,-0.493,0.046,,,884995,43661,part a open on slack (8 pixel inputs) clocks electrical and the routing tool row; shift and capture slack pass; ir 0.154% and 0.217%; lvs and gatesim pass; drc not completed
+backend_08,5fb067a,eco,-1.374,-204.779,0.057,,0,,,first try of the multi-mode round 7_3 with repair_design on the backend_07 database: two buf_1 fanout buffers on long wires; dropped
+backend_08,170b8fc,eco,0.163,0.000,0.057,,0,885113,43676,ECO rounds 7_0 to 7_3 on the backend_07 route; make timing one mode and corner a session; all modes met at slow and fast
+backend_08,170b8fc,signoff,0.163,0.000,0.057,,,885113,43676,part a without drc lvs gatesim mutants: slack and electrical pass; open clocks (shift port skew) and the routing tool row; shift run 54.53 mW 0.217%
