@@ -28,3 +28,4 @@ backend_07,f7965e1,signoff,-0.135,-0.493,0.046,,,884995,43661,part a open on sla
 backend_08,5fb067a,eco,-1.374,-204.779,0.057,,0,,,first try of the multi-mode round 7_3 with repair_design on the backend_07 database: two buf_1 fanout buffers on long wires; dropped
 backend_08,170b8fc,eco,0.163,0.000,0.057,,0,885113,43676,ECO rounds 7_0 to 7_3 on the backend_07 route; make timing one mode and corner a session; all modes met at slow and fast
 backend_08,170b8fc,signoff,0.163,0.000,0.057,,,885113,43676,part a without drc lvs gatesim mutants: slack and electrical pass; open clocks (shift port skew) and the routing tool row; shift run 54.53 mW 0.217%
+release_1.0,4e776fa,signoff,0.163,0.000,0.057,,0,885113,43676,make signoff from a clean clone: SIGNOFF OPEN (25 passed; open mutants routing clocks); drc and lvs pass; shift run 54.53 mW 0.217%; own scripts pass; 1 h 38 min after a 2 h 19 min build

@@ -11,52 +11,56 @@ The chip is implemented in IHP SG13G2 as one flat core at 115 MHz inside a 64-pa
 macros, an L-shaped core whose northeast corner is kept empty, full scan on eight chains with staggered
 shift clocks, and the project's own Yosys and OpenROAD flow. The sign-off level is `clownfish`.
 
-![Routed design, backend_07](runs/backend_07_final.png)
+![Routed design, release run](runs/release_1.0_final.png)
 
-The design is **not signed off**, and release 1.0 has not been made. The RTL is frozen at 794210f
-(`runs/rtl_freeze.rst`). The full design was rebuilt from the committed files by `make gds timing` at
-f7965e1, routed with no router marker and no antenna violation, and repaired by three ECO rounds on the
-routed database with the parasitics that sign-off extracts (`runs/backend_07.rst`). Sign-off of that
-database passes 21 checks, among them slack in shift and capture, power and drop; it leaves open func and
-bist setup on eight pixel inputs (-0.135 ns at slow), port skew in shift (the stagger) and of the pixel
-input registers in func (0.503 ns against 0.5), one pin over capacitance, and the routing tool row. lvs
-passes and the bench passes on both netlists in gate simulation; drc of the new GDS and the whole sign-off
-run in one piece had not completed when this was written. Every open item stands in `signoff/pending`:
+Release 1.0 is the tree of commit 4e776fa, which the release run built and signed; the commit that
+records it is tagged `v1.0` and changes only records and documents. It is **not signed off**: the whole sign-off run of the release,
+`make signoff` from a clean checkout (`runs/release_1.0.rst`), ends with `SIGNOFF OPEN clownfish (not signed off): 25 passed; open: mutants, routing, clocks`, which is open only on
+rows that `signoff/pending` lists. The RTL is frozen at 794210f (`runs/rtl_freeze.rst`). In that run every
+mode (func, bist, shift, capture) meets setup and hold at the slow and the fast corner, drc and lvs pass on
+the GDS with seal ring and fill, the bench passes on the RTL and on both netlists in gate simulation,
+static drop is 0.154% at the full-rate workload and 0.217% at the shift workload, and the project's own
+scripts pass on the final database: scan shift through all eight chains, stagger and group skew at fast
+and slow, four-state reset, floorplan and scan check, and the routing-layer check. The open rows are:
 
 | Pending row | In plain words |
 |---|---|
-| `clownfish:slack` | eight functional pixel inputs miss setup by up to 0.135 ns, because shift hold delay sits on their pad nets |
-| `clownfish:clocks` | the stagger puts the shift port registers far from the mean clock arrival; the pixel input registers spread 0.503 ns in func |
-| `clownfish:electrical` | one register output drives 337.6 fF against 300 fF at slow |
-| `clownfish:routing` | tool row: the check counts bond-pad pins as wires above Metal5; `make check-routing-layers` stands in and passes |
-| `clownfish:drc` | the last finished drc is of backend_06 (local metal density, one TopMetal1 spacing); both causes are changed in backend_07 |
+| `clownfish:clocks` | in shift, the stagger puts the port registers of G0 and the chains' first registers in G3 far from the mean clock arrival, which the port skew bar counts; func, bist and capture port skew pass |
+| `clownfish:routing` | tool row: the check counts the bond pads, which are the signal ports' pins on TopMetal2, as wires above Metal5; `make check-routing-layers` stands in and passes |
 | `clownfish:mutants:all` | 20 of 30 mutants caught against 85%; the survivors change nothing at the ports under allowed stimulus |
 | `sort_key_s2` | review case S2: a short line above a long one on a tilted surface stays unassigned |
 
 ## Targets and measured results
 
-| Target | Specification | Measured | Run, commit |
+Every figure below is of the release run (`runs/release_1.0.rst`) at commit 4e776fa, whose database is that
+of backend_08 (`runs/backend_08.rst`), unless the row names another run.
+
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, func, sign-off | 8.6956 ns | setup -0.135 ns at slow (8 pixel-input endpoints, TNS 0.493 ns), +1.049 ns fast (flow); hold +0.046 ns worst | backend_07 part a, f7965e1 |
-| Shift and capture | 20 ns | shift setup +0.584 ns, hold +0.049 ns; capture setup +0.361 ns, hold and removal +0.051 ns (flow, one corner a session); met in sign-off | backend_07 part a, f7965e1 |
-| Flow against sign-off timing | same figures | -0.968 ns, 9.620 ns TNS, 125 endpoints at slow and +0.075 ns hold at fast, equal to sign-off | backend_06 database, flow/timing.tcl at ac2525c |
-| Link and merge of a column | 512 core cycles or less | 138 (`FIGURE column_cycles`) | backend_07 part a (bench) |
-| Synthesized cells | at most 96,000 | 33,290, 29,768 without ABC buffers, 7,516 flip-flops | flow_05, 794210f; unchanged in backend_07 |
-| Placed standard cells | about 32,000 | 33,991 at detailed placement; 43,661 routed, 4,718 of them hold cells | backend_07 |
+| Core clock, func and bist, sign-off | 8.6956 ns | setup +0.163 ns at slow (`pix_data[15]`), +1.069 ns at fast; hold +0.057 ns at fast | release run, `slack` |
+| Shift and capture | 20 ns | shift setup +0.337 ns at slow, capture +0.322 ns; hold +0.057 ns at fast in both; capture removal met | release run, `slack` |
+| Flow against sign-off timing | same figures | func slow setup +0.163 ns in `make timing` and in sign-off; backend_06 database: -0.968 ns, 9.620 ns TNS, 125 endpoints and +0.075 ns fast hold, equal to sign-off | release run; backend_07 |
+| Global route against extraction | close | -1.46 ns estimated at global route against -3.212 ns extracted (func slow, before the ECO rounds); not met | backend_07 (same route) |
+| Link and merge of a column | 512 core cycles or less | 138 (`FIGURE column_cycles`) | release run, `bench` |
+| Synthesized cells | at most 96,000 | 33,327, 29,748 without ABC buffers, 7,516 flip-flops | release run, `size` |
+| Placed standard cells | about 32,000 | 33,991 at detailed placement; 43,676 routed, 4,717 of them hold cells | release run |
 | `PEAKS` | 16 | 16 | rtl_freeze |
-| Utilization of the L-shaped core | 52% at RTL freeze | 49.5% at floorplan (flow_05), 55.8% placed, 63.5% routed | backend_07 |
-| Die (outline fixed at RTL freeze) | at most 5,803,281 um2 | 2,409 um by 2,409 um, 5,803,281 um2 (`goals` passes) | backend_07 part a |
-| Scan chains | eight, within 1% | 939 to 940 flip-flops, order G3, G2, G1, G0 | backend_07, make check-floorplan |
-| Shift stagger | 1.0 ns per step at fast, group skew 0.6 ns | steps 1.426, 1.156, 1.259 ns at fast; group skew at most 0.197 ns at fast and 0.473 ns at slow | make stagger, backend_07 |
-| Clock pin slew | 150 ps at typical | 127.2 ps | backend_07 part a |
-| Routing | no marker, no antenna violation | 0 markers, 0 antenna violations; no signal wire above Metal5 (make check-routing-layers) | backend_07 |
-| DRC, LVS | clean | lvs passes (25 items); drc not completed on backend_07 (backend_06: 4 rules failed) | backend_07 part b |
-| Static IR drop | 1.6% | 0.154% (1.84 mV) at 38.03 mW, full-rate workload; 0.217% (2.61 mV) at 54.53 mW, shift workload | backend_07 part a, shift run |
-| Mutants | 85% of 30, 70% of 20 in control | 20 of 30 (66.7%); control 16 of 20 (80%) | mutants run on the bench of ef6fbab, RTL of 794210f |
-| Coverage on RTL | 90% | 98.92% lines, 97.69% branches | backend_07 part a, bench of ef6fbab |
-| Gate simulation | bench on both netlists | every run passes on the synthesized and the final netlist (22 items, 31.6 min) | backend_07 gatesim, bench of ef6fbab |
-| Scan shift simulation | every chain | 3,120 to 3,122 bits through each chain of the final netlist, none wrong | make shift-sim, backend_07 |
-| Four-state simulation | no unknown control output after reset | FOUR-STATE PASS | make four-state, backend_07 |
+| Utilization of the L-shaped core | 52% at RTL freeze | 49.5% at floorplan, 55.8% placed, 63.5% routed | release run |
+| Die (outline fixed at RTL freeze) | at most 5,803,281 um2 | 2,409 um by 2,409 um, 5,803,281 um2 (`goals` passes) | release run |
+| Scan chains | eight, within 1% | 939 to 940 flip-flops, order G3, G2, G1, G0 | release run, `make check-floorplan` |
+| Shift stagger | 1.0 ns per step at fast, group skew 0.6 ns | steps 1.423, 1.185, 1.263 ns at fast; group skew at most 0.193 ns at fast and 0.477 ns at slow | release run, `make stagger` |
+| Port skew | 0.5 ns (2% or 300 ps; 3% or 500 ps with macros) | func pix_clk 0.228 ns, core_clk 0.200 ns at slow; shift 8.28 ns at slow (open, the stagger) | release run, `clocks` |
+| Clock pin slew | 150 ps at typical | 125.9 ps | release run, `clocks` |
+| Slew, capacitance, fanout | Liberty's, fanout 8 | no pin over in any mode or corner | release run, `electrical` |
+| Routing | no marker, no antenna violation | 0 markers, 0 antenna violations; no signal wire above Metal5 (`make check-routing-layers`) | release run |
+| DRC, LVS | clean | drc passes every rule of the kit's decks on the GDS with seal ring and fill (894 Pad.fR markers where the kit's bond pad meets its I/O cell are noted and not counted by `signoff`); lvs 25 of 25 | release run |
+| Static IR drop | 1.6% | 0.154% (1.85 mV) at 38.03 mW, full-rate workload; 0.217% (2.6 mV) at 54.53 mW, shift workload | release run, `ir` and shift run |
+| Mutants | 85% of 30, 70% of 20 in control | 20 of 30 (66.7%, 3 proved equivalent, 1 set aside); control 16 of 20 (80%, passes); the whole draw is open | release run, `mutants` |
+| Coverage on RTL | 90% | 98.92% lines, 97.69% branches | release run, `coverage` |
+| Gate simulation | bench on both netlists | every run passes on the synthesized and the final netlist from four initial states each (22 items) | release run, `gatesim` |
+| Scan shift simulation | every chain | 3,120 to 3,122 bits through each chain of the final netlist, none wrong | release run, `make shift-sim` |
+| Four-state simulation | no unknown control output after reset | FOUR-STATE PASS | release run, `make four-state` |
+| Hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode | all written by `make handoff` in 2 min 21 s | release run |
 
 ## Using the repository
 
@@ -80,9 +84,12 @@ routed database at fast and slow; `make stagger-faults` is its fault test), `mak
 (no signal wire above Metal5; `make check-routing-layers-fault` is its fault test), `make handoff` (GDS,
 LEF abstract, Liberty at each corner, netlists, SPEF per corner and SDC per mode under
 `build/flow/handoff`) and `make signoff`, which rebuilds everything from a clean checkout, runs both
-sign-off configurations and the project's own scripts, and ends with one line per part. `make signoff`
-has not yet been run in one piece. In backend_07 the route stage took 35 min, the three ECO rounds about
-50 min, final stage and GDS 11 min, and sign-off without drc, lvs, gatesim and mutants 13 min on five jobs.
+sign-off configurations and the project's own scripts, and ends with one line per part. In the release
+run, synthesis to the clock tree took 14 min 29 s, route to GDS and `make timing` 2 h 4 min 55 s (route
+35 min, the four ECO rounds with their extraction 77 min, final stage and GDS 12 min), and `make signoff` 1 h 38 min after them (sign-off
+1 h 17 min, shift workload 7 min, own scripts 14 min), all on eight threads. `make signoff` ended with
+`make signoff: 1 of 9 parts failed`, the failed part being the sign-off run's verdict `SIGNOFF OPEN`.
+`make handoff` took 2 min 21 s in the same clone.
 
 Tools needed: Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3,
 GNU make, the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`, and the `signoff` command, which is the project's
@@ -93,7 +100,7 @@ There is one level, the flat chip, so flat timing across a hierarchy does not ap
 The kit has no bond-pad abstract, so the flow reads the bond pad of the IHP SG13G2 platform under
 `$FLOW_HOME` in place. Timing reads that platform's copies of the kit's standard-cell Liberty, which are
 the views that `signoff` reads, and the estimates before routing read its layer values; extraction uses
-the kit's OpenRCX rules. None of these files is copied. The bench's runs take about 49 s together, above
+the kit's OpenRCX rules. None of these files is copied. The bench's runs take about 47 s together, above
 the 40 s that `signoff` suggests for gate-level simulation and mutants.
 
 ## Layout of the repository
