@@ -163,7 +163,7 @@ GDS_INPUTS := flow/gds.py flow/fill.py $(FLOW_COMMON) $(FLOW_DIR)/final.def
 TIMING_INPUTS := flow/timing.tcl flow/reports.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/final.odb
 TIMING_RUNS := $(foreach mode,func bist shift capture,$(foreach corner,slow fast,$(mode):$(corner)))
 
-.PHONY: cts route eco final gds timing
+.PHONY: cts route eco final gds timing hold-cells
 
 cts: $(FLOW_DIR)/5_cts.odb
 route: $(FLOW_DIR)/6_route.odb
@@ -249,6 +249,24 @@ $(FLOW_DIR)/reports/final_timing_modes.txt: $(FLOW_DIR)/timing.inputs
 	  tail -n 1 $(FLOW_DIR)/reports/final_$${run%:*}_$${run#*:}.txt; done; } >$@.new
 	mv $@.new $@
 	@cat $@
+
+# every hold cell by the crossing, mode and corner that need it, each scene in a session of its own
+HOLD_DB ?= $(FLOW_DIR)/final.odb
+HOLD_SPEF_PREFIX ?= $(FLOW_DIR)/final
+HOLD_DIR ?= $(FLOW_DIR)/hold_cells
+hold-cells:
+	@mkdir -p $(HOLD_DIR)
+	rm -f $(HOLD_DIR)/*
+	HOLD_DB=$(HOLD_DB) HOLD_OUT=$(HOLD_DIR)/cells.tsv HOLD_GROUPS=$(HOLD_DIR)/groups.tsv \
+	  $(OPENROAD) scripts/hold_cells/cells.tcl >$(HOLD_DIR)/cells.log 2>&1 || { tail -n 20 $(HOLD_DIR)/cells.log; exit 1; }
+	echo $(TIMING_RUNS) | tr ' ' '\n' | xargs -P 4 -I RUN sh -c 'run=RUN; mode=$${run%:*}; corner=$${run#*:}; \
+	  NUM_THREADS=2 HOLD_DB=$(HOLD_DB) HOLD_SPEF_PREFIX=$(HOLD_SPEF_PREFIX) HOLD_CELLS=$(HOLD_DIR)/cells.tsv \
+	  HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_OUT=$(HOLD_DIR)/scene_$${mode}_$$corner.tsv \
+	  $(OPENROAD) scripts/hold_cells/scene.tcl >$(HOLD_DIR)/scene_$${mode}_$$corner.log 2>&1 || \
+	  { echo "hold cells: $$mode at $$corner failed"; exit 1; }'
+	python3 scripts/hold_cells/table.py $(HOLD_DIR)/cells.tsv $(HOLD_DIR)/groups.tsv $(HOLD_DIR)/scene_*.tsv \
+	  >$(HOLD_DIR)/table.txt
+	@cat $(HOLD_DIR)/table.txt
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.inputs
 	$(call run_stage,klayout -n sg13g2 -zz -r flow/gds.py,gds)

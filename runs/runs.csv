@@ -29,3 +29,4 @@ backend_08,5fb067a,eco,-1.374,-204.779,0.057,,0,,,first try of the multi-mode ro
 backend_08,170b8fc,eco,0.163,0.000,0.057,,0,885113,43676,ECO rounds 7_0 to 7_3 on the backend_07 route; make timing one mode and corner a session; all modes met at slow and fast
 backend_08,170b8fc,signoff,0.163,0.000,0.057,,,885113,43676,part a without drc lvs gatesim mutants: slack and electrical pass; open clocks (shift port skew) and the routing tool row; shift run 54.53 mW 0.217%
 release_1.0,4e776fa,signoff,0.163,0.000,0.057,,0,885113,43676,make signoff from a clean clone: SIGNOFF OPEN (25 passed; open mutants routing clocks); drc and lvs pass; shift run 54.53 mW 0.217%; own scripts pass; 1 h 38 min after a 2 h 19 min build
+hold_cells_1.0,4e776fa,hold-cells,,,,,,76678,4717,release run final database; 3838 cells for shift at fast, 879 for func at fast; 2060 peak finder G1 to linker G2
