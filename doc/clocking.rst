@@ -1,7 +1,7 @@
 Clocks, resets and test modes
 =============================
 
-Clownfish-SLP has three clock pads and one forwarded clock. The core clock drives four shift groups, G0 to G3, whose roots are multiplexers in ``clock_ctrl``. In functional operation and in scan capture the four roots take the core clock directly and the trees are balanced as one. While shifting, group k takes the core clock after k steps of a delay line, so that the groups shift one after the other. In test mode the pixel domain is switched onto G1, its input registers and the SPI domain onto G0, and the tester then times every register from the core clock pad.
+Clownfish-SLP has three clock pads and one forwarded clock. The core clock drives four shift groups, G0 to G3, whose roots are multiplexers in ``clock_ctrl``. In functional operation and in scan capture the four roots take the core clock directly and the trees are balanced as one. While shifting, group k takes the core clock after k steps of a delay line, so that the groups shift one after the other. In test mode the pixel domain and the SPI receive registers are switched onto G3, the pixel input registers and the SPI send register onto G0, the two pixel relay stages onto G1 and G2, and the tester then times every register from the core clock pad.
 
 Clocks
 ------
@@ -40,7 +40,9 @@ Clocks
      - shift, capture
      - every register
 
-The functional clocks are mutually asynchronous. The units are assigned to the groups as follows.
+The functional clocks are mutually asynchronous. The units are assigned to the groups against the data
+flow, so that the wide streams (the peak list, the link requests, the windows and both record streams) run
+from a later group to an earlier one in shift.
 
 .. list-table::
    :header-rows: 1
@@ -48,19 +50,99 @@ The functional clocks are mutually asynchronous. The units are assigned to the g
    * - clock
      - units
    * - ``clk_g0``
-     - output formatter, SPI read multiplexer
+     - output formatter
    * - ``clk_g1``
-     - pixel FIFO read side, peak finder
+     - merge engine, line assigner, equivalence, fragment and trace ports, memory BIST, five SRAMs
+       (``u_frag0``, ``u_frag1``, ``u_equiv0``, ``u_equiv1``, ``u_trace``), merge statistics of the
+       register file
    * - ``clk_g2``
-     - linker
+     - linker, limit port and ``u_limit``, relay stages of memory BIST
    * - ``clk_g3``
-     - merge engine, line assigner, control registers, memory BIST, all six SRAMs
+     - pixel FIFO read side, peak finder, control registers
    * - ``pix_clk_int``
-     - pixel interface and FIFO write side (G1 in test mode)
+     - pixel interface and FIFO write side (G3 in test mode)
+   * - ``pix_clk_relay1``, ``pix_clk_relay2``
+     - pixel relay stages (G1 and G2 in test mode)
    * - ``pix_clk_in``
      - input registers of the pixel interface (G0 in test mode)
+   * - ``spi_clk_receive``
+     - SPI receive and write registers (G3 in test mode)
    * - ``spi_clk_int``
-     - SPI shift logic (G0 in test mode)
+     - SPI send register (G0 in test mode)
+
+Forward crossings
+-----------------
+
+A path from an earlier group into a later one must carry the stagger between them as hold delay in shift,
+because the kit's scan flip-flops and clock gates check ``D`` and ``GATE`` whatever the scan enable. One
+step needs about 1.8 ns of hold delay at the fast corner, since the group spread, the derates and the hold
+uncertainty add to the 1.45 to 1.50 ns of the step itself. The same delay cells give about 4.3 ns at the
+slow corner, which leaves a functional path about 2.2 ns for wire and logic in a core cycle. Every forward
+path therefore crosses exactly one step, starts at a register and ends at a register or macro pin of the
+later group with at most a load multiplexer between, and a signal that a protocol uses widely is first
+copied into one register. No clock gate takes its enable from an earlier group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - bits
+     - endpoint
+   * - pixel input registers (G0) to relay 1 (G1), relay 1 to relay 2 (G2), relay 2 to the pixel interface (G3)
+     - 18 each
+     - plain copies
+   * - ``item_take``, linker (G2) to peak finder (G3)
+     - 1
+     - ``item_take_seen``
+   * - ``request_ready``, ``frame_ready`` and ``pair_held``, merge engine and line assigner (G1) to linker (G2)
+     - 4
+     - ``request_ready_seen``, ``frame_ready_seen``, ``pair_held_seen``
+   * - point request, line assigner (G1) to limit port (G2)
+     - 11
+     - pending flag and held column
+   * - BIST drive, memory BIST (G1) to its relay (G2)
+     - 13
+     - plain copies, which drive all six macros
+   * - ``bist_busy``, ``bist_done`` and ``bist_refused``, memory BIST (G1) to the BIST relay (G2)
+     - 3
+     - plain copies
+   * - linker pulses, the limit port's pulses and the BIST relay (G2) to the control registers (G3)
+     - 9
+     - plain copies
+   * - ``spi_mosi`` pad to the SPI receive registers (G3)
+     - 1
+     - blocked while shifting
+   * - output formatter acknowledges (G0) to the line assigner (G1) and the linker (G2)
+     - 2
+     - ``group_relay``
+
+The peak finder and the linker are one group apart, so that the item stream (258 bits) runs backward from G3
+to G2. The merge engine, the line assigner and all the ports that reach the two table pairs share G1, as the
+find loop needs them at the macros' pins. The limit port joins the linker in G2, because its windows (240
+bits) feed the linker and the linker's requests feed the merge engine. Memory BIST is in G1 with the five
+macros whose read data it captures, and its drive passes one register in G2, from which it runs backward to
+those five and within the group to ``u_limit``. A macro pin's own hold (up to 0.64 ns at the fast corner)
+would otherwise add to a step. The control registers are in G3, so that the configuration,
+``datapath_reset`` and the FIFO reset request run backward to every unit. The SPI receive and write
+registers join them in G3, so that an SPI write reaches them with no relay. ``spi_mosi`` would then cross
+three steps from its pad, and no hold delay meets both shift hold and capture setup, where the groups are
+aligned and the tester may drive the pin 9 ns after its edge. The receive logic therefore takes
+``spi_mosi`` AND NOT (``test_mode`` AND ``scan_en``), which blocks the pin while shifting and leaves it the
+hold delay of any pad input in capture. The SPI send register stays in G0 beside the output pads, and
+the read path into it from the receive registers and the read multiplexer is the longest path from G3 to
+G0 in shift. The
+statistics of the merge engine (the maximum of ``column_cycles`` and the last label count) and their
+snapshot are kept in G1, and the limit port keeps the answer to a command read. These, the BIST result
+and ``assigner_busy`` are read in place by the SPI read multiplexer, which is combinational between the
+registers and the SPI send register in G0, so they also run backward. That read path and every
+other path from G3 to G0 must close in shift at the slow corner within about 7.6 ns (the 20 ns period less
+the uncertainty, three late steps, the group spread and the derates), which is about what a functional
+cycle gives.
+
+The reassignment changes the number of registers that each shift edge clocks, not the average shift power,
+so the static drop at the shift workload follows mainly the hold cells that shift toggles. The largest group
+(G1) holds about 2,760 flip-flops and the five macros of the find loop and the line assigner, which make
+random accesses in shift.
 
 Clock control
 -------------
@@ -98,12 +180,27 @@ Every clock multiplexer is an ``sg13g2_mux2_2`` inside the ``clock_mux`` wrapper
    * - ``u_mux_pix``
      - ``pix_clk_int``
      - ``pix_clk``
+     - ``clk_g3``
+     - ``test_mode``
+   * - ``u_mux_pix_relay1``
+     - ``pix_clk_relay1``
+     - ``pix_clk``
      - ``clk_g1``
+     - ``test_mode``
+   * - ``u_mux_pix_relay2``
+     - ``pix_clk_relay2``
+     - ``pix_clk``
+     - ``clk_g2``
      - ``test_mode``
    * - ``u_mux_pix_in``
      - ``pix_clk_in``
      - ``pix_clk``
      - ``clk_g0``
+     - ``test_mode``
+   * - ``u_mux_spi_receive``
+     - ``spi_clk_receive``
+     - ``spi_sclk``
+     - ``clk_g3``
      - ``test_mode``
    * - ``u_mux_spi``
      - ``spi_clk_int``
@@ -111,7 +208,7 @@ Every clock multiplexer is an ``sg13g2_mux2_2`` inside the ``clock_mux`` wrapper
      - ``clk_g0``
      - ``test_mode``
 
-G0 has no delay step, but its root is a multiplexer like the others so that all four roots have the same insertion delay when the line is bypassed. In test mode the pixel tree hangs from ``clk_g1``, and the pixel input registers' tree and the SPI tree from ``clk_g0``, each behind one more multiplexer, so they must be balanced with those groups. The pixel domain shares G1 with the FIFO's read side because the read multiplexer lies between the FIFO storage and the read register, so that crossing could not take shift hold delay without costing functional setup. The pixel input registers stay in G0, because the pads ahead of them would otherwise need a step more of hold delay in shift, which the functional input budget cannot spare; the registers they feed in G1 have over 8 ns of functional slack for that delay.
+G0 has no delay step, but its root is a multiplexer like the others so that all four roots have the same insertion delay when the line is bypassed. In test mode the pixel tree hangs from ``clk_g3``, the relay trees from ``clk_g1`` and ``clk_g2``, and the pixel input registers' tree and the SPI tree from ``clk_g0``, each behind one more multiplexer, so they must be balanced with those groups. The pixel domain shares G3 with the FIFO's read side because the read multiplexer lies between the FIFO storage and the read register, so that crossing could not take shift hold delay without costing functional setup. The pixel input registers stay in G0, because the pads ahead of them would otherwise need a step more of hold delay in shift, which the functional input budget cannot spare. The two relay stages carry the 18 pixel bits one step at a time, so that no pixel path holds more than one step of delay, and they delay every pixel event by two pixel clocks. They are cleared by the pixel reset like the input registers.
 
 In functional mode the pixel input registers' tree is short (18 registers behind ``u_mux_pix_in``), so
 without a correction it reaches them about 0.5 ns before the mean arrival of the pixel domain at the slow
@@ -150,7 +247,7 @@ Group k+1 must be clocked at least 1.0 ns after group k at the fast corner, and 
 
 Six cells give 1.38 to 1.43 ns at the fast corner after the early derate, which leaves about 0.1 ns for the derates on the two trees. Five cells would give 1.15 to 1.19 ns, which is too short. Every buffer and delay cell of the kit is 2.3 to 2.5 times slower at the slow corner than at the fast one, so no other cell gives a shorter slow step for the same fast step.
 
-At the slow corner the three steps are slightly longer than half the 20 ns shift period. Paths from G3 to G0 then have 8.4 to 8.8 ns in shift after the late derate and the 0.6 ns uncertainty, which is about the time that a functional cycle gives them (8.43 ns). Any path into a later group, from a pad or from an earlier group, must carry at least the stagger that it crosses as hold delay. This applies to the scan-in branch of every chain, whose first register is in G3.
+At the slow corner the three steps are slightly longer than half the 20 ns shift period. Paths from G3 to G0 then have about 7.6 ns in shift after the late derate, the group spread and the 0.6 ns uncertainty, which is about the time that a functional cycle gives them. Any path into a later group, from a pad or from an earlier group, must carry at least the stagger that it crosses as hold delay. This applies to the scan-in branch of every chain, whose first register is in G3.
 
 The delays above were computed from the Liberty tables without wire parasitics. The stagger and group skew of the built trees are measured on the routed design.
 

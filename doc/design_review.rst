@@ -146,3 +146,136 @@ bench run or flow run that covers it, as listed in :doc:`verification`.
      - medium
      - Those columns continue the slope between knots 62 and 63, clamped to the depth range.
      - bench run ``lastknot``
+
+Shift-group order
+-----------------
+
+Release 1.1 reverses the order of the shift groups along the datapath (:doc:`clocking`, Forward crossings).
+The new assignment was reviewed in writing before the RTL was changed, by a reviewer who had only the
+requirements, the plan and the two documents, and who worked each case below with figures from the kit's
+Liberty. H1 to H11 are the findings on the assignment. H12 to H17 are those of a second review, of three
+later changes that remove the SPI write relays, the relayed merge statistics and the copied limit answer.
+The fixes are in the documents and the RTL of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 35 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The BIST drive of ``u_limit`` (G2) came from memory BIST (G1) through the wrapper's gates, and the
+       macro's own address hold (up to 0.64 ns fast, 1.38 ns slow) added to the step. Setup in ``bist`` at
+       slow came out between +0.7 and -0.5 ns, and shift hold at slow between -0.27 and 0 ns.
+     - medium
+     - The whole BIST drive passes one register on ``clk_g2``, which reaches ``u_limit`` within its group
+       and the other five macros backward. The read check waits one cycle more.
+     - sign-off ``slack`` in ``bist`` and ``shift``; bench run ``bist`` and gate simulation
+   * - H2
+     - ``bist_pass`` and ``bist_fail`` reached the control registers by no listed path. Wired into G3 they
+       would span two steps, about -1.7 ns of functional slack.
+     - medium
+     - They and ``assigner_busy`` are read only through the SPI read multiplexer, backward into G0. No
+       forward path spans two steps.
+     - sign-off ``slack`` in ``func`` and ``shift``; ``make hold-cells``
+   * - H3
+     - Crossings ended in logic: ``pair_held`` in the frame start decision, ``bist_busy`` in command
+       arbitration, the relayed ``column_cycles`` in a 16-bit compare (+0.3 to -0.2 ns at slow).
+     - medium
+     - ``pair_held_seen`` in the linker, the relayed ``bist_busy`` for the limit port, the maximum and the
+       last label count kept in G1 with the merge engine, and copies of the limit port's pulses in G3.
+     - sign-off ``slack`` in ``func`` at slow
+   * - H4
+     - If the relays were not cleared, pix_if's first sample after reset would come from power-up contents
+       of the three-stage pipeline, a phantom frame and unknown values in the four-state run.
+     - medium
+     - The relays are cleared by the pixel reset like the input registers.
+     - ``make four-state``; bench run ``resets``
+   * - H5
+     - A step needs about 1.8 ns of hold delay at fast (4.3 ns at slow), not 1.4 ns, and leaves a
+       functional copy about 2.2 ns. Shift hold at slow is about as tight as at fast.
+     - low
+     - The documents give the figures, and hold is repaired in every mode at both corners.
+     - sign-off ``slack`` in ``shift`` at fast and slow
+   * - H6
+     - A clock gate checks its enable whatever the scan enable, so an enable from an earlier group is a
+       forward crossing.
+     - low
+     - No clock gate takes its enable from an earlier group.
+     - sign-off ``slack`` in ``shift`` at fast
+   * - H7
+     - The handshakes hold only under exact wording. A ready read as the occupancy during the cycle lets
+       the queue reach five entries.
+     - low
+     - The rules are stated as ready after the edge, no take in the two cycles after a take, and the pair
+       held from the cycle after ``frame_ready``. RTL assertions check the queue bound, the take spacing,
+       the agreement of the two ready copies and the pair.
+     - every bench run
+   * - H8
+     - With two relays a rise of ``pix_fval`` in the last two pixel clocks of a hold reached pix_if after
+       the hold and was taken as a frame start.
+     - low
+     - pix_if keeps the hold for two more pixel clocks.
+     - bench run ``resets``
+   * - H9
+     - The SPI read path from the control registers (G3) to the SPI sample (G0) is bounded only by 40 ns in
+       func, so shift at slow (about 7.6 ns) is its real limit, and the documents disagreed on its group.
+     - low
+     - The read multiplexer is combinational between G3 and G0, and the limit is stated.
+     - sign-off ``slack`` in ``shift`` at slow
+   * - H10
+     - The largest group shrinks from about 3,670 to 2,760 flip-flops, but the east half of the body still
+       switches on one edge, and the five G1 macros access at random in shift.
+     - low
+     - Stated. The shift workload is simulated again for the shift drop.
+     - sign-off ``ir`` of the shift run
+   * - H11
+     - Figures of 1.0's trees stand in the documents: the 34.4 ns scan-in bound, the pixel input balance
+       cell, the relay trees against the group skew.
+     - low
+     - Each is measured again on the routed database of 1.1.
+     - ``make stagger``; sign-off ``clocks``; the scan-in bound in :doc:`scan`
+   * - H12
+     - With the SPI receive registers in G3, ``spi_mosi`` needs three steps of hold delay from its pad in
+       shift, and the same delay misses capture setup at slow by 3.0 to 4.6 ns, because capture aligns the
+       groups while the tester may drive the pin 9 ns after its edge.
+     - high
+     - The receive logic blocks ``spi_mosi`` while ``test_mode`` and ``scan_en`` are high, so only capture
+       times it, with the hold delay of any pad input.
+     - sign-off ``slack`` in ``shift`` and ``capture``
+   * - H13
+     - The documents did not say that test mode bypasses the chip-select reset of the SPI registers, so
+       with ``spi_cs_n`` held high every chain through them would shift zeros.
+     - medium
+     - Stated. The bypass is in the RTL of 1.0 and 1.1.
+     - ``make shift-sim``
+   * - H14
+     - The clock of the acknowledge synchronizer was not stated. On the send clock (G0) its output would
+       cross three steps forward into the write logic.
+     - low
+     - It runs on the receive clock, in G3.
+     - sign-off ``slack`` in ``shift``
+   * - H15
+     - The two SPI trees are not balanced to each other, and at edge 8 the send register samples the
+       receive side's counter and bits of the same edge. The read path through the multiplexer is the
+       longest path from G3 to G0 in shift (about 4.8 to 6.3 ns against 7.6 ns).
+     - low
+     - Hold is repaired in every mode; the path is stated as the limit.
+     - sign-off ``slack`` in ``func`` at fast and ``shift`` at slow
+   * - H16
+     - The rules of the limit answer register were incomplete: refused and write commands, reset, and a
+       read while a command read is pending.
+     - low
+     - Stated. Only a performed command read loads it, and the host reads it once ``LIMIT_BUSY`` has
+       cleared.
+     - bench run ``bist`` and ``spi``
+   * - H17
+     - The snapshot of the G1 statistics and a clear could meet in one write, and a measurement in the
+       cycle of a clear can be kept or lost.
+     - low
+     - Snapshot and clear are writes to different addresses. A clear wins over a measurement in the same
+       cycle, as in 1.0.
+     - bench run ``spi``

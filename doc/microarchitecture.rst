@@ -26,75 +26,79 @@ Units and clocks
      -
    * - ``u_pix_if``
      - ``pix_if``
-     - ``pix_clk_in`` (input registers), ``pix_clk_int``
-     - G0, G1
+     - ``pix_clk_in`` (input registers), ``pix_clk_relay1``, ``pix_clk_relay2``, ``pix_clk_int``
+     - G0, G1, G2, G3
    * - ``u_pix_fifo``
      - ``pix_fifo``
-     - ``pix_clk_int`` (write), ``clk_g1`` (read)
-     - G1
+     - ``pix_clk_int`` (write), ``clk_g3`` (read)
+     - G3
    * - ``u_peak_finder``
      - ``peak_finder`` (with ``centroid_div``)
-     - ``clk_g1``
-     - G1
+     - ``clk_g3``
+     - G3
    * - ``u_linker``
      - ``linker``
      - ``clk_g2``
      - G2
    * - ``u_merge_engine``
      - ``merge_engine``
-     - ``clk_g3``
-     - G3
+     - ``clk_g1``
+     - G1
    * - ``u_equiv_port0``, ``u_equiv_port1``
      - ``equiv_port``
-     - ``clk_g3``
-     - G3
+     - ``clk_g1``
+     - G1
    * - ``u_frag_port0``, ``u_frag_port1``
      - ``frag_port``
-     - ``clk_g3``
-     - G3
+     - ``clk_g1``
+     - G1
    * - ``u_limit_port``
      - ``limit_port``
-     - ``clk_g3``
-     - G3
+     - ``clk_g2``
+     - G2
    * - ``u_line_assigner``
      - ``line_assigner``
-     - ``clk_g3``
-     - G3
+     - ``clk_g1``
+     - G1
    * - ``u_trace_port``
      - ``trace_port``
-     - ``clk_g3``
-     - G3
+     - ``clk_g1``
+     - G1
    * - ``u_out_formatter``
      - ``out_formatter``
      - ``clk_g0``
      - G0
    * - ``u_spi_slave``
      - ``spi_slave``
-     - ``spi_clk_int``
-     - G0
+     - ``spi_clk_receive`` (receive and write registers), ``spi_clk_int`` (send register)
+     - G3, G0
    * - ``u_reg_file``
      - ``reg_file``
-     - ``clk_g3``, relay stages on ``clk_g1`` and ``clk_g2``
-     - G3
+     - ``clk_g3``, merge statistics on ``clk_g1``, BIST relay on ``clk_g2``
+     - G3, G1, G2
    * - ``u_mbist``
      - ``mbist``
-     - ``clk_g3``
-     - G3
-   * - ``u_frag0``, ``u_frag1``, ``u_equiv0``, ``u_equiv1``, ``u_trace``, ``u_limit``
+     - ``clk_g1``
+     - G1
+   * - ``u_frag0``, ``u_frag1``, ``u_equiv0``, ``u_equiv1``, ``u_trace``
      - ``sram_512x64``, ``sram_512x16``, ``sram_512x32``
-     - ``clk_g3``
-     - G3
+     - ``clk_g1``
+     - G1
+   * - ``u_limit``
+     - ``sram_512x32``
+     - ``clk_g2``
+     - G2
    * - ``u_scan_out_0`` to ``u_scan_out_7``
      - ``scan_out_mux``
      -
      -
 
 All core-clock groups are the same clock in functional operation. In shift, group k is clocked k delay
-steps after G0. A signal that goes from an earlier group to a later one passes only registered crossings
-of one group step, with no logic between the two registers: the peak list (G1 to G2), the link requests (G2 to G3), and relays of one register per group for the SPI write
-and the acknowledge toggles of the output formatter (G0 to G2 and G3). Paths from G3 to G0 start at
-registers and carry little logic. The pixel FIFO's storage and read side are both in G1 while shifting, since
-its read multiplexer lies between them.
+steps after G0, and the units are ordered against the data flow: the peak finder (G3) feeds the linker
+(G2), which feeds the merge engine (G1), whose results leave through the output formatter (G0). Every
+signal that goes from an earlier group to a later one crosses one step, from a register to registers, and
+the few that a protocol uses widely are first copied into one register on the later side
+(:doc:`clocking`, Forward crossings).
 
 Resets
 ------
@@ -110,9 +114,13 @@ idle on it, so that a long find cannot keep a macro busy into a BIST run. ``limi
 Pixel interface and FIFO
 ------------------------
 
-``pix_if`` registers ``pix_fval``, ``pix_lval`` and ``pix_data`` and writes one 20-bit word into the FIFO
+``pix_if`` registers ``pix_fval``, ``pix_lval`` and ``pix_data``, passes the 18 bits through two relay
+stages (``pix_clk_relay1`` and ``pix_clk_relay2``, plain pipeline registers with no enable, cleared by the
+pixel reset), and writes one 20-bit word into the FIFO
 on each pixel clock in which something happens. While ``write_hold`` is high it writes nothing, and after
-``write_hold`` falls it waits for a rising ``pix_fval``.
+``write_hold`` falls it waits for a rising ``pix_fval``. The hold is kept for two more pixel clocks after
+``write_hold`` falls, as long as an event takes through the relays, so that a rise of ``pix_fval`` that
+reached the pads during the hold is not taken as a frame start.
 
 .. list-table:: FIFO word
    :header-rows: 1
@@ -168,11 +176,12 @@ The peak finder passes items in stream order through a one-item slot, each taken
      - peak finder to linker
      - depth of peak p in bits 15p+14 to 15p, in increasing order
 
-The slot registers are the G1 side of the peak-list crossing. The linker copies ``item_valid`` into a
-plain register every cycle and takes a list only from that copy, and it copies the list into its own
-registers with nothing but its load enable between; it decodes the kind, column and count in the next
-cycle from its own copy. Since the copy of ``item_valid`` lags by a cycle, no list is taken in the two
-cycles after ``item_take``. Frame start and frame end events wait in order behind
+The linker takes a list when ``item_valid`` is high and it is idle, pulses ``item_take``, and copies the
+list into its own registers with nothing but its load enable between. It decodes the kind, column and count
+in the next cycle from its own copy. The take crosses from G2 to G3, so the peak finder copies
+``item_take`` into ``item_take_seen`` and frees or reloads the slot from the copy, one cycle after the
+pulse. ``item_valid`` therefore still shows the taken item in the two cycles after ``item_take``, and the
+linker raises no ``item_take`` in those two cycles. Frame start and frame end events wait in order behind
 the list ahead of them. A frame start while a frame is open first ends the open frame, and a partial line
 is discarded. A frame start carries column 0 and count 0. A frame end carries the number of lines received,
 bits 9:0 in ``item_column`` and bit 10 in ``item_count[0]``. ``runs_dropped`` and ``column_lost`` are one-cycle pulses to ``reg_file``.
@@ -191,8 +200,14 @@ The linker computes each new peak's mask from these.
 Linker to merge engine
 ----------------------
 
-Requests pass through ``request_valid`` and ``request_ready`` (a transfer when both are high), from
-registers in the linker to the merge engine's input queue, which must hold at least four requests.
+Requests pass from registers in the linker to the merge engine's four-entry input queue. The merge engine
+registers ``request_ready`` high when its queue will hold two requests or fewer after the clock edge, that
+is, counting the push and pop of the cycle that ends with the edge. Both
+units keep a copy of it from the previous cycle (``request_ready_seen`` in the linker,
+``request_ready_last`` in the merge engine), and a request is transferred in a cycle in which
+``request_valid`` and that copy are both high. A ready seen one cycle late therefore still finds a free
+entry, even when a request was transferred in the cycle between. The linker alone reads the G1 signal
+``request_ready``, through its copy.
 
 .. list-table::
    :header-rows: 1
@@ -221,7 +236,10 @@ The merge engine handles one frame at a time. At a frame start the linker waits 
 end has been answered by ``frame_ready``, and one cycle more for ``pair_held`` to follow, so that an empty
 frame in between cannot reuse a pair that is still being merged.
 
-``pair_held[1:0]`` from the line assigner marks the pairs that it holds or has been given. The linker
+``pair_held[1:0]`` from the line assigner marks the pairs that it holds or has been given. It includes the
+pair of a ``frame_ready`` from the cycle after the pulse, and the linker reads it through its copy
+``pair_held_seen``, which therefore holds that pair when the frame end leaves pending. A pair released in the
+cycle before a frame start is still seen as held, so that frame is skipped. The linker
 chooses the pair of each frame at its frame start as :doc:`specification` defines. The linker gives
 ``frame_started``, ``frame_skipped`` and ``label_overflow`` pulses to ``reg_file``.
 
@@ -258,7 +276,13 @@ input ``owner_assigner``. ``equiv_port`` offers both clients the same interface.
 as client and 32-bit data. It takes a request in every cycle, has no ``busy``, returns read data three
 cycles later with ``access_done`` (reads only), and keeps it until the next read. ``limit_port`` serves the linker's window requests, the line assigner's point
 requests (``point_request`` as a one-cycle pulse, ``point_column[9:0]`` for line 0 only, answered by ``point_valid``,
-``point_lower[14:0]``, ``point_upper[14:0]``), and the register file's commands, in that priority.
+``point_lower[14:0]``, ``point_upper[14:0]``), and the register file's commands, in that priority. The
+register file reads ``command_done`` and its companions through copies a cycle late and keeps
+``command_request`` high until then, so the limit port does not take a request in the cycle after
+``command_done``. The answer to a command read is loaded into the limit port's ``answer`` register when the read data
+arrives and stays until the next command read that is performed. Write commands and refused commands
+leave it, and reset clears it. The register file reads it in place, so the host reads it once
+``LIMIT_BUSY`` has cleared, as for every other multi-bit status.
 
 .. list-table:: ``limit_port`` command interface
    :header-rows: 1
@@ -305,7 +329,8 @@ Column and frame records pass from the linker by the same toggle handshake (``re
 25p+9 depth, bits 25p+8 to 25p label), ``record_labels[9:0]``, ``record_flags[1:0]`` (bit 1 skipped, bit 0
 labels ran out) and ``record_columns[10:0]``. The fields stay stable from the toggle to the
 acknowledge. The formatter copies a record at once into its own buffer and acknowledges. The
-acknowledge toggles return through ``group_relay`` instances, one register on each later group.
+acknowledge toggles return through ``group_relay``, one register on G1 for the line assigner and one more
+on G2 for the linker.
 
 The formatter serializes records into a 64-byte FIFO and sends one byte every two core cycles, with
 ``out_clk`` from its own divider register.
@@ -315,10 +340,17 @@ Registers and SPI
 
 ``spi_slave`` shifts transactions, holds each completed write (``write_toggle``, ``write_address[6:0]``,
 ``write_data[15:0]``) in registers that only ``rst_n`` resets, and takes ``write_ack`` back through a
-``synchronizer`` on ``spi_clk_int``. For reads it gives ``read_address[6:0]`` after edge 7 and samples
-``read_data[15:0]`` from ``reg_file`` on edge 8. ``reg_file`` relays the write toggle through one register
-on ``clk_g1`` and ``clk_g2`` to ``clk_g3``, where two more stages complete the synchronizer, and takes the
-held address and data once the toggle has arrived. It drives the configuration, the soft resets, the
+``synchronizer``. Its receive and write registers and the acknowledge synchronizer run on ``spi_clk_receive``
+and its send register on ``spi_clk_int``, which are both ``spi_sclk`` in functional operation. Chip select
+high resets the shift logic and the send register except in test mode, where ``rst_n`` alone resets them, and
+``spi_mosi`` is blocked while shifting. For reads it gives ``read_address[6:0]`` after edge 7 and samples
+``read_data[15:0]`` from ``reg_file`` on edge 8. ``reg_file`` copies the held address and data
+every cycle, passes the write toggle through a two-stage ``synchronizer`` on ``clk_g3``, and takes the
+copied word once the toggle has arrived. The maximum of ``column_cycles``, the last label count and their
+snapshot are registers on ``clk_g1`` beside the merge engine. ``bist_busy``, ``bist_done`` and
+``bist_refused`` pass one register on ``clk_g2``, so the control registers see them one cycle late, and the
+relayed ``bist_busy`` also tells the limit port that BIST runs. ``bist_pass``, ``bist_fail``,
+``assigner_busy`` and the limit port's answer are read in place by the SPI read multiplexer. It drives the configuration, the soft resets, the
 limit commands and BIST start, counts the units' pulses, and keeps the snapshot.
 
 Memory BIST
@@ -326,6 +358,7 @@ Memory BIST
 
 ``mbist`` takes ``bist_start`` (pulse) from ``reg_file``, refuses it unless ``datapath_reset`` was already
 held, and runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) on all six macros at
-once through their BIST ports. Every macro is idle in the cycle before and after each change of its
-``bist_en``. It reports ``bist_busy``, ``bist_done`` (pulse), ``bist_pass``, ``bist_fail[5:0]`` and
+once through their BIST ports. The drive (``bist_en``, ``bist_enable``, ``bist_write``, ``bist_addr``,
+``bist_data``) passes one register on ``clk_g2``, and the read check waits one cycle more for it. Every macro
+is idle in the cycle before and after each change of its ``bist_en``. It reports ``bist_busy``, ``bist_done`` (pulse), ``bist_pass``, ``bist_fail[5:0]`` and
 ``bist_refused`` (pulse).
