@@ -80,7 +80,8 @@ Test pins
      - low
      - low
 
-``test_mode`` moves the pixel domain onto G1 and the pixel input registers and the SPI domain onto G0,
+``test_mode`` moves the pixel domain and the SPI receive registers onto G3, the pixel relay stages onto G1
+and G2, and the pixel input registers and the SPI send register onto G0,
 switches the scan-out multiplexers onto the chain tails, forces ``out_valid`` and ``spi_miso`` low, and
 bypasses the reset synchronizers, so that ``rst_n`` reaches every register directly. ``scan_en`` switches
 the scan flip-flops to ``SCD``, enables every clock gate and, together with ``test_mode``, staggers the
@@ -460,7 +461,8 @@ Stitching
 ``flow/scan_stitch.tcl`` runs after global placement. It finds the shift group of each flip-flop by
 following its clock pin back through buffers and clock gates (``GCLK`` to ``CLK``) to a net that a cell of
 ``u_core.u_clock_ctrl`` drives. The roots are ranked by the number of delay cells ahead of them, which are
-0, 6, 12 and 18 for G0 to G3. ``pix_clk_int`` follows ``clk_g1`` in test mode and belongs to G1, and
+0, 6, 12 and 18 for G0 to G3. In test mode ``pix_clk_int`` and ``spi_clk_receive`` follow ``clk_g3`` and
+belong to G3, ``pix_clk_relay1`` and ``pix_clk_relay2`` follow ``clk_g1`` and ``clk_g2``, and
 ``pix_clk_in`` and ``spi_clk_int`` have none and belong to G0.
 
 The registers of each group are cut into eight parts of given sizes by recursive cuts across the longer
@@ -537,7 +539,8 @@ W and H are the sides of the core rectangle and the reserved corner is the recta
        G2, G1, G0, none ending on a ``first_stage`` register
 
 The check reads each register's group from the clock control multiplexer that roots its clock
-(``u_mux_g0`` to ``u_mux_g3``, ``u_mux_pix`` for G1, ``u_mux_pix_in`` and ``u_mux_spi`` for G0), so it does
+(``u_mux_g0`` to ``u_mux_g3``, ``u_mux_pix`` and ``u_mux_spi_receive`` for G3, ``u_mux_pix_relay1`` for G1,
+``u_mux_pix_relay2`` for G2, ``u_mux_pix_in`` and ``u_mux_spi`` for G0), so it does
 not share the stitching script's way of ranking the roots.
 
 ``tests/cases/floorplan_faults.tcl`` shows that the check fails. It turns ``u_frag1`` so that its pins face

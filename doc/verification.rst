@@ -755,8 +755,9 @@ sign-off run's parasitics of the same database except for the date line. The out
 
 The registers are the standard cells with a ``CLK`` pin, clock gates excepted. Each register's group is
 found by ``clock_group`` of ``flow/reports.tcl``, which follows the clock pin back to a group root. In
-shift the pixel registers count in G1 and the pixel input and SPI registers in G0, because test mode hangs
-their trees from ``clk_g1`` and ``clk_g0``. In func they are printed as PIX, PIXIN and SPI without a limit. The SRAM clock pins are not counted. Each arrival is the
+shift the pixel and SPI receive registers count in G3, the pixel relay stages in G1 and G2, and the pixel
+input and SPI send registers in G0, because test mode hangs their trees from those group roots. In func
+they are printed as PIX, PIXR1, PIXR2, PIXIN, SPI and SPIR without a limit. The SRAM clock pins are not counted. Each arrival is the
 rising edge at the register's ``CLK`` pin, early with the derate of 0.95 and late with the derate of 1.05
 from ``constraints/derate.sdc``.
 

@@ -72,7 +72,8 @@ buffer_fanout test_mode_p2c sg13g2_buf_4 sg13g2_buf_8
 detailed_placement
 
 # The trees are built and balanced in capture, where one clock reaches every register through the
-# aligned group roots, the pixel root hangs below clk_g1, the pixel input and spi roots below clk_g0. Func sees the same four groups.
+# aligned group roots, the pixel root hangs below clk_g3, its relay roots below clk_g1 and clk_g2, the spi
+# receive root below clk_g3, the pixel input and spi send roots below clk_g0. Func sees the same four groups.
 read_constraints constraints/capture.sdc
 set_estimate_rc
 set_dont_use $dont_use_cells

@@ -18,8 +18,8 @@ read_corner_spefs $flow_dir/6_route
 
 proc shift_group {iterm} {
   set group [clock_group $iterm]
-  if {[dict exists {pix g1 pixin g0 spi g0} $group]} {
-    set group [dict get {pix g1 pixin g0 spi g0} $group]
+  if {[dict exists {pix g3 pixr1 g1 pixr2 g2 pixin g0 spi g0 spir g3} $group]} {
+    set group [dict get {pix g3 pixr1 g1 pixr2 g2 pixin g0 spi g0 spir g3} $group]
   }
   return $group
 }

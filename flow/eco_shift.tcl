@@ -32,8 +32,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set group [clock_group $clock_pin]
-  if {[dict exists {pix g1 pixin g0 spi g0} $group]} {
-    set group [dict get {pix g1 pixin g0 spi g0} $group]
+  if {[dict exists {pix g3 pixr1 g1 pixr2 g2 pixin g0 spi g0 spir g3} $group]} {
+    set group [dict get {pix g3 pixr1 g1 pixr2 g2 pixin g0 spi g0 spir g3} $group]
   }
   set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
   set driver [[[$clock_pin getNet] getFirstOutput] getInst]

@@ -45,22 +45,15 @@ proc define_mode_scenes {prefix {extra {}}} {
 
 # the estimate of a changed wire at each scene, as setup.tcl sets it for each corner
 proc set_scene_estimate_rc {} {
-  set handle [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]
-  set text [read $handle]
-  close $handle
-  set layers [regexp -all -inline -line {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $text]
-  set wires [regexp -all -inline -line {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $text]
-  if {[llength $layers] != 20 || [llength $wires] != 8} {
-    error "setRC.tcl: expected five layer and two wire values"
-  }
+  lassign [estimate_values] layers wires
   foreach mode $::mode_names {
     foreach corner $::scene_corners {
       set scene ${mode}_$corner
       set factor $::capacitance_factor($corner)
-      foreach {line layer resistance capacitance} $layers {
+      foreach {layer resistance capacitance} $layers {
         set_layer_rc -corner $scene -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $factor}]
       }
-      foreach {line kind resistance capacitance} $wires {
+      foreach {kind resistance capacitance} $wires {
         set_wire_rc -corner $scene -$kind -resistance $resistance -capacitance [expr {$capacitance * $factor}]
       }
       foreach via {Via1 Via2 Via3 Via4 TopVia1 TopVia2} {

@@ -2,7 +2,8 @@
 proc clock_group {iterm} {
   set roots {
     u_core.clk_g0 g0 u_core.clk_g1 g1 u_core.clk_g2 g2 u_core.clk_g3 g3
-    u_core.pix_clk_int pix u_core.pix_clk_in pixin u_core.spi_clk_int spi
+    u_core.pix_clk_int pix u_core.pix_clk_relay1 pixr1 u_core.pix_clk_relay2 pixr2
+    u_core.pix_clk_in pixin u_core.spi_clk_int spi u_core.spi_clk_receive spir
   }
   set net [$iterm getNet]
   for {set depth 0} {$depth < 64 && $net != "NULL"} {incr depth} {

@@ -350,11 +350,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set chain_end($chain) [scan_center $pad]
 
   # the scan-out mux is the kit mux that drives the output pad, selected by test_mode
+  # Timing-driven placement can leave a buffer between the two, which is passed.
   set pad [$block findInst u_pad_out_data_$chain]
   if {$pad eq "NULL"} {
     error "scan stitch: no pad u_pad_out_data_$chain"
   }
   set driver [scan_driver [[$pad findITerm c2p] getNet]]
+  while {$driver ne "" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    set driver [scan_driver [[[$driver getInst] findITerm A] getNet]]
+  }
   if {$driver eq "" || ![string match sg13g2_mux2_* [[[$driver getInst] getMaster] getName]]} {
     error "scan stitch: u_pad_out_data_$chain is not driven by a kit mux"
   }

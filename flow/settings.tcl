@@ -149,3 +149,39 @@ set kept_masters {sg13g2_dlygate4sd*}
 # Clock tree cells are kept too, as timing repair at global route moved loads of a balancing buffer onto its
 # tree buffer (13 loads on one, backend_06).
 set kept_names {*.u_mux clkbuf_* clock_balance_* clock_slew_* *_tree_*}
+
+# wire estimates
+# The routing layers take the resistance and capacitance (typical) that the extraction gives a routed
+# design, fitted per layer over 23,242 nets of release 1.0's route (runs/correlation_1.0.rst). With the
+# platform's values Metal5 had half its extracted capacitance and every layer two to six times its
+# resistance, and global route read the worst func setup slack at slow 1.6 ns better than extraction.
+set estimate_layer_rc {
+  Metal2 {4.4E-04 1.44E-04}
+  Metal3 {4.4E-04 1.64E-04}
+  Metal4 {4.4E-04 1.56E-04}
+  Metal5 {4.4E-04 1.72E-04}
+}
+
+# layer and wire values for set_layer_rc and set_wire_rc: the platform's, with the fitted routing layers
+proc estimate_values {} {
+  set handle [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]
+  set text [read $handle]
+  close $handle
+  set layers {}
+  foreach {line layer resistance capacitance} \
+    [regexp -all -inline -line {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $text] {
+    if {[dict exists $::estimate_layer_rc $layer]} {
+      lassign [dict get $::estimate_layer_rc $layer] resistance capacitance
+    }
+    lappend layers $layer $resistance $capacitance
+  }
+  set wires {}
+  foreach {line kind resistance capacitance} \
+    [regexp -all -inline -line {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $text] {
+    lappend wires $kind $resistance $capacitance
+  }
+  if {[llength $layers] != 15 || [llength $wires] != 6} {
+    error "setRC.tcl: expected five layer and two wire values"
+  }
+  return [list $layers $wires]
+}

@@ -14,24 +14,18 @@ foreach corner {slow fast} {
 # wire parasitics for the estimates at placement and global route
 # The tech LEF's layer values give Metal3 0.49 ohm and 0.092 fF a micron; the flow platform's values, correlated
 # with the extraction rules, give about 1.5 ohm and 0.18 fF. Estimated with the LEF's values, the routed design
-# missed slow-corner setup by 3.5 ns on paths the estimate passed (backend_05). The platform's layer and wire
-# values are read in place, and each corner's capacitance is scaled as sign-off scales the extracted one.
+# missed slow-corner setup by 3.5 ns on paths the estimate passed (backend_05). The platform's wire values and
+# the fitted routing-layer values of settings.tcl are used, and each corner's capacitance is scaled as
+# sign-off scales the extracted one.
 # Vias take the kit's resistance per cut (20 ohm on Via1 to Via4), ten times the platform's.
 proc set_estimate_rc {} {
-  set handle [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]
-  set text [read $handle]
-  close $handle
-  set layers [regexp -all -inline -line {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $text]
-  set wires [regexp -all -inline -line {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $text]
-  if {[llength $layers] != 20 || [llength $wires] != 8} {
-    error "setRC.tcl: expected five layer and two wire values"
-  }
+  lassign [estimate_values] layers wires
   foreach corner {slow fast} {
     set factor $::capacitance_factor($corner)
-    foreach {line layer resistance capacitance} $layers {
+    foreach {layer resistance capacitance} $layers {
       set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $factor}]
     }
-    foreach {line kind resistance capacitance} $wires {
+    foreach {kind resistance capacitance} $wires {
       set_wire_rc -corner $corner -$kind -resistance $resistance -capacitance [expr {$capacitance * $factor}]
     }
     foreach via {Via1 Via2 Via3 Via4 TopVia1 TopVia2} {

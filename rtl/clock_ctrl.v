@@ -9,8 +9,11 @@ module clock_ctrl (
   output clk_g2,
   output clk_g3,
   output pix_clk_int,
+  output pix_clk_relay1,
+  output pix_clk_relay2,
   output pix_clk_in,
-  output spi_clk_int
+  output spi_clk_int,
+  output spi_clk_receive
 );
 
   wire       stagger;
@@ -54,12 +57,26 @@ module clock_ctrl (
     .y(clk_g3)
   );
 
-  // in test mode the pixel domain joins g1, beside the fifo's read side, and spi joins g0
+  // in test mode the pixel domain joins g3, beside the fifo's read side, and its relay stages g1 and g2
   clock_mux u_mux_pix (
+    .a0(pix_clk),
+    .a1(clk_g3),
+    .select(test_mode),
+    .y(pix_clk_int)
+  );
+
+  clock_mux u_mux_pix_relay1 (
     .a0(pix_clk),
     .a1(clk_g1),
     .select(test_mode),
-    .y(pix_clk_int)
+    .y(pix_clk_relay1)
+  );
+
+  clock_mux u_mux_pix_relay2 (
+    .a0(pix_clk),
+    .a1(clk_g2),
+    .select(test_mode),
+    .y(pix_clk_relay2)
   );
 
   // the pixel input registers join g0 in test mode, so that the pads need no more hold delay than g0 asks
@@ -68,6 +85,14 @@ module clock_ctrl (
     .a1(clk_g0),
     .select(test_mode),
     .y(pix_clk_in)
+  );
+
+  // spi joins g0 in test mode, its receive and write registers g3 beside the register file
+  clock_mux u_mux_spi_receive (
+    .a0(spi_sclk),
+    .a1(clk_g3),
+    .select(test_mode),
+    .y(spi_clk_receive)
   );
 
   clock_mux u_mux_spi (

@@ -25,7 +25,10 @@ module clownfish_core #(
   wire clk_g3;
   wire pix_clk_int;
   wire pix_clk_in;
+  wire pix_clk_relay1;
+  wire pix_clk_relay2;
   wire spi_clk_int;
+  wire spi_clk_receive;
   wire rst_core_n;
   wire rst_pixel_n;
 
@@ -201,6 +204,7 @@ module clownfish_core #(
   // memory bist
   wire        bist_start;
   wire        bist_busy;
+  wire        bist_busy_relayed;
   wire        bist_done;
   wire        bist_pass;
   wire [5:0]  bist_fail;
@@ -230,8 +234,8 @@ module clownfish_core #(
   wire [127:0]        map_codes;
   // the record acknowledge is taken at g2 and the map acknowledge at g3, so one bit of each is left over
   /* verilator lint_off UNUSEDSIGNAL */
+  wire [1:0]          ack_g1;
   wire [1:0]          ack_g2;
-  wire [1:0]          ack_g3;
   /* verilator lint_on UNUSEDSIGNAL */
   wire [7:0]          out_data_functional;
 
@@ -257,7 +261,10 @@ module clownfish_core #(
     .clk_g3(clk_g3),
     .pix_clk_int(pix_clk_int),
     .pix_clk_in(pix_clk_in),
-    .spi_clk_int(spi_clk_int)
+    .pix_clk_relay1(pix_clk_relay1),
+    .pix_clk_relay2(pix_clk_relay2),
+    .spi_clk_int(spi_clk_int),
+    .spi_clk_receive(spi_clk_receive)
   );
 
   reset_sync u_reset_core (
@@ -278,6 +285,8 @@ module clownfish_core #(
   pix_if u_pix_if (
     .clk(pix_clk_int),
     .input_clk(pix_clk_in),
+    .relay1_clk(pix_clk_relay1),
+    .relay2_clk(pix_clk_relay2),
     .rst_n(rst_pixel_n),
     .pix_fval(pix_fval),
     .pix_lval(pix_lval),
@@ -293,7 +302,7 @@ module clownfish_core #(
     .write_word(write_word),
     .write_valid(write_valid),
     .write_hold(write_hold),
-    .read_clock(clk_g1),
+    .read_clock(clk_g3),
     .read_reset_n(rst_core_n),
     .read_word(fifo_word),
     .read_valid(fifo_valid),
@@ -305,7 +314,7 @@ module clownfish_core #(
   peak_finder #(
     .PEAKS(PEAKS)
   ) u_peak_finder (
-    .clk(clk_g1),
+    .clk(clk_g3),
     .rst_n(rst_core_n),
     .datapath_reset(datapath_reset),
     .threshold(threshold),
@@ -372,7 +381,7 @@ module clownfish_core #(
   );
 
   merge_engine u_merge_engine (
-    .clk(clk_g3),
+    .clk(clk_g1),
     .rst_n(rst_core_n),
     .scan_en(scan_en),
     .datapath_reset(datapath_reset),
@@ -413,6 +422,12 @@ module clownfish_core #(
     .frag_busy(merge_frag_busy)
   );
 
+  // both sides of the request queue count the same transfers, and a frame's pair is held the cycle after frame_ready
+  ready_copies_agree: assert property (@(posedge clk_g2)
+    u_linker.request_ready_seen == u_merge_engine.request_ready_last);
+  pair_follows: assert property (@(posedge clk_g1)
+    !($past(frame_ready) && !$past(datapath_reset) && !datapath_reset && !pair_held[$past(frame_pair)]));
+
   // the merge engine reaches the ports of its frame's pair, the line assigner those of its held pair
   assign merge_select = {table_pair, ~table_pair};
   assign assign_select = {assigner_pair, ~assigner_pair};
@@ -436,7 +451,7 @@ module clownfish_core #(
   // the merge engine needs only the root of a find and no access read data, the line assigner no root label
   /* verilator lint_off PINCONNECTEMPTY */
   equiv_port u_equiv_port0 (
-    .clk(clk_g3),
+    .clk(clk_g1),
     .rst_n(rst_core_n),
     .scan_en(scan_en),
     .datapath_reset(datapath_reset),
@@ -473,7 +488,7 @@ module clownfish_core #(
   );
 
   equiv_port u_equiv_port1 (
-    .clk(clk_g3),
+    .clk(clk_g1),
     .rst_n(rst_core_n),
     .scan_en(scan_en),
     .datapath_reset(datapath_reset),
@@ -512,7 +527,7 @@ module clownfish_core #(
 
   // the line assigner only reads the fragment tables
   frag_port u_frag_port0 (
-    .clk(clk_g3),
+    .clk(clk_g1),
     .rst_n(rst_core_n),
     .scan_en(scan_en),
     .datapath_reset(datapath_reset),
@@ -539,7 +554,7 @@ module clownfish_core #(
   );
 
   frag_port u_frag_port1 (
-    .clk(clk_g3),
+    .clk(clk_g1),
     .rst_n(rst_core_n),
     .scan_en(scan_en),
     .datapath_reset(datapath_reset),
@@ -566,7 +581,7 @@ module clownfish_core #(
   );
 
   limit_port u_limit_port (
-    .clk(clk_g3),
+    .clk(clk_g2),
     .rst_n(rst_core_n),
     .scan_en(scan_en),
     .window_request(window_request),
@@ -587,7 +602,7 @@ module clownfish_core #(
     .command_done(command_done),
     .command_read_lower(command_read_lower),
     .command_read_upper(command_read_upper),
-    .bist_active(bist_busy),
+    .bist_active(bist_busy_relayed),
     .command_refused(command_refused),
     .limit_written(limit_written),
     .sram_enable(limit_enable),
@@ -599,7 +614,7 @@ module clownfish_core #(
 
   // line assignment
   line_assigner u_line_assigner (
-    .clk(clk_g3),
+    .clk(clk_g1),
     .rst_n(rst_core_n),
     .datapath_reset(datapath_reset),
     .scan_en(scan_en),
@@ -643,11 +658,11 @@ module clownfish_core #(
     .map_count(map_count),
     .map_codes(map_codes),
     .map_toggle(map_toggle),
-    .map_ack(ack_g3[1])
+    .map_ack(ack_g1[1])
   );
 
   trace_port u_trace_port (
-    .clk(clk_g3),
+    .clk(clk_g1),
     .rst_n(rst_core_n),
     .access_request(trace_access_request),
     .access_write(trace_access_write),
@@ -664,7 +679,7 @@ module clownfish_core #(
 
   // memories
   sram_512x64 u_frag0 (
-    .clk(clk_g3),
+    .clk(clk_g1),
     .enable(frag0_enable),
     .write(frag0_write),
     .addr(frag0_addr),
@@ -678,7 +693,7 @@ module clownfish_core #(
   );
 
   sram_512x64 u_frag1 (
-    .clk(clk_g3),
+    .clk(clk_g1),
     .enable(frag1_enable),
     .write(frag1_write),
     .addr(frag1_addr),
@@ -692,7 +707,7 @@ module clownfish_core #(
   );
 
   sram_512x16 u_equiv0 (
-    .clk(clk_g3),
+    .clk(clk_g1),
     .enable(equiv0_enable),
     .write(equiv0_write),
     .addr(equiv0_addr),
@@ -706,7 +721,7 @@ module clownfish_core #(
   );
 
   sram_512x16 u_equiv1 (
-    .clk(clk_g3),
+    .clk(clk_g1),
     .enable(equiv1_enable),
     .write(equiv1_write),
     .addr(equiv1_addr),
@@ -720,7 +735,7 @@ module clownfish_core #(
   );
 
   sram_512x32 u_trace (
-    .clk(clk_g3),
+    .clk(clk_g1),
     .enable(trace_enable),
     .write(trace_write),
     .addr(trace_addr),
@@ -734,7 +749,7 @@ module clownfish_core #(
   );
 
   sram_512x32 u_limit (
-    .clk(clk_g3),
+    .clk(clk_g2),
     .enable(limit_enable),
     .write(limit_write),
     .addr(limit_addr),
@@ -748,7 +763,8 @@ module clownfish_core #(
   );
 
   mbist u_mbist (
-    .clk(clk_g3),
+    .clk(clk_g1),
+    .relay_clk(clk_g2),
     .rst_n(rst_core_n),
     .scan_en(scan_en),
     .bist_start(bist_start),
@@ -777,11 +793,10 @@ module clownfish_core #(
   ) u_ack_relay (
     .clk_g1(clk_g1),
     .clk_g2(clk_g2),
-    .clk_g3(clk_g3),
     .rst_n(rst_core_n),
     .d({map_ack, record_ack}),
-    .q_g2(ack_g2),
-    .q_g3(ack_g3)
+    .q_g1(ack_g1),
+    .q_g2(ack_g2)
   );
 
   out_formatter #(
@@ -872,9 +887,11 @@ module clownfish_core #(
 
   // registers and spi
   spi_slave u_spi_slave (
-    .clk(spi_clk_int),
+    .clk(spi_clk_receive),
+    .send_clk(spi_clk_int),
     .rst_n(rst_n),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .spi_cs_n(spi_cs_n),
     .spi_mosi(spi_mosi),
     .spi_miso(spi_miso),
@@ -919,6 +936,7 @@ module clownfish_core #(
     .limit_written(limit_written),
     .bist_start(bist_start),
     .bist_busy(bist_busy),
+    .bist_busy_g2(bist_busy_relayed),
     .bist_done(bist_done),
     .bist_pass(bist_pass),
     .bist_fail(bist_fail),

@@ -3,14 +3,11 @@ module group_relay #(
 ) (
   input                  clk_g1,
   input                  clk_g2,
-  input                  clk_g3,
   input                  rst_n,
   input      [WIDTH-1:0] d,
-  output reg [WIDTH-1:0] q_g2,
-  output reg [WIDTH-1:0] q_g3
+  output reg [WIDTH-1:0] q_g1,
+  output reg [WIDTH-1:0] q_g2
 );
-
-  reg [WIDTH-1:0] q_g1;
 
   always @(posedge clk_g1 or negedge rst_n) begin
     if (!rst_n) begin
@@ -25,14 +22,6 @@ module group_relay #(
       q_g2 <= {WIDTH{1'b0}};
     end else begin
       q_g2 <= q_g1;
-    end
-  end
-
-  always @(posedge clk_g3 or negedge rst_n) begin
-    if (!rst_n) begin
-      q_g3 <= {WIDTH{1'b0}};
-    end else begin
-      q_g3 <= q_g2;
     end
   end
 

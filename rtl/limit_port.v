@@ -47,6 +47,7 @@ module limit_port (
   reg         point_pending;
   reg  [9:0]  point_column_held;
   reg         command_pending;
+  reg         command_done_last;
 
   reg         running;
   reg  [1:0]  kind;
@@ -66,6 +67,8 @@ module limit_port (
   reg         data_high;
   reg  [29:0] read_data;
   reg  [29:0] low_word;
+  reg  [29:0] answer;
+  wire        answer_clock;
   reg  [14:0] high_upper;
   reg         upper_next;
 
@@ -132,11 +135,20 @@ module limit_port (
         point_pending <= 1'b0;
       end
 
-      if (command_request && !command_pending && !command_done) begin
+      if (command_request && !command_pending && !command_done && !command_done_last) begin
         command_pending <= 1'b1;
       end else if (command_done) begin
         command_pending <= 1'b0;
       end
+    end
+  end
+
+  // the register file drops its request a cycle after command_done, so it is not taken again then
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      command_done_last <= 1'b0;
+    end else begin
+      command_done_last <= command_done;
     end
   end
 
@@ -256,7 +268,7 @@ module limit_port (
     end
   end
 
-  // the first knot's word, which is also the answer to a command read
+  // the first knot's word
   clock_gate u_low_gate (
     .clk(clk),
     .enable(data_valid && !data_high),
@@ -272,8 +284,24 @@ module limit_port (
     end
   end
 
-  assign command_read_lower = low_word[14:0];
-  assign command_read_upper = low_word[29:15];
+  // the answer to a command read, kept until the next one, since the register file reads it in place
+  clock_gate u_answer_gate (
+    .clk(clk),
+    .enable(data_valid && kind == COMMAND),
+    .test_enable(scan_en),
+    .gated_clk(answer_clock)
+  );
+
+  always @(posedge answer_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      answer <= 30'd0;
+    end else begin
+      answer <= read_data;
+    end
+  end
+
+  assign command_read_lower = answer[14:0];
+  assign command_read_upper = answer[29:15];
 
   clock_gate u_high_gate (
     .clk(clk),

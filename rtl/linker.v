@@ -96,8 +96,9 @@ module linker #(
   reg                 window_waiting;
   reg                 window_ready;
 
-  reg                 item_valid_seen;
   reg                 item_take_seen;
+  reg                 request_ready_seen;
+  reg  [1:0]          pair_held_seen;
   reg  [1:0]          new_kind;
   reg  [9:0]          new_column;
   reg  [4:0]          new_count;
@@ -147,8 +148,8 @@ module linker #(
 
   integer index;
 
-  assign slot_free = !request_valid | request_ready;
-  assign take = item_valid_seen & !item_take & !item_take_seen;
+  assign slot_free = !request_valid | request_ready_seen;
+  assign take = item_valid & !item_take & !item_take_seen;
   assign labels_left = !labels_used[9];
   assign last_peak = peak == new_count - 5'd1;
   assign window_here = window_ready && window_column == new_column;
@@ -280,18 +281,24 @@ module linker #(
     .gated_clk(item_clock)
   );
 
-  // The peak list arrives from an earlier shift group, so its valid flag is copied into a plain register
-  // before any logic reads it, and the list itself is decoded from the linker's own copy. The copy lags
-  // item_valid by a cycle, so a take is not repeated in the two cycles after item_take.
+  // The peak finder and the merge engine are in other shift groups, later and earlier. The peak finder
+  // frees the slot from its own copy of item_take, one cycle after the pulse, so a take is not repeated in
+  // the two cycles after item_take. request_ready comes from the earlier group and is read only through its
+  // copy, which the merge engine keeps too, so that both count the same transfers. pair_held is read through
+  // its copy as well, which holds the pair of a frame_ready by the cycle after frame_ready_seen.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      item_valid_seen <= 1'b0;
       item_take_seen <= 1'b0;
+      request_ready_seen <= 1'b0;
+      pair_held_seen <= 2'd0;
     end else begin
-      item_valid_seen <= item_valid;
       item_take_seen <= item_take;
+      request_ready_seen <= request_ready;
+      pair_held_seen <= pair_held;
     end
   end
+
+  take_spacing: assert property (@(posedge clk) !(item_take && ($past(item_take) || $past(item_take, 2))));
 
   always @(posedge item_clock or negedge rst_n) begin
     if (!rst_n) begin
@@ -448,7 +455,7 @@ module linker #(
       frame_skipped <= 1'b0;
       label_overflow <= 1'b0;
 
-      if (request_ready) begin
+      if (request_ready_seen) begin
         request_valid <= 1'b0;
       end
 
@@ -632,9 +639,9 @@ module linker #(
         FRAME_BEGIN: begin
           if (!frame_end_pending) begin
             frame_open <= 1'b1;
-            frame_skip <= pair_held[!last_pair];
+            frame_skip <= pair_held_seen[!last_pair];
             frame_pair <= !last_pair;
-            if (!pair_held[!last_pair]) begin
+            if (!pair_held_seen[!last_pair]) begin
               last_pair <= !last_pair;
             end
             frame_number <= frame_counter;
@@ -643,8 +650,8 @@ module linker #(
             labels_ran_out <= 1'b0;
             previous_valid <= 1'b0;
             frame_started <= 1'b1;
-            frame_skipped <= pair_held[!last_pair];
-            if (!pair_held[!last_pair] && !window_waiting) begin
+            frame_skipped <= pair_held_seen[!last_pair];
+            if (!pair_held_seen[!last_pair] && !window_waiting) begin
               window_request <= 1'b1;
               window_column <= 10'd0;
               window_waiting <= 1'b1;

@@ -1,5 +1,6 @@
 module mbist (
   input             clk,
+  input             relay_clk,
   input             rst_n,
   input             scan_en,
   input             bist_start,
@@ -41,8 +42,16 @@ module mbist (
   wire        next_element_down;
   wire        next_element_writes_one;
 
+  reg         march_en;
+  reg         march_enable;
+  reg         march_write;
+  reg  [8:0]  march_addr;
+  reg         march_data;
+
   reg         check_issue;
   reg         expect_issue;
+  reg         check_relay;
+  reg         expect_relay;
   reg         check_capture;
   reg         expect_capture;
   wire        capture_clk;
@@ -57,7 +66,7 @@ module mbist (
   // march c-: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0
   assign element_down = (element == 3'd3) | (element == 3'd4);
   assign element_two_ops = (element != 3'd0) & (element != LAST_ELEMENT);
-  assign address_last = element_down ? (bist_addr == 9'd0) : (bist_addr == 9'd511);
+  assign address_last = element_down ? (march_addr == 9'd0) : (march_addr == 9'd511);
   assign next_element = element + 3'd1;
   assign next_element_down = (next_element == 3'd3) | (next_element == 3'd4);
   assign next_element_writes_one = (next_element == 3'd1) | (next_element == 3'd3);
@@ -72,11 +81,11 @@ module mbist (
       bist_busy <= 1'b0;
       bist_done <= 1'b0;
       bist_refused <= 1'b0;
-      bist_en <= 1'b0;
-      bist_enable <= 1'b0;
-      bist_write <= 1'b0;
-      bist_addr <= 9'd0;
-      bist_data <= 1'b0;
+      march_en <= 1'b0;
+      march_enable <= 1'b0;
+      march_write <= 1'b0;
+      march_addr <= 9'd0;
+      march_data <= 1'b0;
     end else begin
       bist_done <= 1'b0;
       bist_refused <= 1'b0;
@@ -94,45 +103,45 @@ module mbist (
         STATE_ENTER: begin
           wait_count <= wait_count + 2'd1;
           if (wait_count == 2'd1) begin
-            bist_en <= 1'b1;
+            march_en <= 1'b1;
           end
           if (wait_count == 2'd3) begin
             state <= STATE_MARCH;
             element <= 3'd0;
             second_op <= 1'b0;
-            bist_enable <= 1'b1;
-            bist_write <= 1'b1;
-            bist_addr <= 9'd0;
-            bist_data <= 1'b0;
+            march_enable <= 1'b1;
+            march_write <= 1'b1;
+            march_addr <= 9'd0;
+            march_data <= 1'b0;
           end
         end
 
         STATE_MARCH: begin
           if (element_two_ops & ~second_op) begin
             second_op <= 1'b1;
-            bist_write <= 1'b1;
+            march_write <= 1'b1;
           end else if (~address_last) begin
             second_op <= 1'b0;
-            bist_write <= (element == 3'd0);
-            bist_addr <= element_down ? bist_addr - 9'd1 : bist_addr + 9'd1;
+            march_write <= (element == 3'd0);
+            march_addr <= element_down ? march_addr - 9'd1 : march_addr + 9'd1;
           end else if (element != LAST_ELEMENT) begin
             element <= next_element;
             second_op <= 1'b0;
-            bist_write <= 1'b0;
-            bist_addr <= next_element_down ? 9'd511 : 9'd0;
-            bist_data <= next_element_writes_one;
+            march_write <= 1'b0;
+            march_addr <= next_element_down ? 9'd511 : 9'd0;
+            march_data <= next_element_writes_one;
           end else begin
             state <= STATE_LEAVE;
             wait_count <= 2'd0;
-            bist_enable <= 1'b0;
-            bist_write <= 1'b0;
+            march_enable <= 1'b0;
+            march_write <= 1'b0;
           end
         end
 
         default: begin
           wait_count <= wait_count + 2'd1;
           if (wait_count == 2'd1) begin
-            bist_en <= 1'b0;
+            march_en <= 1'b0;
           end
           if (wait_count == 2'd3) begin
             state <= STATE_IDLE;
@@ -144,25 +153,48 @@ module mbist (
     end
   end
 
-  // read check pipeline: issue, capture beside the macros, compare
+  // macro drive
+  // u_limit is one shift group later than this unit and the other five macros, so the whole drive passes
+  // one register on relay_clk (g2) and reaches every macro a cycle late, u_limit within its own group.
+  always @(posedge relay_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_en <= 1'b0;
+      bist_enable <= 1'b0;
+      bist_write <= 1'b0;
+      bist_addr <= 9'd0;
+      bist_data <= 1'b0;
+    end else begin
+      bist_en <= march_en;
+      bist_enable <= march_enable;
+      bist_write <= march_write;
+      bist_addr <= march_addr;
+      bist_data <= march_data;
+    end
+  end
+
+  // read check pipeline: issue, drive relay, capture beside the macros, compare
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check_issue <= 1'b0;
       expect_issue <= 1'b0;
+      check_relay <= 1'b0;
+      expect_relay <= 1'b0;
       check_capture <= 1'b0;
       expect_capture <= 1'b0;
     end else begin
-      check_issue <= bist_enable & ~bist_write;
+      check_issue <= march_enable & ~march_write;
       expect_issue <= (element == 3'd2) | (element == 3'd4);
-      check_capture <= check_issue;
-      expect_capture <= expect_issue;
+      check_relay <= check_issue;
+      expect_relay <= expect_issue;
+      check_capture <= check_relay;
+      expect_capture <= expect_relay;
     end
   end
 
   // the capture registers are clocked only in cycles that carry read data
   clock_gate u_capture_gate (
     .clk(clk),
-    .enable(check_issue),
+    .enable(check_relay),
     .test_enable(scan_en),
     .gated_clk(capture_clk)
   );

@@ -76,6 +76,7 @@ module merge_engine (
   reg  [1:0]  write_pointer;
   reg  [1:0]  read_pointer;
   reg  [2:0]  queue_count;
+  reg         request_ready_last;
 
   reg         handoff_seen;
   reg  [15:0] time_count;
@@ -150,8 +151,9 @@ module merge_engine (
   wire [24:0] depth_sum;
   wire [63:0] merged_word;
 
-  // linker requests cross from an earlier shift group: queue entries load them with nothing but the enable
-  assign transfer = request_valid & request_ready;
+  // The linker reads request_ready a cycle late through its own copy, so a request moves when request_valid
+  // and this unit's copy are both high, and ready leaves room for the one that may move in between.
+  assign transfer = request_valid & request_ready_last;
 
   genvar slot;
   generate
@@ -227,6 +229,16 @@ module merge_engine (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      request_ready_last <= 1'b0;
+    end else begin
+      request_ready_last <= request_ready;
+    end
+  end
+
+  queue_bound: assert property (@(posedge clk) queue_count <= QUEUE_DEPTH);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       write_pointer <= 2'd0;
       read_pointer <= 2'd0;
       queue_count <= 3'd0;
@@ -244,7 +256,7 @@ module merge_engine (
         read_pointer <= read_pointer + 2'd1;
       end
       queue_count <= count_next;
-      request_ready <= count_next != QUEUE_DEPTH;
+      request_ready <= count_next <= QUEUE_DEPTH - 2;
     end
   end
 

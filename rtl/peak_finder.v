@@ -23,6 +23,7 @@ module peak_finder #(
   localparam ENTRY_WIDTH = 48;
 
   // decode stage
+  reg       item_take_seen;
   reg       decoded_valid;
   reg       decoded_frame_start;
   reg       decoded_pair;
@@ -349,8 +350,17 @@ module peak_finder #(
   assign do_line_end = remaining[3] & (remaining[2:0] == 3'd0);
   assign do_frame_end = remaining[4] & (remaining[3:0] == 4'd0);
 
+  // the take comes from an earlier shift group and is read only through its copy
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      item_take_seen <= 1'b0;
+    end else begin
+      item_take_seen <= item_take;
+    end
+  end
+
   // frame events wait in a two-entry queue behind the slot
-  assign slot_free = !item_valid | item_take;
+  assign slot_free = !item_valid | item_take_seen;
   assign pending_pop = slot_free & (pending_count != 2'd0);
   assign pending_room = (pending_count != 2'd2) | pending_pop;
   assign event_push = (do_close | do_frame_start | do_frame_end) & pending_room;
@@ -469,7 +479,7 @@ module peak_finder #(
       item_column <= column[9:0];
       item_count <= build_count;
       item_depth <= build_depth;
-    end else if (item_take) begin
+    end else if (item_take_seen) begin
       item_valid <= 1'b0;
     end
   end

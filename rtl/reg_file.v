@@ -34,6 +34,7 @@ module reg_file (
 
   output reg        bist_start,
   input             bist_busy,
+  output reg        bist_busy_g2,
   input             bist_done,
   input             bist_pass,
   input      [5:0]  bist_fail,
@@ -77,31 +78,29 @@ module reg_file (
   localparam CHIP_ID = 16'hc15f;
   localparam COUNTERS = 5;
 
-  reg         write_toggle_g1;
-  reg         write_toggle_g2;
   wire        write_toggle_g3;
-  reg  [22:0] write_word_g1;
-  reg  [22:0] write_word_g2;
   reg  [22:0] write_word_g3;
   wire [6:0]  take_address;
   wire [15:0] take_data;
   wire        write_take;
 
-  reg         runs_dropped_g2;
-  reg         column_lost_g2;
+  reg         bist_done_g2;
+  reg         bist_refused_g2;
   reg  [COUNTERS-1:0] count_pulse;
+  reg         command_done_seen;
+  reg         command_refused_seen;
+  reg         limit_written_seen;
 
   reg  [1:0]  control;
   reg         limits_invalid;
   reg         limit_error;
   reg         bist_done_flag;
   reg         bist_refused_flag;
-  reg  [14:0] limit_read_lower;
-  reg  [14:0] limit_read_upper;
   wire        limit_write_allowed;
   wire        counter_clear;
   wire        snapshot;
   wire        snapshot_clk;
+  wire        statistics_snapshot_clk;
 
   reg  [16*COUNTERS-1:0] counter;
   reg  [15:0] column_cycles_max;
@@ -111,32 +110,14 @@ module reg_file (
   reg  [15:0] labels_snapshot;
   wire [15:0] status;
 
-  // write relay, one register per group so that no logic sits between groups
-  always @(posedge clk_g1 or negedge rst_n) begin
-    if (!rst_n) begin
-      write_toggle_g1 <= 1'b0;
-      write_word_g1 <= 23'd0;
-    end else begin
-      write_toggle_g1 <= write_toggle;
-      write_word_g1 <= {write_address, write_data};
-    end
-  end
-
-  always @(posedge clk_g2 or negedge rst_n) begin
-    if (!rst_n) begin
-      write_toggle_g2 <= 1'b0;
-      write_word_g2 <= 23'd0;
-    end else begin
-      write_toggle_g2 <= write_toggle_g1;
-      write_word_g2 <= write_word_g1;
-    end
-  end
-
+  // spi write
+  // The SPI write registers are in g3 in test mode too, so the word is copied every cycle and taken once its
+  // toggle has passed the synchronizer.
   always @(posedge clk_g3 or negedge rst_n) begin
     if (!rst_n) begin
       write_word_g3 <= 23'd0;
     end else begin
-      write_word_g3 <= write_word_g2;
+      write_word_g3 <= {write_address, write_data};
     end
   end
 
@@ -145,12 +126,11 @@ module reg_file (
   ) u_write_sync (
     .clk(clk_g3),
     .rst_n(rst_n),
-    .d(write_toggle_g2),
+    .d(write_toggle),
     .q(write_toggle_g3)
   );
 
-  // the word is in the g3 stage by the cycle the toggle leaves the synchronizer, even when the first
-  // relay stage took the new toggle one cycle ahead of the new word
+  // a copy that caught the word changing has been replaced by the cycle the toggle leaves the synchronizer
   assign take_address = write_word_g3[22:16];
   assign take_data = write_word_g3[15:0];
   assign write_take = write_toggle_g3 ^ write_ack;
@@ -163,14 +143,18 @@ module reg_file (
     end
   end
 
-  // event pulse relays
+  // bist relay
+  // Memory BIST is in g1, two shift groups earlier, so its status passes one register on g2 before any
+  // logic here or in the limit port reads it.
   always @(posedge clk_g2 or negedge rst_n) begin
     if (!rst_n) begin
-      runs_dropped_g2 <= 1'b0;
-      column_lost_g2 <= 1'b0;
+      bist_busy_g2 <= 1'b0;
+      bist_done_g2 <= 1'b0;
+      bist_refused_g2 <= 1'b0;
     end else begin
-      runs_dropped_g2 <= runs_dropped;
-      column_lost_g2 <= column_lost;
+      bist_busy_g2 <= bist_busy;
+      bist_done_g2 <= bist_done;
+      bist_refused_g2 <= bist_refused;
     end
   end
 
@@ -178,7 +162,7 @@ module reg_file (
     if (!rst_n) begin
       count_pulse <= {COUNTERS{1'b0}};
     end else begin
-      count_pulse <= {label_overflow, column_lost_g2, runs_dropped_g2, frame_skipped, frame_started};
+      count_pulse <= {label_overflow, column_lost, runs_dropped, frame_skipped, frame_started};
     end
   end
 
@@ -206,14 +190,28 @@ module reg_file (
       datapath_reset <= 1'b0;
       pixel_reset_request <= 1'b0;
     end else begin
-      datapath_reset <= control[1] | bist_busy;
+      datapath_reset <= control[1] | bist_busy_g2;
       pixel_reset_request <= control[0] | datapath_reset;
     end
   end
 
   // limit commands
   // limit registers are frozen while a command waits, so the command sees the values it was given
+  // The limit port is one shift group earlier, so its pulses are read through copies, a cycle late. It
+  // keeps the answer and does not take the request again in the cycle after command_done.
   assign limit_write_allowed = write_take & ~command_request;
+
+  always @(posedge clk_g3 or negedge rst_n) begin
+    if (!rst_n) begin
+      command_done_seen <= 1'b0;
+      command_refused_seen <= 1'b0;
+      limit_written_seen <= 1'b0;
+    end else begin
+      command_done_seen <= command_done;
+      command_refused_seen <= command_refused;
+      limit_written_seen <= limit_written;
+    end
+  end
 
   always @(posedge clk_g3 or negedge rst_n) begin
     if (!rst_n) begin
@@ -223,7 +221,7 @@ module reg_file (
       command_lower <= 15'd0;
       command_upper <= 15'd0;
     end else if (command_request) begin
-      if (command_done) begin
+      if (command_done_seen) begin
         command_request <= 1'b0;
         command_address <= command_address + 9'd1;
       end
@@ -238,16 +236,6 @@ module reg_file (
         end
         default: ;
       endcase
-    end
-  end
-
-  always @(posedge clk_g3 or negedge rst_n) begin
-    if (!rst_n) begin
-      limit_read_lower <= 15'd0;
-      limit_read_upper <= 15'd0;
-    end else if (command_request & command_done & ~command_write & ~command_refused) begin
-      limit_read_lower <= command_read_lower;
-      limit_read_upper <= command_read_upper;
     end
   end
 
@@ -268,25 +256,25 @@ module reg_file (
       bist_done_flag <= 1'b0;
       bist_refused_flag <= 1'b0;
     end else begin
-      if (bist_done) begin
+      if (bist_done_g2) begin
         limits_invalid <= 1'b1;
-      end else if (limit_written) begin
+      end else if (limit_written_seen) begin
         limits_invalid <= 1'b0;
       end
 
-      if (command_refused) begin
+      if (command_refused_seen) begin
         limit_error <= 1'b1;
       end else if (write_take & (take_address == ADDRESS_STATUS_CLEAR) & take_data[2]) begin
         limit_error <= 1'b0;
       end
 
-      if (bist_done) begin
+      if (bist_done_g2) begin
         bist_done_flag <= 1'b1;
       end else if (write_take & (take_address == ADDRESS_STATUS_CLEAR) & take_data[4]) begin
         bist_done_flag <= 1'b0;
       end
 
-      if (bist_refused) begin
+      if (bist_refused_g2) begin
         bist_refused_flag <= 1'b1;
       end else if (write_take & (take_address == ADDRESS_STATUS_CLEAR) & take_data[6]) begin
         bist_refused_flag <= 1'b0;
@@ -295,7 +283,7 @@ module reg_file (
   end
 
   assign status = {6'd0, write_lost, pixel_reset_active, assigner_busy, bist_refused_flag, bist_pass,
-                   bist_done_flag, bist_busy, limit_error, command_request, limits_invalid};
+                   bist_done_flag, bist_busy_g2, limit_error, command_request, limits_invalid};
 
   // counters
   assign counter_clear = write_take & (take_address == ADDRESS_COUNTER_CLEAR);
@@ -316,7 +304,9 @@ module reg_file (
     end
   endgenerate
 
-  always @(posedge clk_g3 or negedge rst_n) begin
+  // merge statistics
+  // They are kept in g1 beside the merge engine, with their snapshot, so that nothing from g1 crosses forward.
+  always @(posedge clk_g1 or negedge rst_n) begin
     if (!rst_n) begin
       column_cycles_max <= 16'd0;
     end else if (counter_clear) begin
@@ -326,7 +316,7 @@ module reg_file (
     end
   end
 
-  always @(posedge clk_g3 or negedge rst_n) begin
+  always @(posedge clk_g1 or negedge rst_n) begin
     if (!rst_n) begin
       labels_last <= 16'd0;
     end else if (frame_ready) begin
@@ -344,10 +334,23 @@ module reg_file (
   always @(posedge snapshot_clk or negedge rst_n) begin
     if (!rst_n) begin
       counter_snapshot <= {16*COUNTERS{1'b0}};
+    end else begin
+      counter_snapshot <= counter;
+    end
+  end
+
+  clock_gate u_statistics_snapshot_gate (
+    .clk(clk_g1),
+    .enable(snapshot),
+    .test_enable(scan_en),
+    .gated_clk(statistics_snapshot_clk)
+  );
+
+  always @(posedge statistics_snapshot_clk or negedge rst_n) begin
+    if (!rst_n) begin
       column_cycles_snapshot <= 16'd0;
       labels_snapshot <= 16'd0;
     end else begin
-      counter_snapshot <= counter;
       column_cycles_snapshot <= column_cycles_max;
       labels_snapshot <= labels_last;
     end
@@ -368,8 +371,8 @@ module reg_file (
       ADDRESS_LIMIT_ADDR: read_data = {7'd0, command_address};
       ADDRESS_LIMIT_LOWER: read_data = {1'b0, command_lower};
       ADDRESS_LIMIT_UPPER: read_data = {1'b0, command_upper};
-      ADDRESS_LIMIT_READ_LOWER: read_data = {1'b0, limit_read_lower};
-      ADDRESS_LIMIT_READ_UPPER: read_data = {1'b0, limit_read_upper};
+      ADDRESS_LIMIT_READ_LOWER: read_data = {1'b0, command_read_lower};
+      ADDRESS_LIMIT_READ_UPPER: read_data = {1'b0, command_read_upper};
       ADDRESS_FRAMES: read_data = counter_snapshot[15:0];
       ADDRESS_FRAMES_SKIPPED: read_data = counter_snapshot[31:16];
       ADDRESS_RUNS_DROPPED: read_data = counter_snapshot[47:32];

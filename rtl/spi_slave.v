@@ -1,7 +1,9 @@
 module spi_slave (
   input             clk,
+  input             send_clk,
   input             rst_n,
   input             test_mode,
+  input             scan_en,
   input             spi_cs_n,
   input             spi_mosi,
   output            spi_miso,
@@ -18,6 +20,7 @@ module spi_slave (
   localparam LAST_EDGE = 5'd24;
 
   wire        shift_rst_n;
+  wire        mosi;
   wire        ack_sync;
   wire        read_turnaround;
   wire        write_complete;
@@ -33,13 +36,18 @@ module spi_slave (
   // chip select high resets the shift logic, except in test mode where the tester owns reset
   assign shift_rst_n = rst_n & (test_mode | ~spi_cs_n);
 
+  // While shifting the receive registers are three stagger steps after the pad, and no hold delay there
+  // could also meet capture setup, where the groups are aligned. The input is blocked while shifting, when
+  // only the scan inputs count.
+  assign mosi = spi_mosi & ~(test_mode & scan_en);
+
   // shift logic
   always @(posedge clk or negedge shift_rst_n) begin
     if (!shift_rst_n) begin
       edge_count <= 5'd0;
       shift_in <= 23'd0;
     end else begin
-      shift_in <= {shift_in[21:0], spi_mosi};
+      shift_in <= {shift_in[21:0], mosi};
       if (edge_count != LAST_EDGE) begin
         edge_count <= edge_count + 5'd1;
       end
@@ -47,10 +55,12 @@ module spi_slave (
   end
 
   // read data, launched on the rising edge
+  // send_clk is spi_sclk like clk in functional operation. While shifting it is g0, beside the output pads,
+  // and clk is g3, beside the register file.
   assign read_address = shift_in[6:0];
   assign read_turnaround = (edge_count == 5'd8);
 
-  always @(posedge clk or negedge shift_rst_n) begin
+  always @(posedge send_clk or negedge shift_rst_n) begin
     if (!shift_rst_n) begin
       miso_bit <= 1'b0;
       shift_out <= 15'd0;
@@ -78,7 +88,7 @@ module spi_slave (
   assign write_complete = (edge_count == 5'd23) & ~shift_in[22];
   assign write_pending = write_toggle ^ ack_sync;
   assign complete_address = shift_in[21:15];
-  assign complete_data = {shift_in[14:0], spi_mosi};
+  assign complete_data = {shift_in[14:0], mosi};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -267,8 +267,8 @@ proc group_of {flop} {
       break
     }
     set inst [$driver getInst]
-    if {[regexp {^u_core\.u_clock_ctrl\.u_mux_(g[0-3]|pix|pix_in|spi)\.} [$inst getName] match root]} {
-      set ::group_of_net($clock) [dict get {g0 0 g1 1 g2 2 g3 3 pix 1 pix_in 0 spi 0} $root]
+    if {[regexp {^u_core\.u_clock_ctrl\.u_mux_(g[0-3]|pix|pix_relay1|pix_relay2|pix_in|spi|spi_receive)\.} [$inst getName] match root]} {
+      set ::group_of_net($clock) [dict get {g0 0 g1 1 g2 2 g3 3 pix 3 pix_relay1 1 pix_relay2 2 pix_in 0 spi 0 spi_receive 3} $root]
       break
     }
     switch -glob [[$inst getMaster] getName] {
@@ -337,7 +337,11 @@ for {set chain 0} {$chain < 8} {incr chain} {
     miss "chain $chain has no pad u_pad_pix_data_$chain or u_pad_out_data_$chain"
     continue
   }
+  # a buffer that placement put ahead of the pad is passed, as the stitching passes it
   set driver [driver_of [[$out_pad findITerm c2p] getNet]]
+  while {$driver ne "" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
+  }
   set tail ""
   if {$driver ne "" && [string match sg13g2_mux2_* [[[$driver getInst] getMaster] getName]] \
       && [[[$driver getInst] findITerm S] getNet] eq $test_mode} {

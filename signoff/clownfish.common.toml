@@ -69,7 +69,7 @@ reason = "the pixel reset request, a level held until acknowledged, into a two-s
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_spi_slave.write_address[*]_reg", "u_core.u_spi_slave.write_data[*]_reg"]
-reason = "a completed SPI write is held until the core acknowledges it; the word follows its toggle through the same relay stages and is taken only once the toggle has passed two more stages, so a relay stage that caught it changing has settled by then"
+reason = "a completed SPI write is held until the core acknowledges it; the word is copied into the core every cycle and taken only once its toggle has passed a two-stage synchronizer, so a copy that caught it changing has been replaced by then"
 
 [[crossing]]
 scheme = "qualified"
@@ -79,7 +79,7 @@ reason = "FIFO words, read only once the synchronized write pointer shows the en
 
 [[crossing]]
 scheme = "static"
-from = ["u_core.u_reg_file.*", "u_core.u_mbist.*", "u_core.u_line_assigner.active_valid_reg", "u_core.u_pix_fifo.u_acknowledge_sync.q_reg", "u_core.u_pix_fifo.request_held_reg"]
+from = ["u_core.u_reg_file.*", "u_core.u_mbist.*", "u_core.u_limit_port.answer[*]_reg", "u_core.u_line_assigner.active_valid_reg", "u_core.u_pix_fifo.u_acknowledge_sync.q_reg", "u_core.u_pix_fifo.request_held_reg"]
 to = ["u_core.u_spi_slave.shift_out[*]_reg", "u_core.u_spi_slave.miso_bit_reg"]
 reason = "SPI read data, sampled on edge 8 of a read; configuration changes only by an SPI write, multi-bit status (snapshot, limit words, command fields) is held while the host reads it as the interface's protocol says, and a single status bit caught changing reads as either value"
 

@@ -80,9 +80,10 @@ foreach inst [$block getInsts] {
     continue
   }
 
-  # test mode hangs the pixel tree from g1, the pixel input and spi trees from g0
-  if {$mode eq "shift" && $group in {pix pixin spi}} {
-    set group [dict get {pix g1 pixin g0 spi g0} $group]
+  # test mode hangs the pixel tree and the spi receive tree from g3, the relay trees from g1 and g2, the
+  # pixel input and spi send trees from g0
+  if {$mode eq "shift" && $group in {pix pixr1 pixr2 pixin spi spir}} {
+    set group [dict get {pix g3 pixr1 g1 pixr2 g2 pixin g0 spi g0 spir g3} $group]
   }
   dict lappend members $group $clock_pin
 }

@@ -100,7 +100,7 @@ say [format "%-16s %-6s %-6s %6s %10s %10s %10s %10s %8s %6s" corner mode group 
 set skew_verdicts {}
 foreach corner {fast slow} {
   foreach mode {shift func} {
-    foreach group {g0 g1 g2 g3 pix pixin spi} {
+    foreach group {g0 g1 g2 g3 pix pixr1 pixr2 pixin spi spir} {
       if {![info exists arrival($corner,$mode,$group)]} {
         continue
       }
