@@ -109,9 +109,11 @@ bits of one word is not tested.
 Run time
 ~~~~~~~~
 
-A run takes 10n + 8 = 5,128 core cycles from the start pulse to the end. The register file adds one cycle
-ahead of it for the start pulse and one after it for ``BIST_DONE``, so ``BIST_DONE`` is set 5,130 core
-cycles, 44.6 us at 115 MHz (8.6956 ns), after the ``BIST_START`` write has been taken. The time scales with
+A run takes 10n + 8 = 5,128 core cycles from the start pulse to the end. The drive of the macros passes
+one register on G2, which delays every access by a cycle but not the end. The register file adds one cycle
+ahead of the run for the start pulse and two after it, the relay of ``bist_done`` on G2 and ``BIST_DONE``
+itself, so ``BIST_DONE`` is set 5,131 core cycles, 44.6 us at 115 MHz (8.6956 ns), after the
+``BIST_START`` write has been taken. The time scales with
 the core clock period.
 
 The testbench's ``bist`` run reports ``BIST done within 39.0 us`` (at 302,722.7 ns) on the RTL and on both

@@ -43,3 +43,16 @@ The changes that led to the freeze are in flow_05: the linker and the merge engi
 earlier shift group only through plain registers, and the pixel domain is clocked from G1 in test mode
 with its input registers on G0. From the freeze on, coverage of the bench on the RTL is part of CI
 (``make coverage``).
+
+Change after freeze: shift-group order (release 1.1)
+----------------------------------------------------
+
+The RTL was changed after the freeze, at 4b6eef0, to recover the area of the shift hold repair. The reason
+is the census of release 1.0's hold cells (``runs/hold_cells_1.0.rst``): of 4,717 cells (76,678 um2), 2,700
+sat on the forward crossings of the datapath (peak finder G1 into linker G2, linker into merge engine and
+limit port G3) and 614 on the relays of the SPI write from G0 to G3, each bit that crossed a step carrying
+about nine ``dlygate4sd3_1`` cells. The units now run against the data flow in shift (clocking document, section
+Forward crossings), with the reviews of the plan in the design review (H1 to H17). The outline, the limits,
+the interface and ``PEAKS`` are unchanged. The bench passes all 16 runs with ``column_cycles`` at 138.
+Pixel events take two more pixel clocks through the relays. A BIST run takes the same number of cycles,
+since only the drive of the macros passes one more register.
