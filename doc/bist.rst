@@ -2,8 +2,8 @@ Memory BIST
 ===========
 
 Memory BIST tests the six SRAM macros of Clownfish-SLP at the core clock. The controller ``u_mbist``
-(module ``mbist``) runs in clock group G3 and drives the BIST port of every macro at once, with the same
-address, operation and data. The host starts it and reads its result over SPI. BIST is accepted only
+(module ``mbist``) runs in clock group G1 and drives the BIST port of every macro at once, through one
+register on G2, with the same address, operation and data. The host starts it and reads its result over SPI. BIST is accepted only
 while the core-datapath soft reset is held, and it leaves every macro cleared, so the depth limits must be
 loaded again before the next frame.
 
