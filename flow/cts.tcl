@@ -69,6 +69,27 @@ proc buffer_fanout {net_name leaf_buffer trunk_buffer} {
 
 buffer_fanout scan_en_p2c sg13g2_buf_4 sg13g2_buf_8
 buffer_fanout test_mode_p2c sg13g2_buf_4 sg13g2_buf_8
+
+# clock root
+# Placement left the clock control about 600 um from the core clock pad, and the tree builder's clock net
+# repair then stopped on that wire, since its loads are kept (RSZ-3006). One buffer beside the loads drives
+# the delay line and all four group multiplexers alike.
+set root_pins {}
+set root_dbu [$block getDbUnitsPerMicron]
+set root_x 0.0
+set root_y 0.0
+set root_loads [lmap iterm [[$block findNet core_clk_p2c] getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set iterm
+}]
+foreach iterm $root_loads {
+  lassign [$iterm getAvgXY] found x y
+  set root_x [expr {$root_x + double($x) / $root_dbu / [llength $root_loads]}]
+  set root_y [expr {$root_y + double($y) / $root_dbu / [llength $root_loads]}]
+  lappend root_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $root_pins -location [list $root_x $root_y] \
+  -buffer_name clock_root_buffer -net_name clock_root_net
 detailed_placement
 
 # The trees are built and balanced in capture, where one clock reaches every register through the
@@ -84,7 +105,7 @@ set line_cells [get_cells {u_core.u_clock_ctrl.u_stagger.*.u_delay u_core.u_cloc
 set_dont_touch $line_cells
 
 # the pad net and the delay line ahead of the group multiplexers get no tree
-set line_nets {}
+set line_nets {core_clk_p2c}
 foreach pin [get_pins u_core.u_clock_ctrl.u_stagger.*/A] {
   lappend line_nets [get_full_name [get_nets -of_objects $pin]]
 }
