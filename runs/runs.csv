@@ -30,3 +30,7 @@ backend_08,170b8fc,eco,0.163,0.000,0.057,,0,885113,43676,ECO rounds 7_0 to 7_3 o
 backend_08,170b8fc,signoff,0.163,0.000,0.057,,,885113,43676,part a without drc lvs gatesim mutants: slack and electrical pass; open clocks (shift port skew) and the routing tool row; shift run 54.53 mW 0.217%
 release_1.0,4e776fa,signoff,0.163,0.000,0.057,,0,885113,43676,make signoff from a clean clone: SIGNOFF OPEN (25 passed; open mutants routing clocks); drc and lvs pass; shift run 54.53 mW 0.217%; own scripts pass; 1 h 38 min after a 2 h 19 min build
 hold_cells_1.0,4e776fa,hold-cells,,,,,,76678,4717,release run final database; 3838 cells for shift at fast, 879 for func at fast; 2060 peak finder G1 to linker G2
+backend_11,a597595,cts,,,,,,840162,40647,2167 hold cells after the tree (1.0: 4247); rtl of 4b6eef0; make signoff at 4b6eef0 stopped here on RSZ-3006
+backend_11,a597595,grt,0.21,,,0,,,,core clock func slow at global route; extracted on the same route before ECO -0.36
+backend_11,a597595,route,,,,,0,,40854,
+backend_11,a597595,final,-0.065,-0.160,-0.202,,0,857489,41780,make timing: func slow 4 endpoints; shift and capture hold at slow on 8 pixel inputs; 3138 hold cells 50707 um2

@@ -13,15 +13,37 @@ shift clocks, and the project's own Yosys and OpenROAD flow. The sign-off level 
 
 ![Routed design, release run](runs/release_1.0_final.png)
 
-Release 1.0 is the tree of commit 4e776fa, which the release run built and signed; the commit that
-records it is tagged `v1.0` and changes only records and documents. It is **not signed off**: the whole sign-off run of the release,
+Release 1.0 is the tree of commit 4e776fa, which the release run built and signed; commit c317d58 records
+it and changes only records and documents. It is **not signed off**: the whole sign-off run of the release,
 `make signoff` from a clean checkout (`runs/release_1.0.rst`), ends with `SIGNOFF OPEN clownfish (not signed off): 25 passed; open: mutants, routing, clocks`, which is open only on
-rows that `signoff/pending` lists. The RTL is frozen at 794210f (`runs/rtl_freeze.rst`). In that run every
+rows that `signoff/pending` lists. In that run every
 mode (func, bist, shift, capture) meets setup and hold at the slow and the fast corner, drc and lvs pass on
 the GDS with seal ring and fill, the bench passes on the RTL and on both netlists in gate simulation,
 static drop is 0.154% at the full-rate workload and 0.217% at the shift workload, and the project's own
 scripts pass on the final database: scan shift through all eight chains, stagger and group skew at fast
-and slow, four-state reset, floorplan and scan check, and the routing-layer check. The open rows are:
+and slow, four-state reset, floorplan and scan check, and the routing-layer check. 1.0 stays buildable from
+its commit.
+
+**Release 1.1 is in progress and main does not hold a released design.** From 4b6eef0 on, the RTL runs the
+units against the data flow in shift, to recover the area of the shift hold repair (reason and reviews in
+`runs/rtl_freeze.rst`, `runs/hold_cells_1.0.rst` and the design review, H1 to H17), and the flow's wire
+estimates take values fitted to the extraction (`runs/correlation_1.0.rst`). The bench passes all 16 runs
+with `column_cycles` at 138. The first build of it (`runs/backend_11.rst`, flow of a597595) does not close
+yet and was not signed off:
+
+| Figure | Release 1.0 (4e776fa, release run) | backend_11 (a597595, development build) |
+|---|---|---|
+| Hold cells, area (`make hold-cells`) | 4,717, 76,678 um2 | 3,138, 50,707 um2 (66%) |
+| Standard cells, area, routed utilization | 43,676, 885,113 um2, 63.5% | 41,780, 857,489 um2, 62.2% |
+| Func setup at slow | +0.163 ns | -0.065 ns on 4 endpoints |
+| Hold at fast | +0.057 ns in every mode | +0.055 ns func; -0.024 ns shift and capture |
+| Shift and capture hold at slow | met | -0.202 ns on 8 pixel input registers |
+| Global-route estimate against extraction | -1.46 against -3.22 ns | +0.21 against -0.36 ns |
+| Func and shift power, drop | 38.03 mW, 0.154%; 54.53 mW, 0.217% | not run |
+| Shift port skew at slow | 8.28 ns (open row) | not run |
+| `column_cycles` | 138 | 138 (bench on the RTL) |
+
+The open rows of release 1.0 are:
 
 | Pending row | In plain words |
 |---|---|
@@ -81,7 +103,7 @@ flow's extraction), `make cases` (regenerate `tests/cases` from the model), `mak
 `make early`, `make shift-sim` (scan shift through every chain of a netlist), `make four-state` (no
 unknown control output after reset), `make coverage`, `make stagger` (shift stagger and group skew on the
 routed database at fast and slow; `make stagger-faults` is its fault test), `make check-routing-layers`
-(no signal wire above Metal5; `make check-routing-layers-fault` is its fault test), `make handoff` (GDS,
+(no signal wire above Metal5; `make check-routing-layers-fault` is its fault test), `make hold-cells` (every hold cell by the crossing, mode and corner that need it, with its master and area), `make handoff` (GDS,
 LEF abstract, Liberty at each corner, netlists, SPEF per corner and SDC per mode under
 `build/flow/handoff`) and `make signoff`, which rebuilds everything from a clean checkout, runs both
 sign-off configurations and the project's own scripts, and ends with one line per part. In the release
@@ -99,7 +121,7 @@ There is one level, the flat chip, so flat timing across a hierarchy does not ap
 
 The kit has no bond-pad abstract, so the flow reads the bond pad of the IHP SG13G2 platform under
 `$FLOW_HOME` in place. Timing reads that platform's copies of the kit's standard-cell Liberty, which are
-the views that `signoff` reads, and the estimates before routing read its layer values; extraction uses
+the views that `signoff` reads, and the estimates before routing read its wire values, with routing-layer values fitted to the extraction; extraction uses
 the kit's OpenRCX rules. None of these files is copied. The bench's runs take about 47 s together, above
 the 40 s that `signoff` suggests for gate-level simulation and mutants.
 
