@@ -102,6 +102,13 @@ part of this was hidden there; the rest follows the trees of this build, whose i
 and whose groups lie 0.355 ns apart at fast in func (``make stagger``). The total is 66% of 1.0's area,
 not the half that release 1.1 needs.
 
+A count over the census files of both databases (a one-off reading, not a committed script) found 1,349
+of this build's hold cells (22,029 um2) whose endpoints all keep more than 0.30 ns of hold slack in every
+mode at both corners, and 2,127 (34,633 um2) in release 1.0. The repairs before routing insert them on
+estimated parasitics, and no round takes back what the extracted ones do not need. Whether one cell of such
+a chain can go depends on its delay at each corner (about 0.25 ns fast and 0.6 ns slow for a
+``dlygate4sd3_1``), which this count does not weigh.
+
 Open
 ----
 
