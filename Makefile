@@ -154,10 +154,12 @@ ECO_BALANCE_INPUTS := flow/eco_balance.tcl flow/eco.tcl flow/extract.tcl flow/re
 ECO_FUNC_INPUTS := flow/eco_func.tcl flow/eco.tcl flow/reports.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/7_0_balance.odb
 ECO_SHIFT_INPUTS := flow/eco_shift.tcl flow/eco.tcl flow/reports.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) \
   $(FLOW_DIR)/7_1_eco_func.odb
-ECO_MODES_INPUTS := flow/eco_modes.tcl flow/modes.tcl flow/eco.tcl flow/reports.tcl $(OPENROAD_COMMON) \
+ECO_TRIM_INPUTS := flow/eco_trim.tcl flow/extract.tcl flow/modes.tcl flow/eco.tcl flow/reports.tcl $(OPENROAD_COMMON) \
   $(CONSTRAINTS) $(FLOW_DIR)/7_2_eco_shift.odb
+ECO_MODES_INPUTS := flow/eco_modes.tcl flow/modes.tcl flow/eco.tcl flow/reports.tcl $(OPENROAD_COMMON) \
+  $(CONSTRAINTS) $(FLOW_DIR)/7_3_trim.odb
 FINAL_INPUTS := flow/final.tcl flow/reports.tcl flow/layout_image.py $(OPENROAD_COMMON) $(CONSTRAINTS) \
-  $(FLOW_DIR)/7_3_eco_modes.odb
+  $(FLOW_DIR)/7_4_eco_modes.odb
 GDS_INPUTS := flow/gds.py flow/fill.py $(FLOW_COMMON) $(FLOW_DIR)/final.def
 
 TIMING_INPUTS := flow/timing.tcl flow/reports.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/final.odb
@@ -167,7 +169,7 @@ TIMING_RUNS := $(foreach mode,func bist shift capture,$(foreach corner,slow fast
 
 cts: $(FLOW_DIR)/5_cts.odb
 route: $(FLOW_DIR)/6_route.odb
-eco: $(FLOW_DIR)/7_3_eco_modes.odb
+eco: $(FLOW_DIR)/7_4_eco_modes.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 timing: $(FLOW_DIR)/reports/final_timing_modes.txt
@@ -185,6 +187,8 @@ $(FLOW_DIR)/eco_balance.inputs: $(ECO_BALANCE_INPUTS) FORCE
 $(FLOW_DIR)/eco_func.inputs: $(ECO_FUNC_INPUTS) FORCE
 	$(update_hash)
 $(FLOW_DIR)/eco_shift.inputs: $(ECO_SHIFT_INPUTS) FORCE
+	$(update_hash)
+$(FLOW_DIR)/eco_trim.inputs: $(ECO_TRIM_INPUTS) FORCE
 	$(update_hash)
 $(FLOW_DIR)/eco_modes.inputs: $(ECO_MODES_INPUTS) FORCE
 	$(update_hash)
@@ -224,10 +228,17 @@ $(FLOW_DIR)/7_2_eco_shift.odb: $(FLOW_DIR)/eco_shift.inputs
 	$(call run_stage,$(OPENROAD) flow/eco_shift.tcl,eco_shift)
 	@cat $(FLOW_DIR)/reports/7_2_eco_shift_timing.txt $(FLOW_DIR)/reports/7_2_eco_shift_changes.txt
 
-$(FLOW_DIR)/7_3_eco_modes.odb: $(FLOW_DIR)/eco_modes.inputs
+$(FLOW_DIR)/7_3_trim.odb: $(FLOW_DIR)/eco_trim.inputs
+	$(call run_stage,$(OPENROAD) flow/eco_trim.tcl,eco_trim)
+	EXTRACT_DB=$(FLOW_DIR)/7_3_trim.odb EXTRACT_PREFIX=$(FLOW_DIR)/7_3_trim $(OPENROAD) flow/extract.tcl \
+	  >$(FLOW_DIR)/logs/extract_trim.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/extract_trim.log; exit 1; }
+	@cat $(FLOW_DIR)/reports/7_3_trim_before_timing.txt $(FLOW_DIR)/reports/7_3_trim_trim.txt \
+	  $(FLOW_DIR)/reports/7_3_trim_changes.txt
+
+$(FLOW_DIR)/7_4_eco_modes.odb: $(FLOW_DIR)/eco_modes.inputs
 	$(call run_stage,$(OPENROAD) flow/eco_modes.tcl,eco_modes)
-	@cat $(FLOW_DIR)/reports/7_3_eco_modes_before_timing.txt $(FLOW_DIR)/reports/7_3_eco_modes_repaired_timing.txt \
-	  $(FLOW_DIR)/reports/7_3_eco_modes_changes.txt
+	@cat $(FLOW_DIR)/reports/7_4_eco_modes_before_timing.txt $(FLOW_DIR)/reports/7_4_eco_modes_repaired_timing.txt \
+	  $(FLOW_DIR)/reports/7_4_eco_modes_changes.txt
 
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(foreach corner,slow typ fast,$(FLOW_DIR)/final_$(corner).spef) &: \
   $(FLOW_DIR)/final.inputs

@@ -213,8 +213,13 @@ G0 has no delay step, but its root is a multiplexer like the others so that all 
 In functional mode the pixel input registers' tree is short (18 registers behind ``u_mux_pix_in``), so
 without a correction it reaches them about 0.5 ns before the mean arrival of the pixel domain at the slow
 corner, which is the whole port skew bar of 0.5 ns and is taken from the pixel bus's input setup. The flow's
-last ECO round therefore puts one delay cell (``clock_balance_pixin``, ``sg13g2_dlygate4sd2_1``) on the
-``pix_clk`` input of ``u_mux_pix_in``. Test modes take the ``clk_g0`` input and do not pass through it.
+last ECO round therefore puts one delay cell (``clock_balance_pixin``) on the ``pix_clk`` input of
+``u_mux_pix_in``. Test modes take the ``clk_g0`` input and do not pass through it. Release 1.0 used
+``sg13g2_dlygate4sd2_1``. In 1.1, G0 reaches the same registers 4.64 ns after the tester edge in shift at
+the slow corner, so their pads need about 4.3 ns of hold delay, and with that cell the pads' func setup
+and shift hold at slow missed together by 0.27 ns (backend_11: -0.065 and -0.202 ns) while the registers
+sat at the domain's mean (1.46 against 1.45 ns at slow). 1.1 uses ``sg13g2_dlygate4sd3_1``, which takes
+them about 0.3 ns later at slow and 0.13 ns at fast, inside the 0.5 ns that port skew allows.
 
 The multiplexers switch without any glitch protection. ``scan_en`` must therefore change only while the tester holds ``scan_clk`` low, for at least one full period before and after the change, so that no delay line still carries an edge when its multiplexer switches. ``test_mode`` is static.
 
@@ -364,7 +369,7 @@ The output bus must change only on the core clock edge that takes ``out_clk`` lo
      - ``set_false_path -hold`` from ``rst_n``
      - Removal has no meaning for an asynchronous release. The synchronizers resolve it in the core and pixel domains, and ``spi_sclk`` is idle while ``rst_n`` rises.
    * - ``scan_in_branch.sdc`` (func, bist, capture)
-     - ``set_max_delay -ignore_clock_latency`` 34.4 ns through the scan-in delay cells
+     - ``set_max_delay -ignore_clock_latency`` 33.4 ns through the scan-in delay cells
      - ``scan_en`` is low, so nothing travels on the branch. Shift times it with the real clocks, and here it keeps the shift budget as a bound: the shift period less its setup uncertainty, plus the earliest clock arrival at a G3 register in shift at the slow corner (:doc:`scan`, Bound in func, bist and capture).
    * - ``ports_func.sdc``
      - ``set_multicycle_path -hold 1`` from ``core_clk`` to ``out_clk``

@@ -354,7 +354,7 @@ the period. The timer takes the register's setup time off a maximum-delay bound 
 uncertainty (the capture reports of backend_06 show this), so the shift uncertainty is taken off in the
 bound itself. The sum is rounded down to 0.1 ns.
 
-.. list-table:: Bound on the scan-in branches (arrival from backend_08)
+.. list-table:: Bound on the scan-in branches (arrival from backend_11)
    :header-rows: 1
 
    * - term
@@ -367,17 +367,21 @@ bound itself. The sum is rounded down to 0.1 ns.
      - -0.6
      - ``constraints/clocks_test.sdc``
    * - earliest clock arrival at a G3 register in shift, slow corner
-     - 15.093
+     - 14.113
      - ``build/stagger/stagger.txt``, slow shift G3 ``early_min``
-   * - bound, rounded down to 0.1 ns
-     - 34.4
+   * - bound, from 14.0 ns of arrival, rounded down to 0.1 ns
+     - 33.4
      - ``constraints/scan_in_branch.sdc``
 
-The bound must not exceed the sum, or capture would accept a branch that fails in shift. The bound of
-34.4 ns was derived from the 15.006 ns of backend_06; in backend_08 the earliest G3 arrival is 15.093 ns,
-so the sum is 34.493 ns and the bound still lies within it. A run whose earliest G3 arrival at the slow
-corner falls below 15.0 ns needs the bound derived again. Sign-off of backend_08 meets capture setup at
-the slow corner with +0.322 ns and shift setup with +0.337 ns.
+The bound must not exceed the sum, or capture would accept a branch that fails in shift. Release 1.0 used
+34.4 ns, derived from the 15.006 ns of backend_06 (15.093 ns in backend_08). In 1.1 the chains begin in G3
+behind the clock root buffer and the new balance, and the earliest G3 arrival fell to 14.113 ns
+(backend_11), below the 15.0 ns that 34.4 ns needs, so the bound was derived again in the same way from
+14.0 ns, rounded down so that a rebuild of the same trees stays above it: 20.0 - 0.6 + 14.0 = 33.4 ns. A run
+whose earliest G3 arrival at the slow corner falls below 14.0 ns needs the bound derived again; ``make
+stagger`` reports the arrival. Timed with this bound in one session of all eight scenes on backend_11's final
+database and parasitics, capture setup at slow reads +0.409 ns
+with this bound, on a scan-in branch.
 
 Shift simulation
 ----------------

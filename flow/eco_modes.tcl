@@ -7,17 +7,17 @@ set_thread_count $thread_count
 
 # last ECO round, every mode at both corners in one session
 read_scene_libraries
-read_db $flow_dir/7_2_eco_shift.odb
+read_db $flow_dir/7_3_trim.odb
 set block [ord::get_db_block]
 
 # With two corners of one mode loaded, the forwarded out_clk takes the fast corner's latency against slow
 # data, so the output bus reads about -3.5 ns here, against +1.0 ns with one corner loaded as sign-off
 # times it. Repair leaves it alone in this session.
 set output_bus {set_false_path -setup -to [get_ports {out_data* out_valid}]}
-define_mode_scenes $flow_dir/7_2_eco_shift [dict create func $output_bus bist $output_bus]
+define_mode_scenes $flow_dir/7_3_trim [dict create func $output_bus bist $output_bus]
 set_scene_estimate_rc
 set_dont_use $dont_use_cells
-report_scene_timing 7_3_eco_modes_before
+report_scene_timing 7_4_eco_modes_before
 
 eco_begin
 
@@ -26,10 +26,16 @@ eco_begin
 # 1.38 ns), which breaks the port skew bar of 0.5 ns and takes the same time from their input setup.
 # A delay cell on the functional input of their clock mux moves them toward the domain's mean in functional
 # mode alone; in test modes the mux takes G0, which it leaves as it is.
+# In 1.1 the pixel pads' shift hold at slow asks for about 4.3 ns of delay from the pad to these registers,
+# since G0 reaches them 4.64 ns after the tester edge, while func setup allows at most 5.38 ns there: the
+# sg13g2_dlygate4sd2_1 of 1.0 left the two checks 0.27 ns apart (backend_11: func setup -0.065 ns and shift
+# hold -0.202 ns at slow on the same pads), with the registers at the domain's mean (1.46 against 1.45 ns
+# at slow). sg13g2_dlygate4sd3_1 takes them 0.3 ns later at slow and 0.13 ns at fast, within the 0.5 ns of
+# the mean that port skew allows, and gives func setup that much room for the hold delay.
 set mux [$block findInst u_core.u_clock_ctrl.u_mux_pix_in.u_mux]
 lassign [$mux getLocation] mux_x mux_y
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
-insert_buffer -load_pins [get_pins u_core.u_clock_ctrl.u_mux_pix_in.u_mux/A0] -buffer_cell sg13g2_dlygate4sd2_1 \
+insert_buffer -load_pins [get_pins u_core.u_clock_ctrl.u_mux_pix_in.u_mux/A0] -buffer_cell sg13g2_dlygate4sd3_1 \
   -location [list [expr {$mux_x / $dbu}] [expr {$mux_y / $dbu}]] -buffer_name clock_balance_pixin \
   -net_name clock_balance_pixin_net
 
@@ -40,10 +46,12 @@ set_dont_touch $kept
 # two sg13g2_buf_1 whose drawn wires then took func slow setup to -1.374 ns on 322 endpoints (backend_08,
 # first try of this round).
 eco_drive_long_nets sg13g2_buf_8 long_net_modes
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 50
+# The margin covers the wires that this round draws again: on backend_11 the merge engine's known_root_b
+# endpoints read +0.009 ns here after repair with a margin of 0.1 ns and -0.041 ns once extracted.
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 50
 repair_timing -hold -hold_margin 0.05
 unset_dont_touch $kept
-report_scene_timing 7_3_eco_modes_repaired
-eco_end 7_3_eco_modes
+report_scene_timing 7_4_eco_modes_repaired
+eco_end 7_4_eco_modes
 
-write_db $flow_dir/7_3_eco_modes.odb
+write_db $flow_dir/7_4_eco_modes.odb
