@@ -156,7 +156,7 @@ ECO_SHIFT_INPUTS := flow/eco_shift.tcl flow/eco.tcl flow/reports.tcl $(OPENROAD_
   $(FLOW_DIR)/7_1_eco_func.odb
 ECO_TRIM_INPUTS := flow/eco_trim.tcl flow/extract.tcl flow/modes.tcl flow/eco.tcl flow/reports.tcl $(OPENROAD_COMMON) \
   $(CONSTRAINTS) $(FLOW_DIR)/7_2_eco_shift.odb
-ECO_MODES_INPUTS := flow/eco_modes.tcl flow/modes.tcl flow/eco.tcl flow/reports.tcl $(OPENROAD_COMMON) \
+ECO_MODES_INPUTS := flow/eco_modes.tcl flow/hold_relocate.tcl flow/modes.tcl flow/eco.tcl flow/reports.tcl $(OPENROAD_COMMON) \
   $(CONSTRAINTS) $(FLOW_DIR)/7_3_trim.odb
 FINAL_INPUTS := flow/final.tcl flow/reports.tcl flow/layout_image.py $(OPENROAD_COMMON) $(CONSTRAINTS) \
   $(FLOW_DIR)/7_4_eco_modes.odb
@@ -237,8 +237,8 @@ $(FLOW_DIR)/7_3_trim.odb: $(FLOW_DIR)/eco_trim.inputs
 
 $(FLOW_DIR)/7_4_eco_modes.odb: $(FLOW_DIR)/eco_modes.inputs
 	$(call run_stage,$(OPENROAD) flow/eco_modes.tcl,eco_modes)
-	@cat $(FLOW_DIR)/reports/7_4_eco_modes_before_timing.txt $(FLOW_DIR)/reports/7_4_eco_modes_repaired_timing.txt \
-	  $(FLOW_DIR)/reports/7_4_eco_modes_changes.txt
+	@cat $(FLOW_DIR)/reports/7_4_eco_modes_before_timing.txt $(FLOW_DIR)/reports/7_4_eco_modes_relocate.txt \
+	  $(FLOW_DIR)/reports/7_4_eco_modes_repaired_timing.txt $(FLOW_DIR)/reports/7_4_eco_modes_changes.txt
 
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(foreach corner,slow typ fast,$(FLOW_DIR)/final_$(corner).spef) &: \
   $(FLOW_DIR)/final.inputs

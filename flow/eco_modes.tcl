@@ -2,6 +2,7 @@ source flow/settings.tcl
 source flow/reports.tcl
 source flow/eco.tcl
 source flow/modes.tcl
+source flow/hold_relocate.tcl
 file mkdir $report_dir
 set_thread_count $thread_count
 
@@ -38,6 +39,10 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 insert_buffer -load_pins [get_pins u_core.u_clock_ctrl.u_mux_pix_in.u_mux/A0] -buffer_cell sg13g2_dlygate4sd3_1 \
   -location [list [expr {$mux_x / $dbu}] [expr {$mux_y / $dbu}]] -buffer_name clock_balance_pixin \
   -net_name clock_balance_pixin_net
+
+# hold delay that sits ahead of a fan-out on a path short of the setup margin goes to the endpoint that
+# needs it (flow/hold_relocate.tcl), before repair, which cannot move it
+eco_relocate_hold 0.2 0.05 7_4_eco_modes
 
 set kept [get_cells {u_core.u_clock_ctrl.u_stagger.*.u_delay *.u_mux *.u_gate clock_balance_* clkbuf_* clock_slew_*}]
 set_dont_touch $kept
