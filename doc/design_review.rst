@@ -279,3 +279,13 @@ The fixes are in the documents and the RTL of release 1.1.
      - Snapshot and clear are writes to different addresses. A clear wins over a measurement in the same
        cycle, as in 1.0.
      - bench run ``spi``
+   * - H18
+     - Found by sign-off's ``crossings`` on the first release run of 1.1 (``runs/release_1.1.rst``), not by
+       the reviews: the SPI write word, copied into ``write_word_g3`` every cycle, had no synchronizer
+       structure (the first stage fed the register file) and no qualifier, so the listed scheme failed on
+       23 bits.
+     - medium
+     - The word is loaded only in the cycle its toggle leaves the synchronizer and taken one cycle later;
+       the crossing is listed as qualified data under that synchronizer. An SPI write takes one core cycle
+       more.
+     - bench (16 of 16); sign-off ``crossings`` of the next release run

@@ -344,9 +344,9 @@ Registers and SPI
 and its send register on ``spi_clk_int``, which are both ``spi_sclk`` in functional operation. Chip select
 high resets the shift logic and the send register except in test mode, where ``rst_n`` alone resets them, and
 ``spi_mosi`` is blocked while shifting. For reads it gives ``read_address[6:0]`` after edge 7 and samples
-``read_data[15:0]`` from ``reg_file`` on edge 8. ``reg_file`` copies the held address and data
-every cycle, passes the write toggle through a two-stage ``synchronizer`` on ``clk_g3``, and takes the
-copied word once the toggle has arrived. The maximum of ``column_cycles``, the last label count and their
+``read_data[15:0]`` from ``reg_file`` on edge 8. ``reg_file`` passes the write toggle through a
+two-stage ``synchronizer`` on ``clk_g3``, loads the held address and data in the cycle the toggle leaves
+it, and takes the loaded word in the next cycle, when ``write_ack`` has already turned. The maximum of ``column_cycles``, the last label count and their
 snapshot are registers on ``clk_g1`` beside the merge engine. ``bist_busy``, ``bist_done`` and
 ``bist_refused`` pass one register on ``clk_g2``, so the control registers see them one cycle late, and the
 relayed ``bist_busy`` also tells the limit port that BIST runs. ``bist_pass``, ``bist_fail``,

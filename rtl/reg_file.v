@@ -82,7 +82,8 @@ module reg_file (
   reg  [22:0] write_word_g3;
   wire [6:0]  take_address;
   wire [15:0] take_data;
-  wire        write_take;
+  wire        write_seen;
+  reg         write_take;
 
   reg         bist_done_g2;
   reg         bist_refused_g2;
@@ -111,16 +112,10 @@ module reg_file (
   wire [15:0] status;
 
   // spi write
-  // The SPI write registers are in g3 in test mode too, so the word is copied every cycle and taken once its
-  // toggle has passed the synchronizer.
-  always @(posedge clk_g3 or negedge rst_n) begin
-    if (!rst_n) begin
-      write_word_g3 <= 23'd0;
-    end else begin
-      write_word_g3 <= {write_address, write_data};
-    end
-  end
-
+  // The SPI write registers are in g3 in test mode too. The word is loaded in the cycle its toggle leaves the
+  // synchronizer, when it has been held for two cycles at least, and taken in the next cycle; the load enable
+  // follows from the synchronizer, so the crossing has the structure of held data under a synchronized
+  // qualifier.
   synchronizer #(
     .WIDTH(1)
   ) u_write_sync (
@@ -130,18 +125,24 @@ module reg_file (
     .q(write_toggle_g3)
   );
 
-  // a copy that caught the word changing has been replaced by the cycle the toggle leaves the synchronizer
-  assign take_address = write_word_g3[22:16];
-  assign take_data = write_word_g3[15:0];
-  assign write_take = write_toggle_g3 ^ write_ack;
+  assign write_seen = write_toggle_g3 ^ write_ack;
 
   always @(posedge clk_g3 or negedge rst_n) begin
     if (!rst_n) begin
+      write_word_g3 <= 23'd0;
       write_ack <= 1'b0;
+      write_take <= 1'b0;
     end else begin
+      if (write_seen) begin
+        write_word_g3 <= {write_address, write_data};
+      end
       write_ack <= write_toggle_g3;
+      write_take <= write_seen;
     end
   end
+
+  assign take_address = write_word_g3[22:16];
+  assign take_data = write_word_g3[15:0];
 
   // bist relay
   // Memory BIST is in g1, two shift groups earlier, so its status passes one register on g2 before any

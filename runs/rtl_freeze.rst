@@ -56,3 +56,15 @@ Forward crossings), with the reviews of the plan in the design review (H1 to H17
 the interface and ``PEAKS`` are unchanged. The bench passes all 16 runs with ``column_cycles`` at 138.
 Pixel events take two more pixel clocks through the relays. A BIST run takes the same number of cycles,
 since only the drive of the macros passes one more register.
+
+Change after freeze: SPI write word (release 1.1)
+-------------------------------------------------
+
+The first release run of 1.1 (``runs/release_1.1.rst``) failed sign-off's ``crossings`` check on the SPI
+write word: at 4b6eef0 ``reg_file`` copied the held word into ``write_word_g3`` every cycle, a first stage
+that fed the register file, so the word had neither a synchronizer's structure nor a qualifier. The word is
+now loaded only in the cycle the write toggle leaves its synchronizer and taken in the next cycle, and the
+crossing is listed as qualified data (design review H18). The bench passes all 16 runs with
+``column_cycles`` at 138, and ``make four-state`` passes. An SPI write reaches its register one core cycle
+later, well inside the SPI frame that must pass before the next write.
+

@@ -67,9 +67,10 @@ to = ["u_core.u_pix_fifo.u_request_sync.*"]
 reason = "the pixel reset request, a level held until acknowledged, into a two-stage synchronizer on the pixel clock"
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "qualified"
 from = ["u_core.u_spi_slave.write_address[*]_reg", "u_core.u_spi_slave.write_data[*]_reg"]
-reason = "a completed SPI write is held until the core acknowledges it; the word is copied into the core every cycle and taken only once its toggle has passed a two-stage synchronizer, so a copy that caught it changing has been replaced by then"
+to = ["u_core.u_reg_file.write_word_g3[*]_reg"]
+reason = "a completed SPI write is held until the core acknowledges it; the core loads the word only in the cycle its toggle leaves the two-stage synchronizer, two core cycles after the word settled at least, and takes it in the next"
 
 [[crossing]]
 scheme = "qualified"
