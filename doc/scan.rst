@@ -379,9 +379,9 @@ behind the clock root buffer and the new balance, and the earliest G3 arrival fe
 (backend_11), below the 15.0 ns that 34.4 ns needs, so the bound was derived again in the same way from
 14.0 ns, rounded down so that a rebuild of the same trees stays above it: 20.0 - 0.6 + 14.0 = 33.4 ns. A run
 whose earliest G3 arrival at the slow corner falls below 14.0 ns needs the bound derived again; ``make
-stagger`` reports the arrival. Timed with this bound in one session of all eight scenes on backend_11's final
-database and parasitics, capture setup at slow reads +0.409 ns
-with this bound, on a scan-in branch.
+stagger`` reports the arrival. In the first release run of 1.1 (``runs/release_1.1.rst``, 5e5802c) the
+scan-in branches meet this bound in capture at slow with +3.35 ns at least, and capture setup at slow is
++0.798 ns at its worst path.
 
 Shift simulation
 ----------------

@@ -34,3 +34,7 @@ backend_11,a597595,cts,,,,,,840162,40647,2167 hold cells after the tree (1.0: 42
 backend_11,a597595,grt,0.21,,,0,,,,core clock func slow at global route; extracted on the same route before ECO -0.36
 backend_11,a597595,route,,,,,0,,40854,
 backend_11,a597595,final,-0.065,-0.160,-0.202,,0,857489,41780,make timing: func slow 4 endpoints; shift and capture hold at slow on 8 pixel inputs; 3138 hold cells 50707 um2
+backend_12a,5e5802c,final,-0.221,-2.588,0.059,,0,844944,41787,trim margin 0.08 on backend_11 route; 1324 buf_1 and 397 dlygate4sd1_1 swaps; hold cells 37955 um2 after the trim
+backend_12b,00af82d,final,0.043,,0.059,,0,844912,41788,trim margin 0.08 and hold relocation (2 moves); make hold-cells 3144 cells 38162 um2
+backend_12c,00af82d,final,0.034,,0.053,,0,843756,41789,trim margin 0.06 and hold relocation (2 moves); make hold-cells 3145 cells 37007 um2
+release_1.1_run1,5e5802c,final,0.003,,0.054,,0,843776,41786,make signoff from an empty clone; make hold-cells 3141 cells 36959 um2 (48.2% of 1.0); crossings failed on the spi write word

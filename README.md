@@ -26,22 +26,27 @@ its commit.
 
 **Release 1.1 is in progress and main does not hold a released design.** From 4b6eef0 on, the RTL runs the
 units against the data flow in shift, to recover the area of the shift hold repair (reason and reviews in
-`runs/rtl_freeze.rst`, `runs/hold_cells_1.0.rst` and the design review, H1 to H17), and the flow's wire
-estimates take values fitted to the extraction (`runs/correlation_1.0.rst`). The bench passes all 16 runs
-with `column_cycles` at 138. The first build of it (`runs/backend_11.rst`, flow of a597595) does not close
-yet and was not signed off:
+`runs/rtl_freeze.rst`, `runs/hold_cells_1.0.rst` and the design review, H1 to H18), and the flow's wire
+estimates take values fitted to the extraction (`runs/correlation_1.0.rst`). A trim stage on the routed
+database swaps hold cells for smaller ones where every mode at both corners keeps its margin
+(`flow/eco_trim.tcl`, `runs/backend_12.rst`). The first release run of 1.1, `make signoff` from an empty
+clone of 5e5802c (`runs/release_1.1.rst`; its build and sign-off run ran through, and the session's end
+stopped it before its shift-workload part and own scripts, which were run beside it), halved the hold-cell
+area and met every mode at slow and fast, but sign-off's `crossings` failed on the SPI write word, so that
+commit is not released. 3655c91
+changes the RTL for it (design review H18) and 00af82d adds the relocation of hold delay off functional
+paths; neither has been through a release run.
 
-| Figure | Release 1.0 (4e776fa, release run) | backend_11 (a597595, development build) |
+| Figure | Release 1.0 (4e776fa, release run) | 1.1 candidate (5e5802c, release run, not released) |
 |---|---|---|
-| Hold cells, area (`make hold-cells`) | 4,717, 76,678 um2 | 3,138, 50,707 um2 (66%) |
-| Standard cells, area, routed utilization | 43,676, 885,113 um2, 63.5% | 41,780, 857,489 um2, 62.2% |
-| Func setup at slow | +0.163 ns | -0.065 ns on 4 endpoints |
-| Hold at fast | +0.057 ns in every mode | +0.055 ns func; -0.024 ns shift and capture |
-| Shift and capture hold at slow | met | -0.202 ns on 8 pixel input registers |
-| Global-route estimate against extraction | -1.46 against -3.22 ns | +0.21 against -0.36 ns |
-| Func and shift power, drop | 38.03 mW, 0.154%; 54.53 mW, 0.217% | not run |
-| Shift port skew at slow | 8.28 ns (open row) | not run |
+| Hold cells, area (`make hold-cells`) | 4,717, 76,678 um2 | 3,141, 36,959 um2 (48.2%) |
+| Standard cells, area, routed utilization | 43,676, 885,113 um2, 63.5% | 41,786, 843,776 um2, 61.6% |
+| Func setup at slow | +0.163 ns | +0.003 ns (sign-off +0.00341 ns) |
+| Hold at fast | +0.057 ns in every mode | +0.054 ns in every mode |
+| Func and shift power, drop | 38.03 mW, 0.154%; 54.53 mW, 0.217% | 38.56 mW, 0.15%; 53.92 mW, 0.22% (shift workload run beside the release run) |
+| Shift port skew at slow | 8.28 ns (open row) | 5.47 ns (open row) |
 | `column_cycles` | 138 | 138 (bench on the RTL) |
+| Sign-off verdict | `SIGNOFF OPEN`: mutants, routing, clocks | `SIGNOFF FAIL`: crossings (fixed in RTL at 3655c91); open: mutants, routing, clocks |
 
 The open rows of release 1.0 are:
 
