@@ -58,10 +58,87 @@ proc report_spread {stage} {
   puts [exec cat $::report_dir/${stage}_spread.txt]
 }
 
+# Where a delay cell goes for the early clock pins of one tree net, as {load_pins x y need} lists.
+# A delay cell is a weak driver: on eight clock pins of a leaf net it gave 0.27 to 0.29 ns of slew at the
+# slow corner, and on two pins 190 um apart 0.42 ns, so that the functional round found 344 clock pins
+# over its 0.2 ns bound. When every load of the net is early and a tree buffer drives it, the cell goes
+# ahead of that buffer, which keeps driving the pins; dummy loads of the tree go along. Otherwise the
+# early pins are split into clusters of at most four within 30 um, each with a cell of its own.
+proc balance_targets {net_name pins} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set net [$block findNet $net_name]
+  set early_insts [dict create]
+  foreach pin $pins {
+    dict set early_insts [[[lindex $pin 0] getInst] getName] 1
+  }
+  set driver ""
+  set whole 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+      continue
+    }
+    if {![$iterm isInputSignal] || [dict exists $early_insts [$inst getName]]} {
+      continue
+    }
+    # a dummy load of the tree has no net on its output
+    set dummy 1
+    foreach other [$inst getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] != "NULL"} {
+        set dummy 0
+      }
+    }
+    if {!$dummy} {
+      set whole 0
+    }
+  }
+  set need [tcl::mathfunc::min {*}[lmap pin $pins {lindex $pin 1}]]
+  if {$whole && [llength [$net getBTerms]] == 0 && $driver != "" && \
+    [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    set location [$driver getLocation]
+    return [list [list [get_pins [$driver getName]/A] [expr {[lindex $location 0] / $dbu}] \
+      [expr {[lindex $location 1] / $dbu}] $need]]
+  }
+  set located {}
+  foreach pin $pins {
+    set box [[[lindex $pin 0] getInst] getBBox]
+    lappend located [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] {*}$pin]
+  }
+  set clusters {}
+  foreach pin [lsort -real -index 0 $located] {
+    lassign $pin x y iterm pin_need
+    set placed 0
+    for {set index 0} {$index < [llength $clusters]} {incr index} {
+      set members [lindex $clusters $index]
+      lassign [lindex $members 0] x0 y0
+      if {[llength $members] < 4 && abs($x - $x0) + abs($y - $y0) <= 30.0} {
+        lset clusters $index [concat $members [list $pin]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend clusters [list $pin]
+    }
+  }
+  set targets {}
+  foreach members $clusters {
+    set count [llength $members]
+    set x [expr {[tcl::mathop::+ {*}[lmap m $members {lindex $m 0}]] / $count}]
+    set y [expr {[tcl::mathop::+ {*}[lmap m $members {lindex $m 1}]] / $count}]
+    set load_pins [lmap m $members {get_pins [[[lindex $m 2] getInst] getName]/CLK}]
+    lappend targets [list $load_pins $x $y [tcl::mathfunc::min {*}[lmap m $members {lindex $m 3}]]]
+  }
+  return $targets
+}
+
 report_spread 7_0_balance_before
 eco_begin
 
-# Delays are the slow corner's. A cell takes at most four fifths of what the earliest pin of its net lacks,
+# Delays are the slow corner's. A cell takes at most four fifths of what the earliest pin it serves lacks,
 # so that no pin passes the group's latest.
 set delay_steps {
   sg13g2_dlygate4sd3_1 0.64
@@ -71,7 +148,6 @@ set delay_steps {
 }
 set tolerance 0.35
 set balance_index 0
-set dbu [expr {double([$block getDbUnitsPerMicron])}]
 for {set round 0} {$round < 3} {incr round} {
   set early [dict create]
   dict for {group pins} [group_arrivals] {
@@ -86,30 +162,22 @@ for {set round 0} {$round < 3} {incr round} {
   }
   set before $balance_index
   dict for {net_name pins} $early {
-    set need [tcl::mathfunc::min {*}[lmap pin $pins {lindex $pin 1}]]
-    set cell ""
-    foreach {master delay} $delay_steps {
-      if {$delay <= 0.8 * $need} {
-        set cell $master
-        break
+    foreach target [balance_targets $net_name $pins] {
+      lassign $target load_pins x y need
+      set cell ""
+      foreach {master delay} $delay_steps {
+        if {$delay <= 0.8 * $need} {
+          set cell $master
+          break
+        }
       }
+      if {$cell == ""} {
+        continue
+      }
+      insert_buffer -buffer_cell $cell -load_pins $load_pins -location [list $x $y] \
+        -buffer_name clock_balance_eco_$balance_index -net_name clock_balance_eco_net_$balance_index
+      incr balance_index
     }
-    if {$cell == ""} {
-      continue
-    }
-    set load_pins {}
-    set x 0.0
-    set y 0.0
-    foreach pin $pins {
-      set iterm [lindex $pin 0]
-      set box [[$iterm getInst] getBBox]
-      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $pins]}]
-      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $pins]}]
-      lappend load_pins [get_pins [[$iterm getInst] getName]/CLK]
-    }
-    insert_buffer -buffer_cell $cell -load_pins $load_pins -location [list $x $y] \
-      -buffer_name clock_balance_eco_$balance_index -net_name clock_balance_eco_net_$balance_index
-    incr balance_index
   }
   puts "balance round $round: [expr {$balance_index - $before}] delay cells"
   if {$balance_index == $before} {
