@@ -158,8 +158,10 @@ ECO_TRIM_INPUTS := flow/eco_trim.tcl flow/extract.tcl flow/modes.tcl flow/eco.tc
   $(CONSTRAINTS) $(FLOW_DIR)/7_2_eco_shift.odb
 ECO_MODES_INPUTS := flow/eco_modes.tcl flow/hold_relocate.tcl flow/modes.tcl flow/eco.tcl flow/reports.tcl $(OPENROAD_COMMON) \
   $(CONSTRAINTS) $(FLOW_DIR)/7_3_trim.odb
+ECO_ELECTRICAL_INPUTS := flow/eco_electrical.tcl flow/extract.tcl flow/modes.tcl flow/eco.tcl flow/reports.tcl \
+  $(OPENROAD_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/7_4_eco_modes.odb
 FINAL_INPUTS := flow/final.tcl flow/reports.tcl flow/layout_image.py $(OPENROAD_COMMON) $(CONSTRAINTS) \
-  $(FLOW_DIR)/7_4_eco_modes.odb
+  $(FLOW_DIR)/7_5_electrical.odb
 GDS_INPUTS := flow/gds.py flow/fill.py $(FLOW_COMMON) $(FLOW_DIR)/final.def
 
 TIMING_INPUTS := flow/timing.tcl flow/reports.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/final.odb
@@ -169,7 +171,7 @@ TIMING_RUNS := $(foreach mode,func bist shift capture,$(foreach corner,slow fast
 
 cts: $(FLOW_DIR)/5_cts.odb
 route: $(FLOW_DIR)/6_route.odb
-eco: $(FLOW_DIR)/7_4_eco_modes.odb
+eco: $(FLOW_DIR)/7_5_electrical.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 timing: $(FLOW_DIR)/reports/final_timing_modes.txt
@@ -191,6 +193,8 @@ $(FLOW_DIR)/eco_shift.inputs: $(ECO_SHIFT_INPUTS) FORCE
 $(FLOW_DIR)/eco_trim.inputs: $(ECO_TRIM_INPUTS) FORCE
 	$(update_hash)
 $(FLOW_DIR)/eco_modes.inputs: $(ECO_MODES_INPUTS) FORCE
+	$(update_hash)
+$(FLOW_DIR)/eco_electrical.inputs: $(ECO_ELECTRICAL_INPUTS) FORCE
 	$(update_hash)
 $(FLOW_DIR)/final.inputs: $(FINAL_INPUTS) FORCE
 	$(update_hash)
@@ -239,6 +243,15 @@ $(FLOW_DIR)/7_4_eco_modes.odb: $(FLOW_DIR)/eco_modes.inputs
 	$(call run_stage,$(OPENROAD) flow/eco_modes.tcl,eco_modes)
 	@cat $(FLOW_DIR)/reports/7_4_eco_modes_before_timing.txt $(FLOW_DIR)/reports/7_4_eco_modes_relocate.txt \
 	  $(FLOW_DIR)/reports/7_4_eco_modes_repaired_timing.txt $(FLOW_DIR)/reports/7_4_eco_modes_changes.txt
+
+$(FLOW_DIR)/7_5_electrical.odb: $(FLOW_DIR)/eco_electrical.inputs
+	@mkdir -p $(FLOW_DIR)/logs
+	rm -f $@
+	EXTRACT_DB=$(FLOW_DIR)/7_4_eco_modes.odb EXTRACT_PREFIX=$(FLOW_DIR)/7_4_eco_modes $(OPENROAD) flow/extract.tcl \
+	  >$(FLOW_DIR)/logs/extract_modes.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/extract_modes.log; exit 1; }
+	$(call run_stage,$(OPENROAD) flow/eco_electrical.tcl,eco_electrical)
+	@cat $(FLOW_DIR)/reports/7_5_electrical_before_timing.txt $(FLOW_DIR)/reports/7_5_electrical.txt \
+	  $(FLOW_DIR)/reports/7_5_electrical_changes.txt
 
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(foreach corner,slow typ fast,$(FLOW_DIR)/final_$(corner).spef) &: \
   $(FLOW_DIR)/final.inputs
