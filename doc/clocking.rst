@@ -369,7 +369,7 @@ The output bus must change only on the core clock edge that takes ``out_clk`` lo
      - ``set_false_path -hold`` from ``rst_n``
      - Removal has no meaning for an asynchronous release. The synchronizers resolve it in the core and pixel domains, and ``spi_sclk`` is idle while ``rst_n`` rises.
    * - ``scan_in_branch.sdc`` (func, bist, capture)
-     - ``set_max_delay -ignore_clock_latency`` 33.4 ns through the scan-in delay cells
+     - ``set_max_delay -ignore_clock_latency`` 33.2 ns through the scan-in delay cells
      - ``scan_en`` is low, so nothing travels on the branch. Shift times it with the real clocks, and here it keeps the shift budget as a bound: the shift period less its setup uncertainty, plus the earliest clock arrival at a G3 register in shift at the slow corner (:doc:`scan`, Bound in func, bist and capture).
    * - ``ports_func.sdc``
      - ``set_multicycle_path -hold 1`` from ``core_clk`` to ``out_clk``

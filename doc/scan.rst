@@ -354,7 +354,7 @@ the period. The timer takes the register's setup time off a maximum-delay bound 
 uncertainty (the capture reports of backend_06 show this), so the shift uncertainty is taken off in the
 bound itself. The sum is rounded down to 0.1 ns.
 
-.. list-table:: Bound on the scan-in branches (arrival from backend_11)
+.. list-table:: Bound on the scan-in branches (arrival from the trees of 7da5ef0)
    :header-rows: 1
 
    * - term
@@ -367,21 +367,22 @@ bound itself. The sum is rounded down to 0.1 ns.
      - -0.6
      - ``constraints/clocks_test.sdc``
    * - earliest clock arrival at a G3 register in shift, slow corner
-     - 14.113
+     - 13.908
      - ``build/stagger/stagger.txt``, slow shift G3 ``early_min``
-   * - bound, from 14.0 ns of arrival, rounded down to 0.1 ns
-     - 33.4
+   * - bound, from 13.8 ns of arrival
+     - 33.2
      - ``constraints/scan_in_branch.sdc``
 
 The bound must not exceed the sum, or capture would accept a branch that fails in shift. Release 1.0 used
 34.4 ns, derived from the 15.006 ns of backend_06 (15.093 ns in backend_08). In 1.1 the chains begin in G3
 behind the clock root buffer and the new balance, and the earliest G3 arrival fell to 14.113 ns
-(backend_11), below the 15.0 ns that 34.4 ns needs, so the bound was derived again in the same way from
-14.0 ns, rounded down so that a rebuild of the same trees stays above it: 20.0 - 0.6 + 14.0 = 33.4 ns. A run
-whose earliest G3 arrival at the slow corner falls below 14.0 ns needs the bound derived again; ``make
-stagger`` reports the arrival. In the first release run of 1.1 (``runs/release_1.1.rst``, 5e5802c) the
-scan-in branches meet this bound in capture at slow with +3.35 ns at least, and capture setup at slow is
-+0.798 ns at its worst path.
+(backend_11), so the bound was derived again in the same way from 14.0 ns: 33.4 ns. The RTL change of
+3655c91 and the balance round of 7da5ef0 gave new trees, on which ``make stagger`` read 13.908 ns (the
+third release attempt in ``runs/release_1.1.rst``), below the 14.0 ns that 33.4 ns needs. The bound is
+derived again from 13.8 ns, rounded down to a whole 0.1 ns and one step further, since the change is itself
+an input of placement and a rebuild gives nearly, not exactly, the same trees: 20.0 - 0.6 + 13.8 = 33.2 ns.
+A run whose earliest G3 arrival at the slow corner falls below 13.8 ns needs the bound derived again;
+``make stagger`` reports the arrival, and the release record gives it.
 
 Shift simulation
 ----------------
