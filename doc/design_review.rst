@@ -288,4 +288,4 @@ The fixes are in the documents and the RTL of release 1.1.
      - The word is loaded only in the cycle its toggle leaves the synchronizer and taken one cycle later;
        the crossing is listed as qualified data under that synchronizer. An SPI write takes one core cycle
        more.
-     - bench (16 of 16); sign-off ``crossings`` of the next release run
+     - bench (16 of 16); sign-off ``crossings``, 14 of 14, in the release run of 1.1 (fea9fcb)

@@ -3,9 +3,12 @@ Integration notes
 
 Clownfish-SLP is a complete die, 2,409 um on a side, with a ring of 64 pads, a seal ring and fill. It is
 placed on a board between the CMOS sensor and the host, and this section lists what the board, the host
-and the tester must provide. Figures of the current routed design are those of the release run
-(``runs/release_1.0.rst``), whose database is the one of run backend_08, and are kept in tables, so that
-a later run can replace them.
+and the tester must provide. Figures are kept in tables, so that a later run can replace them. The
+static drop is that of release 1.1's release run (``runs/release_1.1.rst``, commit fea9fcb); the worst
+slack of each port budget is still that of release 1.0's release run (``runs/release_1.0.rst``, database of
+backend_08), since the budgets were not read port by port on the 1.1 database; the 1.1 run's worst paths
+of each clock group meet every budget (``make timing`` on its final database: the pixel inputs +0.31 ns at
+slow, the output bus +0.97 ns at slow, hold at fast +0.050 ns or more in every mode).
 
 Supplies
 --------
@@ -261,7 +264,7 @@ input budget gives the latest and earliest time after the edge at which the boar
 An output budget gives the time that the receiver needs before its capturing edge, and the hold it needs
 after it.
 
-.. list-table:: Budgets and the board behind them, with the worst slack of the release run (setup at slow, hold at fast)
+.. list-table:: Budgets and the board behind them, with the worst slack of release 1.0's release run (setup at slow, hold at fast)
    :header-rows: 1
 
    * - ports
@@ -369,7 +372,7 @@ Sign-off computes the static drop with ideal supplies at the five pin shapes of 
 the pads, leaving out the pads' own current and the I/O supplies. The limit is 1.6% of the supply at the
 measured power, which is 2% at 1.25 times that power.
 
-.. list-table:: Static drop in the release run (power at typ_1p20V_25C, limit 1.6%)
+.. list-table:: Static drop in release 1.1's release run (power at typ_1p20V_25C, limit 1.6%)
    :header-rows: 1
 
    * - workload
@@ -377,16 +380,17 @@ measured power, which is 2% at 1.25 times that power.
      - drop on VDD
      - drop on VSS
    * - full-rate functional workload (``test=workload``, mode func)
-     - 38.03 mW
-     - 0.154% (1.85 mV)
-     - 0.117% (1.40 mV)
+     - 38.34 mW
+     - 0.140% (1.68 mV)
+     - 0.131% (1.57 mV)
    * - shift workload (``+test=scan_power`` at 20 ns, mode shift)
-     - 54.53 mW
-     - 0.171% (2.05 mV)
-     - 0.217% (2.60 mV)
+     - 53.74 mW
+     - 0.172% (2.06 mV)
+     - 0.216% (2.59 mV)
 
 The functional figures are from the sign-off run of ``signoff/clownfish.toml`` and the shift figures from
-the run of ``signoff/clownfish_shift.toml``, both on the database of backend_08. The shift workload shifts random data through every
+the run of ``signoff/clownfish_shift.toml``, both inside ``make signoff`` of release 1.1 on its final
+database (release 1.0: 38.03 mW, 0.154% and 54.53 mW, 0.217%). The shift workload shifts random data through every
 chain for 4,096 tester cycles of 20 ns.
 
 Rebuilding

@@ -9,9 +9,12 @@ runs from its G3 end to its G0 end, so every shift from one group into the next 
 hold margin. In capture the groups are aligned as in functional operation. Clock gates take ``scan_en``
 on their test enable, so every register is clocked while shifting.
 
-The chains are built by the flow and not by the RTL. Their order and every figure below belong to the
-routed design of run backend_08, which the release run rebuilt from a clean checkout with the same
-reports, and each table names the report it comes from, so that a later run can replace it.
+The chains are built by the flow and not by the RTL. The tables of chains, steps, arrivals and scan-in
+cells below belong to the routed design of run backend_08 (release 1.0), and each names the report it comes
+from, so that a later run can replace it. Release 1.1 (``runs/release_1.1.rst``, commit fea9fcb) keeps the
+protocol, the order G3, G2, G1, G0 and the chain tails in G0; its chains hold 941 to 942 flip-flops, and its
+steps, group skews and shift simulation are given in that record. The scan-in bound below is derived from
+the 1.1 trees.
 
 Test pins
 ---------

@@ -38,3 +38,6 @@ backend_12a,5e5802c,final,-0.221,-2.588,0.059,,0,844944,41787,trim margin 0.08 o
 backend_12b,00af82d,final,0.043,,0.059,,0,844912,41788,trim margin 0.08 and hold relocation (2 moves); make hold-cells 3144 cells 38162 um2
 backend_12c,00af82d,final,0.034,,0.053,,0,843756,41789,trim margin 0.06 and hold relocation (2 moves); make hold-cells 3145 cells 37007 um2
 release_1.1_run1,5e5802c,final,0.003,,0.054,,0,843776,41786,make signoff from an empty clone; make hold-cells 3141 cells 36959 um2 (48.2% of 1.0); crossings failed on the spi write word
+release_1.1_run2,c82c726,7_1_eco_func,,,,,,,,make signoff from an empty clone stopped in the functional round: 344 clock pins over 0.2 ns on the balance round's delay cells
+release_1.1_run3,7da5ef0,final,0.069,,0.050,0,0,838828,41460,make signoff from an empty clone ran through; sign-off failed electrical on 3 pins of one net (2.534 against 2.507 ns slew); earliest g3 shift arrival 13.908 ns
+release_1.1,fea9fcb,final,0.116,,0.050,0,0,838852,41461,make signoff from an empty clone in one piece; SIGNOFF OPEN on mutants routing clocks; make hold-cells 2525 cells 29689 um2 (38.7% of 1.0)

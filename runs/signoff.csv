@@ -2,17 +2,17 @@ name,figure,value
 clownfish,bench_column_cycles,138
 clownfish,bench_workload_end_ns,1.22688e+06
 clownfish,bench_workload_start_ns,179735
-clownfish,cell_area_um2,885113
+clownfish,cell_area_um2,838852
 clownfish,core_area_um2,2.71656e+06
 clownfish,die_area_um2,5.80328e+06
-clownfish,excepted_endpoints,798
+clownfish,excepted_endpoints,866
 clownfish,exceptions,23
-clownfish,hold_slack_ns,0.056793
-clownfish,max_delays_ns,83.0956
+clownfish,hold_slack_ns,0.049992
+clownfish,max_delays_ns,81.8956
 clownfish,multicycles,1
 clownfish,period_ns,8.6956
-clownfish,power_mw,38.0281
-clownfish,setup_slack_ns,0.162573
-clownfish,synth_cells,33327
-clownfish,timed_endpoints,85603
-clownfish,wire_length_um,2.63276e+06
+clownfish,power_mw,38.3439
+clownfish,setup_slack_ns,0.115682
+clownfish,synth_cells,33353
+clownfish,timed_endpoints,85751
+clownfish,wire_length_um,2.4055e+06

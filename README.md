@@ -11,83 +11,81 @@ The chip is implemented in IHP SG13G2 as one flat core at 115 MHz inside a 64-pa
 macros, an L-shaped core whose northeast corner is kept empty, full scan on eight chains with staggered
 shift clocks, and the project's own Yosys and OpenROAD flow. The sign-off level is `clownfish`.
 
-![Routed design, release run](runs/release_1.0_final.png)
+![Routed design, release 1.1 run](runs/release_1.1_final.png)
 
-Release 1.0 is the tree of commit 4e776fa, which the release run built and signed; commit c317d58 records
-it and changes only records and documents. It is **not signed off**: the whole sign-off run of the release,
-`make signoff` from a clean checkout (`runs/release_1.0.rst`), ends with `SIGNOFF OPEN clownfish (not signed off): 25 passed; open: mutants, routing, clocks`, which is open only on
-rows that `signoff/pending` lists. In that run every
-mode (func, bist, shift, capture) meets setup and hold at the slow and the fast corner, drc and lvs pass on
-the GDS with seal ring and fill, the bench passes on the RTL and on both netlists in gate simulation,
-static drop is 0.154% at the full-rate workload and 0.217% at the shift workload, and the project's own
-scripts pass on the final database: scan shift through all eight chains, stagger and group skew at fast
-and slow, four-state reset, floorplan and scan check, and the routing-layer check. 1.0 stays buildable from
-its commit.
+Release 1.1 is the tree of commit fea9fcb. `make signoff`, run from an empty clone of that commit on eight
+threads in one piece from start to end (`runs/release_1.1.rst`, run release_1.1), took 2 h 28 min 12 s and ended
+with `SIGNOFF OPEN clownfish (not signed off): 25 passed; open: mutants, routing, clocks`, open only on the
+rows that release 1.0 left open (`signoff/pending`), so it is **not signed off**. In that run every mode
+(func, bist, shift, capture) meets setup and hold at the slow and the fast corner, drc and lvs pass on the
+GDS with seal ring and fill, the bench passes on the RTL and on both netlists in gate simulation, static
+drop is 0.140% at the full-rate workload and 0.216% at the shift workload, and the project's own scripts
+pass on the final database: scan shift through all eight chains, stagger and group skew at fast and slow,
+four-state reset, floorplan and scan check, and the routing-layer check.
 
-**Release 1.1 is in progress and main does not hold a released design.** From 4b6eef0 on, the RTL runs the
-units against the data flow in shift, to recover the area of the shift hold repair (reason and reviews in
-`runs/rtl_freeze.rst`, `runs/hold_cells_1.0.rst` and the design review, H1 to H18), and the flow's wire
-estimates take values fitted to the extraction (`runs/correlation_1.0.rst`). A trim stage on the routed
-database swaps hold cells for smaller ones where every mode at both corners keeps its margin
-(`flow/eco_trim.tcl`, `runs/backend_12.rst`). The first release run of 1.1, `make signoff` from an empty
-clone of 5e5802c (`runs/release_1.1.rst`; its build and sign-off run ran through, and the session's end
-stopped it before its shift-workload part and own scripts, which were run beside it), halved the hold-cell
-area and met every mode at slow and fast, but sign-off's `crossings` failed on the SPI write word, so that
-commit is not released. 3655c91
-changes the RTL for it (design review H18) and 00af82d adds the relocation of hold delay off functional
-paths; neither has been through a release run.
+1.1 recovers area of the shift hold repair on the same chip, outline and limits. From 4b6eef0 on, the RTL
+runs the units against the data flow in shift (reason and reviews in `runs/rtl_freeze.rst`,
+`runs/hold_cells_1.0.rst` and the design review, H1 to H18); the flow's wire estimates take values fitted
+to the extraction (`runs/correlation_1.0.rst`); a trim stage on the routed database swaps hold cells for
+smaller ones where every mode at both corners keeps its margin, and hold delay ahead of a fan-out on a
+path short of setup moves to the endpoints (`runs/backend_12.rst`). Three earlier release attempts and
+what each changed are in `runs/release_1.1.rst`.
 
-| Figure | Release 1.0 (4e776fa, release run) | 1.1 candidate (5e5802c, release run, not released) |
+Release 1.0 is the tree of commit 4e776fa (recorded at c317d58, `runs/release_1.0.rst`), and stays
+buildable from its commit. Before and after, each figure from the release run of its commit:
+
+| Figure | Release 1.0 (4e776fa, release run of 1.0) | Release 1.1 (fea9fcb, release run release_1.1) |
 |---|---|---|
-| Hold cells, area (`make hold-cells`) | 4,717, 76,678 um2 | 3,141, 36,959 um2 (48.2%) |
-| Standard cells, area, routed utilization | 43,676, 885,113 um2, 63.5% | 41,786, 843,776 um2, 61.6% |
-| Func setup at slow | +0.163 ns | +0.003 ns (sign-off +0.00341 ns) |
-| Hold at fast | +0.057 ns in every mode | +0.054 ns in every mode |
-| Func and shift power, drop | 38.03 mW, 0.154%; 54.53 mW, 0.217% | 38.56 mW, 0.15%; 53.92 mW, 0.22% (shift workload run beside the release run) |
-| Shift port skew at slow | 8.28 ns (open row) | 5.47 ns (open row) |
-| `column_cycles` | 138 | 138 (bench on the RTL) |
-| Sign-off verdict | `SIGNOFF OPEN`: mutants, routing, clocks | `SIGNOFF FAIL`: crossings (fixed in RTL at 3655c91); open: mutants, routing, clocks |
+| Hold cells, area (`make hold-cells` on the final database) | 4,717, 76,678 um2 | 2,525, 29,689 um2 (38.7%) |
+| Standard cells, area, routed utilization of the L-shaped core | 43,676, 885,113 um2, 63.5% | 41,461, 838,852 um2, 61.4% |
+| Func setup at slow (sign-off) | +0.163 ns | +0.116 ns |
+| Hold at fast (sign-off) | +0.057 ns in every mode | +0.050 ns in every mode |
+| Func power, drop (full-rate workload) | 38.03 mW, 0.154% | 38.34 mW, 0.140% |
+| Shift power, drop (shift workload) | 54.53 mW, 0.217% | 53.74 mW, 0.216% |
+| Shift port skew at slow (open row) | 8.28 ns | 5.46 ns |
+| `column_cycles` (bench) | 138 | 138 |
+| Sign-off verdict | `SIGNOFF OPEN`: mutants, routing, clocks | `SIGNOFF OPEN`: mutants, routing, clocks |
 
-The open rows of release 1.0 are:
+The open rows of release 1.1, the same as those of 1.0, are:
 
 | Pending row | In plain words |
 |---|---|
 | `clownfish:clocks` | in shift, the stagger puts the port registers of G0 and the chains' first registers in G3 far from the mean clock arrival, which the port skew bar counts; func, bist and capture port skew pass |
 | `clownfish:routing` | tool row: the check counts the bond pads, which are the signal ports' pins on TopMetal2, as wires above Metal5; `make check-routing-layers` stands in and passes |
-| `clownfish:mutants:all` | 20 of 30 mutants caught against 85%; the survivors change nothing at the ports under allowed stimulus |
+| `clownfish:mutants:all` | 21 of 30 mutants caught in 1.1 (20 in 1.0) against 85%; the survivors change nothing at the ports under allowed stimulus |
 | `sort_key_s2` | review case S2: a short line above a long one on a tilted surface stays unassigned |
 
 ## Targets and measured results
 
-Every figure below is of the release run (`runs/release_1.0.rst`) at commit 4e776fa, whose database is that
-of backend_08 (`runs/backend_08.rst`), unless the row names another run.
+Every figure below is of release 1.1's release run (`runs/release_1.1.rst`, run release_1.1) at commit
+fea9fcb, unless the row names another run. Release 1.0's figures are in `runs/release_1.0.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, func and bist, sign-off | 8.6956 ns | setup +0.163 ns at slow (`pix_data[15]`), +1.069 ns at fast; hold +0.057 ns at fast | release run, `slack` |
-| Shift and capture | 20 ns | shift setup +0.337 ns at slow, capture +0.322 ns; hold +0.057 ns at fast in both; capture removal met | release run, `slack` |
-| Flow against sign-off timing | same figures | func slow setup +0.163 ns in `make timing` and in sign-off; backend_06 database: -0.968 ns, 9.620 ns TNS, 125 endpoints and +0.075 ns fast hold, equal to sign-off | release run; backend_07 |
-| Global route against extraction | close | -1.46 ns estimated at global route against -3.212 ns extracted (func slow, before the ECO rounds); not met | backend_07 (same route) |
-| Link and merge of a column | 512 core cycles or less | 138 (`FIGURE column_cycles`) | release run, `bench` |
-| Synthesized cells | at most 96,000 | 33,327, 29,748 without ABC buffers, 7,516 flip-flops | release run, `size` |
-| Placed standard cells | about 32,000 | 33,991 at detailed placement; 43,676 routed, 4,717 of them hold cells | release run |
+| Core clock, func and bist, sign-off | 8.6956 ns | setup +0.116 ns at slow, +1.035 ns at fast; hold +0.050 ns at fast | release_1.1, `slack` |
+| Shift and capture | 20 ns | shift setup +1.106 ns at slow, capture +1.106 ns; hold +0.052 ns at fast in shift, +0.050 ns in capture; capture removal met | release_1.1, `slack` |
+| Flow against sign-off timing | same figures | `make timing` reads func slow setup +0.116 ns and fast hold +0.050 ns, as sign-off does | release_1.1 |
+| Global route against extraction | close | core clock at slow, same route: +0.15 ns estimated at global route, -0.21 ns extracted after the balance round (1.0: -1.46 against -3.212 ns) | release_1.1; backend_07 for 1.0 |
+| Link and merge of a column | 512 core cycles or less | 138 (`FIGURE column_cycles`) | release_1.1, `bench` |
+| Synthesized cells | at most 96,000 | 33,353, 29,803 logic cells, 7,529 flip-flops | release_1.1, `size` |
+| Placed standard cells | about 32,000 | 33,960 at detailed placement; 41,461 routed, 2,525 of them hold cells | release_1.1 |
 | `PEAKS` | 16 | 16 | rtl_freeze |
-| Utilization of the L-shaped core | 52% at RTL freeze | 49.5% at floorplan, 55.8% placed, 63.5% routed | release run |
-| Die (outline fixed at RTL freeze) | at most 5,803,281 um2 | 2,409 um by 2,409 um, 5,803,281 um2 (`goals` passes) | release run |
-| Scan chains | eight, within 1% | 939 to 940 flip-flops, order G3, G2, G1, G0 | release run, `make check-floorplan` |
-| Shift stagger | 1.0 ns per step at fast, group skew 0.6 ns | steps 1.423, 1.185, 1.263 ns at fast; group skew at most 0.193 ns at fast and 0.477 ns at slow | release run, `make stagger` |
-| Port skew | 0.5 ns (2% or 300 ps; 3% or 500 ps with macros) | func pix_clk 0.228 ns, core_clk 0.200 ns at slow; shift 8.28 ns at slow (open, the stagger) | release run, `clocks` |
-| Clock pin slew | 150 ps at typical | 125.9 ps | release run, `clocks` |
-| Slew, capacitance, fanout | Liberty's, fanout 8 | no pin over in any mode or corner | release run, `electrical` |
-| Routing | no marker, no antenna violation | 0 markers, 0 antenna violations; no signal wire above Metal5 (`make check-routing-layers`) | release run |
-| DRC, LVS | clean | drc passes every rule of the kit's decks on the GDS with seal ring and fill (894 Pad.fR markers where the kit's bond pad meets its I/O cell are noted and not counted by `signoff`); lvs 25 of 25 | release run |
-| Static IR drop | 1.6% | 0.154% (1.85 mV) at 38.03 mW, full-rate workload; 0.217% (2.6 mV) at 54.53 mW, shift workload | release run, `ir` and shift run |
-| Mutants | 85% of 30, 70% of 20 in control | 20 of 30 (66.7%, 3 proved equivalent, 1 set aside); control 16 of 20 (80%, passes); the whole draw is open | release run, `mutants` |
-| Coverage on RTL | 90% | 98.92% lines, 97.69% branches | release run, `coverage` |
-| Gate simulation | bench on both netlists | every run passes on the synthesized and the final netlist from four initial states each (22 items) | release run, `gatesim` |
-| Scan shift simulation | every chain | 3,120 to 3,122 bits through each chain of the final netlist, none wrong | release run, `make shift-sim` |
-| Four-state simulation | no unknown control output after reset | FOUR-STATE PASS | release run, `make four-state` |
-| Hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode | all written by `make handoff` in 2 min 21 s | release run |
+| Utilization of the L-shaped core | 52% at RTL freeze | 49.5% at floorplan, 55.9% placed, 61.4% routed | release_1.1 |
+| Die (outline fixed at RTL freeze) | at most 5,803,281 um2 | 2,409 um by 2,409 um, 5,803,281 um2 (`goals` passes) | release_1.1 |
+| Scan chains | eight, within 1% | 941 to 942 flip-flops (0.11%), order G3, G2, G1, G0 | release_1.1, `make check-floorplan` |
+| Shift stagger | 1.0 ns per step at fast, group skew 0.6 ns | steps 1.027, 1.119, 1.141 ns at fast; group skew at most 0.247 ns at fast and 0.371 ns at slow | release_1.1, `make stagger` |
+| Port skew | 0.5 ns (2% or 300 ps; 3% or 500 ps with macros) | func at slow: pix_clk 0.356 ns, core_clk 0.062 ns, spi_sclk 0.033 ns (bar 1.2); shift 5.46 ns at slow (open, the stagger) | release_1.1, `clocks` |
+| Clock pin slew | 150 ps at typical | 129.5 ps | release_1.1, `clocks` |
+| Slew, capacitance, fanout | Liberty's, fanout 8 | no pin over in any mode or corner | release_1.1, `electrical` |
+| Routing | no marker, no antenna violation | 0 markers, 0 antenna violations; no signal wire above Metal5 (`make check-routing-layers`) | release_1.1 |
+| DRC, LVS | clean | drc passes every rule of the kit's decks on the GDS with seal ring and fill (894 Pad.fR markers where the kit's bond pad meets its I/O cell are noted and not counted by `signoff`); lvs 25 of 25 | release_1.1 |
+| Static IR drop | 1.6% | 0.140% (1.68 mV) at 38.34 mW, full-rate workload; 0.216% (2.59 mV) at 53.74 mW, shift workload | release_1.1, `ir` and the shift run |
+| Mutants | 85% of 30, 70% of 20 in control | 21 of 30 (70%, 3 proved equivalent, 1 set aside); control 17 of 20 (85%, passes); the whole draw is open | release_1.1, `mutants` |
+| Coverage on RTL | 90% | 98.94% lines, 97.72% branches | release_1.1, `coverage` |
+| Gate simulation | bench on both netlists | every run passes on the synthesized and the final netlist from four initial states each (22 items) | release_1.1, `gatesim` |
+| Scan shift simulation | every chain | 3,116 to 3,118 bits through each chain of the final netlist, none wrong | release_1.1, `make shift-sim` |
+| Four-state simulation | no unknown control output after reset | FOUR-STATE PASS | release_1.1, `make four-state` |
+| Hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode | all written by `make handoff` in 65 s, after `make signoff`, in the clone of cf03cfb whose final database is the release run's (same `final.def` and `final.v`) | release_1.1 (clone of cf03cfb) |
 
 ## Using the repository
 
@@ -113,12 +111,13 @@ routed database at fast and slow; `make stagger-faults` is its fault test), `mak
 (no signal wire above Metal5; `make check-routing-layers-fault` is its fault test), `make hold-cells` (every hold cell by the crossing, mode and corner that need it, with its master and area), `make handoff` (GDS,
 LEF abstract, Liberty at each corner, netlists, SPEF per corner and SDC per mode under
 `build/flow/handoff`) and `make signoff`, which rebuilds everything from a clean checkout, runs both
-sign-off configurations and the project's own scripts, and ends with one line per part. In the release
-run, synthesis to the clock tree took 14 min 29 s, route to GDS and `make timing` 2 h 4 min 55 s (route
-35 min, the four ECO rounds with their extraction 77 min, final stage and GDS 12 min), and `make signoff` 1 h 38 min after them (sign-off
-1 h 17 min, shift workload 7 min, own scripts 14 min), all on eight threads. `make signoff` ended with
+sign-off configurations and the project's own scripts, and ends with one line per part. In release 1.1's release
+run, synthesis to the clock tree took 6 min 27 s, route 22 min 33 s, the six ECO rounds with their
+extraction 56 min 41 s, and the final stage and GDS 6 min (`make gds` 1 h 31 min in all), `make timing`
+under a minute, the sign-off run 43 min, the shift workload 4 min and the own scripts 7 min: 2 h 28 min 12 s
+on eight threads, beside another run of the same size on the same 15 cores. `make signoff` ended with
 `make signoff: 1 of 9 parts failed`, the failed part being the sign-off run's verdict `SIGNOFF OPEN`.
-`make handoff` took 2 min 21 s in the same clone.
+`make handoff` took 65 s after it, in a clone whose final database is the same.
 
 Tools needed: Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3,
 GNU make, the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`, and the `signoff` command, which is the project's
