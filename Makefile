@@ -450,6 +450,49 @@ stagger-faults:
 	grep -q 'cannot read the parasitics of slow_1p08V_125C' $(STAGGER_FAULT_DIR)/missing.log
 	@echo "stagger measurement failed on the short step, the clock net without parasitics and the missing file"
 
+# shift timed under the tester clock alone and under the group clocks, on the routed database at each
+# corner in sessions of their own: the same register arrivals, no endpoint kinder, the same stagger report
+GROUPS_ODB ?= $(FLOW_DIR)/final.odb
+GROUPS_SPEF_PREFIX ?= $(FLOW_DIR)/final
+GROUPS_DIR ?= build/clock_groups
+GROUPS_RUNS := slow:shift_one_clock slow:shift fast:shift_one_clock fast:shift
+GROUPS_FAULT_SDC := tests/cases/shift_groups_zero_latency.sdc
+
+define groups_dump
+GROUPS_ODB=$(GROUPS_ODB) GROUPS_SPEF=$(GROUPS_SPEF_PREFIX)_$(1).spef GROUPS_CORNER=$(1) GROUPS_SDC=$(2) \
+	  GROUPS_RESULT=$(3).txt openroad -no_init -exit -threads 1 scripts/clock_groups/dump.tcl >$(3).log 2>&1
+endef
+
+.PHONY: clock-groups clock-groups-fault
+
+clock-groups:
+	@mkdir -p $(GROUPS_DIR)
+	rm -rf $(GROUPS_DIR)/*
+	echo $(GROUPS_RUNS) | tr ' ' '\n' | xargs -P 4 -I RUN sh -c 'run=RUN; corner=$${run%:*}; sdc=$${run#*:}; \
+	  $(call groups_dump,$$corner,constraints/$$sdc.sdc,$(GROUPS_DIR)/$${sdc}_$$corner) || \
+	  { echo "clock groups: $$sdc at $$corner failed"; tail -n 5 $(GROUPS_DIR)/$${sdc}_$$corner.log; exit 1; }'
+	STAGGER_ODB=$(GROUPS_ODB) STAGGER_SPEF_SLOW=$(GROUPS_SPEF_PREFIX)_slow.spef STAGGER_SPEF_FAST=$(GROUPS_SPEF_PREFIX)_fast.spef \
+	  STAGGER_SHIFT_SDC=constraints/shift_one_clock.sdc STAGGER_OUT=$(GROUPS_DIR)/stagger_one_clock \
+	  tclsh scripts/stagger/stagger.tcl >$(GROUPS_DIR)/stagger_one_clock.log
+	STAGGER_ODB=$(GROUPS_ODB) STAGGER_SPEF_SLOW=$(GROUPS_SPEF_PREFIX)_slow.spef STAGGER_SPEF_FAST=$(GROUPS_SPEF_PREFIX)_fast.spef \
+	  STAGGER_SHIFT_SDC=constraints/shift.sdc STAGGER_OUT=$(GROUPS_DIR)/stagger_groups \
+	  tclsh scripts/stagger/stagger.tcl >$(GROUPS_DIR)/stagger_groups.log
+	{ python3 scripts/clock_groups/compare.py $(GROUPS_DIR)/shift_one_clock_slow.txt $(GROUPS_DIR)/shift_slow.txt && \
+	  python3 scripts/clock_groups/compare.py $(GROUPS_DIR)/shift_one_clock_fast.txt $(GROUPS_DIR)/shift_fast.txt && \
+	  python3 scripts/clock_groups/compare.py --stagger $(GROUPS_DIR)/stagger_one_clock/stagger.txt \
+	    $(GROUPS_DIR)/stagger_groups/stagger.txt; } | tee $(GROUPS_DIR)/compare.txt; test $${PIPESTATUS[0]} -eq 0
+
+# a group clock whose source latency is set to zero must be found kinder than the tester clock
+clock-groups-fault:
+	@mkdir -p $(GROUPS_DIR)/fault
+	$(call groups_dump,slow,constraints/shift_one_clock.sdc,$(GROUPS_DIR)/fault/shift_one_clock_slow)
+	$(call groups_dump,slow,$(GROUPS_FAULT_SDC),$(GROUPS_DIR)/fault/zero_latency_slow)
+	python3 scripts/clock_groups/compare.py $(GROUPS_DIR)/fault/shift_one_clock_slow.txt \
+	  $(GROUPS_DIR)/fault/zero_latency_slow.txt >$(GROUPS_DIR)/fault/compare.txt; test $$? -eq 1
+	grep -E 'FAIL|kinder' $(GROUPS_DIR)/fault/compare.txt | tail -n 4
+	grep -q 'FAIL, findings by kind: arrival [0-9]*, kinder [0-9]*' $(GROUPS_DIR)/fault/compare.txt
+	@echo "clock group comparison failed on the group clock with zero source latency"
+
 # no signal wire or via above Metal5 on the routed database, and the check's own fault test
 ROUTING_CHECK_DIR ?= build/routing-check
 

@@ -7,7 +7,8 @@ set block [ord::get_db_block]
 # scan-in branches need hold delay that func never asks for. This pass gets a session of its own,
 # because constraints of two modes do not mix in one session.
 set ::clock_tree_built 1
-read_constraints constraints/shift.sdc
+# Both corners are loaded here, so shift is read with the tester clock alone (see its header).
+read_constraints constraints/shift_one_clock.sdc
 set_propagated_clock [all_clocks]
 set_estimate_rc
 set_dont_use $dont_use_cells

@@ -10,7 +10,8 @@ set block [ord::get_db_block]
 # of their group's latest get a delay cell on their clock pins, one for the early pins of each tree net.
 # Shift constraints put the pixel and spi registers in the groups whose edges they take while shifting.
 set ::clock_tree_built 1
-read_constraints constraints/shift.sdc
+# Both corners are loaded here, so shift is read with the tester clock alone (see its header).
+read_constraints constraints/shift_one_clock.sdc
 set_propagated_clock [all_clocks]
 set_estimate_rc
 set_dont_use $dont_use_cells

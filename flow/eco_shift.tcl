@@ -10,7 +10,8 @@ set block [ord::get_db_block]
 # a round of their own here, in a session of their own, as constraints of two modes do not mix. Paths from
 # G3 to G0 keep about a functional period in shift, and a few missed setup by 0.16 ns at the tree stage.
 set ::clock_tree_built 1
-read_constraints constraints/shift.sdc
+# Both corners are loaded here, so shift is read with the tester clock alone (see its header).
+read_constraints constraints/shift_one_clock.sdc
 set_propagated_clock [all_clocks]
 set_estimate_rc
 set_dont_use $dont_use_cells

@@ -22,7 +22,13 @@ proc read_scene_libraries {} {
 proc define_mode_scenes {prefix {extra {}}} {
   set ::clock_tree_built 1
   foreach mode $::mode_names {
-    tee -quiet -variable log [list read_sdc -mode $mode constraints/$mode.sdc]
+    # Both corners are loaded here, so shift is read with the tester clock alone: a generated group clock
+    # would take the slow corner's latency at the fast one (constraints/shift_one_clock.sdc).
+    set file constraints/$mode.sdc
+    if {$mode eq "shift"} {
+      set file constraints/shift_one_clock.sdc
+    }
+    tee -quiet -variable log [list read_sdc -mode $mode $file]
     puts $log
     if {[regexp -nocase {not found|no match|matches nothing|unknown} $log]} {
       error "constraints of $mode name objects that do not exist"

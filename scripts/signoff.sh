@@ -63,6 +63,8 @@ judge signoff-clownfish "SIGNOFF PASS" signoff run signoff/clownfish.toml -j 10 
 judge signoff-clownfish-shift "SIGNOFF PARTIAL" signoff run signoff/clownfish_shift.toml --only power,ir -j 3 --out build/signoff/clownfish_shift
 own shift-sim make shift-sim SHIFT_ODB="$flow_dir/final.odb"
 own stagger make stagger
+own clock-groups make clock-groups
+own clock-groups-fault make clock-groups-fault
 own four-state make four-state
 own check-floorplan make check-floorplan
 own check-routing-layers make check-routing-layers

@@ -20,7 +20,11 @@ if {$corner ni {fast slow}} {
 if {$mode ni {shift func}} {
   stop "mode $mode is neither shift nor func"
 }
-foreach file [list $::env(STAGGER_ODB) $spef constraints/$mode.sdc] {
+set sdc constraints/$mode.sdc
+if {$mode eq "shift" && [info exists ::env(STAGGER_SHIFT_SDC)] && $::env(STAGGER_SHIFT_SDC) ne ""} {
+  set sdc $::env(STAGGER_SHIFT_SDC)
+}
+foreach file [list $::env(STAGGER_ODB) $spef $sdc] {
   if {![file readable $file]} {
     stop "cannot read $file"
   }
@@ -53,11 +57,12 @@ if {[catch {read_spef $spef} message]} {
 }
 sta::set_path_divider /
 
-tee -quiet -variable sdc_log [list read_sdc constraints/$mode.sdc]
+tee -quiet -variable sdc_log [list read_sdc $sdc]
 puts $sdc_log
 if {[regexp -nocase {not found|no match|matches nothing} $sdc_log]} {
-  stop "constraints/$mode.sdc names objects that do not exist"
+  stop "$sdc names objects that do not exist"
 }
+puts "stagger: $mode constraints $sdc"
 set_propagated_clock [all_clocks]
 report_worst_slack -max
 
@@ -93,6 +98,24 @@ if {$orphans ne {}} {
 foreach group {g0 g1 g2 g3} {
   if {![dict exists $members $group]} {
     stop "group [string toupper $group] has no registers"
+  }
+}
+
+# while shifting, each register takes its group's clock where the constraints declare the groups
+if {$mode eq "shift"} {
+  foreach group {g0 g1 g2 g3} {
+    set expected scan_clk
+    if {[llength [get_clocks -quiet scan_clk_$group]] == 1} {
+      set expected scan_clk_$group
+    }
+    foreach clock_pin [dict get $members $group] {
+      set pin [get_pins [[$clock_pin getInst] getName]/CLK]
+      set clocks [lsort [get_full_name [get_property $pin clocks]]]
+      if {$clocks ne [list $expected]} {
+        stop "register [get_full_name $pin] of [string toupper $group] takes [join $clocks ,], not $expected"
+      }
+    }
+    puts "stagger: [llength [dict get $members $group]] registers of [string toupper $group] on $expected"
   }
 }
 

@@ -33,6 +33,7 @@ if {![file readable $odb]} {
   give_up "cannot read the database $odb"
 }
 say "stagger: database $odb"
+say "stagger: shift constraints [setting STAGGER_SHIFT_SDC constraints/shift.sdc]"
 foreach corner {fast slow} {
   if {![file readable $spef($corner)]} {
     give_up "cannot read the parasitics of $corner_name($corner), $spef($corner)"
