@@ -450,6 +450,23 @@ stagger-faults:
 	grep -q 'cannot read the parasitics of slow_1p08V_125C' $(STAGGER_FAULT_DIR)/missing.log
 	@echo "stagger measurement failed on the short step, the clock net without parasitics and the missing file"
 
+# worst setup and hold slack of each port budget's ports, each mode at each corner in a session of its own
+PORTS_DB ?= $(FLOW_DIR)/final.odb
+PORTS_SPEF_PREFIX ?= $(FLOW_DIR)/final
+PORTS_DIR ?= $(FLOW_DIR)/port_budgets
+
+.PHONY: port-budgets
+
+port-budgets:
+	@mkdir -p $(PORTS_DIR)
+	rm -f $(PORTS_DIR)/*
+	echo $(TIMING_RUNS) | tr ' ' '\n' | xargs -P 4 -I RUN sh -c 'run=RUN; mode=$${run%:*}; corner=$${run#*:}; \
+	  PORTS_DB=$(PORTS_DB) PORTS_SPEF_PREFIX=$(PORTS_SPEF_PREFIX) PORTS_MODE=$$mode PORTS_CORNER=$$corner \
+	  PORTS_RESULT=$(PORTS_DIR)/$${mode}_$$corner.txt openroad -no_init -exit -threads 1 scripts/port_budgets/ports.tcl \
+	  >$(PORTS_DIR)/$${mode}_$$corner.log 2>&1 || { echo "port budgets: $$mode at $$corner failed"; exit 1; }'
+	cat $(addprefix $(PORTS_DIR)/,$(foreach run,$(TIMING_RUNS),$(subst :,_,$(run)).txt)) >$(PORTS_DIR)/table.txt
+	@cat $(PORTS_DIR)/table.txt
+
 # shift timed under the tester clock alone and under the group clocks, on the routed database at each
 # corner in sessions of their own: the same register arrivals, no endpoint kinder, the same stagger report
 GROUPS_ODB ?= $(FLOW_DIR)/final.odb
