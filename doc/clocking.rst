@@ -285,6 +285,8 @@ Each mode has one entry file under ``constraints/``, which sources the shared pa
      - contents
    * - ``func.sdc``, ``bist.sdc``, ``shift.sdc``, ``capture.sdc``
      - entry file of each mode, with its case analysis
+   * - ``shift_one_clock.sdc``
+     - shift with ``scan_clk`` alone, which ``shift.sdc`` sources and extends by the group clocks
    * - ``clocks_func.sdc``
      - functional clocks, their uncertainty, crossings and ``rst_n``
    * - ``ports_func.sdc``
@@ -318,7 +320,7 @@ Each mode has one entry file under ``constraints/``, which sources the shared pa
      - 1
      - 1
      - ``rst_n`` 1
-     - ``scan_clk``
+     - ``scan_clk``, ``scan_clk_g0`` to ``scan_clk_g3``
    * - capture
      - 1
      - 0
@@ -326,6 +328,20 @@ Each mode has one entry file under ``constraints/``, which sources the shared pa
      - ``scan_clk``
 
 In the functional modes every port counts from its clock's edge at the pin. Inputs see 1.0 ns transitions at the pads and every output drives 10 pF. The output bus is timed against ``out_clk`` at its own pin, so the two pad delays cancel. In the test modes every pin except the clock has 0 to 9 ns of input delay and 0 to 8 ns of output delay against ``scan_clk``, and ``out_clk`` is an ordinary output. In shift every functional path stays timed with the real stagger of the propagated clocks.
+
+In shift each group is a clock of its own. ``scan_clk_g0`` to ``scan_clk_g3`` are generated from
+``scan_clk``, divided by one, at the output of the group multiplexers ``u_mux_g0`` to ``u_mux_g3``, and
+propagated, so that each group's latency runs from the pad through its delay steps and its tree. They carry
+the uncertainties of ``scan_clk``. The pixel, relay and SPI trees that hang from a group root in test mode
+take that group's clock, and port delays stay on ``scan_clk`` at the pad. Sign-off then measures the port
+skew of each group against the mean of that group. Capture keeps ``scan_clk`` alone, as its groups are
+aligned.
+
+With one corner loaded, the group clocks time every register and endpoint exactly as ``scan_clk`` alone
+does (``make clock-groups`` compares the two on a routed database). With the slow and fast corners loaded
+in one session, OpenSTA gives a generated clock's capture edge the slow corner's latency up to its source
+pin at the fast corner too. The flow's sessions that load both corners (``cts_shift``, ``eco_balance``,
+``eco_shift`` and the eight-scene ECO rounds) therefore read ``shift_one_clock.sdc``.
 
 The output bus must change only on the core clock edge that takes ``out_clk`` low. The receiver's rising edge then comes half an ``out_clk`` period after each change, which the setup check sees as 8.6956 ns. The BIST enable is left free in func, so that the paths from its register to the macros are timed.
 

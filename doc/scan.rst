@@ -172,7 +172,9 @@ Shift and capture protocol
 --------------------------
 
 Every test pin is timed against the rising edge of ``core_clk`` at its pad, which the constraints call
-``scan_clk`` (``constraints/clocks_test.sdc`` and ``constraints/ports_test.sdc``).
+``scan_clk`` (``constraints/clocks_test.sdc`` and ``constraints/ports_test.sdc``). In shift the registers
+of each group are clocked by that group's clock, ``scan_clk_g0`` to ``scan_clk_g3``, generated from
+``scan_clk`` at the group multiplexers (:doc:`clocking`).
 
 .. list-table:: Tester cycle
    :header-rows: 1
