@@ -455,7 +455,7 @@ PORTS_DB ?= $(FLOW_DIR)/final.odb
 PORTS_SPEF_PREFIX ?= $(FLOW_DIR)/final
 PORTS_DIR ?= $(FLOW_DIR)/port_budgets
 
-.PHONY: port-budgets
+.PHONY: port-budgets scan-in-cells
 
 port-budgets:
 	@mkdir -p $(PORTS_DIR)
@@ -466,6 +466,12 @@ port-budgets:
 	  >$(PORTS_DIR)/$${mode}_$$corner.log 2>&1 || { echo "port budgets: $$mode at $$corner failed"; exit 1; }'
 	cat $(addprefix $(PORTS_DIR)/,$(foreach run,$(TIMING_RUNS),$(subst :,_,$(run)).txt)) >$(PORTS_DIR)/table.txt
 	@cat $(PORTS_DIR)/table.txt
+
+# cells on each chain's scan-in path in the final database
+scan-in-cells:
+	SCAN_IN_CHAINS=$(FLOW_DIR)/reports/scan_chains.rpt openroad -no_init -exit -threads 1 -db $(FLOW_DIR)/final.odb \
+	  scripts/scan_in_cells.tcl >$(FLOW_DIR)/reports/scan_in_cells.log 2>&1 || { tail -n 3 $(FLOW_DIR)/reports/scan_in_cells.log; exit 1; }
+	grep -A 8 '^chain' $(FLOW_DIR)/reports/scan_in_cells.log | tee $(FLOW_DIR)/reports/scan_in_cells.txt
 
 # shift timed under the tester clock alone and under the group clocks, on the routed database at each
 # corner in sessions of their own: the same register arrivals, no endpoint kinder, the same stagger report

@@ -65,6 +65,7 @@ own shift-sim make shift-sim SHIFT_ODB="$flow_dir/final.odb"
 own stagger make stagger
 own clock-groups make clock-groups
 own port-budgets make port-budgets
+own scan-in-cells make scan-in-cells
 own clock-groups-fault make clock-groups-fault
 own four-state make four-state
 own check-floorplan make check-floorplan
