@@ -116,12 +116,12 @@ itself, so ``BIST_DONE`` is set 5,131 core cycles, 44.6 us at 115 MHz (8.6956 ns
 ``BIST_START`` write has been taken. The time scales with
 the core clock period.
 
-The testbench's ``bist`` run reports ``BIST done within 39.0 us`` (at 302,722.7 ns) on the RTL and on both
-netlists, in backend_06 and again in the release run (``runs/release_1.0.rst``). It counts from the end of the sixth SPI transfer after the ``BIST_START`` write to
-the end of the ``STATUS`` read that finds ``BIST_DONE``. Those six transfers take 6.36 us at the
-testbench's 40 ns SPI period and 80 ns ``spi_cs_n`` high time (three writes of 1.04 us and three reads of
-1.08 us), so ``BIST_DONE`` was found 45.4 us after the start, with a resolution of one 1.08 us read. That
-agrees with 44.6 us.
+:doc:`interface` states this time, and the testbench's ``bist`` run holds both of its BIST runs to it. A
+``STATUS`` read that samples the register earlier than 5,131 core cycles after edge 23 of the
+``BIST_START`` write must show ``BIST_BUSY`` and not ``BIST_DONE``, and one that samples it later than
+5,136 core cycles and one SPI period after that edge must show ``BIST_DONE``. The reads are 1.08 us apart.
+On the RTL and on the synthesized and final netlists of release 1.1 the run reports ``BIST_DONE read 44.7 us
+after the start`` for the first run and 44.9 us for the second.
 
 Register sequence
 -----------------

@@ -103,11 +103,22 @@ A frame, its lines and the pixel order are defined in :doc:`specification`. The 
 Output port timing
 ------------------
 
-``out_clk`` toggles on every core clock edge from the end of reset. ``out_valid`` and ``out_data`` change
-on the core clock edge at which ``out_clk`` falls, and the receiver samples them on the rising edge of
+``out_clk`` is low while ``rst_n`` is low. The core leaves reset through a two-stage synchronizer, so
+``out_clk`` stays low through the first two rising edges of ``core_clk`` after ``rst_n`` rises and rises
+at the third, or at the fourth when ``rst_n`` rises within the setup time of an edge. From then on it
+toggles at every rising edge of ``core_clk``, also while a soft reset is held.
+
+``out_valid`` and ``out_data`` change only at the rising edge of ``core_clk`` at which ``out_clk`` falls,
+apart from the asynchronous clear by ``rst_n``, and the receiver samples them on the rising edge of
 ``out_clk``. Each byte is therefore valid for two core cycles, and the output delay budget is 7.0 ns
-before the rising edge of ``out_clk`` at its pin, with 0 ns of hold. ``out_valid`` is high for every
-byte of a record. Bytes of different records may follow each other without a gap.
+before the rising edge of ``out_clk`` at its pin, with 0 ns of hold. ``out_valid`` is high for every byte
+of a record and low at all other times. While ``out_valid`` is low, the value of ``out_data`` is not
+defined, except that it is 0 while ``rst_n`` is low.
+
+The interface fixes the order of the bytes but not their timing. Bytes of different records may follow
+each other without a gap, or with a gap of any length. The time from a line to its column record and from
+a frame's end to its map records depends on the work of the linker, merge engine and line assigner, whose
+cycle counts :doc:`specification` bounds but does not fix.
 
 Records
 -------
@@ -205,11 +216,15 @@ after ``spi_cs_n`` falls.
      - ``spi_miso`` carries data bit 15 from edge 8 to edge 9, and bit 15 - i from edge 8 + i; the host
        samples on edges 9 to 24
 
-Edge 8 of a read is the turnaround bit. Extra edges are ignored. A write ended before edge 23 is
-discarded. ``spi_cs_n`` must stay high for at least 80 ns between transactions. A completed write is held
-outside the shift logic's reset until the core has taken it, which takes five core cycles (44 ns), so the
-80 ns also covers the asynchronous reset of the shift logic. If a write completes before the core has
-taken the previous one, it is lost and ``SPI_WRITE_LOST`` is set.
+Edge 8 of a read is the turnaround bit. The register is sampled between edges 7 and 8, once its address
+is complete. ``spi_miso`` is low while ``spi_cs_n`` is high, throughout a write, and in a read before edge 8
+and from edge 24 on. While ``spi_cs_n`` is low, it changes only at rising edges of ``spi_sclk``. Extra
+edges are ignored. A write ended before edge 23 is discarded.
+
+``spi_cs_n`` must stay high for at least 80 ns between transactions. A completed write is held outside the
+shift logic's reset until the core has taken it, which takes five core cycles (44 ns), so the 80 ns also
+covers the asynchronous reset of the shift logic. If a write completes before the core has taken the
+previous one, it is lost and ``SPI_WRITE_LOST`` is set.
 
 Registers
 ---------
@@ -395,6 +410,12 @@ a refused command. A BIST start while BIST is running is ignored. ``STATUS_CLEAR
 and 9, and an event in the same cycle as its clear wins. ``LABELS_LAST`` is taken when a labelled frame
 ends, and ``COUNTER_CLEAR`` does not clear it.
 
+Memory BIST is a March C- test of the 512 words of each macro at one operation per core cycle. With the
+idle cycles around the change of ``A_BIST_EN`` at its start and end, a run takes 5,128 core cycles.
+``BIST_BUSY`` reads 1 while it runs, and ``BIST_DONE`` is set 5,131 core cycles (44.6 us at 115 MHz)
+after the core has taken the write to ``BIST_START``. The core takes a write within five core cycles of
+its edge 23, as stated under `SPI`_.
+
 Resets
 ------
 
@@ -418,6 +439,9 @@ Resets
    * - ``spi_cs_n`` high
      - the SPI shift logic, asynchronously
      - ``spi_miso`` low
+
+The time from the write to ``CONTROL`` until a soft reset holds, or until it is released, is not fixed.
+``PIXEL_RESET_ACTIVE`` shows when the pixel FIFO is held in reset, which both soft resets do.
 
 No port accepts a transfer while the logic behind it is in reset. After both soft resets are released,
 the pixel port resumes writing at the next rising edge of ``pix_fval``, so a frame is never taken from its

@@ -294,17 +294,113 @@ of when the line assigner takes a frame.
 
 The SPI master works in mode 0 and samples ``spi_miso`` at each rising edge of ``spi_sclk``. It keeps
 ``spi_cs_n`` high for 80 ns between transactions, the minimum of the interface. It reports an error when
-``spi_miso`` is high while no read data is due: before the turnaround bit of a read, during a write and while
-``spi_cs_n`` is high. Depth limits are loaded as :doc:`interface` describes, and the registers of
-``registers.hex`` are read after a write to ``SNAPSHOT`` once the case's last record has arrived.
+``spi_miso`` is high while no read data is due: before the turnaround bit of a read, from edge 24 of a read
+on, during a write, and after the last edge of a transfer that ends with no read bit on the pin. Depth
+limits are loaded as :doc:`interface` describes, and the registers of ``registers.hex`` are read after a
+write to ``SNAPSHOT`` once the case's last record has arrived.
 
 The output receiver samples ``out_valid`` and ``out_data`` at each rising edge of ``out_clk``. It splits the
 bytes into records by their type byte and length byte, and compares column and frame records with
 ``records.hex`` and map records with ``maps.hex``, each stream in order. It also reports an unknown record
-type, ``out_valid`` low inside a record, a byte beyond the expected streams, a stream that stops inside a
-record, ``out_valid`` or ``out_data`` changing anywhere but at the fall of ``out_clk``, and an ``out_clk``
-whose edges are not exactly one core period apart from eight core cycles after ``rst_n`` is released. While
-``rst_n`` is held low, ``out_clk``, ``out_valid``, ``out_data`` and ``spi_miso`` are checked to be low.
+type, ``out_valid`` low inside a record, a byte beyond the expected streams, and a stream that stops inside
+a record.
+
+Port checks
+~~~~~~~~~~~
+
+Beyond the bytes and register values, the bench checks every output in every cycle where :doc:`interface`
+fixes its value or its timing. The checks run in every run. The clocked ones are concurrent assertions,
+which take the ports as they were just before the clock edge, so an input that changes at the same instant
+cannot race them. A failed check counts as an error and the run goes on. ``rst_n`` is released at a falling
+edge of ``core_clk``, so that no rising edge meets it and the count of rising edges after the release is
+exact. The checks of ``rst_n`` low start with a falling edge of ``rst_n``, or 20 ns after the bench first
+drives it low, when every register has been reset. The test modes are checked by the ``shift`` run alone.
+``out_data`` is not checked while ``out_valid`` is low, because the interface leaves it free then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 36 28
+
+   * - Check
+     - Sampled
+     - Requires
+     - :doc:`interface` section
+   * - ``reset_ports_low``
+     - every falling edge of ``core_clk`` while ``rst_n`` is low
+     - ``out_clk``, ``out_valid``, ``out_data`` and ``spi_miso`` are 0
+     - Resets, ``rst_n`` row
+   * - ``out_clk_before_rise``, ``out_clk_after_rise``
+     - both edges of ``core_clk`` from the release of ``rst_n``
+     - ``out_clk`` is 0 through the first two rising edges of ``core_clk``, 1 after the third, and changes at
+       every rising edge after that, through both soft resets and memory BIST
+     - Output port timing
+   * - byte timing
+     - every change of ``out_valid`` or ``out_data`` from the release of ``rst_n``
+     - the change comes one core period (within a quarter period) after a rise of ``out_clk``, so none
+       comes before the first fall of ``out_clk``
+     - Output port timing
+   * - ``soft_reset_quiet``
+     - every falling edge of ``core_clk``
+     - ``out_valid`` is 0 from the ``STATUS`` read that shows ``PIXEL_RESET_ACTIVE`` after a write of
+       ``CONTROL`` bit 1 until ``pix_fval`` rises for the next frame
+     - Resets, core-datapath soft reset row and the paragraph after the table
+   * - ``miso_low_without_select``
+     - every falling edge of ``core_clk``
+     - ``spi_miso`` is 0 while ``spi_cs_n`` is high
+     - Resets, ``spi_cs_n`` row, and SPI
+   * - ``spi_miso`` timing
+     - every change of ``spi_miso`` while ``spi_cs_n`` is low
+     - the change comes at a rising edge of ``spi_sclk``
+     - SPI
+   * - BIST run time
+     - each ``STATUS`` read while BIST runs
+     - ``BIST_BUSY`` is 1 and ``BIST_DONE`` 0 when the read samples ``STATUS`` (edge 8) earlier than 5,131
+       core cycles after edge 23 of the ``BIST_START`` write. ``BIST_DONE`` is 1 when the sample is later
+       than 5,136 core cycles and one ``spi_sclk`` period after that edge
+     - Registers, the paragraph on memory BIST, and SPI
+
+Each check was shown to fail once, on a scratch copy of the RTL or the bench with one line changed, which
+was not kept. The run named is the one that was played.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Check
+     - One-line change
+     - First error
+   * - ``reset_ports_low``
+     - ``out_data`` left out of the reset of ``out_formatter``, ``workload`` from the all-ones start
+     - ``out_data ff`` while ``rst_n`` is low, at 23.7 ns
+   * - ``out_clk`` phase
+     - one synchronizer stage in ``reset_sync`` (``second_stage <= 1'b1``), ``spi``
+     - ``out_clk 1 after rising edge 2``
+   * - byte timing
+     - ``out_formatter`` reads its FIFO while ``out_clk`` is low, ``workload``
+     - change 0.000 ns after the rise of ``out_clk``
+   * - ``soft_reset_quiet``
+     - ``out_valid`` also high while ``datapath_reset`` is, ``resets``
+     - ``out_valid`` high between the soft reset and the next frame
+   * - ``miso_low_without_select``
+     - the send register of ``spi_slave`` reset by ``rst_n`` alone, ``spi``
+     - ``spi_miso`` high while ``spi_cs_n`` is high, after the cut read of ``ID``
+   * - ``spi_miso`` timing
+     - ``spi_miso`` launched at the falling edge of ``spi_sclk``, ``spi``
+     - ``spi_miso`` changed away from a rising edge, in the first read
+   * - no read data from edge 24
+     - ``spi_slave`` shifts ones behind the data, ``spi``
+     - ``spi_miso`` high after the last rising edge of a read
+   * - BIST run time
+     - ``LAST_ELEMENT`` of ``mbist`` set to 4, ``bist``
+     - ``STATUS 0035`` 36.1 us after the start
+   * - start during BIST ignored
+     - the bench expects ``BIST_REFUSED`` set after the run, ``bist``
+     - ``after BIST: STATUS 0035``
+
+With the port checks the bench passes on the RTL (``--only lock,design,bench``, 41 s, the eleven runs
+23 s together), and ``--only gatesim -j 6`` passes every run on the synthesized and final netlists of
+release 1.1, from three random starts and from all ones, in 765 s. Coverage is 98.9% of lines and 97.7% of
+branches.
 
 Runs
 ~~~~
@@ -336,7 +432,9 @@ The bench has eleven runs. A run that names several cases plays them one after t
      - A ``BIST_START`` during frame 0 must set ``BIST_REFUSED`` and leave the frame's output intact. Under
        the core-datapath soft reset, BIST must run, and a limit command issued during it must set
        ``LIMIT_ERROR`` and still advance ``LIMIT_ADDR``. ``CONTROL`` is cleared while BIST runs, and the pixel
-       FIFO must stay in reset until BIST ends. Then ``BIST_PASS`` and ``LIMITS_INVALID`` must be set,
+       FIFO must stay in reset until BIST ends. A second ``BIST_START`` is then written while BIST runs, and
+       the run must neither restart nor set ``BIST_REFUSED``. Both BIST runs of the test are held to the run
+       time of :doc:`interface`. Then ``BIST_PASS`` and ``LIMITS_INVALID`` must be set,
        ``BIST_FAIL`` must read 0 and limit word 0 must read 0, with ``LIMITS_INVALID`` still set after that
        read. A second BIST follows under the soft reset, and a limit command refused during it must leave
        ``LIMITS_INVALID`` set. The limits are reloaded under the soft reset, which must clear
@@ -349,10 +447,11 @@ The bench has eleven runs. A run that names several cases plays them one after t
    * - ``+test=spi``
      - Checks the first transfer after ``rst_n``, every reset value, the writable fields of each read and
        write register, ``CONTROL`` against ``PIXEL_RESET_ACTIVE``, writes ignored by read-only and unlisted
-       addresses, a write ended at edge 22 (discarded), transfers with extra edges, two rounds of six
-       back-to-back writes at the minimum ``spi_cs_n`` high time, and 18 depth-limit words written and read
-       back at addresses 0, 250 and 506 with ``LIMIT_ADDR`` counting and wrapping to 0 after 511. After a
-       second ``rst_n`` and the reset values again, the ``spi`` case is played. ``COUNTER_CLEAR`` must then
+       addresses, a write ended at edge 22 (discarded), transfers with extra edges, a read of ``ID`` cut
+       after edge 9 with bit 14 on ``spi_miso`` (bit 15 read, and ``spi_miso`` low once ``spi_cs_n`` rises),
+       two rounds of six back-to-back writes at the minimum ``spi_cs_n`` high time, and 18 depth-limit
+       words written and read back at addresses 0, 250 and 506 with ``LIMIT_ADDR`` counting and wrapping
+       to 0 after 511. After a second ``rst_n`` and the reset values again, the ``spi`` case is played. ``COUNTER_CLEAR`` must then
        leave the snapshot registers unchanged until the next ``SNAPSHOT``, after which the counters and
        ``COLUMN_CYCLES_MAX`` read 0 and ``LABELS_LAST`` keeps its value. The run ends with the table pair
        test described in `Mutants`_.
@@ -377,11 +476,11 @@ return 0. ``rst_n`` is released about 2.2 us later, still in line 8, and ``spi_c
 for a write to ``LINK_WINDOW``. That write must read back, the write to ``THRESHOLD`` must have had no effect,
 and the chip must ignore the rest of frame 1, which is played while the configuration and limits are written
 again. The soft resets are written to ``CONTROL`` so that the write completes at about pixel pair 256 of line
-8, and ``STATUS`` must then show ``PIXEL_RESET_ACTIVE``. While the core-datapath soft reset is held,
-``out_valid`` must stay low and ``out_clk`` must keep running. Each soft reset is released after the gap
-before the next frame, and that frame's ``pix_fval`` rises at the first pixel clock after a ``STATUS`` read
-shows ``PIXEL_RESET_ACTIVE`` low. This is the earliest moment that the host can observe, because the interface
-states no latency for the release.
+8, and ``STATUS`` must then show ``PIXEL_RESET_ACTIVE``. From that read until the next frame starts,
+the core-datapath soft reset must keep ``out_valid`` low, and ``out_clk`` must keep its phase, as the port
+checks require. Each soft reset is released after the gap before the next frame, and that frame's
+``pix_fval`` rises at the first pixel clock after a ``STATUS`` read shows ``PIXEL_RESET_ACTIVE`` low. This
+is the earliest moment that the host can observe, because the interface states no latency for the release.
 
 Some outcomes are not provoked. ``SPI_WRITE_LOST`` cannot be reached within the SPI protocol, because a write
 takes 24 SPI clocks and the core takes it within five core cycles. No case overruns a column, so
@@ -565,12 +664,14 @@ Each run, with its compilation, takes 1 to 2 s. The four-state simulation covers
 Mutants
 -------
 
-``signoff run signoff/clownfish.toml --only mutants -j 3`` on the RTL of commit 1e85630, with the
-testbench as described here, caught 20 of the 30 mutants of the whole-design draw (66.7%, against a bar of
-85%) and 16 of the 20 in control logic (80%, against 70%). The run took 22 minutes. The draw and the design
-are left as they are, and the survivors of the whole-design draw stand as open in ``signoff/pending``. The
-output folder holds each mutant's place and change in ``mutants/mutants.csv``, the mutated netlist with
-every mutant behind a select in ``mutants/mutated.v``, and the command of its last run in
+Run mutants_3, ``make mutants MUTANT_JOBS=6`` (``signoff run signoff/clownfish.toml --only mutants -j 6``)
+on the RTL of release 1.1 with the testbench as described here, caught 21 of the 30 mutants of the
+whole-design draw (70%, against a bar of 85%) and 18 of the 20 in control logic (90%, against 70%). The
+check took 392 s. Each mutant is simulated on the RTL as Yosys writes it, without the RTL's assertions,
+first from a start of all ones, and an output counts in every cycle, valid or not. The draw and the design
+are left as they are, and the whole-design draw stands as open in ``signoff/pending``. The output folder
+holds each mutant's place and change in ``mutants/mutants.csv``, the mutated netlist with every mutant
+behind a select in ``mutants/mutated.v``, and the command of its last run in
 ``mutants/runs/NUMBER.log.cmd``.
 
 .. list-table::
@@ -581,16 +682,40 @@ every mutant behind a select in ``mutants/mutated.v``, and the command of its la
      - Proved equivalent
      - Set aside
      - Survived
-   * - whole design
-     - 20 of 30
+   * - whole design, release 1.1 bench
+     - 21 of 30
      - 3
      - 1
-     - 0, 2, 15, 16, 17, 19, 21, 23, 28, 29
-   * - control logic
-     - 16 of 20
+     - 0, 1, 2, 15, 17, 19, 21, 23, 29
+   * - whole design, with the port checks
+     - 21 of 30
+     - 3
      - 1
+     - 0, 1, 2, 15, 17, 19, 21, 23, 29
+   * - control logic, release 1.1 bench
+     - 17 of 20
+     - 2
      - 0
-     - 92, 93, 94, 97
+     - 93, 94, 96
+   * - control logic, with the port checks
+     - 18 of 20
+     - 2
+     - 0
+     - 93, 94
+
+This is the third attempt at the whole-design bar. The `Port checks`_ compare every output in every cycle
+where :doc:`interface` fixes its value, and they catch control mutant 96. It holds true the compare
+``march_addr == 0`` that ends the descending March elements, so M3 and M4 stop after address 511 and a
+BIST run ends 2,044 core cycles early with a pass. The ``bist`` run reads ``BIST_DONE`` 27.4 us after
+the start, where the interface puts it at 44.6 us. Mutant 18, which inverts ``test_mode`` at its pad and
+hung the bench of release 1.1, now fails at once on the phase of ``out_clk`` after ``rst_n``.
+
+To see whether the other survivors reach a port at all, a scratch copy of the bench that writes every
+change of ``out_clk``, ``out_valid``, ``out_data`` and ``spi_miso`` with its time was run on the mutated
+netlist of release 1.1, for each survivor and with no mutant, in all eleven runs from the all-ones start.
+For mutants 0, 1, 2, 15, 17, 19, 21, 23 and 93 the four outputs are the same at every instant of every run.
+Mutants 29 and 94 send the same bytes in the same order at other times, which the interface leaves free,
+and mutant 96 changes only the time at which a ``STATUS`` read finds ``BIST_DONE``.
 
 Control mutant 91 holds ``product_upper`` high where the depth-limit port loads ``point_lower``, so the
 lower bound reads 0 and the sort key of the line assigner subtracts only half the upper bound of line 0.
@@ -640,8 +765,9 @@ The test adds about 300 us of simulated time and 1 s to the ``spi`` run, and it 
 netlist from random starts.
 
 Each survivor below was traced from the RTL to the ports. None of them changes a port in a way that
-:doc:`interface` specifies, under any stimulus that the interface allows, so no test was added for them.
-The testbench may not reach inside the design, so it cannot probe an internal clock or state.
+:doc:`interface` specifies, under any stimulus that the interface allows, so the port checks cannot catch
+them and no value was fixed to catch them. The testbench may not reach inside the design, so it cannot
+probe an internal clock or state.
 
 .. list-table::
    :header-rows: 1
@@ -655,6 +781,14 @@ The testbench may not reach inside the design, so it cannot probe an internal cl
      - ``output_cycle`` is set only while ``reading`` is high and cleared with it, so it is already 0
        whenever the changed branch is taken. The mutant is equivalent in every reachable state, which the
        proof did not settle in its time.
+   * - 1
+     - memory BIST reads its state March as idle, and Leave as Enter, where it decides on
+       ``BIST_REFUSED``
+     - In March a start would be refused only without the core-datapath soft reset, but ``BIST_BUSY`` holds
+       that reset from the third cycle of Enter to the end of the run, so the branch that does not refuse
+       is taken. Enter and Leave refuse nothing. The ``bist`` run writes ``BIST_START`` while BIST runs
+       with ``CONTROL`` cleared and requires ``BIST_REFUSED`` to stay 0, which both designs meet. The
+       mutant is equivalent in every reachable state.
    * - 2
      - ``limit_port`` difference valid held high
      - In idle cycles the bound registers are written again from the same operands. Other values reach
@@ -662,19 +796,16 @@ The testbench may not reach inside the design, so it cannot probe an internal cl
        them.
    * - 15
      - ``equiv_port`` state of pair 0 without reset
-     - After ``rst_n`` the port finishes a find or read that nobody asked for, starting from label 0 and
-       the word left at the macro's output. Parents point to lower labels, so the find ends at a root
-       within a few reads, long before a column can reach the merge engine. A word that it writes is
-       written again when its label is allocated, before any read of it.
-   * - 16
-     - ``pix_if`` writing flag without reset
-     - The rest of a frame cut by ``rst_n`` reaches the FIFO without its frame start. The peak finder's
-       frame flag is reset, so it drops every word until the next frame start, which both designs take.
-       A soft reset clears the flag through the FIFO's write hold in both.
+     - From the all-ones start the state holds the unused code 3, which returns to idle at the first
+       clock edge, during ``rst_n``. A find cut by ``rst_n`` is finished after the release, starting from
+       label 0 and the word left at the macro's output. Parents point to lower labels, so the find ends
+       at a root within a few reads, long before a column can reach the merge engine, which ignores the
+       answer. A word that it writes is written again when its label is allocated, before any read of it.
    * - 17
      - ``group_relay`` first stage without reset
-     - A stale acknowledge lasts one core cycle after ``rst_n``, also when the clocks stop during the
-       reset, and neither the linker nor the line assigner waits for an acknowledge then.
+     - The first clock edge during ``rst_n`` loads the reset acknowledge over the ones of the start. If
+       the clocks stop during the reset, a stale acknowledge lasts one core cycle after it, and neither
+       the linker nor the line assigner waits for an acknowledge then.
    * - 19
      - equivalence table 1 read enable during BIST writes
      - The macro then writes through to its output, in cycles that the BIST capture register does not
@@ -691,20 +822,13 @@ The testbench may not reach inside the design, so it cannot probe an internal cl
        register of theirs is reset before functional operation, and no table word that they leave
        unwritten is read before it is written again. The steps of the delay line are measured on the
        routed database, as described in `Stagger measurement`_.
-   * - 28
-     - ``limit_port`` command kind compare
-     - The interpolation pipeline is empty whenever a command runs, so the changed term is never true.
    * - 29
      - ``line_assigner`` right slot at the start of the heap build
      - One extra read outside the heap when the number of candidates is even, whose data the sort
        ignores. Only the length of the pass changes. :doc:`specification` bounds the pass and does not
        fix its length, and fixing it to the cycle would fix the read order of the heap sort, which the
-       model does not compute. ``ASSIGNER_BUSY`` is read over SPI, about 1 us a read.
-   * - 92
-     - peak finder slot depths loaded in every cycle but the list's own
-     - The list reaches the slot one cycle late, and the linker copies it two cycles after the slot
-       fills. The next column's first peak could only overwrite it if a link and merge took longer than
-       a line, which the column budget excludes.
+       model does not compute. ``ASSIGNER_BUSY`` is read over SPI, about 1 us a read. The map records
+       leave at another time, which :doc:`interface` leaves free.
    * - 93
      - line assigner equivalence address following the label index in other states
      - It changes only in states with no equivalence access pending, and the traceback's writes are
@@ -712,10 +836,9 @@ The testbench may not reach inside the design, so it cannot probe an internal cl
    * - 94
      - linker frame end never marked pending
      - A new frame asks for the other pair than the one whose frame end is pending, and the merge engine
-       carries out requests in order, so only the start of the frame moves.
-   * - 97
-     - merge engine known label loaded in every waiting cycle
-     - The head label does not change while the engine waits, so the same value is loaded.
+       carries out requests in order, so only the start of the frame moves. The ``workload`` and
+       ``resets`` runs then send a map record earlier, with the same bytes in the same order, and
+       :doc:`interface` does not fix the timing of records.
 
 Stagger measurement
 -------------------

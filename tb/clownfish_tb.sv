@@ -175,12 +175,15 @@ module clownfish_tb;
   logic parse_lost;
   logic gap_reported;
 
-  // output clock checks
-  logic out_clk_check = 1'b0;
-  logic out_clk_armed = 1'b0;
-  real out_clk_edge_time;
+  // port monitors
+  logic reset_watch = 1'b0;
+  logic release_watch = 1'b0;
+  int release_edges = 0;
   real out_clk_rise_time;
   int out_clk_edges = 0;
+  real spi_rise_time = -1.0;
+  real spi_sample_time;
+  real spi_write_time;
 
   // pixel source
   int pair_next;
@@ -202,9 +205,8 @@ module clownfish_tb;
   logic spi_skew;
   real spi_cs_high;
 
-  // monitors of the resets run
+  // core-datapath soft reset of the resets run, until the next frame starts
   logic quiet_check = 1'b0;
-  int quiet_out_clk_rises = 0;
 
   logic [31:0] random_state;
 
@@ -360,29 +362,64 @@ module clownfish_tb;
         gap_reported = 1'b1;
       end
     end
-    if (quiet_check)
-      quiet_out_clk_rises = quiet_out_clk_rises + 1;
   end
 
-  // out_clk toggles once per core cycle
   always @(out_clk) begin
-    if (out_clk_check && out_clk_armed &&
-        ($realtime - out_clk_edge_time > core_period + 0.01 || $realtime - out_clk_edge_time < core_period - 0.01))
-      fail($sformatf("out_clk edge %0.3f ns after the previous one", $realtime - out_clk_edge_time));
-    out_clk_armed = out_clk_check;
-    out_clk_edge_time = $realtime;
     out_clk_edges = out_clk_edges + 1;
     if (out_clk)
       out_clk_rise_time = $realtime;
-    if (quiet_check && out_valid !== 1'b0)
-      fail("out_valid high while the core-datapath soft reset is held");
   end
+
+  // rising edges of core_clk since reset_release() raised rst_n
+  always @(posedge core_clk)
+    if (release_watch)
+      release_edges <= release_edges + 1;
+
+  // the reset synchronizer holds the core through two rising edges, so out_clk rises at the third
+  function automatic logic out_clk_expected(input int edges);
+    return edges >= 3 && edges % 2 == 1;
+  endfunction
+
+  // the assertions take each port as it was just before the edge of core_clk
+  reset_ports_low: assert property (@(negedge core_clk) reset_watch && !rst_n |->
+                                     !out_clk && !out_valid && out_data == 8'h00 && !spi_miso)
+    else fail($sformatf("out_clk %b, out_valid %b, out_data %02x, spi_miso %b while rst_n is low", $sampled(out_clk),
+                        $sampled(out_valid), $sampled(out_data), $sampled(spi_miso)));
+
+  out_clk_before_rise: assert property (@(posedge core_clk) release_watch |->
+                                         out_clk == out_clk_expected(release_edges))
+    else fail($sformatf("out_clk %b before rising edge %0d of core_clk after rst_n", $sampled(out_clk),
+                        $sampled(release_edges) + 1));
+
+  out_clk_after_rise: assert property (@(negedge core_clk) release_watch |->
+                                        out_clk == out_clk_expected(release_edges))
+    else fail($sformatf("out_clk %b after rising edge %0d of core_clk after rst_n", $sampled(out_clk),
+                        $sampled(release_edges)));
+
+  soft_reset_quiet: assert property (@(negedge core_clk) quiet_check |-> !out_valid)
+    else fail("out_valid high between the core-datapath soft reset and the next frame");
+
+  miso_low_without_select: assert property (@(negedge core_clk) (reset_watch || release_watch) && spi_cs_n |->
+                                             !spi_miso)
+    else fail("spi_miso high while spi_cs_n is high");
+
+  always @(posedge pix_fval)
+    quiet_check = 1'b0;
 
   // out_data and out_valid change only with the fall of out_clk, one core period after its rise
   always @(out_data or out_valid) begin
-    if (receiver_on && !discard_bytes && out_clk_armed &&
+    if (release_watch &&
         ($realtime - out_clk_rise_time < 0.75 * core_period || $realtime - out_clk_rise_time > 1.25 * core_period))
       fail($sformatf("out_valid or out_data changed %0.3f ns after the rise of out_clk", $realtime - out_clk_rise_time));
+  end
+
+  // each bit of spi_miso is launched at a rising edge of spi_sclk and held for the whole period
+  always @(posedge spi_sclk)
+    spi_rise_time = $realtime;
+
+  always @(spi_miso) begin
+    if (release_watch && !spi_cs_n && $realtime != spi_rise_time)
+      fail($sformatf("spi_miso changed to %b away from a rising edge of spi_sclk", spi_miso));
   end
 
   // spi master, mode 0
@@ -390,6 +427,10 @@ module clownfish_tb;
                               input int edges, output logic [15:0] result);
     logic [23:0] word;
     logic sampled;
+    string kind;
+    kind = "write";
+    if (read)
+      kind = "read";
     word = {read, address, read ? 16'h0000 : data};
     result = 16'h0000;
     if (spi_busy)
@@ -405,22 +446,26 @@ module clownfish_tb;
       sampled = spi_miso;
       if (read && edge_index >= 9 && edge_index <= 24)
         result[24 - edge_index] = sampled;
-      else if ((!read || edge_index <= 8) && sampled !== 1'b0)
+      else if (sampled !== 1'b0)
         fail($sformatf("spi_miso high before rising edge %0d of a %s of address %02x with no read data",
-                       edge_index, read ? "read" : "write", address));
+                       edge_index, kind, address));
       spi_sclk = 1'b1;
+      if (edge_index == 8)
+        spi_sample_time = $realtime;
+      if (edge_index == 23)
+        spi_write_time = $realtime;
       #(SPI_HALF);
       spi_sclk = 1'b0;
       spi_mosi = (edge_index < 23) ? word[22 - edge_index] : 1'b0;
       if (edge_index < edges - 1)
         #(SPI_HALF);
     end
+    if (spi_miso !== 1'b0 && !(read && edges >= 9 && edges <= 24))
+      fail($sformatf("spi_miso high after the last rising edge of a %s of address %02x with no read data",
+                     kind, address));
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
-    #(spi_cs_high / 2.0);
-    if (spi_miso !== 1'b0)
-      fail("spi_miso not low while spi_cs_n is high");
-    #(spi_cs_high / 2.0);
+    #(spi_cs_high);
     spi_busy = 1'b0;
   endtask
 
@@ -587,38 +632,32 @@ module clownfish_tb;
   endtask
 
   // resets and setup
-  task automatic pins_after_reset_check(input string what);
-    if (out_clk !== 1'b0 || out_valid !== 1'b0 || out_data !== 8'h00 || spi_miso !== 1'b0)
-      fail($sformatf("%s: out_clk %b, out_valid %b, out_data %02x, spi_miso %b while rst_n is low", what, out_clk,
-                     out_valid, out_data, spi_miso));
-  endtask
-
+  // the ports are watched from a falling edge of rst_n, which resets every register at once
   task automatic reset_assert();
-    out_clk_check = 1'b0;
+    release_watch = 1'b0;
     receiver_on = 1'b0;
+    if (rst_n === 1'b1)
+      reset_watch = 1'b1;
     rst_n = 1'b0;
   endtask
 
+  // released half a core period away from any rising edge, so that the edge count is exact
   task automatic reset_release();
+    @(negedge core_clk);
     rst_n = 1'b1;
+    reset_watch = 1'b0;
+    release_edges = 0;
+    release_watch = 1'b1;
+    out_clk_rise_time = -1.0e6;
     parser_reset();
     receiver_on = 1'b1;
-    fork
-      begin
-        repeat (8)
-          @(negedge core_clk);
-        out_clk_check = 1'b1;
-      end
-    join_none
   endtask
 
   task automatic chip_reset();
     reset_assert();
     #20;
-    for (int step = 0; step < 36; step++) begin
-      pins_after_reset_check("reset");
-      #5;
-    end
+    reset_watch = 1'b1;
+    #180;
     reset_release();
   endtask
 
@@ -875,6 +914,12 @@ module clownfish_tb;
     if (value !== 16'hC15F)
       fail($sformatf("read of ID with extra edges gives %04x", value));
 
+    // a read cut after edge 9, with bit 14 on spi_miso as spi_cs_n rises
+    spi_transfer(1'b1, ID, 16'h0000, 10, value);
+    if (value !== 16'h8000)
+      fail($sformatf("read of ID cut after edge 9 gives %04x", value));
+    spi_expect(ID, 16'hC15F, 16'hFFFF, "read after a cut read");
+
     // back-to-back writes at the minimum spi_cs_n high time
     addresses[0] = THRESHOLD;
     addresses[1] = LINK_WINDOW;
@@ -1109,6 +1154,33 @@ module clownfish_tb;
   endtask
 
   // memory bist
+  // BIST_DONE is set 5,131 core cycles after the core takes the BIST_START write, which it does within five
+  // core cycles of edge 23. A read takes STATUS between its edges 7 and 8.
+  task automatic bist_wait(input real start_edge, input string what);
+    logic [15:0] value;
+    real earliest;
+    real latest;
+    earliest = start_edge + 5131.0 * core_period;
+    latest = start_edge + 5136.0 * core_period + 2.0 * SPI_HALF;
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      spi_read(STATUS, value);
+      if (spi_sample_time < earliest && (value[BIST_DONE] !== 1'b0 || value[BIST_BUSY] !== 1'b1)) begin
+        fail($sformatf("%s: STATUS %04x %0.1f us after the start, before the run can end", what, value,
+                       (spi_sample_time - start_edge) / 1000.0));
+        return;
+      end
+      if (value[BIST_DONE] === 1'b1) begin
+        note($sformatf("%s: BIST_DONE read %0.1f us after the start", what, (spi_sample_time - start_edge) / 1000.0));
+        return;
+      end
+      if (spi_sample_time > latest) begin
+        fail($sformatf("%s: STATUS %04x %0.1f us after the start, after the run must have ended", what, value,
+                       (spi_sample_time - start_edge) / 1000.0));
+        return;
+      end
+    end
+  endtask
+
   task automatic test_bist();
     logic [15:0] value;
     real bist_start;
@@ -1135,6 +1207,7 @@ module clownfish_tb;
     spi_write(CONTROL, 16'h0002);
     status_wait(PIXEL_RESET_ACTIVE, 1'b1, 4, "core-datapath soft reset before BIST");
     spi_write(BIST_START, 16'h0001);
+    bist_start = spi_write_time;
     spi_write(LIMIT_ADDR, 16'h0123);
     spi_write(LIMIT_COMMAND, 16'h0001);
     spi_read(STATUS, value);
@@ -1146,12 +1219,13 @@ module clownfish_tb;
     spi_read(STATUS, value);
     if (value[BIST_BUSY] !== 1'b1 || value[PIXEL_RESET_ACTIVE] !== 1'b1)
       fail($sformatf("CONTROL cleared during BIST: STATUS %04x", value));
-    bist_start = $realtime;
-    status_wait(BIST_DONE, 1'b1, 3000, "BIST end");
-    note($sformatf("BIST done within %0.1f us", ($realtime - bist_start) / 1000.0));
+
+    // a start while BIST runs is ignored, so the run neither restarts nor is refused
+    spi_write(BIST_START, 16'h0001);
+    bist_wait(bist_start, "BIST end");
     spi_read(STATUS, value);
     if (value[BIST_PASS] !== 1'b1 || value[BIST_BUSY] !== 1'b0 || value[LIMITS_INVALID] !== 1'b1 ||
-        value[PIXEL_RESET_ACTIVE] !== 1'b0)
+        value[PIXEL_RESET_ACTIVE] !== 1'b0 || value[BIST_REFUSED] !== 1'b0)
       fail($sformatf("after BIST: STATUS %04x", value));
     spi_expect(BIST_FAIL, 16'h0000, 16'hFFFF, "BIST_FAIL after BIST");
 
@@ -1167,12 +1241,13 @@ module clownfish_tb;
     spi_write(CONTROL, 16'h0002);
     spi_write(STATUS_CLEAR, 16'h0014);
     spi_write(BIST_START, 16'h0001);
+    bist_start = spi_write_time;
     spi_write(LIMIT_COMMAND, 16'h0001);
     spi_read(STATUS, value);
     if (value[BIST_BUSY] !== 1'b1 || value[LIMIT_ERROR] !== 1'b1 || value[LIMITS_INVALID] !== 1'b1 ||
         value[BIST_DONE] !== 1'b0)
       fail($sformatf("limit command during the second BIST: STATUS %04x", value));
-    status_wait(BIST_DONE, 1'b1, 3000, "second BIST end");
+    bist_wait(bist_start, "second BIST end");
     spi_read(STATUS, value);
     if (value[BIST_PASS] !== 1'b1 || value[LIMITS_INVALID] !== 1'b1)
       fail($sformatf("after the second BIST: STATUS %04x", value));
@@ -1199,13 +1274,10 @@ module clownfish_tb;
     discard_bytes = 1'b1;
     reset_assert();
     #20;
-    pins_after_reset_check("rst_n in a line");
     spi_write(THRESHOLD, 16'h00AA);
-    pins_after_reset_check("rst_n in a line");
     spi_read(ID, value);
     if (value !== 16'h0000)
       fail($sformatf("read of ID while rst_n is low gives %04x", value));
-    pins_after_reset_check("rst_n in a line");
 
     spi_skew = 1'b0;
     reset_release();
@@ -1219,24 +1291,17 @@ module clownfish_tb;
     load_limits();
   endtask
 
+  // the soft reset holds once STATUS shows the pixel FIFO in reset
   task automatic cut_by_soft_reset(input logic [15:0] control);
     hook_wait();
     spi_write(CONTROL, control);
-    if (control[1]) begin
-      #300;
-      quiet_out_clk_rises = 0;
-      quiet_check = 1'b1;
-    end
     status_wait(PIXEL_RESET_ACTIVE, 1'b1, 4, "soft reset in a line");
+    if (control[1])
+      quiet_check = 1'b1;
   endtask
 
   task automatic release_soft_reset();
     spi_write(CONTROL, 16'h0000);
-    if (quiet_check) begin
-      quiet_check = 1'b0;
-      if (quiet_out_clk_rises < 100)
-        fail($sformatf("out_clk rose %0d times while the core-datapath soft reset was held", quiet_out_clk_rises));
-    end
     discard_bytes = 1'b0;
     status_wait(PIXEL_RESET_ACTIVE, 1'b0, 4, "soft reset release");
   endtask
@@ -1481,7 +1546,8 @@ module clownfish_tb;
     scan_clock_select = 1'b0;
     receiver_on = 1'b0;
     discard_bytes = 1'b0;
-    out_clk_check = 1'b0;
+    reset_watch = 1'b0;
+    release_watch = 1'b0;
     quiet_check = 1'b0;
     spi_busy = 1'b0;
     spi_skew = 1'b1;
