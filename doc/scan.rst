@@ -1,7 +1,7 @@
 Scan
 ====
 
-Every flip-flop of Clownfish-SLP is a scan flip-flop of the kit, and all 7,516 of them lie on eight chains.
+Every flip-flop of Clownfish-SLP is a scan flip-flop of the kit, and all 7,529 of them lie on eight chains.
 Chain k shifts in on ``pix_data[k]`` and out on ``out_data[k]`` while ``test_mode`` is high. In test mode
 the tester's clock on ``core_clk`` clocks every register of the chip, the pixel and SPI domains included.
 While shifting, the four clock groups G0 to G3 receive it one delay step after another, and each chain
@@ -9,12 +9,10 @@ runs from its G3 end to its G0 end, so every shift from one group into the next 
 hold margin. In capture the groups are aligned as in functional operation. Clock gates take ``scan_en``
 on their test enable, so every register is clocked while shifting.
 
-The chains are built by the flow and not by the RTL. The tables of chains, steps, arrivals and scan-in
-cells below belong to the routed design of run backend_08 (release 1.0), and each names the report it comes
-from, so that a later run can replace it. Release 1.1 (``runs/release_1.1.rst``, commit fea9fcb) keeps the
-protocol, the order G3, G2, G1, G0 and the chain tails in G0; its chains hold 941 to 942 flip-flops, and its
-steps, group skews and shift simulation are given in that record. The scan-in bound below is derived from
-the 1.1 trees.
+The chains are built by the flow and not by the RTL. The tables of chains, steps, arrivals, scan-in cells
+and the shift simulation below belong to the routed design of run release_1.2 (``runs/release_1.2.rst``,
+commit 390e7b9, whose final database is that of release 1.1), and each names the report it comes from, so
+that a later run can replace it.
 
 Test pins
 ---------
@@ -93,7 +91,7 @@ groups. The bist mode is functional operation while memory BIST runs, as :doc:`b
 Chains
 ------
 
-.. list-table:: Chains of backend_08 (``build/flow/reports/scan_chains.rpt``)
+.. list-table:: Chains of release_1.2 (``build/flow/reports/scan_chains.rpt``)
    :header-rows: 1
 
    * - chain
@@ -104,60 +102,60 @@ Chains
      - first register (G3)
      - last register (G0)
    * - 0
-     - 940
-     - 453, 165, 167, 155
+     - 941
+     - 205, 234, 352, 150
      - ``pix_data[0]``
      - ``out_data[0]``
-     - ``u_core.u_reg_file.counter[23]_reg``
+     - ``u_core.u_peak_finder.item_depth[148]_reg``
      - ``u_core.u_out_formatter.out_data[0]_reg``
    * - 1
-     - 940
-     - 453, 165, 167, 155
+     - 942
+     - 206, 235, 352, 149
      - ``pix_data[1]``
      - ``out_data[1]``
-     - ``u_core.u_limit_port.point_upper[10]_reg``
+     - ``u_core.u_peak_finder.queue[44]_reg``
      - ``u_core.u_out_formatter.out_data[1]_reg``
    * - 2
-     - 940
-     - 453, 164, 167, 156
+     - 941
+     - 206, 235, 352, 148
      - ``pix_data[2]``
      - ``out_data[2]``
-     - ``u_core.u_limit_port.lower_knot[1]_reg``
+     - ``u_core.u_spi_slave.edge_count[2]_reg``
      - ``u_core.u_out_formatter.out_data[2]_reg``
    * - 3
-     - 940
-     - 453, 165, 167, 155
+     - 941
+     - 206, 235, 352, 148
      - ``pix_data[3]``
      - ``out_data[3]``
-     - ``u_core.u_limit_port.fraction[1]_reg``
+     - ``u_core.u_reg_file.write_word_g3[9]_reg``
      - ``u_core.u_out_formatter.out_data[3]_reg``
    * - 4
-     - 939
-     - 452, 165, 167, 155
+     - 941
+     - 206, 235, 352, 148
      - ``pix_data[4]``
      - ``out_data[4]``
-     - ``u_core.u_frag_port0.read_data[2]_reg``
-     - ``u_core.u_out_formatter.out_data[4]_reg``
+     - ``u_core.u_pix_fifo.storage[235]_reg``
+     - ``u_core.u_out_formatter.storage[41].entry_data[6]_reg``
    * - 5
-     - 939
-     - 452, 164, 167, 156
+     - 941
+     - 206, 235, 352, 148
      - ``pix_data[5]``
      - ``out_data[5]``
-     - ``u_core.u_merge_engine.known_valid_a_reg``
+     - ``u_core.u_peak_finder.build_depth[185]_reg``
      - ``u_core.u_out_formatter.out_data[5]_reg``
    * - 6
-     - 939
-     - 452, 165, 167, 155
+     - 941
+     - 206, 235, 351, 149
      - ``pix_data[6]``
      - ``out_data[6]``
-     - ``u_core.u_mbist.frag0_capture[31]_reg``
+     - ``u_core.u_pix_fifo.storage[57]_reg``
      - ``u_core.u_out_formatter.out_data[6]_reg``
    * - 7
-     - 939
-     - 452, 164, 167, 156
+     - 941
+     - 206, 235, 352, 148
      - ``pix_data[7]``
      - ``out_data[7]``
-     - ``u_core.u_line_assigner.path_intervals[70]_reg``
+     - ``u_core.u_pix_fifo.storage[211]_reg``
      - ``u_core.u_out_formatter.out_data[7]_reg``
 
 Scan input k enters at pad ``u_pad_pix_data_<k>`` and passes the chain's scan-in delay cells to the first
@@ -202,7 +200,7 @@ A test runs as follows.
 #. With ``rst_n`` low, ``scan_en`` low, ``spi_cs_n`` high and ``core_clk`` low, raise ``test_mode``.
    The shift simulation then holds ``rst_n`` low for 100 ns.
 #. Release ``rst_n``. In test mode it is taken without synchronizer by every register.
-#. Raise ``scan_en`` by the rule above and shift L cycles, L being the longest chain (940 in backend_08).
+#. Raise ``scan_en`` by the rule above and shift L cycles, L being the longest chain (942 in release_1.2).
 #. Lower ``scan_en`` by the rule above and apply the capture cycles with the groups aligned.
 #. Raise ``scan_en`` and shift the response out while the next pattern goes in.
 
@@ -226,28 +224,28 @@ Shift stagger
 -------------
 
 The stagger and group skew below were measured by ``make stagger`` on the routed database of run
-backend_08 (``build/flow/final.odb``) with the parasitics that the final stage extracts at each corner, as
+release_1.2 (``build/flow/final.odb``) with the parasitics that the final stage extracts at each corner, as
 sign-off extracts them, and are copied from ``build/stagger/stagger.txt``. The method and the definitions
 are given in :doc:`verification`. A step is the hold margin that a path from one group into the previous
 group gains. The bars are 1.0 ns for a step at the fast corner and 0.6 ns for the skew of a group.
 
-.. list-table:: Steps in shift, ns (backend_08)
+.. list-table:: Steps in shift, ns (release_1.2)
    :header-rows: 1
 
    * - step
      - fast_1p32V_m40C
      - slow_1p08V_125C
    * - G0 to G1
-     - 1.423
-     - 3.543
+     - 1.027
+     - 2.490
    * - G1 to G2
-     - 1.185
-     - 2.900
+     - 1.119
+     - 2.742
    * - G2 to G3
-     - 1.263
-     - 2.983
+     - 1.141
+     - 2.578
 
-.. list-table:: Clock arrival at the registers in shift, ns (backend_08)
+.. list-table:: Clock arrival at the registers in shift, ns (release_1.2)
    :header-rows: 1
 
    * - group
@@ -257,33 +255,34 @@ group gains. The bars are 1.0 ns for a step at the fast corner and 0.6 ns for th
      - slow, earliest to latest
      - slow, skew
    * - G0
-     - 1,243
-     - 1.432 to 1.742
-     - 0.158
-     - 3.513 to 4.230
-     - 0.338
+     - 1,188
+     - 1.557 to 1.904
+     - 0.183
+     - 3.957 to 4.675
+     - 0.301
    * - G1
-     - 1,336
-     - 3.155 to 3.637
-     - 0.149
-     - 7.734 to 8.872
-     - 0.322
+     - 2,815
+     - 2.915 to 3.470
+     - 0.247
+     - 7.125 to 8.213
+     - 0.337
    * - G2
-     - 1,317
-     - 4.631 to 5.316
-     - 0.193
-     - 11.305 to 12.977
-     - 0.477
+     - 1,879
+     - 4.425 to 5.086
+     - 0.195
+     - 10.575 to 12.059
+     - 0.371
    * - G3
-     - 3,620
-     - 6.222 to 7.017
-     - 0.135
-     - 15.093 to 17.038
-     - 0.342
+     - 1,647
+     - 5.914 to 6.699
+     - 0.163
+     - 13.908 to 15.702
+     - 0.329
 
 Every step passes at the fast corner, and every group's skew passes at both corners. The earliest arrival
-is the early-derated arrival and the latest the late-derated one. G0 and G1 include the SPI and pixel
-registers that test mode hangs from their trees.
+is the early-derated arrival and the latest the late-derated one. The groups include the SPI and pixel
+registers that test mode hangs from their trees, and every register of a group takes that group's clock
+(``scan_clk_g0`` to ``scan_clk_g3``).
 
 Scan-in branches
 ----------------
@@ -298,7 +297,7 @@ on the branch. It also adds cells between the pad and the branch point for the p
 the same pad, which is in G0 in test mode, and those shared cells delay the functional pixel input as
 well.
 
-.. list-table:: Cells on the scan-in paths, counted in the final database of backend_08
+.. list-table:: Cells on the scan-in paths, counted in the final database of release_1.2 (``make scan-in-cells``)
    :header-rows: 1
 
    * - chain
@@ -307,40 +306,40 @@ well.
      - cells shared with the pixel input
    * - 0
      - 18
-     - 11
-     - 6
+     - 3
+     - 7
    * - 1
      - 18
-     - 10
-     - 6
+     - 5
+     - 7
    * - 2
      - 18
-     - 11
+     - 9
      - 5
    * - 3
      - 18
-     - 11
+     - 9
      - 5
    * - 4
      - 18
-     - 10
-     - 5
+     - 9
+     - 4
    * - 5
      - 18
      - 9
-     - 6
+     - 5
    * - 6
      - 18
      - 9
-     - 6
+     - 4
    * - 7
      - 18
-     - 9
-     - 7
+     - 10
+     - 5
 
 The counts follow the netlist from each pad: the shared cells lie between the pad and the point where the
 scan-in branch leaves the pixel input, the repair cells between that point and the first register, beside
-the ``scan_in_delay_*`` cells. Since backend_08 the last ECO round repairs hold with the functional setup of
+the ``scan_in_delay_*`` cells. Since release 1.0 the last ECO round repairs hold with the functional setup of
 the pixel inputs in view, and a delay cell on the pixel input registers' functional clock gives that setup
 0.28 ns more at the slow corner (:doc:`clocking`).
 
@@ -417,26 +416,56 @@ delays under the protocol above, with ``spi_cs_n`` high throughout. The method i
    * - activity
      - at least 95% of the netlist's pins annotated from the run's SAIF
 
-.. list-table:: ``make shift-sim SHIFT_ODB=build/flow/final.odb`` in backend_08 (``build/own-sims/shift/run.log``)
+.. list-table:: ``make shift-sim SHIFT_ODB=build/flow/final.odb`` in release_1.2 (``build/own-sims/shift/run.log``)
    :header-rows: 1
 
-   * - chains
+   * - chain
      - length
-     - bits checked a chain
+     - bits checked
      - wrong bits
      - captured bits changed against one more shift, against no clock
-   * - 0 to 3
-     - 940
-     - 3,120
+   * - 0
+     - 941
+     - 3,118
      - 0
-     - 446 to 477, 86 to 198
-   * - 4 to 7
-     - 939
-     - 3,122
+     - 476, 48
+   * - 1
+     - 942
+     - 3,116
      - 0
-     - 407 to 474, 162 to 276
+     - 466, 73
+   * - 2
+     - 941
+     - 3,118
+     - 0
+     - 465, 91
+   * - 3
+     - 941
+     - 3,118
+     - 0
+     - 450, 134
+   * - 4
+     - 941
+     - 3,118
+     - 0
+     - 453, 76
+   * - 5
+     - 941
+     - 3,118
+     - 0
+     - 481, 14
+   * - 6
+     - 941
+     - 3,118
+     - 0
+     - 440, 38
+   * - 7
+     - 941
+     - 3,118
+     - 0
+     - 457, 61
 
-The run ended with ``SHIFT PASS``, and 148,865 of 148,865 pins were annotated with its activity. The
+The run ended with ``SHIFT PASS``, and 144,567 of 144,567 pins were annotated with its activity. The
 simulation has no delays, so it shows the connection and order of the chains and the capture, and the
 timing of shift rests on static timing and the stagger measurement.
 

@@ -41,3 +41,5 @@ release_1.1_run1,5e5802c,final,0.003,,0.054,,0,843776,41786,make signoff from an
 release_1.1_run2,c82c726,7_1_eco_func,,,,,,,,make signoff from an empty clone stopped in the functional round: 344 clock pins over 0.2 ns on the balance round's delay cells
 release_1.1_run3,7da5ef0,final,0.069,,0.050,0,0,838828,41460,make signoff from an empty clone ran through; sign-off failed electrical on 3 pins of one net (2.534 against 2.507 ns slew); earliest g3 shift arrival 13.908 ns
 release_1.1,fea9fcb,final,0.116,,0.050,0,0,838852,41461,make signoff from an empty clone in one piece; SIGNOFF OPEN on mutants routing clocks; make hold-cells 2525 cells 29689 um2 (38.7% of 1.0)
+release_1.2_run1,72dc55c,signoff,0.116,,0.050,0,0,838852,41461,make signoff from an empty clone stopped in sign-off: sdc read the shift port delays against the group clocks (tool rows added)
+release_1.2,390e7b9,final,0.116,,0.050,0,0,838852,41461,make signoff from an empty clone in one piece; SIGNOFF OPEN on mutants routing sdc; final database equal to release_1.1; make hold-cells 2525 cells 29689 um2

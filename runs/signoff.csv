@@ -1,7 +1,7 @@
 name,figure,value
 clownfish,bench_column_cycles,138
-clownfish,bench_workload_end_ns,1.22688e+06
-clownfish,bench_workload_start_ns,179735
+clownfish,bench_workload_end_ns,1.22689e+06
+clownfish,bench_workload_start_ns,179742
 clownfish,cell_area_um2,838852
 clownfish,core_area_um2,2.71656e+06
 clownfish,die_area_um2,5.80328e+06
@@ -11,7 +11,7 @@ clownfish,hold_slack_ns,0.049992
 clownfish,max_delays_ns,81.8956
 clownfish,multicycles,1
 clownfish,period_ns,8.6956
-clownfish,power_mw,38.3439
+clownfish,power_mw,38.3438
 clownfish,setup_slack_ns,0.115682
 clownfish,synth_cells,33353
 clownfish,timed_endpoints,85751
