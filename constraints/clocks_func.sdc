@@ -45,5 +45,6 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_sclk]
 # asynchronous reset
 # rst_n has no clock. Its release must reach every register that it clears directly within the shortest period, 8.6956 ns.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 8.6956
-# Removal has no meaning for an asynchronous release. The synchronizers resolve it, and spi_sclk is idle while rst_n rises.
+# Removal has no meaning for an asynchronous release. The synchronizers resolve it, the pixel input registers' first
+# sample is not used, and spi_sclk is idle while rst_n rises.
 set_false_path -hold -from [get_ports rst_n]

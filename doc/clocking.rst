@@ -259,7 +259,7 @@ The delays above were computed from the Liberty tables without wire parasitics. 
 Resets
 ------
 
-``rst_n`` asserts asynchronously. The core and pixel domains release it through their own ``reset_sync`` (``u_reset_core`` on ``clk_g3`` and ``u_reset_pixel`` on ``pix_clk_int``), whose two flip-flops are cleared by ``rst_n`` and then load a one, so the output ``rst_n_sync`` rises on the second rising edge of the domain clock after ``rst_n`` rises. In test mode a multiplexer in ``reset_sync`` passes ``rst_n`` straight to the output, so the tester controls reset directly and its timing is checked against ``scan_clk``. The tester holds ``rst_n`` high while shifting. In capture the tester may release ``rst_n`` at the clock edge, while the capture clock reaches the registers about 5 ns later at the slow corner, so the flow places eight delay cells (``reset_delay_*``, about 4.4 ns at the slow corner) between the ``rst_n`` pad and all its loads to meet removal. The functional release still reaches the synchronizers within its 8.6956 ns bound.
+``rst_n`` asserts asynchronously. The core and pixel domains release it through their own ``reset_sync`` (``u_reset_core`` on ``clk_g3`` and ``u_reset_pixel`` on ``pix_clk_int``), whose two flip-flops are cleared by ``rst_n`` and then load a one, so the output ``rst_n_sync`` rises on the second rising edge of the domain clock after ``rst_n`` rises. The pixel input registers (``fval_low_pad``, ``lval_pad`` and ``data_pad`` in ``u_pix_if``) are cleared by ``rst_n`` itself, so their sample at the pixel synchronizer's release edge is real and a frame that rises in the next pixel cycle is seen to start. Their first sample after ``rst_n`` rises may be taken too close to the release, and it is never used, because the relay stages behind them are still in reset. In test mode a multiplexer in ``reset_sync`` passes ``rst_n`` straight to the output, so the tester controls reset directly and its timing is checked against ``scan_clk``. The tester holds ``rst_n`` high while shifting. In capture the tester may release ``rst_n`` at the clock edge, while the capture clock reaches the registers about 5 ns later at the slow corner, so the flow places eight delay cells (``reset_delay_*``, about 4.4 ns at the slow corner) between the ``rst_n`` pad and all its loads to meet removal. The functional release still reaches the synchronizers and the pixel input registers within its 8.6956 ns bound.
 
 ``synchronizer`` carries a level of WIDTH bits into another domain through two flip-flops per bit, cleared to zero by its ``rst_n``. Its flip-flops are the registers ``first_stage`` and ``q``, so after synthesis they are named ``first_stage[i]_reg`` and ``q[i]_reg`` under the instance. No scan chain may end on a ``first_stage`` flip-flop.
 
@@ -383,7 +383,7 @@ The output bus must change only on the core clock edge that takes ``out_clk`` lo
      - The release must reach every register that ``rst_n`` clears directly within the shortest destination period.
    * - ``clocks_func.sdc``
      - ``set_false_path -hold`` from ``rst_n``
-     - Removal has no meaning for an asynchronous release. The synchronizers resolve it in the core and pixel domains, and ``spi_sclk`` is idle while ``rst_n`` rises.
+     - Removal has no meaning for an asynchronous release. The synchronizers resolve it in the core and pixel domains, the pixel input registers' first sample is not used, and ``spi_sclk`` is idle while ``rst_n`` rises.
    * - ``scan_in_branch.sdc`` (func, bist, capture)
      - ``set_max_delay -ignore_clock_latency`` 33.2 ns through the scan-in delay cells
      - ``scan_en`` is low, so nothing travels on the branch. Shift times it with the real clocks, and here it keeps the shift budget as a bound: the shift period less its setup uncertainty, plus the earliest clock arrival at a G3 register in shift at the slow corner (:doc:`scan`, Bound in func, bist and capture).

@@ -334,8 +334,10 @@ Reset and start-up
 ``rst_n`` may be asserted at any time, and it clears the chip asynchronously. On release, the core and the
 pixel domains leave reset through their own two-stage synchronizers, on the second rising edge of their
 clock. The SPI logic is released directly, so ``spi_sclk`` must be idle (low) while ``rst_n`` rises, and the
-first SPI transfer may start at once. The pixel port takes the first frame that starts after its
-synchronizer has released it.
+first SPI transfer may start at once. The pixel input registers are released directly too, so they sample
+``pix_fval`` at the synchronizer's release edge. The pixel port takes the first frame that starts after
+that edge, including one whose ``pix_fval`` is first sampled high at the next pixel clock edge, and never
+takes a frame that was already under way at the release.
 
 #. Hold ``rst_n`` low with ``test_mode`` and ``scan_en`` low, ``spi_cs_n`` high and ``spi_sclk`` low, and
    start ``core_clk``.

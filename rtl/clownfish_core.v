@@ -288,6 +288,7 @@ module clownfish_core #(
     .relay1_clk(pix_clk_relay1),
     .relay2_clk(pix_clk_relay2),
     .rst_n(rst_pixel_n),
+    .pad_rst_n(rst_n),
     .pix_fval(pix_fval),
     .pix_lval(pix_lval),
     .pix_data(pix_data),

@@ -4,6 +4,7 @@ module pix_if (
   input             relay1_clk,
   input             relay2_clk,
   input             rst_n,
+  input             pad_rst_n,
   input             pix_fval,
   input             pix_lval,
   input      [15:0] pix_data,
@@ -33,10 +34,13 @@ module pix_if (
   wire accept;
 
   // input registers beside the pads
-  // frame valid is kept inverted, so that reset reads as a frame in progress and is never taken as a start
+  // Frame valid is kept inverted, so that reset reads as a frame in progress and is never taken as a start.
+  // These registers leave reset with rst_n itself, ahead of the relays, so that their sample at the release
+  // edge is real and a frame that rises just after it is seen to start. Their first sample may be taken
+  // too close to the release, but the relays are still in reset then.
   // input_clk is the pixel clock in functional operation and G0 while shifting
-  always @(posedge input_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always @(posedge input_clk or negedge pad_rst_n) begin
+    if (!pad_rst_n) begin
       fval_low_pad <= 1'b0;
       lval_pad <= 1'b0;
       data_pad <= 16'd0;

@@ -102,3 +102,9 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_core.u_spi_slave.*"]
 reason = "the SPI shift logic is cleared by rst_n directly; spi_sclk is idle while rst_n rises, as the interface's reset sequence requires"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_pix_if.fval_low_pad_reg", "u_core.u_pix_if.lval_pad_reg", "u_core.u_pix_if.data_pad[*]_reg"]
+reason = "the pixel input registers are cleared by rst_n directly so that their sample at the pixel reset synchronizer's release edge is real; a sample taken too close to the release of rst_n is never used, because the relay stages behind them stay in reset until that edge"
