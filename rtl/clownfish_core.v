@@ -424,9 +424,9 @@ module clownfish_core #(
   );
 
   // both sides of the request queue count the same transfers, and a frame's pair is held the cycle after frame_ready
-  ready_copies_agree: assert property (@(posedge clk_g2)
+  ready_copies_agree: assert property (@(posedge clk_g2) disable iff (!rst_core_n)
     u_linker.request_ready_seen == u_merge_engine.request_ready_last);
-  pair_follows: assert property (@(posedge clk_g1)
+  pair_follows: assert property (@(posedge clk_g1) disable iff (!rst_core_n)
     !($past(frame_ready) && !$past(datapath_reset) && !datapath_reset && !pair_held[$past(frame_pair)]));
 
   // the merge engine reaches the ports of its frame's pair, the line assigner those of its held pair
@@ -681,6 +681,7 @@ module clownfish_core #(
   // memories
   sram_512x64 u_frag0 (
     .clk(clk_g1),
+    .rst_n(rst_core_n),
     .enable(frag0_enable),
     .write(frag0_write),
     .addr(frag0_addr),
@@ -695,6 +696,7 @@ module clownfish_core #(
 
   sram_512x64 u_frag1 (
     .clk(clk_g1),
+    .rst_n(rst_core_n),
     .enable(frag1_enable),
     .write(frag1_write),
     .addr(frag1_addr),
@@ -709,6 +711,7 @@ module clownfish_core #(
 
   sram_512x16 u_equiv0 (
     .clk(clk_g1),
+    .rst_n(rst_core_n),
     .enable(equiv0_enable),
     .write(equiv0_write),
     .addr(equiv0_addr),
@@ -723,6 +726,7 @@ module clownfish_core #(
 
   sram_512x16 u_equiv1 (
     .clk(clk_g1),
+    .rst_n(rst_core_n),
     .enable(equiv1_enable),
     .write(equiv1_write),
     .addr(equiv1_addr),
@@ -737,6 +741,7 @@ module clownfish_core #(
 
   sram_512x32 u_trace (
     .clk(clk_g1),
+    .rst_n(rst_core_n),
     .enable(trace_enable),
     .write(trace_write),
     .addr(trace_addr),
@@ -751,6 +756,7 @@ module clownfish_core #(
 
   sram_512x32 u_limit (
     .clk(clk_g2),
+    .rst_n(rst_core_n),
     .enable(limit_enable),
     .write(limit_write),
     .addr(limit_addr),

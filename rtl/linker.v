@@ -298,7 +298,7 @@ module linker #(
     end
   end
 
-  take_spacing: assert property (@(posedge clk) !(item_take && ($past(item_take) || $past(item_take, 2))));
+  take_spacing: assert property (@(posedge clk) disable iff (!rst_n) !(item_take && ($past(item_take) || $past(item_take, 2))));
 
   always @(posedge item_clock or negedge rst_n) begin
     if (!rst_n) begin

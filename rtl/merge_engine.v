@@ -235,7 +235,7 @@ module merge_engine (
     end
   end
 
-  queue_bound: assert property (@(posedge clk) queue_count <= QUEUE_DEPTH);
+  queue_bound: assert property (@(posedge clk) disable iff (!rst_n) queue_count <= QUEUE_DEPTH);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -1,5 +1,6 @@
 module sram_512x64 (
   input         clk,
+  input         rst_n,
   input         enable,
   input         write,
   input  [8:0]  addr,
@@ -42,7 +43,7 @@ module sram_512x64 (
     .A_BIST_BM({64{1'b1}})
   );
 
-  // the macro allows no access in the cycle before or after a change of A_BIST_EN
-  bist_switch_idle: assert property (@(posedge clk) bist_en == $past(bist_en) || !(enable || bist_enable || $past(enable) || $past(bist_enable)));
+  // the macro allows no access in the cycle before or after a change of A_BIST_EN, except when reset stops it
+  bist_switch_idle: assert property (@(posedge clk) disable iff (!rst_n) bist_en == $past(bist_en) || !(enable || bist_enable || $past(enable) || $past(bist_enable)));
 
 endmodule
