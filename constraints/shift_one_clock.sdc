@@ -7,7 +7,8 @@
 
 source constraints/clocks_test.sdc
 
-# Shifting holds test_mode high, so the pixel domain runs on G1, its input registers and the spi domain on G0.
+# Shifting holds test_mode high, so the pixel domain and the spi receive and write registers run on G3, the
+# pixel relay stages on G1 and G2, and the pixel input registers and the spi send register on G0.
 set_case_analysis 1 [get_ports test_mode]
 # Shifting holds scan_en high, so group k takes the core clock after k steps of the delay line.
 set_case_analysis 1 [get_ports scan_en]
