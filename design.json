@@ -70,7 +70,7 @@
       "+test=resets +seed=3",
       "+test=spi",
       "+test=tilted",
-      "+test=case2+reflections",
+      "+test=case2+s2+reflections",
       "+test=noise",
       "+test=dense+curved",
       "+test=lastknot",

@@ -19,8 +19,8 @@ bench run or flow run that covers it, as listed in :doc:`verification`.
        of a broken line on either side of the next line, so the second piece cannot take its index.
        The order check also looked only at the previous fragment.
      - high
-     - The sort key is the mean depth less the centre of line 0's window at the fragment's middle column.
-       Each Viterbi state keeps the column intervals of its line.
+     - The sort key is measured from the centre of line 0's window, now at the fragment's first column
+       (see S2). Each Viterbi state keeps the column intervals of its line.
      - bench run ``tilted``
    * - R2
      - Eight single-column reflections per column use up the 512 labels by column 62, and a 9-bit label had
@@ -41,7 +41,7 @@ bench run or flow run that covers it, as listed in :doc:`verification`.
        knots, so a test of the mean and extent rejects it.
      - medium
      - Each point is tested against the windows as it is merged, and the fragment keeps the AND of the
-       masks. The depth sum shrinks to 24 bits of 1/4 pixel.
+       masks.
      - bench run ``curved``
    * - R5
      - Measured from a column's first link request, link and merge spans 515 to 552 cycles only because
@@ -119,9 +119,13 @@ bench run or flow run that covers it, as listed in :doc:`verification`.
      - On a tilted surface with constant windows, a short line above a long one sorts before it by mean
        depth, so one of them is left unassigned.
      - medium
-     - Not fixed. The key of the plan is kept. Ordering by the neighbours in the start column needs more
-       storage and cycles than have been budgeted. The outcome is recorded by the model.
-     - bench run ``case2``; listed as open
+     - The sort key compares start depths. The fragment word keeps the depth of the shallowest point in the
+       fragment's first column in place of the depth sum, and the key is that depth less line 0's window
+       centre in the first column. Fragments that start in the same column sort in their depth order
+       there, and the short line no longer displaces the long one. The division leaves the compaction.
+       Fragments that start in different columns still depend on line 0's window, as the specification
+       states.
+     - bench runs ``case2`` and ``s2`` (the review's frame, expecting code byte 0x89)
    * - S3
      - Sixteen closely spaced peaks that all match each other would give 240 union requests in one column.
      - high

@@ -161,8 +161,10 @@ they are allocated, so no table is cleared between frames.
      - last column
    * - 31:20
      - point count, saturating at 4,095
-   * - 55:32
-     - depth sum, of depth bits 14:3 (1/4 pixel), saturating at 16,777,215
+   * - 43:32
+     - start depth, the depth bits 14:3 (1/4 pixel) of the shallowest point in the first column
+   * - 55:44
+     - zero
    * - 63:56
      - line mask
 
@@ -180,23 +182,21 @@ they are allocated, so no table is cleared between frames.
    * - 15:13
      - zero
 
-A depth sum of 24 bits holds 4,095 points of the largest depth at 1/4 pixel (4,095 times 4,095 is below
-2 to the 24th), so the mean is exact to 1/4 pixel until the count saturates.
-
 The requests are carried out as follows, where find(x) returns the root of x with path halving.
 
 * Allocate L: the equivalence word of L gets parent L and no line, and its fragment word gets first and
-  last column c, count 1, depth sum ``d >> 3`` and the point's mask.
+  last column c, count 1, start depth ``d >> 3`` and the point's mask.
 * Add to L: with r = find(L), the fragment word of r takes the minimum first column, the maximum last
-  column, count plus one, depth sum plus ``d >> 3`` (both saturating) and the mask ANDed with the point's.
+  column, count plus one (saturating) and the mask ANDed with the point's. It keeps its start depth,
+  because a point is always added in a later column than its fragment's first.
 * Union of A and B: with ra = find(A) and rb = find(B), nothing happens if they are equal. Otherwise the
   larger root is linked under the smaller one, and the smaller root's fragment word takes the minimum
-  first column, the maximum last column, the saturating sums of count and depth sum, and the AND of the
-  masks.
+  first column, the maximum last column, the saturating sum of the counts, the AND of the masks, and the
+  start depth of the word whose first column and start depth, compared first by column, are lower.
 
 Parents always point to lower labels, so the root of a fragment is its lowest label, whatever the order
-of the unions. Saturating addition of non-negative numbers is associative, so the fragment words do not
-depend on the order either.
+of the unions. Saturating addition of non-negative numbers is associative, and the start depth is taken
+by a minimum, so the fragment words do not depend on the order either.
 
 The find loop is fixed by the macro's clock-to-output time of 6.48 ns at the slow corner. Each
 equivalence-table read issues at most three cycles after the previous one: the read data is registered
@@ -228,11 +228,11 @@ Once a labelled frame has ended and its last request has been carried out, the l
 table pair. It performs these steps.
 
 #. Compaction. Each root label r (its own parent, below the frame's label count) whose point count is at
-   least ``MIN_POINTS`` becomes a candidate fragment with sort key
-   ``floor(S/N) - (centre_0(m) >> 3)``. S and N are its depth sum and count, m is
-   ``(first + last) >> 1``, and ``centre_0(m)`` is ``(lower_0(m) + upper_0(m)) >> 1`` from the depth
-   windows. The key is in 1/4 pixel, so a tilted surface whose windows follow the tilt keeps the pieces
-   of one line together.
+   least ``MIN_POINTS`` becomes a candidate fragment with sort key ``s - (centre_0(f) >> 3)``. s is its
+   start depth, f its first column, and ``centre_0(f)`` is ``(lower_0(f) + upper_0(f)) >> 1`` from the
+   depth windows. The key is in 1/4 pixel. It compares fragments where they start, so two fragments that
+   start in the same column reach the pass in their depth order there, whatever the windows. A tilted
+   surface whose windows follow the tilt keeps the pieces of one line together.
 #. Sort. Candidates are sorted by key, and equal keys by label, in increasing order.
 #. Viterbi pass over the sorted candidates, described below.
 #. Traceback, which writes the line index of each assigned root into its equivalence word.
@@ -264,8 +264,14 @@ share a column get increasing line indices, and a line can consist of up to four
 order. Every fragment must lie inside its line's window at every one of its points, because its mask is
 the AND of its points' masks.
 
-The pass takes at most about 120,000 cycles at 512 candidates: compaction 512 times about 25 cycles (reads,
-a 12-cycle division and two window reads), a heap sort of about 512 times 9 levels times 8 cycles, the
+Fragments that start in different columns are compared through line 0's window. A fragment B that starts
+inside the columns of a fragment A and below it reaches the pass after A if A's depth, measured from the
+centre of line 0's window, grows by less than the distance from A down to B in B's first column between
+the two first columns. Otherwise B sorts first, and the pass can assign only one of them to the lines
+that both windows allow.
+
+The pass takes at most about 120,000 cycles at 512 candidates: compaction 512 times about 12 cycles (reads
+and two window reads), a heap sort of about 512 times 9 levels times 8 cycles, the
 Viterbi pass at 8 cycles per candidate, the traceback at 4, and the map readout, whose finds take about
 three reads each. A frame that starts while its pair is still held is skipped. After a full frame,
 the next frame takes the other pair and waits for the assigner if it ends early, so the frame after that

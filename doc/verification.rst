@@ -131,8 +131,16 @@ Cases
      - 1 of 96
      - defaults
      - Constant windows. Line A falls by 1.25 pixel per column over every column and a short line B lies
-       above it in columns 0 to 11. B has the larger mean depth, sorts after A, and is left unassigned.
-       This is the open outcome of S2, recorded as the model computes it.
+       above it in columns 0 to 11. B has the larger mean depth but the smaller start depth, so it sorts
+       first and takes line 2, and A takes line 3.
+     - S2
+   * - ``s2``
+     - 1 of 64
+     - ``LINK_WINDOW`` 0x80
+     - The review's frame for S2. Constant windows, line 0 from 150 to 450 pixels and line 1 from 240 to 320
+       pixels, lines 2 to 7 empty. A long line at 200 + 3c pixels in every column and a short line 60 pixels
+       below it in columns 0 to 12, both starting in column 0. The long line takes line 0 and the short one
+       line 1 (code byte 0x89), the only assignment of both.
      - S2
    * - ``reflections``
      - 1 of 64
@@ -457,8 +465,8 @@ The bench has eleven runs. A run that names several cases plays them one after t
        test described in `Mutants`_.
    * - ``+test=tilted``
      - The case alone.
-   * - ``+test=case2+reflections``
-     - Both cases.
+   * - ``+test=case2+s2+reflections``
+     - The three cases.
    * - ``+test=noise``
      - The case alone.
    * - ``+test=dense+curved``

@@ -10,7 +10,6 @@ LINES = 8
 MAX_WIDTH = 64
 MIN_SPACING = 24
 COUNT_MAX = 4095
-SUM_MAX = (1 << 24) - 1
 COUNTER_MAX = 0xFFFF
 MAP_LABELS = 32
 INTERVALS = 4
@@ -114,17 +113,17 @@ def line_mask(config, column, depth):
 # merge engine
 
 class Fragment:
-    __slots__ = ("first", "last", "count", "depth_sum", "mask")
+    __slots__ = ("first", "last", "count", "start", "mask")
 
     def __init__(self, column, depth, mask):
         self.first = column
         self.last = column
         self.count = 1
-        self.depth_sum = depth >> 3
+        self.start = depth >> 3
         self.mask = mask
 
     def word(self):
-        return ((self.mask << 56) | (self.depth_sum << 32) | (self.count << 20)
+        return ((self.mask << 56) | (self.start << 32) | (self.count << 20)
                 | (self.last << 10) | self.first)
 
 
@@ -151,10 +150,11 @@ class Tables:
     def add(self, label, column, depth, mask):
         self.requests.append(("add", label))
         fragment = self.fragment[self.find(label)]
+        if (column, depth >> 3) < (fragment.first, fragment.start):
+            fragment.start = depth >> 3
         fragment.first = min(fragment.first, column)
         fragment.last = max(fragment.last, column)
         fragment.count = min(fragment.count + 1, COUNT_MAX)
-        fragment.depth_sum = min(fragment.depth_sum + (depth >> 3), SUM_MAX)
         fragment.mask &= mask
 
     def union(self, label_a, label_b):
@@ -167,20 +167,20 @@ class Tables:
         self.parent[high] = low
         kept = self.fragment[low]
         gone = self.fragment[high]
+        if (gone.first, gone.start) < (kept.first, kept.start):
+            kept.start = gone.start
         kept.first = min(kept.first, gone.first)
         kept.last = max(kept.last, gone.last)
         kept.count = min(kept.count + gone.count, COUNT_MAX)
-        kept.depth_sum = min(kept.depth_sum + gone.depth_sum, SUM_MAX)
         kept.mask &= gone.mask
 
 
 # line assigner
 
 def sort_key(config, fragment):
-    middle = (fragment.first + fragment.last) >> 1
-    lower, upper = window(config, 0, middle)
+    lower, upper = window(config, 0, fragment.first)
     centre = (lower + upper) >> 1
-    return fragment.depth_sum // fragment.count - (centre >> 3)
+    return fragment.start - (centre >> 3)
 
 
 def viterbi(candidates):
@@ -470,7 +470,7 @@ def selftest():
         for a, b in order:
             tables.union(a, b)
         words.append([tables.find(label) for label in range(4)] + [tables.fragment[0].word()])
-    expected_word = (0xF0 << 56) | ((100 + 200 + 300 + 400) << 32) | (4 << 20) | (13 << 10) | 10
+    expected_word = (0xF0 << 56) | (100 << 32) | (4 << 20) | (13 << 10) | 10
     expect("union order", words, [[0, 0, 0, 0, expected_word]] * 2)
 
     # two fragments of one line in reverse column order: the second joins the first on line 3
@@ -498,6 +498,18 @@ def selftest():
            column_record(0, 0, [(992, 0), (4800, None)]) + column_record(0, 1, [(1024, 0), (8960, 1)])
            + column_record(0, 2, [(1056, 0), (8992, 1)]) + frame_record(0, False, False, 2, 3))
     expect("deferred map", chip.maps, [0x02, 0, 0, 0, 2, 0x89])
+
+    # review case S2: constant windows, a long line at 200 + 3c pixels and a short one 60 pixels below it in
+    # columns 0 to 12 start in the same column, so the long one sorts first and both are assigned
+    limits = ([make_limit_word(4800, 14400), make_limit_word(7680, 10240)]
+              + [make_limit_word(32767, 0)] * (LINES - 2)) * KNOTS
+    config = Config(limits=limits)
+    long_line = Fragment(0, 200 * 32, 0x01)
+    long_line.last, long_line.count = 63, 64
+    short_line = Fragment(0, 260 * 32, 0x03)
+    short_line.last, short_line.count = 12, 13
+    expect("start depth keys", (sort_key(config, long_line), sort_key(config, short_line)), (-400, -160))
+    expect("s2 viterbi", viterbi([(0, 63, 64, 0x01), (0, 12, 13, 0x03)]), ([0, 1], 77))
 
     # equal scores: the lowest source state wins, so the first fragment stays on line 0
     lines, score = viterbi([(0, 10, 5, 0x03), (20, 30, 5, 0x02)])

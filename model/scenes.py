@@ -187,6 +187,23 @@ def case2():
     return Scene("case2", 3, [frame], limits)
 
 
+# review case S2: a short line 60 pixels under a long tilted one, both starting in column 0, constant windows
+
+def s2():
+    columns = 64
+
+    def position(l, c):
+        return PIXEL * (200 + 3 * c) - 16 if l == 0 else PIXEL * (260 + 3 * c) - 16
+
+    def present(l, c):
+        return l == 0 or (l == 1 and c <= 12)
+
+    bounds = [(4800, 14400), (7680, 10240)] + [(32767, 0)] * (LINES - 2)
+    limits = [make_limit_word(lower, upper) for knot in range(KNOTS) for lower, upper in bounds]
+    frame = SceneFrame(lines_of(columns, position, present, half=2))
+    return Scene("s2", 14, [frame], limits, link_window=0x80)
+
+
 # isolated single-column reflections between the lines
 
 def reflections():
@@ -382,5 +399,5 @@ def shift():
     return Scene("shift", 13, [SceneFrame(lines_of(columns, line))], limits)
 
 
-SCENES = [workload, tilted, case2, reflections, noise, curved, dense, lastknot, labels, resets, bist, spi,
+SCENES = [workload, tilted, case2, s2, reflections, noise, curved, dense, lastknot, labels, resets, bist, spi,
           shift]

@@ -103,10 +103,7 @@ module line_assigner (
   reg  [9:0]   candidates;
 
   // compaction
-  reg  [11:0]  divisor;
-  reg  [11:0]  remainder;
-  reg  [12:0]  quotient;
-  reg  [3:0]   divide_steps;
+  reg  [11:0]  start_depth;
   reg          point_ready;
   reg  [11:0]  centre;
 
@@ -239,14 +236,10 @@ module line_assigner (
   assign sort_issued = (state == SORT_ISSUE) ? {sort_slot_first[SLOT_READ_RIGHT], sort_slot_first[SLOT_READ_LEFT], sort_slot_first[SLOT_READ_VALUE]} : 3'd0;
   assign sort_last_read = trace_access_done & (sort_pending == sort_returned);
 
-  // division step, with a 13-bit quotient because a depth sum grows by at most 4,095 a point
-  wire [12:0] divide_trial;
-  wire [13:0] divide_difference;
+  // sort key
   wire [13:0] sort_key;
 
-  assign divide_trial = {remainder, quotient[12]};
-  assign divide_difference = {1'b0, divide_trial} - {2'b00, divisor};
-  assign sort_key = {1'b0, quotient} - {2'b00, centre};
+  assign sort_key = {2'b00, start_depth} - {2'b00, centre};
 
   // a step works on the path of line step, which the rotation brings to the head;
   // its back pointer is the line it came from when assigned, or step + 1 when not
@@ -322,10 +315,8 @@ module line_assigner (
   end
 
   wire [3:0]  map_code;
-  wire [10:0] middle_column;
   wire [15:0] window_sum;
 
-  assign middle_column = {1'b0, frag_access_rdata[9:0]} + {1'b0, frag_access_rdata[19:10]};
   assign window_sum = {1'b0, point_lower} + {1'b0, point_upper};
 
   assign map_code = equiv_find_word[9] ? {1'b1, equiv_find_word[12:10]} : 4'd0;
@@ -424,7 +415,7 @@ module line_assigner (
           if (frag_access_done) begin
             if (frag_access_rdata[31:20] >= min_points) begin
               point_request <= 1'b1;
-              point_column <= middle_column[10:1];
+              point_column <= frag_access_rdata[9:0];
               state <= COMPACT_KEY;
             end else begin
               label_index <= label_index + 10'd1;
@@ -434,7 +425,7 @@ module line_assigner (
         end
 
         COMPACT_KEY: begin
-          if (divide_steps == 4'd0 && point_ready) begin
+          if (point_ready) begin
             trace_access_request <= 1'b1;
             trace_access_write <= 1'b1;
             trace_access_address <= candidates[8:0];
@@ -683,30 +674,15 @@ module line_assigner (
   // key of a candidate
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      divisor <= 12'd0;
-      remainder <= 12'd0;
-      quotient <= 13'd0;
-      divide_steps <= 4'd0;
+      start_depth <= 12'd0;
       point_ready <= 1'b0;
       centre <= 12'd0;
     end else if (datapath_reset) begin
-      divide_steps <= 4'd0;
       point_ready <= 1'b0;
     end else begin
       if (state == COMPACT_FRAG && frag_access_done) begin
-        divisor <= frag_access_rdata[31:20];
-        remainder <= {1'b0, frag_access_rdata[55:45]};
-        quotient <= frag_access_rdata[44:32];
-        divide_steps <= 4'd13;
+        start_depth <= frag_access_rdata[43:32];
         point_ready <= 1'b0;
-      end else if (divide_steps != 4'd0) begin
-        divide_steps <= divide_steps - 4'd1;
-        quotient <= {quotient[11:0], ~divide_difference[13]};
-        if (!divide_difference[13]) begin
-          remainder <= divide_difference[11:0];
-        end else begin
-          remainder <= divide_trial[11:0];
-        end
       end
 
       if (point_valid) begin

@@ -11,7 +11,7 @@ module merge_engine (
   input      [8:0]  request_label_a,
   input      [8:0]  request_label_b,
   input      [9:0]  request_column,
-  // depth sums keep depth bits 14:3 only
+  // start depths keep depth bits 14:3 only
   /* verilator lint_off UNUSEDSIGNAL */
   input      [14:0] request_depth,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -148,7 +148,7 @@ module merge_engine (
   wire [9:0]  first_column;
   wire [9:0]  last_column;
   wire [12:0] count_sum;
-  wire [24:0] depth_sum;
+  wire        start_kept;
   wire [63:0] merged_word;
 
   // The linker reads request_ready a cycle late through its own copy, so a request moves when request_valid
@@ -403,15 +403,16 @@ module merge_engine (
   assign point_word = {update_mask, 12'd0, update_depth, 12'd1, update_column, update_column};
   assign other_word = (update_op == UNION) ? update_word : point_word;
 
-  // saturating sums, minimum first and maximum last column, and the common lines
+  // saturating count, minimum first and maximum last column, the start of the earlier fragment and the common lines
   assign first_column = (frag_access_rdata[9:0] < other_word[9:0]) ? frag_access_rdata[9:0] : other_word[9:0];
   assign last_column = (frag_access_rdata[19:10] > other_word[19:10]) ? frag_access_rdata[19:10] : other_word[19:10];
   assign count_sum = {1'b0, frag_access_rdata[31:20]} + {1'b0, other_word[31:20]};
-  assign depth_sum = {1'b0, frag_access_rdata[55:32]} + {1'b0, other_word[55:32]};
+  assign start_kept = {frag_access_rdata[9:0], frag_access_rdata[43:32]} <= {other_word[9:0], other_word[43:32]};
   assign merged_word[9:0] = first_column;
   assign merged_word[19:10] = last_column;
   assign merged_word[31:20] = count_sum[12] ? 12'hfff : count_sum[11:0];
-  assign merged_word[55:32] = depth_sum[24] ? 24'hffffff : depth_sum[23:0];
+  assign merged_word[43:32] = start_kept ? frag_access_rdata[43:32] : other_word[43:32];
+  assign merged_word[55:44] = 12'd0;
   assign merged_word[63:56] = frag_access_rdata[63:56] & other_word[63:56];
 
   assign frag_access_request = update_valid & ((update_op == ALLOCATE) || (update_step == UPDATE_START && (update_op == ADD || update_op == UNION)) || update_step == READ_SECOND || update_step == WRITE_WORD);
