@@ -331,7 +331,7 @@ release_1.2).
 Reset and start-up
 ------------------
 
-``rst_n`` may be asserted at any time, and it clears the chip asynchronously. On release, the core and the
+``rst_n`` may be asserted at any time, and it clears the chip but the memory contents asynchronously. On release, the core and the
 pixel domains leave reset through their own two-stage synchronizers, on the second rising edge of their
 clock. The SPI logic is released directly, so ``spi_sclk`` must be idle (low) while ``rst_n`` rises, and the
 first SPI transfer may start at once. The pixel input registers are released directly too, so they sample
@@ -348,7 +348,8 @@ takes a frame that was already under way at the release.
 #. Start the sensor. Column records follow each frame's columns, and map records follow each frame.
 
 Configuration registers and the depth limits should be changed only between frames, or while the
-core-datapath soft reset is held.
+core-datapath soft reset is held. ``MIN_POINTS`` and the depth limits are read by the line assigner until
+``ASSIGNER_BUSY`` clears after the frame, so change them only while it reads 0.
 
 Output stream
 -------------

@@ -115,15 +115,17 @@ before the rising edge of ``out_clk`` at its pin, with 0 ns of hold. ``out_valid
 of a record and low at all other times. While ``out_valid`` is low, the value of ``out_data`` is not
 defined, except that it is 0 while ``rst_n`` is low.
 
-The interface fixes the order of the bytes but not their timing. Bytes of different records may follow
-each other without a gap, or with a gap of any length. The time from a line to its column record and from
+The interface fixes the order of the bytes but not their timing. The bytes of one record are sent in
+consecutive ``out_clk`` periods. Bytes of different records may follow each other without a gap, or with
+a gap of any length. The time from a line to its column record and from
 a frame's end to its map records depends on the work of the linker, merge engine and line assigner, whose
 cycle counts :doc:`specification` bounds but does not fix.
 
 Records
 -------
 
-Each record starts with a type byte. Multi-byte fields are sent most significant byte first.
+Each record starts with a type byte. Multi-byte fields are sent most significant byte first. Bits that a
+table does not name are 0.
 
 .. list-table:: Column record, 5 + 4n bytes
    :header-rows: 1
@@ -230,6 +232,7 @@ Registers
 ---------
 
 Registers are 16 bits wide. Unlisted addresses read 0 and ignore writes. Fields not listed read 0.
+Write-only registers read 0.
 
 .. list-table::
    :header-rows: 1
@@ -298,7 +301,8 @@ Registers are 16 bits wide. Unlisted addresses read 0 and ignore writes. Fields 
      - ``LIMIT_COMMAND``
      - write
      -
-     - 1 writes the word, 2 reads it into ``LIMIT_READ_LOWER`` and ``LIMIT_READ_UPPER``
+     - 1 writes the word, 2 reads it into ``LIMIT_READ_LOWER`` and ``LIMIT_READ_UPPER``; other values are
+       ignored and do not advance ``LIMIT_ADDR``
    * - 0x0C
      - ``LIMIT_READ_LOWER``
      - read
@@ -358,7 +362,8 @@ Registers are 16 bits wide. Unlisted addresses read 0 and ignore writes. Fields 
      - ``COUNTER_CLEAR``
      - write
      -
-     - any write clears the counters and ``COLUMN_CYCLES_MAX``
+     - any write clears the counters and ``COLUMN_CYCLES_MAX``. The copies at 0x11 to 0x17 change only on
+       ``SNAPSHOT``, and an event in the same cycle is not counted.
 
 Counters are 16 bits and saturate. They are read through the snapshot, so a read never sees a counter
 in the middle of an update.
@@ -395,7 +400,9 @@ in the middle of an update.
      - the line assigner holds a table pair
    * - 8
      - ``PIXEL_RESET_ACTIVE``
-     - the pixel FIFO is held in reset
+     - the pixel FIFO is held in reset by a soft reset. It shows the soft resets' handshake: 0 after
+       ``rst_n`` until a soft reset is requested, then 1 until ``pix_clk`` has run and the request has been
+       removed.
    * - 9
      - ``SPI_WRITE_LOST``
      - sticky, an SPI write arrived before the core had taken the previous one
@@ -426,7 +433,8 @@ Resets
      - What it resets
      - Ports while it is held
    * - ``rst_n`` low
-     - everything, asynchronously; released through a synchronizer in each clock domain
+     - everything but the memory contents, asynchronously; released through a synchronizer in each clock
+       domain
      - ``out_clk``, ``out_valid``, ``out_data`` and ``spi_miso`` low; pixel input dropped; SPI ignored
    * - pixel-path soft reset (``CONTROL`` bit 0)
      - the pixel interface and both sides of the pixel FIFO, by request and acknowledge
@@ -441,7 +449,7 @@ Resets
      - ``spi_miso`` low
 
 The time from the write to ``CONTROL`` until a soft reset holds, or until it is released, is not fixed.
-``PIXEL_RESET_ACTIVE`` shows when the pixel FIFO is held in reset, which both soft resets do.
+Both soft resets hold the pixel FIFO in reset, which ``PIXEL_RESET_ACTIVE`` shows.
 
 No port accepts a transfer while the logic behind it is in reset. After both soft resets are released,
 the pixel port resumes writing at the next rising edge of ``pix_fval``, so a frame is never taken from its

@@ -59,14 +59,19 @@ rising edge of ``pix_clk`` with ``pix_lval`` high, ``pix_data[7:0]`` carries pix
 ``pix_data[15:8]`` pixel 2m+1 of the line, where m counts the edges from 0. Pixels from index 1,024 on
 and lines from index 1,024 on are ignored. The frame ends at the falling edge of ``pix_fval``.
 The sensor must keep ``pix_lval`` low for at least two pixel clocks between lines, and must raise
-``pix_lval`` only while ``pix_fval`` is high.
+``pix_lval`` only while ``pix_fval`` is high. ``pix_lval`` may rise and fall with ``pix_fval``.
+A line, blanking included, must last at least 12 core cycles for each peak that it can hold, because the
+divider takes 12 cycles for each accepted run (11 pixel clocks for a line of one peak at the rated clocks).
+Frames must start at least 13 pixel clocks apart, which covers the linker's work for an empty frame.
+Faster input is not allowed. The FIFO then overflows and drops words, so lines, frame starts and frame
+ends are lost without being counted.
 
 A frame cut short by a reset of the pixel path ends at the next frame start, with the lines that were
 complete. A partial line is discarded and is not counted in the frame's column count.
 
 The pixel interface writes these events into a 16-entry asynchronous FIFO, one word per pixel clock at
-most, and the core reads one word a cycle. The core is faster than the sensor, so the FIFO drains during
-each line.
+most, and the core reads one word a cycle. Within the limits above, the core is faster than the sensor,
+so the FIFO drains during each line.
 
 Peak finder
 -----------
@@ -88,14 +93,15 @@ A run is accepted as a peak only if all of the following hold, in this order.
    pixel of the previous accepted run of the same column.
 #. Fewer than ``PEAKS`` runs have been accepted in the column.
 
-A run that is not accepted is counted in ``RUNS_DROPPED`` and leaves no trace. The spacing rule keeps the
+A run that is not accepted is counted in ``RUNS_DROPPED`` and leaves no trace. ``RUNS_DROPPED`` may or
+may not count the refused runs of a partial line that a reset discards. The spacing rule keeps the
 divider ahead of the run ends at the full pixel rate, because the core reads at most two pixels a cycle,
 so accepted runs end at least 12 cycles apart. Peaks are therefore always in increasing depth order.
 
 When the line ends and the last division is done, the column's peak list is handed to the linker as one
 batch. The peak finder holds one finished list while it builds the next. If a line ends while the
-previous list has still not been taken, the new list is discarded and ``COLUMNS_LOST`` counts it. No
-column record is sent for a lost column, and no link is made across it.
+previous list, or a frame start or end behind it, has still not been taken, the new list is discarded and
+``COLUMNS_LOST`` counts it. No column record is sent for a lost column, and no link is made across it.
 
 Depth windows
 -------------
@@ -204,8 +210,8 @@ beside the macro, the next address is compared and selected in the following cyc
 registered at the macro pins.
 
 The link and merge of a column must finish within 512 core cycles of its hand-off. The chip measures the
-span from hand-off to the column's last table write, and keeps the largest in ``COLUMN_CYCLES_MAX``.
-Apart from waits for ``u_limit``, which the line assigner and limit commands also use, the span depends
+span from hand-off to the column's last table write, and keeps the largest in ``COLUMN_CYCLES_MAX``. A
+column without table writes is measured to the end of its last request. Apart from waits for ``u_limit``, which the line assigner and limit commands also use, the span depends
 only on the frame's requests up to that column, so a frame gives each column the same span in either table
 pair.
 
@@ -297,6 +303,6 @@ their BIST ports at core speed, and is accepted only while the core-datapath sof
 Resets
 ------
 
-``rst_n`` resets the whole chip asynchronously and is released through a two-stage synchronizer in each
+``rst_n`` resets the whole chip but the memory contents asynchronously and is released through a two-stage synchronizer in each
 clock domain. The pixel-path soft reset and the core-datapath soft reset are register bits. What each
 reset covers, and what a port does while the logic behind it is in reset, is given in :doc:`interface`.
