@@ -276,8 +276,10 @@ Testbench
 
 The testbench (``tb/clownfish_tb.sv``) is written from :doc:`specification` and :doc:`interface` and sees the
 chip only at its ports, with the design instantiated once as ``dut``. Verilator builds it with ``--binary
---timing``. A run is selected with ``+test=NAME``, and ``+seed=N`` (1 by default) sets the clock phases, the
-start times of SPI transactions and the random data. Each run ends with ``BENCH PASS``, or with ``BENCH FAIL``
+--timing``. The design's assertions are checked in every run, because Verilator (5.046) enables them unless
+``--no-assert`` is given, and a failing assertion stops the run with ``%Error``, which fails it. A run is
+selected with ``+test=NAME``, and ``+seed=N`` (1 by default) sets the clock phases, the start times of SPI
+transactions and the random data. Each run ends with ``BENCH PASS``, or with ``BENCH FAIL``
 and the number of errors, of which the first 40 are printed with their simulated time. A watchdog ends a run
 whose simulated time exceeds a limit set from its case's frames, and every wait for the chip has its own
 time-out, so a hung chip fails instead of stopping the run.
@@ -448,10 +450,15 @@ The bench has eleven runs. A run that names several cases plays them one after t
        ``LIMITS_INVALID`` set. The limits are reloaded under the soft reset, which must clear
        ``LIMITS_INVALID``, and a write of
        all ones to ``STATUS_CLEAR`` must clear the sticky bits and leave ``BIST_PASS`` and
-       ``PIXEL_RESET_ACTIVE``. Frame 1 starts right after the release.
+       ``PIXEL_RESET_ACTIVE``. Frame 1 starts right after the release. Three more BIST runs, each started by
+       ``CONTROL`` = 0x0002 and ``BIST_START``, are cut by ``rst_n`` held over four rising edges of
+       ``core_clk`` from 0.1 us, 5 us and 30 us after edge 23 of the ``BIST_START`` write, and ``BIST_BUSY``
+       must read 1 before the two later cuts. After each cut ``STATUS`` and ``BIST_FAIL`` must read 0, and
+       BIST run again by the register sequence of :doc:`bist` must pass within the run time.
    * - ``+test=resets +seed=3``
      - Cuts frames 1, 3 and 5 as described in `Frames cut by a reset`_, and checks each access that follows a
-       reset, as described below.
+       reset, as described below. Then plays the frames at the release of ``rst_n`` and the resets at the
+       end of an empty frame described below.
    * - ``+test=spi``
      - Checks the first transfer after ``rst_n``, every reset value, the writable fields of each read and
        write register, ``CONTROL`` against ``PIXEL_RESET_ACTIVE``, writes ignored by read-only and unlisted
@@ -466,7 +473,8 @@ The bench has eleven runs. A run that names several cases plays them one after t
    * - ``+test=tilted``
      - The case alone.
    * - ``+test=case2+s2+reflections``
-     - The three cases.
+     - The three cases. After ``s2`` the first map record received must hold labels 0 and 1 with the code
+       byte 0x89 (label 0 on line 0, label 1 on line 1), apart from the comparison with ``maps.hex``.
    * - ``+test=noise``
      - The case alone.
    * - ``+test=dense+curved``
@@ -489,6 +497,59 @@ the core-datapath soft reset must keep ``out_valid`` low, and ``out_clk`` must k
 checks require. Each soft reset is released after the gap before the next frame, and that frame's
 ``pix_fval`` rises at the first pixel clock after a ``STATUS`` read shows ``PIXEL_RESET_ACTIVE`` low. This
 is the earliest moment that the host can observe, because the interface states no latency for the release.
+
+After the case, the ``resets`` run releases ``rst_n`` 0.5 ns after a rising edge of ``pix_clk``, at the first
+edge that keeps the release at least 1 ns from a rising edge of ``core_clk``, so that the ``out_clk`` checks
+count edges exactly. Counting that pixel edge as 0, the pixel synchronizer releases at edge 2. A frame whose
+``pix_fval`` is driven high after edge 2, and so first sampled high at edge 3, must be taken. It has two
+lines with one run of three pixels each, and the bench writes its expected column, frame and map records
+from the centroid formula of :doc:`specification` at the reset values of the registers. The two runs link
+into label 0, whose two points are fewer than ``MIN_POINTS``, so its code is 0 whatever the depth limits,
+which are not loaded. ``FRAMES`` must read 1. A frame whose ``pix_fval`` is high before the release and stays
+high must send nothing and leave ``FRAMES`` at 0, and the next frame must be taken as frame 0.
+
+The run then plays 25 empty frames, each after its own ``rst_n``, with ``pix_fval`` high for six pixel clocks
+and no line. ``rst_n`` falls 26 to 38 core periods after the pixel edge that first samples ``pix_fval`` high,
+in steps of half a period. The merge engine hands the frame to the line assigner about 31 core cycles after
+that edge, so one step falls in each core cycle around the hand-off whatever the phase of the two clocks.
+``rst_n`` is held over four rising edges of ``core_clk``, the bytes sent before it are not compared, and a
+frame of two lines must then be taken as above.
+
+.. list-table:: Checks of resets at legal times, and of review case S2
+   :header-rows: 1
+   :widths: 24 16 36 24
+
+   * - Check
+     - Run
+     - RTL of release 1.2
+     - Shown failing otherwise
+   * - frame first sampled at pixel edge 3 after ``rst_n`` is taken
+     - ``resets``
+     - no record sent, ``FRAMES`` reads 0
+     -
+   * - frame under way at the release of ``rst_n`` is not taken
+     - ``resets``
+     - passes
+     - with the pixel input registers and ``fval_low_last`` of ``pix_if`` reset to the no-frame level: 24
+       record bytes and 6 map bytes of that frame, ``FRAMES`` reads 1
+   * - ``rst_n`` during BIST
+     - ``bist``
+     - assertion ``bist_switch_idle`` of ``u_frag0`` fails at the first core edge after ``rst_n`` falls, 0.1 us
+       after the write, and also at 5 us and at 30 us when each is played alone
+     - with ``bist_pass`` of ``mbist`` reset to 1: ``STATUS`` reads 0020 after the cut. Without the write to
+       ``CONTROL``: ``STATUS`` 0071 before the cut
+   * - ``rst_n`` at the hand-off of an empty frame
+     - ``resets``
+     - assertion ``pair_follows`` fails when ``rst_n`` falls in the core cycle after ``frame_ready``
+     -
+   * - expected depths of the two-line frames
+     - ``resets``
+     -
+     - with the expected depth one higher in the bench: ``expected ab, received aa``
+   * - code byte 0x89 of case ``s2``
+     - ``case2+s2+reflections``
+     - code byte 08 (the short line on line 0, the long one unassigned)
+     -
 
 Some outcomes are not provoked. ``SPI_WRITE_LOST`` cannot be reached within the SPI protocol, because a write
 takes 24 SPI clocks and the core takes it within five core cycles. No case overruns a column, so

@@ -208,6 +208,17 @@ module clownfish_tb;
   // core-datapath soft reset of the resets run, until the next frame starts
   logic quiet_check = 1'b0;
 
+  // frames of two columns built by the bench, one run of three pixels in each column
+  localparam int SPOT_COLUMNS = 2;
+  localparam int SPOT_THRESHOLD = 64;
+  int spot_start [0:SPOT_COLUMNS-1];
+  int spot_weight [0:SPOT_COLUMNS-1][0:2];
+  real core_rise_time = 0.0;
+
+  // map bytes of the current case as received
+  logic [7:0] received_maps [0:BYTES_MAX-1];
+  int received_map_count;
+
   logic [31:0] random_state;
 
   function automatic logic [31:0] random_next();
@@ -340,6 +351,10 @@ module clownfish_tb;
         fail($sformatf("map record with %0d labels", data));
       parse_length = 5 + (int'(data) + 1) / 2;
     end
+    if (parse_type == 8'h02 && received_map_count < BYTES_MAX) begin
+      received_maps[received_map_count] = data;
+      received_map_count = received_map_count + 1;
+    end
     compare_byte(parse_type == 8'h02, data);
     parse_position = parse_position + 1;
     if (parse_position == parse_length) begin
@@ -369,6 +384,9 @@ module clownfish_tb;
     if (out_clk)
       out_clk_rise_time = $realtime;
   end
+
+  always @(posedge core_clk)
+    core_rise_time = $realtime;
 
   // rising edges of core_clk since reset_release() raised rst_n
   always @(posedge core_clk)
@@ -626,6 +644,7 @@ module clownfish_tb;
     frame_records_seen = 0;
     frame_records_expected = 0;
     discarded_bytes = 0;
+    received_map_count = 0;
     parser_reset();
     note($sformatf("case %s: %0d frames, %0d pixel pairs, %0d record bytes, %0d map bytes", name, frame_count,
                    pair_count, record_bytes, map_bytes));
@@ -756,15 +775,35 @@ module clownfish_tb;
                    record_index, map_index, discarded_bytes));
   endtask
 
+  // review case S2, checked apart from its case files: label 0 is the long line and label 1 the short line
+  // deeper than it in columns 0 to 12, so the map's first code byte puts label 0 on line 0 and label 1 on line 1
+  task automatic s2_map_check();
+    if (received_map_count < 6 || received_maps[0] !== 8'h02 || received_maps[2] !== 8'h00 ||
+        received_maps[3] !== 8'h00 || received_maps[4] !== 8'd2) begin
+      fail($sformatf("case s2: %0d map bytes received, the first record does not hold labels 0 and 1 alone",
+                     received_map_count));
+      return;
+    end
+    if (received_maps[5] !== 8'h89)
+      fail($sformatf("case s2: map code byte of labels 0 and 1 is %02x, expected 89 (lines 0 and 1)",
+                     received_maps[5]));
+    else
+      note("case s2: map code byte 89, label 0 on line 0 and label 1 on line 1");
+  endtask
+
   task automatic run_cases(input string names);
     int from;
+    string name;
     from = 0;
     for (int index = 0; index <= names.len(); index++) begin
       if (index == names.len() || names[index] == 8'h2B || names[index] == 8'h2C) begin
         if (index > from) begin
-          start_case(names.substr(from, index - 1));
+          name = names.substr(from, index - 1);
+          start_case(name);
           play_all();
           finish_case();
+          if (name == "s2")
+            s2_map_check();
         end
         from = index + 1;
       end
@@ -1265,6 +1304,49 @@ module clownfish_tb;
     play_frame(1);
     frame_records_expected = frame_records_expected + 1;
     finish_case();
+
+    bist_cut_by_rst_n(100.0);
+    bist_cut_by_rst_n(5000.0);
+    bist_cut_by_rst_n(30000.0);
+  endtask
+
+  // rst_n held for four core cycles at a given time after the BIST_START write stops the run, and BIST then run
+  // again as the register sequence of the BIST document gives it must pass
+  task automatic bist_cut_by_rst_n(input real delay);
+    logic [15:0] value;
+    real bist_start;
+    extend_deadline(200000.0);
+    spi_write(CONTROL, 16'h0002);
+    spi_write(BIST_START, 16'h0001);
+    bist_start = spi_write_time;
+    if (delay > 2000.0) begin
+      spi_read(STATUS, value);
+      if (value[BIST_BUSY] !== 1'b1 || value[BIST_REFUSED] !== 1'b0)
+        fail($sformatf("BIST to be cut by rst_n: STATUS %04x", value));
+    end
+    if (bist_start + delay > $realtime)
+      #(bist_start + delay - $realtime);
+    @(negedge core_clk);
+    reset_assert();
+    note($sformatf("rst_n asserted %0.1f us after edge 23 of the BIST_START write", ($realtime - bist_start) / 1000.0));
+    repeat (3)
+      @(negedge core_clk);
+    reset_release();
+    spi_expect(STATUS, 16'h0000, 16'hFFFF, "STATUS after rst_n during BIST");
+    spi_expect(BIST_FAIL, 16'h0000, 16'hFFFF, "BIST_FAIL after rst_n during BIST");
+
+    spi_write(CONTROL, 16'h0002);
+    status_wait(PIXEL_RESET_ACTIVE, 1'b1, 4, "core-datapath soft reset after rst_n during BIST");
+    spi_write(STATUS_CLEAR, 16'h0054);
+    spi_write(BIST_START, 16'h0001);
+    bist_start = spi_write_time;
+    bist_wait(bist_start, "BIST after rst_n during BIST");
+    spi_read(STATUS, value);
+    if (value[BIST_PASS] !== 1'b1 || value[BIST_DONE] !== 1'b1 || value[BIST_BUSY] !== 1'b0 ||
+        value[BIST_REFUSED] !== 1'b0 || value[LIMIT_ERROR] !== 1'b0 || value[LIMITS_INVALID] !== 1'b1)
+      fail($sformatf("BIST after rst_n during BIST: STATUS %04x", value));
+    spi_expect(BIST_FAIL, 16'h0000, 16'hFFFF, "BIST_FAIL of the BIST after rst_n during BIST");
+    spi_write(CONTROL, 16'h0000);
   endtask
 
   // resets in the middle of a line
@@ -1376,6 +1458,223 @@ module clownfish_tb;
       endcase
     end
     finish_case();
+  endtask
+
+  // frames of two columns built by the bench
+  // the depth is 32*s + floor(32*M/S) for a run from pixel s with weight sum S and first moment M about s
+  function automatic int spot_depth(input int column);
+    int weight_sum;
+    int moment;
+    weight_sum = 0;
+    moment = 0;
+    for (int offset = 0; offset < 3; offset++) begin
+      weight_sum = weight_sum + spot_weight[column][offset];
+      moment = moment + offset * spot_weight[column][offset];
+    end
+    return 32 * spot_start[column] + (32 * moment) / weight_sum;
+  endfunction
+
+  function automatic logic [7:0] spot_pixel(input int column, input int pixel);
+    int offset;
+    offset = pixel - spot_start[column];
+    if (offset >= 0 && offset < 3)
+      return 8'(SPOT_THRESHOLD + spot_weight[column][offset]);
+    return 8'(random_next() % 49);
+  endfunction
+
+  task automatic spot_columns(input int first, input int second, input int shape);
+    spot_start[0] = first;
+    spot_start[1] = second;
+    for (int column = 0; column < SPOT_COLUMNS; column++)
+      for (int offset = 0; offset < 3; offset++)
+        spot_weight[column][offset] = 10 + 10 * ((offset + column + shape) % 3);
+  endtask
+
+  // the lines of a frame whose pix_fval is already high, then the fall of pix_fval
+  task automatic play_spot_lines();
+    for (int column = 0; column < SPOT_COLUMNS; column++) begin
+      repeat (4)
+        pix_step(1'b1, 1'b0, random_next()[15:0]);
+      for (int pair = 0; pair < PAIRS_PER_LINE; pair++)
+        pix_step(1'b1, 1'b1, {spot_pixel(column, 2 * pair + 1), spot_pixel(column, 2 * pair)});
+    end
+    repeat (4)
+      pix_step(1'b1, 1'b0, random_next()[15:0]);
+    pix_step(1'b0, 1'b0, random_next()[15:0]);
+  endtask
+
+  // frame 0 after a reset at the reset values: the two runs link into label 0, which has too few points to be
+  // a candidate, so its code is 0
+  task automatic expect_spot_frame(input string name);
+    int position;
+    int depth;
+    case_name = name;
+    if (spot_depth(1) - spot_depth(0) > 64 || spot_depth(0) - spot_depth(1) > 64)
+      fail($sformatf("%s: the two runs are further apart than the link window", name));
+    position = 0;
+    for (int column = 0; column < SPOT_COLUMNS; column++) begin
+      depth = spot_depth(column);
+      expected_records[position] = 8'h01;
+      expected_records[position + 1] = 8'h00;
+      expected_records[position + 2] = 8'h00;
+      expected_records[position + 3] = 8'(column);
+      expected_records[position + 4] = 8'd1;
+      expected_records[position + 5] = {1'b0, 7'(depth >> 8)};
+      expected_records[position + 6] = 8'(depth);
+      expected_records[position + 7] = 8'h00;
+      expected_records[position + 8] = 8'h00;
+      position = position + 9;
+    end
+    expected_records[position] = 8'h03;
+    expected_records[position + 1] = 8'h00;
+    expected_records[position + 2] = 8'h00;
+    expected_records[position + 3] = 8'd1;
+    expected_records[position + 4] = 8'h00;
+    expected_records[position + 5] = 8'(SPOT_COLUMNS);
+    record_bytes = position + 6;
+    expected_maps[0] = 8'h02;
+    expected_maps[1] = 8'h00;
+    expected_maps[2] = 8'h00;
+    expected_maps[3] = 8'h00;
+    expected_maps[4] = 8'd1;
+    expected_maps[5] = 8'h00;
+    map_bytes = 6;
+    index_expected();
+    record_index = 0;
+    map_index = 0;
+    frame_records_seen = 0;
+    frame_records_expected = 1;
+    received_map_count = 0;
+  endtask
+
+  task automatic expect_no_output(input string name);
+    case_name = name;
+    record_bytes = 0;
+    map_bytes = 0;
+    index_expected();
+    record_index = 0;
+    map_index = 0;
+    frame_records_seen = 0;
+    frame_records_expected = 0;
+  endtask
+
+  task automatic spot_frame_check(input string what);
+    wait_output(1, 1'b1, 100000.0, what);
+    #1000;
+    if (parse_position != 0 || record_index != record_bytes || map_index != map_bytes)
+      fail($sformatf("%s: received %0d of %0d record bytes and %0d of %0d map bytes", what, record_index,
+                     record_bytes, map_index, map_bytes));
+    spi_write(SNAPSHOT, 16'h0001);
+    spi_expect(FRAMES, 16'h0001, 16'hFFFF, what);
+  endtask
+
+  // rst_n rises 0.5 ns after a rising edge of pix_clk, at the first such edge that keeps the release at least
+  // 1 ns from every rising edge of core_clk, so that the count of core edges after the release stays exact
+  task automatic reset_release_at_pix_edge();
+    real release_time;
+    forever begin
+      @(posedge pix_clk);
+      release_time = $realtime + 0.5;
+      if (release_time - core_rise_time >= 1.0 && core_rise_time + core_period - release_time >= 1.0)
+        break;
+    end
+    #0.5;
+    rst_n = 1'b1;
+    reset_watch = 1'b0;
+    release_edges = 0;
+    release_watch = 1'b1;
+    out_clk_rise_time = -1.0e6;
+    parser_reset();
+    receiver_on = 1'b1;
+  endtask
+
+  // frames at the release of rst_n: the pixel synchronizer releases at pixel edge 2 after rst_n rises, so a
+  // frame first sampled at edge 3 is taken, and a frame already under way at the release is not
+  task automatic test_release_frames();
+    extend_deadline(1.0e6);
+
+    // pix_fval driven high after edge 2 and sampled at edge 3
+    spot_columns(100, 101, 0);
+    expect_spot_frame("frame at release");
+    reset_assert();
+    #200;
+    reset_release_at_pix_edge();
+    @(posedge pix_clk);
+    @(posedge pix_clk);
+    pix_step(1'b1, 1'b0, random_next()[15:0]);
+    play_spot_lines();
+    spot_frame_check("frame sampled at pixel edge 3 after rst_n");
+
+    // pix_fval high across the release, then a frame after it
+    spot_columns(300, 302, 1);
+    expect_no_output("frame across release");
+    reset_assert();
+    #100;
+    pix_step(1'b1, 1'b0, random_next()[15:0]);
+    #100;
+    reset_release_at_pix_edge();
+    play_spot_lines();
+    #20000;
+    if (record_index != 0 || map_index != 0 || parse_position != 0)
+      fail($sformatf("frame across the release of rst_n: %0d record bytes and %0d map bytes received", record_index,
+                     map_index));
+    spi_write(SNAPSHOT, 16'h0001);
+    spi_expect(FRAMES, 16'h0000, 16'hFFFF, "frame across the release of rst_n");
+
+    spot_columns(140, 141, 2);
+    expect_spot_frame("frame after the frame across release");
+    pix_idle(16);
+    pix_step(1'b1, 1'b0, random_next()[15:0]);
+    play_spot_lines();
+    spot_frame_check("frame after the frame across the release of rst_n");
+    note("frames at the release of rst_n played: from pixel edge 3, across the release, and the frame after it");
+  endtask
+
+  // rst_n around the end of an empty frame, when the merge engine hands the frame to the line assigner, then a
+  // frame that must be taken. rst_n falls at a time from the rising edge of pix_clk that first samples pix_fval
+  // high, in steps of half a core period, so that one step falls in each core cycle whatever the phase of the
+  // two clocks, and four rising edges of core_clk pass before its release.
+  localparam int FRAME_END_FIRST = 52;
+  localparam int FRAME_END_LAST = 76;
+
+  task automatic test_reset_at_frame_end();
+    real delay;
+    extend_deadline(1.0e6);
+    for (int half_periods = FRAME_END_FIRST; half_periods <= FRAME_END_LAST; half_periods++) begin
+      delay = half_periods * core_period / 2.0;
+      expect_no_output("empty frame");
+      reset_assert();
+      #100;
+      reset_release();
+      pix_idle(8);
+      discard_bytes = 1'b1;
+      fork
+        begin
+          repeat (6)
+            pix_step(1'b1, 1'b0, random_next()[15:0]);
+          pix_step(1'b0, 1'b0, random_next()[15:0]);
+        end
+        begin
+          @(posedge pix_fval);
+          @(posedge pix_clk);
+          #(delay);
+          reset_assert();
+          repeat (4)
+            @(posedge core_clk);
+          reset_release();
+          discard_bytes = 1'b0;
+        end
+      join
+      spot_columns(180 + half_periods, 181 + half_periods, half_periods);
+      expect_spot_frame("frame after rst_n at the end of an empty frame");
+      pix_idle(8);
+      pix_step(1'b1, 1'b0, random_next()[15:0]);
+      play_spot_lines();
+      spot_frame_check($sformatf("frame after rst_n %0.1f core periods after an empty frame started",
+                                 half_periods / 2.0));
+    end
+    note($sformatf("rst_n from %0.1f to %0.1f core periods after an empty frame started, each followed by a frame",
+                   FRAME_END_FIRST / 2.0, FRAME_END_LAST / 2.0));
   endtask
 
   // scan shift
@@ -1561,7 +1860,11 @@ module clownfish_tb;
       "shift": test_shift();
       "scan_power": test_scan_power();
       "bist": test_bist();
-      "resets": test_resets();
+      "resets": begin
+        test_resets();
+        test_release_frames();
+        test_reset_at_frame_end();
+      end
       "spi": test_spi();
       default: run_cases(test_name);
     endcase
