@@ -482,7 +482,8 @@ The bench has eleven runs. A run that names several cases plays them one after t
    * - ``+test=lastknot``
      - The case alone, 1,024 columns.
    * - ``+test=labels``
-     - The case alone, including the skipped frame.
+     - The case alone, including the skipped frame. Prints ``FIGURE assigner_cycles`` and fails when it is
+       above 120,000, as described in `Line assigner pass`_.
 
 The ``resets`` run first plays six columns of frame 0 without comparing the output, and asserts ``rst_n``
 three bytes after the first byte 0x02 that follows the frame, so that the reset meets the line assigner and
@@ -556,6 +557,37 @@ takes 24 SPI clocks and the core takes it within five core cycles. No case overr
 ``COLUMNS_LOST`` is only checked to stay 0. A limit command that waits behind the datapath's window reads
 cannot be held long enough for an SPI write to meet it, so the writes ignored under ``LIMIT_BUSY`` are not
 exercised.
+
+Line assigner pass
+~~~~~~~~~~~~~~~~~~
+
+The ``labels`` run measures the line assigner's pass over the first frame of its case, whose 512 labels
+are all candidates in the model. The span starts at the rising edge of ``pix_clk`` that first samples
+``pix_fval`` low at the end of that frame. It ends at the rising edge of ``core_clk`` at which ``out_clk``
+falls to launch the last byte of the frame's last map record. The pass cannot start before its frame ends,
+and the map readout is its last step, so the span holds the whole pass, together with the merge engine's
+work on the last column and the output FIFO. The span is divided by the core period and rounded up, and
+printed as ``FIGURE assigner_cycles N``. The run fails when N is above 120,000, the bound of
+:doc:`specification`, when the first frame record of ``records.hex`` gives other than 512 labels, and when the
+frame's last map byte is not received after its end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - Design
+     - ``assigner_cycles``
+     - Result
+   * - RTL of release 1.3 (``make bench``)
+     - 53,365
+     - ``BENCH PASS``
+   * - scratch copy of the RTL whose compaction waits up to 256 cycles before each label
+     - 184,151
+     - ``assigner pass of 184151 core cycles is above the bound of 120000``, ``BENCH FAIL``
+
+In a scratch copy of the bench that read the assigner's state, the pass of the RTL took 53,050 core cycles
+from leaving idle to returning to it. It started 272 cycles after the span began and ended 42 cycles before
+the span ended.
 
 Own simulations
 ---------------

@@ -219,6 +219,14 @@ module clownfish_tb;
   logic [7:0] received_maps [0:BYTES_MAX-1];
   int received_map_count;
 
+  // line assigner pass of the first frame of a case, as seen at the ports
+  localparam int ASSIGNER_CYCLES_MAX = 120000;
+  logic fval_sampled = 1'b0;
+  int frame_ends;
+  real first_frame_end;
+  real out_fall_edge;
+  real first_map_end;
+
   logic [31:0] random_state;
 
   function automatic logic [31:0] random_next();
@@ -304,6 +312,8 @@ module clownfish_tb;
       end
       expected = expected_maps[map_index];
       map_index = map_index + 1;
+      if (frame_record_total > 0 && map_index == frame_map_end[0])
+        first_map_end = out_fall_edge;
     end else begin
       stream = "record";
       index = record_index;
@@ -383,6 +393,20 @@ module clownfish_tb;
     out_clk_edges = out_clk_edges + 1;
     if (out_clk)
       out_clk_rise_time = $realtime;
+  end
+
+  // a byte goes out at the core_clk edge at which out_clk falls
+  always @(negedge out_clk)
+    out_fall_edge = core_rise_time;
+
+  // frame ends, at the pixel edge that first samples pix_fval low
+  always @(posedge pix_clk) begin
+    if (fval_sampled && !pix_fval) begin
+      if (frame_ends == 0)
+        first_frame_end = $realtime;
+      frame_ends = frame_ends + 1;
+    end
+    fval_sampled = pix_fval;
   end
 
   always @(posedge core_clk)
@@ -645,6 +669,8 @@ module clownfish_tb;
     frame_records_expected = 0;
     discarded_bytes = 0;
     received_map_count = 0;
+    frame_ends = 0;
+    first_map_end = -1.0;
     parser_reset();
     note($sformatf("case %s: %0d frames, %0d pixel pairs, %0d record bytes, %0d map bytes", name, frame_count,
                    pair_count, record_bytes, map_bytes));
@@ -791,6 +817,23 @@ module clownfish_tb;
       note("case s2: map code byte 89, label 0 on line 0 and label 1 on line 1");
   endtask
 
+  // the pass starts after its frame ends and finishes with the map readout, so this span holds all of it
+  task automatic assigner_pass_check();
+    int labels;
+    int cycles;
+    labels = int'({expected_records[frame_record_end[0] - 4][1:0], expected_records[frame_record_end[0] - 3]});
+    if (labels != 512)
+      fail($sformatf("case %s: the first frame has %0d labels, the pass bound is stated at 512", case_name, labels));
+    if (frame_ends == 0 || first_map_end < first_frame_end) begin
+      fail($sformatf("case %s: the last map byte of the first frame was not received after the frame", case_name));
+      return;
+    end
+    cycles = $rtoi($ceil((first_map_end - first_frame_end) / core_period));
+    $display("FIGURE assigner_cycles %0d", cycles);
+    if (cycles > ASSIGNER_CYCLES_MAX)
+      fail($sformatf("assigner pass of %0d core cycles is above the bound of %0d", cycles, ASSIGNER_CYCLES_MAX));
+  endtask
+
   task automatic run_cases(input string names);
     int from;
     string name;
@@ -804,6 +847,8 @@ module clownfish_tb;
           finish_case();
           if (name == "s2")
             s2_map_check();
+          if (name == "labels")
+            assigner_pass_check();
         end
         from = index + 1;
       end
