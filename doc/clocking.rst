@@ -218,8 +218,12 @@ last ECO round therefore puts one delay cell (``clock_balance_pixin``) on the ``
 ``sg13g2_dlygate4sd2_1``. In 1.1, G0 reaches the same registers 4.64 ns after the tester edge in shift at
 the slow corner, so their pads need about 4.3 ns of hold delay, and with that cell the pads' func setup
 and shift hold at slow missed together by 0.27 ns (backend_11: -0.065 and -0.202 ns) while the registers
-sat at the domain's mean (1.46 against 1.45 ns at slow). 1.1 uses ``sg13g2_dlygate4sd3_1``, which takes
-them about 0.3 ns later at slow and 0.13 ns at fast, inside the 0.5 ns that port skew allows.
+sat at the domain's mean (1.46 against 1.45 ns at slow). 1.1 and 1.2 used ``sg13g2_dlygate4sd3_1``, which
+took them about 0.3 ns later at slow and 0.13 ns at fast, inside the 0.5 ns that port skew allows. From
+1.3 on, the shift balance round leaves these registers early in G0, because a delay cell on their leaves
+also delays them in functional mode (0.696 ns from the mean at slow in the first 1.3 build). Their pads
+then need about 0.25 ns less hold delay in shift, and ``clock_balance_pixin`` is ``sg13g2_dlygate4sd2_1``
+again, which keeps the registers near the domain's mean.
 
 The multiplexers switch without any glitch protection. ``scan_en`` must therefore change only while the tester holds ``scan_clk`` low, for at least one full period before and after the change, so that no delay line still carries an edge when its multiplexer switches. ``test_mode`` is static.
 

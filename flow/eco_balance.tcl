@@ -141,6 +141,10 @@ eco_begin
 
 # Delays are the slow corner's. A cell takes at most four fifths of what the earliest pin it serves lacks,
 # so that no pin passes the group's latest.
+# The pixel input registers are left early. Their leaves carry pix_clk in functional mode too, so a cell
+# there moved them 0.25 ns further from the pixel domain's mean, and func port skew at slow read 0.696 ns
+# against 0.5 (release_1.3 attempt 1, four sg13g2_dlygate4sd1_1). In G0 they stay within the 0.6 ns of
+# group skew, and an earlier shift clock only eases their pads' shift hold.
 set delay_steps {
   sg13g2_dlygate4sd3_1 0.64
   sg13g2_dlygate4sd2_1 0.33
@@ -156,7 +160,7 @@ for {set round 0} {$round < 3} {incr round} {
     foreach pin $pins {
       lassign $pin iterm arrival
       set need [expr {$latest - $arrival}]
-      if {$need > $tolerance} {
+      if {$need > $tolerance && [clock_group $iterm] ne "pixin"} {
         dict lappend early [[$iterm getNet] getName] [list $iterm $need]
       }
     }

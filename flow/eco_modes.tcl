@@ -31,12 +31,17 @@ eco_begin
 # since G0 reaches them 4.64 ns after the tester edge, while func setup allows at most 5.38 ns there: the
 # sg13g2_dlygate4sd2_1 of 1.0 left the two checks 0.27 ns apart (backend_11: func setup -0.065 ns and shift
 # hold -0.202 ns at slow on the same pads), with the registers at the domain's mean (1.46 against 1.45 ns
-# at slow). sg13g2_dlygate4sd3_1 takes them 0.3 ns later at slow and 0.13 ns at fast, within the 0.5 ns of
-# the mean that port skew allows, and gives func setup that much room for the hold delay.
+# at slow). sg13g2_dlygate4sd3_1 took them 0.3 ns later at slow and 0.13 ns at fast, within the 0.5 ns of
+# the mean that port skew allows, and gave func setup that much room for the hold delay.
+# Since the shift balance round leaves these registers early in G0, their pads need about 0.25 ns less
+# hold delay in shift. With sg13g2_dlygate4sd3_1 and no balance cell they would sit about 0.44 ns after the
+# domain's mean at slow (release_1.3 attempt 1 read 0.696 ns with a 0.25 ns balance cell on their
+# leaves), too close to the bar, and their func setup had 0.6 ns to spare, so sg13g2_dlygate4sd2_1
+# (0.33 ns at slow) is used.
 set mux [$block findInst u_core.u_clock_ctrl.u_mux_pix_in.u_mux]
 lassign [$mux getLocation] mux_x mux_y
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
-insert_buffer -load_pins [get_pins u_core.u_clock_ctrl.u_mux_pix_in.u_mux/A0] -buffer_cell sg13g2_dlygate4sd3_1 \
+insert_buffer -load_pins [get_pins u_core.u_clock_ctrl.u_mux_pix_in.u_mux/A0] -buffer_cell sg13g2_dlygate4sd2_1 \
   -location [list [expr {$mux_x / $dbu}] [expr {$mux_y / $dbu}]] -buffer_name clock_balance_pixin \
   -net_name clock_balance_pixin_net
 
