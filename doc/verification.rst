@@ -803,6 +803,23 @@ behind a select in ``mutants/mutated.v``, and the command of its last run in
      - 2
      - 0
      - 93, 94
+   * - whole design, release 1.3
+     - 21 of 30
+     - 3
+     - 1
+     - 0, 1, 2, 15, 17, 19, 21, 23, 29
+   * - control logic, release 1.3
+     - 17 of 20
+     - 1
+     - 0
+     - 93, 94, 98
+
+The RTL of release 1.3 moves lines in the line assigner, the merge engine and the SRAM wrappers, so the
+same draw and seed give other faults in the control part from number 90 on. The whole-design draw is the
+same faults as before. Control mutant 90 of 1.3 holds the line assigner's datapath reset branch off for
+``sort_value`` and is proved equivalent. Control mutant 98 of 1.3 holds ``equiv_find_done`` high where the
+merge engine loads ``known_label_a`` (``rtl/merge_engine.v``, the find stage) and survives every run. It has
+not been traced to the ports and no test catches it yet, so it stands as a miss of the bench.
 
 This is the third attempt at the whole-design bar. The `Port checks`_ compare every output in every cycle
 where :doc:`interface` fixes its value, and they catch control mutant 96. It holds true the compare
