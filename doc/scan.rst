@@ -10,9 +10,8 @@ hold margin. In capture the groups are aligned as in functional operation. Clock
 on their test enable, so every register is clocked while shifting.
 
 The chains are built by the flow and not by the RTL. The tables of chains, steps, arrivals, scan-in cells
-and the shift simulation below belong to the routed design of run release_1.2 (``runs/release_1.2.rst``,
-commit 390e7b9, whose final database is that of release 1.1), and each names the report it comes from, so
-that a later run can replace it.
+and the shift simulation below belong to the routed design of run release_1.3 (``runs/release_1.3.rst``,
+commit 8168de4), and each names the report it comes from, so that a later run can replace it.
 
 Test pins
 ---------
@@ -91,7 +90,7 @@ groups. The bist mode is functional operation while memory BIST runs, as :doc:`b
 Chains
 ------
 
-.. list-table:: Chains of release_1.2 (``build/flow/reports/scan_chains.rpt``)
+.. list-table:: Chains of release_1.3 (``build/flow/reports/scan_chains.rpt``)
    :header-rows: 1
 
    * - chain
@@ -102,60 +101,60 @@ Chains
      - first register (G3)
      - last register (G0)
    * - 0
-     - 941
-     - 205, 234, 352, 150
+     - 937
+     - 205, 234, 349, 149
      - ``pix_data[0]``
      - ``out_data[0]``
-     - ``u_core.u_peak_finder.item_depth[148]_reg``
+     - ``u_core.u_peak_finder.item_depth[224]_reg``
      - ``u_core.u_out_formatter.out_data[0]_reg``
    * - 1
-     - 942
-     - 206, 235, 352, 149
+     - 938
+     - 206, 235, 348, 149
      - ``pix_data[1]``
      - ``out_data[1]``
-     - ``u_core.u_peak_finder.queue[44]_reg``
+     - ``u_core.u_peak_finder.previous_pair[6]_reg``
      - ``u_core.u_out_formatter.out_data[1]_reg``
    * - 2
-     - 941
-     - 206, 235, 352, 148
+     - 938
+     - 206, 235, 348, 149
      - ``pix_data[2]``
      - ``out_data[2]``
-     - ``u_core.u_spi_slave.edge_count[2]_reg``
+     - ``u_core.u_reg_file.counter[34]_reg``
      - ``u_core.u_out_formatter.out_data[2]_reg``
    * - 3
-     - 941
-     - 206, 235, 352, 148
+     - 938
+     - 206, 235, 348, 149
      - ``pix_data[3]``
      - ``out_data[3]``
-     - ``u_core.u_reg_file.write_word_g3[9]_reg``
+     - ``u_core.u_spi_slave.write_data[1]_reg``
      - ``u_core.u_out_formatter.out_data[3]_reg``
    * - 4
-     - 941
-     - 206, 235, 352, 148
+     - 937
+     - 206, 235, 348, 148
      - ``pix_data[4]``
      - ``out_data[4]``
-     - ``u_core.u_pix_fifo.storage[235]_reg``
-     - ``u_core.u_out_formatter.storage[41].entry_data[6]_reg``
+     - ``u_core.u_pix_fifo.storage[173]_reg``
+     - ``u_core.u_out_formatter.out_data[4]_reg``
    * - 5
-     - 941
-     - 206, 235, 352, 148
+     - 937
+     - 206, 235, 348, 148
      - ``pix_data[5]``
      - ``out_data[5]``
-     - ``u_core.u_peak_finder.build_depth[185]_reg``
+     - ``u_core.u_peak_finder.build_depth[111]_reg``
      - ``u_core.u_out_formatter.out_data[5]_reg``
    * - 6
-     - 941
-     - 206, 235, 351, 149
+     - 937
+     - 206, 235, 348, 148
      - ``pix_data[6]``
      - ``out_data[6]``
-     - ``u_core.u_pix_fifo.storage[57]_reg``
+     - ``u_core.u_pix_fifo.storage[150]_reg``
      - ``u_core.u_out_formatter.out_data[6]_reg``
    * - 7
-     - 941
-     - 206, 235, 352, 148
+     - 938
+     - 206, 235, 349, 148
      - ``pix_data[7]``
      - ``out_data[7]``
-     - ``u_core.u_pix_fifo.storage[211]_reg``
+     - ``u_core.u_pix_if.write_word[6]_reg``
      - ``u_core.u_out_formatter.out_data[7]_reg``
 
 Scan input k enters at pad ``u_pad_pix_data_<k>`` and passes the chain's scan-in delay cells to the first
@@ -200,7 +199,7 @@ A test runs as follows.
 #. With ``rst_n`` low, ``scan_en`` low, ``spi_cs_n`` high and ``core_clk`` low, raise ``test_mode``.
    The shift simulation then holds ``rst_n`` low for 100 ns.
 #. Release ``rst_n``. In test mode it is taken without synchronizer by every register.
-#. Raise ``scan_en`` by the rule above and shift L cycles, L being the longest chain (942 in release_1.2).
+#. Raise ``scan_en`` by the rule above and shift L cycles, L being the longest chain (938 in release_1.3).
 #. Lower ``scan_en`` by the rule above and apply the capture cycles with the groups aligned.
 #. Raise ``scan_en`` and shift the response out while the next pattern goes in.
 
@@ -224,28 +223,28 @@ Shift stagger
 -------------
 
 The stagger and group skew below were measured by ``make stagger`` on the routed database of run
-release_1.2 (``build/flow/final.odb``) with the parasitics that the final stage extracts at each corner, as
+release_1.3 (``build/flow/final.odb``) with the parasitics that the final stage extracts at each corner, as
 sign-off extracts them, and are copied from ``build/stagger/stagger.txt``. The method and the definitions
 are given in :doc:`verification`. A step is the hold margin that a path from one group into the previous
 group gains. The bars are 1.0 ns for a step at the fast corner and 0.6 ns for the skew of a group.
 
-.. list-table:: Steps in shift, ns (release_1.2)
+.. list-table:: Steps in shift, ns (release_1.3)
    :header-rows: 1
 
    * - step
      - fast_1p32V_m40C
      - slow_1p08V_125C
    * - G0 to G1
-     - 1.027
-     - 2.490
+     - 1.079
+     - 2.419
    * - G1 to G2
-     - 1.119
-     - 2.742
+     - 1.125
+     - 2.737
    * - G2 to G3
-     - 1.141
-     - 2.578
+     - 1.000
+     - 2.265
 
-.. list-table:: Clock arrival at the registers in shift, ns (release_1.2)
+.. list-table:: Clock arrival at the registers in shift, ns (release_1.3)
    :header-rows: 1
 
    * - group
@@ -256,30 +255,32 @@ group gains. The bars are 1.0 ns for a step at the fast corner and 0.6 ns for th
      - slow, skew
    * - G0
      - 1,188
-     - 1.557 to 1.904
-     - 0.183
-     - 3.957 to 4.675
-     - 0.301
+     - 1.532 to 1.882
+     - 0.189
+     - 3.801 to 4.727
+     - 0.525
    * - G1
-     - 2,815
-     - 2.915 to 3.470
-     - 0.247
-     - 7.125 to 8.213
-     - 0.337
+     - 2,786
+     - 2.947 to 3.461
+     - 0.204
+     - 7.109 to 8.193
+     - 0.335
    * - G2
      - 1,879
-     - 4.425 to 5.086
-     - 0.195
-     - 10.575 to 12.059
-     - 0.371
+     - 4.424 to 5.102
+     - 0.212
+     - 10.552 to 12.047
+     - 0.384
    * - G3
      - 1,647
-     - 5.914 to 6.699
-     - 0.163
-     - 13.908 to 15.702
-     - 0.329
+     - 5.790 to 6.530
+     - 0.130
+     - 13.586 to 15.357
+     - 0.341
 
-Every step passes at the fast corner, and every group's skew passes at both corners. The earliest arrival
+Every step passes at the fast corner, the step from G2 to G3 with no margin (1.000 ns), and every group's
+skew passes at both corners. G0 spreads 0.525 ns at slow because the shift balance round leaves the pixel
+input registers early in G0 (:doc:`clocking`). The earliest arrival
 is the early-derated arrival and the latest the late-derated one. The groups include the SPI and pixel
 registers that test mode hangs from their trees, and every register of a group takes that group's clock
 (``scan_clk_g0`` to ``scan_clk_g3``).
@@ -297,7 +298,7 @@ on the branch. It also adds cells between the pad and the branch point for the p
 the same pad, which is in G0 in test mode, and those shared cells delay the functional pixel input as
 well.
 
-.. list-table:: Cells on the scan-in paths, counted in the final database of release_1.2 (``make scan-in-cells``)
+.. list-table:: Cells on the scan-in paths, counted in the final database of release_1.3 (``make scan-in-cells``)
    :header-rows: 1
 
    * - chain
@@ -306,12 +307,12 @@ well.
      - cells shared with the pixel input
    * - 0
      - 18
-     - 3
+     - 4
      - 7
    * - 1
      - 18
+     - 8
      - 5
-     - 7
    * - 2
      - 18
      - 9
@@ -322,26 +323,26 @@ well.
      - 5
    * - 4
      - 18
-     - 9
-     - 4
+     - 8
+     - 5
    * - 5
      - 18
      - 9
-     - 5
+     - 4
    * - 6
      - 18
-     - 9
+     - 8
      - 4
    * - 7
      - 18
-     - 10
-     - 5
+     - 9
+     - 6
 
 The counts follow the netlist from each pad: the shared cells lie between the pad and the point where the
 scan-in branch leaves the pixel input, the repair cells between that point and the first register, beside
 the ``scan_in_delay_*`` cells. Since release 1.0 the last ECO round repairs hold with the functional setup of
 the pixel inputs in view, and a delay cell on the pixel input registers' functional clock gives that setup
-0.28 ns more at the slow corner (:doc:`clocking`).
+more room at the slow corner (:doc:`clocking`).
 
 Bound in func, bist and capture
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -388,6 +389,14 @@ an input of placement and a rebuild gives nearly, not exactly, the same trees: 2
 A run whose earliest G3 arrival at the slow corner falls below 13.8 ns needs the bound derived again;
 ``make stagger`` reports the arrival, and the release record gives it.
 
+Release 1.3 is such a run. Its trees are about 0.3 ns faster, and ``make stagger`` reads an earliest G3
+arrival of 13.586 ns at slow, so the bound would be derived again from 13.5 ns: 20.0 - 0.6 + 13.5 = 32.9 ns.
+The constraint still holds 33.2 ns, because changing it needs a new layout run, which has not been made.
+The final database of 1.3 meets 32.9 ns as well: in shift, where the branch is timed against its own
+clock, its worst setup slack at slow is +3.789 ns (``make port-budgets``), and in capture every test input
+has at least +2.583 ns against the bounds of 33.2 ns, 2.283 ns more than the 0.3 ns by which the bound would
+shrink. Deriving the bound again is open for the next layout run.
+
 Shift simulation
 ----------------
 
@@ -416,7 +425,7 @@ delays under the protocol above, with ``spi_cs_n`` high throughout. The method i
    * - activity
      - at least 95% of the netlist's pins annotated from the run's SAIF
 
-.. list-table:: ``make shift-sim SHIFT_ODB=build/flow/final.odb`` in release_1.2 (``build/own-sims/shift/run.log``)
+.. list-table:: ``make shift-sim SHIFT_ODB=build/flow/final.odb`` in release_1.3 (``build/own-sims/shift/run.log``)
    :header-rows: 1
 
    * - chain
@@ -425,45 +434,45 @@ delays under the protocol above, with ``spi_cs_n`` high throughout. The method i
      - wrong bits
      - captured bits changed against one more shift, against no clock
    * - 0
-     - 941
-     - 3,118
+     - 937
+     - 3,126
      - 0
-     - 476, 48
+     - 452, 75
    * - 1
-     - 942
-     - 3,116
+     - 938
+     - 3,124
      - 0
-     - 466, 73
+     - 474, 54
    * - 2
-     - 941
-     - 3,118
+     - 938
+     - 3,124
      - 0
-     - 465, 91
+     - 451, 212
    * - 3
-     - 941
-     - 3,118
+     - 938
+     - 3,124
      - 0
-     - 450, 134
+     - 460, 106
    * - 4
-     - 941
-     - 3,118
+     - 937
+     - 3,126
      - 0
-     - 453, 76
+     - 464, 96
    * - 5
-     - 941
-     - 3,118
+     - 937
+     - 3,126
      - 0
-     - 481, 14
+     - 437, 214
    * - 6
-     - 941
-     - 3,118
+     - 937
+     - 3,126
      - 0
-     - 440, 38
+     - 433, 95
    * - 7
-     - 941
-     - 3,118
+     - 938
+     - 3,124
      - 0
-     - 457, 61
+     - 456, 92
 
 The run ended with ``SHIFT PASS``, and 144,567 of 144,567 pins were annotated with its activity. The
 simulation has no delays, so it shows the connection and order of the chains and the capture, and the

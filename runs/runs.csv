@@ -43,3 +43,5 @@ release_1.1_run3,7da5ef0,final,0.069,,0.050,0,0,838828,41460,make signoff from a
 release_1.1,fea9fcb,final,0.116,,0.050,0,0,838852,41461,make signoff from an empty clone in one piece; SIGNOFF OPEN on mutants routing clocks; make hold-cells 2525 cells 29689 um2 (38.7% of 1.0)
 release_1.2_run1,72dc55c,signoff,0.116,,0.050,0,0,838852,41461,make signoff from an empty clone stopped in sign-off: sdc read the shift port delays against the group clocks (tool rows added)
 release_1.2,390e7b9,final,0.116,,0.050,0,0,838852,41461,make signoff from an empty clone in one piece; SIGNOFF OPEN on mutants routing sdc; final database equal to release_1.1; make hold-cells 2525 cells 29689 um2
+release_1.3_run1,c761111,signoff,0.067,,0.046,0,0,835684,40986,make signoff from an empty clone; sign-off failed clocks: pix_clk port skew 0.696 ns at slow (balance cells on the pixel input leaves)
+release_1.3,8168de4,final,0.074,,0.050,0,0,835849,41007,make signoff from an empty clone in one piece; SIGNOFF OPEN on mutants routing sdc; make hold-cells 2716 cells 31278 um2; assigner_cycles 53365

@@ -11,84 +11,90 @@ The chip is implemented in IHP SG13G2 as one flat core at 115 MHz inside a 64-pa
 macros, an L-shaped core whose northeast corner is kept empty, full scan on eight chains with staggered
 shift clocks, and the project's own Yosys and OpenROAD flow. The sign-off level is `clownfish`.
 
-![Routed design, release 1.2 run](runs/release_1.2_final.png)
+![Routed design, release 1.3 run](runs/release_1.3_final.png)
 
-Release 1.2 is the tree of commit 390e7b9. `make signoff`, run from an empty clone of that commit on eight
-threads in one piece from start to end (`runs/release_1.2.rst`, run release_1.2), took 2 h 13 min 4 s and ended with
-`SIGNOFF OPEN clownfish (not signed off): 25 passed; open: mutants, routing, sdc`, open only on rows of `signoff/pending`, so it is **not signed off**. In that run every mode (func,
-bist, shift, capture) meets setup and hold at the slow and the fast corner, drc and lvs pass on the GDS with
-seal ring and fill, the bench passes on the RTL and on both netlists in gate simulation, BIST included,
-static drop is 0.140% at the full-rate workload and 0.216% at the shift workload, and the project's own
-scripts pass on the final database: scan shift through all eight chains, stagger and group skew at fast and
-slow, the comparison of the shift group clocks with the tester clock alone, four-state reset, floorplan and
-scan check, and the routing-layer check.
+Release 1.3 is the tree of commit 8168de4. `make signoff`, run from an empty clone of that commit on eight
+threads in one piece from start to end (`runs/release_1.3.rst`, run release_1.3), took 2 h 16 min 24 s and
+ended with `SIGNOFF OPEN clownfish (not signed off): 25 passed; open: mutants, routing, sdc`, open only on
+rows of `signoff/pending`, so it is **not signed off**. In that run every mode (func, bist, shift, capture)
+meets setup and hold at the slow and the fast corner, drc and lvs pass on the GDS with seal ring and fill,
+the bench passes on the RTL and on both netlists in gate simulation, BIST included, static drop is 0.151% at
+the full-rate workload and 0.218% at the shift workload, and the project's own scripts pass on the final
+database: scan shift through all eight chains, stagger and group skew at fast and slow, the comparison of
+the shift group clocks with the tester clock alone, four-state reset, floorplan and scan check, and the
+routing-layer check.
 
-1.2 changes no RTL, outline, limit or flow result: its final database is that of release 1.1, byte for byte
-(`final.def` and `final.v`). In shift each clock group is now a clock of its own (`scan_clk_g0` to
-`scan_clk_g3`, generated at the group multiplexers), so sign-off measures shift port skew within each
-group: 0.179 ns at slow where one clock gave 5.46 ns, and the `clocks` row is closed. `make clock-groups`
-shows that the group clocks time every register and endpoint exactly as the tester clock alone did
-(`runs/clock_groups_1.2.rst`). The testbench compares every output in every cycle where the interface fixes
-its value, the third attempt at the mutants bar, which remains missed (`doc/verification.rst`).
+1.3 mends four faults found at the ports and is laid out anew by a full run of the flow; no ECO or metal
+patch of 1.2's database was used. A frame whose `pix_fval` is first sampled high in the first pixel cycle
+after the release of `rst_n` is now taken, because the pixel input registers are cleared by `rst_n` itself.
+The line assigner sorts fragments by their start depth, so review case S2 assigns both lines (code byte
+0x89, was 0x08) and its pending row is gone. No RTL assertion fires while the core reset is asserted. The
+bench tests each of these and measures the line assigner's pass at 512 candidates (53,365 core cycles
+against 120,000). The shift balance round now leaves the pixel input registers alone, after the first
+build of this RTL failed the pixel clock's port skew (0.696 ns against 0.5; `runs/release_1.3.rst`,
+attempt 1). Thin margins and what is left open are listed in the release record: the stagger step from G2
+to G3 is 1.000 ns at fast, the pixel inputs' setup +0.090 ns at slow, the scan-in bound of 33.2 ns rests on a
+G3 arrival of 13.8 ns that this layout undercuts (13.586 ns; a bound of 32.9 ns is met too, but the
+constraint was not derived again), and control mutant 98 of this draw survives.
 
-Release 1.1 is the tree of commit fea9fcb (`runs/release_1.1.rst`) and release 1.0 that of 4e776fa
-(`runs/release_1.0.rst`); both stay buildable from their commits. Before and after, each figure from the
-release run of its commit:
+Releases 1.2 (390e7b9, `runs/release_1.2.rst`), 1.1 (fea9fcb, `runs/release_1.1.rst`) and 1.0 (4e776fa,
+`runs/release_1.0.rst`) stay buildable from their commits. Before and after, each figure from the release
+run of its commit:
 
-| Figure | Release 1.0 (4e776fa, release run of 1.0) | Release 1.1 (fea9fcb, release_1.1) | Release 1.2 (390e7b9, release_1.2) |
+| Figure | Release 1.1 (fea9fcb, release_1.1) | Release 1.2 (390e7b9, release_1.2) | Release 1.3 (8168de4, release_1.3) |
 |---|---|---|---|
-| Hold cells, area (`make hold-cells` on the final database) | 4,717, 76,678 um2 | 2,525, 29,689 um2 (38.7%) | 2,525, 29,689 um2 (the same cells) |
-| Standard cells, area, routed utilization of the L-shaped core | 43,676, 885,113 um2, 63.5% | 41,461, 838,852 um2, 61.4% | 41,461, 838,852 um2, 61.4% |
-| Func setup at slow (sign-off) | +0.163 ns | +0.116 ns | +0.116 ns |
-| Hold at fast (sign-off) | +0.057 ns in every mode | +0.050 ns in every mode | +0.050 ns in every mode |
-| Func power, drop (full-rate workload) | 38.03 mW, 0.154% | 38.34 mW, 0.140% | 38.34 mW, 0.140% |
-| Shift power, drop (shift workload) | 54.53 mW, 0.217% | 53.74 mW, 0.216% | 53.74 mW, 0.216% |
-| Shift port skew at slow | 8.28 ns (one clock, open) | 5.46 ns (one clock, open) | 0.179 ns in G0, 0.120 ns in G3 (group clocks, passes) |
-| Mutants, whole draw and control | 20 of 30, 16 of 20 | 21 of 30, 17 of 20 | 21 of 30, 18 of 20 |
-| `column_cycles` (bench) | 138 | 138 | 138 |
-| Sign-off verdict | `SIGNOFF OPEN`: mutants, routing, clocks | `SIGNOFF OPEN`: mutants, routing, clocks | `SIGNOFF OPEN`: mutants, routing, sdc |
+| Hold cells, area (`make hold-cells` on the final database) | 2,525, 29,689 um2 | 2,525, 29,689 um2 (the same cells) | 2,716, 31,278 um2 |
+| Standard cells, area, routed utilization of the L-shaped core | 41,461, 838,852 um2, 61.4% | 41,461, 838,852 um2, 61.4% | 41,007, 835,849 um2, 61.3% |
+| Func setup at slow (sign-off) | +0.116 ns | +0.116 ns | +0.074 ns |
+| Hold at fast (sign-off) | +0.050 ns in every mode | +0.050 ns in every mode | +0.050 ns in every mode |
+| Func power, drop (full-rate workload) | 38.34 mW, 0.140% | 38.34 mW, 0.140% | 38.76 mW, 0.151% |
+| Shift power, drop (shift workload) | 53.74 mW, 0.216% | 53.74 mW, 0.216% | 53.94 mW, 0.218% |
+| Port skew at slow, pix_clk in func; shift | 0.356 ns; 5.46 ns (one clock, open) | 0.356 ns; 0.179 ns in G0, 0.120 ns in G3 | 0.126 ns; 0.312 ns in G0, 0.112 ns in G3 |
+| Mutants, whole draw and control | 21 of 30, 17 of 20 | 21 of 30, 18 of 20 | 21 of 30, 17 of 20 |
+| `column_cycles`, `assigner_cycles` (bench) | 138, not measured | 138, not measured | 138, 53,365 |
+| Review case S2 (code byte) | 0x08 | 0x08 | 0x89 |
+| Sign-off verdict | `SIGNOFF OPEN`: mutants, routing, clocks | `SIGNOFF OPEN`: mutants, routing, sdc | `SIGNOFF OPEN`: mutants, routing, sdc |
 
-The open rows of release 1.2 are:
+The open rows of release 1.3 are:
 
 | Pending row | In plain words |
 |---|---|
-| `clownfish:mutants:all` | 21 of 30 mutants caught against 85%, after three attempts; every survivor leaves the ports as they are at every instant, or sends the same bytes at other times, which the interface leaves free |
+| `clownfish:mutants:all` | 21 of 30 mutants caught against 85%, after three attempts; every survivor leaves the ports as they are at every instant, or sends the same bytes at other times, which the interface leaves free; the control draw passes (17 of 20), and its survivor 98 of 1.3 is listed as a miss |
 | `clownfish:routing` | tool row: the check counts the bond pads, which are the signal ports' pins on TopMetal2, as wires above Metal5; `make check-routing-layers` stands in and passes |
-| `clownfish:sdc:input_delay/shift`, `clownfish:sdc:output_delay/shift` | tool rows: the check reads the shift port delays, given against `scan_clk` at the `core_clk` pad, against the group clock's edge at its multiplexer output, 0.948 ns later at slow; `make clock-groups` stands in (every endpoint timed as with the tester clock alone, under which the same delays passed in 1.1) |
+| `clownfish:sdc:input_delay/shift`, `clownfish:sdc:output_delay/shift` | tool rows: the check reads the shift port delays, given against `scan_clk` at the `core_clk` pad, against the group clock's edge at its multiplexer output, 0.919 ns later at slow; `make clock-groups` stands in (every endpoint timed as with the tester clock alone, under which the same delays passed in 1.1) |
 
 ## Targets and measured results
 
-Every figure below is of release 1.2's release run (`runs/release_1.2.rst`, run release_1.2) at commit
-390e7b9, unless the row names another run. Earlier releases' figures are in `runs/release_1.2.rst` and
-`runs/release_1.0.rst`.
+Every figure below is of release 1.3's release run (`runs/release_1.3.rst`, run release_1.3) at commit
+8168de4, unless the row names another run. Earlier releases' figures are in their own release records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, func and bist, sign-off | 8.6956 ns | setup +0.116 ns at slow, +1.035 ns at fast; hold +0.050 ns at fast | release_1.2, `slack` |
-| Shift and capture | 20 ns | shift setup +1.106 ns at slow, capture +1.106 ns; hold +0.052 ns at fast in shift, +0.050 ns in capture; capture removal met | release_1.2, `slack` |
-| Flow against sign-off timing | same figures | `make timing` reads func slow setup +0.116 ns and fast hold +0.050 ns, as sign-off does | release_1.2 |
-| Global route against extraction | close | core clock at slow, same route: +0.15 ns estimated at global route, -0.21 ns extracted after the balance round (1.0: -1.46 against -3.212 ns) | release_1.2; backend_07 for 1.0 |
-| Link and merge of a column | 512 core cycles or less | 138 (`FIGURE column_cycles`) | release_1.2, `bench` |
-| Synthesized cells | at most 96,000 | 33,353, 29,803 logic cells, 7,529 flip-flops | release_1.2, `size` |
-| Placed standard cells | about 32,000 | 33,960 at detailed placement; 41,461 routed, 2,525 of them hold cells | release_1.2 |
+| Core clock, func and bist, sign-off | 8.6956 ns | setup +0.074 ns at slow, +1.159 ns at fast; hold +0.050 ns at fast | release_1.3, `slack` |
+| Shift and capture | 20 ns | shift setup +0.665 ns at slow, capture +0.665 ns; hold +0.050 ns at fast in shift and in capture; capture removal met | release_1.3, `slack` |
+| Flow against sign-off timing | same figures | `make timing` reads func slow setup +0.074 ns and fast hold +0.050 ns, as sign-off does | release_1.3 |
+| Link and merge of a column | 512 core cycles or less | 138 (`FIGURE column_cycles`) | release_1.3, `bench` |
+| Line assigner pass | 120,000 core cycles or less at 512 candidates | 53,365 (`FIGURE assigner_cycles`, case `labels`, measured at the ports) | release_1.3, `bench` |
+| Synthesized cells | at most 96,000 | 30,627, 29,108 logic cells, 7,500 flip-flops | release_1.3, `size` |
+| Placed standard cells | about 32,000 | 33,150 at detailed placement; 41,007 routed, 2,716 of them hold cells | release_1.3 |
 | `PEAKS` | 16 | 16 | rtl_freeze |
-| Utilization of the L-shaped core | 52% at RTL freeze | 49.5% at floorplan, 55.9% placed, 61.4% routed | release_1.2 |
-| Die (outline fixed at RTL freeze) | at most 5,803,281 um2 | 2,409 um by 2,409 um, 5,803,281 um2 (`goals` passes) | release_1.2 |
-| Scan chains | eight, within 1% | 941 to 942 flip-flops (0.11%), order G3, G2, G1, G0 | release_1.2, `make check-floorplan` |
-| Shift stagger | 1.0 ns per step at fast, group skew 0.6 ns | steps 1.027, 1.119, 1.141 ns at fast; group skew at most 0.247 ns at fast and 0.371 ns at slow | release_1.2, `make stagger` |
-| Port skew | 0.5 ns (2% or 300 ps; 3% or 500 ps with macros) | func at slow: pix_clk 0.356 ns, core_clk 0.062 ns, spi_sclk 0.033 ns (bar 1.2); shift by group clock at slow: G0 0.179 ns, G3 0.120 ns (bar 0.6), capture 0.291 ns | release_1.2, `clocks` |
-| Clock pin slew | 150 ps at typical | 129.5 ps | release_1.2, `clocks` |
-| Slew, capacitance, fanout | Liberty's, fanout 8 | no pin over in any mode or corner | release_1.2, `electrical` |
-| Routing | no marker, no antenna violation | 0 markers, 0 antenna violations; no signal wire above Metal5 (`make check-routing-layers`) | release_1.2 |
-| DRC, LVS | clean | drc passes every rule of the kit's decks on the GDS with seal ring and fill (894 Pad.fR markers where the kit's bond pad meets its I/O cell are noted and not counted by `signoff`); lvs 25 of 25 | release_1.2 |
-| Shift group clocks against the tester clock alone | no register or endpoint timed more kindly | arrivals within 0.1 ps, 32,780 slacks equal at slow and at fast, stagger report equal (`make clock-groups`); stands in for the two `sdc` tool rows | release_1.2 |
-| Static IR drop | 1.6% | 0.140% (1.68 mV) at 38.34 mW, full-rate workload; 0.216% (2.59 mV) at 53.74 mW, shift workload | release_1.2, `ir` and the shift run |
-| Mutants | 85% of 30, 70% of 20 in control | 21 of 30 (70%, 3 proved equivalent, 1 set aside), the whole draw open after three attempts; control 18 of 20 (90%, passes) | release_1.2, `mutants` |
-| Coverage on RTL | 90% | 98.94% lines, 97.72% branches | release_1.2, `coverage` |
-| Gate simulation | bench on both netlists | every run passes on the synthesized and the final netlist from four initial states each (22 items) | release_1.2, `gatesim` |
-| Scan shift simulation | every chain | 3,116 to 3,118 bits through each chain of the final netlist, none wrong | release_1.2, `make shift-sim` |
-| Four-state simulation | no unknown control output after reset | FOUR-STATE PASS | release_1.2, `make four-state` |
-| Hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode | all written by `make handoff` after `make signoff` in the release clone; the shift SDC declares the group clocks | release_1.2 |
+| Utilization of the L-shaped core | 52% at RTL freeze | 49.2% at floorplan, 55.5% placed, 61.3% routed | release_1.3 |
+| Die (outline fixed at RTL freeze) | at most 5,803,281 um2 | 2,409 um by 2,409 um, 5,803,281 um2 (`goals` passes) | release_1.3 |
+| Scan chains | eight, within 1% | 937 to 938 flip-flops (0.11%), order G3, G2, G1, G0 | release_1.3, `make check-floorplan` |
+| Shift stagger | 1.0 ns per step at fast, group skew 0.6 ns | steps 1.079, 1.125, 1.000 ns at fast; group skew at most 0.212 ns at fast and 0.525 ns at slow | release_1.3, `make stagger` |
+| Port skew | 0.5 ns (2% or 300 ps; 3% or 500 ps with macros) | func at slow: pix_clk 0.126 ns, core_clk 0.060 ns, spi_sclk 0.108 ns (bar 1.2); shift by group clock at slow: G0 0.312 ns, G3 0.112 ns (bar 0.6), capture 0.295 ns | release_1.3, `clocks` |
+| Clock pin slew | 150 ps at typical | 92.2 ps | release_1.3, `clocks` |
+| Slew, capacitance, fanout | Liberty's, fanout 8 | no pin over in any mode or corner | release_1.3, `electrical` |
+| Routing | no marker, no antenna violation | 0 markers, 0 antenna violations; no signal wire above Metal5 (`make check-routing-layers`) | release_1.3 |
+| DRC, LVS | clean | drc passes every rule of the kit's decks on the GDS with seal ring and fill (894 Pad.fR markers where the kit's bond pad meets its I/O cell are noted and not counted by `signoff`); lvs 25 of 25 | release_1.3 |
+| Shift group clocks against the tester clock alone | no register or endpoint timed more kindly | `make clock-groups` passes; stands in for the two `sdc` tool rows | release_1.3 |
+| Static IR drop | 1.6% | 0.151% (1.81 mV) at 38.76 mW, full-rate workload; 0.218% (2.62 mV) at 53.94 mW, shift workload | release_1.3, `ir` and the shift run |
+| Mutants | 85% of 30, 70% of 20 in control | 21 of 30 (70%, 3 proved equivalent, 1 set aside), the whole draw open after three attempts; control 17 of 20 (85%, passes) | release_1.3, `mutants` |
+| Coverage on RTL | 90% | 98.93% lines, 97.92% branches | release_1.3, `coverage` |
+| Gate simulation | bench on both netlists | every run passes on the synthesized and the final netlist from four initial states each (22 items), the new reset, BIST and S2 tests included | release_1.3, `gatesim` |
+| Scan shift simulation | every chain | 3,124 to 3,126 bits through each chain of the final netlist, none wrong | release_1.3, `make shift-sim` |
+| Four-state simulation | no unknown control output after reset | FOUR-STATE PASS | release_1.3, `make four-state` |
+| Hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode | all written by `make handoff` after `make signoff` in the release clone; the shift SDC declares the group clocks | release_1.3 |
 
 ## Using the repository
 
@@ -114,11 +120,11 @@ routed database at fast and slow; `make stagger-faults` is its fault test), `mak
 (no signal wire above Metal5; `make check-routing-layers-fault` is its fault test), `make hold-cells` (every hold cell by the crossing, mode and corner that need it, with its master and area), `make clock-groups` (shift timed on the routed database under the tester clock alone and under the group clocks, compared register by register and endpoint by endpoint; `make clock-groups-fault` is its fault test), `make port-budgets` (worst slack of each port budget's ports in every mode at both corners), `make scan-in-cells` (cells on each chain's scan-in path), `make handoff` (GDS,
 LEF abstract, Liberty at each corner, netlists, SPEF per corner and SDC per mode under
 `build/flow/handoff`) and `make signoff`, which rebuilds everything from a clean checkout, runs both
-sign-off configurations and the project's own scripts, and ends with one line per part. In release 1.2's release
-run, `make gds` took 1 h 22 min, `make timing` under a minute, the sign-off run 37 min, the shift workload
-4 min and the own scripts about 7 min: 2 h 13 min 4 s on eight threads. `make signoff` ended with
+sign-off configurations and the project's own scripts, and ends with one line per part. In release 1.3's release
+run, `make gds` took 1 h 24 min, `make timing` under a minute, the sign-off run 38 min, the shift workload
+4 min and the own scripts about 10 min: 2 h 16 min 24 s on eight threads. `make signoff` ended with
 `make signoff: 1 of 13 parts failed`, the failed part being the sign-off run's verdict `SIGNOFF OPEN`.
-`make handoff` took 43 s after it in the same clone.
+`make handoff` took 57 s after it in the same clone.
 
 Tools needed: Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3,
 GNU make, the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`, and the `signoff` command, which is the project's
@@ -129,7 +135,7 @@ There is one level, the flat chip, so flat timing across a hierarchy does not ap
 The kit has no bond-pad abstract, so the flow reads the bond pad of the IHP SG13G2 platform under
 `$FLOW_HOME` in place. Timing reads that platform's copies of the kit's standard-cell Liberty, which are
 the views that `signoff` reads, and the estimates before routing read its wire values, with routing-layer values fitted to the extraction; extraction uses
-the kit's OpenRCX rules. None of these files is copied. The bench's runs take about 47 s together, above
+the kit's OpenRCX rules. None of these files is copied. The bench's runs take about 42 s together (`make bench` on this tree), above
 the 40 s that `signoff` suggests for gate-level simulation and mutants.
 
 ## Layout of the repository
