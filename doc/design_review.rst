@@ -19,8 +19,9 @@ bench run or flow run that covers it, as listed in :doc:`verification`.
        of a broken line on either side of the next line, so the second piece cannot take its index.
        The order check also looked only at the previous fragment.
      - high
-     - The sort key is measured from the centre of line 0's window, now at the fragment's first column
-       (see S2). Each Viterbi state keeps the column intervals of its line.
+     - The sort key is measured from the centre of line 0's window at the fragment's first column, and
+       kept between the keys of the fragments above and below it there (see S2). Each Viterbi state
+       keeps the column intervals of its line.
      - bench run ``tilted``
    * - R2
      - Eight single-column reflections per column use up the 512 labels by column 62, and a 9-bit label had
@@ -119,13 +120,14 @@ bench run or flow run that covers it, as listed in :doc:`verification`.
      - On a tilted surface with constant windows, a short line above a long one sorts before it by mean
        depth, so one of them is left unassigned.
      - medium
-     - The sort key compares start depths. The fragment word keeps the depth of the shallowest point in the
-       fragment's first column in place of the depth sum, and the key is that depth less line 0's window
-       centre in the first column. Fragments that start in the same column sort in their depth order
-       there, and the short line no longer displaces the long one. The division leaves the compaction.
-       Fragments that start in different columns still depend on line 0's window, as the specification
-       states.
-     - bench runs ``case2`` and ``s2`` (the review's frame, expecting code byte 0x89)
+     - Each fragment records its neighbours in the column where it starts. Its key, the start depth less
+       line 0's window centre there, is raised to the key of the fragment above or lowered to the key of
+       the fragment below where it lies outside them, and the fragment is linked into a per-frame list
+       directly after the fragment above, or at the head. Candidates sort by key and then by list place,
+       so of two fragments that share a column the shallower reaches the pass first, whatever their first
+       columns and the windows, and the short line no longer displaces the long one. The depth sum and the
+       division leave the fragment word and the compaction.
+     - bench runs ``case2``, ``s2``, ``s2_falling`` and ``steep_start`` (each expecting code byte 0x89)
    * - S3
      - Sixteen closely spaced peaks that all match each other would give 240 union requests in one column.
      - high

@@ -469,8 +469,6 @@ Where requests meet
      - The datapath goes first, and the command waits with ``LIMIT_BUSY`` high. A written word affects the
        windows of the columns whose windows are read after it. The host changes limits between frames or
        while the core-datapath soft reset is held.
-   * - SPI limit command and the line assigner's window reads
-     - The line assigner goes first.
    * - Limit command while memory BIST runs
      - Acknowledged and not performed, ``LIMIT_ERROR`` set.
    * - Limit command while the core-datapath soft reset is held

@@ -219,8 +219,12 @@ entry, even when a request was transferred in the cycle between. The linker alon
    * - ``request_pair``
      - table pair of the frame
    * - ``request_label_a[8:0]``, ``request_label_b[8:0]``
-     - labels (union uses both)
-   * - ``request_column[9:0]``, ``request_depth[14:0]``, ``request_mask[7:0]``
+     - labels (union uses both; an allocate has the new label in a and the label above in b)
+   * - ``request_above``, ``request_below``, ``request_label_c[8:0]``
+     - allocate: a labelled peak above and one below were found, and the label below
+   * - ``request_key[13:0]``
+     - allocate: start key plus 8,192
+   * - ``request_column[9:0]``, ``request_mask[7:0]``
      - the point of an allocate or add
    * - ``request_frame[7:0]``, ``request_labels[9:0]``
      - frame number and label count, with frame end
@@ -229,7 +233,8 @@ entry, even when a request was transferred in the cycle between. The linker alon
 core cycles from it to the last table write of that column, which it knows when it has carried out the
 column end request, and reports ``column_cycles[15:0]`` with ``column_cycles_valid``. A frame end request
 is answered, once every earlier request has been carried out, by ``frame_ready`` (pulse) with
-``frame_pair``, ``frame_labels[9:0]`` and ``frame_number[7:0]`` to the line assigner. A skipped frame sends
+``frame_pair``, ``frame_labels[9:0]``, ``frame_head[8:0]`` (the head of the frame's list) and
+``frame_number[7:0]`` to the line assigner. A skipped frame sends
 no requests.
 
 The merge engine handles one frame at a time. At a frame start the linker waits until the previous frame
@@ -274,9 +279,7 @@ input ``owner_assigner``. ``equiv_port`` offers both clients the same interface.
 
 ``frag_port`` has the same access interface with 64-bit data. ``trace_port`` has only the line assigner
 as client and 32-bit data. It takes a request in every cycle, has no ``busy``, returns read data three
-cycles later with ``access_done`` (reads only), and keeps it until the next read. ``limit_port`` serves the linker's window requests, the line assigner's point
-requests (``point_request`` as a one-cycle pulse, ``point_column[9:0]`` for line 0 only, answered by ``point_valid``,
-``point_lower[14:0]``, ``point_upper[14:0]``), and the register file's commands, in that priority. The
+cycles later with ``access_done`` (reads only), and keeps it until the next read. ``limit_port`` serves the linker's window requests and the register file's commands, in that priority. The
 register file reads ``command_done`` and its companions through copies a cycle late and keeps
 ``command_request`` high until then, so the limit port does not take a request in the cycle after
 ``command_done``. The answer to a command read is loaded into the limit port's ``answer`` register when the read data
@@ -313,7 +316,7 @@ Line assigner
 
 The line assigner takes ``frame_ready`` and holds the pair until its map readout ends. It reaches the held
 pair's ``equiv_port`` and ``frag_port`` through their ``assign_`` interfaces, which ``clownfish_core``
-connects to the port of the held pair (``assigner_pair``), and ``trace_port`` and ``limit_port`` directly.
+connects to the port of the held pair (``assigner_pair``), and ``trace_port`` directly.
 
 Map records pass to the output formatter by toggle handshake: the line assigner fills ``map_frame[7:0]``,
 ``map_first[8:0]``, ``map_count[5:0]`` and ``map_codes[127:0]`` (code of label first + i in bits 4i+3 to

@@ -133,7 +133,10 @@ the matches of a new peak form one contiguous range of previous peaks. The new p
 depth order, and for each one the linker issues these requests to the merge engine, in this order.
 
 #. Each previous peak in the range that has no label receives the next free label, in order of j, and an
-   allocation request writes its fragment with one point (column n-1, its depth, its mask). If the 512
+   allocation request writes its fragment with one point (column n-1, its start key, its mask). The
+   request also names the labels of the nearest labelled previous peaks above and below peak j, if there
+   are any. A previous peak above j that has no label at this point gets none in this column, because
+   the ranges of later new peaks start no higher. If the 512
    labels of the frame are used up, the peak keeps no label and ``LABEL_OVERFLOW`` counts the refused
    allocation. A previous peak in the ranges of two new peaks is refused, and counted, twice. The frame
    record's flag for labels that ran out is set when at least one allocation of the frame was refused.
@@ -167,9 +170,11 @@ they are allocated, so no table is cleared between frames.
      - last column
    * - 31:20
      - point count, saturating at 4,095
-   * - 43:32
-     - start depth, the depth bits 14:3 (1/4 pixel) of the shallowest point in the first column
-   * - 55:44
+   * - 45:32
+     - sort key in 1/4 pixel, plus 8,192
+   * - 54:46
+     - next label in the frame's list
+   * - 55
      - zero
    * - 63:56
      - line mask
@@ -190,19 +195,34 @@ they are allocated, so no table is cleared between frames.
 
 The requests are carried out as follows, where find(x) returns the root of x with path halving.
 
-* Allocate L: the equivalence word of L gets parent L and no line, and its fragment word gets first and
-  last column c, count 1, start depth ``d >> 3`` and the point's mask.
+* Allocate L, for a peak of depth d in column c, with the labels U above and W below it where the linker
+  found them: the equivalence word of L gets parent L and no line. Its fragment word gets first and last
+  column c, count 1, the point's mask, a key and a link. The start key is ``(d >> 3) - (centre_0(c) >> 3)``
+  in 1/4 pixel, where ``centre_0(c)`` is ``(lower_0(c) + upper_0(c)) >> 1`` from the depth windows. The
+  key is the start key raised to U's key where it is lower, or else lowered to W's key where it is
+  higher. With U, L goes into the frame's list directly after U: L's link takes U's link, and U's link
+  becomes L. Without U, L goes to the head of the list, and its link takes the old head. The keys of U and
+  W are those of their own words.
 * Add to L: with r = find(L), the fragment word of r takes the minimum first column, the maximum last
-  column, count plus one (saturating) and the mask ANDed with the point's. It keeps its start depth,
-  because a point is always added in a later column than its fragment's first.
+  column, count plus one (saturating) and the mask ANDed with the point's.
 * Union of A and B: with ra = find(A) and rb = find(B), nothing happens if they are equal. Otherwise the
   larger root is linked under the smaller one, and the smaller root's fragment word takes the minimum
-  first column, the maximum last column, the saturating sum of the counts, the AND of the masks, and the
-  start depth of the word whose first column and start depth, compared first by column, are lower.
+  first column, the maximum last column, the saturating sum of the counts and the AND of the masks.
 
-Parents always point to lower labels, so the root of a fragment is its lowest label, whatever the order
-of the unions. Saturating addition of non-negative numbers is associative, and the start depth is taken
-by a minimum, so the fragment words do not depend on the order either.
+A label's key and link are written only by its allocation and by the allocation placed after it, so adds
+and unions never change them, and a fragment has the key and list place of its root. Parents always point
+to lower labels, so the root of a fragment is its lowest label, whatever the order of the unions.
+Saturating addition of non-negative numbers is associative, so the fragment words do not depend on the
+order either.
+
+The list and the keys follow depth in every column. Take the labels carried by the peaks of a column, in
+depth order. Their keys never decrease down the column, and their places in the list increase. A new
+label takes a key between those of its neighbours and the list place directly after the one above it, or
+the head, so this holds in the column where the label starts. It holds in the next column too, because a
+new peak takes the label of the first labelled peak in its range and the ranges move down with the new
+peaks, so the carried labels keep their order from column to column. Therefore, of two labels whose
+peaks share a column, the one that is shallower there has the lower key, or the same key and the earlier
+list place, in every column that they share.
 
 The find loop is fixed by the macro's clock-to-output time of 6.48 ns at the slow corner. Each
 equivalence-table read issues at most three cycles after the previous one: the read data is registered
@@ -211,7 +231,7 @@ registered at the macro pins.
 
 The link and merge of a column must finish within 512 core cycles of its hand-off. The chip measures the
 span from hand-off to the column's last table write, and keeps the largest in ``COLUMN_CYCLES_MAX``. A
-column without table writes is measured to the end of its last request. Apart from waits for ``u_limit``, which the line assigner and limit commands also use, the span depends
+column without table writes is measured to the end of its last request. Apart from waits for ``u_limit``, which limit commands also use, the span depends
 only on the frame's requests up to that column, so a frame gives each column the same span in either table
 pair.
 
@@ -233,13 +253,15 @@ Line assigner
 Once a labelled frame has ended and its last request has been carried out, the line assigner takes its
 table pair. It performs these steps.
 
-#. Compaction. Each root label r (its own parent, below the frame's label count) whose point count is at
-   least ``MIN_POINTS`` becomes a candidate fragment with sort key ``s - (centre_0(f) >> 3)``. s is its
-   start depth, f its first column, and ``centre_0(f)`` is ``(lower_0(f) + upper_0(f)) >> 1`` from the
-   depth windows. The key is in 1/4 pixel. It compares fragments where they start, so two fragments that
-   start in the same column reach the pass in their depth order there, whatever the windows. A tilted
+#. Compaction. The assigner follows the frame's list from its head through as many labels as the frame
+   has. Each root label r (its own parent) whose point count is at least ``MIN_POINTS`` becomes a
+   candidate fragment with its key and its list place, the number of labels before it in the list.
+#. Sort. Candidates are sorted by key, and equal keys by list place, in increasing order. Of two
+   fragments whose root labels are carried by peaks of a common column, the one that is shallower there
+   therefore reaches the pass first, whatever their first columns and the windows. For a fragment
+   without unions, the root label is carried by all of its peaks. Fragments that share no column are in
+   the order of their keys, which measure each fragment from line 0's window where it starts, so a tilted
    surface whose windows follow the tilt keeps the pieces of one line together.
-#. Sort. Candidates are sorted by key, and equal keys by label, in increasing order.
 #. Viterbi pass over the sorted candidates, described below.
 #. Traceback, which writes the line index of each assigned root into its equivalence word.
 #. Map readout. For each label of the frame in increasing order, the line of its root is sent.
@@ -270,14 +292,8 @@ share a column get increasing line indices, and a line can consist of up to four
 order. Every fragment must lie inside its line's window at every one of its points, because its mask is
 the AND of its points' masks.
 
-Fragments that start in different columns are compared through line 0's window. A fragment B that starts
-inside the columns of a fragment A and below it reaches the pass after A if A's depth, measured from the
-centre of line 0's window, grows by less than the distance from A down to B in B's first column between
-the two first columns. Otherwise B sorts first, and the pass can assign only one of them to the lines
-that both windows allow.
-
-The pass takes at most about 120,000 cycles at 512 candidates: compaction 512 times about 12 cycles (reads
-and two window reads), a heap sort of about 512 times 9 levels times 8 cycles, the
+The pass takes at most about 120,000 cycles at 512 candidates: compaction 512 times about 10 cycles (an
+equivalence and a fragment read), a heap sort of about 512 times 9 levels times 8 cycles, the
 Viterbi pass at 8 cycles per candidate, the traceback at 4, and the map readout, whose finds take about
 three reads each. A frame that starts while its pair is still held is skipped. After a full frame,
 the next frame takes the other pair and waits for the assigner if it ends early, so the frame after that

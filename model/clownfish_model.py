@@ -112,18 +112,29 @@ def line_mask(config, column, depth):
 
 # merge engine
 
-class Fragment:
-    __slots__ = ("first", "last", "count", "start", "mask")
+KEY_OFFSET = 1 << 13
 
-    def __init__(self, column, depth, mask):
+
+def start_key(config, column, depth):
+    # depth in 1/4 pixel less the centre of line 0's window in the fragment's first column
+    lower, upper = window(config, 0, column)
+    return (depth >> 3) - (((lower + upper) >> 1) >> 3)
+
+
+class Fragment:
+    __slots__ = ("first", "last", "count", "key", "next", "mask")
+
+    def __init__(self, column, key, mask):
         self.first = column
         self.last = column
         self.count = 1
-        self.start = depth >> 3
+        self.key = key
+        self.next = None
         self.mask = mask
 
     def word(self):
-        return ((self.mask << 56) | (self.start << 32) | (self.count << 20)
+        link = 0 if self.next is None else self.next
+        return ((self.mask << 56) | (link << 46) | ((self.key + KEY_OFFSET) << 32) | (self.count << 20)
                 | (self.last << 10) | self.first)
 
 
@@ -133,6 +144,7 @@ class Tables:
         self.fragment = []
         self.line = []
         self.requests = []
+        self.head = None
 
     def find(self, label):
         while self.parent[label] != label:
@@ -140,18 +152,39 @@ class Tables:
             label = self.parent[label]
         return label
 
-    def allocate(self, label, column, depth, mask):
+    def allocate(self, label, column, key, mask, above=None, below=None):
+        # above and below: labels of the nearest labelled peaks above and below in the column, or None.
+        # The key is raised to the key above or lowered to the key below where it lies outside them, and the
+        # fragment goes into the list after the one above, or at the head.
         assert label == len(self.parent)
         self.requests.append(("allocate", label))
+        if above is not None and key < self.fragment[above].key:
+            key = self.fragment[above].key
+        elif below is not None and key > self.fragment[below].key:
+            key = self.fragment[below].key
+        fragment = Fragment(column, key, mask)
+        if above is not None:
+            fragment.next = self.fragment[above].next
+            self.fragment[above].next = label
+        else:
+            fragment.next = self.head
+            self.head = label
         self.parent.append(label)
-        self.fragment.append(Fragment(column, depth, mask))
+        self.fragment.append(fragment)
         self.line.append(None)
+
+    def order(self, labels):
+        # list position of each label
+        position = {}
+        node = self.head
+        for index in range(labels):
+            position[node] = index
+            node = self.fragment[node].next
+        return position
 
     def add(self, label, column, depth, mask):
         self.requests.append(("add", label))
         fragment = self.fragment[self.find(label)]
-        if (column, depth >> 3) < (fragment.first, fragment.start):
-            fragment.start = depth >> 3
         fragment.first = min(fragment.first, column)
         fragment.last = max(fragment.last, column)
         fragment.count = min(fragment.count + 1, COUNT_MAX)
@@ -167,8 +200,6 @@ class Tables:
         self.parent[high] = low
         kept = self.fragment[low]
         gone = self.fragment[high]
-        if (gone.first, gone.start) < (kept.first, kept.start):
-            kept.start = gone.start
         kept.first = min(kept.first, gone.first)
         kept.last = max(kept.last, gone.last)
         kept.count = min(kept.count + gone.count, COUNT_MAX)
@@ -176,12 +207,6 @@ class Tables:
 
 
 # line assigner
-
-def sort_key(config, fragment):
-    lower, upper = window(config, 0, fragment.first)
-    centre = (lower + upper) >> 1
-    return fragment.start - (centre >> 3)
-
 
 def viterbi(candidates):
     # candidates are (first, last, count, mask) in sorted order, and each gets a line or None
@@ -234,6 +259,7 @@ def viterbi(candidates):
 
 
 def assign(config, tables, labels):
+    position = tables.order(labels)
     candidates = []
     for label in range(labels):
         if tables.parent[label] != label:
@@ -241,9 +267,9 @@ def assign(config, tables, labels):
         fragment = tables.fragment[label]
         if fragment.count < config.min_points:
             continue
-        candidates.append((sort_key(config, fragment), label))
+        candidates.append((fragment.key, position[label], label))
     candidates.sort()
-    order = [label for key, label in candidates]
+    order = [label for key, index, label in candidates]
     steps = [(tables.fragment[label].first, tables.fragment[label].last,
               tables.fragment[label].count, tables.fragment[label].mask) for label in order]
     lines, score = viterbi(steps)
@@ -253,7 +279,7 @@ def assign(config, tables, labels):
     for label in range(labels):
         line = tables.line[tables.find(label)]
         codes.append(0 if line is None else 8 + line)
-    return codes, {"order": order, "keys": [key for key, label in candidates],
+    return codes, {"order": order, "keys": [key for key, index, label in candidates],
                    "lines": lines, "score": score}
 
 
@@ -362,9 +388,13 @@ class Chip:
                     for j in span:
                         if previous[j]["label"] is None:
                             if len(tables.parent) < LABELS:
+                                above = [old["label"] for old in previous[:j] if old["label"] is not None]
+                                below = [old["label"] for old in previous[j + 1:] if old["label"] is not None]
                                 previous[j]["label"] = len(tables.parent)
                                 tables.allocate(len(tables.parent), column - 1,
-                                                previous[j]["depth"], previous[j]["mask"])
+                                                start_key(config, column - 1, previous[j]["depth"]),
+                                                previous[j]["mask"], above[-1] if above else None,
+                                                below[0] if below else None)
                             else:
                                 self.count("LABEL_OVERFLOW")
                                 ran_out = True
@@ -466,11 +496,11 @@ def selftest():
     for order in ([(3, 1), (2, 0), (1, 0)], [(1, 0), (3, 2), (2, 1)]):
         tables = Tables()
         for label in range(4):
-            tables.allocate(label, 10 + label, 800 * (label + 1), 0xFF ^ (1 << label))
+            tables.allocate(label, 10 + label, 100 * (label + 1), 0xFF ^ (1 << label))
         for a, b in order:
             tables.union(a, b)
         words.append([tables.find(label) for label in range(4)] + [tables.fragment[0].word()])
-    expected_word = (0xF0 << 56) | (100 << 32) | (4 << 20) | (13 << 10) | 10
+    expected_word = (0xF0 << 56) | ((100 + KEY_OFFSET) << 32) | (4 << 20) | (13 << 10) | 10
     expect("union order", words, [[0, 0, 0, 0, expected_word]] * 2)
 
     # two fragments of one line in reverse column order: the second joins the first on line 3
@@ -499,17 +529,31 @@ def selftest():
            + column_record(0, 2, [(1056, 0), (8992, 1)]) + frame_record(0, False, False, 2, 3))
     expect("deferred map", chip.maps, [0x02, 0, 0, 0, 2, 0x89])
 
-    # review case S2: constant windows, a long line at 200 + 3c pixels and a short one 60 pixels below it in
-    # columns 0 to 12 start in the same column, so the long one sorts first and both are assigned
+    # review case S2 on a falling surface: constant windows, the long line starts at 389 pixels in column 0 and the
+    # short one at 296 pixels in column 51, 60 pixels under it; its start key is raised to the long line's, and
+    # the list puts it after the long line, so both are assigned
     limits = ([make_limit_word(4800, 14400), make_limit_word(7680, 10240)]
               + [make_limit_word(32767, 0)] * (LINES - 2)) * KNOTS
     config = Config(limits=limits)
-    long_line = Fragment(0, 200 * 32, 0x01)
-    long_line.last, long_line.count = 63, 64
-    short_line = Fragment(0, 260 * 32, 0x03)
-    short_line.last, short_line.count = 12, 13
-    expect("start depth keys", (sort_key(config, long_line), sort_key(config, short_line)), (-400, -160))
+    expect("start keys", (start_key(config, 0, 389 * 32), start_key(config, 51, 296 * 32)), (356, -16))
+    tables = Tables()
+    tables.allocate(0, 0, start_key(config, 0, 389 * 32), 0x01)
+    tables.allocate(1, 51, start_key(config, 51, 296 * 32), 0x03, above=0)
+    tables.fragment[0].last, tables.fragment[0].count = 63, 64
+    tables.fragment[1].last, tables.fragment[1].count = 63, 13
+    codes, assignment = assign(config, tables, 2)
+    expect("raised key", (assignment["keys"], assignment["order"], codes), ([356, 356], [0, 1], [8, 9]))
     expect("s2 viterbi", viterbi([(0, 63, 64, 0x01), (0, 12, 13, 0x03)]), ([0, 1], 77))
+
+    # equal keys keep the list order: C is placed after A with A's key, then B between A and C with the same key
+    tables = Tables()
+    tables.allocate(0, 0, 100, 0xFF)
+    tables.allocate(1, 5, 50, 0xFF, above=0)
+    tables.allocate(2, 9, 0, 0xFF, above=0, below=1)
+    tables.allocate(3, 9, 900, 0xFF, above=1)
+    tables.allocate(4, 9, 500, 0xFF, below=0)
+    expect("list order", ([tables.fragment[label].key for label in range(5)], tables.order(5)),
+           ([100, 100, 100, 900, 100], {4: 0, 0: 1, 2: 2, 1: 3, 3: 4}))
 
     # equal scores: the lowest source state wins, so the first fragment stays on line 0
     lines, score = viterbi([(0, 10, 5, 0x03), (20, 30, 5, 0x02)])

@@ -64,11 +64,6 @@ module clownfish_core #(
   wire         window_valid;
   wire [119:0] window_lower;
   wire [119:0] window_upper;
-  wire         point_request;
-  wire [9:0]   point_column;
-  wire         point_valid;
-  wire [14:0]  point_lower;
-  wire [14:0]  point_upper;
 
   // link requests
   wire        request_valid;
@@ -78,7 +73,10 @@ module clownfish_core #(
   wire [8:0]  request_label_a;
   wire [8:0]  request_label_b;
   wire [9:0]  request_column;
-  wire [14:0] request_depth;
+  wire [13:0] request_key;
+  wire        request_above;
+  wire        request_below;
+  wire [8:0]  request_label_c;
   wire [7:0]  request_mask;
   wire [7:0]  request_frame;
   wire [9:0]  request_labels;
@@ -93,6 +91,7 @@ module clownfish_core #(
   wire        frame_ready;
   wire        frame_pair;
   wire [9:0]  frame_labels;
+  wire [8:0]  frame_head;
   wire [7:0]  frame_number;
   wire        table_pair;
   wire        merge_equiv_find_request;
@@ -359,7 +358,10 @@ module clownfish_core #(
     .request_label_a(request_label_a),
     .request_label_b(request_label_b),
     .request_column(request_column),
-    .request_depth(request_depth),
+    .request_key(request_key),
+    .request_above(request_above),
+    .request_below(request_below),
+    .request_label_c(request_label_c),
     .request_mask(request_mask),
     .request_frame(request_frame),
     .request_labels(request_labels),
@@ -393,7 +395,10 @@ module clownfish_core #(
     .request_label_a(request_label_a),
     .request_label_b(request_label_b),
     .request_column(request_column),
-    .request_depth(request_depth),
+    .request_key(request_key),
+    .request_above(request_above),
+    .request_below(request_below),
+    .request_label_c(request_label_c),
     .request_mask(request_mask),
     .request_frame(request_frame),
     .request_labels(request_labels),
@@ -403,6 +408,7 @@ module clownfish_core #(
     .frame_ready(frame_ready),
     .frame_pair(frame_pair),
     .frame_labels(frame_labels),
+    .frame_head(frame_head),
     .frame_number(frame_number),
     .table_pair(table_pair),
     .equiv_find_request(merge_equiv_find_request),
@@ -590,11 +596,6 @@ module clownfish_core #(
     .window_valid(window_valid),
     .window_lower(window_lower),
     .window_upper(window_upper),
-    .point_request(point_request),
-    .point_column(point_column),
-    .point_valid(point_valid),
-    .point_lower(point_lower),
-    .point_upper(point_upper),
     .command_request(command_request),
     .command_write(command_write),
     .command_address(command_address),
@@ -622,6 +623,7 @@ module clownfish_core #(
     .frame_ready(frame_ready),
     .frame_pair(frame_pair),
     .frame_labels(frame_labels),
+    .frame_head(frame_head),
     .frame_number(frame_number),
     .min_points(min_points),
     .pair_held(pair_held),
@@ -649,11 +651,6 @@ module clownfish_core #(
     .trace_access_wdata(trace_access_wdata),
     .trace_access_done(trace_access_done),
     .trace_access_rdata(trace_access_rdata),
-    .point_request(point_request),
-    .point_column(point_column),
-    .point_valid(point_valid),
-    .point_lower(point_lower),
-    .point_upper(point_upper),
     .map_frame(map_frame),
     .map_first(map_first),
     .map_count(map_count),

@@ -9,12 +9,6 @@ module limit_port (
   output     [119:0] window_lower,
   output     [119:0] window_upper,
 
-  input              point_request,
-  input      [9:0]   point_column,
-  output reg         point_valid,
-  output reg [14:0]  point_lower,
-  output reg [14:0]  point_upper,
-
   input              command_request,
   input              command_write,
   input      [8:0]   command_address,
@@ -37,20 +31,17 @@ module limit_port (
   /* verilator lint_on UNUSEDSIGNAL */
 );
 
-  localparam WINDOW = 2'd0;
-  localparam POINT = 2'd1;
-  localparam COMMAND = 2'd2;
+  localparam WINDOW = 1'b0;
+  localparam COMMAND = 1'b1;
 
   reg         window_request_seen;
   reg  [9:0]  window_column_seen;
   reg         window_pending;
-  reg         point_pending;
-  reg  [9:0]  point_column_held;
   reg         command_pending;
   reg         command_done_last;
 
   reg         running;
-  reg  [1:0]  kind;
+  reg         kind;
   reg  [4:0]  issued;
   reg  [5:0]  lower_knot;
   reg         base_high;
@@ -87,7 +78,6 @@ module limit_port (
   wire        low_clock;
   wire        high_clock;
   wire        window_start;
-  wire        point_start;
   wire [9:0]  column;
   wire [5:0]  knot;
   wire [4:0]  reads;
@@ -114,25 +104,16 @@ module limit_port (
     end
   end
 
-  // window and point requests are pulses, a command is held until its answer
+  // window requests are pulses, a command is held until its answer
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_pending <= 1'b0;
-      point_pending <= 1'b0;
-      point_column_held <= 10'd0;
       command_pending <= 1'b0;
     end else begin
       if (window_request_seen) begin
         window_pending <= 1'b1;
       end else if (window_valid) begin
         window_pending <= 1'b0;
-      end
-
-      if (point_request) begin
-        point_pending <= 1'b1;
-        point_column_held <= point_column;
-      end else if (point_valid) begin
-        point_pending <= 1'b0;
       end
 
       if (command_request && !command_pending && !command_done && !command_done_last) begin
@@ -154,12 +135,11 @@ module limit_port (
 
   // a request is answered in the cycle its pending flag clears, so that flag must not start another
   assign window_start = window_pending && !window_valid;
-  assign point_start = point_pending && !point_valid;
 
   // bounds at column c come from knots k and k + 1, or from knots 62 and 63 past the last knot
-  assign column = window_start ? window_column_seen : point_column_held;
+  assign column = window_column_seen;
   assign knot = column[9:4];
-  assign reads = (kind == WINDOW) ? 5'd16 : ((kind == POINT) ? 5'd2 : 5'd1);
+  assign reads = (kind == WINDOW) ? 5'd16 : 5'd1;
 
   // sequencer
   always @(posedge clk or negedge rst_n) begin
@@ -205,9 +185,9 @@ module limit_port (
           running <= 1'b0;
           command_done <= kind == COMMAND;
         end
-      end else if (window_start || point_start) begin
+      end else if (window_start) begin
         running <= 1'b1;
-        kind <= window_start ? WINDOW : POINT;
+        kind <= WINDOW;
         issued <= 5'd0;
         lower_knot <= (knot == 6'd63) ? 6'd62 : knot;
         base_high <= knot == 6'd63;
@@ -365,24 +345,13 @@ module limit_port (
   // clamped to the 15-bit range
   assign bound_sum = {2'b00, product_base} + {product[15], product};
   assign bound = bound_sum[16] ? 15'd0 : (bound_sum[15] ? 15'h7fff : bound_sum[14:0]);
-  assign last_bound = product_upper && (kind == POINT || product_line == 3'd7);
+  assign last_bound = product_upper && product_line == 3'd7;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_valid <= 1'b0;
-      point_valid <= 1'b0;
-      point_lower <= 15'd0;
-      point_upper <= 15'd0;
     end else begin
       window_valid <= product_valid && last_bound && kind == WINDOW;
-      point_valid <= product_valid && last_bound && kind == POINT;
-      if (product_valid && kind == POINT) begin
-        if (product_upper) begin
-          point_upper <= bound;
-        end else begin
-          point_lower <= bound;
-        end
-      end
     end
   end
 

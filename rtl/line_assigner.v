@@ -7,6 +7,7 @@ module line_assigner (
   input              frame_ready,
   input              frame_pair,
   input      [9:0]   frame_labels,
+  input      [8:0]   frame_head,
   input      [7:0]   frame_number,
   input      [11:0]  min_points,
 
@@ -39,12 +40,6 @@ module line_assigner (
   input              trace_access_done,
   input      [31:0]  trace_access_rdata,
 
-  output reg         point_request,
-  output reg [9:0]   point_column,
-  input              point_valid,
-  input      [14:0]  point_lower,
-  input      [14:0]  point_upper,
-
   output reg [7:0]   map_frame,
   output reg [8:0]   map_first,
   output reg [5:0]   map_count,
@@ -58,7 +53,6 @@ module line_assigner (
   localparam [4:0] COMPACT_NEXT = 5'd2;
   localparam [4:0] COMPACT_EQUIV = 5'd3;
   localparam [4:0] COMPACT_FRAG = 5'd4;
-  localparam [4:0] COMPACT_KEY = 5'd5;
   localparam [4:0] SORT_START = 5'd6;
   localparam [4:0] SORT_ISSUE = 5'd7;
   localparam [4:0] SORT_WAIT = 5'd8;
@@ -93,28 +87,29 @@ module line_assigner (
   reg          active_valid;
   reg          active_pair;
   reg  [9:0]   active_labels;
+  reg  [8:0]   active_head;
   reg  [7:0]   active_frame;
   reg          pending_valid;
   reg          pending_pair;
   reg  [9:0]   pending_labels;
+  reg  [8:0]   pending_head;
   reg  [7:0]   pending_frame;
 
   reg  [9:0]   label_index;
   reg  [9:0]   candidates;
 
-  // compaction
-  reg  [11:0]  start_depth;
-  reg          point_ready;
-  reg  [11:0]  centre;
+  // compaction, which follows the frame's list from its head
+  reg  [8:0]   compact_node;
+  reg          compact_root;
 
-  // heap sort
+  // heap sort, of words that hold the key, the list position and the label
   reg          sort_build;
   reg  [9:0]   sort_size;
   reg  [8:0]   sort_hole;
   reg  [8:0]   sort_value_address;
-  reg  [22:0]  sort_value;
-  reg  [22:0]  sort_left;
-  reg  [22:0]  sort_top;
+  reg  [31:0]  sort_value;
+  reg  [31:0]  sort_left;
+  reg  [31:0]  sort_top;
   reg          sort_moved_right;
   reg  [4:0]   sort_slots;
   reg  [2:0]   sort_pending;
@@ -164,10 +159,12 @@ module line_assigner (
       active_valid <= 1'b0;
       active_pair <= 1'b0;
       active_labels <= 10'd0;
+      active_head <= 9'd0;
       active_frame <= 8'd0;
       pending_valid <= 1'b0;
       pending_pair <= 1'b0;
       pending_labels <= 10'd0;
+      pending_head <= 9'd0;
       pending_frame <= 8'd0;
     end else if (datapath_reset) begin
       active_valid <= 1'b0;
@@ -176,14 +173,17 @@ module line_assigner (
       if (pending_valid) begin
         active_pair <= pending_pair;
         active_labels <= pending_labels;
+        active_head <= pending_head;
         active_frame <= pending_frame;
         pending_valid <= frame_ready;
         pending_pair <= frame_pair;
         pending_labels <= frame_labels;
+        pending_head <= frame_head;
         pending_frame <= frame_number;
       end else if (frame_ready) begin
         active_pair <= frame_pair;
         active_labels <= frame_labels;
+        active_head <= frame_head;
         active_frame <= frame_number;
       end else begin
         active_valid <= 1'b0;
@@ -193,11 +193,13 @@ module line_assigner (
         active_valid <= 1'b1;
         active_pair <= frame_pair;
         active_labels <= frame_labels;
+        active_head <= frame_head;
         active_frame <= frame_number;
       end else begin
         pending_valid <= 1'b1;
         pending_pair <= frame_pair;
         pending_labels <= frame_labels;
+        pending_head <= frame_head;
         pending_frame <= frame_number;
       end
     end
@@ -208,7 +210,7 @@ module line_assigner (
   wire [8:0]  right_child;
   wire        right_bigger;
   wire        descend;
-  wire [22:0] bigger;
+  wire [31:0] bigger;
   wire [8:0]  bigger_index;
   wire [9:0]  next_left_child;
   wire [10:0] next_right_child;
@@ -216,13 +218,13 @@ module line_assigner (
   wire [4:0]  sort_slots_rest;
   wire        sort_last_read;
   wire [8:0]  sort_parent;
-  wire [22:0] sort_right;
+  wire [31:0] sort_right;
   wire [2:0]  sort_returned;
   wire [2:0]  sort_issued;
 
   assign left_child = {sort_hole[7:0], 1'b1};
   assign right_child = {sort_hole[7:0], 1'b0} + 9'd2;
-  assign sort_right = trace_access_rdata[22:0];
+  assign sort_right = trace_access_rdata;
   assign right_bigger = sort_has_right & (sort_right > sort_left);
   assign descend = right_bigger ? (sort_right > sort_value) : (sort_has_left & (sort_left > sort_value));
   assign bigger = right_bigger ? sort_right : sort_left;
@@ -235,11 +237,6 @@ module line_assigner (
   assign sort_returned = trace_access_done ? sort_pending & (~sort_pending + 3'd1) : 3'd0;
   assign sort_issued = (state == SORT_ISSUE) ? {sort_slot_first[SLOT_READ_RIGHT], sort_slot_first[SLOT_READ_LEFT], sort_slot_first[SLOT_READ_VALUE]} : 3'd0;
   assign sort_last_read = trace_access_done & (sort_pending == sort_returned);
-
-  // sort key
-  wire [13:0] sort_key;
-
-  assign sort_key = {2'b00, start_depth} - {2'b00, centre};
 
   // a step works on the path of line step, which the rotation brings to the head;
   // its back pointer is the line it came from when assigned, or step + 1 when not
@@ -315,9 +312,6 @@ module line_assigner (
   end
 
   wire [3:0]  map_code;
-  wire [15:0] window_sum;
-
-  assign window_sum = {1'b0, point_lower} + {1'b0, point_upper};
 
   assign map_code = equiv_find_word[9] ? {1'b1, equiv_find_word[12:10]} : 4'd0;
 
@@ -339,8 +333,6 @@ module line_assigner (
       trace_access_write <= 1'b0;
       trace_access_address <= 9'd0;
       trace_access_wdata <= 32'd0;
-      point_request <= 1'b0;
-      point_column <= 10'd0;
       pass_index <= 9'd0;
       pass_final <= 1'b0;
       trace_line <= 3'd0;
@@ -355,11 +347,9 @@ module line_assigner (
       equiv_access_request <= 1'b0;
       frag_access_request <= 1'b0;
       trace_access_request <= 1'b0;
-      point_request <= 1'b0;
       map_toggle <= 1'b0;
     end else begin
       trace_access_request <= 1'b0;
-      point_request <= 1'b0;
 
       if (equiv_find_request && !equiv_busy) begin
         equiv_find_request <= 1'b0;
@@ -387,51 +377,36 @@ module line_assigner (
           state <= COMPACT_NEXT;
         end
 
+        // each label of the frame is in the list once; its position is the count of labels before it
         COMPACT_NEXT: begin
           if (label_index == active_labels) begin
             state <= SORT_START;
           end else begin
             equiv_access_request <= 1'b1;
             equiv_access_write <= 1'b0;
-            equiv_access_address <= label_index[8:0];
+            equiv_access_address <= compact_node;
             state <= COMPACT_EQUIV;
           end
         end
 
         COMPACT_EQUIV: begin
           if (equiv_access_done) begin
-            if (equiv_access_rdata[8:0] == label_index[8:0]) begin
-              frag_access_request <= 1'b1;
-              frag_access_address <= label_index[8:0];
-              state <= COMPACT_FRAG;
-            end else begin
-              label_index <= label_index + 10'd1;
-              state <= COMPACT_NEXT;
-            end
+            frag_access_request <= 1'b1;
+            frag_access_address <= compact_node;
+            state <= COMPACT_FRAG;
           end
         end
 
         COMPACT_FRAG: begin
           if (frag_access_done) begin
-            if (frag_access_rdata[31:20] >= min_points) begin
-              point_request <= 1'b1;
-              point_column <= frag_access_rdata[9:0];
-              state <= COMPACT_KEY;
-            end else begin
-              label_index <= label_index + 10'd1;
-              state <= COMPACT_NEXT;
+            if (compact_root && frag_access_rdata[31:20] >= min_points) begin
+              trace_access_request <= 1'b1;
+              trace_access_write <= 1'b1;
+              trace_access_address <= candidates[8:0];
+              // key, then list position, so that words sort as unsigned numbers in list order among equal keys
+              trace_access_wdata <= {frag_access_rdata[45:32], label_index[8:0], compact_node};
+              candidates <= candidates + 10'd1;
             end
-          end
-        end
-
-        COMPACT_KEY: begin
-          if (point_ready) begin
-            trace_access_request <= 1'b1;
-            trace_access_write <= 1'b1;
-            trace_access_address <= candidates[8:0];
-            // offset key above the label, so that words sort as unsigned numbers
-            trace_access_wdata <= {9'd0, ~sort_key[13], sort_key[12:0], label_index[8:0]};
-            candidates <= candidates + 10'd1;
             label_index <= label_index + 10'd1;
             state <= COMPACT_NEXT;
           end
@@ -458,11 +433,11 @@ module line_assigner (
             trace_access_address <= sort_parent;
           end
           if (sort_slot_first[SLOT_WRITE_TOP]) begin
-            trace_access_wdata <= {9'd0, sort_top};
+            trace_access_wdata <= sort_top;
           end else if (sort_moved_right) begin
-            trace_access_wdata <= {9'd0, sort_right};
+            trace_access_wdata <= sort_right;
           end else begin
-            trace_access_wdata <= {9'd0, sort_left};
+            trace_access_wdata <= sort_left;
           end
           if (sort_slots_rest == 5'd0) begin
             state <= SORT_WAIT;
@@ -482,7 +457,7 @@ module line_assigner (
             trace_access_request <= 1'b1;
             trace_access_write <= 1'b1;
             trace_access_address <= sort_hole;
-            trace_access_wdata <= {9'd0, sort_value};
+            trace_access_wdata <= sort_value;
             if ((sort_build && sort_value_address != 9'd0) || sort_size != 10'd1) begin
               state <= SORT_ISSUE;
             end else begin
@@ -671,23 +646,22 @@ module line_assigner (
     end
   end
 
-  // key of a candidate
+  // list walk of the compaction
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_depth <= 12'd0;
-      point_ready <= 1'b0;
-      centre <= 12'd0;
-    end else if (datapath_reset) begin
-      point_ready <= 1'b0;
+      compact_node <= 9'd0;
+      compact_root <= 1'b0;
     end else begin
-      if (state == COMPACT_FRAG && frag_access_done) begin
-        start_depth <= frag_access_rdata[43:32];
-        point_ready <= 1'b0;
+      if (state == SETTLE) begin
+        compact_node <= active_head;
       end
 
-      if (point_valid) begin
-        point_ready <= 1'b1;
-        centre <= window_sum[15:4];
+      if (state == COMPACT_EQUIV && equiv_access_done) begin
+        compact_root <= equiv_access_rdata[8:0] == compact_node;
+      end
+
+      if (state == COMPACT_FRAG && frag_access_done) begin
+        compact_node <= frag_access_rdata[54:46];
       end
     end
   end
@@ -699,9 +673,9 @@ module line_assigner (
       sort_size <= 10'd0;
       sort_hole <= 9'd0;
       sort_value_address <= 9'd0;
-      sort_value <= 23'd0;
-      sort_left <= 23'd0;
-      sort_top <= 23'd0;
+      sort_value <= 32'd0;
+      sort_left <= 32'd0;
+      sort_top <= 32'd0;
       sort_moved_right <= 1'b0;
       sort_slots <= 5'd0;
       sort_pending <= 3'd0;
@@ -764,11 +738,11 @@ module line_assigner (
 
       // the right child stays in the port's read data register
       if (sort_returned[0]) begin
-        sort_value <= trace_access_rdata[22:0];
+        sort_value <= trace_access_rdata;
       end
 
       if (sort_returned[1]) begin
-        sort_left <= trace_access_rdata[22:0];
+        sort_left <= trace_access_rdata;
       end
     end
   end

@@ -27,7 +27,10 @@ module linker #(
   output reg [8:0]           request_label_a,
   output reg [8:0]           request_label_b,
   output reg [9:0]           request_column,
-  output reg [14:0]          request_depth,
+  output reg [13:0]          request_key,
+  output reg                 request_above,
+  output reg                 request_below,
+  output reg [8:0]           request_label_c,
   output reg [7:0]           request_mask,
   output     [7:0]           request_frame,
   output     [9:0]           request_labels,
@@ -112,6 +115,7 @@ module linker #(
   wire [9*PEAKS-1:0]  previous_label;
   wire [PEAKS-1:0]    previous_labelled;
   reg  [8*PEAKS-1:0]  previous_mask;
+  reg  [11:0]         previous_centre;
   reg  [PEAKS-2:0]    union_done;
 
   reg  [4:0]          peak;
@@ -126,6 +130,8 @@ module linker #(
   reg  [8:0]          add_label;
   reg  [8:0]          union_low;
   reg  [8:0]          union_high;
+  reg  [8:0]          above_label;
+  reg  [8:0]          below_label;
 
   wire                slot_free;
   wire                take;
@@ -139,6 +145,12 @@ module linker #(
   wire [PEAKS-1:0]    add_pick;
   wire [PEAKS-2:0]    union_open;
   wire [PEAKS-2:0]    union_pick;
+  wire [PEAKS-1:0]    previous_present;
+  wire [PEAKS-1:0]    above_range;
+  wire [PEAKS-1:0]    below_range;
+  wire [PEAKS-1:0]    below_pick;
+  wire [15:0]         window_centre;
+  wire [13:0]         allocate_offset;
   wire                load_item;
   wire                load_shift;
   wire                allocate_write;
@@ -221,6 +233,24 @@ module linker #(
   assign union_open = labelled_match[PEAKS-2:0] & labelled_match[PEAKS-1:1] & ~union_done;
   assign union_pick = union_open & ~(union_open - {{(PEAKS-2){1'b0}}, 1'b1});
 
+  // The fragment of a newly labelled previous peak is placed in the order of the fragments that have a point
+  // in its column: after the nearest labelled peak above it and before the nearest below. Peaks above it
+  // that have no label now get none later in this column, because the ranges move down with the new peaks.
+  generate
+    for (slot = 0; slot < PEAKS; slot = slot + 1) begin : present
+      assign previous_present[slot] = previous_labelled[slot] && (slot < previous_count);
+    end
+  endgenerate
+
+  assign above_range = previous_present & (allocate_pick - {{(PEAKS-1){1'b0}}, 1'b1});
+  assign below_range = previous_present & ~(allocate_pick | (allocate_pick - {{(PEAKS-1){1'b0}}, 1'b1}));
+  assign below_pick = below_range & ~(below_range - {{(PEAKS-1){1'b0}}, 1'b1});
+
+  // start key: depth in 1/4 pixel less the centre of line 0's window in the fragment's first column,
+  // offset by half its range so that keys compare as unsigned numbers
+  assign window_centre = {1'b0, window_lower[14:0]} + {1'b0, window_upper[14:0]};
+  assign allocate_offset = {2'b00, allocate_depth[14:3]} - {2'b00, previous_centre};
+
   always @(*) begin
     peak_depth = 15'd0;
     allocate_depth = 15'd0;
@@ -228,7 +258,16 @@ module linker #(
     add_label = 9'd0;
     union_low = 9'd0;
     union_high = 9'd0;
+    above_label = 9'd0;
+    below_label = 9'd0;
     for (index = 0; index < PEAKS; index = index + 1) begin
+      // the last labelled peak above wins
+      if (above_range[index]) begin
+        above_label = previous_label[9*index +: 9];
+      end
+      if (below_pick[index]) begin
+        below_label = below_label | previous_label[9*index +: 9];
+      end
       if (peak == index[4:0]) begin
         peak_depth = peak_depth | new_depth[15*index +: 15];
       end
@@ -327,11 +366,14 @@ module linker #(
       previous_count <= 5'd0;
       previous_depth <= {15*PEAKS{1'b0}};
       previous_mask <= {8*PEAKS{1'b0}};
+      previous_centre <= 12'd0;
     end else begin
       previous_column <= new_column;
       previous_count <= new_count;
       previous_depth <= new_depth;
       previous_mask <= new_mask;
+      // the column's windows are still in place, since the next column's are requested in this cycle
+      previous_centre <= window_centre[15:4];
     end
   end
 
@@ -422,7 +464,10 @@ module linker #(
       request_label_a <= 9'd0;
       request_label_b <= 9'd0;
       request_column <= 10'd0;
-      request_depth <= 15'd0;
+      request_key <= 14'd0;
+      request_above <= 1'b0;
+      request_below <= 1'b0;
+      request_label_c <= 9'd0;
       request_mask <= 8'd0;
       record_toggle <= 1'b0;
       record_kind <= 1'b0;
@@ -531,8 +576,12 @@ module linker #(
             request_valid <= 1'b1;
             request_op <= ALLOCATE;
             request_label_a <= labels_used[8:0];
+            request_label_b <= above_label;
+            request_label_c <= below_label;
+            request_above <= above_range != {PEAKS{1'b0}};
+            request_below <= below_range != {PEAKS{1'b0}};
             request_column <= previous_column;
-            request_depth <= allocate_depth;
+            request_key <= {~allocate_offset[13], allocate_offset[12:0]};
             request_mask <= allocate_mask;
             labels_used <= labels_used + 10'd1;
             allocate_todo <= allocate_todo & ~allocate_pick;
@@ -548,7 +597,6 @@ module linker #(
             request_op <= ADD;
             request_label_a <= add_label;
             request_column <= new_column;
-            request_depth <= current_depth;
             request_mask <= current_mask;
             state <= PEAK_UNION;
           end

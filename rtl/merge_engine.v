@@ -11,10 +11,10 @@ module merge_engine (
   input      [8:0]  request_label_a,
   input      [8:0]  request_label_b,
   input      [9:0]  request_column,
-  // start depths keep depth bits 14:3 only
-  /* verilator lint_off UNUSEDSIGNAL */
-  input      [14:0] request_depth,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input      [13:0] request_key,
+  input             request_above,
+  input             request_below,
+  input      [8:0]  request_label_c,
   input      [7:0]  request_mask,
   input      [7:0]  request_frame,
   input      [9:0]  request_labels,
@@ -25,6 +25,7 @@ module merge_engine (
   output reg        frame_ready,
   output            frame_pair,
   output     [9:0]  frame_labels,
+  output     [8:0]  frame_head,
   output     [7:0]  frame_number,
 
   output reg        table_pair,
@@ -70,9 +71,10 @@ module merge_engine (
   localparam READ_SECOND = 3'd2;
   localparam WAIT_SECOND_WORD = 3'd3;
   localparam WRITE_WORD = 3'd4;
+  localparam WRITE_ABOVE = 3'd5;
 
-  wire [66:0] queue_entry [0:QUEUE_DEPTH-1];
-  wire [66:0] head;
+  wire [79:0] queue_entry [0:QUEUE_DEPTH-1];
+  wire [79:0] head;
   reg  [1:0]  write_pointer;
   reg  [1:0]  read_pointer;
   reg  [2:0]  queue_count;
@@ -104,7 +106,13 @@ module merge_engine (
   reg  [8:0]  update_label;
   reg  [8:0]  update_other;
   reg  [9:0]  update_column;
-  reg  [11:0] update_depth;
+  reg  [13:0] update_key;
+  reg         update_above;
+  reg         update_below;
+  reg  [8:0]  update_below_label;
+  reg  [13:0] update_below_key;
+  reg  [8:0]  list_head;
+  reg  [8:0]  frame_head_held;
   reg  [7:0]  update_mask;
   reg  [15:0] update_start;
   reg  [2:0]  update_step;
@@ -116,7 +124,10 @@ module merge_engine (
   wire [8:0]  head_label_a;
   wire [8:0]  head_label_b;
   wire [9:0]  head_column;
-  wire [11:0] head_depth;
+  wire        head_above;
+  wire        head_below;
+  wire [8:0]  head_label_c;
+  wire [13:0] head_key;
   wire [7:0]  head_mask;
   wire [15:0] head_start;
 
@@ -148,8 +159,14 @@ module merge_engine (
   wire [9:0]  first_column;
   wire [9:0]  last_column;
   wire [12:0] count_sum;
-  wire        start_kept;
   wire [63:0] merged_word;
+  wire        allocate_direct;
+  wire        below_load;
+  wire [13:0] above_key;
+  wire        under_above;
+  wire        over_below;
+  wire [13:0] new_key;
+  wire [8:0]  new_next;
 
   // The linker reads request_ready a cycle late through its own copy, so a request moves when request_valid
   // and this unit's copy are both high, and ready leaves room for the one that may move in between.
@@ -160,7 +177,7 @@ module merge_engine (
     for (slot = 0; slot < QUEUE_DEPTH; slot = slot + 1) begin : queue
       localparam [1:0] INDEX = slot;
       wire        entry_clock;
-      reg  [66:0] entry;
+      reg  [79:0] entry;
 
       clock_gate u_entry_gate (
         .clk(clk),
@@ -171,9 +188,10 @@ module merge_engine (
 
       always @(posedge entry_clock or negedge rst_n) begin
         if (!rst_n) begin
-          entry <= 67'd0;
+          entry <= 80'd0;
         end else begin
-          entry <= {start_time, request_mask, request_depth[14:3], request_column, request_label_b, request_label_a, request_op};
+          entry <= {start_time, request_mask, request_key, request_label_c, request_below, request_above, request_column,
+                    request_label_b, request_label_a, request_op};
         end
       end
 
@@ -213,6 +231,7 @@ module merge_engine (
 
   assign frame_pair = table_pair;
   assign frame_labels = frame_labels_held;
+  assign frame_head = frame_head_held;
   assign frame_number = frame_number_held;
 
   assign head_valid = queue_count != 3'd0;
@@ -221,9 +240,12 @@ module merge_engine (
   assign head_label_a = head[11:3];
   assign head_label_b = head[20:12];
   assign head_column = head[30:21];
-  assign head_depth = head[42:31];
-  assign head_mask = head[50:43];
-  assign head_start = head[66:51];
+  assign head_above = head[31];
+  assign head_below = head[32];
+  assign head_label_c = head[41:33];
+  assign head_key = head[55:42];
+  assign head_mask = head[63:56];
+  assign head_start = head[79:64];
 
   assign count_next = queue_count + {2'd0, transfer} - {2'd0, pop};
 
@@ -397,28 +419,39 @@ module merge_engine (
   end
 
   // update stage, on the fragment table
-  assign update_done = update_valid & (((update_op == ALLOCATE || update_step == WRITE_WORD) && !frag_busy) || update_op == COLUMN_END || update_op == FRAME_END);
+  // An allocation places the new fragment in the frame's list: after the fragment above it in its first
+  // column, or at the head when there is none. Its key is its start key, raised to the key of the fragment
+  // above or lowered to the key of the fragment below where it lies outside them. Keys and list links are
+  // written only here; adds and unions keep those of the root's own word.
+  assign allocate_direct = (update_op == ALLOCATE) & !update_above & !update_below;
+  assign update_done = update_valid & ((((allocate_direct && update_step == UPDATE_START) || update_step == WRITE_WORD) && !frag_busy) || update_op == COLUMN_END || update_op == FRAME_END);
   assign update_free = !update_valid | update_done;
 
-  assign point_word = {update_mask, 12'd0, update_depth, 12'd1, update_column, update_column};
+  assign above_key = update_word[45:32];
+  assign under_above = update_above & (update_key < above_key);
+  assign over_below = update_below & (update_key > update_below_key);
+  assign new_key = under_above ? above_key : (over_below ? update_below_key : update_key);
+  assign new_next = update_above ? update_word[54:46] : list_head;
+
+  assign point_word = {update_mask, 1'b0, new_next, new_key, 12'd1, update_column, update_column};
   assign other_word = (update_op == UNION) ? update_word : point_word;
 
-  // saturating count, minimum first and maximum last column, the start of the earlier fragment and the common lines
+  // saturating count, minimum first and maximum last column and the common lines; the key and link of the root
   assign first_column = (frag_access_rdata[9:0] < other_word[9:0]) ? frag_access_rdata[9:0] : other_word[9:0];
   assign last_column = (frag_access_rdata[19:10] > other_word[19:10]) ? frag_access_rdata[19:10] : other_word[19:10];
   assign count_sum = {1'b0, frag_access_rdata[31:20]} + {1'b0, other_word[31:20]};
-  assign start_kept = {frag_access_rdata[9:0], frag_access_rdata[43:32]} <= {other_word[9:0], other_word[43:32]};
   assign merged_word[9:0] = first_column;
   assign merged_word[19:10] = last_column;
   assign merged_word[31:20] = count_sum[12] ? 12'hfff : count_sum[11:0];
-  assign merged_word[43:32] = start_kept ? frag_access_rdata[43:32] : other_word[43:32];
-  assign merged_word[55:44] = 12'd0;
+  assign merged_word[55:32] = (update_op == UNION) ? other_word[55:32] : frag_access_rdata[55:32];
   assign merged_word[63:56] = frag_access_rdata[63:56] & other_word[63:56];
 
-  assign frag_access_request = update_valid & ((update_op == ALLOCATE) || (update_step == UPDATE_START && (update_op == ADD || update_op == UNION)) || update_step == READ_SECOND || update_step == WRITE_WORD);
-  assign frag_access_write = (update_op == ALLOCATE) || (update_step == WRITE_WORD);
-  assign frag_access_address = (update_step == READ_SECOND) ? update_other : update_label;
-  assign frag_access_wdata = (update_op == ALLOCATE) ? point_word : update_word;
+  assign frag_access_request = update_valid & ((update_step == UPDATE_START && (update_op == ADD || update_op == UNION || (update_op == ALLOCATE && (update_above || !update_below)))) || update_step == READ_SECOND || update_step == WRITE_ABOVE || update_step == WRITE_WORD);
+  assign frag_access_write = (allocate_direct && update_step == UPDATE_START) || update_step == WRITE_ABOVE || update_step == WRITE_WORD;
+  assign frag_access_address = (update_step == READ_SECOND) ? ((update_op == ALLOCATE) ? update_below_label : update_other) :
+                               ((update_step == WRITE_ABOVE || (update_step == UPDATE_START && update_op == ALLOCATE && update_above)) ? update_other : update_label);
+  assign frag_access_wdata = (update_step == WRITE_ABOVE) ? {update_word[63:55], update_label, update_word[45:0]} :
+                             ((update_op == ALLOCATE) ? point_word : update_word);
 
   // hand-off from the find stage, and the fragment word being merged
   clock_gate u_update_gate (
@@ -434,21 +467,28 @@ module merge_engine (
       update_label <= 9'd0;
       update_other <= 9'd0;
       update_column <= 10'd0;
-      update_depth <= 12'd0;
+      update_key <= 14'd0;
+      update_above <= 1'b0;
+      update_below <= 1'b0;
+      update_below_label <= 9'd0;
       update_mask <= 8'd0;
       update_start <= 16'd0;
     end else begin
       update_op <= head_op;
       update_label <= (head_op == UNION) ? low_root : ((head_op == ADD) ? add_root : head_label_a);
-      update_other <= high_root;
+      update_other <= (head_op == UNION) ? high_root : head_label_b;
       update_column <= head_column;
-      update_depth <= head_depth;
+      update_key <= head_key;
+      update_above <= (head_op == ALLOCATE) & head_above;
+      update_below <= (head_op == ALLOCATE) & head_below;
+      update_below_label <= head_label_c;
       update_mask <= head_mask;
       update_start <= head_start;
     end
   end
 
-  assign word_load = frag_access_done & (update_step == WAIT_FIRST_WORD || update_step == WAIT_SECOND_WORD);
+  assign word_load = frag_access_done & (update_step == WAIT_FIRST_WORD || (update_step == WAIT_SECOND_WORD && update_op != ALLOCATE));
+  assign below_load = frag_access_done & (update_step == WAIT_SECOND_WORD) & (update_op == ALLOCATE);
 
   clock_gate u_word_gate (
     .clk(clk),
@@ -461,7 +501,26 @@ module merge_engine (
     if (!rst_n) begin
       update_word <= 64'd0;
     end else begin
-      update_word <= (update_op == UNION && update_step == WAIT_FIRST_WORD) ? frag_access_rdata : merged_word;
+      update_word <= (update_op != ADD && update_step == WAIT_FIRST_WORD) ? frag_access_rdata : merged_word;
+    end
+  end
+
+  // the key of the fragment below, and the list head, which leaves with the frame
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_below_key <= 14'd0;
+      list_head <= 9'd0;
+      frame_head_held <= 9'd0;
+    end else begin
+      if (below_load) begin
+        update_below_key <= frag_access_rdata[45:32];
+      end
+      if (update_done && update_op == ALLOCATE && !update_above) begin
+        list_head <= update_label;
+      end
+      if (update_valid && update_op == FRAME_END) begin
+        frame_head_held <= list_head;
+      end
     end
   end
 
@@ -483,14 +542,21 @@ module merge_engine (
 
       case (update_step)
         UPDATE_START: begin
-          if (update_valid && (update_op == ADD || update_op == UNION) && !frag_busy) begin
+          if (update_valid && (update_op == ADD || update_op == UNION || (update_op == ALLOCATE && update_above)) && !frag_busy) begin
             update_step <= WAIT_FIRST_WORD;
+          end
+          if (update_valid && update_op == ALLOCATE && !update_above && update_below) begin
+            update_step <= READ_SECOND;
           end
         end
 
         WAIT_FIRST_WORD: begin
           if (frag_access_done) begin
-            update_step <= (update_op == UNION) ? READ_SECOND : WRITE_WORD;
+            if (update_op == ALLOCATE) begin
+              update_step <= update_below ? READ_SECOND : WRITE_ABOVE;
+            end else begin
+              update_step <= (update_op == UNION) ? READ_SECOND : WRITE_WORD;
+            end
           end
         end
 
@@ -502,6 +568,12 @@ module merge_engine (
 
         WAIT_SECOND_WORD: begin
           if (frag_access_done) begin
+            update_step <= (update_op == ALLOCATE && update_above) ? WRITE_ABOVE : WRITE_WORD;
+          end
+        end
+
+        WRITE_ABOVE: begin
+          if (!frag_busy) begin
             update_step <= WRITE_WORD;
           end
         end
