@@ -71,6 +71,7 @@
       "+test=spi",
       "+test=tilted",
       "+test=case2+s2+reflections",
+      "+test=s2_falling+steep_start",
       "+test=noise",
       "+test=dense+curved",
       "+test=lastknot",

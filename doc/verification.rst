@@ -74,7 +74,8 @@ A gap code of 0xFF means that the next frame starts only after ``STATUS`` has be
 the frame of the ``labels`` case that must be skipped, and before every frame after the first in the
 ``resets`` and ``bist`` cases. The second frame of a case takes the table pair that no earlier frame has
 used, so it needs no wait. Only the knots that a case's columns use are loaded, which are
-knots 0 to ``(columns - 1) / 16 + 1``. The ``lastknot`` case has points only from column 992 on and loads
+knots 0 to ``(columns - 1) / 16 + 1``, except in the ``s2``, ``s2_falling`` and ``steep_start`` cases,
+which load all 64 knots. The ``lastknot`` case has points only from column 992 on and loads
 knots 62 and 63 alone (A = 496, L = 16). The model refuses a window of a knot that is not loaded, so no
 expected byte depends on the words left out.
 
@@ -141,6 +142,23 @@ Cases
        pixels, lines 2 to 7 empty. A long line at 200 + 3c pixels in every column and a short line 60 pixels
        below it in columns 0 to 12, both starting in column 0. The long line takes line 0 and the short one
        line 1 (code byte 0x89), the only assignment of both.
+     - S2
+   * - ``s2_falling``
+     - 1 of 64
+     - ``LINK_WINDOW`` 0x80
+     - The windows of ``s2`` on a falling surface. A long line at 389 - 3c pixels in every column and a short
+       line 60 pixels below it in columns 51 to 63, which starts at a smaller depth than the long line's
+       start. The long line takes line 0 and the short one line 1 (code byte 0x89), the only assignment of
+       both.
+     - S2
+   * - ``steep_start``
+     - 1 of 64
+     - ``LINK_WINDOW`` 0x200
+     - Constant windows, line 0 from 150 to 450 pixels and line 1 from 280 to 320 pixels, lines 2 to 7 empty.
+       A long line falls by 10 pixels per column from 440 pixels in column 0 to 250 pixels in column 19 and
+       stays at 250 pixels, and a short line lies at 300 pixels in columns 40 to 63, a smaller depth than the
+       long line's start. The long line takes line 0 and the short one line 1 (code byte 0x89), the only
+       assignment of both.
      - S2
    * - ``reflections``
      - 1 of 64
@@ -415,7 +433,7 @@ branches.
 Runs
 ~~~~
 
-The bench has eleven runs. A run that names several cases plays them one after the other, each from ``rst_n``.
+The bench has twelve runs. A run that names several cases plays them one after the other, each from ``rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -475,6 +493,8 @@ The bench has eleven runs. A run that names several cases plays them one after t
    * - ``+test=case2+s2+reflections``
      - The three cases. After ``s2`` the first map record received must hold labels 0 and 1 with the code
        byte 0x89 (label 0 on line 0, label 1 on line 1), apart from the comparison with ``maps.hex``.
+   * - ``+test=s2_falling+steep_start``
+     - Both cases, each with the same check of the code byte 0x89 as ``s2``.
    * - ``+test=noise``
      - The case alone.
    * - ``+test=dense+curved``

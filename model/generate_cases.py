@@ -91,8 +91,8 @@ def check(scene, frames, chip):
         assert line_of_columns(details[0], 60, 100) == 5
         assert line_of_columns(details[0], 0, 40) in (2, 3)
         assert line_of_columns(details[0], 56, 111) == 2
-    if scene.name == "s2":
-        assert chip.maps[-1] == 0x89
+    if scene.name in ("s2", "s2_falling", "steep_start"):
+        assert chip.maps[-1] == 0x89, "%s: map code byte %02x" % (scene.name, chip.maps[-1])
     if scene.name == "reflections":
         assert details[0]["labels"] == 8
         assert all(count == 16 for count in peak_counts[0])

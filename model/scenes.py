@@ -204,6 +204,44 @@ def s2():
     return Scene("s2", 14, [frame], limits, link_window=0x80)
 
 
+# review case S2 on a falling surface: a long line at 389 - 3c pixels in every column and a short line
+# 60 pixels deeper in columns 51 to 63, constant windows
+
+def s2_falling():
+    columns = 64
+
+    def position(l, c):
+        return PIXEL * (389 - 3 * c) - 16 if l == 0 else PIXEL * (449 - 3 * c) - 16
+
+    def present(l, c):
+        return l == 0 or (l == 1 and c >= 51)
+
+    bounds = [(4800, 14400), (7680, 10240)] + [(32767, 0)] * (LINES - 2)
+    limits = [make_limit_word(lower, upper) for knot in range(KNOTS) for lower, upper in bounds]
+    frame = SceneFrame(lines_of(columns, position, present, half=2))
+    return Scene("s2_falling", 15, [frame], limits, link_window=0x80)
+
+
+# a steep start: a long line falling 10 pixels a column from 440 to 250 pixels in columns 0 to 19 and
+# level after, a short line at 300 pixels in columns 40 to 63, constant windows
+
+def steep_start():
+    columns = 64
+
+    def position(l, c):
+        if l == 0:
+            return PIXEL * (440 - 10 * min(c, 19)) - 16
+        return PIXEL * 300 - 16
+
+    def present(l, c):
+        return l == 0 or (l == 1 and c >= 40)
+
+    bounds = [(4800, 14400), (8960, 10240)] + [(32767, 0)] * (LINES - 2)
+    limits = [make_limit_word(lower, upper) for knot in range(KNOTS) for lower, upper in bounds]
+    frame = SceneFrame(lines_of(columns, position, present, half=2))
+    return Scene("steep_start", 16, [frame], limits, link_window=0x200)
+
+
 # isolated single-column reflections between the lines
 
 def reflections():
@@ -399,5 +437,5 @@ def shift():
     return Scene("shift", 13, [SceneFrame(lines_of(columns, line))], limits)
 
 
-SCENES = [workload, tilted, case2, s2, reflections, noise, curved, dense, lastknot, labels, resets, bist, spi,
-          shift]
+SCENES = [workload, tilted, case2, s2, s2_falling, steep_start, reflections, noise, curved, dense, lastknot,
+          labels, resets, bist, spi, shift]

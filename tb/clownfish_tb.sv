@@ -801,20 +801,20 @@ module clownfish_tb;
                    record_index, map_index, discarded_bytes));
   endtask
 
-  // review case S2, checked apart from its case files: label 0 is the long line and label 1 the short line
-  // deeper than it in columns 0 to 12, so the map's first code byte puts label 0 on line 0 and label 1 on line 1
-  task automatic s2_map_check();
+  // review case S2 and its variants, checked apart from their case files: label 0 is the long line and label 1
+  // the short line deeper than it, so the map's first code byte puts label 0 on line 0 and label 1 on line 1
+  task automatic two_line_map_check(input string name);
     if (received_map_count < 6 || received_maps[0] !== 8'h02 || received_maps[2] !== 8'h00 ||
         received_maps[3] !== 8'h00 || received_maps[4] !== 8'd2) begin
-      fail($sformatf("case s2: %0d map bytes received, the first record does not hold labels 0 and 1 alone",
-                     received_map_count));
+      fail($sformatf("case %s: %0d map bytes received, the first record does not hold labels 0 and 1 alone",
+                     name, received_map_count));
       return;
     end
     if (received_maps[5] !== 8'h89)
-      fail($sformatf("case s2: map code byte of labels 0 and 1 is %02x, expected 89 (lines 0 and 1)",
+      fail($sformatf("case %s: map code byte of labels 0 and 1 is %02x, expected 89 (lines 0 and 1)", name,
                      received_maps[5]));
     else
-      note("case s2: map code byte 89, label 0 on line 0 and label 1 on line 1");
+      note($sformatf("case %s: map code byte 89, label 0 on line 0 and label 1 on line 1", name));
   endtask
 
   // the pass starts after its frame ends and finishes with the map readout, so this span holds all of it
@@ -845,8 +845,8 @@ module clownfish_tb;
           start_case(name);
           play_all();
           finish_case();
-          if (name == "s2")
-            s2_map_check();
+          if (name == "s2" || name == "s2_falling" || name == "steep_start")
+            two_line_map_check(name);
           if (name == "labels")
             assigner_pass_check();
         end
