@@ -70,7 +70,7 @@
       "+test=resets +seed=3",
       "+test=spi",
       "+test=tilted",
-      "+test=case2+s2+reflections",
+      "+test=case2+s2+reflections+frame_gap",
       "+test=s2_falling+steep_start",
       "+test=noise",
       "+test=dense+curved",

@@ -27,7 +27,8 @@ or three pixels. Each pixel that the spot covers gets a triangular profile that 
 plus one, so the spot gives exactly one run of at most seven pixels, and no pixel outside a spot is lit.
 The centroid of the run then lies within about a pixel of the spot's centre and moves with the noise.
 Depth windows are written from the same line positions that place the spots, at the knots that the frame
-uses. All arithmetic is integer and is given in ``model/scenes.py``.
+uses. All arithmetic is integer and is given in ``model/scenes.py``. The ``frame_gap`` case has no noise,
+so its two frames carry the same pixels.
 
 Case files
 ----------
@@ -222,6 +223,13 @@ Cases
      - defaults
      - A frame after scan shift, leaving test mode and ``rst_n``.
      - L1
+   * - ``frame_gap``
+     - 2 of 20
+     - defaults, no noise
+     - The first 20 columns of ``case2`` twice, with ``pix_fval`` low for one pixel clock between the two
+       frames. Both frames make the same requests, so each column must take the same span in both, as
+       described in `Short frame gap`_.
+     - R5
 
 Frames cut by a reset
 ---------------------
@@ -315,7 +323,8 @@ preceded by the frame's line blanking with ``pix_lval`` low and then carries 512
 high. The blanking is repeated after the last line, and ``pix_fval`` then falls. Inputs change at the falling
 edge of ``pix_clk``, half a period before the rising edge that samples them, which adds no time step of its
 own to the simulation. While ``pix_lval`` is low, ``pix_data`` carries random values, which the chip must
-ignore. Between frames the bench keeps the gap of ``frames.hex``. For the gap code 0xFF it first waits for the
+ignore. Between frames ``pix_fval`` stays low for one pixel clock and then for the gap of ``frames.hex``, so a
+gap code of 0 gives the shortest gap, one pixel clock. For the gap code 0xFF the bench first waits for the
 frame records of every frame played so far, reads ``STATUS`` until ``ASSIGNER_BUSY`` is low, waits for the map
 records of those frames and then waits 64 pixel clocks. The extra waits for records make the poll independent
 of when the line assigner takes a frame.
@@ -490,9 +499,10 @@ The bench has twelve runs. A run that names several cases plays them one after t
        test described in `Mutants`_.
    * - ``+test=tilted``
      - The case alone.
-   * - ``+test=case2+s2+reflections``
-     - The three cases. After ``s2`` the first map record received must hold labels 0 and 1 with the code
-       byte 0x89 (label 0 on line 0, label 1 on line 1), apart from the comparison with ``maps.hex``.
+   * - ``+test=case2+s2+reflections+frame_gap``
+     - The four cases. After ``s2`` the first map record received must hold labels 0 and 1 with the code
+       byte 0x89 (label 0 on line 0, label 1 on line 1), apart from the comparison with ``maps.hex``. The
+       ``frame_gap`` case is played alone and as a pair, as described in `Short frame gap`_.
    * - ``+test=s2_falling+steep_start``
      - Both cases, each with the same check of the code byte 0x89 as ``s2``.
    * - ``+test=noise``
@@ -577,6 +587,57 @@ takes 24 SPI clocks and the core takes it within five core cycles. No case overr
 ``COLUMNS_LOST`` is only checked to stay 0. A limit command that waits behind the datapath's window reads
 cannot be held long enough for an SPI write to meet it, so the writes ignored under ``LIMIT_BUSY`` are not
 exercised.
+
+Short frame gap
+~~~~~~~~~~~~~~~
+
+Frames may start 13 pixel clocks apart, so a frame of 20 lines may follow the previous one after a single
+pixel clock with ``pix_fval`` low. The linker then holds the new frame until the merge engine has answered
+the previous frame end, and :doc:`specification` requires each column of a frame to take the same span
+from its hand-off to its last table write whatever ran before. A frame that starts without that wait hands
+off its first column while the previous frame's requests are still in the merge engine, and the span of
+that column includes the wait. The bytes stay the same and only ``COLUMN_CYCLES_MAX`` shows it, which the
+mask of 0xFC00 in ``registers.hex`` does not see.
+
+The ``frame_gap`` part of its run plays frame 0 of the case alone, 256 pixel clocks after the
+configuration and a write to ``COUNTER_CLEAR``. Its records and map must be those of the first frame of the
+case, and after a write to ``SNAPSHOT`` ``FRAMES`` must read 1, and ``COLUMN_CYCLES_MAX`` gives the value
+of the frame alone. The core-datapath soft reset is then applied and released, which restarts the frame
+numbers and the table pairs and keeps the counters, and ``COUNTER_CLEAR`` is written again. Both frames of
+the case are then played one pixel clock apart, and the bench counts that ``pix_fval`` is sampled low at
+exactly one rising edge of ``pix_clk`` between them. Their records and maps are compared with the case and
+the registers of ``registers.hex`` are checked. After another ``SNAPSHOT``, ``COLUMN_CYCLES_MAX`` must equal
+the value of the frame alone, which must not be 0.
+
+The test was also run on the mutated netlist of the mutant check at this RTL, with no mutant selected and
+with the control mutant that holds ``slot_free`` at 0 where the linker sets ``frame_end_pending``
+(``+signoff_mutant=93``), so that a frame start never waits for the previous frame end. It is the fault of
+survivor 94 of the release 1.1 draw. The mutant sends the same bytes and survives every other run.
+
+.. list-table:: ``COLUMN_CYCLES_MAX`` of the short frame gap test, core cycles
+   :header-rows: 1
+   :widths: 40 12 12 36
+
+   * - Design
+     - Frame alone
+     - Frame pair
+     - Result
+   * - RTL (``make bench``)
+     - 28
+     - 28
+     - ``BENCH PASS``
+   * - mutated netlist, no mutant selected
+     - 28
+     - 28
+     - ``BENCH PASS``
+   * - mutated netlist, frame start without the wait
+     - 28
+     - 41
+     - ``COLUMN_CYCLES_MAX is 41 after the frame pair and 28 after the same frame alone``, ``BENCH FAIL``
+
+The RTL and the mutant gave the same values from seeds 1 to 7 of ``+test=frame_gap``, which plays the case
+alone. The test
+adds about 430 us of simulated time and 1 s to its run.
 
 Line assigner pass
 ~~~~~~~~~~~~~~~~~~
@@ -971,12 +1032,6 @@ probe an internal clock or state.
      - line assigner equivalence address following the label index in other states
      - It changes only in states with no equivalence access pending, and the traceback's writes are
        taken before the map readout resets the index.
-   * - 94
-     - linker frame end never marked pending
-     - A new frame asks for the other pair than the one whose frame end is pending, and the merge engine
-       carries out requests in order, so only the start of the frame moves. The ``workload`` and
-       ``resets`` runs then send a map record earlier, with the same bytes in the same order, and
-       :doc:`interface` does not fix the timing of records.
 
 Stagger measurement
 -------------------

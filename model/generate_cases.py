@@ -113,6 +113,10 @@ def check(scene, frames, chip):
         assert details[0]["labels"] == 512 and details[0]["ran_out"]
         assert not details[1]["skipped"] and details[2]["skipped"] and not details[3]["skipped"]
         assert chip.counters["LABEL_OVERFLOW"] > 0
+    if scene.name == "frame_gap":
+        assert frames[0].gap == 0 and frames[0].columns == frames[1].columns
+        assert not details[1]["skipped"] and details[0]["labels"] == details[1]["labels"] > 0
+        assert details[0]["codes"] == details[1]["codes"]
     assert chip.counters["COLUMNS_LOST"] == 0
 
 

@@ -169,9 +169,7 @@ def tilted():
 
 # a tilted line under a short line, constant windows
 
-def case2():
-    columns = 96
-
+def case2_lines(columns):
     def position(l, c):
         return PIXEL * 440 - 40 * c if l == 3 else PIXEL * 400
 
@@ -183,8 +181,21 @@ def case2():
     for knot in range(min(KNOTS, (columns - 1) // 16 + 2)):
         for lower, upper in bounds:
             limits.append(make_limit_word(PIXEL * lower, PIXEL * upper))
-    frame = SceneFrame(lines_of(columns, position, present))
-    return Scene("case2", 3, [frame], limits)
+    return lines_of(columns, position, present), limits
+
+
+def case2():
+    spots, limits = case2_lines(96)
+    return Scene("case2", 3, [SceneFrame(spots)], limits)
+
+
+# two equal frames of the first 20 columns of case2 with pix_fval low for one pixel clock between them.
+# Without noise the two frames have the same pixels, so they make the same requests.
+
+def frame_gap():
+    spots, limits = case2_lines(20)
+    frames = [SceneFrame(spots, gap=0), SceneFrame(spots)]
+    return Scene("frame_gap", 17, frames, limits, noise=0)
 
 
 # review case S2: a short line 60 pixels under a long tilted one, both starting in column 0, constant windows
@@ -438,4 +449,4 @@ def shift():
 
 
 SCENES = [workload, tilted, case2, s2, s2_falling, steep_start, reflections, noise, curved, dense, lastknot,
-          labels, resets, bist, spi, shift]
+          labels, resets, bist, spi, shift, frame_gap]

@@ -223,6 +223,8 @@ module clownfish_tb;
   localparam int ASSIGNER_CYCLES_MAX = 120000;
   logic fval_sampled = 1'b0;
   int frame_ends;
+  int fval_low_edges = 0;
+  int frame_gap_edges = 0;
   real first_frame_end;
   real out_fall_edge;
   real first_map_end;
@@ -406,6 +408,9 @@ module clownfish_tb;
         first_frame_end = $realtime;
       frame_ends = frame_ends + 1;
     end
+    if (!fval_sampled && pix_fval)
+      frame_gap_edges = fval_low_edges;
+    fval_low_edges = pix_fval ? 0 : fval_low_edges + 1;
     fval_sampled = pix_fval;
   end
 
@@ -842,9 +847,13 @@ module clownfish_tb;
       if (index == names.len() || names[index] == 8'h2B || names[index] == 8'h2C) begin
         if (index > from) begin
           name = names.substr(from, index - 1);
-          start_case(name);
-          play_all();
-          finish_case();
+          if (name == "frame_gap") begin
+            test_frame_gap();
+          end else begin
+            start_case(name);
+            play_all();
+            finish_case();
+          end
           if (name == "s2" || name == "s2_falling" || name == "steep_start")
             two_line_map_check(name);
           if (name == "labels")
@@ -1235,6 +1244,63 @@ module clownfish_tb;
     spi_expect(LABELS_LAST, 16'h0006, 16'hFFFF, "LABELS_LAST after the table pair test");
     note($sformatf("spans of columns 6 to 9 in either table pair: %0d %0d %0d %0d", spans[0][6], spans[0][7],
                    spans[0][8], spans[0][9]));
+  endtask
+
+  // two equal frames with pix_fval low for one pixel clock between them, the shortest gap, since frames of
+  // 20 lines start far more than 13 pixel clocks apart. The second frame starts while the first frame's
+  // requests are still in the merge engine, and the linker must hold it until that frame end is answered,
+  // so that every column keeps the span that it has in the frame played alone.
+  task automatic test_frame_gap();
+    logic [15:0] alone;
+    logic [15:0] paired;
+    start_case("frame_gap");
+    if (frame_count != 2 || frame_words[0][31:24] != 8'h00 || frame_words[0][15:0] != frame_words[1][15:0])
+      fail($sformatf("case %s does not hold two equal frames without an idle gap", case_name));
+
+    // first frame alone, after a long gap
+    pix_idle(256);
+    spi_write(COUNTER_CLEAR, 16'h0001);
+    play_frame(0);
+    frame_records_expected = 1;
+    wait_output(1, 1'b0, 1.0e6, "records of the frame alone");
+    status_wait(ASSIGNER_BUSY, 1'b0, 2000, "assigner idle after the frame alone");
+    wait_output(1, 1'b1, 1.0e6, "maps of the frame alone");
+    #2000;
+    if (parse_position != 0 || record_index != frame_record_end[0] || map_index != frame_map_end[0])
+      fail($sformatf("frame alone: received %0d of %0d record bytes and %0d of %0d map bytes", record_index,
+                     frame_record_end[0], map_index, frame_map_end[0]));
+    spi_write(SNAPSHOT, 16'h0001);
+    spi_expect(FRAMES, 16'h0001, 16'hFFFF, "FRAMES after the frame alone");
+    spi_read(COLUMN_CYCLES_MAX, alone);
+
+    // the core-datapath soft reset restarts the frame numbers and pair 0, and keeps the counters
+    spi_write(CONTROL, 16'h0002);
+    status_wait(PIXEL_RESET_ACTIVE, 1'b1, 4, "core-datapath soft reset before the frame pair");
+    spi_write(CONTROL, 16'h0000);
+    status_wait(PIXEL_RESET_ACTIVE, 1'b0, 4, "core-datapath soft reset release before the frame pair");
+    spi_write(COUNTER_CLEAR, 16'h0001);
+    pair_next = 0;
+    record_index = 0;
+    map_index = 0;
+    frame_records_seen = 0;
+    frame_records_expected = 0;
+    received_map_count = 0;
+    parser_reset();
+
+    // both frames back to back
+    pix_idle(64);
+    play_all();
+    if (frame_gap_edges != 1)
+      fail($sformatf("pix_fval was sampled low at %0d pixel edges between the two frames", frame_gap_edges));
+    finish_case();
+    spi_write(SNAPSHOT, 16'h0001);
+    spi_read(COLUMN_CYCLES_MAX, paired);
+    note($sformatf("COLUMN_CYCLES_MAX %0d after the frame alone and %0d after the frame pair", alone, paired));
+    if (alone == 16'h0000)
+      fail("COLUMN_CYCLES_MAX reads 0 after the frame alone");
+    if (paired !== alone)
+      fail($sformatf("COLUMN_CYCLES_MAX is %0d after the frame pair and %0d after the same frame alone", paired,
+                     alone));
   endtask
 
   // memory bist
