@@ -894,13 +894,40 @@ behind a select in ``mutants/mutated.v``, and the command of its last run in
      - 1
      - 0
      - 93, 94, 98
+   * - whole design, release 1.4
+     - 21 of 30
+     - 2
+     - 1
+     - 0, 1, 2, 15, 17, 19, 21, 23, 28
+   * - control logic, release 1.4 without the short frame gap test
+     - 17 of 20
+     - 1
+     - 0
+     - 92, 93, 97
+   * - control logic, release 1.4
+     - 18 of 20
+     - 1
+     - 0
+     - 92, 97
 
 The RTL of release 1.3 moves lines in the line assigner, the merge engine and the SRAM wrappers, so the
 same draw and seed give other faults in the control part from number 90 on. The whole-design draw is the
 same faults as before. Control mutant 90 of 1.3 holds the line assigner's datapath reset branch off for
-``sort_value`` and is proved equivalent. Control mutant 98 of 1.3 holds ``equiv_find_done`` high where the
-merge engine loads ``known_label_a`` (``rtl/merge_engine.v``, the find stage) and survives every run. It has
-not been traced to the ports and no test catches it yet, so it stands as a miss of the bench.
+``sort_value`` and is proved equivalent.
+
+The RTL of release 1.4 changes the linker, the merge engine, the line assigner and the limit port, and the
+draw moves again. Whole-design mutant 28 of 1.4 is the fault of 29 in the table below, its place one line
+earlier, and 4 and 31 are proved equivalent. In the control part, 92 is the fault of 93 below, 93 is the
+fault of 94 of the 1.1 draw, now caught by the `Short frame gap`_ test, and 97 is 98 of 1.3. The scratch
+trace bench was run on the mutated netlist of 1.4 for 28, 92, 93 and 97 and with no mutant, in all twelve
+runs as the mutant check plays them. For 92, 93 and 97 the four outputs are the same at every instant of
+every run, and for 28 the map records of seven runs leave 17.392 ns later with the same bytes.
+
+Control mutant 97 of 1.4 holds ``equiv_find_done`` high where the merge engine loads ``known_label_a`` in
+the first find's wait. The register then takes ``head_label_a`` in every cycle of the wait instead of only
+in the cycle of the answer, and ``head_label_a`` does not change while the request is at the head of the
+queue, so it holds the same value as in the design from the answer on. The remembered labels are compared
+only in the two find steps, never during the wait, so no port can show it.
 
 This is the third attempt at the whole-design bar. The `Port checks`_ compare every output in every cycle
 where :doc:`interface` fixes its value, and they catch control mutant 96. It holds true the compare
@@ -1021,17 +1048,24 @@ probe an internal clock or state.
        register of theirs is reset before functional operation, and no table word that they leave
        unwritten is read before it is written again. The steps of the delay line are measured on the
        routed database, as described in `Stagger measurement`_.
-   * - 29
+   * - 29 (28 of 1.4)
      - ``line_assigner`` right slot at the start of the heap build
      - One extra read outside the heap when the number of candidates is even, whose data the sort
-       ignores. Only the length of the pass changes. :doc:`specification` bounds the pass and does not
-       fix its length, and fixing it to the cycle would fix the read order of the heap sort, which the
-       model does not compute. ``ASSIGNER_BUSY`` is read over SPI, about 1 us a read. The map records
-       leave at another time, which :doc:`interface` leaves free.
-   * - 93
+       ignores: the changed compare feeds only the burst's slots, and the flag that lets the right child
+       take part stays low. Only the length of the pass changes. :doc:`specification` bounds the pass and
+       does not fix its length, and fixing it to the cycle would fix the read order of the heap sort,
+       which the model does not compute. ``ASSIGNER_BUSY`` is read over SPI, about 1 us a read. The map
+       records leave at another time, which :doc:`interface` leaves free. A frame that starts within the
+       cycle or two by which the pair is released later is skipped instead of labelled; a scratch sequence
+       of three frames found it at one of the 49 gap lengths tried around that point. :doc:`specification`
+       skips a frame whose pair is still held and fixes no release cycle, so either outcome meets it.
+   * - 93 (92 of 1.4)
      - line assigner equivalence address following the label index in other states
      - It changes only in states with no equivalence access pending, and the traceback's writes are
        taken before the map readout resets the index.
+   * - 97 of 1.4
+     - merge engine remembered label loaded through the whole first find's wait
+     - See above: the same value from the answer on, and not read during the wait.
 
 Stagger measurement
 -------------------
