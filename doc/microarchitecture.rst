@@ -222,9 +222,8 @@ entry, even when a request was transferred in the cycle between. The linker alon
      - labels (union uses both; an allocate has the new label in a and the label above in b)
    * - ``request_above``, ``request_below``, ``request_label_c[8:0]``
      - allocate: a labelled peak above and one below were found, and the label below
-   * - ``request_start[11:0]``, ``request_centre[11:0]``
-     - allocate: depth bits 14:3 of the peak, and the centre of line 0's window in its column in the same
-       unit, from which the merge engine takes the start key
+   * - ``request_key[13:0]``
+     - allocate: start key plus 8,192
    * - ``request_column[9:0]``, ``request_mask[7:0]``
      - the point of an allocate or add
    * - ``request_frame[7:0]``, ``request_labels[9:0]``

@@ -73,8 +73,7 @@ module clownfish_core #(
   wire [8:0]  request_label_a;
   wire [8:0]  request_label_b;
   wire [9:0]  request_column;
-  wire [11:0] request_start;
-  wire [11:0] request_centre;
+  wire [13:0] request_key;
   wire        request_above;
   wire        request_below;
   wire [8:0]  request_label_c;
@@ -359,8 +358,7 @@ module clownfish_core #(
     .request_label_a(request_label_a),
     .request_label_b(request_label_b),
     .request_column(request_column),
-    .request_start(request_start),
-    .request_centre(request_centre),
+    .request_key(request_key),
     .request_above(request_above),
     .request_below(request_below),
     .request_label_c(request_label_c),
@@ -397,8 +395,7 @@ module clownfish_core #(
     .request_label_a(request_label_a),
     .request_label_b(request_label_b),
     .request_column(request_column),
-    .request_start(request_start),
-    .request_centre(request_centre),
+    .request_key(request_key),
     .request_above(request_above),
     .request_below(request_below),
     .request_label_c(request_label_c),

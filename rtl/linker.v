@@ -27,8 +27,7 @@ module linker #(
   output reg [8:0]           request_label_a,
   output reg [8:0]           request_label_b,
   output reg [9:0]           request_column,
-  output reg [11:0]          request_start,
-  output     [11:0]          request_centre,
+  output reg [13:0]          request_key,
   output reg                 request_above,
   output reg                 request_below,
   output reg [8:0]           request_label_c,
@@ -151,6 +150,7 @@ module linker #(
   wire [PEAKS-1:0]    below_range;
   wire [PEAKS-1:0]    below_pick;
   wire [15:0]         window_centre;
+  wire [13:0]         allocate_offset;
   wire                load_item;
   wire                load_shift;
   wire                allocate_write;
@@ -246,9 +246,10 @@ module linker #(
   assign below_range = previous_present & ~(allocate_pick | (allocate_pick - {{(PEAKS-1){1'b0}}, 1'b1}));
   assign below_pick = below_range & ~(below_range - {{(PEAKS-1){1'b0}}, 1'b1});
 
-  // centre of line 0's window in the previous column, from which the merge engine measures start keys
+  // start key: depth in 1/4 pixel less the centre of line 0's window in the fragment's first column,
+  // offset by half its range so that keys compare as unsigned numbers
   assign window_centre = {1'b0, window_lower[14:0]} + {1'b0, window_upper[14:0]};
-  assign request_centre = previous_centre;
+  assign allocate_offset = {2'b00, allocate_depth[14:3]} - {2'b00, previous_centre};
 
   always @(*) begin
     peak_depth = 15'd0;
@@ -463,7 +464,7 @@ module linker #(
       request_label_a <= 9'd0;
       request_label_b <= 9'd0;
       request_column <= 10'd0;
-      request_start <= 12'd0;
+      request_key <= 14'd0;
       request_above <= 1'b0;
       request_below <= 1'b0;
       request_label_c <= 9'd0;
@@ -580,7 +581,7 @@ module linker #(
             request_above <= above_range != {PEAKS{1'b0}};
             request_below <= below_range != {PEAKS{1'b0}};
             request_column <= previous_column;
-            request_start <= allocate_depth[14:3];
+            request_key <= {~allocate_offset[13], allocate_offset[12:0]};
             request_mask <= allocate_mask;
             labels_used <= labels_used + 10'd1;
             allocate_todo <= allocate_todo & ~allocate_pick;

@@ -11,8 +11,7 @@ module merge_engine (
   input      [8:0]  request_label_a,
   input      [8:0]  request_label_b,
   input      [9:0]  request_column,
-  input      [11:0] request_start,
-  input      [11:0] request_centre,
+  input      [13:0] request_key,
   input             request_above,
   input             request_below,
   input      [8:0]  request_label_c,
@@ -74,8 +73,8 @@ module merge_engine (
   localparam WRITE_WORD = 3'd4;
   localparam WRITE_ABOVE = 3'd5;
 
-  wire [89:0] queue_entry [0:QUEUE_DEPTH-1];
-  wire [89:0] head;
+  wire [79:0] queue_entry [0:QUEUE_DEPTH-1];
+  wire [79:0] head;
   reg  [1:0]  write_pointer;
   reg  [1:0]  read_pointer;
   reg  [2:0]  queue_count;
@@ -128,9 +127,7 @@ module merge_engine (
   wire        head_above;
   wire        head_below;
   wire [8:0]  head_label_c;
-  wire [11:0] head_start_depth;
-  wire [11:0] head_centre;
-  wire [13:0] head_offset;
+  wire [13:0] head_key;
   wire [7:0]  head_mask;
   wire [15:0] head_start;
 
@@ -180,7 +177,7 @@ module merge_engine (
     for (slot = 0; slot < QUEUE_DEPTH; slot = slot + 1) begin : queue
       localparam [1:0] INDEX = slot;
       wire        entry_clock;
-      reg  [89:0] entry;
+      reg  [79:0] entry;
 
       clock_gate u_entry_gate (
         .clk(clk),
@@ -191,10 +188,10 @@ module merge_engine (
 
       always @(posedge entry_clock or negedge rst_n) begin
         if (!rst_n) begin
-          entry <= 90'd0;
+          entry <= 80'd0;
         end else begin
-          entry <= {start_time, request_mask, request_centre, request_start, request_label_c, request_below, request_above,
-                    request_column, request_label_b, request_label_a, request_op};
+          entry <= {start_time, request_mask, request_key, request_label_c, request_below, request_above, request_column,
+                    request_label_b, request_label_a, request_op};
         end
       end
 
@@ -246,13 +243,9 @@ module merge_engine (
   assign head_above = head[31];
   assign head_below = head[32];
   assign head_label_c = head[41:33];
-  assign head_start_depth = head[53:42];
-  assign head_centre = head[65:54];
-  assign head_mask = head[73:66];
-  assign head_start = head[89:74];
-
-  // start key: depth in 1/4 pixel less the centre of line 0's window in the fragment's first column
-  assign head_offset = {2'b00, head_start_depth} - {2'b00, head_centre};
+  assign head_key = head[55:42];
+  assign head_mask = head[63:56];
+  assign head_start = head[79:64];
 
   assign count_next = queue_count + {2'd0, transfer} - {2'd0, pop};
 
@@ -485,8 +478,7 @@ module merge_engine (
       update_label <= (head_op == UNION) ? low_root : ((head_op == ADD) ? add_root : head_label_a);
       update_other <= (head_op == UNION) ? high_root : head_label_b;
       update_column <= head_column;
-      // offset by half its range, so that keys compare as unsigned numbers
-      update_key <= {~head_offset[13], head_offset[12:0]};
+      update_key <= head_key;
       update_above <= (head_op == ALLOCATE) & head_above;
       update_below <= (head_op == ALLOCATE) & head_below;
       update_below_label <= head_label_c;
