@@ -10,8 +10,8 @@ hold margin. In capture the groups are aligned as in functional operation. Clock
 on their test enable, so every register is clocked while shifting.
 
 The chains are built by the flow and not by the RTL. The tables of chains, steps, arrivals, scan-in cells
-and the shift simulation below belong to the routed design of run release_1.3 (``runs/release_1.3.rst``,
-commit 8168de4), and each names the report it comes from, so that a later run can replace it.
+and the shift simulation below belong to the routed design of run release_1.4 (``runs/release_1.4.rst``,
+commit bea2e1e), and each names the report it comes from, so that a later run can replace it.
 
 Test pins
 ---------
@@ -90,7 +90,7 @@ groups. The bist mode is functional operation while memory BIST runs, as :doc:`b
 Chains
 ------
 
-.. list-table:: Chains of release_1.3 (``build/flow/reports/scan_chains.rpt``)
+.. list-table:: Chains of release_1.4 (``build/flow/reports/scan_chains.rpt``)
    :header-rows: 1
 
    * - chain
@@ -101,61 +101,61 @@ Chains
      - first register (G3)
      - last register (G0)
    * - 0
-     - 937
-     - 205, 234, 349, 149
+     - 951
+     - 205, 233, 364, 149
      - ``pix_data[0]``
      - ``out_data[0]``
-     - ``u_core.u_peak_finder.item_depth[224]_reg``
-     - ``u_core.u_out_formatter.out_data[0]_reg``
+     - ``u_core.u_peak_finder.queue[117]_reg``
+     - ``u_core.u_out_formatter.out_data[1]_reg``
    * - 1
-     - 938
-     - 206, 235, 348, 149
+     - 950
+     - 206, 232, 363, 149
      - ``pix_data[1]``
      - ``out_data[1]``
-     - ``u_core.u_peak_finder.previous_pair[6]_reg``
-     - ``u_core.u_out_formatter.out_data[1]_reg``
+     - ``u_core.u_peak_finder.accepted_last[4]_reg``
+     - ``u_core.u_out_formatter.out_data[0]_reg``
    * - 2
-     - 938
-     - 206, 235, 348, 149
+     - 951
+     - 206, 233, 364, 148
      - ``pix_data[2]``
      - ``out_data[2]``
-     - ``u_core.u_reg_file.counter[34]_reg``
+     - ``u_core.u_reg_file.counter[39]_reg``
      - ``u_core.u_out_formatter.out_data[2]_reg``
    * - 3
-     - 938
-     - 206, 235, 348, 149
+     - 951
+     - 206, 233, 364, 148
      - ``pix_data[3]``
      - ``out_data[3]``
-     - ``u_core.u_spi_slave.write_data[1]_reg``
+     - ``u_core.u_reg_file.write_word_g3[4]_reg``
      - ``u_core.u_out_formatter.out_data[3]_reg``
    * - 4
-     - 937
-     - 206, 235, 348, 148
+     - 950
+     - 206, 232, 363, 149
      - ``pix_data[4]``
      - ``out_data[4]``
-     - ``u_core.u_pix_fifo.storage[173]_reg``
+     - ``u_core.u_pix_fifo.storage[12]_reg``
      - ``u_core.u_out_formatter.out_data[4]_reg``
    * - 5
-     - 937
-     - 206, 235, 348, 148
+     - 950
+     - 206, 232, 363, 149
      - ``pix_data[5]``
      - ``out_data[5]``
-     - ``u_core.u_peak_finder.build_depth[111]_reg``
+     - ``u_core.u_peak_finder.build_depth[159]_reg``
      - ``u_core.u_out_formatter.out_data[5]_reg``
    * - 6
-     - 937
-     - 206, 235, 348, 148
+     - 950
+     - 206, 233, 363, 148
      - ``pix_data[6]``
      - ``out_data[6]``
-     - ``u_core.u_pix_fifo.storage[150]_reg``
-     - ``u_core.u_out_formatter.out_data[6]_reg``
+     - ``u_core.u_pix_fifo.storage[49]_reg``
+     - ``u_core.u_out_formatter.out_data[7]_reg``
    * - 7
-     - 938
-     - 206, 235, 349, 148
+     - 950
+     - 206, 232, 364, 148
      - ``pix_data[7]``
      - ``out_data[7]``
-     - ``u_core.u_pix_if.write_word[6]_reg``
-     - ``u_core.u_out_formatter.out_data[7]_reg``
+     - ``u_core.u_pix_fifo.storage[280]_reg``
+     - ``u_core.u_out_formatter.out_data[6]_reg``
 
 Scan input k enters at pad ``u_pad_pix_data_<k>`` and passes the chain's scan-in delay cells to the first
 register. Scan output k leaves the last register for pin ``A1`` of ``u_core.u_scan_out_<k>.u_mux`` and pad
@@ -199,7 +199,7 @@ A test runs as follows.
 #. With ``rst_n`` low, ``scan_en`` low, ``spi_cs_n`` high and ``core_clk`` low, raise ``test_mode``.
    The shift simulation then holds ``rst_n`` low for 100 ns.
 #. Release ``rst_n``. In test mode it is taken without synchronizer by every register.
-#. Raise ``scan_en`` by the rule above and shift L cycles, L being the longest chain (938 in release_1.3).
+#. Raise ``scan_en`` by the rule above and shift L cycles, L being the longest chain (951 in release_1.4).
 #. Lower ``scan_en`` by the rule above and apply the capture cycles with the groups aligned.
 #. Raise ``scan_en`` and shift the response out while the next pattern goes in.
 
@@ -223,28 +223,28 @@ Shift stagger
 -------------
 
 The stagger and group skew below were measured by ``make stagger`` on the routed database of run
-release_1.3 (``build/flow/final.odb``) with the parasitics that the final stage extracts at each corner, as
+release_1.4 (``build/flow/final.odb``) with the parasitics that the final stage extracts at each corner, as
 sign-off extracts them, and are copied from ``build/stagger/stagger.txt``. The method and the definitions
 are given in :doc:`verification`. A step is the hold margin that a path from one group into the previous
 group gains. The bars are 1.0 ns for a step at the fast corner and 0.6 ns for the skew of a group.
 
-.. list-table:: Steps in shift, ns (release_1.3)
+.. list-table:: Steps in shift, ns (release_1.4)
    :header-rows: 1
 
    * - step
      - fast_1p32V_m40C
      - slow_1p08V_125C
    * - G0 to G1
-     - 1.079
-     - 2.419
+     - 1.183
+     - 2.972
    * - G1 to G2
-     - 1.125
-     - 2.737
+     - 1.082
+     - 2.495
    * - G2 to G3
-     - 1.000
-     - 2.265
+     - 1.232
+     - 2.805
 
-.. list-table:: Clock arrival at the registers in shift, ns (release_1.3)
+.. list-table:: Clock arrival at the registers in shift, ns (release_1.4)
    :header-rows: 1
 
    * - group
@@ -255,28 +255,28 @@ group gains. The bars are 1.0 ns for a step at the fast corner and 0.6 ns for th
      - slow, skew
    * - G0
      - 1,188
-     - 1.532 to 1.882
-     - 0.189
-     - 3.801 to 4.727
-     - 0.525
+     - 1.524 to 1.877
+     - 0.193
+     - 3.896 to 4.569
+     - 0.263
    * - G1
-     - 2,786
-     - 2.947 to 3.461
-     - 0.204
-     - 7.109 to 8.193
-     - 0.335
+     - 2,908
+     - 3.044 to 3.604
+     - 0.239
+     - 7.500 to 8.626
+     - 0.336
    * - G2
-     - 1,879
-     - 4.424 to 5.102
-     - 0.212
-     - 10.552 to 12.047
-     - 0.384
+     - 1,860
+     - 4.521 to 5.130
+     - 0.133
+     - 10.738 to 12.169
+     - 0.300
    * - G3
      - 1,647
-     - 5.790 to 6.530
-     - 0.130
-     - 13.586 to 15.357
-     - 0.341
+     - 6.050 to 6.816
+     - 0.129
+     - 14.247 to 15.984
+     - 0.237
 
 Every step passes at the fast corner, the step from G2 to G3 with no margin (1.000 ns), and every group's
 skew passes at both corners. G0 spreads 0.525 ns at slow because the shift balance round leaves the pixel
@@ -298,7 +298,7 @@ on the branch. It also adds cells between the pad and the branch point for the p
 the same pad, which is in G0 in test mode, and those shared cells delay the functional pixel input as
 well.
 
-.. list-table:: Cells on the scan-in paths, counted in the final database of release_1.3 (``make scan-in-cells``)
+.. list-table:: Cells on the scan-in paths, counted in the final database of release_1.4 (``make scan-in-cells``)
    :header-rows: 1
 
    * - chain
@@ -307,36 +307,36 @@ well.
      - cells shared with the pixel input
    * - 0
      - 18
-     - 4
-     - 7
+     - 8
+     - 5
    * - 1
      - 18
      - 8
      - 5
    * - 2
      - 18
-     - 9
+     - 10
      - 5
    * - 3
      - 18
-     - 9
+     - 10
      - 5
    * - 4
      - 18
-     - 8
+     - 9
      - 5
    * - 5
      - 18
-     - 9
+     - 10
      - 4
    * - 6
      - 18
-     - 8
+     - 9
      - 4
    * - 7
      - 18
-     - 9
-     - 6
+     - 10
+     - 4
 
 The counts follow the netlist from each pad: the shared cells lie between the pad and the point where the
 scan-in branch leaves the pixel input, the repair cells between that point and the first register, beside
@@ -389,13 +389,10 @@ an input of placement and a rebuild gives nearly, not exactly, the same trees: 2
 A run whose earliest G3 arrival at the slow corner falls below 13.8 ns needs the bound derived again;
 ``make stagger`` reports the arrival, and the release record gives it.
 
-Release 1.3 is such a run. Its trees are about 0.3 ns faster, and ``make stagger`` reads an earliest G3
-arrival of 13.586 ns at slow, so the bound would be derived again from 13.5 ns: 20.0 - 0.6 + 13.5 = 32.9 ns.
-The constraint still holds 33.2 ns, because changing it needs a new layout run, which has not been made.
-The final database of 1.3 meets 32.9 ns as well: in shift, where the branch is timed against its own
-clock, its worst setup slack at slow is +3.789 ns (``make port-budgets``), and in capture every test input
-has at least +2.583 ns against the bounds of 33.2 ns, 2.283 ns more than the 0.3 ns by which the bound would
-shrink. Deriving the bound again is open for the next layout run.
+Release 1.4 is not such a run: ``make stagger``
+reads an earliest G3 arrival of 14.247 ns at slow, 0.447 ns above the 13.8 ns from which 33.2 ns is
+derived, so the bound holds as it is. In shift the branch's worst setup slack at slow is +4.231 ns and in
+capture every test input has at least +2.784 ns (``make port-budgets``, release_1.4).
 
 Shift simulation
 ----------------
@@ -425,7 +422,7 @@ delays under the protocol above, with ``spi_cs_n`` high throughout. The method i
    * - activity
      - at least 95% of the netlist's pins annotated from the run's SAIF
 
-.. list-table:: ``make shift-sim SHIFT_ODB=build/flow/final.odb`` in release_1.3 (``build/own-sims/shift/run.log``)
+.. list-table:: ``make shift-sim SHIFT_ODB=build/flow/final.odb`` in release_1.4 (``build/own-sims/shift/run.log``)
    :header-rows: 1
 
    * - chain
@@ -434,45 +431,45 @@ delays under the protocol above, with ``spi_cs_n`` high throughout. The method i
      - wrong bits
      - captured bits changed against one more shift, against no clock
    * - 0
-     - 937
-     - 3,126
+     - 951
+     - 3,098
      - 0
-     - 452, 75
+     - 469, 75
    * - 1
-     - 938
-     - 3,124
+     - 950
+     - 3,100
      - 0
-     - 474, 54
+     - 443, 172
    * - 2
-     - 938
-     - 3,124
+     - 951
+     - 3,098
      - 0
-     - 451, 212
+     - 471, 132
    * - 3
-     - 938
-     - 3,124
+     - 951
+     - 3,098
      - 0
-     - 460, 106
+     - 473, 95
    * - 4
-     - 937
-     - 3,126
+     - 950
+     - 3,100
      - 0
-     - 464, 96
+     - 450, 163
    * - 5
-     - 937
-     - 3,126
+     - 950
+     - 3,100
      - 0
-     - 437, 214
+     - 451, 136
    * - 6
-     - 937
-     - 3,126
+     - 950
+     - 3,100
      - 0
-     - 433, 95
+     - 448, 56
    * - 7
-     - 938
-     - 3,124
+     - 950
+     - 3,100
      - 0
-     - 456, 92
+     - 475, 85
 
 The run ended with ``SHIFT PASS``, and 144,567 of 144,567 pins were annotated with its activity. The
 simulation has no delays, so it shows the connection and order of the chains and the capture, and the

@@ -434,10 +434,10 @@ was not kept. The run named is the one that was played.
      - the bench expects ``BIST_REFUSED`` set after the run, ``bist``
      - ``after BIST: STATUS 0035``
 
-With the port checks the bench passes on the RTL (``--only lock,design,bench``, 41 s, the eleven runs
-23 s together), and ``--only gatesim -j 6`` passes every run on the synthesized and final netlists of
-release 1.1, from three random starts and from all ones, in 765 s. Coverage is 98.9% of lines and 97.7% of
-branches.
+With the port checks the bench passes on the RTL (``make bench``, 17 of 17 items, the twelve runs 40 s to
+49 s together), and in the release run of 1.4 (``runs/release_1.4.rst``) gatesim passes every run on the
+synthesized and final netlists, from three random starts and from all ones (24 items, 1,366 s within the
+whole sign-off run). Coverage there is 98.89% of lines and 97.86% of branches.
 
 Runs
 ~~~~
@@ -662,12 +662,15 @@ frame's last map byte is not received after its end.
    * - RTL of release 1.3 (``make bench``)
      - 53,365
      - ``BENCH PASS``
+   * - RTL of release 1.4 (``make bench``)
+     - 46,928
+     - ``BENCH PASS``
    * - scratch copy of the RTL whose compaction waits up to 256 cycles before each label
      - 184,151
      - ``assigner pass of 184151 core cycles is above the bound of 120000``, ``BENCH FAIL``
 
-In a scratch copy of the bench that read the assigner's state, the pass of the RTL took 53,050 core cycles
-from leaving idle to returning to it. It started 272 cycles after the span began and ended 42 cycles before
+In a scratch copy of the bench that read the assigner's state, the pass of the RTL of release 1.3 took
+53,050 core cycles from leaving idle to returning to it. It started 272 cycles after the span began and ended 42 cycles before
 the span ended.
 
 Own simulations

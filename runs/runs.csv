@@ -45,3 +45,6 @@ release_1.2_run1,72dc55c,signoff,0.116,,0.050,0,0,838852,41461,make signoff from
 release_1.2,390e7b9,final,0.116,,0.050,0,0,838852,41461,make signoff from an empty clone in one piece; SIGNOFF OPEN on mutants routing sdc; final database equal to release_1.1; make hold-cells 2525 cells 29689 um2
 release_1.3_run1,c761111,signoff,0.067,,0.046,0,0,835684,40986,make signoff from an empty clone; sign-off failed clocks: pix_clk port skew 0.696 ns at slow (balance cells on the pixel input leaves)
 release_1.3,8168de4,final,0.074,,0.050,0,0,835849,41007,make signoff from an empty clone in one piece; SIGNOFF OPEN on mutants routing sdc; make hold-cells 2716 cells 31278 um2; assigner_cycles 53365
+release_1.4_run1,363f278,signoff,-0.152,-0.249,0.055,0,0,852062,42561,make signoff from an empty clone; sign-off failed slack only: func and bist setup on u_linker.request_key[13:12] (o21ai_1 driving 280 um to its buffer)
+release_1.4_run2,01df250,eco,-0.047,-0.047,-0.149,0,,,,make signoff from an empty clone stopped in make gds: flow timing after 7_5 read shift and capture hold -0.149 ns at slow on the pixel data pads
+release_1.4,bea2e1e,final,0.141,,0.055,0,0,852108,42562,make signoff in a clone of bea2e1e on attempt 1's stages through 7_5 (same input hashes); 7_6_setup added one buffer and sized five cells; SIGNOFF OPEN on mutants routing sdc; make hold-cells 2924 cells 34067 um2; assigner_cycles 46928
