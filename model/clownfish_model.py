@@ -145,6 +145,8 @@ class Tables:
         self.line = []
         self.requests = []
         self.head = None
+        # (column, fragment above, label) of the last allocation placed against a fragment above
+        self.chain = None
 
     def find(self, label):
         while self.parent[label] != label:
@@ -154,18 +156,30 @@ class Tables:
 
     def allocate(self, label, column, key, mask, above=None, below=None):
         # above and below: labels of the nearest labelled peaks above and below in the column, or None.
-        # The key is raised to the key above or lowered to the key below where it lies outside them, and the
-        # fragment goes into the list after the one above, or at the head.
+        # The fragments of those labels (their roots) place the new one: it goes into the list directly after
+        # the fragment above, or after the label allocated last in this column where that one was placed
+        # against the same fragment above, or at the head. Its key is raised to the key of the label it
+        # follows, or else lowered to the key of the fragment below, where it lies outside them.
         assert label == len(self.parent)
         self.requests.append(("allocate", label))
-        if above is not None and key < self.fragment[above].key:
-            key = self.fragment[above].key
-        elif below is not None and key > self.fragment[below].key:
-            key = self.fragment[below].key
-        fragment = Fragment(column, key, mask)
+        after = None
         if above is not None:
-            fragment.next = self.fragment[above].next
-            self.fragment[above].next = label
+            root = self.find(above)
+            after = root
+            if self.chain is not None and self.chain[0] == column and self.chain[1] == root:
+                after = self.chain[2]
+            self.chain = (column, root, label)
+        else:
+            self.chain = None
+        below_root = None if below is None else self.find(below)
+        if after is not None and key < self.fragment[after].key:
+            key = self.fragment[after].key
+        elif below_root is not None and key > self.fragment[below_root].key:
+            key = self.fragment[below_root].key
+        fragment = Fragment(column, key, mask)
+        if after is not None:
+            fragment.next = self.fragment[after].next
+            self.fragment[after].next = label
         else:
             fragment.next = self.head
             self.head = label

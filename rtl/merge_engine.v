@@ -97,6 +97,12 @@ module merge_engine (
   reg         known_valid_b;
   reg  [8:0]  known_label_b;
   reg  [8:0]  known_root_b;
+  reg         known_valid_c;
+  reg  [8:0]  known_label_c;
+  reg  [8:0]  known_root_c;
+  reg         chain_valid;
+  reg  [8:0]  chain_root;
+  reg  [8:0]  chain_label;
 
   reg         update_valid;
   wire        update_clock;
@@ -135,10 +141,21 @@ module merge_engine (
   wire        a_lower;
   wire [8:0]  low_root;
   wire [8:0]  high_root;
+  wire        allocating;
+  wire [8:0]  first_label;
+  wire [8:0]  second_label;
+  wire        first_a;
+  wire        first_b;
+  wire        first_c;
+  wire        second_a;
+  wire        second_b;
+  wire        second_c;
   wire        hit_first;
   wire [8:0]  hit_first_root;
   wire        hit_second;
   wire [8:0]  hit_second_root;
+  wire        chained;
+  wire [8:0]  place_after;
   wire        find_first;
   wire        find_second;
   wire        allocate_now;
@@ -303,20 +320,40 @@ module merge_engine (
   assign low_root = a_lower ? root_a : root_b;
   assign high_root = a_lower ? root_b : root_a;
 
-  // roots of the last two finds; only this stage's links change roots, and each link updates them
-  assign hit_first = (known_valid_a && known_label_a == head_label_a) || (known_valid_b && known_label_b == head_label_a);
-  assign hit_first_root = (known_valid_a && known_label_a == head_label_a) ? known_root_a : known_root_b;
-  assign hit_second = (known_valid_a && known_label_a == head_label_b) || (known_valid_b && known_label_b == head_label_b);
-  assign hit_second_root = (known_valid_a && known_label_a == head_label_b) ? known_root_a : known_root_b;
+  // An add finds label a, and a union labels a and b. An allocation finds the labels of the peaks above
+  // and below it, where it has them (b and c), so that it is placed against their fragments.
+  assign allocating = head_op == ALLOCATE;
+  assign first_label = allocating ? head_label_b : head_label_a;
+  assign second_label = allocating ? head_label_c : head_label_b;
 
-  assign find_first = head_valid & (head_op == ADD || head_op == UNION) & (find_step == FIND_FIRST) & !hit_first;
+  // roots of the last three finds: the first finds, the second finds of unions, and the finds of the
+  // fragment below of allocations; only this stage's links change roots, and each link updates them
+  assign first_a = known_valid_a && known_label_a == first_label;
+  assign first_b = known_valid_b && known_label_b == first_label;
+  assign first_c = known_valid_c && known_label_c == first_label;
+  assign second_a = known_valid_a && known_label_a == second_label;
+  assign second_b = known_valid_b && known_label_b == second_label;
+  assign second_c = known_valid_c && known_label_c == second_label;
+  assign hit_first = first_a | first_b | first_c;
+  assign hit_first_root = first_a ? known_root_a : (first_b ? known_root_b : known_root_c);
+  assign hit_second = second_a | second_b | second_c;
+  assign hit_second_root = second_a ? known_root_a : (second_b ? known_root_b : known_root_c);
+
+  assign find_first = head_valid & (head_op == ADD || head_op == UNION || (allocating && head_above)) &
+                      (find_step == FIND_FIRST) & !hit_first;
   assign find_second = head_valid & (find_step == FIND_SECOND) & !hit_second;
   assign equiv_find_request = find_first | find_second;
-  assign equiv_find_label = (find_step == FIND_SECOND) ? head_label_b : head_label_a;
+  assign equiv_find_label = (find_step == FIND_SECOND) ? second_label : first_label;
+
+  // An allocation placed against the same fragment above as the column's previous allocation goes after
+  // that allocation's label, so the labels placed against one fragment follow each other in depth order.
+  assign chained = chain_valid && chain_root == root_a;
+  assign place_after = chained ? chain_label : root_a;
 
   // line bits are zero while a frame is merged, so a written word holds only the parent
-  assign allocate_now = head_valid & (head_op == ALLOCATE) & (find_step == FIND_FIRST);
-  assign link_now = head_valid & (find_step == LINK) & !same_root;
+  assign allocate_now = head_valid & allocating &
+                        ((find_step == FIND_FIRST && !head_above && !head_below) || find_step == LINK);
+  assign link_now = head_valid & (head_op == UNION) & (find_step == LINK) & !same_root;
   assign equiv_access_request = (allocate_now | link_now) & update_free;
   assign equiv_access_write = 1'b1;
   assign equiv_access_address = allocate_now ? head_label_a : high_root;
@@ -328,7 +365,7 @@ module merge_engine (
   assign add_root = add_hit ? hit_first_root : (add_found ? equiv_find_root : root_a);
 
   assign pass = update_free & ((((allocate_now | link_now) & !equiv_busy) | add_hit | add_found | add_held) | (head_valid & (head_op == COLUMN_END || head_op == FRAME_END)));
-  assign pop = pass | (head_valid & (find_step == LINK) & same_root);
+  assign pop = pass | (head_valid & (head_op == UNION) & (find_step == LINK) & same_root);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -341,24 +378,36 @@ module merge_engine (
       known_valid_b <= 1'b0;
       known_label_b <= 9'd0;
       known_root_b <= 9'd0;
+      known_valid_c <= 1'b0;
+      known_label_c <= 9'd0;
+      known_root_c <= 9'd0;
+      chain_valid <= 1'b0;
+      chain_root <= 9'd0;
+      chain_label <= 9'd0;
     end else if (datapath_reset) begin
       find_step <= FIND_FIRST;
       known_valid_a <= 1'b0;
       known_valid_b <= 1'b0;
+      known_valid_c <= 1'b0;
+      chain_valid <= 1'b0;
     end else begin
       case (find_step)
         FIND_FIRST: begin
-          if (head_valid && (head_op == ADD || head_op == UNION)) begin
+          if (head_valid && (head_op == ADD || head_op == UNION || (allocating && head_above))) begin
             if (hit_first) begin
               root_a <= hit_first_root;
-              if (head_op == UNION) begin
+              if (head_op == UNION || (allocating && head_below)) begin
                 find_step <= FIND_SECOND;
+              end else if (allocating) begin
+                find_step <= LINK;
               end else if (!pass) begin
                 find_step <= PASS;
               end
             end else if (!equiv_busy) begin
               find_step <= WAIT_FIRST;
             end
+          end else if (head_valid && allocating && head_below) begin
+            find_step <= FIND_SECOND;
           end
         end
 
@@ -366,10 +415,12 @@ module merge_engine (
           if (equiv_find_done) begin
             root_a <= equiv_find_root;
             known_valid_a <= 1'b1;
-            known_label_a <= head_label_a;
+            known_label_a <= first_label;
             known_root_a <= equiv_find_root;
-            if (head_op == UNION) begin
+            if (head_op == UNION || (allocating && head_below)) begin
               find_step <= FIND_SECOND;
+            end else if (allocating) begin
+              find_step <= LINK;
             end else begin
               find_step <= pass ? FIND_FIRST : PASS;
             end
@@ -388,9 +439,15 @@ module merge_engine (
         WAIT_SECOND: begin
           if (equiv_find_done) begin
             root_b <= equiv_find_root;
-            known_valid_b <= 1'b1;
-            known_label_b <= head_label_b;
-            known_root_b <= equiv_find_root;
+            if (allocating) begin
+              known_valid_c <= 1'b1;
+              known_label_c <= second_label;
+              known_root_c <= equiv_find_root;
+            end else begin
+              known_valid_b <= 1'b1;
+              known_label_b <= second_label;
+              known_root_b <= equiv_find_root;
+            end
             find_step <= LINK;
           end
         end
@@ -406,14 +463,28 @@ module merge_engine (
             if (known_root_b == high_root) begin
               known_root_b <= low_root;
             end
+            if (known_root_c == high_root) begin
+              known_root_c <= low_root;
+            end
           end
         end
       endcase
+
+      // the chain of the column's allocations against one fragment above
+      if (pass && allocating) begin
+        chain_valid <= head_above;
+        chain_root <= root_a;
+        chain_label <= head_label_a;
+      end
+      if (pass && (head_op == COLUMN_END || head_op == FRAME_END)) begin
+        chain_valid <= 1'b0;
+      end
 
       // labels are reused by the next frame
       if (pass && head_op == FRAME_END) begin
         known_valid_a <= 1'b0;
         known_valid_b <= 1'b0;
+        known_valid_c <= 1'b0;
       end
     end
   end
@@ -476,12 +547,12 @@ module merge_engine (
     end else begin
       update_op <= head_op;
       update_label <= (head_op == UNION) ? low_root : ((head_op == ADD) ? add_root : head_label_a);
-      update_other <= (head_op == UNION) ? high_root : head_label_b;
+      update_other <= (head_op == UNION) ? high_root : (allocating ? place_after : head_label_b);
       update_column <= head_column;
       update_key <= head_key;
       update_above <= (head_op == ALLOCATE) & head_above;
       update_below <= (head_op == ALLOCATE) & head_below;
-      update_below_label <= head_label_c;
+      update_below_label <= root_b;
       update_mask <= head_mask;
       update_start <= head_start;
     end
