@@ -71,7 +71,7 @@
       "+test=spi",
       "+test=tilted",
       "+test=case2+s2+reflections+frame_gap",
-      "+test=s2_falling+steep_start",
+      "+test=s2_falling+steep_start+side_piece_steep+side_piece_falling+side_piece_wide",
       "+test=noise",
       "+test=dense+curved",
       "+test=lastknot",

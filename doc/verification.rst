@@ -75,8 +75,8 @@ A gap code of 0xFF means that the next frame starts only after ``STATUS`` has be
 the frame of the ``labels`` case that must be skipped, and before every frame after the first in the
 ``resets`` and ``bist`` cases. The second frame of a case takes the table pair that no earlier frame has
 used, so it needs no wait. Only the knots that a case's columns use are loaded, which are
-knots 0 to ``(columns - 1) / 16 + 1``, except in the ``s2``, ``s2_falling`` and ``steep_start`` cases,
-which load all 64 knots. The ``lastknot`` case has points only from column 992 on and loads
+knots 0 to ``(columns - 1) / 16 + 1``, except in the ``s2``, ``s2_falling``, ``steep_start`` and side
+piece cases, which load all 64 knots. The ``lastknot`` case has points only from column 992 on and loads
 knots 62 and 63 alone (A = 496, L = 16). The model refuses a window of a knot that is not loaded, so no
 expected byte depends on the words left out.
 
@@ -160,6 +160,28 @@ Cases
        stays at 250 pixels, and a short line lies at 300 pixels in columns 40 to 63, a smaller depth than the
        long line's start. The long line takes line 0 and the short one line 1 (code byte 0x89), the only
        assignment of both.
+     - S2
+   * - ``side_piece_steep``
+     - 1 of 64
+     - ``LINK_WINDOW`` 0x400
+     - The frame of ``steep_start`` with a side piece above the long line, at 210 pixels in column 25 and
+       224 pixels in columns 26 to 30. The side piece (label 1) joins the long line (label 0) by a union in
+       column 26, and from there on the long line's peaks carry label 1, whose own key and list place are
+       not those of the fragment. The short line (label 2) starts under label 1 in column 40 and must still
+       sort after the long line. Labels 0 and 1 take line 0 and label 2 line 1 (code bytes 0x88 0x90).
+     - S2
+   * - ``side_piece_falling``
+     - 1 of 64
+     - ``LINK_WINDOW`` 0x400
+     - The frame of ``s2_falling`` with a side piece above the long line, at 289 pixels in column 20 and at
+       363 - 3c pixels in columns 21 to 29, which joins the long line in column 21. The labels and code
+       bytes are those of ``side_piece_steep``.
+     - S2
+   * - ``side_piece_wide``
+     - 1 of 64
+     - ``LINK_WINDOW`` 0x400
+     - ``side_piece_steep`` with line 1's window from 150 to 450 pixels like line 0's, so both orders of the
+       two lines fit the windows and only the sort decides. Code bytes 0x88 0x90.
      - S2
    * - ``reflections``
      - 1 of 64
@@ -503,8 +525,10 @@ The bench has twelve runs. A run that names several cases plays them one after t
      - The four cases. After ``s2`` the first map record received must hold labels 0 and 1 with the code
        byte 0x89 (label 0 on line 0, label 1 on line 1), apart from the comparison with ``maps.hex``. The
        ``frame_gap`` case is played alone and as a pair, as described in `Short frame gap`_.
-   * - ``+test=s2_falling+steep_start``
-     - Both cases, each with the same check of the code byte 0x89 as ``s2``.
+   * - ``+test=s2_falling+steep_start+side_piece_steep+side_piece_falling+side_piece_wide``
+     - The five cases. ``s2_falling`` and ``steep_start`` have the same check of the code byte 0x89 as
+       ``s2``. After each side piece case the first map record must hold labels 0 to 2 with the code bytes
+       0x88 0x90 (labels 0 and 1 on line 0, label 2 on line 1).
    * - ``+test=noise``
      - The case alone.
    * - ``+test=dense+curved``

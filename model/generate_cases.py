@@ -93,6 +93,9 @@ def check(scene, frames, chip):
         assert line_of_columns(details[0], 56, 111) == 2
     if scene.name in ("s2", "s2_falling", "steep_start"):
         assert chip.maps[-1] == 0x89, "%s: map code byte %02x" % (scene.name, chip.maps[-1])
+    if scene.name in ("side_piece_steep", "side_piece_falling", "side_piece_wide"):
+        codes = chip.maps[5:]
+        assert codes == [0x88, 0x90], "%s: map code bytes %s" % (scene.name, " ".join("%02x" % code for code in codes))
     if scene.name == "reflections":
         assert details[0]["labels"] == 8
         assert all(count == 16 for count in peak_counts[0])
@@ -138,7 +141,7 @@ def summary(scene, chip):
 def main():
     names = sys.argv[1:]
     maxima = {"pairs": 0, "records": 0, "maps": 0, "frames": 0}
-    print("%-12s %6s %7s %7s %5s %4s %3s  %s" % ("case", "frames", "pairs", "records", "maps", "L", "K",
+    print("%-18s %6s %7s %7s %5s %4s %3s  %s" % ("case", "frames", "pairs", "records", "maps", "L", "K",
                                                   "per frame: columns, labels, assigned"))
     for make in scenes.SCENES:
         scene = make()
@@ -170,7 +173,7 @@ def main():
         maxima["records"] = max(maxima["records"], len(chip.records))
         maxima["maps"] = max(maxima["maps"], len(chip.maps))
         maxima["frames"] = max(maxima["frames"], len(frames))
-        print("%-12s %6d %7d %7d %5d %4d %3d  %s" % (scene.name, len(frames), len(pixels), len(chip.records),
+        print("%-18s %6d %7d %7d %5d %4d %3d  %s" % (scene.name, len(frames), len(pixels), len(chip.records),
                                                       len(chip.maps), len(scene.limits), len(register_words),
                                                       summary(scene, chip)))
     print("maxima: frames %d, pixel pairs %d, record bytes %d, map bytes %d" % (

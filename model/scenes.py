@@ -253,6 +253,59 @@ def steep_start():
     return Scene("steep_start", 16, [frame], limits, link_window=0x200)
 
 
+# side pieces: a piece of a few columns just above the long line that joins it by a union. From the union on,
+# the long line's peaks carry the side piece's label, whose own key and list place are not those of the
+# fragment's root, so a short line that starts under the long line must still be placed and sorted after
+# the root. Link window 32 pixels, constant windows.
+
+def side_piece_scene(name, seed, positions, line_1):
+    # positions(c): the runs of column c, a run at x covering pixels x - 2 to x + 1
+    columns = 64
+    bounds = [(4800, 14400), line_1] + [(32767, 0)] * (LINES - 2)
+    limits = [make_limit_word(lower, upper) for knot in range(KNOTS) for lower, upper in bounds]
+    spots = [[Spot(PIXEL * x - 16, 220, 2) for x in sorted(positions(c))] for c in range(columns)]
+    return Scene(name, seed, [SceneFrame(spots)], limits, link_window=0x400)
+
+
+# steep_start's lines with a side piece at 210 pixels in column 25 and 224 pixels in columns 26 to 30
+
+def side_piece_steep_positions(c):
+    positions = [440 - 10 * min(c, 19)]
+    if c == 25:
+        positions.append(210)
+    if 26 <= c <= 30:
+        positions.append(224)
+    if c >= 40:
+        positions.append(300)
+    return positions
+
+
+def side_piece_steep():
+    return side_piece_scene("side_piece_steep", 18, side_piece_steep_positions, (8960, 10240))
+
+
+# s2_falling's lines with a side piece at 289 pixels in column 20 and 363 - 3c pixels in columns 21 to 29
+
+def side_piece_falling():
+    def positions(c):
+        result = [389 - 3 * c]
+        if c == 20:
+            result.append(289)
+        if 21 <= c <= 29:
+            result.append(363 - 3 * c)
+        if c >= 51:
+            result.append(449 - 3 * c)
+        return result
+
+    return side_piece_scene("side_piece_falling", 19, positions, (7680, 10240))
+
+
+# side_piece_steep with line 1's window as wide as line 0's
+
+def side_piece_wide():
+    return side_piece_scene("side_piece_wide", 20, side_piece_steep_positions, (4800, 14400))
+
+
 # isolated single-column reflections between the lines
 
 def reflections():
@@ -448,5 +501,5 @@ def shift():
     return Scene("shift", 13, [SceneFrame(lines_of(columns, line))], limits)
 
 
-SCENES = [workload, tilted, case2, s2, s2_falling, steep_start, reflections, noise, curved, dense, lastknot,
-          labels, resets, bist, spi, shift, frame_gap]
+SCENES = [workload, tilted, case2, s2, s2_falling, steep_start, side_piece_steep, side_piece_falling, side_piece_wide,
+          reflections, noise, curved, dense, lastknot, labels, resets, bist, spi, shift, frame_gap]

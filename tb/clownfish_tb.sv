@@ -806,20 +806,32 @@ module clownfish_tb;
                    record_index, map_index, discarded_bytes));
   endtask
 
-  // review case S2 and its variants, checked apart from their case files: label 0 is the long line and label 1
-  // the short line deeper than it, so the map's first code byte puts label 0 on line 0 and label 1 on line 1
-  task automatic two_line_map_check(input string name);
-    if (received_map_count < 6 || received_maps[0] !== 8'h02 || received_maps[2] !== 8'h00 ||
-        received_maps[3] !== 8'h00 || received_maps[4] !== 8'd2) begin
-      fail($sformatf("case %s: %0d map bytes received, the first record does not hold labels 0 and 1 alone",
-                     name, received_map_count));
+  function automatic string code_text(input logic [15:0] codes, input int bytes);
+    if (bytes == 1)
+      return $sformatf("%02x", codes[15:8]);
+    return $sformatf("%02x %02x", codes[15:8], codes[7:0]);
+  endfunction
+
+  // review case S2 and its variants, checked apart from their case files. Label 0 is the long line and the last
+  // label the short line deeper than it, so the map's first record puts label 0 on line 0 and the short line on
+  // line 1. A side piece is label 1, joined to the long line, so it shares line 0.
+  task automatic map_code_check(input string name, input int labels, input logic [15:0] codes);
+    int bytes;
+    logic [15:0] received;
+    bytes = (labels + 1) / 2;
+    if (received_map_count < 5 + bytes || received_maps[0] !== 8'h02 || received_maps[2] !== 8'h00 ||
+        received_maps[3] !== 8'h00 || received_maps[4] !== labels[7:0]) begin
+      fail($sformatf("case %s: %0d map bytes received, the first record does not hold labels 0 to %0d alone",
+                     name, received_map_count, labels - 1));
       return;
     end
-    if (received_maps[5] !== 8'h89)
-      fail($sformatf("case %s: map code byte of labels 0 and 1 is %02x, expected 89 (lines 0 and 1)", name,
-                     received_maps[5]));
+    received = {received_maps[5], bytes > 1 ? received_maps[6] : 8'h00};
+    if (received !== codes)
+      fail($sformatf("case %s: map code bytes %s, expected %s (long line on line 0, short line on line 1)",
+                     name, code_text(received, bytes), code_text(codes, bytes)));
     else
-      note($sformatf("case %s: map code byte 89, label 0 on line 0 and label 1 on line 1", name));
+      note($sformatf("case %s: map code bytes %s, long line on line 0 and short line on line 1", name,
+                     code_text(received, bytes)));
   endtask
 
   // the pass starts after its frame ends and finishes with the map readout, so this span holds all of it
@@ -855,7 +867,9 @@ module clownfish_tb;
             finish_case();
           end
           if (name == "s2" || name == "s2_falling" || name == "steep_start")
-            two_line_map_check(name);
+            map_code_check(name, 2, 16'h8900);
+          if (name == "side_piece_steep" || name == "side_piece_falling" || name == "side_piece_wide")
+            map_code_check(name, 3, 16'h8890);
           if (name == "labels")
             assigner_pass_check();
         end
