@@ -120,14 +120,20 @@ bench run or flow run that covers it, as listed in :doc:`verification`.
      - On a tilted surface with constant windows, a short line above a long one sorts before it by mean
        depth, so one of them is left unassigned.
      - medium
-     - Each fragment records its neighbours in the column where it starts. Its key, the start depth less
-       line 0's window centre there, is raised to the key of the fragment above or lowered to the key of
-       the fragment below where it lies outside them, and the fragment is linked into a per-frame list
-       directly after the fragment above, or at the head. Candidates sort by key and then by list place,
-       so of two fragments that share a column the shallower reaches the pass first, whatever their first
-       columns and the windows, and the short line no longer displaces the long one. The depth sum and the
-       division leave the fragment word and the compaction.
-     - bench runs ``case2``, ``s2``, ``s2_falling`` and ``steep_start`` (each expecting code byte 0x89)
+     - Each fragment records its neighbours in the column where it starts: the fragments (roots) of the
+       nearest labelled peaks above and below it. Its key, the start depth less line 0's window centre
+       there, is raised to the key of the fragment above or lowered to the key of the fragment below where
+       it lies outside them, and the fragment is linked into a per-frame list directly after the fragment
+       above, or at the head. A fragment made by unions keeps the key and list place of the one that
+       started first. Candidates sort by key and then by list place, so of two fragments that share
+       columns where one lies above the other in every column that they share, the upper one reaches the
+       pass first, whatever their first columns, their labels and the windows, also where a long line has
+       joined a side piece; the short line no longer displaces the long one. :doc:`specification` states
+       the exception: where a fragment has lain between two branches of another, so that their order is
+       free, a fragment that starts later next to one of them can come on the wrong side of the other.
+       The depth sum and the division leave the fragment word and the compaction.
+     - bench runs ``case2``, ``s2``, ``s2_falling`` and ``steep_start`` (each expecting code byte 0x89),
+       and the frames with a side piece (each expecting code bytes 0x88 0x90)
    * - S3
      - Sixteen closely spaced peaks that all match each other would give 240 union requests in one column.
      - high

@@ -348,8 +348,8 @@ takes a frame that was already under way at the release.
 #. Start the sensor. Column records follow each frame's columns, and map records follow each frame.
 
 Configuration registers and the depth limits should be changed only between frames, or while the
-core-datapath soft reset is held. ``MIN_POINTS`` and the depth limits are read by the line assigner until
-``ASSIGNER_BUSY`` clears after the frame, so change them only while it reads 0.
+core-datapath soft reset is held. ``MIN_POINTS`` is read by the line assigner until ``ASSIGNER_BUSY`` clears
+after the frame, so change it only while it reads 0.
 
 Output stream
 -------------

@@ -199,10 +199,13 @@ The requests are carried out as follows, where find(x) returns the root of x wit
   found them: the equivalence word of L gets parent L and no line. Its fragment word gets first and last
   column c, count 1, the point's mask, a key and a link. The start key is ``(d >> 3) - (centre_0(c) >> 3)``
   in 1/4 pixel, where ``centre_0(c)`` is ``(lower_0(c) + upper_0(c)) >> 1`` from the depth windows. The
-  key is the start key raised to U's key where it is lower, or else lowered to W's key where it is
-  higher. With U, L goes into the frame's list directly after U: L's link takes U's link, and U's link
-  becomes L. Without U, L goes to the head of the list, and its link takes the old head. The keys of U and
-  W are those of their own words.
+  fragment above is find(U) and the fragment below find(W). With U, L is placed after P: P is the label of
+  the column's previous allocation if that allocation was also placed against the same fragment above,
+  and the fragment above otherwise. The key is the start key raised to P's key where it is lower, or else
+  lowered to the key of the fragment below where it is higher. L goes into the frame's list directly
+  after P: L's link takes P's link, and P's link becomes L. Without U, L goes to the head of the list, its
+  link takes the old head, and its key is the start key lowered to the key of the fragment below where it
+  is higher.
 * Add to L: with r = find(L), the fragment word of r takes the minimum first column, the maximum last
   column, count plus one (saturating) and the mask ANDed with the point's.
 * Union of A and B: with ra = find(A) and rb = find(B), nothing happens if they are equal. Otherwise the
@@ -212,17 +215,27 @@ The requests are carried out as follows, where find(x) returns the root of x wit
 A label's key and link are written only by its allocation and by the allocation placed after it, so adds
 and unions never change them, and a fragment has the key and list place of its root. Parents always point
 to lower labels, so the root of a fragment is its lowest label, whatever the order of the unions.
+Labels are allocated in column order, so the root is also the label with the earliest first column.
 Saturating addition of non-negative numbers is associative, so the fragment words do not depend on the
 order either.
 
-The list and the keys follow depth in every column. Take the labels carried by the peaks of a column, in
-depth order. Their keys never decrease down the column, and their places in the list increase. A new
-label takes a key between those of its neighbours and the list place directly after the one above it, or
-the head, so this holds in the column where the label starts. It holds in the next column too, because a
-new peak takes the label of the first labelled peak in its range and the ranges move down with the new
-peaks, so the carried labels keep their order from column to column. Therefore, of two labels whose
-peaks share a column, the one that is shallower there has the lower key, or the same key and the earlier
-list place, in every column that they share.
+The keys and the list follow depth among fragments. Order fragments by key, and equal keys by list
+place. Take the fragments of the labels carried by the peaks of a column, in depth order: their order
+increases down the column, except where a fragment lies, or lay in an earlier column, on both sides of
+another. A new label is placed after the fragment above it and before the fragment below it, so this
+holds in the column where the label starts. It holds in the next column too, because a new peak takes the
+label of the first labelled peak in its range and the ranges move down with the new peaks. A union joins
+two fragments that are next to each other in the column, and the joined fragment keeps the order of the
+one that started first. Every column from the later one's start to the union holds both, so a fragment
+that lies above the later one in a column before the union lies above the earlier one there too, or
+between the two, and likewise below. Therefore, of two fragments that share columns where one lies above
+the other in every column that they share, the upper one comes first, whatever their first columns, their
+labels and the windows, except after an enclosure. Where a fragment lies on both sides of another in
+some column, their order is free, and the list holds them in one order or the other. A fragment that
+starts later next to one of the two is placed against that one only, so it can come on the wrong side of
+the other: a fragment that starts directly below the enclosing one can come before the enclosed one,
+which lies above it, and once the enclosing one's upper branch has ended, a fragment that starts between
+the two can come after the enclosing one, which it lies above.
 
 The find loop is fixed by the macro's clock-to-output time of 6.48 ns at the slow corner. Each
 equivalence-table read issues at most three cycles after the previous one: the read data is registered
@@ -257,11 +270,12 @@ table pair. It performs these steps.
    has. Each root label r (its own parent) whose point count is at least ``MIN_POINTS`` becomes a
    candidate fragment with its key and its list place, the number of labels before it in the list.
 #. Sort. Candidates are sorted by key, and equal keys by list place, in increasing order. Of two
-   fragments whose root labels are carried by peaks of a common column, the one that is shallower there
-   therefore reaches the pass first, whatever their first columns and the windows. For a fragment
-   without unions, the root label is carried by all of its peaks. Fragments that share no column are in
-   the order of their keys, which measure each fragment from line 0's window where it starts, so a tilted
-   surface whose windows follow the tilt keeps the pieces of one line together.
+   fragments that share columns where one lies above the other in every column that they share, the
+   upper one therefore reaches the pass first, whatever their first columns, their labels and the
+   windows, also where they are made by unions, with the free order and the exception stated under
+   `Merge engine`_. Fragments that share no column are in the order of their keys, which measure each
+   fragment from line 0's window where it starts, so a tilted surface whose windows follow the tilt
+   keeps the pieces of one line together.
 #. Viterbi pass over the sorted candidates, described below.
 #. Traceback, which writes the line index of each assigned root into its equivalence word.
 #. Map readout. For each label of the frame in increasing order, the line of its root is sent.

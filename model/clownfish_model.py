@@ -569,6 +569,26 @@ def selftest():
     expect("list order", ([tables.fragment[label].key for label in range(5)], tables.order(5)),
            ([100, 100, 100, 900, 100], {4: 0, 0: 1, 2: 2, 1: 3, 3: 4}))
 
+    # a union with a side piece: the long line (0) keeps its key and place, and a line that starts under the side
+    # piece's label (1) in a later column is placed against the fragment of that label, after the long line
+    tables = Tables()
+    tables.allocate(0, 0, 557, 0x01)
+    tables.allocate(1, 25, -362, 0x01, below=0)
+    tables.union(1, 0)
+    tables.allocate(2, 39, -3, 0x03, above=1)
+    expect("placed against roots", ([tables.fragment[label].key for label in range(3)], tables.order(3)),
+           ([557, -362, 557], {1: 0, 0: 1, 2: 2}))
+
+    # two labels of one column placed against the same fragment above follow each other in depth order
+    tables = Tables()
+    tables.allocate(0, 0, 100, 0xFF)
+    tables.allocate(1, 9, 40, 0xFF, above=0, below=0)
+    tables.allocate(2, 9, 60, 0xFF, above=0, below=0)
+    tables.allocate(3, 9, 900, 0xFF, above=0)
+    tables.allocate(4, 10, 900, 0xFF, above=0)
+    expect("chain in a column", ([tables.fragment[label].key for label in range(5)], tables.order(5)),
+           ([100, 100, 100, 900, 900], {0: 0, 4: 1, 1: 2, 2: 3, 3: 4}))
+
     # equal scores: the lowest source state wins, so the first fragment stays on line 0
     lines, score = viterbi([(0, 10, 5, 0x03), (20, 30, 5, 0x02)])
     expect("tie rule", (lines, score), ([0, 1], 10))
