@@ -429,6 +429,82 @@ four-state-fault:
 	grep -q 'FOUR-STATE FAIL' $(FOUR_STATE_FAULT_DIR)/run.log
 	@echo "four-state simulation failed on the register without reset"
 
+# link and merge time of the heaviest known column at each PEAKS on the rtl, against the specification's
+# budget. Verilator takes the parameter only on the top module, so each build gets a copy of the chip's
+# top whose core instance sets PEAKS and is otherwise unchanged.
+COLUMN_DIR := $(OWN_SIMS)/column-budget
+COLUMN_FAULT_DIR := $(OWN_SIMS)/column-budget-fault
+COLUMN_PEAKS ?= 12 13 14 15 16 17 18
+COLUMN_BUDGET ?= 512
+COLUMN_JOBS ?= 4
+COLUMN_SOURCES := tb/clownfish_tb.sv $(filter-out rtl/clownfish.v,$(RTL_FILES)) scripts/shift_sim/clock_gate_cell.sv \
+  $(OWN_SIMS)/cells.v $(SRAM_MODELS)
+COLUMN_CASE_SOURCES := model/clownfish_model.py model/scenes.py model/generate_cases.py
+
+# -O0 because the compiler spends minutes on one large function at -Os, and the run takes seconds either way
+COLUMN_VERILATOR := verilator --binary --timing -j 1 --threads 1 -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+  --top-module clownfish_tb
+COLUMN_MODELS := $(foreach peaks,$(COLUMN_PEAKS),$(COLUMN_DIR)/peaks_$(peaks)/obj/column_sim)
+COLUMN_CASE_FILES := $(foreach peaks,$(COLUMN_PEAKS),$(COLUMN_DIR)/peaks_$(peaks)/column_budget/meta.hex)
+
+.PHONY: column-budget column-budget-models column-budget-fault
+.PRECIOUS: $(COLUMN_DIR)/peaks_%/clownfish.v $(COLUMN_DIR)/peaks_%/sim.inputs $(COLUMN_DIR)/peaks_%/obj/column_sim \
+  $(COLUMN_DIR)/peaks_%/column_budget/meta.hex
+
+$(COLUMN_DIR)/peaks_%/clownfish.v: rtl/clownfish.v
+	@mkdir -p $(@D)
+	sed 's/^  clownfish_core u_core (/  clownfish_core #(.PEAKS($*)) u_core (/' $< >$@.new
+	test $$(diff $< $@.new | grep -c '^> .*#(.PEAKS($*)) u_core') -eq 1
+	mv $@.new $@
+
+$(COLUMN_DIR)/peaks_%/sim.inputs: $(COLUMN_DIR)/peaks_%/clownfish.v $(COLUMN_SOURCES) FORCE
+	@{ echo "$(COLUMN_VERILATOR)"; sha256sum $(filter-out FORCE,$^); } | sha256sum >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(COLUMN_DIR)/peaks_%/obj/column_sim: $(COLUMN_DIR)/peaks_%/sim.inputs
+	@mkdir -p $(@D)
+	@echo "verilator: bench at PEAKS $* into $(@D)"
+	@$(COLUMN_VERILATOR) --Mdir $(@D) -o column_sim $(COLUMN_DIR)/peaks_$*/clownfish.v $(COLUMN_SOURCES) \
+	  >$(@D)/../build.log 2>&1 || { tail -n 20 $(@D)/../build.log; exit 1; }
+	@touch $@
+
+$(COLUMN_DIR)/peaks_%/column_budget/meta.hex: $(COLUMN_CASE_SOURCES)
+	@mkdir -p $(COLUMN_DIR)/peaks_$*
+	CASES_DIR=$(COLUMN_DIR)/peaks_$* python3 model/generate_cases.py --peaks $* >$(COLUMN_DIR)/peaks_$*/case.log
+
+column-budget-models: $(COLUMN_MODELS) $(COLUMN_CASE_FILES)
+
+# the builds are the slow part, so they run COLUMN_JOBS at a time on one core each
+column-budget: $(OWN_SIMS)/cells.v
+	$(MAKE) --no-print-directory -j $(COLUMN_JOBS) column-budget-models
+	COLUMN_DIR=$(COLUMN_DIR) COLUMN_BUDGET=$(COLUMN_BUDGET) scripts/column_budget/measure.sh $(COLUMN_PEAKS)
+
+# at PEAKS 18 a run whose bound is its own figure must pass and one cycle less must fail, and a run whose
+# case cannot be loaded must fail for want of a figure
+COLUMN_MEASURE := COLUMN_DIR=$(COLUMN_DIR) scripts/column_budget/measure.sh
+
+column-budget-fault: $(COLUMN_DIR)/peaks_18/obj/column_sim $(COLUMN_DIR)/peaks_18/column_budget/meta.hex
+	rm -rf $(COLUMN_FAULT_DIR)
+	mkdir -p $(COLUMN_FAULT_DIR)/no_case
+	COLUMN_BUDGET=65535 COLUMN_OUT=$(COLUMN_FAULT_DIR)/open $(COLUMN_MEASURE) 18 >$(COLUMN_FAULT_DIR)/open.txt \
+	  || { cat $(COLUMN_FAULT_DIR)/open.txt; exit 1; }
+	cycles=$$(sed -n 's/^column budget: PEAKS 18, \([0-9]*\) core cycles, .*/\1/p' $(COLUMN_FAULT_DIR)/open.txt); \
+	  test -n "$$cycles" || exit 1; \
+	  COLUMN_BUDGET=$$cycles COLUMN_OUT=$(COLUMN_FAULT_DIR)/figure $(COLUMN_MEASURE) 18 >$(COLUMN_FAULT_DIR)/figure.txt \
+	    || { cat $(COLUMN_FAULT_DIR)/figure.txt; exit 1; }; \
+	  cat $(COLUMN_FAULT_DIR)/figure.txt; \
+	  COLUMN_BUDGET=$$((cycles - 1)) COLUMN_OUT=$(COLUMN_FAULT_DIR)/below $(COLUMN_MEASURE) 18 >$(COLUMN_FAULT_DIR)/below.txt; \
+	  test $$? -eq 1 || exit 1; \
+	  cat $(COLUMN_FAULT_DIR)/below.txt; \
+	  grep -q "^ERROR .*COLUMN_CYCLES_MAX $$cycles is above the budget of $$((cycles - 1))$$" \
+	    $(COLUMN_FAULT_DIR)/below/peaks_18.log
+	grep -q '^COLUMN BUDGET FAIL at 1 of 1 PEAKS values$$' $(COLUMN_FAULT_DIR)/below.txt
+	COLUMN_BUDGET=512 COLUMN_CASES=$(COLUMN_FAULT_DIR)/no_case COLUMN_OUT=$(COLUMN_FAULT_DIR)/no_case $(COLUMN_MEASURE) 18 \
+	  >$(COLUMN_FAULT_DIR)/no_case.txt; test $$? -eq 1
+	cat $(COLUMN_FAULT_DIR)/no_case.txt
+	grep -q '^column budget: PEAKS 18, no figure, budget 512, FAIL' $(COLUMN_FAULT_DIR)/no_case.txt
+	@echo "column budget check failed one cycle below the measured figure and on a run without a figure"
+
 # shift stagger and group skew on the routed database with the flow's parasitics at each corner
 STAGGER_ODB ?= $(FLOW_DIR)/final.odb
 STAGGER_SPEF_FAST ?= $(FLOW_DIR)/final_fast.spef

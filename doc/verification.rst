@@ -700,10 +700,10 @@ the span ended.
 Own simulations
 ---------------
 
-Two simulations of the project's own cover what the sign-off command does not check. The scan shift
-simulation runs every chain of a placed or routed netlist, and the four-state simulation resets the RTL
-from unknown register values. Each has a fault test, which must fail, and every target fails when a step
-cannot run.
+Three simulations of the project's own cover what the sign-off command does not check. The scan shift
+simulation runs every chain of a placed or routed netlist, the four-state simulation resets the RTL
+from unknown register values, and the column budget run measures the heaviest known column at every
+``PEAKS``. Each has a fault test, which must fail, and every target fails when a step cannot run.
 
 .. code-block:: sh
 
@@ -713,6 +713,9 @@ cannot run.
    make shift-sim-fault
    make four-state
    make four-state-fault
+   make column-budget                               # PEAKS 12 to 18, bound 512
+   make column-budget COLUMN_BUDGET=400             # a lower bound
+   make column-budget-fault
 
 Scan shift simulation
 ~~~~~~~~~~~~~~~~~~~~~
@@ -869,6 +872,64 @@ the simulation fails with ``out_data`` unknown.
 
 Each run, with its compilation, takes 1 to 2 s. The four-state simulation covers only the idle chip after
 ``rst_n``. The soft resets and resets in mid-traffic are covered by the testbench.
+
+Column budget
+~~~~~~~~~~~~~
+
+The link and merge of a column must finish within 512 core cycles at every ``PEAKS`` from 12 to 18, while
+the sign-off bench builds only the default of 16. ``make column-budget`` builds the testbench once for each
+value and plays the heaviest column known in each build. Verilator sets parameters only on the
+top module, so each build gets a copy of ``rtl/clownfish.v`` in which the core instance is given ``PEAKS``.
+The target checks that this is the only changed line. The builds use the kit's SRAM models and the cell
+models of the scan shift simulation, and run four at a time on one core each. A build is repeated only
+when its command or the content of its sources changes.
+
+The scene is ``column_budget`` in ``model/scenes.py``, made by ``model/generate_cases.py --peaks N`` into
+``build/own-sims/column-budget/peaks_N/``. It is not a committed case, because the committed cases are
+made at 16 peaks. Runs of three pixels start at pixels 30 + 26k for k from 0 to ``PEAKS`` - 1, and the
+64 columns of the frame repeat a group of four: no run, a run at the last place only, a run at every
+place, and a run at each of the ``PEAKS`` - 1 midpoints 13 pixels further on. ``LINK_WINDOW`` is 0x200
+(16 pixels) and every window is open. Each midpoint lies within the link window of the two places beside
+it, so the fourth column of a group allocates a label for every peak of the third column, adds each new
+peak and joins each neighbouring pair of fragments. The model asserts the peak count of every column and
+that no run is dropped.
+
+The run ``+test=column_budget`` plays the case from ``+cases`` and compares its records, maps and
+registers with the model's, as every case is compared. A build that did not take ``PEAKS`` therefore
+fails on the points of the full columns (the build at 16 given the case made at 18 reads 16 points where
+the model has 18). It then reads ``COLUMN_CYCLES_MAX``, prints
+``FIGURE column_cycles``, and fails when the figure is above ``+budget`` (512 by default) or reads 0.
+``scripts/column_budget/measure.sh`` prints one line for each ``PEAKS``, and a value passes only with
+``BENCH PASS`` and exactly one figure in its log.
+
+``make column-budget-fault`` reads the figure at ``PEAKS`` 18 under an open bound, and then requires that
+a run bounded at that figure passes and a run bounded one cycle lower fails with the figure named. A run
+whose case folder is empty must fail with no figure.
+
+.. list-table:: Results on the RTL of release 1.4, core cycles
+   :header-rows: 1
+
+   * - ``PEAKS``
+     - 12
+     - 13
+     - 14
+     - 15
+     - 16
+     - 17
+     - 18
+   * - ``COLUMN_CYCLES_MAX``
+     - 288
+     - 314
+     - 340
+     - 366
+     - 392
+     - 418
+     - 444
+
+The span grows by 26 cycles for each peak, and ``PEAKS`` 18 leaves 68 cycles of the budget. The fault
+test passed at a bound of 444 and failed at 443 with ``COLUMN_CYCLES_MAX 444 is above the budget of 443``,
+and the run without a case failed with no figure. With ``COLUMN_BUDGET=400`` the target fails at ``PEAKS``
+17 and 18. The seven builds take about 3 minutes on four cores, and the seven runs about 40 s.
 
 Mutants
 -------

@@ -41,7 +41,7 @@ def build(scene):
 
     limits = [None] * scene.first_limit + scene.limits
     limits += [None] * (model.KNOTS * model.LINES - len(limits))
-    config = model.Config(scene.threshold, scene.link_window, scene.min_points, limits)
+    config = model.Config(scene.threshold, scene.link_window, scene.min_points, limits, scene.peaks)
     chip = model.run(config, frames)
     return frames, pixels, config, chip
 
@@ -81,7 +81,7 @@ def line_of_columns(detail, first, last):
 
 def check(scene, frames, chip):
     details = chip.frame_details
-    peak_counts = [[len(model.find_peaks(column, scene.threshold)[0]) for column in frame.columns]
+    peak_counts = [[len(model.find_peaks(column, scene.threshold, scene.peaks)[0]) for column in frame.columns]
                    for frame in frames]
     if scene.name == "workload":
         assert all(count == 16 for counts in peak_counts for count in counts)
@@ -116,6 +116,10 @@ def check(scene, frames, chip):
         assert details[0]["labels"] == 512 and details[0]["ran_out"]
         assert not details[1]["skipped"] and details[2]["skipped"] and not details[3]["skipped"]
         assert chip.counters["LABEL_OVERFLOW"] > 0
+    if scene.name == "column_budget":
+        group = [0, 1, scene.peaks, scene.peaks - 1]
+        assert peak_counts[0] == [group[c % 4] for c in range(len(peak_counts[0]))]
+        assert chip.counters["RUNS_DROPPED"] == 0 and not details[0]["ran_out"]
     if scene.name == "frame_gap":
         assert frames[0].gap == 0 and frames[0].columns == frames[1].columns
         assert not details[1]["skipped"] and details[0]["labels"] == details[1]["labels"] > 0
@@ -140,10 +144,15 @@ def summary(scene, chip):
 
 def main():
     names = sys.argv[1:]
+    makers = scenes.SCENES
+    if names[:1] == ["--peaks"]:
+        peaks = int(names[1])
+        names = names[2:]
+        makers = [lambda make=make: make(peaks) for make in scenes.BUDGET_SCENES]
     maxima = {"pairs": 0, "records": 0, "maps": 0, "frames": 0}
     print("%-18s %6s %7s %7s %5s %4s %3s  %s" % ("case", "frames", "pairs", "records", "maps", "L", "K",
                                                   "per frame: columns, labels, assigned"))
-    for make in scenes.SCENES:
+    for make in makers:
         scene = make()
         if names and scene.name not in names:
             continue

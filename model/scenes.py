@@ -1,4 +1,4 @@
-from clownfish_model import COLUMNS, KNOTS, LINES, PIXELS, make_limit_word
+from clownfish_model import COLUMNS, KNOTS, LINES, PEAKS, PIXELS, make_limit_word
 
 THRESHOLD = 64
 NOISE = 48
@@ -71,8 +71,9 @@ class SceneFrame:
 class Scene:
     # limits holds the words loaded from address first_limit on
     def __init__(self, name, seed, frames, limits, threshold=THRESHOLD, link_window=0x40,
-                 min_points=8, noise=NOISE, first_limit=0):
+                 min_points=8, noise=NOISE, first_limit=0, peaks=PEAKS):
         self.name = name
+        self.peaks = peaks
         self.seed = seed
         self.frames = frames
         self.limits = limits
@@ -501,5 +502,28 @@ def shift():
     return Scene("shift", 13, [SceneFrame(lines_of(columns, line))], limits)
 
 
+# the heaviest column known for the link and merge budget, at any number of peaks. Runs of three pixels
+# start at pixels 30 + 26k, and the columns come in groups of four: no run, a run at the last place only,
+# a run at every place, and a run at each midpoint between two places. Each midpoint lies within the link
+# window of both places beside it, so the fourth column allocates a label for every peak of the third and
+# joins each neighbouring pair.
+
+def column_budget(peaks):
+    columns = 64
+
+    def spot(first):
+        return Spot(PIXEL * (first + 1), 200, 2)
+
+    places = [spot(30 + 26 * k) for k in range(peaks)]
+    midpoints = [spot(30 + 26 * k + 13) for k in range(peaks - 1)]
+    group = [[], places[-1:], places, midpoints]
+    spots = [list(group[c % 4]) for c in range(columns)]
+    limits = [make_limit_word(0, 0x7FFF)] * (LINES * min(KNOTS, (columns - 1) // 16 + 2))
+    return Scene("column_budget", 21, [SceneFrame(spots)], limits, link_window=0x200, peaks=peaks)
+
+
 SCENES = [workload, tilted, case2, s2, s2_falling, steep_start, side_piece_steep, side_piece_falling, side_piece_wide,
           reflections, noise, curved, dense, lastknot, labels, resets, bist, spi, shift, frame_gap]
+
+# made at any PEAKS for the column budget check, never committed
+BUDGET_SCENES = [column_budget]

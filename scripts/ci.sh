@@ -21,6 +21,7 @@ step check-cases make check-cases
 step bench make bench
 step coverage make coverage
 step mutants make mutants
+step column-budget make column-budget
 step flow make place
 step early make early
 step check-floorplan make check-floorplan

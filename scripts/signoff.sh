@@ -68,6 +68,7 @@ own port-budgets make port-budgets
 own scan-in-cells make scan-in-cells
 own clock-groups-fault make clock-groups-fault
 own four-state make four-state
+own column-budget make column-budget
 own check-floorplan make check-floorplan
 own check-routing-layers make check-routing-layers
 

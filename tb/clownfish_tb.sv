@@ -878,20 +878,36 @@ module clownfish_tb;
     end
   endtask
 
+  // longest link and merge of the case's columns, read after the snapshot of finish_case()
+  task automatic column_cycles_check(input int budget, input string traffic);
+    logic [15:0] cycles;
+    spi_read(COLUMN_CYCLES_MAX, cycles);
+    $display("FIGURE column_cycles %0d", cycles);
+    if (cycles > budget)
+      fail($sformatf("COLUMN_CYCLES_MAX %0d is above the budget of %0d", cycles, budget));
+    if (cycles == 0)
+      fail($sformatf("COLUMN_CYCLES_MAX reads 0 after %s", traffic));
+  endtask
+
   // workload
   task automatic test_workload();
-    logic [15:0] cycles;
     start_case("workload");
     $display("FIGURE workload_start_ns %0d", $rtoi($realtime));
     play_all();
     finish_case();
     $display("FIGURE workload_end_ns %0d", $rtoi($realtime));
-    spi_read(COLUMN_CYCLES_MAX, cycles);
-    $display("FIGURE column_cycles %0d", cycles);
-    if (cycles > 512)
-      fail($sformatf("COLUMN_CYCLES_MAX %0d is above the budget of 512", cycles));
-    if (cycles == 0)
-      fail("COLUMN_CYCLES_MAX reads 0 after full-rate traffic");
+    column_cycles_check(512, "full-rate traffic");
+  endtask
+
+  // the heaviest column known, made by the model at the PEAKS of the build into +cases
+  task automatic test_column_budget();
+    int budget;
+    if (!$value$plusargs("budget=%d", budget))
+      budget = 512;
+    start_case("column_budget");
+    play_all();
+    finish_case();
+    column_cycles_check(budget, "the heaviest column");
   endtask
 
   // spi
@@ -1982,6 +1998,7 @@ module clownfish_tb;
 
     case (test_name)
       "workload": test_workload();
+      "column_budget": test_column_budget();
       "shift": test_shift();
       "scan_power": test_scan_power();
       "bist": test_bist();

@@ -109,8 +109,8 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the model's self-check, checks that the committed test cases are what the generator writes, runs
-`signoff` on the sources and the bench (lock, design, bench, and the mutants), runs the flow through
-detailed placement, runs `signoff --early` on the placed database, and runs the floorplan and scan check
+`signoff` on the sources and the bench (lock, design, bench, and the mutants), runs `make column-budget`
+(the heaviest known column at every `PEAKS` from 12 to 18), runs the flow through detailed placement, runs `signoff --early` on the placed database, and runs the floorplan and scan check
 with its fault test. The last line counts the steps that passed and failed.
 
 Other targets: `make place` (flow through detailed placement), `make cts`, `make route`, `make eco` (seven
@@ -122,7 +122,8 @@ mode at both corners in one session), `make final` and `make gds`
 (the stages after it), `make timing` (every mode at the slow and fast corner, one a session, with the
 flow's extraction), `make cases` (regenerate `tests/cases` from the model), `make bench`, `make mutants`,
 `make early`, `make shift-sim` (scan shift through every chain of a netlist), `make four-state` (no
-unknown control output after reset), `make coverage`, `make stagger` (shift stagger and group skew on the
+unknown control output after reset), `make column-budget` (link and merge of the heaviest known column at
+every `PEAKS` from 12 to 18 on the RTL; `make column-budget-fault` is its fault test), `make coverage`, `make stagger` (shift stagger and group skew on the
 routed database at fast and slow; `make stagger-faults` is its fault test), `make check-routing-layers`
 (no signal wire above Metal5; `make check-routing-layers-fault` is its fault test), `make hold-cells` (every hold cell by the crossing, mode and corner that need it, with its master and area), `make clock-groups` (shift timed on the routed database under the tester clock alone and under the group clocks, compared register by register and endpoint by endpoint; `make clock-groups-fault` is its fault test), `make port-budgets` (worst slack of each port budget's ports in every mode at both corners), `make scan-in-cells` (cells on each chain's scan-in path), `make handoff` (GDS,
 LEF abstract, Liberty at each corner, netlists, SPEF per corner and SDC per mode under
