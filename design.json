@@ -69,7 +69,7 @@
       "+test=bist",
       "+test=resets +seed=3",
       "+test=spi",
-      "+test=tilted",
+      "+test=tilted+label_reuse",
       "+test=case2+s2+reflections+frame_gap",
       "+test=s2_falling+steep_start+side_piece_steep+side_piece_falling+side_piece_wide",
       "+test=noise",

@@ -183,6 +183,20 @@ Cases
      - ``side_piece_steep`` with line 1's window from 150 to 450 pixels like line 0's, so both orders of the
        two lines fit the windows and only the sort decides. Code bytes 0x88 0x90.
      - S2
+   * - ``label_reuse``
+     - 10 and 12
+     - ``LINK_WINDOW`` 0x200
+     - Labels start again from 0 in every frame. Constant windows, lines 0 to 3 from 250 to 350, 450 to 550,
+       650 to 750 and 824 to 924 pixels, lines 4 to 7 empty. In frame 0 a side piece at 276 pixels in column 2
+       joins the line at 300 pixels in column 3, so label 2 goes under root 0 and the line's peaks carry it. A
+       second side piece at 276 and 270 pixels in columns 6 to 8 is the frame's last allocation with a label
+       below it, label 2. In frame 1 label 2 is a line of its own at 700 pixels, and the frame's first union,
+       of labels 3 and 4 (peaks at 862 and 886 pixels joined at 874 pixels in column 1), comes before any
+       allocation with a label below it. Label 2 takes line 0 in frame 0 (code bytes 0x89 0x80) and line 2
+       in frame 1, beside label 0 on line 0 (0x89 0xab 0xb0). The generator fails unless the requests and
+       the column records show this order, and labels 0 and 2 of frame 1 are roots on different lines whose
+       masks have no line in common.
+     - none
    * - ``reflections``
      - 1 of 64
      - defaults
@@ -519,8 +533,9 @@ The bench has twelve runs. A run that names several cases plays them one after t
        leave the snapshot registers unchanged until the next ``SNAPSHOT``, after which the counters and
        ``COLUMN_CYCLES_MAX`` read 0 and ``LABELS_LAST`` keeps its value. The run ends with the table pair
        test described in `Mutants`_.
-   * - ``+test=tilted``
-     - The case alone.
+   * - ``+test=tilted+label_reuse``
+     - Both cases. After ``label_reuse`` the two map records received must hold the code bytes 0x89 0x80
+       and 0x89 0xab 0xb0, apart from the comparison with ``maps.hex``.
    * - ``+test=case2+s2+reflections+frame_gap``
      - The four cases. After ``s2`` the first map record received must hold labels 0 and 1 with the code
        byte 0x89 (label 0 on line 0, label 1 on line 1), apart from the comparison with ``maps.hex``. The
@@ -997,6 +1012,21 @@ behind a select in ``mutants/mutated.v``, and the command of its last run in
      - 1
      - 0
      - 92, 97
+   * - whole design, after bec4ab3
+     - 21 of 30
+     - 1
+     - 1
+     - 0, 1, 2, 15, 17, 19, 21, 23, 28
+   * - control logic, after bec4ab3, without ``label_reuse``
+     - 17 of 20
+     - 1
+     - 0
+     - 92, 97, 109
+   * - control logic, after bec4ab3
+     - 18 of 20
+     - 1
+     - 0
+     - 92, 97
 
 The RTL of release 1.3 moves lines in the line assigner, the merge engine and the SRAM wrappers, so the
 same draw and seed give other faults in the control part from number 90 on. The whole-design draw is the
@@ -1016,6 +1046,22 @@ the first find's wait. The register then takes ``head_label_a`` in every cycle o
 in the cycle of the answer, and ``head_label_a`` does not change while the request is at the head of the
 queue, so it holds the same value as in the design from the answer on. The remembered labels are compared
 only in the two find steps, never during the wait, so no port can show it.
+
+Control mutant 109 of the draw of bec4ab3 on holds true the ``allocating`` select where the merge engine
+sets ``known_valid_c`` at the answer of a second find. The merge engine remembers the roots of its last three
+finds: entry a for first finds, b for the second finds of unions and c for the finds of the fragment below of
+allocations. All three are invalidated at each frame end, and each link updates their roots. With the mutant,
+the second find of a union also validates entry c, with the label and root that the last find below of an
+allocation left there. Once a frame has read the table for such a find of its own this changes nothing, and
+after ``rst_n`` the entry holds label 0 with root 0, which is always right. The root is wrong only where a
+union's second find reads the table before any find below of an allocation has done so in the frame, and the
+previous frame's last such find was of a label that had joined a lower root by the frame end. A later find of
+that label that misses entries a and b then takes the old root. The ``label_reuse`` case makes this happen.
+Frame 0 leaves entry c at label 2 with root 0, the union of labels 3 and 4 in column 1 of frame 1 validates
+it, and the adds to label 2 from column 2 on go to root 0. Fragment 0 then has no line in its mask and
+fragment 2 has two points, so the second map record carries 0x09 0x0b where the model has 0x89 0xab. The bench
+built against the mutated netlist fails with the mutant in ``+test=tilted+label_reuse`` and passes without it,
+and ``make mutants MUTANT_JOBS=4`` catches 109 in that run (910 s for the check).
 
 This is the third attempt at the whole-design bar. The `Port checks`_ compare every output in every cycle
 where :doc:`interface` fixes its value, and they catch control mutant 96. It holds true the compare

@@ -79,6 +79,44 @@ def line_of_columns(detail, first, last):
     raise AssertionError("no fragment over columns %d to %d" % (first, last))
 
 
+def root_of(tables, label):
+    while tables.parent[label] != label:
+        label = tables.parent[label]
+    return label
+
+
+def column_labels(chip):
+    # the labels of each column record's points, by frame, from the expected bytes
+    frames = [[]]
+    records = chip.records
+    position = 0
+    while position < len(records):
+        if records[position] == 0x03:
+            frames.append([])
+            position += 6
+            continue
+        count = records[position + 4]
+        points = records[position + 5:position + 5 + 4 * count]
+        frames[-1].append([None if points[4 * point] & 0x80 else (points[4 * point + 2] << 8) | points[4 * point + 3]
+                           for point in range(count)])
+        position += 5 + 4 * count
+    return frames[:-1]
+
+
+def allocations(columns):
+    # the labels above and below each allocation. A label is allocated to the one peak that carries it in the
+    # first column where it appears, and the peaks of that column labelled by then carry lower labels.
+    found = {}
+    for labels in columns:
+        for index, label in enumerate(labels):
+            if label is None or label in found:
+                continue
+            above = [other for other in labels[:index] if other is not None and other < label]
+            below = [other for other in labels[index + 1:] if other is not None and other < label]
+            found[label] = (above[-1] if above else None, below[0] if below else None)
+    return found
+
+
 def check(scene, frames, chip):
     details = chip.frame_details
     peak_counts = [[len(model.find_peaks(column, scene.threshold, scene.peaks)[0]) for column in frame.columns]
@@ -96,6 +134,28 @@ def check(scene, frames, chip):
     if scene.name in ("side_piece_steep", "side_piece_falling", "side_piece_wide"):
         codes = chip.maps[5:]
         assert codes == [0x88, 0x90], "%s: map code bytes %s" % (scene.name, " ".join("%02x" % code for code in codes))
+    if scene.name == "label_reuse":
+        columns = column_labels(chip)
+        placed = [allocations(columns[frame]) for frame in (0, 1)]
+        # frame 0: the last allocation with a label below names a label that has left the roots
+        below = [placed[0][label][1] for label in sorted(placed[0]) if placed[0][label][1] is not None]
+        reused = below[-1]
+        old_root = root_of(details[0]["tables"], reused)
+        assert old_root != reused
+        # frame 1: the first union comes before any allocation with a label below, and the reused label is
+        # added to after it. There the label and that old root are roots on different lines with no line in
+        # common, so a point of the label added to the old root's fragment would leave it no line.
+        tables = details[1]["tables"]
+        requests = tables.requests
+        union = next(index for index, request in enumerate(requests) if request[0] == "union")
+        with_below = [index for index, request in enumerate(requests)
+                      if request[0] == "allocate" and placed[1][request[1]][1] is not None]
+        assert all(index > union for index in with_below)
+        assert ("add", reused) in requests[union + 1:min(with_below, default=len(requests))]
+        assert root_of(tables, reused) == reused and root_of(tables, old_root) == old_root
+        assert tables.fragment[reused].mask & tables.fragment[old_root].mask == 0
+        assert None not in (tables.line[reused], tables.line[old_root])
+        assert tables.line[reused] != tables.line[old_root]
     if scene.name == "reflections":
         assert details[0]["labels"] == 8
         assert all(count == 16 for count in peak_counts[0])

@@ -307,6 +307,36 @@ def side_piece_wide():
     return side_piece_scene("side_piece_wide", 20, side_piece_steep_positions, (4800, 14400))
 
 
+# labels reused by the next frame. In frame 0 a side piece at 276 pixels in column 2 joins the line at 300
+# pixels by a union in column 3 (labels 2 and 0), so the line's peaks carry label 2 with root 0. A second
+# side piece at 276 and 270 pixels in columns 6 to 8 is then the frame's last allocation with a label below
+# it, label 2. In frame 1 label 2 is a line of its own at 700 pixels. Its first union, of labels 3 and 4 in
+# column 1, comes before any allocation with a label below and before the adds to label 2 from column 2 on.
+# Link window 16 pixels, constant windows that do not overlap.
+
+def label_reuse_positions(frame, c):
+    if frame == 1:
+        return [300, 500, 700] + ([862, 886] if c == 0 else [874])
+    positions = [288 if c == 3 else 300, 500]
+    if c in (2, 6):
+        positions.append(276)
+    if c in (7, 8):
+        positions.append(270)
+    return positions
+
+
+def label_reuse():
+    bounds = [(250, 350), (450, 550), (650, 750), (824, 924)]
+    limits = [make_limit_word(PIXEL * lower, PIXEL * upper) for lower, upper in bounds]
+    limits = (limits + [make_limit_word(0x7FFF, 0)] * (LINES - len(bounds))) * 2
+    frames = []
+    for frame, columns in enumerate((10, 12)):
+        spots = [[Spot(PIXEL * x - 16, 220, 2) for x in sorted(label_reuse_positions(frame, c))]
+                 for c in range(columns)]
+        frames.append(SceneFrame(spots))
+    return Scene("label_reuse", 22, frames, limits, link_window=0x200)
+
+
 # isolated single-column reflections between the lines
 
 def reflections():
@@ -523,7 +553,7 @@ def column_budget(peaks):
 
 
 SCENES = [workload, tilted, case2, s2, s2_falling, steep_start, side_piece_steep, side_piece_falling, side_piece_wide,
-          reflections, noise, curved, dense, lastknot, labels, resets, bist, spi, shift, frame_gap]
+          label_reuse, reflections, noise, curved, dense, lastknot, labels, resets, bist, spi, shift, frame_gap]
 
 # made at any PEAKS for the column budget check, never committed
 BUDGET_SCENES = [column_budget]

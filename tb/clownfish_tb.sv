@@ -834,6 +834,27 @@ module clownfish_tb;
                      code_text(received, bytes)));
   endtask
 
+  // labels reused by the next frame, checked apart from the case files. Label 2 joins root 0 on line 0 in the
+  // first frame and is a line of its own in the second, on line 2 beside root 0 on line 0.
+  task automatic label_reuse_check();
+    logic [7:0] expected [0:14];
+    expected = '{8'h02, 8'h00, 8'h00, 8'h00, 8'h04, 8'h89, 8'h80,
+                 8'h02, 8'h01, 8'h00, 8'h00, 8'h05, 8'h89, 8'hAB, 8'hB0};
+    if (received_map_count != 15) begin
+      fail($sformatf("case label_reuse: %0d map bytes received, expected two records of 7 and 8 bytes",
+                     received_map_count));
+      return;
+    end
+    for (int index = 0; index < 15; index++) begin
+      if (received_maps[index] !== expected[index]) begin
+        fail($sformatf("case label_reuse: map byte %0d is %02x, expected %02x (label 2 on line 0, then line 2)",
+                       index, received_maps[index], expected[index]));
+        return;
+      end
+    end
+    note("case label_reuse: label 2 on line 0 with root 0 in frame 0, on line 2 beside label 0 in frame 1");
+  endtask
+
   // the pass starts after its frame ends and finishes with the map readout, so this span holds all of it
   task automatic assigner_pass_check();
     int labels;
@@ -870,6 +891,8 @@ module clownfish_tb;
             map_code_check(name, 2, 16'h8900);
           if (name == "side_piece_steep" || name == "side_piece_falling" || name == "side_piece_wide")
             map_code_check(name, 3, 16'h8890);
+          if (name == "label_reuse")
+            label_reuse_check();
           if (name == "labels")
             assigner_pass_check();
         end
