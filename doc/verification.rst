@@ -921,10 +921,10 @@ the model has 18). It then reads ``COLUMN_CYCLES_MAX``, prints
 a run bounded at that figure passes and a run bounded one cycle lower fails with the figure named. A run
 whose case folder is empty must fail with no figure.
 
-.. list-table:: Results on the RTL of release 1.4, core cycles
+.. list-table:: ``COLUMN_CYCLES_MAX`` in core cycles, ``make column-budget``
    :header-rows: 1
 
-   * - ``PEAKS``
+   * - RTL
      - 12
      - 13
      - 14
@@ -932,7 +932,15 @@ whose case folder is empty must fail with no figure.
      - 16
      - 17
      - 18
-   * - ``COLUMN_CYCLES_MAX``
+   * - release 1.5 (run release_1.5)
+     - 293
+     - 319
+     - 345
+     - 371
+     - 397
+     - 423
+     - 449
+   * - release 1.4 (scratch clone)
      - 288
      - 314
      - 340
@@ -941,10 +949,17 @@ whose case folder is empty must fail with no figure.
      - 418
      - 444
 
-The span grows by 26 cycles for each peak, and ``PEAKS`` 18 leaves 68 cycles of the budget. The fault
-test passed at a bound of 444 and failed at 443 with ``COLUMN_CYCLES_MAX 444 is above the budget of 443``,
-and the run without a case failed with no figure. With ``COLUMN_BUDGET=400`` the target fails at ``PEAKS``
-17 and 18. The seven builds take about 3 minutes on four cores, and the seven runs about 40 s.
+The span grows by 26 cycles for each peak, and ``PEAKS`` 18 leaves 63 cycles of the budget. The finds
+of the fragments above and below an allocation, which release 1.5 adds, cost 5 cycles in this column.
+The fault test passed at a bound of 449 and failed at 448 with
+``COLUMN_CYCLES_MAX 449 is above the budget of 448``, and the run without a case failed with no figure.
+With ``COLUMN_BUDGET=400`` the target fails at ``PEAKS`` 17 and 18. The seven builds take about 3 minutes
+on four cores, and the seven runs about 40 s.
+
+Columns in which every allocation names a labelled peak above and below were tried once at ``PEAKS`` 18
+in scratch runs of the same build: lines at every other place running on and new peaks at the places
+between them, with the next column at the places (203 core cycles) or at the midpoints (358), stay below
+the pattern above (449 in the same runs).
 
 Mutants
 -------

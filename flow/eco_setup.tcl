@@ -1,3 +1,6 @@
+# Not part of the build. The Makefile of commit bea2e1e runs this round as the stage 7_6_setup between
+# 7_5_electrical and final (make eco there); the layout of release 1.5 needed no change from it (0 cells
+# added, resized or removed on its 7_5_electrical database), so final reads 7_5_electrical again.
 source flow/settings.tcl
 source flow/reports.tcl
 source flow/eco.tcl
