@@ -4,8 +4,8 @@ Integration notes
 Clownfish-SLP is a complete die, 2,409 um on a side, with a ring of 64 pads, a seal ring and fill. It is
 placed on a board between the CMOS sensor and the host, and this section lists what the board, the host
 and the tester must provide. Figures are kept in tables, so that a later run can replace them. The
-static drop and the worst slack of each port budget are those of release 1.4's release run
-(``runs/release_1.4.rst``, run release_1.4).
+static drop and the worst slack of each port budget are those of release 1.5's release run
+(``runs/release_1.5.rst``, run release_1.5).
 
 Supplies
 --------
@@ -261,7 +261,7 @@ input budget gives the latest and earliest time after the edge at which the boar
 An output budget gives the time that the receiver needs before its capturing edge, and the hold it needs
 after it.
 
-.. list-table:: Budgets and the board behind them, with the worst slack of run release_1.4 (setup at slow, hold at fast)
+.. list-table:: Budgets and the board behind them, with the worst slack of run release_1.5 (setup at slow, hold at fast)
    :header-rows: 1
 
    * - ports
@@ -276,41 +276,41 @@ after it.
      - input 0.8 to 4.0
      - The sensor's outputs settle at the pins at most 4.0 ns after the rising edge and change no earlier
        than 0.8 ns after it, its output delay and the board skew between clock and data included.
-     - +0.424 (``pix_data[5]``), +1.988
+     - +0.477 (``pix_fval``), +1.976
    * - ``out_data[7:0]``, ``out_valid``
      - func, bist
      - rising ``out_clk`` at its own pin
      - output 0 to 7.0
      - The receiver needs the byte at the chip's pins 7.0 ns before the rising edge of ``out_clk`` there,
        its setup and the board skew between the two included, and no hold after it.
-     - +1.179 (``out_data[1]``), +7.864
+     - +1.288 (``out_valid``), +7.843
    * - ``spi_cs_n``, ``spi_mosi``
      - func, bist
      - rising ``spi_sclk``
      - input 0 to 18.0
      - The host's outputs settle at the pins at most 18 ns after a rising edge and change no earlier than
        the edge.
-     - +13.745, +0.874 (removal from ``spi_cs_n``)
+     - +13.705, +1.015 (removal from ``spi_cs_n``)
    * - ``spi_miso``
      - func, bist
      - rising ``spi_sclk``
      - output 0 to 18.0
      - The host samples on the next rising edge and needs the bit 18 ns before it at the chip's pin, the
        round trip on the board and its setup included, with no hold.
-     - +13.503, +2.227
+     - +13.572, +2.194
    * - every input but ``core_clk``
      - shift, capture
      - rising ``core_clk``
      - input 0 to 9.0
      - The tester applies inputs from 0 ns to 9 ns after the rising edge.
-     - shift +4.231 (the scan-in branch of chain 0), capture +2.784 (recovery from ``rst_n``); hold
-       +0.072 in shift, +0.077 in capture
+     - shift +4.194 (the scan-in branch of chain 7), capture +2.549 (recovery from ``rst_n``); hold
+       +0.060 in shift, +0.059 in capture
    * - every output
      - shift, capture
      - rising ``core_clk``
      - output 0 to 8.0
      - The tester strobes outputs from 8 ns before the next rising edge until that edge.
-     - +0.935 (``out_clk``), +3.327
+     - +0.873 (``out_clk``), +3.302
 
 The slacks were read by ``make port-budgets`` on the final database, one mode and one corner a session
 with the parasitics that sign-off extracts, as sign-off times them.
@@ -323,8 +323,8 @@ changes ``spi_mosi`` on the falling edge of a 25 MHz ``spi_sclk`` settles more t
 edge, which the setup slack above still covers.
 
 ``rst_n`` has no input budget in func and bist. It is asserted asynchronously, and its release must reach
-every register that it clears directly within 8.6956 ns of the pad (+0.685 ns at the slow corner in run
-release_1.4, at the pixel input registers).
+every register that it clears directly within 8.6956 ns of the pad (+1.048 ns at the slow corner in run
+release_1.5, at the SPI shift register).
 ``test_mode`` and ``scan_en`` are static in func and bist, and in test mode they follow the protocol of
 :doc:`scan`.
 
@@ -372,7 +372,7 @@ Sign-off computes the static drop with ideal supplies at the five pin shapes of 
 the pads, leaving out the pads' own current and the I/O supplies. The limit is 1.6% of the supply at the
 measured power, which is 2% at 1.25 times that power.
 
-.. list-table:: Static drop in run release_1.4 (power at typ_1p20V_25C, limit 1.6%)
+.. list-table:: Static drop in run release_1.5 (power at typ_1p20V_25C, limit 1.6%)
    :header-rows: 1
 
    * - workload
@@ -380,17 +380,17 @@ measured power, which is 2% at 1.25 times that power.
      - drop on VDD
      - drop on VSS
    * - full-rate functional workload (``test=workload``, mode func)
-     - 38.42 mW
-     - 0.130% (1.55 mV)
-     - 0.128% (1.53 mV)
+     - 38.85 mW
+     - 0.172% (2.06 mV)
+     - 0.131% (1.57 mV)
    * - shift workload (``+test=scan_power`` at 20 ns, mode shift)
-     - 54.08 mW
-     - 0.165% (1.98 mV)
-     - 0.211% (2.54 mV)
+     - 54.33 mW
+     - 0.172% (2.07 mV)
+     - 0.209% (2.51 mV)
 
 The functional figures are from the sign-off run of ``signoff/clownfish.toml`` and the shift figures from
-the run of ``signoff/clownfish_shift.toml``, both inside ``make signoff`` of release 1.4 on its final
-database (release 1.3: 38.76 mW, 0.151% and 53.94 mW, 0.218%). The shift workload shifts random data through every
+the run of ``signoff/clownfish_shift.toml``, both inside ``make signoff`` of release 1.5 on its final
+database (release 1.4: 38.42 mW, 0.130% and 54.08 mW, 0.211%). The shift workload shifts random data through every
 chain for 4,096 tester cycles of 20 ns.
 
 Rebuilding

@@ -10,8 +10,8 @@ hold margin. In capture the groups are aligned as in functional operation. Clock
 on their test enable, so every register is clocked while shifting.
 
 The chains are built by the flow and not by the RTL. The tables of chains, steps, arrivals, scan-in cells
-and the shift simulation below belong to the routed design of run release_1.4 (``runs/release_1.4.rst``,
-commit bea2e1e), and each names the report it comes from, so that a later run can replace it.
+and the shift simulation below belong to the routed design of run release_1.5 (``runs/release_1.5.rst``,
+commit 6c65b8f), and each names the report it comes from, so that a later run can replace it.
 
 Test pins
 ---------
@@ -90,7 +90,7 @@ groups. The bist mode is functional operation while memory BIST runs, as :doc:`b
 Chains
 ------
 
-.. list-table:: Chains of release_1.4 (``build/flow/reports/scan_chains.rpt``)
+.. list-table:: Chains of release_1.5 (``build/flow/reports/scan_chains.rpt``)
    :header-rows: 1
 
    * - chain
@@ -101,61 +101,61 @@ Chains
      - first register (G3)
      - last register (G0)
    * - 0
-     - 951
-     - 205, 233, 364, 149
+     - 955
+     - 205, 233, 369, 148
      - ``pix_data[0]``
      - ``out_data[0]``
-     - ``u_core.u_peak_finder.queue[117]_reg``
+     - ``u_core.u_peak_finder.item_depth[55]_reg``
      - ``u_core.u_out_formatter.out_data[1]_reg``
    * - 1
-     - 950
-     - 206, 232, 363, 149
+     - 955
+     - 206, 232, 368, 149
      - ``pix_data[1]``
      - ``out_data[1]``
-     - ``u_core.u_peak_finder.accepted_last[4]_reg``
+     - ``u_core.u_peak_finder.stall_reg``
      - ``u_core.u_out_formatter.out_data[0]_reg``
    * - 2
-     - 951
-     - 206, 233, 364, 148
+     - 955
+     - 206, 233, 368, 148
      - ``pix_data[2]``
      - ``out_data[2]``
-     - ``u_core.u_reg_file.counter[39]_reg``
+     - ``u_core.u_spi_slave.edge_count[2]_reg``
      - ``u_core.u_out_formatter.out_data[2]_reg``
    * - 3
-     - 951
-     - 206, 233, 364, 148
+     - 956
+     - 206, 233, 369, 148
      - ``pix_data[3]``
      - ``out_data[3]``
-     - ``u_core.u_reg_file.write_word_g3[4]_reg``
+     - ``u_core.u_spi_slave.write_data[1]_reg``
      - ``u_core.u_out_formatter.out_data[3]_reg``
    * - 4
-     - 950
-     - 206, 232, 363, 149
+     - 955
+     - 206, 233, 368, 148
      - ``pix_data[4]``
      - ``out_data[4]``
-     - ``u_core.u_pix_fifo.storage[12]_reg``
+     - ``u_core.u_pix_fifo.storage[69]_reg``
      - ``u_core.u_out_formatter.out_data[4]_reg``
    * - 5
-     - 950
-     - 206, 232, 363, 149
+     - 955
+     - 206, 232, 368, 149
      - ``pix_data[5]``
      - ``out_data[5]``
-     - ``u_core.u_peak_finder.build_depth[159]_reg``
+     - ``u_core.u_peak_finder.build_depth[233]_reg``
      - ``u_core.u_out_formatter.out_data[5]_reg``
    * - 6
-     - 950
-     - 206, 233, 363, 148
+     - 955
+     - 206, 232, 368, 149
      - ``pix_data[6]``
      - ``out_data[6]``
-     - ``u_core.u_pix_fifo.storage[49]_reg``
-     - ``u_core.u_out_formatter.out_data[7]_reg``
+     - ``u_core.u_pix_fifo.storage[127]_reg``
+     - ``u_core.u_out_formatter.out_data[6]_reg``
    * - 7
-     - 950
-     - 206, 232, 364, 148
+     - 955
+     - 206, 232, 368, 149
      - ``pix_data[7]``
      - ``out_data[7]``
-     - ``u_core.u_pix_fifo.storage[280]_reg``
-     - ``u_core.u_out_formatter.out_data[6]_reg``
+     - ``u_core.u_pix_if.write_word[3]_reg``
+     - ``u_core.u_out_formatter.out_data[7]_reg``
 
 Scan input k enters at pad ``u_pad_pix_data_<k>`` and passes the chain's scan-in delay cells to the first
 register. Scan output k leaves the last register for pin ``A1`` of ``u_core.u_scan_out_<k>.u_mux`` and pad
@@ -199,7 +199,7 @@ A test runs as follows.
 #. With ``rst_n`` low, ``scan_en`` low, ``spi_cs_n`` high and ``core_clk`` low, raise ``test_mode``.
    The shift simulation then holds ``rst_n`` low for 100 ns.
 #. Release ``rst_n``. In test mode it is taken without synchronizer by every register.
-#. Raise ``scan_en`` by the rule above and shift L cycles, L being the longest chain (951 in release_1.4).
+#. Raise ``scan_en`` by the rule above and shift L cycles, L being the longest chain (956 in release_1.5).
 #. Lower ``scan_en`` by the rule above and apply the capture cycles with the groups aligned.
 #. Raise ``scan_en`` and shift the response out while the next pattern goes in.
 
@@ -223,28 +223,28 @@ Shift stagger
 -------------
 
 The stagger and group skew below were measured by ``make stagger`` on the routed database of run
-release_1.4 (``build/flow/final.odb``) with the parasitics that the final stage extracts at each corner, as
+release_1.5 (``build/flow/final.odb``) with the parasitics that the final stage extracts at each corner, as
 sign-off extracts them, and are copied from ``build/stagger/stagger.txt``. The method and the definitions
 are given in :doc:`verification`. A step is the hold margin that a path from one group into the previous
 group gains. The bars are 1.0 ns for a step at the fast corner and 0.6 ns for the skew of a group.
 
-.. list-table:: Steps in shift, ns (release_1.4)
+.. list-table:: Steps in shift, ns (release_1.5)
    :header-rows: 1
 
    * - step
      - fast_1p32V_m40C
      - slow_1p08V_125C
    * - G0 to G1
-     - 1.183
-     - 2.972
+     - 1.185
+     - 2.825
    * - G1 to G2
-     - 1.082
-     - 2.495
+     - 1.069
+     - 2.479
    * - G2 to G3
-     - 1.232
-     - 2.805
+     - 1.078
+     - 2.453
 
-.. list-table:: Clock arrival at the registers in shift, ns (release_1.4)
+.. list-table:: Clock arrival at the registers in shift, ns (release_1.5)
    :header-rows: 1
 
    * - group
@@ -255,28 +255,28 @@ group gains. The bars are 1.0 ns for a step at the fast corner and 0.6 ns for th
      - slow, skew
    * - G0
      - 1,188
-     - 1.524 to 1.877
-     - 0.193
-     - 3.896 to 4.569
-     - 0.263
+     - 1.524 to 1.892
+     - 0.207
+     - 3.836 to 4.595
+     - 0.354
    * - G1
-     - 2,908
-     - 3.044 to 3.604
-     - 0.239
-     - 7.500 to 8.626
-     - 0.336
+     - 2,946
+     - 3.059 to 3.552
+     - 0.171
+     - 7.377 to 8.511
+     - 0.358
    * - G2
      - 1,860
-     - 4.521 to 5.130
-     - 0.133
-     - 10.738 to 12.169
-     - 0.300
+     - 4.456 to 5.110
+     - 0.185
+     - 10.606 to 12.090
+     - 0.367
    * - G3
      - 1,647
-     - 6.050 to 6.816
-     - 0.129
-     - 14.247 to 15.984
-     - 0.237
+     - 5.874 to 6.671
+     - 0.178
+     - 13.812 to 15.588
+     - 0.321
 
 Every step passes at the fast corner, the step from G2 to G3 with no margin (1.000 ns), and every group's
 skew passes at both corners. G0 spreads 0.525 ns at slow because the shift balance round leaves the pixel
@@ -298,7 +298,7 @@ on the branch. It also adds cells between the pad and the branch point for the p
 the same pad, which is in G0 in test mode, and those shared cells delay the functional pixel input as
 well.
 
-.. list-table:: Cells on the scan-in paths, counted in the final database of release_1.4 (``make scan-in-cells``)
+.. list-table:: Cells on the scan-in paths, counted in the final database of release_1.5 (``make scan-in-cells``)
    :header-rows: 1
 
    * - chain
@@ -307,8 +307,8 @@ well.
      - cells shared with the pixel input
    * - 0
      - 18
-     - 8
-     - 5
+     - 4
+     - 7
    * - 1
      - 18
      - 8
@@ -324,19 +324,19 @@ well.
    * - 4
      - 18
      - 9
-     - 5
+     - 4
    * - 5
      - 18
      - 10
-     - 4
+     - 5
    * - 6
      - 18
      - 9
-     - 4
+     - 5
    * - 7
      - 18
-     - 10
-     - 4
+     - 9
+     - 5
 
 The counts follow the netlist from each pad: the shared cells lie between the pad and the point where the
 scan-in branch leaves the pixel input, the repair cells between that point and the first register, beside
@@ -389,10 +389,10 @@ an input of placement and a rebuild gives nearly, not exactly, the same trees: 2
 A run whose earliest G3 arrival at the slow corner falls below 13.8 ns needs the bound derived again;
 ``make stagger`` reports the arrival, and the release record gives it.
 
-Release 1.4 is not such a run: ``make stagger``
-reads an earliest G3 arrival of 14.247 ns at slow, 0.447 ns above the 13.8 ns from which 33.2 ns is
-derived, so the bound holds as it is. In shift the branch's worst setup slack at slow is +4.231 ns and in
-capture every test input has at least +2.784 ns (``make port-budgets``, release_1.4).
+Release 1.5 is not such a run: ``make stagger``
+reads an earliest G3 arrival of 13.812 ns at slow, 0.012 ns above the 13.8 ns from which 33.2 ns is
+derived, so the bound holds as it is. In shift the branch's worst setup slack at slow is +4.194 ns and in
+capture every test input has at least +2.549 ns (``make port-budgets``, release_1.5).
 
 Shift simulation
 ----------------
@@ -422,7 +422,7 @@ delays under the protocol above, with ``spi_cs_n`` high throughout. The method i
    * - activity
      - at least 95% of the netlist's pins annotated from the run's SAIF
 
-.. list-table:: ``make shift-sim SHIFT_ODB=build/flow/final.odb`` in release_1.4 (``build/own-sims/shift/run.log``)
+.. list-table:: ``make shift-sim SHIFT_ODB=build/flow/final.odb`` in release_1.5 (``build/own-sims/shift/run.log``)
    :header-rows: 1
 
    * - chain
@@ -431,45 +431,45 @@ delays under the protocol above, with ``spi_cs_n`` high throughout. The method i
      - wrong bits
      - captured bits changed against one more shift, against no clock
    * - 0
-     - 951
-     - 3,098
+     - 955
+     - 3,090
      - 0
-     - 469, 75
+     - 469, 159
    * - 1
-     - 950
-     - 3,100
+     - 955
+     - 3,090
      - 0
-     - 443, 172
+     - 449, 211
    * - 2
-     - 951
-     - 3,098
+     - 955
+     - 3,090
      - 0
-     - 471, 132
+     - 460, 106
    * - 3
-     - 951
-     - 3,098
+     - 956
+     - 3,088
      - 0
-     - 473, 95
+     - 489, 165
    * - 4
-     - 950
-     - 3,100
+     - 955
+     - 3,090
      - 0
-     - 450, 163
+     - 466, 136
    * - 5
-     - 950
-     - 3,100
+     - 955
+     - 3,090
      - 0
-     - 451, 136
+     - 457, 237
    * - 6
-     - 950
-     - 3,100
+     - 955
+     - 3,090
      - 0
-     - 448, 56
+     - 437, 121
    * - 7
-     - 950
-     - 3,100
+     - 955
+     - 3,090
      - 0
-     - 475, 85
+     - 447, 186
 
 The run ended with ``SHIFT PASS``, and 144,567 of 144,567 pins were annotated with its activity. The
 simulation has no delays, so it shows the connection and order of the chains and the capture, and the

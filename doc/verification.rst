@@ -470,10 +470,11 @@ was not kept. The run named is the one that was played.
      - the bench expects ``BIST_REFUSED`` set after the run, ``bist``
      - ``after BIST: STATUS 0035``
 
-With the port checks the bench passes on the RTL (``make bench``, 17 of 17 items, the twelve runs 40 s to
-49 s together), and in the release run of 1.4 (``runs/release_1.4.rst``) gatesim passes every run on the
-synthesized and final netlists, from three random starts and from all ones (24 items, 1,366 s within the
-whole sign-off run). Coverage there is 98.89% of lines and 97.86% of branches.
+With the port checks the bench passes on the RTL (``make bench``, 17 of 17 items; the twelve runs took 75 s
+together in the release run of 1.5 and 44 s on an idle machine in a scratch clone, above the 40 s that
+``signoff`` suggests), and in the release run of 1.5 (``runs/release_1.5.rst``) gatesim passes every run on
+the synthesized and final netlists, from three random starts and from all ones (24 items, 2,269 s within the
+whole sign-off run). Coverage there is 99.01% of lines and 98.01% of branches.
 
 Runs
 ~~~~
@@ -702,6 +703,9 @@ frame's last map byte is not received after its end.
      - 53,365
      - ``BENCH PASS``
    * - RTL of release 1.4 (``make bench``)
+     - 46,928
+     - ``BENCH PASS``
+   * - RTL of release 1.5 (release run)
      - 46,928
      - ``BENCH PASS``
    * - scratch copy of the RTL whose compaction waits up to 256 cycles before each label
@@ -1027,17 +1031,17 @@ behind a select in ``mutants/mutated.v``, and the command of its last run in
      - 1
      - 0
      - 92, 97
-   * - whole design, after bec4ab3
+   * - whole design, release 1.5
      - 21 of 30
      - 1
      - 1
      - 0, 1, 2, 15, 17, 19, 21, 23, 28
-   * - control logic, after bec4ab3, without ``label_reuse``
+   * - control logic, release 1.5 without ``label_reuse`` (scratch run)
      - 17 of 20
      - 1
      - 0
      - 92, 97, 109
-   * - control logic, after bec4ab3
+   * - control logic, release 1.5
      - 18 of 20
      - 1
      - 0
@@ -1062,7 +1066,13 @@ in the cycle of the answer, and ``head_label_a`` does not change while the reque
 queue, so it holds the same value as in the design from the answer on. The remembered labels are compared
 only in the two find steps, never during the wait, so no port can show it.
 
-Control mutant 109 of the draw of bec4ab3 on holds true the ``allocating`` select where the merge engine
+The RTL of release 1.5 changes the merge engine alone. The whole-design draw is the same nine faults as
+1.4's under the same numbers, and control survivors 92 and 97 are 1.4's 92 and 97; the traces of 1.4 were
+not run again on the netlist of 1.5. For 97 the reasoning above still holds: the label that the register
+takes in the wait is the first find's label, the head request's label a or, for an allocation, b, which
+does not change while the request is at the head. The release run of 1.5 gives 21 of 30 and 18 of 20.
+
+Control mutant 109 of release 1.5 holds true the ``allocating`` select where the merge engine
 sets ``known_valid_c`` at the answer of a second find. The merge engine remembers the roots of its last three
 finds: entry a for first finds, b for the second finds of unions and c for the finds of the fragment below of
 allocations. All three are invalidated at each frame end, and each link updates their roots. With the mutant,

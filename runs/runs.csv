@@ -48,3 +48,5 @@ release_1.3,8168de4,final,0.074,,0.050,0,0,835849,41007,make signoff from an emp
 release_1.4_run1,363f278,signoff,-0.152,-0.249,0.055,0,0,852062,42561,make signoff from an empty clone; sign-off failed slack only: func and bist setup on u_linker.request_key[13:12] (o21ai_1 driving 280 um to its buffer)
 release_1.4_run2,01df250,eco,-0.047,-0.047,-0.149,0,,,,make signoff from an empty clone stopped in make gds: flow timing after 7_5 read shift and capture hold -0.149 ns at slow on the pixel data pads
 release_1.4,bea2e1e,final,0.141,,0.055,0,0,852108,42562,make signoff in a clone of bea2e1e on attempt 1's stages through 7_5 (same input hashes); 7_6_setup added one buffer and sized five cells; SIGNOFF OPEN on mutants routing sdc; make hold-cells 2924 cells 34067 um2; assigner_cycles 46928
+release_1.5_run1,bec4ab3,eco,0.218,,0.051,0,,,,make signoff from an empty clone stopped in 7_6_setup: the round changed no cell (func setup +0.218 ns at slow on the extracted wires of 7_5_electrical)
+release_1.5,6c65b8f,final,0.218,,0.051,0,0,855851,42877,make signoff in a clone of 6c65b8f on attempt 1's stages through 7_5 (same input hashes); 7_6_setup out of the build; SIGNOFF OPEN on mutants routing sdc; make hold-cells 2851 cells 31064 um2; column budget 293 to 449 at PEAKS 12 to 18

@@ -11,96 +11,99 @@ The chip is implemented in IHP SG13G2 as one flat core at 115 MHz inside a 64-pa
 macros, an L-shaped core whose northeast corner is kept empty, full scan on eight chains with staggered
 shift clocks, and the project's own Yosys and OpenROAD flow. The sign-off level is `clownfish`.
 
-![Routed design, release 1.4 run](runs/release_1.4_final.png)
+![Routed design, release 1.5 run](runs/release_1.5_final.png)
 
-Release 1.4 is the tree of commit bea2e1e. Its release run (`runs/release_1.4.rst`, run release_1.4) was
+Release 1.5 is the tree of commit 6c65b8f. Its release run (`runs/release_1.5.rst`, run release_1.5) was
 `make signoff` in a clone of that commit on eight threads, whose build folder held the stages of attempt 1,
-a `make signoff` from an empty clone of 363f278 whose flow inputs through `7_5_electrical` are the same as
-bea2e1e's (same RTL, scripts, constraints and thread count, so make kept those stages by their hashes). make
-ran the new `7_6_setup` round, the final stage, `make gds`, `make timing`, both sign-off configurations and
-the project's own scripts, and the sign-off run ended with `SIGNOFF OPEN clownfish (not signed off): 25
-passed; open: mutants, routing, sdc`, open only on rows of `signoff/pending`, so it is **not signed off**. In
-that run every mode (func, bist, shift, capture) meets setup and hold at the slow and the fast corner, drc
-and lvs pass on the GDS with seal ring and fill, the bench passes on the RTL and on both netlists in gate
-simulation, static drop is 0.130% at the full-rate workload and 0.211% at the shift workload, and the
-project's own scripts pass on the final database.
+a `make signoff` from an empty clone of bec4ab3 stopped in the setup round after the electrical round. The
+flow inputs through `7_5_electrical` are the same in both (same RTL, scripts, constraints and thread count),
+so make kept those stages by their hashes and ran the final stage, `make gds`, `make timing`, both sign-off
+configurations and the project's own scripts. The sign-off run ended with `SIGNOFF OPEN clownfish (not signed off): 25
+passed; open: mutants, routing, sdc`, open only on
+rows of `signoff/pending`, so it is **not signed off**. In that run every mode (func, bist, shift, capture)
+meets setup and hold at the slow and the fast corner, drc and lvs pass on the GDS with seal ring and fill,
+the bench passes on the RTL and on both netlists in gate simulation, static drop is 0.172% at the
+full-rate workload and 0.209% at the shift workload, and the project's own scripts pass on the final
+database.
 
-1.4 mends the order in which the line assigner takes fragments that start in different columns (e606303).
-Each fragment records its neighbours in the column where it starts: its key, the start depth less the
-centre of line 0's window there, is kept between the keys of the fragments above and below it, and it is
-linked into a per-frame list directly after the fragment above. Candidates sort by key and then list place,
-so of two fragments that share a column the shallower there reaches the pass first, whatever their first
-columns and the windows. The frames of review case S2 on a falling surface and of a steep start give code
-byte 0x89 (1.3: 0x08), as S2 and case 2 do; the bench tests both (363f278) and, new, two equal frames one
-pixel clock apart (d651c81), which catches control mutant 93 of this draw. The layout: attempt 1 (363f278)
-passed every sign-off item but slack, -0.152 ns on two endpoints of the linker's start key at slow;
-attempt 2 (01df250, the key's subtraction moved to the merge engine) met setup but left the pixel data pads
-short of hold in shift and capture and was stopped before sign-off, and a478bd7 takes that RTL change back;
-bea2e1e adds the ECO round `7_6_setup` on the routed database, which gives the weak gate on that path a
-buffer beside it and sizes cells up (+0.141 ns at the end). No ECO script or metal patch that this layout
-does not need is in the tree. Thin margins and what is left open are listed in the release record: the
-pixel clock's port skew is 0.309 ns and capture's 0.475 ns (bars 0.5 and 0.6), and shift hold at the pixel
-data pads +0.066 ns at slow.
+1.5 mends the order of fragments made by unions in the line assigner (bec4ab3). An allocation in the merge
+engine now finds the fragments (roots) of the nearest labelled peaks above and below it and is keyed and
+linked against them, and a fragment made by unions keeps the key and list place of the one that started
+first. Candidates sort by key and then list place, so of two fragments that share columns where one lies
+above the other in every column that they share, the upper one reaches the pass first, whatever their
+first columns, their labels and the windows, also where a long line has joined a side piece, with one
+exception that the specification states under Merge engine: where a fragment has lain between two
+branches of another, so that their order is free, a fragment that starts later next to one of the two
+can come on the wrong side of the other. Three frames with a side piece joined to a long line gave code
+bytes 0x00 0x80, 0x00 0x80 and 0x99 0x80 on 1.4 and give 0x88 0x90 now, on the RTL and on both netlists;
+review cases S2 and 2, S2 on a falling surface and the steep start still give 0x89. The bench gained those
+frames (e2ac019) and a two-frame case that catches control mutant 109 of the new draw (64c0e42), and `make
+column-budget` (69bcf83) shows the heaviest known column within 512 core cycles at every `PEAKS` from 12
+to 18 (449 at 18). The setup round `7_6_setup` that release 1.4 added found nothing to change in this
+layout, so it left the build (6c65b8f): `flow/eco_setup.tcl` stays in the tree, outside the build and CI,
+and runs in the flow of bea2e1e. No other ECO script or metal patch is in the tree. Thin margins and what
+is left open are listed in the release record.
 
-Releases 1.3 (8168de4, `runs/release_1.3.rst`), 1.2 (390e7b9, `runs/release_1.2.rst`), 1.1 (fea9fcb, `runs/release_1.1.rst`) and 1.0 (4e776fa,
-`runs/release_1.0.rst`) stay buildable from their commits. Before and after, each figure from the release
-run of its commit:
+Releases 1.4 (bea2e1e, `runs/release_1.4.rst`), 1.3 (8168de4, `runs/release_1.3.rst`), 1.2 (390e7b9,
+`runs/release_1.2.rst`), 1.1 (fea9fcb, `runs/release_1.1.rst`) and 1.0 (4e776fa, `runs/release_1.0.rst`)
+stay buildable from their commits. The last four side by side, each figure from the release run of its
+commit (1.1 and 1.0 in their records):
 
-| Figure | Release 1.1 (fea9fcb, release_1.1) | Release 1.2 (390e7b9, release_1.2) | Release 1.3 (8168de4, release_1.3) | Release 1.4 (bea2e1e, release_1.4) |
+| Figure | Release 1.2 (390e7b9, release_1.2) | Release 1.3 (8168de4, release_1.3) | Release 1.4 (bea2e1e, release_1.4) | Release 1.5 (6c65b8f, release_1.5) |
 |---|---|---|---|---|
-| Hold cells, area (`make hold-cells` on the final database) | 2,525, 29,689 um2 | 2,525, 29,689 um2 (the same cells) | 2,716, 31,278 um2 | 2,924, 34,067 um2 |
-| Standard cells, area, routed utilization of the L-shaped core | 41,461, 838,852 um2, 61.4% | 41,461, 838,852 um2, 61.4% | 41,007, 835,849 um2, 61.3% | 42,562, 852,108 um2, 62.0% |
-| Func setup at slow (sign-off) | +0.116 ns | +0.116 ns | +0.074 ns | +0.141 ns |
-| Hold at fast (sign-off) | +0.050 ns in every mode | +0.050 ns in every mode | +0.050 ns in every mode | +0.055 ns in every mode |
-| Func power, drop (full-rate workload) | 38.34 mW, 0.140% | 38.34 mW, 0.140% | 38.76 mW, 0.151% | 38.42 mW, 0.130% |
-| Shift power, drop (shift workload) | 53.74 mW, 0.216% | 53.74 mW, 0.216% | 53.94 mW, 0.218% | 54.08 mW, 0.211% |
-| Port skew at slow, pix_clk in func; shift | 0.356 ns; 5.46 ns (one clock, open) | 0.356 ns; 0.179 ns in G0, 0.120 ns in G3 | 0.126 ns; 0.312 ns in G0, 0.112 ns in G3 | 0.309 ns; 0.065 ns in G0, 0.092 ns in G3 |
-| Mutants, whole draw and control | 21 of 30, 17 of 20 | 21 of 30, 18 of 20 | 21 of 30, 17 of 20 | 21 of 30, 18 of 20 |
-| `column_cycles`, `assigner_cycles` (bench) | 138, not measured | 138, not measured | 138, 53,365 | 149, 46,928 |
-| Review case S2 (code byte) | 0x08 | 0x08 | 0x89 | 0x89; also 0x89 for S2 on a falling surface and for a steep start (0x08 on 1.3) |
-| Sign-off verdict | `SIGNOFF OPEN`: mutants, routing, clocks | `SIGNOFF OPEN`: mutants, routing, sdc | `SIGNOFF OPEN`: mutants, routing, sdc | `SIGNOFF OPEN`: mutants, routing, sdc |
+| Hold cells, area (`make hold-cells` on the final database) | 2,525, 29,689 um2 (the same cells) | 2,716, 31,278 um2 | 2,924, 34,067 um2 | 2,851, 31,064 um2 |
+| Standard cells, area, routed utilization of the L-shaped core | 41,461, 838,852 um2, 61.4% | 41,007, 835,849 um2, 61.3% | 42,562, 852,108 um2, 62.0% | 42,877, 855,851 um2, 62.2% |
+| Func setup at slow (sign-off) | +0.116 ns | +0.074 ns | +0.141 ns | +0.218 ns |
+| Hold at fast (sign-off) | +0.050 ns in every mode | +0.050 ns in every mode | +0.055 ns in every mode | +0.051 ns in shift, +0.054 ns in func, bist and capture |
+| Func power, drop (full-rate workload) | 38.34 mW, 0.140% | 38.76 mW, 0.151% | 38.42 mW, 0.130% | 38.85 mW, 0.172% |
+| Shift power, drop (shift workload) | 53.74 mW, 0.216% | 53.94 mW, 0.218% | 54.08 mW, 0.211% | 54.33 mW, 0.209% |
+| Port skew at slow, pix_clk in func; shift | 0.356 ns; 0.179 ns in G0, 0.120 ns in G3 | 0.126 ns; 0.312 ns in G0, 0.112 ns in G3 | 0.309 ns; 0.065 ns in G0, 0.092 ns in G3 | 0.123 ns; 0.216 ns in G0, 0.059 ns in G3 |
+| Mutants, whole draw and control | 21 of 30, 18 of 20 | 21 of 30, 17 of 20 | 21 of 30, 18 of 20 | 21 of 30, 18 of 20 |
+| `column_cycles`, `assigner_cycles` (bench) | 138, not measured | 138, 53,365 | 149, 46,928 | 150, 46,928 |
+| Review case S2 and frames with a side piece (code bytes) | 0x08 | 0x89 | 0x89; also 0x89 for S2 on a falling surface and for a steep start (0x08 on 1.3) | 0x89, also for S2 on a falling surface and for a steep start; 0x88 0x90 for the three frames with a side piece (1.4: 0x00 0x80, 0x00 0x80, 0x99 0x80) |
+| Sign-off verdict | `SIGNOFF OPEN`: mutants, routing, sdc | `SIGNOFF OPEN`: mutants, routing, sdc | `SIGNOFF OPEN`: mutants, routing, sdc | `SIGNOFF OPEN`: mutants, routing, sdc |
 
-The open rows of release 1.4 are:
+The open rows of release 1.5 are:
 
 | Pending row | In plain words |
 |---|---|
-| `clownfish:mutants:all` | 21 of 30 mutants caught against 85%, after three attempts; every survivor leaves the ports as they are at every instant, or sends the same bytes at other times, which the interface leaves free; the control draw passes (18 of 20), and its survivors 92 and 97 are traced to the ports in `doc/verification.rst` |
+| `clownfish:mutants:all` | 21 of 30 mutants caught against 85%, after three attempts; every survivor leaves the ports as they are at every instant, or sends the same bytes at other times, which the interface leaves free; the nine survivors are the faults of 1.4's draw; the control draw passes (18 of 20), and its survivors 92 and 97 are traced to the ports in the verification plan |
 | `clownfish:routing` | tool row: the check counts the bond pads, which are the signal ports' pins on TopMetal2, as wires above Metal5; `make check-routing-layers` stands in and passes |
-| `clownfish:sdc:input_delay/shift`, `clownfish:sdc:output_delay/shift` | tool rows: the check reads the shift port delays, given against `scan_clk` at the `core_clk` pad, against the group clock's edge at its multiplexer output, 0.874 ns later at slow in release 1.4; `make clock-groups` stands in (every endpoint timed as with the tester clock alone, under which the same delays passed in 1.1) |
+| `clownfish:sdc:input_delay/shift`, `clownfish:sdc:output_delay/shift` | tool rows: the check reads the shift port delays, given against `scan_clk` at the `core_clk` pad, against the group clock's edge at its multiplexer output, 0.928 ns later at slow in release 1.5; `make clock-groups` stands in (every endpoint timed as with the tester clock alone, under which the same delays passed in 1.1) |
 
 ## Targets and measured results
 
-Every figure below is of release 1.4's release run (`runs/release_1.4.rst`, run release_1.4) at commit
-bea2e1e, unless the row names another run. Earlier releases' figures are in their own release records.
+Every figure below is of release 1.5's release run (`runs/release_1.5.rst`, run release_1.5) at commit
+6c65b8f, unless the row names another run. Earlier releases' figures are in their own release records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, func and bist, sign-off | 8.6956 ns | setup +0.141 ns at slow, +3.107 ns at fast; hold +0.055 ns at fast, +0.085 ns at slow | release_1.4, `slack` |
-| Shift and capture | 20 ns | shift setup +1.532 ns at slow, capture +3.678 ns; hold +0.055 ns at fast, +0.066 ns at slow (pixel data pads) in shift and in capture; capture removal met | release_1.4, `slack` |
-| Flow against sign-off timing | same figures | `make timing` reads func slow setup +0.141 ns and fast hold +0.055 ns, as sign-off does | release_1.4 |
-| Link and merge of a column | 512 core cycles or less | 149 (`FIGURE column_cycles`) | release_1.4, `bench` |
-| Line assigner pass | 120,000 core cycles or less at 512 candidates | 46,928 (`FIGURE assigner_cycles`, case `labels`, measured at the ports) | release_1.4, `bench` |
-| Fragments that share a column in depth order | shallower one first (requirements, line assigner; review cases 2 and S2) | code byte 0x89 for `case2`, `s2`, `s2_falling` and `steep_start` on the RTL and on both netlists | release_1.4, `bench` and `gatesim` |
-| Synthesized cells | at most 96,000 | 30,450 buffers and ties aside (`size`); 34,001 standard cells in the netlist, 7,603 flip-flops | release_1.4, `size` |
-| Placed standard cells | about 32,000 | 34,739 at detailed placement; 42,562 routed, 2,924 of them hold cells | release_1.4 |
+| Core clock, func and bist, sign-off | 8.6956 ns | setup +0.218 ns at slow, +3.111 ns at fast; hold +0.054 ns at fast, +0.077 ns at slow | release_1.5, `slack` |
+| Shift and capture | 20 ns | shift setup +2.344 ns at slow, capture +4.006 ns; hold +0.051 ns at fast in shift and +0.054 ns in capture, +0.060 ns and +0.059 ns at slow, +0.045 ns and +0.044 ns at typical (pixel data pads); capture removal met | release_1.5, `slack` |
+| Flow against sign-off timing | same figures | `make timing` reads func slow setup +0.218 ns and fast hold +0.051 ns (shift), as sign-off does | release_1.5 |
+| Link and merge of a column | 512 core cycles or less at `PEAKS` 12 to 18 | 150 in the bench (`FIGURE column_cycles`); the heaviest known column 293 at `PEAKS` 12 to 449 at 18 (`make column-budget`) | release_1.5, `bench` and `make column-budget` |
+| Line assigner pass | 120,000 core cycles or less at 512 candidates | 46,928 (`FIGURE assigner_cycles`, case `labels`, measured at the ports) | release_1.5, `bench` |
+| Fragments in depth order | of two fragments that share columns where one lies above the other in every column that they share, the upper one first (requirements, line assigner; review cases 2 and S2) | code byte 0x89 for `case2`, `s2`, `s2_falling` and `steep_start`, and 0x88 0x90 for `side_piece_steep`, `side_piece_falling` and `side_piece_wide`, on the RTL and on both netlists; the specification states one exception after a fragment has lain between two branches of another | release_1.5, `bench` and `gatesim` |
+| Synthesized cells | at most 96,000 | 30,700 buffers and ties aside (`size`); 34,289 standard cells in the netlist, 7,641 flip-flops | release_1.5, `size` |
+| Placed standard cells | about 32,000 | 34,934 at detailed placement; 42,877 routed, 2,851 of them hold delay cells | release_1.5 |
 | `PEAKS` | 16 | 16 | rtl_freeze |
-| Utilization of the L-shaped core | 52% at RTL freeze | 49.8% at floorplan, 56.3% placed, 62.0% routed | release_1.4 |
-| Die (outline fixed at RTL freeze) | at most 5,803,281 um2 | 2,409 um by 2,409 um, 5,803,281 um2 (`goals` passes) | release_1.4 |
-| Scan chains | eight, within 1% | 950 to 951 flip-flops (0.11%), order G3, G2, G1, G0 | release_1.4, `make check-floorplan` |
-| Shift stagger | 1.0 ns per step at fast, group skew 0.6 ns | steps 1.183, 1.082, 1.232 ns at fast; group skew at most 0.239 ns at fast and 0.336 ns at slow | release_1.4, `make stagger` |
-| Port skew | 0.5 ns (2% or 300 ps; 3% or 500 ps with macros) | func at slow: pix_clk 0.309 ns, core_clk 0.302 ns, spi_sclk 0.137 ns (bar 1.2); shift by group clock at slow: G0 0.065 ns, G3 0.092 ns (bar 0.6), capture 0.475 ns | release_1.4, `clocks` |
-| Clock pin slew | 150 ps at typical | 88.6 ps | release_1.4, `clocks` |
-| Slew, capacitance, fanout | Liberty's, fanout 8 | no pin over in any mode or corner | release_1.4, `electrical` |
-| Routing | no marker, no antenna violation | 0 markers, 0 antenna violations; no signal wire above Metal5 (`make check-routing-layers`) | release_1.4 |
-| DRC, LVS | clean | drc passes every rule of the kit's decks on the GDS with seal ring and fill (894 Pad.fR markers where the kit's bond pad meets its I/O cell are noted and not counted by `signoff`); lvs 25 of 25 | release_1.4 |
-| Shift group clocks against the tester clock alone | no register or endpoint timed more kindly | `make clock-groups` passes; stands in for the two `sdc` tool rows | release_1.4 |
-| Static IR drop | 1.6% | 0.130% (1.55 mV) at 38.42 mW, full-rate workload; 0.211% (2.54 mV) at 54.08 mW, shift workload | release_1.4, `ir` and the shift run |
-| Mutants | 85% of 30, 70% of 20 in control | 21 of 30 (70%, 2 proved equivalent, 1 set aside), the whole draw open after three attempts; control 18 of 20 (90%, passes) | release_1.4, `mutants` |
-| Coverage on RTL | 90% | 98.89% lines, 97.86% branches | release_1.4, `coverage` |
-| Gate simulation | bench on both netlists | every run passes on the synthesized and the final netlist from four initial states each (24 items), the two new frames included | release_1.4, `gatesim` |
-| Scan shift simulation | every chain | 3,098 to 3,100 bits through each chain of the final netlist, none wrong | release_1.4, `make shift-sim` |
-| Four-state simulation | no unknown control output after reset | FOUR-STATE PASS | release_1.4, `make four-state` |
-| Hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode | all written by `make handoff` after `make signoff` in the release clone; the shift SDC declares the group clocks | release_1.4 |
+| Utilization of the L-shaped core | 52% at RTL freeze | 50.1% at floorplan, 56.5% placed, 62.2% routed | release_1.5 |
+| Die (outline fixed at RTL freeze) | at most 5,803,281 um2 | 2,409 um by 2,409 um, 5,803,281 um2 (`goals` passes) | release_1.5 |
+| Scan chains | eight, within 1% | 955 to 956 flip-flops (0.10%), order G3, G2, G1, G0 | release_1.5, `make check-floorplan` |
+| Shift stagger | 1.0 ns per step at fast, group skew 0.6 ns | steps 1.185, 1.069, 1.078 ns at fast; group skew at most 0.207 ns at fast and 0.367 ns at slow | release_1.5, `make stagger` |
+| Port skew | 0.5 ns (2% or 300 ps; 3% or 500 ps with macros) | func at slow: pix_clk 0.123 ns, core_clk 0.229 ns, spi_sclk 0.123 ns (bar 1.2); shift by group clock at slow: G0 0.216 ns, G3 0.059 ns (bar 0.6), capture 0.407 ns | release_1.5, `clocks` |
+| Clock pin slew | 150 ps at typical | 84.3 ps | release_1.5, `clocks` |
+| Slew, capacitance, fanout | Liberty's, fanout 8 | no pin over in any mode or corner | release_1.5, `electrical` |
+| Routing | no marker, no antenna violation | 0 markers, 0 antenna violations; no signal wire above Metal5 (`make check-routing-layers`) | release_1.5 |
+| DRC, LVS | clean | drc passes every rule of the kit's decks on the GDS with seal ring and fill (894 Pad.fR markers where the kit's bond pad meets its I/O cell are noted and not counted by `signoff`); lvs 25 of 25 | release_1.5 |
+| Shift group clocks against the tester clock alone | no register or endpoint timed more kindly | `make clock-groups` passes; stands in for the two `sdc` tool rows | release_1.5 |
+| Static IR drop | 1.6% | 0.172% (2.06 mV) at 38.85 mW, full-rate workload; 0.209% (2.51 mV) at 54.33 mW, shift workload | release_1.5, `ir` and the shift run |
+| Mutants | 85% of 30, 70% of 20 in control | 21 of 30 (70%, 1 proved equivalent, 1 set aside), the whole draw open after three attempts; control 18 of 20 (90%, passes) | release_1.5, `mutants` |
+| Coverage on RTL | 90% | 99.01% lines, 98.01% branches | release_1.5, `coverage` |
+| Gate simulation | bench on both netlists | every run passes on the synthesized and the final netlist from four initial states each (24 items), the new cases included | release_1.5, `gatesim` |
+| Scan shift simulation | every chain | 3,088 to 3,090 bits through each chain of the final netlist, none wrong | release_1.5, `make shift-sim` |
+| Four-state simulation | no unknown control output after reset | FOUR-STATE PASS | release_1.5, `make four-state` |
+| Hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode | all written by `make handoff` after `make signoff` in the release clone; the shift SDC declares the group clocks | release_1.5 |
 
 ## Using the repository
 
@@ -127,13 +130,13 @@ routed database at fast and slow; `make stagger-faults` is its fault test), `mak
 (no signal wire above Metal5; `make check-routing-layers-fault` is its fault test), `make hold-cells` (every hold cell by the crossing, mode and corner that need it, with its master and area), `make clock-groups` (shift timed on the routed database under the tester clock alone and under the group clocks, compared register by register and endpoint by endpoint; `make clock-groups-fault` is its fault test), `make port-budgets` (worst slack of each port budget's ports in every mode at both corners), `make scan-in-cells` (cells on each chain's scan-in path), `make handoff` (GDS,
 LEF abstract, Liberty at each corner, netlists, SPEF per corner and SDC per mode under
 `build/flow/handoff`) and `make signoff`, which rebuilds everything from a clean checkout, runs both
-sign-off configurations and the project's own scripts, and ends with one line per part. In release 1.4's release
+sign-off configurations and the project's own scripts, and ends with one line per part. In release 1.5's release
 run, which began on attempt 1's stages through `7_5_electrical` (that attempt's `make signoff` from an empty
-clone took 2 h 25 min, `make gds` 1 h 25 min of it), the new round, the final stage and `make gds` took
-9 min, the sign-off run 32 min, the shift workload 4 min and the own scripts about 8 min: 56 min on eight
-threads. `make signoff` ended with `make signoff: 1 of 13 parts failed`, the failed part being the sign-off
-run's verdict `SIGNOFF OPEN`. `make hold-cells` (25 s) and `make handoff` (50 s) ran after it in the same
-clone.
+clone reached the end of `7_5_electrical` in 1 h 27 min), the final stage and `make gds` took 7 min, `make
+timing` under a minute, the sign-off run 47 min, the shift workload 4 min and the own scripts about 13 min,
+`make column-budget` 2 min of them: 1 h 13 min on eight threads. `make signoff` ended with `make signoff: 1
+of 14 parts failed`, the failed part being the sign-off run's verdict `SIGNOFF OPEN`. `make hold-cells` and
+`make handoff` ran after it in the same clone.
 
 Tools needed: Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3,
 GNU make, the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`, and the `signoff` command, which is the project's
@@ -144,8 +147,8 @@ There is one level, the flat chip, so flat timing across a hierarchy does not ap
 The kit has no bond-pad abstract, so the flow reads the bond pad of the IHP SG13G2 platform under
 `$FLOW_HOME` in place. Timing reads that platform's copies of the kit's standard-cell Liberty, which are
 the views that `signoff` reads, and the estimates before routing read its wire values, with routing-layer values fitted to the extraction; extraction uses
-the kit's OpenRCX rules. None of these files is copied. The bench's twelve runs take 40 s to 49 s together (`make bench` and CI dry runs on this tree), at or above
-the 40 s that `signoff` suggests for gate-level simulation and mutants.
+the kit's OpenRCX rules. None of these files is copied. The bench's twelve runs take about 44 s together on an idle machine and 75 s in the release run of 1.5,
+above the 40 s that `signoff` suggests for gate-level simulation and mutants.
 
 ## Layout of the repository
 
