@@ -11,7 +11,8 @@ on their test enable, so every register is clocked while shifting.
 
 The chains are built by the flow and not by the RTL. The tables of chains, steps, arrivals, scan-in cells
 and the shift simulation below belong to the routed design of run release_1.5 (``runs/release_1.5.rst``,
-commit 6c65b8f), and each names the report it comes from, so that a later run can replace it.
+commit 6c65b8f), and each names the report it comes from, so that a later run can replace it:
+``scripts/doc_tables/scan_tables.py`` writes them from a build folder's reports for a named run.
 
 Test pins
 ---------
