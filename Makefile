@@ -97,10 +97,19 @@ clean-flow:
 # reference model and test cases
 CASE_NAMES := $(notdir $(patsubst %/,%,$(sort $(dir $(wildcard tests/cases/*/meta.hex)))))
 
-.PHONY: ci model-selftest cases check-cases bench coverage mutants check-floorplan check-floorplan-faults early-check
+.PHONY: ci model-selftest order-check order-check-forks cases check-cases bench coverage mutants check-floorplan check-floorplan-faults early-check
 
 model-selftest:
 	python3 model/clownfish_model.py --selftest
+
+# order of the candidates on random frames at peak level through the model: branching frames must all pass;
+# the frames with forks in every column show the misorders that the specification states (exit 1)
+ORDER_PROCESSES ?= $(or $(NUM_THREADS),4)
+order-check:
+	cd model && python3 order_check.py branching 0 12000 $(ORDER_PROCESSES)
+
+order-check-forks:
+	cd model && python3 order_check.py forks 0 4000 $(ORDER_PROCESSES)
 
 cases: model-selftest
 	python3 model/generate_cases.py

@@ -120,20 +120,23 @@ bench run or flow run that covers it, as listed in :doc:`verification`.
      - On a tilted surface with constant windows, a short line above a long one sorts before it by mean
        depth, so one of them is left unassigned.
      - medium
-     - Each fragment records its neighbours in the column where it starts: the fragments (roots) of the
-       nearest labelled peaks above and below it. Its key, the start depth less line 0's window centre
-       there, is raised to the key of the fragment above or lowered to the key of the fragment below where
-       it lies outside them, and the fragment is linked into a per-frame list directly after the fragment
-       above, or at the head. A fragment made by unions keeps the key and list place of the one that
-       started first. Candidates sort by key and then by list place, so of two fragments that share
+     - The merge engine keeps a list of the frame's fragments in depth order. Each labelled peak of the
+       previous column has a place in the list, where a fragment that starts directly below it is linked,
+       and each fragment's node sits at the place of one of its peaks; the places of a column follow its
+       depth order, between fragments and between the branches of one fragment. A new fragment is linked
+       right after the place of the peak above it, or right before the place of the peak below it. When
+       the peak that holds a node ends, the node goes to the fragment's next peak, and moves past the
+       peaks of other fragments that lie between, which the ended branch enclosed. The line assigner
+       raises each candidate's start key to the largest key of the candidates before it in the list that
+       share a column with it, and sorts by key and then list place, so of two fragments that share
        columns where one lies above the other in every column that they share, the upper one reaches the
-       pass first, whatever their first columns, their labels and the windows, also where a long line has
-       joined a side piece; the short line no longer displaces the long one. :doc:`specification` states
-       the exception: where a fragment has lain between two branches of another, so that their order is
-       free, a fragment that starts later next to one of them can come on the wrong side of the other.
-       The depth sum and the division leave the fragment word and the compaction.
+       pass first, also after an enclosure, with one exception that :doc:`specification` states under List
+       places: a node that moves to a peak that came from a union can pass a fragment that has ended. The
+       short line no longer displaces the long one, and a line below or beside a fork keeps its place.
      - bench runs ``case2``, ``s2``, ``s2_falling`` and ``steep_start`` (each expecting code byte 0x89),
-       and the frames with a side piece (each expecting code bytes 0x88 0x90)
+       the frames with a side piece (each expecting code bytes 0x88 0x90) and the enclosure frames (0x89
+       0xA0 or 0x98 0xA0 with a line below the fork, 0xA8 0x90 after a branch has ended); ``make
+       order-check`` runs the model on random branching frames
    * - S3
      - Sixteen closely spaced peaks that all match each other would give 240 union requests in one column.
      - high

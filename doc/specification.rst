@@ -134,17 +134,20 @@ depth order, and for each one the linker issues these requests to the merge engi
 
 #. Each previous peak in the range that has no label receives the next free label, in order of j, and an
    allocation request writes its fragment with one point (column n-1, its start key, its mask). The
-   request also names the labels of the nearest labelled previous peaks above and below peak j, if there
-   are any. A previous peak above j that has no label at this point gets none in this column, because
+   request also names j and the indices of the nearest labelled previous peaks above and below peak j, if
+   there are any. A previous peak above j that has no label at this point gets none in this column, because
    the ranges of later new peaks start no higher. If the 512
    labels of the frame are used up, the peak keeps no label and ``LABEL_OVERFLOW`` counts the refused
    allocation. A previous peak in the ranges of two new peaks is refused, and counted, twice. The frame
    record's flag for labels that ran out is set when at least one allocation of the frame was refused.
 #. The new peak takes the label of the first previous peak in its range that has a label, and an add
-   request adds the point (column n, its depth, its mask) to that fragment. A new peak with no match, or
-   whose range has no label, has no label. It is held as a fragment start.
+   request adds the point (column n, its depth, its mask) to that fragment. The request names i and the
+   index of that previous peak, and whether an earlier new peak of this column took the label of the same
+   previous peak (the new peak is then a further branch of it). A new peak with no match, or whose range
+   has no label, has no label. It is held as a fragment start.
 #. For each adjacent pair j, j+1 in the range, both labelled, that has not been requested in this column,
-   a union request joins their fragments. A column therefore issues at most ``PEAKS`` - 1 unions.
+   a union request joins their fragments, and names j. A column therefore issues at most ``PEAKS`` - 1
+   unions.
 
 A fragment start spends no label. It receives one only if a peak of the next column links to it, so
 isolated reflections and noise use no labels.
@@ -171,7 +174,7 @@ they are allocated, so no table is cleared between frames.
    * - 31:20
      - point count, saturating at 4,095
    * - 45:32
-     - sort key in 1/4 pixel, plus 8,192
+     - start key in 1/4 pixel, plus 8,192
    * - 54:46
      - next label in the frame's list
    * - 55
@@ -195,47 +198,66 @@ they are allocated, so no table is cleared between frames.
 
 The requests are carried out as follows, where find(x) returns the root of x with path halving.
 
-* Allocate L, for a peak of depth d in column c, with the labels U above and W below it where the linker
-  found them: the equivalence word of L gets parent L and no line. Its fragment word gets first and last
-  column c, count 1, the point's mask, a key and a link. The start key is ``(d >> 3) - (centre_0(c) >> 3)``
-  in 1/4 pixel, where ``centre_0(c)`` is ``(lower_0(c) + upper_0(c)) >> 1`` from the depth windows. The
-  fragment above is find(U) and the fragment below find(W). With U, L is placed after P: P is the label of
-  the column's previous allocation if that allocation was also placed against the same fragment above,
-  and the fragment above otherwise. The key is the start key raised to P's key where it is lower, or else
-  lowered to the key of the fragment below where it is higher. L goes into the frame's list directly
-  after P: L's link takes P's link, and P's link becomes L. Without U, L goes to the head of the list, its
-  link takes the old head, and its key is the start key lowered to the key of the fragment below where it
-  is higher.
+* Allocate L, for peak j of depth d in column c: the equivalence word of L gets parent L and no line. Its
+  fragment word gets first and last column c, count 1, the point's mask, the start key
+  ``(d >> 3) - (centre_0(c) >> 3)`` in 1/4 pixel, where ``centre_0(c)`` is ``(lower_0(c) + upper_0(c)) >> 1``
+  from the depth windows, and a link: L goes into the frame's list at a place given by the peaks around j,
+  as set out under `List places`_.
 * Add to L: with r = find(L), the fragment word of r takes the minimum first column, the maximum last
   column, count plus one (saturating) and the mask ANDed with the point's.
 * Union of A and B: with ra = find(A) and rb = find(B), nothing happens if they are equal. Otherwise the
   larger root is linked under the smaller one, and the smaller root's fragment word takes the minimum
   first column, the maximum last column, the saturating sum of the counts and the AND of the masks.
+* Column end: the list places of the new column are set, and nodes move where a peak that held one has
+  ended (`List places`_).
 
-A label's key and link are written only by its allocation and by the allocation placed after it, so adds
-and unions never change them, and a fragment has the key and list place of its root. Parents always point
-to lower labels, so the root of a fragment is its lowest label, whatever the order of the unions.
-Labels are allocated in column order, so the root is also the label with the earliest first column.
-Saturating addition of non-negative numbers is associative, so the fragment words do not depend on the
-order either.
+Keys are written only by allocations, and links only by allocations and column ends, so a fragment has the
+key and the list node of its root. Parents always point to lower labels, so the root of a fragment is its
+lowest label, whatever the order of the unions. Labels are allocated in column order, so the root is also
+the label with the earliest first column. Saturating addition of non-negative numbers is associative, so
+the fragment words do not depend on the order either.
 
-The keys and the list follow depth among fragments. Order fragments by key, and equal keys by list
-place. Take the fragments of the labels carried by the peaks of a column, in depth order: their order
-increases down the column, except where a fragment lies, or lay in an earlier column, on both sides of
-another. A new label is placed after the fragment above it and before the fragment below it, so this
-holds in the column where the label starts. It holds in the next column too, because a new peak takes the
-label of the first labelled peak in its range and the ranges move down with the new peaks. A union joins
-two fragments that are next to each other in the column, and the joined fragment keeps the order of the
-one that started first. Every column from the later one's start to the union holds both, so a fragment
-that lies above the later one in a column before the union lies above the earlier one there too, or
-between the two, and likewise below. Therefore, of two fragments that share columns where one lies above
-the other in every column that they share, the upper one comes first, whatever their first columns, their
-labels and the windows, except after an enclosure. Where a fragment lies on both sides of another in
-some column, their order is free, and the list holds them in one order or the other. A fragment that
-starts later next to one of the two is placed against that one only, so it can come on the wrong side of
-the other: a fragment that starts directly below the enclosing one can come before the enclosed one,
-which lies above it, and once the enclosing one's upper branch has ended, a fragment that starts between
-the two can come after the enclosing one, which it lies above.
+List places
+~~~~~~~~~~~
+
+Each label is a node of the frame's list. The merge engine keeps registers for each labelled peak of the
+previous column: the fragment (root) it belongs to, and its place, the node right after which a fragment
+that starts directly below that peak is linked, or the head of the list. Of the peaks of a fragment, one
+holds the fragment's node: its place is that node, and the engine also keeps the node before it. The other
+peaks are places of their own between nodes. In each column the places of the peaks follow their depth
+order, both between fragments and between the branches of one fragment.
+
+* Allocation of L for peak j: L is linked right after the place of the nearest labelled peak above j; if
+  there is none, right before the place of the nearest labelled peak below j; if there is neither, at the
+  head. Places of peaks below j that were right after the same node now follow L, and so does a node that
+  was. Peak j then holds L.
+* Add: the new peak continues previous peak i with its fragment and place. A further branch of i takes the
+  same place, after the branch above it, and holds no node.
+* Union of the fragments of peaks j and j+1: the peaks of the larger root join the smaller one and none of
+  them holds a node any more. Where peak j's fragment was the larger root, its place moves next to peak
+  j+1's, right before that peak's node or at its place. The two peaks are next to each other in the
+  column, so only nodes of fragments that have ended lie between their places.
+* Column end: the new peaks take the registers of the peaks they continue. Then each fragment whose
+  node-holding peak has ended, and which has peaks in the new column, gives its node to one of them: the
+  nearest below the ended peak, else the nearest above it. Where no peak of another fragment lies between
+  the ended peak and that one, the peak takes the node where it is. Where peaks lie between, they have
+  left the fragment's side: the node moves past them, down to right after the place of the last of them,
+  or up to right before the place of the first of them. Nodes that take a peak where they are go first,
+  then the moves, each in order of the ended peaks.
+
+A new fragment thus follows every fragment that lies above it in the column where it starts, without
+enclosing it, and precedes every one below it. A fragment that lies on both sides of another in a column
+keeps the other's place between its own peaks, so a fragment that starts below its lower branch goes
+after the enclosed one, and one that starts between its branches goes between them. When a branch ends,
+the fragments it enclosed no longer lie on both sides of it: the node moves past them, so a fragment that
+starts later between them and the remaining branch goes between them in the list. Of two fragments that
+share columns where one lies above the other in every column that they share, the upper one therefore
+comes first in the list, also after an enclosure, with the exception that follows. Where a fragment has
+peaks that came from a union, the places of those peaks can lie across nodes of fragments that have
+ended, and a node that moves to such a peak passes them. A fragment that lay above the moved one and ended
+before the union can then come after it, and likewise below. The order check of :doc:`verification`
+finds no such case in frames of lines that fork once, and finds it in about one frame in a hundred where
+lines fork in every column.
 
 The find loop is fixed by the macro's clock-to-output time of 6.48 ns at the slow corner. Each
 equivalence-table read issues at most three cycles after the previous one: the read data is registered
@@ -266,16 +288,21 @@ Line assigner
 Once a labelled frame has ended and its last request has been carried out, the line assigner takes its
 table pair. It performs these steps.
 
-#. Compaction. The assigner follows the frame's list from its head through as many labels as the frame
-   has. Each root label r (its own parent) whose point count is at least ``MIN_POINTS`` becomes a
-   candidate fragment with its key and its list place, the number of labels before it in the list.
-#. Sort. Candidates are sorted by key, and equal keys by list place, in increasing order. Of two
-   fragments that share columns where one lies above the other in every column that they share, the
-   upper one therefore reaches the pass first, whatever their first columns, their labels and the
-   windows, also where they are made by unions, with the free order and the exception stated under
-   `Merge engine`_. Fragments that share no column are in the order of their keys, which measure each
-   fragment from line 0's window where it starts, so a tilted surface whose windows follow the tilt
-   keeps the pieces of one line together.
+#. Keys. The assigner follows the frame's list from its head through as many labels as the frame has.
+   Each root label r (its own parent) whose point count is at least ``MIN_POINTS`` is a candidate. In list
+   order, each candidate's key is raised to the largest key that a candidate before it holds at any of its
+   columns, and the candidate then holds its key at every one of its columns. The keys held per column are
+   a column array in the trace table, two columns to a word, cleared at the start; the new key is written
+   back into the candidate's fragment word.
+#. Compaction. The assigner follows the list again. Each candidate becomes a candidate fragment with its
+   key and its list place, the number of labels before it in the list.
+#. Sort. Candidates are sorted by key, and equal keys by list place, in increasing order. Two candidates
+   that share a column are therefore in list order, and of two fragments that share columns where one
+   lies above the other in every column that they share, the upper one reaches the pass first, with the
+   exception stated under `List places`_. Fragments that share no column are in the order of their keys.
+   A key stays the start key, which measures the fragment from line 0's window where it starts, unless a
+   candidate before it in the list that shares a column with it holds a larger one, so a tilted surface
+   whose windows follow the tilt keeps the pieces of one line together.
 #. Viterbi pass over the sorted candidates, described below.
 #. Traceback, which writes the line index of each assigned root into its equivalence word.
 #. Map readout. For each label of the frame in increasing order, the line of its root is sent.
@@ -306,10 +333,12 @@ share a column get increasing line indices, and a line can consist of up to four
 order. Every fragment must lie inside its line's window at every one of its points, because its mask is
 the AND of its points' masks.
 
-The pass takes at most about 120,000 cycles at 512 candidates: compaction 512 times about 10 cycles (an
-equivalence and a fragment read), a heap sort of about 512 times 9 levels times 8 cycles, the
-Viterbi pass at 8 cycles per candidate, the traceback at 4, and the map readout, whose finds take about
-three reads each. A frame that starts while its pair is still held is skipped. After a full frame,
+The pass takes at most about 120,000 cycles at 512 candidates: the key pass 512 cycles to clear the column
+array, 9 cycles per label of the walk and 2n + 4 cycles per candidate whose columns span n words of the
+array (at most 512 + 18,432 / 2 words in a frame, since a column holds at most 18 peaks), compaction 9
+cycles per label (an equivalence and a fragment read), a heap sort of about 512 times 9 levels times 8
+cycles, the Viterbi pass at 8 cycles per candidate, the traceback at 4, and the map readout, whose finds
+take about three reads each. A frame that starts while its pair is still held is skipped. After a full frame,
 the next frame takes the other pair and waits for the assigner if it ends early, so the frame after that
 is the one that is skipped.
 

@@ -138,6 +138,19 @@ class Fragment:
                 | (self.last << 10) | self.first)
 
 
+class Track:
+    # registers of one labelled peak: the fragment it belongs to, and the place in the list where a fragment
+    # that starts directly below it goes: directly after node `point` (None: the head of the list). The peak
+    # that holds its fragment's node (home) has point equal to the node, and `pred` names the node before it.
+    __slots__ = ("root", "point", "home", "pred")
+
+    def __init__(self, root, point, home, pred):
+        self.root = root
+        self.point = point
+        self.home = home
+        self.pred = pred
+
+
 class Tables:
     def __init__(self):
         self.parent = []
@@ -145,8 +158,11 @@ class Tables:
         self.line = []
         self.requests = []
         self.head = None
-        # (column, fragment above, label) of the last allocation placed against a fragment above
-        self.chain = None
+        # tracks of the previous column's peaks (None where unlabelled), and the current column's peaks as
+        # (previous peak continued, whether it is a further branch of it)
+        self.previous = []
+        self.current = []
+        self.moves = 0
 
     def find(self, label):
         while self.parent[label] != label:
@@ -154,38 +170,49 @@ class Tables:
             label = self.parent[label]
         return label
 
-    def allocate(self, label, column, key, mask, above=None, below=None):
-        # above and below: labels of the nearest labelled peaks above and below in the column, or None.
-        # The fragments of those labels (their roots) place the new one: it goes into the list directly after
-        # the fragment above, or after the label allocated last in this column where that one was placed
-        # against the same fragment above, or at the head. Its key is raised to the key of the label it
-        # follows, or else lowered to the key of the fragment below, where it lies outside them.
+    def next_of(self, node):
+        return self.head if node is None else self.fragment[node].next
+
+    def set_next(self, node, value):
+        if node is None:
+            self.head = value
+        else:
+            self.fragment[node].next = value
+
+    def link_after(self, node, after):
+        self.fragment[node].next = self.next_of(after)
+        self.set_next(after, node)
+
+    def start_column(self, previous_peaks, current_peaks):
+        assert len(self.previous) == previous_peaks
+        self.current = [None] * current_peaks
+
+    def allocate(self, label, column, key, mask, peak, above=None, below=None):
+        # peak: index of the labelled peak in the previous column; above and below: indices of the nearest
+        # labelled peaks above and below it there, or None
         assert label == len(self.parent)
         self.requests.append(("allocate", label))
-        after = None
+        tracks = self.previous
         if above is not None:
-            root = self.find(above)
-            after = root
-            if self.chain is not None and self.chain[0] == column and self.chain[1] == root:
-                after = self.chain[2]
-            self.chain = (column, root, label)
+            after = tracks[above].point
+        elif below is not None:
+            after = tracks[below].pred if tracks[below].home else tracks[below].point
         else:
-            self.chain = None
-        below_root = None if below is None else self.find(below)
-        if after is not None and key < self.fragment[after].key:
-            key = self.fragment[after].key
-        elif below_root is not None and key > self.fragment[below_root].key:
-            key = self.fragment[below_root].key
+            after = None
         fragment = Fragment(column, key, mask)
-        if after is not None:
-            fragment.next = self.fragment[after].next
-            self.fragment[after].next = label
-        else:
-            fragment.next = self.head
-            self.head = label
         self.parent.append(label)
         self.fragment.append(fragment)
         self.line.append(None)
+        self.link_after(label, after)
+        # places right after `after` below the new peak now follow the new node, and so does a node there
+        for index, track in enumerate(tracks):
+            if track is None:
+                continue
+            if index > peak and not track.home and track.point == after:
+                track.point = label
+            if track.home and track.pred == after:
+                track.pred = label
+        tracks[peak] = Track(label, label, True, after)
 
     def order(self, labels):
         # list position of each label
@@ -196,15 +223,18 @@ class Tables:
             node = self.fragment[node].next
         return position
 
-    def add(self, label, column, depth, mask):
+    def add(self, label, column, depth, mask, peak=None, source=None, branch=False):
         self.requests.append(("add", label))
         fragment = self.fragment[self.find(label)]
         fragment.first = min(fragment.first, column)
         fragment.last = max(fragment.last, column)
         fragment.count = min(fragment.count + 1, COUNT_MAX)
         fragment.mask &= mask
+        if peak is not None:
+            self.current[peak] = (source, branch)
 
-    def union(self, label_a, label_b):
+    def union(self, label_a, label_b, peak=None):
+        # peak: index of label_a's peak in the previous column; label_b's is the next one
         self.requests.append(("union", label_a, label_b))
         root_a = self.find(label_a)
         root_b = self.find(label_b)
@@ -218,6 +248,103 @@ class Tables:
         kept.last = max(kept.last, gone.last)
         kept.count = min(kept.count + gone.count, COUNT_MAX)
         kept.mask &= gone.mask
+        if peak is None:
+            return
+        upper, lower = self.previous[peak], self.previous[peak + 1]
+        # the upper peak's track goes on; where it came from the later fragment, its place moves next to the
+        # lower one's, since only nodes of ended fragments lie between the two
+        if upper.root == high:
+            upper.point = lower.pred if lower.home else lower.point
+            upper.home = False
+        for track in self.previous:
+            if track is None:
+                continue
+            if track.root == high:
+                track.root = low
+                if track.home:
+                    track.home = False
+
+    def column_end(self, peaks):
+        previous = self.previous
+        current = [None] * peaks
+        continued = set()
+        for index, entry in enumerate(self.current):
+            if entry is None:
+                continue
+            source, branch = entry
+            track = previous[source]
+            home = track.home and not branch
+            current[index] = Track(track.root, track.point, home, track.pred if home else None)
+            if not branch:
+                continued.add(source)
+        ended = [index for index, track in enumerate(previous)
+                 if track is not None and track.home and index not in continued]
+        sources = [entry[0] if entry is not None else None for entry in self.current]
+        done = set()
+        for phase in (0, 1):
+            for index in ended:
+                if index in done:
+                    continue
+                root = previous[index].root
+                mine = [k for k, track in enumerate(current) if track is not None and track.root == root]
+                if not mine:
+                    done.add(index)
+                    continue
+                below = [k for k in mine if sources[k] > index]
+                if below:
+                    target = below[0]
+                    between = [k for k in range(target) if current[k] is not None and sources[k] > index]
+                else:
+                    target = [k for k in mine if sources[k] < index][-1]
+                    between = [k for k in range(target + 1, peaks) if current[k] is not None and sources[k] < index]
+                if not between:
+                    # nothing live between: the target takes the node where it is
+                    old = current[target].point
+                    for k in range(target + 1, peaks):
+                        track = current[k]
+                        if track is not None and not track.home and track.point == old and track.root == root:
+                            track.point = root
+                    current[target] = Track(root, root, True, previous[index].pred)
+                    done.add(index)
+                    continue
+                if phase == 0:
+                    continue
+                done.add(index)
+                self.moves += 1
+                # unlink the node
+                before = previous[index].pred
+                self.set_next(before, self.fragment[root].next)
+                waiting = [previous[other] for other in ended if other not in done]
+                for track in current + waiting:
+                    if track is None:
+                        continue
+                    if not track.home and track.point == root:
+                        track.point = before
+                    if track.home and track.pred == root:
+                        track.pred = before
+                if below:
+                    # down past the live fragments between: right after the place of the peak above the target
+                    edge = between[-1]
+                    after = current[edge].point
+                else:
+                    # up before them: right before the place of the first peak below the target
+                    edge = target
+                    first = current[between[0]]
+                    after = first.pred if first.home else first.point
+                self.link_after(root, after)
+                for k, track in enumerate(current):
+                    if track is None:
+                        continue
+                    if k > edge and not track.home and track.point == after:
+                        track.point = root
+                    if track.home and track.pred == after:
+                        track.pred = root
+                for track in waiting:
+                    if track.pred == after:
+                        track.pred = root
+                current[target] = Track(root, root, True, after)
+        self.previous = current
+        self.current = []
 
 
 # line assigner
@@ -274,14 +401,23 @@ def viterbi(candidates):
 
 def assign(config, tables, labels):
     position = tables.order(labels)
+    # candidates in list order; each key is raised to the largest key among the candidates before it in the list
+    # that share a column with it (column array `most` holds that largest key per column)
+    most = [None] * COLUMNS
     candidates = []
-    for label in range(labels):
-        if tables.parent[label] != label:
+    for node in sorted(position, key=position.get):
+        if tables.parent[node] != node:
             continue
-        fragment = tables.fragment[label]
+        fragment = tables.fragment[node]
         if fragment.count < config.min_points:
             continue
-        candidates.append((fragment.key, position[label], label))
+        key = fragment.key
+        for column in range(fragment.first, fragment.last + 1):
+            if most[column] is not None and most[column] > key:
+                key = most[column]
+        for column in range(fragment.first, fragment.last + 1):
+            most[column] = key
+        candidates.append((key, position[node], node))
     candidates.sort()
     order = [label for key, index, label in candidates]
     steps = [(tables.fragment[label].first, tables.fragment[label].last,
@@ -325,6 +461,39 @@ def map_records(frame_number, codes):
             low = chunk[q + 1] if q + 1 < len(chunk) else 0
             data.append((high << 4) | low)
     return data
+
+
+# linker
+
+def link_column(config, tables, previous, current, column):
+    # requests of one column, in the linker's order; returns the number of allocations refused for want of labels
+    refused = 0
+    requested = set()
+    taken = set()
+    tables.start_column(len(previous), len(current))
+    for index, peak in enumerate(current):
+        span = [j for j, old in enumerate(previous) if abs(peak["depth"] - old["depth"]) <= config.link_window]
+        for j in span:
+            if previous[j]["label"] is None:
+                if len(tables.parent) < LABELS:
+                    above = [k for k in range(j) if previous[k]["label"] is not None]
+                    below = [k for k in range(j + 1, len(previous)) if previous[k]["label"] is not None]
+                    previous[j]["label"] = len(tables.parent)
+                    tables.allocate(len(tables.parent), column - 1, start_key(config, column - 1, previous[j]["depth"]),
+                                    previous[j]["mask"], j, above[-1] if above else None, below[0] if below else None)
+                else:
+                    refused += 1
+        for j in span:
+            if previous[j]["label"] is not None:
+                peak["label"] = previous[j]["label"]
+                tables.add(peak["label"], column, peak["depth"], peak["mask"], index, j, j in taken)
+                taken.add(j)
+                break
+        for j in span[:-1]:
+            if previous[j]["label"] is not None and previous[j + 1]["label"] is not None and j not in requested:
+                requested.add(j)
+                tables.union(previous[j]["label"], previous[j + 1]["label"], j)
+    return refused
 
 
 # chip
@@ -395,33 +564,12 @@ class Chip:
             current = [{"depth": d, "mask": line_mask(config, column, d) if not skipped else 0,
                         "label": None} for d in depths]
             if previous is not None and not skipped:
-                requested = set()
-                for peak in current:
-                    span = [j for j, old in enumerate(previous)
-                            if abs(peak["depth"] - old["depth"]) <= config.link_window]
-                    for j in span:
-                        if previous[j]["label"] is None:
-                            if len(tables.parent) < LABELS:
-                                above = [old["label"] for old in previous[:j] if old["label"] is not None]
-                                below = [old["label"] for old in previous[j + 1:] if old["label"] is not None]
-                                previous[j]["label"] = len(tables.parent)
-                                tables.allocate(len(tables.parent), column - 1,
-                                                start_key(config, column - 1, previous[j]["depth"]),
-                                                previous[j]["mask"], above[-1] if above else None,
-                                                below[0] if below else None)
-                            else:
-                                self.count("LABEL_OVERFLOW")
-                                ran_out = True
-                    for j in span:
-                        if previous[j]["label"] is not None:
-                            peak["label"] = previous[j]["label"]
-                            tables.add(peak["label"], column, peak["depth"], peak["mask"])
-                            break
-                    for j in span[:-1]:
-                        if (previous[j]["label"] is not None and previous[j + 1]["label"] is not None
-                                and j not in requested):
-                            requested.add(j)
-                            tables.union(previous[j]["label"], previous[j + 1]["label"])
+                refused = link_column(config, tables, previous, current, column)
+                if refused:
+                    self.count("LABEL_OVERFLOW", refused)
+                    ran_out = True
+            if not skipped:
+                tables.column_end(len(current))
             if previous is not None:
                 records.append(column_record(self.frame_number, column - 1,
                                              [(p["depth"], p["label"]) for p in previous]))
@@ -509,8 +657,9 @@ def selftest():
     words = []
     for order in ([(3, 1), (2, 0), (1, 0)], [(1, 0), (3, 2), (2, 1)]):
         tables = Tables()
+        tables.column_end(4)
         for label in range(4):
-            tables.allocate(label, 10 + label, 100 * (label + 1), 0xFF ^ (1 << label))
+            tables.allocate(label, 10 + label, 100 * (label + 1), 0xFF ^ (1 << label), label)
         for a, b in order:
             tables.union(a, b)
         words.append([tables.find(label) for label in range(4)] + [tables.fragment[0].word()])
@@ -544,50 +693,78 @@ def selftest():
     expect("deferred map", chip.maps, [0x02, 0, 0, 0, 2, 0x89])
 
     # review case S2 on a falling surface: constant windows, the long line starts at 389 pixels in column 0 and the
-    # short one at 296 pixels in column 51, 60 pixels under it; its start key is raised to the long line's, and
-    # the list puts it after the long line, so both are assigned
+    # short one at 296 pixels in column 51, 60 pixels under it; the short one is placed after the long one in the
+    # list, and its key is raised to the long line's because they share columns, so both are assigned
     limits = ([make_limit_word(4800, 14400), make_limit_word(7680, 10240)]
               + [make_limit_word(32767, 0)] * (LINES - 2)) * KNOTS
     config = Config(limits=limits)
     expect("start keys", (start_key(config, 0, 389 * 32), start_key(config, 51, 296 * 32)), (356, -16))
     tables = Tables()
-    tables.allocate(0, 0, start_key(config, 0, 389 * 32), 0x01)
-    tables.allocate(1, 51, start_key(config, 51, 296 * 32), 0x03, above=0)
+    tables.column_end(2)
+    tables.allocate(0, 0, start_key(config, 0, 389 * 32), 0x01, 0)
+    tables.allocate(1, 51, start_key(config, 51, 296 * 32), 0x03, 1, above=0)
     tables.fragment[0].last, tables.fragment[0].count = 63, 64
     tables.fragment[1].last, tables.fragment[1].count = 63, 13
     codes, assignment = assign(config, tables, 2)
     expect("raised key", (assignment["keys"], assignment["order"], codes), ([356, 356], [0, 1], [8, 9]))
     expect("s2 viterbi", viterbi([(0, 63, 64, 0x01), (0, 12, 13, 0x03)]), ([0, 1], 77))
 
-    # equal keys keep the list order: C is placed after A with A's key, then B between A and C with the same key
+    # a key is raised only by candidates before it in the list that share a column with it: three fragments in
+    # list order 0, 1, 2 with falling keys take the first one's key while each shares columns with the one
+    # before; once fragment 1 shares none with fragment 0, it and fragment 2 keep the key of fragment 1
     tables = Tables()
-    tables.allocate(0, 0, 100, 0xFF)
-    tables.allocate(1, 5, 50, 0xFF, above=0)
-    tables.allocate(2, 9, 0, 0xFF, above=0, below=1)
-    tables.allocate(3, 9, 900, 0xFF, above=1)
-    tables.allocate(4, 9, 500, 0xFF, below=0)
-    expect("list order", ([tables.fragment[label].key for label in range(5)], tables.order(5)),
-           ([100, 100, 100, 900, 100], {4: 0, 0: 1, 2: 2, 1: 3, 3: 4}))
+    tables.column_end(3)
+    for label, (first, last, key) in enumerate([(0, 9, 500), (5, 20, 100), (15, 30, 50)]):
+        tables.allocate(label, first, key, 0xFF, label, above=label - 1 if label else None)
+        tables.fragment[label].last, tables.fragment[label].count = last, 20
+    codes, assignment = assign(Config(limits=limits, min_points=8), tables, 3)
+    expect("raised along shared columns", (assignment["order"], assignment["keys"]), ([0, 1, 2], [500, 500, 500]))
+    tables.fragment[1].first = 12
+    codes, assignment = assign(Config(limits=limits, min_points=8), tables, 3)
+    expect("no shared column", (assignment["order"], assignment["keys"]), ([1, 2, 0], [100, 100, 500]))
 
-    # a union with a side piece: the long line (0) keeps its key and place, and a line that starts under the side
-    # piece's label (1) in a later column is placed against the fragment of that label, after the long line
-    tables = Tables()
-    tables.allocate(0, 0, 557, 0x01)
-    tables.allocate(1, 25, -362, 0x01, below=0)
-    tables.union(1, 0)
-    tables.allocate(2, 39, -3, 0x03, above=1)
-    expect("placed against roots", ([tables.fragment[label].key for label in range(3)], tables.order(3)),
-           ([557, -362, 557], {1: 0, 0: 1, 2: 2}))
+    # enclosures, at peak level with the review frames' geometry: a line F forks in column 10 into an upper and
+    # a lower branch, X lies between the branches, and a third line lies below the lower branch (Y), or between X
+    # and the lower branch after the upper branch has ended (Z), or between the upper branch and X after the
+    # lower branch has ended (W)
+    def fork(c, upper_end=63, lower_end=63):
+        if c < 10:
+            return [430 - 20 * c]
+        depths = []
+        if c <= upper_end:
+            depths.append(230 - 20 * (c - 10) if c < 15 else 150)
+        if c <= lower_end:
+            depths.append(270 + 20 * (c - 10) if c < 15 else 350)
+        return depths
 
-    # two labels of one column placed against the same fragment above follow each other in depth order
-    tables = Tables()
-    tables.allocate(0, 0, 100, 0xFF)
-    tables.allocate(1, 9, 40, 0xFF, above=0, below=0)
-    tables.allocate(2, 9, 60, 0xFF, above=0, below=0)
-    tables.allocate(3, 9, 900, 0xFF, above=0)
-    tables.allocate(4, 10, 900, 0xFF, above=0)
-    expect("chain in a column", ([tables.fragment[label].key for label in range(5)], tables.order(5)),
-           ([100, 100, 100, 900, 900], {0: 0, 4: 1, 1: 2, 2: 3, 3: 4}))
+    def peak_frame(config, lines):
+        tables = Tables()
+        previous = None
+        for column in range(64):
+            depths = sorted(d for line in lines for d in line(column))
+            current = [{"depth": d * 32, "mask": line_mask(config, column, d * 32), "label": None} for d in depths]
+            if previous is not None:
+                link_column(config, tables, previous, current, column)
+            tables.column_end(len(current))
+            previous = current
+        return assign(config, tables, len(tables.parent))
+
+    def windows(*bounds):
+        words = [make_limit_word(lower * 32, upper * 32) for lower, upper in bounds]
+        return (words + [make_limit_word(32767, 0)] * (LINES - len(words))) * KNOTS
+
+    config = Config(limits=windows((100, 460), (100, 460), (380, 420)), link_window=0x400)
+    codes, assignment = peak_frame(config, [fork, lambda c: [250] if 20 <= c <= 40 else [],
+                                            lambda c: [400] if c >= 25 else []])
+    expect("enclosure, line below", (assignment["order"][2], sorted(codes[:2]), codes[2]), (2, [8, 9], 10))
+    config = Config(limits=windows((200, 280), (280, 320), (100, 460)), link_window=0x400)
+    codes, assignment = peak_frame(config, [lambda c: fork(c, upper_end=30), lambda c: [250] if c >= 20 else [],
+                                            lambda c: [300] if c >= 35 else []])
+    expect("enclosure opened above", (assignment["order"], codes), ([1, 2, 0], [10, 8, 9]))
+    config = Config(limits=windows((100, 460), (180, 220), (230, 270)), link_window=0x400)
+    codes, assignment = peak_frame(config, [lambda c: fork(c, lower_end=30), lambda c: [250] if c >= 20 else [],
+                                            lambda c: [200] if c >= 35 else []])
+    expect("enclosure opened below", (assignment["order"], codes), ([0, 2, 1], [8, 10, 9]))
 
     # equal scores: the lowest source state wins, so the first fragment stays on line 0
     lines, score = viterbi([(0, 10, 5, 0x03), (20, 30, 5, 0x02)])

@@ -76,7 +76,10 @@ module clownfish_core #(
   wire [13:0] request_key;
   wire        request_above;
   wire        request_below;
-  wire [8:0]  request_label_c;
+  wire [4:0]  request_peak_a;
+  wire [4:0]  request_peak_b;
+  wire [4:0]  request_peak_c;
+  wire        request_branch;
   wire [7:0]  request_mask;
   wire [7:0]  request_frame;
   wire [9:0]  request_labels;
@@ -127,7 +130,9 @@ module clownfish_core #(
   wire [15:0]  assign_equiv_access_rdata;
   wire         assign_equiv_busy;
   wire         assign_frag_access_request;
+  wire         assign_frag_access_write;
   wire [8:0]   assign_frag_access_address;
+  wire [63:0]  assign_frag_access_wdata;
   wire         assign_frag_access_done;
   wire [63:0]  assign_frag_access_rdata;
   wire         assign_frag_busy;
@@ -361,7 +366,10 @@ module clownfish_core #(
     .request_key(request_key),
     .request_above(request_above),
     .request_below(request_below),
-    .request_label_c(request_label_c),
+    .request_peak_a(request_peak_a),
+    .request_peak_b(request_peak_b),
+    .request_peak_c(request_peak_c),
+    .request_branch(request_branch),
     .request_mask(request_mask),
     .request_frame(request_frame),
     .request_labels(request_labels),
@@ -383,7 +391,9 @@ module clownfish_core #(
     .label_overflow(label_overflow)
   );
 
-  merge_engine u_merge_engine (
+  merge_engine #(
+    .PEAKS(PEAKS)
+  ) u_merge_engine (
     .clk(clk_g1),
     .rst_n(rst_core_n),
     .scan_en(scan_en),
@@ -398,7 +408,10 @@ module clownfish_core #(
     .request_key(request_key),
     .request_above(request_above),
     .request_below(request_below),
-    .request_label_c(request_label_c),
+    .request_peak_a(request_peak_a),
+    .request_peak_b(request_peak_b),
+    .request_peak_c(request_peak_c),
+    .request_branch(request_branch),
     .request_mask(request_mask),
     .request_frame(request_frame),
     .request_labels(request_labels),
@@ -532,7 +545,6 @@ module clownfish_core #(
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // the line assigner only reads the fragment tables
   frag_port u_frag_port0 (
     .clk(clk_g1),
     .rst_n(rst_core_n),
@@ -547,9 +559,9 @@ module clownfish_core #(
     .merge_access_rdata(frag_merge_access_rdata[63:0]),
     .merge_busy(frag_merge_busy[0]),
     .assign_access_request(assign_frag_access_request & assign_select[0]),
-    .assign_access_write(1'b0),
+    .assign_access_write(assign_frag_access_write),
     .assign_access_address(assign_frag_access_address),
-    .assign_access_wdata(64'd0),
+    .assign_access_wdata(assign_frag_access_wdata),
     .assign_access_done(frag_assign_access_done[0]),
     .assign_access_rdata(frag_assign_access_rdata[63:0]),
     .assign_busy(frag_assign_busy[0]),
@@ -574,9 +586,9 @@ module clownfish_core #(
     .merge_access_rdata(frag_merge_access_rdata[127:64]),
     .merge_busy(frag_merge_busy[1]),
     .assign_access_request(assign_frag_access_request & assign_select[1]),
-    .assign_access_write(1'b0),
+    .assign_access_write(assign_frag_access_write),
     .assign_access_address(assign_frag_access_address),
-    .assign_access_wdata(64'd0),
+    .assign_access_wdata(assign_frag_access_wdata),
     .assign_access_done(frag_assign_access_done[1]),
     .assign_access_rdata(frag_assign_access_rdata[127:64]),
     .assign_busy(frag_assign_busy[1]),
@@ -641,7 +653,9 @@ module clownfish_core #(
     .equiv_access_rdata(assign_equiv_access_rdata),
     .equiv_busy(assign_equiv_busy),
     .frag_access_request(assign_frag_access_request),
+    .frag_access_write(assign_frag_access_write),
     .frag_access_address(assign_frag_access_address),
+    .frag_access_wdata(assign_frag_access_wdata),
     .frag_access_done(assign_frag_access_done),
     .frag_access_rdata(assign_frag_access_rdata),
     .frag_busy(assign_frag_busy),

@@ -28,7 +28,9 @@ module line_assigner (
   input              equiv_busy,
 
   output reg         frag_access_request,
+  output reg         frag_access_write,
   output reg [8:0]   frag_access_address,
+  output     [63:0]  frag_access_wdata,
   input              frag_access_done,
   input      [63:0]  frag_access_rdata,
   input              frag_busy,
@@ -53,6 +55,7 @@ module line_assigner (
   localparam [4:0] COMPACT_NEXT = 5'd2;
   localparam [4:0] COMPACT_EQUIV = 5'd3;
   localparam [4:0] COMPACT_FRAG = 5'd4;
+  localparam [4:0] KEY_CLEAR = 5'd5;
   localparam [4:0] SORT_START = 5'd6;
   localparam [4:0] SORT_ISSUE = 5'd7;
   localparam [4:0] SORT_WAIT = 5'd8;
@@ -73,6 +76,9 @@ module line_assigner (
   localparam [4:0] MAP_PAD = 5'd23;
   localparam [4:0] MAP_SEND = 5'd24;
   localparam [4:0] RELEASE = 5'd25;
+  localparam [4:0] KEY_READ = 5'd26;
+  localparam [4:0] KEY_WAIT = 5'd27;
+  localparam [4:0] KEY_WRITE = 5'd28;
 
   // sort burst slots, issued lowest first
   localparam SLOT_READ_VALUE = 0;
@@ -98,9 +104,17 @@ module line_assigner (
   reg  [9:0]   label_index;
   reg  [9:0]   candidates;
 
-  // compaction, which follows the frame's list from its head
+  // the list is walked twice from its head, first by the key pass, then by the compaction
+  reg          key_pass;
   reg  [8:0]   compact_node;
   reg          compact_root;
+
+  // key pass, with the largest key so far of each column in the trace table, two columns a word
+  reg  [8:0]   key_word;
+  reg  [8:0]   key_return;
+  reg  [13:0]  key_most;
+  reg  [14:0]  kept_low;
+  reg  [14:0]  kept_high;
 
   // heap sort, of words that hold the key, the list position and the label
   reg          sort_build;
@@ -152,6 +166,39 @@ module line_assigner (
   assign assigner_busy = active_valid;
   assign assigner_pair = active_pair;
   assign equiv_access_wdata = {3'b000, write_line, 1'b1, equiv_access_address};
+
+  // key pass
+  wire        walk_candidate;
+  wire [8:0]  key_first_word;
+  wire [8:0]  key_last_word;
+  wire        low_taken;
+  wire        high_taken;
+  wire [13:0] low_most;
+  wire [13:0] returned_most;
+  wire [15:0] key_entry;
+  wire        keep_low;
+  wire        keep_high;
+  wire [15:0] write_low;
+  wire [15:0] write_high;
+
+  // a candidate's fragment word stays in the port's read data register until the next fragment read, so its
+  // columns, key and link are taken from there
+  assign walk_candidate = compact_root & (frag_access_rdata[31:20] >= min_points);
+  assign key_first_word = frag_access_rdata[9:1];
+  assign key_last_word = frag_access_rdata[19:11];
+
+  // an odd first column leaves out the low half of the first word, an even last column the high half of the last
+  assign low_taken = trace_access_rdata[15] & ~(frag_access_rdata[0] & (key_return == key_first_word));
+  assign high_taken = trace_access_rdata[31] & ~(~frag_access_rdata[10] & (key_return == key_last_word));
+  assign low_most = (low_taken && trace_access_rdata[13:0] > key_most) ? trace_access_rdata[13:0] : key_most;
+  assign returned_most = (high_taken && trace_access_rdata[29:16] > low_most) ? trace_access_rdata[29:16] : low_most;
+
+  assign key_entry = {2'b10, key_most};
+  assign keep_low = frag_access_rdata[0] & (key_word == key_first_word);
+  assign keep_high = ~frag_access_rdata[10] & (key_word == key_last_word);
+  assign write_low = keep_low ? {kept_low[14], 1'b0, kept_low[13:0]} : key_entry;
+  assign write_high = keep_high ? {kept_high[14], 1'b0, kept_high[13:0]} : key_entry;
+  assign frag_access_wdata = {frag_access_rdata[63:46], key_most, frag_access_rdata[31:0]};
 
   // frame slots
   always @(posedge clk or negedge rst_n) begin
@@ -327,7 +374,9 @@ module line_assigner (
       equiv_access_write <= 1'b0;
       equiv_access_address <= 9'd0;
       write_line <= 3'd0;
+      key_pass <= 1'b0;
       frag_access_request <= 1'b0;
+      frag_access_write <= 1'b0;
       frag_access_address <= 9'd0;
       trace_access_request <= 1'b0;
       trace_access_write <= 1'b0;
@@ -374,13 +423,30 @@ module line_assigner (
         SETTLE: begin
           label_index <= 10'd0;
           candidates <= 10'd0;
-          state <= COMPACT_NEXT;
+          key_pass <= 1'b1;
+          state <= KEY_CLEAR;
+        end
+
+        // no column holds a key yet
+        KEY_CLEAR: begin
+          trace_access_request <= 1'b1;
+          trace_access_write <= 1'b1;
+          trace_access_address <= key_word;
+          trace_access_wdata <= 32'd0;
+          if (key_word == 9'd511) begin
+            state <= COMPACT_NEXT;
+          end
         end
 
         // each label of the frame is in the list once; its position is the count of labels before it
         COMPACT_NEXT: begin
           if (label_index == active_labels) begin
-            state <= SORT_START;
+            if (key_pass) begin
+              key_pass <= 1'b0;
+              label_index <= 10'd0;
+            end else begin
+              state <= SORT_START;
+            end
           end else begin
             equiv_access_request <= 1'b1;
             equiv_access_write <= 1'b0;
@@ -392,6 +458,7 @@ module line_assigner (
         COMPACT_EQUIV: begin
           if (equiv_access_done) begin
             frag_access_request <= 1'b1;
+            frag_access_write <= 1'b0;
             frag_access_address <= compact_node;
             state <= COMPACT_FRAG;
           end
@@ -399,14 +466,50 @@ module line_assigner (
 
         COMPACT_FRAG: begin
           if (frag_access_done) begin
-            if (compact_root && frag_access_rdata[31:20] >= min_points) begin
-              trace_access_request <= 1'b1;
-              trace_access_write <= 1'b1;
-              trace_access_address <= candidates[8:0];
-              // key, then list position, so that words sort as unsigned numbers in list order among equal keys
-              trace_access_wdata <= {frag_access_rdata[45:32], label_index[8:0], compact_node};
-              candidates <= candidates + 10'd1;
+            if (key_pass && walk_candidate) begin
+              state <= KEY_READ;
+            end else begin
+              if (!key_pass && walk_candidate) begin
+                trace_access_request <= 1'b1;
+                trace_access_write <= 1'b1;
+                trace_access_address <= candidates[8:0];
+                // key, then list position, so that words sort as unsigned numbers in list order among equal keys
+                trace_access_wdata <= {frag_access_rdata[45:32], label_index[8:0], compact_node};
+                candidates <= candidates + 10'd1;
+              end
+              label_index <= label_index + 10'd1;
+              state <= COMPACT_NEXT;
             end
+          end
+        end
+
+        // the candidate's words, read back to back
+        KEY_READ: begin
+          trace_access_request <= 1'b1;
+          trace_access_write <= 1'b0;
+          trace_access_address <= key_word;
+          if (key_word == key_last_word) begin
+            state <= KEY_WAIT;
+          end
+        end
+
+        KEY_WAIT: begin
+          if (trace_access_done && key_return == key_last_word) begin
+            state <= KEY_WRITE;
+          end
+        end
+
+        // the fragment write's done pulse comes back before the walk's next fragment read is issued, because
+        // that read waits for an equivalence read first
+        KEY_WRITE: begin
+          trace_access_request <= 1'b1;
+          trace_access_write <= 1'b1;
+          trace_access_address <= key_word;
+          trace_access_wdata <= {write_high, write_low};
+          if (key_word == key_last_word) begin
+            frag_access_request <= 1'b1;
+            frag_access_write <= 1'b1;
+            frag_access_address <= compact_node;
             label_index <= label_index + 10'd1;
             state <= COMPACT_NEXT;
           end
@@ -482,6 +585,7 @@ module line_assigner (
         PASS_LABEL: begin
           if (trace_access_done) begin
             frag_access_request <= 1'b1;
+            frag_access_write <= 1'b0;
             frag_access_address <= trace_access_rdata[8:0];
             state <= PASS_FRAG;
           end
@@ -534,6 +638,7 @@ module line_assigner (
           end else begin
             pass_index <= pass_index + 9'd1;
             frag_access_request <= 1'b1;
+            frag_access_write <= 1'b0;
             frag_access_address <= pass_label_next;
             state <= PASS_FRAG;
           end
@@ -646,13 +751,13 @@ module line_assigner (
     end
   end
 
-  // list walk of the compaction
+  // list walk
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       compact_node <= 9'd0;
       compact_root <= 1'b0;
     end else begin
-      if (state == SETTLE) begin
+      if (state == SETTLE || (state == COMPACT_NEXT && key_pass && label_index == active_labels)) begin
         compact_node <= active_head;
       end
 
@@ -660,8 +765,50 @@ module line_assigner (
         compact_root <= equiv_access_rdata[8:0] == compact_node;
       end
 
-      if (state == COMPACT_FRAG && frag_access_done) begin
+      if (state == COMPACT_FRAG && frag_access_done && !(key_pass && walk_candidate)) begin
         compact_node <= frag_access_rdata[54:46];
+      end
+
+      if (state == KEY_WRITE && key_word == key_last_word) begin
+        compact_node <= frag_access_rdata[54:46];
+      end
+    end
+  end
+
+  // key pass
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      key_word <= 9'd0;
+      key_return <= 9'd0;
+      key_most <= 14'd0;
+      kept_low <= 15'd0;
+      kept_high <= 15'd0;
+    end else begin
+      if (state == SETTLE) begin
+        key_word <= 9'd0;
+      end
+
+      if (state == KEY_CLEAR || state == KEY_READ || state == KEY_WRITE) begin
+        key_word <= key_word + 9'd1;
+      end
+
+      if (state == COMPACT_FRAG && frag_access_done) begin
+        key_word <= key_first_word;
+        key_return <= key_first_word;
+        key_most <= frag_access_rdata[45:32];
+      end
+
+      // reads return in the order they were issued; the boundary halves are kept for the writes
+      if ((state == KEY_READ || state == KEY_WAIT) && trace_access_done) begin
+        key_return <= key_return + 9'd1;
+        key_most <= returned_most;
+        if (key_return == key_first_word) begin
+          kept_low <= {trace_access_rdata[15], trace_access_rdata[13:0]};
+        end
+        if (key_return == key_last_word) begin
+          kept_high <= {trace_access_rdata[31], trace_access_rdata[29:16]};
+          key_word <= key_first_word;
+        end
       end
     end
   end

@@ -30,7 +30,10 @@ module linker #(
   output reg [13:0]          request_key,
   output reg                 request_above,
   output reg                 request_below,
-  output reg [8:0]           request_label_c,
+  output reg [4:0]           request_peak_a,
+  output reg [4:0]           request_peak_b,
+  output reg [4:0]           request_peak_c,
+  output reg                 request_branch,
   output reg [7:0]           request_mask,
   output     [7:0]           request_frame,
   output     [9:0]           request_labels,
@@ -130,8 +133,12 @@ module linker #(
   reg  [8:0]          add_label;
   reg  [8:0]          union_low;
   reg  [8:0]          union_high;
-  reg  [8:0]          above_label;
-  reg  [8:0]          below_label;
+  reg  [4:0]          allocate_index;
+  reg  [4:0]          add_index;
+  reg  [4:0]          union_index;
+  reg  [4:0]          above_index;
+  reg  [4:0]          below_index;
+  reg  [PEAKS-1:0]    taken;
 
   wire                slot_free;
   wire                take;
@@ -233,9 +240,9 @@ module linker #(
   assign union_open = labelled_match[PEAKS-2:0] & labelled_match[PEAKS-1:1] & ~union_done;
   assign union_pick = union_open & ~(union_open - {{(PEAKS-2){1'b0}}, 1'b1});
 
-  // The fragment of a newly labelled previous peak is placed in the order of the fragments that have a point
-  // in its column: after the nearest labelled peak above it and before the nearest below. Peaks above it
-  // that have no label now get none later in this column, because the ranges move down with the new peaks.
+  // A newly labelled previous peak is placed in the list next to the nearest labelled peaks above and below
+  // it, whose indices go with the allocation. Peaks above it that have no label now get none later in this
+  // column, because the ranges move down with the new peaks.
   generate
     for (slot = 0; slot < PEAKS; slot = slot + 1) begin : present
       assign previous_present[slot] = previous_labelled[slot] && (slot < previous_count);
@@ -258,15 +265,18 @@ module linker #(
     add_label = 9'd0;
     union_low = 9'd0;
     union_high = 9'd0;
-    above_label = 9'd0;
-    below_label = 9'd0;
+    allocate_index = 5'd0;
+    add_index = 5'd0;
+    union_index = 5'd0;
+    above_index = 5'd0;
+    below_index = 5'd0;
     for (index = 0; index < PEAKS; index = index + 1) begin
       // the last labelled peak above wins
       if (above_range[index]) begin
-        above_label = previous_label[9*index +: 9];
+        above_index = index[4:0];
       end
       if (below_pick[index]) begin
-        below_label = below_label | previous_label[9*index +: 9];
+        below_index = below_index | index[4:0];
       end
       if (peak == index[4:0]) begin
         peak_depth = peak_depth | new_depth[15*index +: 15];
@@ -274,15 +284,18 @@ module linker #(
       if (allocate_pick[index]) begin
         allocate_depth = allocate_depth | previous_depth[15*index +: 15];
         allocate_mask = allocate_mask | previous_mask[8*index +: 8];
+        allocate_index = allocate_index | index[4:0];
       end
       if (add_pick[index]) begin
         add_label = add_label | previous_label[9*index +: 9];
+        add_index = add_index | index[4:0];
       end
     end
     for (index = 0; index < PEAKS - 1; index = index + 1) begin
       if (union_pick[index]) begin
         union_low = union_low | previous_label[9*index +: 9];
         union_high = union_high | previous_label[9*(index+1) +: 9];
+        union_index = union_index | index[4:0];
       end
     end
   end
@@ -467,7 +480,11 @@ module linker #(
       request_key <= 14'd0;
       request_above <= 1'b0;
       request_below <= 1'b0;
-      request_label_c <= 9'd0;
+      request_peak_a <= 5'd0;
+      request_peak_b <= 5'd0;
+      request_peak_c <= 5'd0;
+      request_branch <= 1'b0;
+      taken <= {PEAKS{1'b0}};
       request_mask <= 8'd0;
       record_toggle <= 1'b0;
       record_kind <= 1'b0;
@@ -576,8 +593,9 @@ module linker #(
             request_valid <= 1'b1;
             request_op <= ALLOCATE;
             request_label_a <= labels_used[8:0];
-            request_label_b <= above_label;
-            request_label_c <= below_label;
+            request_peak_a <= allocate_index;
+            request_peak_b <= above_index;
+            request_peak_c <= below_index;
             request_above <= above_range != {PEAKS{1'b0}};
             request_below <= below_range != {PEAKS{1'b0}};
             request_column <= previous_column;
@@ -596,6 +614,11 @@ module linker #(
             request_valid <= 1'b1;
             request_op <= ADD;
             request_label_a <= add_label;
+            request_peak_a <= peak;
+            request_peak_b <= add_index;
+            // a previous peak continued by an earlier peak of this column forks here
+            request_branch <= (taken & add_pick) != {PEAKS{1'b0}};
+            taken <= taken | add_pick;
             request_column <= new_column;
             request_mask <= current_mask;
             state <= PEAK_UNION;
@@ -612,6 +635,7 @@ module linker #(
             request_op <= UNION;
             request_label_a <= union_low;
             request_label_b <= union_high;
+            request_peak_a <= union_index;
             union_done <= union_done | union_pick;
           end
         end
@@ -645,6 +669,7 @@ module linker #(
         SHIFT: begin
           previous_valid <= 1'b1;
           union_done <= {(PEAKS-1){1'b0}};
+          taken <= {PEAKS{1'b0}};
 
           // the next column's windows are read ahead
           if (!frame_skip && !window_waiting && new_column != 10'd1023) begin

@@ -1,4 +1,6 @@
-module merge_engine (
+module merge_engine #(
+  parameter PEAKS = 16
+) (
   input             clk,
   input             rst_n,
   input             datapath_reset,
@@ -14,7 +16,10 @@ module merge_engine (
   input      [13:0] request_key,
   input             request_above,
   input             request_below,
-  input      [8:0]  request_label_c,
+  input      [4:0]  request_peak_a,
+  input      [4:0]  request_peak_b,
+  input      [4:0]  request_peak_c,
+  input             request_branch,
   input      [7:0]  request_mask,
   input      [7:0]  request_frame,
   input      [9:0]  request_labels,
@@ -50,6 +55,7 @@ module merge_engine (
 );
 
   localparam QUEUE_DEPTH = 4;
+  localparam ENTRY = 87;
 
   localparam ALLOCATE = 3'd1;
   localparam ADD = 3'd2;
@@ -73,8 +79,32 @@ module merge_engine (
   localparam WRITE_WORD = 3'd4;
   localparam WRITE_ABOVE = 3'd5;
 
-  wire [79:0] queue_entry [0:QUEUE_DEPTH-1];
-  wire [79:0] head;
+  // column end steps: places of the new column, then the nodes whose peak has ended
+  localparam TIDY_IDLE = 5'd0;
+  localparam TIDY_DONE = 5'd1;
+  localparam TIDY_BUILD = 5'd2;
+  localparam TIDY_SCAN = 5'd3;
+  localparam TIDY_READ_NODE = 5'd4;
+  localparam TIDY_WAIT_NODE = 5'd5;
+  localparam TIDY_READ_BEFORE = 5'd6;
+  localparam TIDY_WAIT_BEFORE = 5'd7;
+  localparam TIDY_WRITE_BEFORE = 5'd8;
+  localparam TIDY_UNLINKED = 5'd9;
+  localparam TIDY_AFTER = 5'd10;
+  localparam TIDY_READ_AFTER = 5'd11;
+  localparam TIDY_WAIT_AFTER = 5'd12;
+  localparam TIDY_WRITE_AFTER = 5'd13;
+  localparam TIDY_REREAD_NODE = 5'd14;
+  localparam TIDY_REWAIT_NODE = 5'd15;
+  localparam TIDY_WRITE_NODE = 5'd16;
+  localparam TIDY_LINKED = 5'd17;
+  localparam TIDY_COPY = 5'd18;
+
+  // a place or a node before one: a label, or the head of the list when bit 9 is set
+  localparam [9:0] HEAD = 10'h200;
+
+  wire [ENTRY-1:0] queue_entry [0:QUEUE_DEPTH-1];
+  wire [ENTRY-1:0] head;
   reg  [1:0]  write_pointer;
   reg  [1:0]  read_pointer;
   reg  [2:0]  queue_count;
@@ -97,12 +127,6 @@ module merge_engine (
   reg         known_valid_b;
   reg  [8:0]  known_label_b;
   reg  [8:0]  known_root_b;
-  reg         known_valid_c;
-  reg  [8:0]  known_label_c;
-  reg  [8:0]  known_root_c;
-  reg         chain_valid;
-  reg  [8:0]  chain_root;
-  reg  [8:0]  chain_label;
 
   reg         update_valid;
   wire        update_clock;
@@ -113,16 +137,41 @@ module merge_engine (
   reg  [8:0]  update_other;
   reg  [9:0]  update_column;
   reg  [13:0] update_key;
-  reg         update_above;
-  reg         update_below;
-  reg  [8:0]  update_below_label;
-  reg  [13:0] update_below_key;
+  reg         update_after;
   reg  [8:0]  list_head;
   reg  [8:0]  frame_head_held;
   reg  [7:0]  update_mask;
   reg  [15:0] update_start;
   reg  [2:0]  update_step;
   reg  [63:0] update_word;
+
+  // registers of the peaks: the previous column's labelled peaks (tracks), and the current column's peaks
+  // as the previous peak each continues; see the specification, Merge engine, list places
+  reg  [PEAKS-1:0]   track_valid;
+  reg  [9*PEAKS-1:0] track_root;
+  reg  [PEAKS-1:0]   track_home;
+  reg  [10*PEAKS-1:0] track_link;
+  reg  [PEAKS-1:0]   track_continued;
+  reg  [PEAKS-1:0]   next_valid;
+  reg  [5*PEAKS-1:0] next_source;
+  reg  [PEAKS-1:0]   next_branch;
+  reg  [9*PEAKS-1:0] next_root;
+  reg  [PEAKS-1:0]   next_home;
+  reg  [10*PEAKS-1:0] next_link;
+
+  reg  [4:0]   tidy_step;
+  reg          tidy_phase;
+  reg  [4:0]   tidy_index;
+  reg  [PEAKS-1:0] tidy_todo;
+  reg  [PEAKS-1:0] tidy_seen;
+  reg  [8:0]   tidy_node;
+  reg  [9:0]   tidy_before;
+  reg  [9:0]   tidy_after;
+  reg  [4:0]   tidy_target;
+  reg  [4:0]   tidy_edge;
+  reg          tidy_down;
+  reg  [PEAKS-1:0] tidy_between;
+  reg  [8:0]   tidy_next;
 
   wire        transfer;
   wire        head_valid;
@@ -132,7 +181,10 @@ module merge_engine (
   wire [9:0]  head_column;
   wire        head_above;
   wire        head_below;
-  wire [8:0]  head_label_c;
+  wire [4:0]  head_peak_a;
+  wire [4:0]  head_peak_b;
+  wire [4:0]  head_peak_c;
+  wire        head_branch;
   wire [13:0] head_key;
   wire [7:0]  head_mask;
   wire [15:0] head_start;
@@ -142,20 +194,14 @@ module merge_engine (
   wire [8:0]  low_root;
   wire [8:0]  high_root;
   wire        allocating;
-  wire [8:0]  first_label;
-  wire [8:0]  second_label;
   wire        first_a;
   wire        first_b;
-  wire        first_c;
   wire        second_a;
   wire        second_b;
-  wire        second_c;
   wire        hit_first;
   wire [8:0]  hit_first_root;
   wire        hit_second;
   wire [8:0]  hit_second_root;
-  wire        chained;
-  wire [8:0]  place_after;
   wire        find_first;
   wire        find_second;
   wire        allocate_now;
@@ -172,18 +218,18 @@ module merge_engine (
   wire [2:0]  count_next;
 
   wire [63:0] point_word;
-  wire [63:0] other_word;
   wire [9:0]  first_column;
   wire [9:0]  last_column;
   wire [12:0] count_sum;
   wire [63:0] merged_word;
   wire        allocate_direct;
-  wire        below_load;
-  wire [13:0] above_key;
-  wire        under_above;
-  wire        over_below;
-  wire [13:0] new_key;
-  wire [8:0]  new_next;
+  wire [63:0] other_word;
+
+  wire        tidy_busy;
+  wire        tidy_request;
+  wire        tidy_write;
+  wire [8:0]  tidy_address;
+  wire [63:0] tidy_wdata;
 
   // The linker reads request_ready a cycle late through its own copy, so a request moves when request_valid
   // and this unit's copy are both high, and ready leaves room for the one that may move in between.
@@ -193,8 +239,8 @@ module merge_engine (
   generate
     for (slot = 0; slot < QUEUE_DEPTH; slot = slot + 1) begin : queue
       localparam [1:0] INDEX = slot;
-      wire        entry_clock;
-      reg  [79:0] entry;
+      wire             entry_clock;
+      reg  [ENTRY-1:0] entry;
 
       clock_gate u_entry_gate (
         .clk(clk),
@@ -205,10 +251,11 @@ module merge_engine (
 
       always @(posedge entry_clock or negedge rst_n) begin
         if (!rst_n) begin
-          entry <= 80'd0;
+          entry <= {ENTRY{1'b0}};
         end else begin
-          entry <= {start_time, request_mask, request_key, request_label_c, request_below, request_above, request_column,
-                    request_label_b, request_label_a, request_op};
+          entry <= {start_time, request_mask, request_key, request_branch, request_peak_c, request_peak_b,
+                    request_peak_a, request_below, request_above, request_column, request_label_b, request_label_a,
+                    request_op};
         end
       end
 
@@ -259,10 +306,13 @@ module merge_engine (
   assign head_column = head[30:21];
   assign head_above = head[31];
   assign head_below = head[32];
-  assign head_label_c = head[41:33];
-  assign head_key = head[55:42];
-  assign head_mask = head[63:56];
-  assign head_start = head[79:64];
+  assign head_peak_a = head[37:33];
+  assign head_peak_b = head[42:38];
+  assign head_peak_c = head[47:43];
+  assign head_branch = head[48];
+  assign head_key = head[62:49];
+  assign head_mask = head[70:63];
+  assign head_start = head[86:71];
 
   assign count_next = queue_count + {2'd0, transfer} - {2'd0, pop};
 
@@ -314,45 +364,31 @@ module merge_engine (
     end
   end
 
-  // find stage, on the equivalence table
+  // find stage, on the equivalence table: an add finds label a, and a union labels a and b
   assign same_root = root_a == root_b;
   assign a_lower = root_a < root_b;
   assign low_root = a_lower ? root_a : root_b;
   assign high_root = a_lower ? root_b : root_a;
-
-  // An add finds label a, and a union labels a and b. An allocation finds the labels of the peaks above
-  // and below it, where it has them (b and c), so that it is placed against their fragments.
   assign allocating = head_op == ALLOCATE;
-  assign first_label = allocating ? head_label_b : head_label_a;
-  assign second_label = allocating ? head_label_c : head_label_b;
 
-  // roots of the last three finds: the first finds, the second finds of unions, and the finds of the
-  // fragment below of allocations; only this stage's links change roots, and each link updates them
-  assign first_a = known_valid_a && known_label_a == first_label;
-  assign first_b = known_valid_b && known_label_b == first_label;
-  assign first_c = known_valid_c && known_label_c == first_label;
-  assign second_a = known_valid_a && known_label_a == second_label;
-  assign second_b = known_valid_b && known_label_b == second_label;
-  assign second_c = known_valid_c && known_label_c == second_label;
-  assign hit_first = first_a | first_b | first_c;
-  assign hit_first_root = first_a ? known_root_a : (first_b ? known_root_b : known_root_c);
-  assign hit_second = second_a | second_b | second_c;
-  assign hit_second_root = second_a ? known_root_a : (second_b ? known_root_b : known_root_c);
+  // roots of the last two finds, the first finds and the second finds of unions; only this stage's links
+  // change roots, and each link updates them
+  assign first_a = known_valid_a && known_label_a == head_label_a;
+  assign first_b = known_valid_b && known_label_b == head_label_a;
+  assign second_a = known_valid_a && known_label_a == head_label_b;
+  assign second_b = known_valid_b && known_label_b == head_label_b;
+  assign hit_first = first_a | first_b;
+  assign hit_first_root = first_a ? known_root_a : known_root_b;
+  assign hit_second = second_a | second_b;
+  assign hit_second_root = second_a ? known_root_a : known_root_b;
 
-  assign find_first = head_valid & (head_op == ADD || head_op == UNION || (allocating && head_above)) &
-                      (find_step == FIND_FIRST) & !hit_first;
+  assign find_first = head_valid & (head_op == ADD || head_op == UNION) & (find_step == FIND_FIRST) & !hit_first;
   assign find_second = head_valid & (find_step == FIND_SECOND) & !hit_second;
   assign equiv_find_request = find_first | find_second;
-  assign equiv_find_label = (find_step == FIND_SECOND) ? second_label : first_label;
-
-  // An allocation placed against the same fragment above as the column's previous allocation goes after
-  // that allocation's label, so the labels placed against one fragment follow each other in depth order.
-  assign chained = chain_valid && chain_root == root_a;
-  assign place_after = chained ? chain_label : root_a;
+  assign equiv_find_label = (find_step == FIND_SECOND) ? head_label_b : head_label_a;
 
   // line bits are zero while a frame is merged, so a written word holds only the parent
-  assign allocate_now = head_valid & allocating &
-                        ((find_step == FIND_FIRST && !head_above && !head_below) || find_step == LINK);
+  assign allocate_now = head_valid & allocating & (find_step == FIND_FIRST);
   assign link_now = head_valid & (head_op == UNION) & (find_step == LINK) & !same_root;
   assign equiv_access_request = (allocate_now | link_now) & update_free;
   assign equiv_access_write = 1'b1;
@@ -378,36 +414,24 @@ module merge_engine (
       known_valid_b <= 1'b0;
       known_label_b <= 9'd0;
       known_root_b <= 9'd0;
-      known_valid_c <= 1'b0;
-      known_label_c <= 9'd0;
-      known_root_c <= 9'd0;
-      chain_valid <= 1'b0;
-      chain_root <= 9'd0;
-      chain_label <= 9'd0;
     end else if (datapath_reset) begin
       find_step <= FIND_FIRST;
       known_valid_a <= 1'b0;
       known_valid_b <= 1'b0;
-      known_valid_c <= 1'b0;
-      chain_valid <= 1'b0;
     end else begin
       case (find_step)
         FIND_FIRST: begin
-          if (head_valid && (head_op == ADD || head_op == UNION || (allocating && head_above))) begin
+          if (head_valid && (head_op == ADD || head_op == UNION)) begin
             if (hit_first) begin
               root_a <= hit_first_root;
-              if (head_op == UNION || (allocating && head_below)) begin
+              if (head_op == UNION) begin
                 find_step <= FIND_SECOND;
-              end else if (allocating) begin
-                find_step <= LINK;
               end else if (!pass) begin
                 find_step <= PASS;
               end
             end else if (!equiv_busy) begin
               find_step <= WAIT_FIRST;
             end
-          end else if (head_valid && allocating && head_below) begin
-            find_step <= FIND_SECOND;
           end
         end
 
@@ -415,12 +439,10 @@ module merge_engine (
           if (equiv_find_done) begin
             root_a <= equiv_find_root;
             known_valid_a <= 1'b1;
-            known_label_a <= first_label;
+            known_label_a <= head_label_a;
             known_root_a <= equiv_find_root;
-            if (head_op == UNION || (allocating && head_below)) begin
+            if (head_op == UNION) begin
               find_step <= FIND_SECOND;
-            end else if (allocating) begin
-              find_step <= LINK;
             end else begin
               find_step <= pass ? FIND_FIRST : PASS;
             end
@@ -439,15 +461,9 @@ module merge_engine (
         WAIT_SECOND: begin
           if (equiv_find_done) begin
             root_b <= equiv_find_root;
-            if (allocating) begin
-              known_valid_c <= 1'b1;
-              known_label_c <= second_label;
-              known_root_c <= equiv_find_root;
-            end else begin
-              known_valid_b <= 1'b1;
-              known_label_b <= second_label;
-              known_root_b <= equiv_find_root;
-            end
+            known_valid_b <= 1'b1;
+            known_label_b <= head_label_b;
+            known_root_b <= equiv_find_root;
             find_step <= LINK;
           end
         end
@@ -463,48 +479,509 @@ module merge_engine (
             if (known_root_b == high_root) begin
               known_root_b <= low_root;
             end
-            if (known_root_c == high_root) begin
-              known_root_c <= low_root;
-            end
           end
         end
       endcase
-
-      // the chain of the column's allocations against one fragment above
-      if (pass && allocating) begin
-        chain_valid <= head_above;
-        chain_root <= root_a;
-        chain_label <= head_label_a;
-      end
-      if (pass && (head_op == COLUMN_END || head_op == FRAME_END)) begin
-        chain_valid <= 1'b0;
-      end
 
       // labels are reused by the next frame
       if (pass && head_op == FRAME_END) begin
         known_valid_a <= 1'b0;
         known_valid_b <= 1'b0;
-        known_valid_c <= 1'b0;
       end
     end
   end
 
+  // list places of the peaks
+  // Each labelled peak has a link: the node before its fragment's node where the peak holds that node
+  // (home), else its place, the node right after which a fragment starting directly below it is linked; the
+  // place of a home peak is its fragment's node, the root. A new fragment goes into the list right after the
+  // place of the labelled peak above it, or right before the place of the one below it, or at the head.
+  // Places below it that were right after the same node now follow the new node, and so does a node there.
+  // An add records which previous peak a current peak continues; at the column end the current peaks take
+  // those peaks' registers, one a cycle, and the nodes of ended peaks are seen to.
+  reg  [9:0]       above_place;
+  reg  [9:0]       below_place;
+  wire [9:0]       allocate_after;
+  reg  [4:0]       build_source;
+  reg  [8:0]       source_root;
+  reg              source_home;
+  reg  [9:0]       source_link;
+  reg  [8:0]       upper_root;
+  reg  [9:0]       lower_place;
+  wire             upper_later;
+  wire [PEAKS-1:0] ended;
+
+  // one value that the links and the roots of both banks are compared with in a cycle
+  wire [9:0]       match_link;
+  wire [8:0]       match_root;
+  reg  [PEAKS-1:0] track_link_match;
+  reg  [PEAKS-1:0] track_root_match;
+  reg  [PEAKS-1:0] next_link_match;
+  reg  [PEAKS-1:0] next_root_match;
+
+  // the ended peak being seen to, and the current column's peaks of its fragment
+  wire [PEAKS-1:0] scan_open;
+  wire [PEAKS-1:0] scan_bit;
+  wire             scan_found;
+  reg  [4:0]       scan_peak;
+  reg  [8:0]       scan_root;
+  reg  [9:0]       scan_before;
+  reg  [PEAKS-1:0] scan_below;
+  reg  [PEAKS-1:0] scan_above;
+  wire [PEAKS-1:0] below_first;
+  reg  [PEAKS-1:0] above_last;
+  wire             scan_down;
+  wire [PEAKS-1:0] scan_target_bit;
+  reg  [4:0]       scan_target;
+  reg  [PEAKS-1:0] target_before;
+  reg  [PEAKS-1:0] scan_between;
+  reg  [9:0]       scan_old;
+
+  // the place a moved node goes after
+  reg  [PEAKS-1:0] edge_bit;
+  wire [PEAKS-1:0] first_bit;
+  reg  [4:0]       after_edge;
+  reg  [9:0]       after_place;
+
+  integer k;
+
+  // selections by index, as AND-OR trees
+  always @(*) begin
+    above_place = 10'd0;
+    below_place = 10'd0;
+    upper_root = 9'd0;
+    lower_place = 10'd0;
+    source_root = 9'd0;
+    source_home = 1'b0;
+    source_link = 10'd0;
+    build_source = 5'd0;
+    for (k = 0; k < PEAKS; k = k + 1) begin
+      build_source = build_source | (next_source[5*k +: 5] & {5{tidy_index == k[4:0]}});
+    end
+    for (k = 0; k < PEAKS; k = k + 1) begin
+      above_place = above_place | ((track_home[k] ? {1'b0, track_root[9*k +: 9]} : track_link[10*k +: 10]) &
+                                   {10{head_peak_b == k[4:0]}});
+      below_place = below_place | (track_link[10*k +: 10] & {10{head_peak_c == k[4:0]}});
+      upper_root = upper_root | (track_root[9*k +: 9] & {9{head_peak_a == k[4:0]}});
+      lower_place = lower_place | (track_link[10*k +: 10] & {10{head_peak_a + 5'd1 == k[4:0]}});
+      source_root = source_root | (track_root[9*k +: 9] & {9{build_source == k[4:0]}});
+      source_home = source_home | (track_home[k] & (build_source == k[4:0]));
+      source_link = source_link | (track_link[10*k +: 10] & {10{build_source == k[4:0]}});
+    end
+  end
+
+  assign allocate_after = head_above ? above_place : (head_below ? below_place : HEAD);
+  assign upper_later = upper_root == high_root;
+  assign ended = track_valid & track_home & ~track_continued;
+
+  assign match_link = (tidy_step == TIDY_SCAN) ? scan_old :
+                      ((tidy_step == TIDY_UNLINKED) ? {1'b0, tidy_node} :
+                       ((tidy_step == TIDY_LINKED) ? tidy_after : allocate_after));
+  assign match_root = tidy_busy ? scan_root : high_root;
+
+  always @(*) begin
+    for (k = 0; k < PEAKS; k = k + 1) begin
+      track_link_match[k] = track_link[10*k +: 10] == match_link;
+      track_root_match[k] = track_root[9*k +: 9] == match_root;
+      next_link_match[k] = next_link[10*k +: 10] == match_link;
+      next_root_match[k] = next_root[9*k +: 9] == match_root;
+    end
+  end
+
+  // lowest ended node not yet seen to in this phase
+  assign scan_open = tidy_todo & ~tidy_seen;
+  assign scan_bit = scan_open & ~(scan_open - {{(PEAKS-1){1'b0}}, 1'b1});
+  assign scan_found = scan_open != {PEAKS{1'b0}};
+
+  always @(*) begin
+    scan_peak = 5'd0;
+    scan_root = 9'd0;
+    scan_before = 10'd0;
+    for (k = 0; k < PEAKS; k = k + 1) begin
+      scan_peak = scan_peak | (k[4:0] & {5{scan_bit[k]}});
+      scan_root = scan_root | (track_root[9*k +: 9] & {9{scan_bit[k]}});
+      scan_before = scan_before | (track_link[10*k +: 10] & {10{scan_bit[k]}});
+    end
+    for (k = 0; k < PEAKS; k = k + 1) begin
+      scan_below[k] = next_valid[k] && next_root_match[k] && next_source[5*k +: 5] > scan_peak;
+      scan_above[k] = next_valid[k] && next_root_match[k] && next_source[5*k +: 5] < scan_peak;
+    end
+    // the lowest peak of the fragment above the ended one
+    above_last = {PEAKS{1'b0}};
+    for (k = 0; k < PEAKS; k = k + 1) begin
+      if (scan_above[k]) begin
+        above_last = {PEAKS{1'b0}};
+        above_last[k] = 1'b1;
+      end
+    end
+  end
+
+  // the nearest peak of the fragment below the ended one, else the nearest above it
+  assign below_first = scan_below & ~(scan_below - {{(PEAKS-1){1'b0}}, 1'b1});
+  assign scan_down = scan_below != {PEAKS{1'b0}};
+  assign scan_target_bit = scan_down ? below_first : above_last;
+
+  always @(*) begin
+    scan_target = 5'd0;
+    scan_old = 10'd0;
+    for (k = 0; k < PEAKS; k = k + 1) begin
+      scan_target = scan_target | (k[4:0] & {5{scan_target_bit[k]}});
+      // the target holds no node, so its link is its place
+      scan_old = scan_old | (next_link[10*k +: 10] & {10{scan_target_bit[k]}});
+    end
+    // peaks above the target, and live peaks of other fragments between the ended peak and the target
+    target_before = scan_target_bit - {{(PEAKS-1){1'b0}}, 1'b1};
+    for (k = 0; k < PEAKS; k = k + 1) begin
+      if (scan_down) begin
+        scan_between[k] = next_valid[k] && target_before[k] && next_source[5*k +: 5] > scan_peak;
+      end else begin
+        scan_between[k] = next_valid[k] && !target_before[k] && !scan_target_bit[k] &&
+                          next_source[5*k +: 5] < scan_peak;
+      end
+    end
+  end
+
+  // where a moved node goes: down, right after the place of the last peak between; up, right before the
+  // place of the first peak between (its link either way), after the node moved out
+  assign first_bit = tidy_between & ~(tidy_between - {{(PEAKS-1){1'b0}}, 1'b1});
+
+  always @(*) begin
+    edge_bit = {PEAKS{1'b0}};
+    for (k = 0; k < PEAKS; k = k + 1) begin
+      if (tidy_between[k]) begin
+        edge_bit = {PEAKS{1'b0}};
+        edge_bit[k] = 1'b1;
+      end
+    end
+    after_edge = tidy_target;
+    after_place = 10'd0;
+    for (k = 0; k < PEAKS; k = k + 1) begin
+      if (tidy_down && edge_bit[k]) begin
+        after_edge = k[4:0];
+      end
+      after_place = after_place |
+                    (((tidy_down && next_home[k]) ? {1'b0, next_root[9*k +: 9]} : next_link[10*k +: 10]) &
+                     {10{tidy_down ? edge_bit[k] : first_bit[k]}});
+    end
+  end
+
+  assign tidy_busy = tidy_step != TIDY_IDLE;
+
+  // registers of the previous column's peaks
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      track_valid <= {PEAKS{1'b0}};
+      track_root <= {9*PEAKS{1'b0}};
+      track_home <= {PEAKS{1'b0}};
+      track_link <= {PEAKS{HEAD}};
+      track_continued <= {PEAKS{1'b0}};
+    end else if (datapath_reset || (pass && head_op == FRAME_END)) begin
+      // the frame's registers go with it
+      track_valid <= {PEAKS{1'b0}};
+      track_continued <= {PEAKS{1'b0}};
+    end else if (tidy_step == TIDY_COPY) begin
+      // the current column becomes the previous one
+      track_valid <= next_valid;
+      track_root <= next_root;
+      track_home <= next_home & next_valid;
+      track_link <= next_link;
+      track_continued <= {PEAKS{1'b0}};
+    end else begin
+      for (k = 0; k < PEAKS; k = k + 1) begin
+        // an allocation: places below the new peak right after the same node, and a node there, follow it
+        if (pass && allocating) begin
+          if (track_valid[k] && (track_home[k] || k > head_peak_a) && track_link_match[k]) begin
+            track_link[10*k +: 10] <= {1'b0, head_label_a};
+          end
+          if (head_peak_a == k[4:0]) begin
+            track_valid[k] <= 1'b1;
+            track_root[9*k +: 9] <= head_label_a;
+            track_home[k] <= 1'b1;
+            track_link[10*k +: 10] <= allocate_after;
+          end
+        end
+        // an add that continues a previous peak, not as a further branch
+        if (pass && head_op == ADD && head_peak_b == k[4:0] && !head_branch) begin
+          track_continued[k] <= 1'b1;
+        end
+        // a union: the later fragment's peaks join the earlier one and none holds a node any more, so a peak
+        // that held one has that node as its place; the upper peak's place, where it came from the later
+        // fragment, moves next to the lower peak's
+        if (link_now && pass) begin
+          if (track_valid[k] && track_root_match[k]) begin
+            track_root[9*k +: 9] <= low_root;
+            track_home[k] <= 1'b0;
+            if (track_home[k]) begin
+              track_link[10*k +: 10] <= {1'b0, high_root};
+            end
+          end
+          if (head_peak_a == k[4:0] && upper_later) begin
+            track_link[10*k +: 10] <= lower_place;
+          end
+        end
+        // nodes before ended nodes still to be seen to follow a node that moves
+        if (tidy_step == TIDY_UNLINKED && tidy_todo[k] && track_link_match[k]) begin
+          track_link[10*k +: 10] <= tidy_before;
+        end
+        if (tidy_step == TIDY_LINKED && tidy_todo[k] && track_link_match[k]) begin
+          track_link[10*k +: 10] <= {1'b0, tidy_node};
+        end
+      end
+    end
+  end
+
+  // registers of the current column's peaks
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_valid <= {PEAKS{1'b0}};
+      next_source <= {5*PEAKS{1'b0}};
+      next_branch <= {PEAKS{1'b0}};
+      next_root <= {9*PEAKS{1'b0}};
+      next_home <= {PEAKS{1'b0}};
+      next_link <= {PEAKS{HEAD}};
+    end else if (datapath_reset || (pass && head_op == FRAME_END) || tidy_step == TIDY_COPY) begin
+      next_valid <= {PEAKS{1'b0}};
+    end else begin
+      for (k = 0; k < PEAKS; k = k + 1) begin
+        if (pass && head_op == ADD && head_peak_a == k[4:0]) begin
+          next_valid[k] <= 1'b1;
+          next_source[5*k +: 5] <= head_peak_b;
+          next_branch[k] <= head_branch;
+        end
+        // a current peak takes the registers of the previous peak it continues; a further branch holds no
+        // node, and its place is the node of the peak it branches from
+        if (tidy_step == TIDY_BUILD && tidy_index == k[4:0]) begin
+          next_root[9*k +: 9] <= source_root;
+          next_home[k] <= source_home & ~next_branch[k];
+          next_link[10*k +: 10] <= (source_home && next_branch[k]) ? {1'b0, source_root} : source_link;
+        end
+        // a node that takes its next peak where it is; places of that fragment below it right after the same
+        // node too
+        if (tidy_step == TIDY_SCAN && scan_found && scan_between == {PEAKS{1'b0}} &&
+            (scan_below | scan_above) != {PEAKS{1'b0}}) begin
+          if (!target_before[k] && !scan_target_bit[k] && next_valid[k] && !next_home[k] && next_link_match[k] &&
+              next_root_match[k]) begin
+            next_link[10*k +: 10] <= {1'b0, scan_root};
+          end
+          if (scan_target_bit[k]) begin
+            next_home[k] <= 1'b1;
+            next_link[10*k +: 10] <= scan_before;
+          end
+        end
+        // places right after a node that moves out, and a node there, follow the node before it
+        if (tidy_step == TIDY_UNLINKED && next_valid[k] && next_link_match[k]) begin
+          next_link[10*k +: 10] <= tidy_before;
+        end
+        // places below the edge right after the node it moved after, and a node there, follow it; the
+        // target holds it
+        if (tidy_step == TIDY_LINKED) begin
+          if (next_valid[k] && (next_home[k] || k > tidy_edge) && next_link_match[k]) begin
+            next_link[10*k +: 10] <= {1'b0, tidy_node};
+          end
+          if (tidy_target == k[4:0]) begin
+            next_home[k] <= 1'b1;
+            next_link[10*k +: 10] <= tidy_after;
+          end
+        end
+      end
+    end
+  end
+
+  // column end sequence
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tidy_step <= TIDY_IDLE;
+      tidy_phase <= 1'b0;
+      tidy_index <= 5'd0;
+      tidy_todo <= {PEAKS{1'b0}};
+      tidy_seen <= {PEAKS{1'b0}};
+      tidy_node <= 9'd0;
+      tidy_before <= HEAD;
+      tidy_after <= HEAD;
+      tidy_target <= 5'd0;
+      tidy_edge <= 5'd0;
+      tidy_down <= 1'b0;
+      tidy_between <= {PEAKS{1'b0}};
+      tidy_next <= 9'd0;
+      list_head <= 9'd0;
+    end else if (datapath_reset) begin
+      tidy_step <= TIDY_IDLE;
+    end else begin
+      if (pass && allocating && allocate_after[9]) begin
+        list_head <= head_label_a;
+      end
+
+      case (tidy_step)
+        TIDY_IDLE: begin
+          if (update_valid && update_op == COLUMN_END) begin
+            tidy_index <= 5'd0;
+            tidy_todo <= ended;
+            tidy_seen <= {PEAKS{1'b0}};
+            tidy_phase <= 1'b0;
+            tidy_step <= TIDY_BUILD;
+          end
+        end
+
+        TIDY_BUILD: begin
+          tidy_index <= tidy_index + 5'd1;
+          if (tidy_index == PEAKS - 1) begin
+            tidy_step <= TIDY_SCAN;
+          end
+        end
+
+        // first every ended node that no live peak separates from its fragment's next peak takes that peak
+        // where it is; then the others move past the peaks between
+        TIDY_SCAN: begin
+          if (!scan_found) begin
+            if (!tidy_phase) begin
+              tidy_phase <= 1'b1;
+              tidy_seen <= {PEAKS{1'b0}};
+            end else begin
+              tidy_step <= TIDY_COPY;
+            end
+          end else if ((scan_below | scan_above) == {PEAKS{1'b0}} || scan_between == {PEAKS{1'b0}}) begin
+            tidy_todo <= tidy_todo & ~scan_bit;
+          end else if (!tidy_phase) begin
+            tidy_seen <= tidy_seen | scan_bit;
+          end else begin
+            tidy_node <= scan_root;
+            tidy_before <= scan_before;
+            tidy_target <= scan_target;
+            tidy_down <= scan_down;
+            tidy_between <= scan_between;
+            tidy_todo <= tidy_todo & ~scan_bit;
+            tidy_step <= TIDY_READ_NODE;
+          end
+        end
+
+        TIDY_READ_NODE: begin
+          if (!frag_busy) begin
+            tidy_step <= TIDY_WAIT_NODE;
+          end
+        end
+
+        TIDY_WAIT_NODE: begin
+          if (frag_access_done) begin
+            tidy_next <= frag_access_rdata[54:46];
+            if (tidy_before[9]) begin
+              list_head <= frag_access_rdata[54:46];
+              tidy_step <= TIDY_UNLINKED;
+            end else begin
+              tidy_step <= TIDY_READ_BEFORE;
+            end
+          end
+        end
+
+        TIDY_READ_BEFORE: begin
+          if (!frag_busy) begin
+            tidy_step <= TIDY_WAIT_BEFORE;
+          end
+        end
+
+        TIDY_WAIT_BEFORE: begin
+          if (frag_access_done) begin
+            tidy_step <= TIDY_WRITE_BEFORE;
+          end
+        end
+
+        TIDY_WRITE_BEFORE: begin
+          if (!frag_busy) begin
+            tidy_step <= TIDY_UNLINKED;
+          end
+        end
+
+        TIDY_UNLINKED: begin
+          tidy_step <= TIDY_AFTER;
+        end
+
+        TIDY_AFTER: begin
+          tidy_after <= after_place;
+          tidy_edge <= after_edge;
+          if (after_place[9]) begin
+            tidy_next <= list_head;
+            list_head <= tidy_node;
+            tidy_step <= TIDY_REREAD_NODE;
+          end else begin
+            tidy_step <= TIDY_READ_AFTER;
+          end
+        end
+
+        TIDY_READ_AFTER: begin
+          if (!frag_busy) begin
+            tidy_step <= TIDY_WAIT_AFTER;
+          end
+        end
+
+        TIDY_WAIT_AFTER: begin
+          if (frag_access_done) begin
+            tidy_next <= frag_access_rdata[54:46];
+            tidy_step <= TIDY_WRITE_AFTER;
+          end
+        end
+
+        TIDY_WRITE_AFTER: begin
+          if (!frag_busy) begin
+            tidy_step <= TIDY_REREAD_NODE;
+          end
+        end
+
+        // the node's word is read again, so that only the port's read data register holds a word
+        TIDY_REREAD_NODE: begin
+          if (!frag_busy) begin
+            tidy_step <= TIDY_REWAIT_NODE;
+          end
+        end
+
+        TIDY_REWAIT_NODE: begin
+          if (frag_access_done) begin
+            tidy_step <= TIDY_WRITE_NODE;
+          end
+        end
+
+        TIDY_WRITE_NODE: begin
+          if (!frag_busy) begin
+            tidy_step <= TIDY_LINKED;
+          end
+        end
+
+        TIDY_LINKED: begin
+          tidy_step <= TIDY_SCAN;
+        end
+
+        TIDY_COPY: begin
+          tidy_step <= TIDY_DONE;
+        end
+
+        // the column end leaves the update stage
+        default: begin
+          tidy_step <= TIDY_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign tidy_request = (tidy_step == TIDY_READ_NODE) || (tidy_step == TIDY_READ_BEFORE) ||
+                        (tidy_step == TIDY_WRITE_BEFORE) || (tidy_step == TIDY_READ_AFTER) ||
+                        (tidy_step == TIDY_WRITE_AFTER) || (tidy_step == TIDY_REREAD_NODE) ||
+                        (tidy_step == TIDY_WRITE_NODE);
+  assign tidy_write = (tidy_step == TIDY_WRITE_BEFORE) || (tidy_step == TIDY_WRITE_AFTER) || (tidy_step == TIDY_WRITE_NODE);
+  assign tidy_address = (tidy_step == TIDY_READ_BEFORE || tidy_step == TIDY_WRITE_BEFORE) ? tidy_before[8:0] :
+                        ((tidy_step == TIDY_READ_AFTER || tidy_step == TIDY_WRITE_AFTER) ? tidy_after[8:0] : tidy_node);
+  // each write changes only the link of the word just read, which the port's read data register still holds
+  assign tidy_wdata = {frag_access_rdata[63:55], (tidy_step == TIDY_WRITE_AFTER) ? tidy_node : tidy_next,
+                       frag_access_rdata[45:0]};
+
   // update stage, on the fragment table
-  // An allocation places the new fragment in the frame's list: after the fragment above it in its first
-  // column, or at the head when there is none. Its key is its start key, raised to the key of the fragment
-  // above or lowered to the key of the fragment below where it lies outside them. Keys and list links are
-  // written only here; adds and unions keep those of the root's own word.
-  assign allocate_direct = (update_op == ALLOCATE) & !update_above & !update_below;
-  assign update_done = update_valid & ((((allocate_direct && update_step == UPDATE_START) || update_step == WRITE_WORD) && !frag_busy) || update_op == COLUMN_END || update_op == FRAME_END);
+  // An allocation writes the new fragment's word, with its start key, and links it into the list after the
+  // node named at the allocation's pass, or at the head. Keys and list links are written only here and at
+  // the column end; adds and unions keep those of the root's own word.
+  assign allocate_direct = (update_op == ALLOCATE) & update_after;
+  assign update_done = update_valid & ((((allocate_direct && update_step == UPDATE_START) || update_step == WRITE_WORD) && !frag_busy) ||
+                                       (update_op == COLUMN_END && tidy_step == TIDY_DONE) || update_op == FRAME_END);
   assign update_free = !update_valid | update_done;
 
-  assign above_key = update_word[45:32];
-  assign under_above = update_above & (update_key < above_key);
-  assign over_below = update_below & (update_key > update_below_key);
-  assign new_key = under_above ? above_key : (over_below ? update_below_key : update_key);
-  assign new_next = update_above ? update_word[54:46] : list_head;
-
-  assign point_word = {update_mask, 1'b0, new_next, new_key, 12'd1, update_column, update_column};
+  assign point_word = {update_mask, 1'b0, allocate_direct ? update_other : update_word[54:46], update_key, 12'd1,
+                       update_column, update_column};
   assign other_word = (update_op == UNION) ? update_word : point_word;
 
   // saturating count, minimum first and maximum last column and the common lines; the key and link of the root
@@ -517,12 +994,17 @@ module merge_engine (
   assign merged_word[55:32] = (update_op == UNION) ? other_word[55:32] : frag_access_rdata[55:32];
   assign merged_word[63:56] = frag_access_rdata[63:56] & other_word[63:56];
 
-  assign frag_access_request = update_valid & ((update_step == UPDATE_START && (update_op == ADD || update_op == UNION || (update_op == ALLOCATE && (update_above || !update_below)))) || update_step == READ_SECOND || update_step == WRITE_ABOVE || update_step == WRITE_WORD);
-  assign frag_access_write = (allocate_direct && update_step == UPDATE_START) || update_step == WRITE_ABOVE || update_step == WRITE_WORD;
-  assign frag_access_address = (update_step == READ_SECOND) ? ((update_op == ALLOCATE) ? update_below_label : update_other) :
-                               ((update_step == WRITE_ABOVE || (update_step == UPDATE_START && update_op == ALLOCATE && update_above)) ? update_other : update_label);
-  assign frag_access_wdata = (update_step == WRITE_ABOVE) ? {update_word[63:55], update_label, update_word[45:0]} :
-                             ((update_op == ALLOCATE) ? point_word : update_word);
+  assign frag_access_request = tidy_busy ? tidy_request :
+                               (update_valid & ((update_step == UPDATE_START && (update_op == ADD || update_op == UNION || update_op == ALLOCATE)) ||
+                                                update_step == READ_SECOND || update_step == WRITE_ABOVE || update_step == WRITE_WORD));
+  assign frag_access_write = tidy_busy ? tidy_write :
+                             ((allocate_direct && update_step == UPDATE_START) || update_step == WRITE_ABOVE || update_step == WRITE_WORD);
+  assign frag_access_address = tidy_busy ? tidy_address :
+                               ((update_step == READ_SECOND) ? update_other :
+                                ((update_step == WRITE_ABOVE || (update_step == UPDATE_START && update_op == ALLOCATE && !update_after)) ? update_other : update_label));
+  assign frag_access_wdata = tidy_busy ? tidy_wdata :
+                             ((update_step == WRITE_ABOVE) ? {update_word[63:55], update_label, update_word[45:0]} :
+                              ((update_op == ALLOCATE) ? point_word : update_word));
 
   // hand-off from the find stage, and the fragment word being merged
   clock_gate u_update_gate (
@@ -539,27 +1021,24 @@ module merge_engine (
       update_other <= 9'd0;
       update_column <= 10'd0;
       update_key <= 14'd0;
-      update_above <= 1'b0;
-      update_below <= 1'b0;
-      update_below_label <= 9'd0;
+      update_after <= 1'b0;
       update_mask <= 8'd0;
       update_start <= 16'd0;
     end else begin
       update_op <= head_op;
       update_label <= (head_op == UNION) ? low_root : ((head_op == ADD) ? add_root : head_label_a);
-      update_other <= (head_op == UNION) ? high_root : (allocating ? place_after : head_label_b);
+      // an allocation at the head keeps the old head here, as the new fragment's link
+      update_other <= (head_op == UNION) ? high_root :
+                      (allocating ? (allocate_after[9] ? list_head : allocate_after[8:0]) : head_label_b);
       update_column <= head_column;
       update_key <= head_key;
-      update_above <= (head_op == ALLOCATE) & head_above;
-      update_below <= (head_op == ALLOCATE) & head_below;
-      update_below_label <= root_b;
+      update_after <= allocating & allocate_after[9];
       update_mask <= head_mask;
       update_start <= head_start;
     end
   end
 
-  assign word_load = frag_access_done & (update_step == WAIT_FIRST_WORD || (update_step == WAIT_SECOND_WORD && update_op != ALLOCATE));
-  assign below_load = frag_access_done & (update_step == WAIT_SECOND_WORD) & (update_op == ALLOCATE);
+  assign word_load = frag_access_done & !tidy_busy & (update_step == WAIT_FIRST_WORD || update_step == WAIT_SECOND_WORD);
 
   clock_gate u_word_gate (
     .clk(clk),
@@ -576,19 +1055,11 @@ module merge_engine (
     end
   end
 
-  // the key of the fragment below, and the list head, which leaves with the frame
+  // the list head leaves with the frame
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      update_below_key <= 14'd0;
-      list_head <= 9'd0;
       frame_head_held <= 9'd0;
     end else begin
-      if (below_load) begin
-        update_below_key <= frag_access_rdata[45:32];
-      end
-      if (update_done && update_op == ALLOCATE && !update_above) begin
-        list_head <= update_label;
-      end
       if (update_valid && update_op == FRAME_END) begin
         frame_head_held <= list_head;
       end
@@ -613,18 +1084,15 @@ module merge_engine (
 
       case (update_step)
         UPDATE_START: begin
-          if (update_valid && (update_op == ADD || update_op == UNION || (update_op == ALLOCATE && update_above)) && !frag_busy) begin
+          if (update_valid && (update_op == ADD || update_op == UNION || (update_op == ALLOCATE && !update_after)) && !frag_busy) begin
             update_step <= WAIT_FIRST_WORD;
-          end
-          if (update_valid && update_op == ALLOCATE && !update_above && update_below) begin
-            update_step <= READ_SECOND;
           end
         end
 
         WAIT_FIRST_WORD: begin
           if (frag_access_done) begin
             if (update_op == ALLOCATE) begin
-              update_step <= update_below ? READ_SECOND : WRITE_ABOVE;
+              update_step <= WRITE_ABOVE;
             end else begin
               update_step <= (update_op == UNION) ? READ_SECOND : WRITE_WORD;
             end
@@ -639,7 +1107,7 @@ module merge_engine (
 
         WAIT_SECOND_WORD: begin
           if (frag_access_done) begin
-            update_step <= (update_op == ALLOCATE && update_above) ? WRITE_ABOVE : WRITE_WORD;
+            update_step <= WRITE_WORD;
           end
         end
 
@@ -656,7 +1124,7 @@ module merge_engine (
         end
       endcase
 
-      if (update_valid && update_op == COLUMN_END) begin
+      if (update_valid && update_op == COLUMN_END && tidy_step == TIDY_DONE) begin
         column_cycles <= time_count - update_start;
         column_cycles_valid <= 1'b1;
       end

@@ -17,6 +17,7 @@ step() {
 }
 
 step model-selftest make model-selftest
+step order-check make order-check
 step check-cases make check-cases
 step bench make bench
 step coverage make coverage

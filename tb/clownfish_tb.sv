@@ -812,12 +812,16 @@ module clownfish_tb;
     return $sformatf("%02x %02x", codes[15:8], codes[7:0]);
   endfunction
 
-  // review case S2 and its variants, checked apart from their case files. Label 0 is the long line and the last
-  // label the short line deeper than it, so the map's first record puts label 0 on line 0 and the short line on
-  // line 1. A side piece is label 1, joined to the long line, so it shares line 0.
-  task automatic map_code_check(input string name, input int labels, input logic [15:0] codes);
+  // review case S2 and its variants, and the enclosures, checked apart from their case files. In S2 label 0 is
+  // the long line and the last label the short line deeper than it, so the map's first record puts label 0 on
+  // line 0 and the short line on line 1. A side piece is label 1, joined to the long line, so it shares line 0.
+  // In the enclosures the forked line (label 0) and the line between its branches (label 1) may take lines 0
+  // and 1 in either order, so two sets of code bytes are accepted.
+  task automatic map_code_check(input string name, input int labels, input logic [15:0] codes,
+                                input logic [15:0] other_codes, input string meaning);
     int bytes;
     logic [15:0] received;
+    string expected;
     bytes = (labels + 1) / 2;
     if (received_map_count < 5 + bytes || received_maps[0] !== 8'h02 || received_maps[2] !== 8'h00 ||
         received_maps[3] !== 8'h00 || received_maps[4] !== labels[7:0]) begin
@@ -826,12 +830,14 @@ module clownfish_tb;
       return;
     end
     received = {received_maps[5], bytes > 1 ? received_maps[6] : 8'h00};
-    if (received !== codes)
-      fail($sformatf("case %s: map code bytes %s, expected %s (long line on line 0, short line on line 1)",
-                     name, code_text(received, bytes), code_text(codes, bytes)));
+    expected = code_text(codes, bytes);
+    if (other_codes !== codes)
+      expected = {expected, " or ", code_text(other_codes, bytes)};
+    if (received !== codes && received !== other_codes)
+      fail($sformatf("case %s: map code bytes %s, expected %s (%s)", name, code_text(received, bytes), expected,
+                     meaning));
     else
-      note($sformatf("case %s: map code bytes %s, long line on line 0 and short line on line 1", name,
-                     code_text(received, bytes)));
+      note($sformatf("case %s: map code bytes %s, %s", name, code_text(received, bytes), meaning));
   endtask
 
   // labels reused by the next frame, checked apart from the case files. Label 2 joins root 0 on line 0 in the
@@ -888,9 +894,15 @@ module clownfish_tb;
             finish_case();
           end
           if (name == "s2" || name == "s2_falling" || name == "steep_start")
-            map_code_check(name, 2, 16'h8900);
+            map_code_check(name, 2, 16'h8900, 16'h8900, "long line on line 0, short line on line 1");
           if (name == "side_piece_steep" || name == "side_piece_falling" || name == "side_piece_wide")
-            map_code_check(name, 3, 16'h8890);
+            map_code_check(name, 3, 16'h8890, 16'h8890, "long line on line 0, short line on line 1");
+          if (name == "enclosure_below" || name == "enclosure_below_wide")
+            map_code_check(name, 3, 16'h89A0, 16'h98A0,
+                           "forked and enclosed lines on lines 0 and 1, lower line on line 2");
+          if (name == "enclosure_opened" || name == "enclosure_opened_wide")
+            map_code_check(name, 3, 16'hA890, 16'hA890,
+                           "enclosed line on line 0, the line below it on line 1, forked line on line 2");
           if (name == "label_reuse")
             label_reuse_check();
           if (name == "labels")
