@@ -18,6 +18,16 @@ byte for byte. Both scripts need only Python 3 and its standard library.
    python3 model/clownfish_model.py --selftest
    python3 model/generate_cases.py            # every case, or name some
 
+The generator also checks the outcome that each scene is built for, such as the map code bytes of the
+review cases, and stops at the first scene whose check fails, before its files are written. With
+``--keep-going`` it writes the files of such a scene as well, prints ``CHECK FAIL`` with the mismatch, and
+exits with status 1 after the last scene. The files then hold the model's outcome, and the bench's own
+checks of the code bytes still apply to them. The four enclosure cases are rewritten by one command.
+
+.. code-block:: sh
+
+   python3 model/generate_cases.py enclosure_below enclosure_below_wide enclosure_opened enclosure_opened_wide
+
 Scenes
 ------
 
@@ -75,10 +85,10 @@ A gap code of 0xFF means that the next frame starts only after ``STATUS`` has be
 the frame of the ``labels`` case that must be skipped, and before every frame after the first in the
 ``resets`` and ``bist`` cases. The second frame of a case takes the table pair that no earlier frame has
 used, so it needs no wait. Only the knots that a case's columns use are loaded, which are
-knots 0 to ``(columns - 1) / 16 + 1``, except in the ``s2``, ``s2_falling``, ``steep_start`` and side
-piece cases, which load all 64 knots. The ``lastknot`` case has points only from column 992 on and loads
-knots 62 and 63 alone (A = 496, L = 16). The model refuses a window of a knot that is not loaded, so no
-expected byte depends on the words left out.
+knots 0 to ``(columns - 1) / 16 + 1``, except in the ``s2``, ``s2_falling``, ``steep_start``, side
+piece and enclosure cases, which load all 64 knots. The ``lastknot`` case has points only from column 992
+on and loads knots 62 and 63 alone (A = 496, L = 16). The model refuses a window of a knot that is not
+loaded, so no expected byte depends on the words left out.
 
 Every case checks the registers in the table below after its last record has been received.
 
@@ -182,6 +192,44 @@ Cases
      - ``LINK_WINDOW`` 0x400
      - ``side_piece_steep`` with line 1's window from 150 to 450 pixels like line 0's, so both orders of the
        two lines fit the windows and only the sort decides. Code bytes 0x88 0x90.
+     - S2
+   * - ``enclosure_below``
+     - 1 of 64
+     - ``LINK_WINDOW`` 0x400
+     - Constant windows, lines 0 and 1 from 100 to 460 pixels and line 2 from 380 to 420 pixels, lines 3 to
+       7 empty. A line F at 430 - 20c pixels in columns 0 to 9 forks in column 10 into an upper branch at
+       230 - 20(c - 10) pixels and a lower one at 270 + 20(c - 10) pixels, which stay at 150 and 350 pixels
+       from column 14 to column 63. Both peaks of column 10 lie within the link window of column 9's peak,
+       so F is one fragment (label 0) with two branches. A line X (label 1) lies between the branches at
+       250 pixels in columns 20 to 40, and a line Y (label 2) 50 pixels below the lower branch at 400
+       pixels in columns 25 to 63. Y lies below F and X in every column that it shares with them, so it
+       must reach the pass after both, while F lies on both sides of X, so their order is free. F and X
+       take lines 0 and 1 in either order and Y takes line 2 (code bytes 0x89 0xA0 or 0x98 0xA0). The
+       generator fails unless the frame has three labels and no union, both peaks of column 10 carry
+       label 0, and the map holds one of these code bytes.
+     - S2
+   * - ``enclosure_below_wide``
+     - 1 of 64
+     - ``LINK_WINDOW`` 0x400
+     - ``enclosure_below`` with lines 0 to 2 all from 100 to 460 pixels, so every order of the three lines
+       fits the windows and only the sort decides. Code bytes 0x89 0xA0 or 0x98 0xA0.
+     - S2
+   * - ``enclosure_opened``
+     - 1 of 64
+     - ``LINK_WINDOW`` 0x400
+     - Constant windows, line 0 from 200 to 280 pixels, line 1 from 280 to 320 pixels and line 2 from 100
+       to 460 pixels, lines 3 to 7 empty. F is the forked line of ``enclosure_below``, but its upper branch
+       ends at column 30 (150 pixels in columns 15 to 30), and its lower branch runs to column 63. X
+       (label 1) lies at 250 pixels in columns 20 to 63, between the branches up to column 30 and above
+       the lower branch after it. A line Z (label 2) starts between X and the lower branch, at 300 pixels
+       in columns 35 to 63. Z lies below X and above F in every column that they share, so X, Z and F must
+       reach the pass in this order. X takes line 0, Z line 1 and F line 2 (code bytes 0xA8 0x90). The
+       generator checks the labels as in ``enclosure_below``.
+     - S2
+   * - ``enclosure_opened_wide``
+     - 1 of 64
+     - ``LINK_WINDOW`` 0x400
+     - ``enclosure_opened`` with lines 0 to 2 all from 100 to 460 pixels. Code bytes 0xA8 0x90.
      - S2
    * - ``label_reuse``
      - 10 and 12
@@ -332,6 +380,32 @@ Model self-check
      - the later piece left out, and the lowest source state chosen
    * - three columns of single-pixel runs
      - labels given only when the next column links, and the map record that follows
+   * - review case S2 on a falling surface, at table level
+     - start keys 356 and -16; the short line, linked after the long one, takes key 356 in the key pass, and
+       both are assigned, long line first
+   * - three fragments in list order with falling keys, each sharing columns with the one before
+     - all take the first one's key; when the second shares no column with the first, the second and third
+       keep the second's key and come before the first
+   * - the enclosure frames at peak level (a line that forks in column 10, a line between its branches, and
+       a third line below the lower branch, or between the enclosed line and the lower branch after the upper
+       branch has ended, or between the upper branch and the enclosed line after the lower branch has ended)
+     - the line below comes last in the order; after the upper branch ends the order is enclosed line, the
+       line below it, forked line; after the lower branch ends it is forked line, the line below it,
+       enclosed line, each with the lines of its windows
+
+Order check
+-----------
+
+``model/order_check.py`` drives the model's linker, merge engine and line assigner at peak level with
+random frames of 64 columns and checks the order in which candidates reach the pass: of two candidates
+that share columns where one lies above the other in every column that they share, the upper one must
+come first. The ``branching`` frames hold two to five lines, most of which fork once into branches that
+move apart and may end, with pieces between the branches and above and below the lines. The ``forks``
+frames start, end and fork lines at random in every column. ``make order-check`` runs 12,000 branching
+frames and is part of CI; ``make order-check-forks`` runs 4,000 forks frames and exits with 1, because it
+finds the misorders that :doc:`specification` states under List places (44 frames with 57 pairs, each with
+a fragment made by a union). With the node moves of the column end taken out of a scratch copy of the
+model, the branching run finds 99 of the 12,000 frames out of order, so the check can fail.
 
 Testbench
 ---------
@@ -541,10 +615,12 @@ The bench has twelve runs. A run that names several cases plays them one after t
      - The four cases. After ``s2`` the first map record received must hold labels 0 and 1 with the code
        byte 0x89 (label 0 on line 0, label 1 on line 1), apart from the comparison with ``maps.hex``. The
        ``frame_gap`` case is played alone and as a pair, as described in `Short frame gap`_.
-   * - ``+test=s2_falling+steep_start+side_piece_steep+side_piece_falling+side_piece_wide``
-     - The five cases. ``s2_falling`` and ``steep_start`` have the same check of the code byte 0x89 as
+   * - ``+test=s2_falling+steep_start+side_piece_steep+side_piece_falling+side_piece_wide+enclosure_below+enclosure_below_wide+enclosure_opened+enclosure_opened_wide``
+     - The nine cases. ``s2_falling`` and ``steep_start`` have the same check of the code byte 0x89 as
        ``s2``. After each side piece case the first map record must hold labels 0 to 2 with the code bytes
-       0x88 0x90 (labels 0 and 1 on line 0, label 2 on line 1).
+       0x88 0x90 (labels 0 and 1 on line 0, label 2 on line 1). After ``enclosure_below`` and
+       ``enclosure_below_wide`` it must hold labels 0 to 2 with the code bytes 0x89 0xA0 or 0x98 0xA0, and
+       after ``enclosure_opened`` and ``enclosure_opened_wide`` with 0xA8 0x90.
    * - ``+test=noise``
      - The case alone.
    * - ``+test=dense+curved``
@@ -897,7 +973,7 @@ Column budget
 
 The link and merge of a column must finish within 512 core cycles at every ``PEAKS`` from 12 to 18, while
 the sign-off bench builds only the default of 16. ``make column-budget`` builds the testbench once for each
-value and plays the heaviest column known in each build. Verilator sets parameters only on the
+value and plays the heaviest columns known in each build. Verilator sets parameters only on the
 top module, so each build gets a copy of ``rtl/clownfish.v`` in which the core instance is given ``PEAKS``.
 The target checks that this is the only changed line. The builds use the kit's SRAM models and the cell
 models of the scan shift simulation, and run four at a time on one core each. A build is repeated only
@@ -905,19 +981,43 @@ when its command or the content of its sources changes.
 
 The scene is ``column_budget`` in ``model/scenes.py``, made by ``model/generate_cases.py --peaks N`` into
 ``build/own-sims/column-budget/peaks_N/``. It is not a committed case, because the committed cases are
-made at 16 peaks. Runs of three pixels start at pixels 30 + 26k for k from 0 to ``PEAKS`` - 1, and the
-64 columns of the frame repeat a group of four: no run, a run at the last place only, a run at every
-place, and a run at each of the ``PEAKS`` - 1 midpoints 13 pixels further on. ``LINK_WINDOW`` is 0x200
-(16 pixels) and every window is open. Each midpoint lies within the link window of the two places beside
-it, so the fourth column of a group allocates a label for every peak of the third column, adds each new
-peak and joins each neighbouring pair of fragments. The model asserts the peak count of every column and
-that no run is dropped.
+made at 16 peaks. It has two frames of 64 columns with runs of three pixels, ``LINK_WINDOW`` 0x200
+(16 pixels) and every window open.
+
+In the first frame, runs start at pixels 30 + 26k for k from 0 to ``PEAKS`` - 1, and the columns repeat a
+group of four: no run, a run at the last place only, a run at every place, and a run at each of the
+``PEAKS`` - 1 midpoints 13 pixels further on. Each midpoint lies within the link window of the two places
+beside it, so the fourth column of a group allocates a label for every peak of the third column, adds each
+new peak and joins each neighbouring pair of fragments. The model asserts the peak count of every column
+and that no run is dropped.
+
+The second frame holds the column with the most node moves, under the list place rules of the merge
+engine in :doc:`specification`. A move needs a fragment whose node-holding peak has ended, a peak of that
+fragment that goes on, and a peak of another fragment between the two. Where links span at most 16 pixels
+and the peaks of a column lie at least 24 pixels apart, as here, two fragments cannot cross, so the moves
+of one column nest and the innermost needs a peak of its own between. A column after one of ``PEAKS``
+peaks then makes at most (``PEAKS`` - 1) / 2 moves, rounded down, and the frame nests that many forks
+around pixel 500. Fork f, counted from 0, is one run at pixel 500 in column 1 + 3f.
+In the next column it splits into branches 12 pixels above and below, both within the link window of the
+run, so both carry the fork's label and the upper one holds its node. The branches move apart by 12 pixels
+a column until they are 24 pixels from the next fork's branches or, for the innermost fork, from pixel 500.
+Each fork starts when the branches around it are 24 pixels out, beyond the link window. A line X starts
+at pixel 500 three columns after the last fork, out of the link window of the branches beside it, and
+gets a label of its own in the next column. Two columns later every upper branch ends while X and the
+lower branches go on, so every fork's node moves down past X and the lower branches inside it. A short
+line at pixel 240 in columns 0 to 3 takes the first label, and the outer fork is linked after it, so the
+outer fork's move also reads and rewrites the node before it, as the others do. At ``PEAKS`` 18 the
+column before the moves holds 17 peaks and the column of the moves 9 peaks and 8 moves. The generator
+checks, by running the model on the frame cut before and after that column, that every move of the frame
+falls in it. It also checks that no union is made, that each fork's label is on both of its branches in
+the column before, and that X has a label of its own there.
 
 The run ``+test=column_budget`` plays the case from ``+cases`` and compares its records, maps and
 registers with the model's, as every case is compared. A build that did not take ``PEAKS`` therefore
 fails on the points of the full columns (the build at 16 given the case made at 18 reads 16 points where
-the model has 18). It then reads ``COLUMN_CYCLES_MAX``, prints
-``FIGURE column_cycles``, and fails when the figure is above ``+budget`` (512 by default) or reads 0.
+the model has 18). It then reads ``COLUMN_CYCLES_MAX``, which holds the longest span of the run and so
+covers both frames, prints ``FIGURE column_cycles``, and fails when the figure is above ``+budget`` (512
+by default) or reads 0.
 ``scripts/column_budget/measure.sh`` prints one line for each ``PEAKS``, and a value passes only with
 ``BENCH PASS`` and exactly one figure in its log.
 

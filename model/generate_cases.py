@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import os
 import sys
+import traceback
 
 import clownfish_model as model
 import scenes
@@ -17,6 +18,12 @@ STATUS_MASK = 0xFF7F
 # after the BIST run: BIST_PASS set, the sticky bits left to the run's own checks
 STATUS_MASK_BIST = 0xFF2B
 STATUS_BIST = 0x0020
+
+# map code bytes of labels 0 to 2 in the enclosure scenes, either of two where F and X may come in either order
+ENCLOSURE_CODES = {"enclosure_below": ([0x89, 0xA0], [0x98, 0xA0]),
+                   "enclosure_below_wide": ([0x89, 0xA0], [0x98, 0xA0]),
+                   "enclosure_opened": ([0xA8, 0x90],),
+                   "enclosure_opened_wide": ([0xA8, 0x90],)}
 
 
 def write(folder, name, values, digits):
@@ -79,6 +86,10 @@ def line_of_columns(detail, first, last):
     raise AssertionError("no fragment over columns %d to %d" % (first, last))
 
 
+def hex_text(values):
+    return " ".join("%02x" % value for value in values)
+
+
 def root_of(tables, label):
     while tables.parent[label] != label:
         label = tables.parent[label]
@@ -117,10 +128,11 @@ def allocations(columns):
     return found
 
 
-def check(scene, frames, chip):
+def check(scene, frames, config, chip):
     details = chip.frame_details
     peak_counts = [[len(model.find_peaks(column, scene.threshold, scene.peaks)[0]) for column in frame.columns]
                    for frame in frames]
+    assert chip.counters["COLUMNS_LOST"] == 0
     if scene.name == "workload":
         assert all(count == 16 for counts in peak_counts for count in counts)
         assert chip.counters["RUNS_DROPPED"] == 0
@@ -134,6 +146,17 @@ def check(scene, frames, chip):
     if scene.name in ("side_piece_steep", "side_piece_falling", "side_piece_wide"):
         codes = chip.maps[5:]
         assert codes == [0x88, 0x90], "%s: map code bytes %s" % (scene.name, " ".join("%02x" % code for code in codes))
+    if scene.name in ENCLOSURE_CODES:
+        # F is label 0 with both branches, X label 1 and the third line label 2, each a fragment of its own
+        tables = details[0]["tables"]
+        assert details[0]["labels"] == 3, "%s: %d labels" % (scene.name, details[0]["labels"])
+        assert column_labels(chip)[0][10] == [0, 0], "%s: column 10 does not carry label 0 twice" % scene.name
+        assert all(tables.parent[label] == label for label in range(3)), "%s: a union was made" % scene.name
+        assert chip.maps[:5] == [0x02, 0, 0, 0, 3], "%s: map record %s" % (scene.name, hex_text(chip.maps))
+        codes = chip.maps[5:]
+        expected = ENCLOSURE_CODES[scene.name]
+        assert codes in expected, "%s: map code bytes %s, expected %s" % (
+            scene.name, hex_text(codes), " or ".join(hex_text(choice) for choice in expected))
     if scene.name == "label_reuse":
         columns = column_labels(chip)
         placed = [allocations(columns[frame]) for frame in (0, 1)]
@@ -180,11 +203,26 @@ def check(scene, frames, chip):
         group = [0, 1, scene.peaks, scene.peaks - 1]
         assert peak_counts[0] == [group[c % 4] for c in range(len(peak_counts[0]))]
         assert chip.counters["RUNS_DROPPED"] == 0 and not details[0]["ran_out"]
+        # second frame: every fork's node moves in the column where the upper branches end, and nowhere else
+        levels = (scene.peaks - 1) // 2
+        counts = peak_counts[1]
+        ends = [c for c in range(1, len(counts)) if counts[c - 1] == 2 * levels + 1 and counts[c] == levels + 1]
+        assert len(ends) == 1, "column_budget: %d columns where the upper branches end" % len(ends)
+        end = ends[0]
+        moves = [model.run(config, [model.Frame(frames[1].columns[:length])]).frame_details[0]["tables"].moves
+                 for length in (end, end + 1)]
+        tables = details[1]["tables"]
+        assert moves == [0, levels] and tables.moves == levels, "column_budget: moves %r" % moves
+        assert not details[1]["skipped"] and not details[1]["ran_out"] and details[1]["labels"] == levels + 2
+        assert all(tables.parent[label] == label for label in range(details[1]["labels"]))
+        # each fork's label on both branches before the end, and X's own label beside them
+        before, after = column_labels(chip)[1][end - 1:end + 1]
+        assert None not in before and None not in after and set(before) == set(after)
+        assert sorted(before.count(label) for label in set(before)) == [1] + [2] * levels
     if scene.name == "frame_gap":
         assert frames[0].gap == 0 and frames[0].columns == frames[1].columns
         assert not details[1]["skipped"] and details[0]["labels"] == details[1]["labels"] > 0
         assert details[0]["codes"] == details[1]["codes"]
-    assert chip.counters["COLUMNS_LOST"] == 0
 
 
 def summary(scene, chip):
@@ -204,20 +242,31 @@ def summary(scene, chip):
 
 def main():
     names = sys.argv[1:]
+    # --keep-going writes the files of a scene whose checks fail, reports the failure and exits with 1 at the end
+    keep_going = "--keep-going" in names
+    names = [name for name in names if name != "--keep-going"]
+    failed = []
     makers = scenes.SCENES
     if names[:1] == ["--peaks"]:
         peaks = int(names[1])
         names = names[2:]
         makers = [lambda make=make: make(peaks) for make in scenes.BUDGET_SCENES]
     maxima = {"pairs": 0, "records": 0, "maps": 0, "frames": 0}
-    print("%-18s %6s %7s %7s %5s %4s %3s  %s" % ("case", "frames", "pairs", "records", "maps", "L", "K",
+    print("%-21s %6s %7s %7s %5s %4s %3s  %s" % ("case", "frames", "pairs", "records", "maps", "L", "K",
                                                   "per frame: columns, labels, assigned"))
     for make in makers:
         scene = make()
         if names and scene.name not in names:
             continue
         frames, pixels, config, chip = build(scene)
-        check(scene, frames, chip)
+        try:
+            check(scene, frames, config, chip)
+        except AssertionError as error:
+            if not keep_going:
+                raise
+            line = traceback.extract_tb(error.__traceback__)[-1].lineno
+            print("CHECK FAIL %s" % (str(error) or "%s: assertion at line %d" % (scene.name, line)), file=sys.stderr)
+            failed.append(scene.name)
         assert len(pixels) < PAIRS_MAX
 
         folder = os.path.join(CASES, scene.name)
@@ -242,11 +291,14 @@ def main():
         maxima["records"] = max(maxima["records"], len(chip.records))
         maxima["maps"] = max(maxima["maps"], len(chip.maps))
         maxima["frames"] = max(maxima["frames"], len(frames))
-        print("%-18s %6d %7d %7d %5d %4d %3d  %s" % (scene.name, len(frames), len(pixels), len(chip.records),
+        print("%-21s %6d %7d %7d %5d %4d %3d  %s" % (scene.name, len(frames), len(pixels), len(chip.records),
                                                       len(chip.maps), len(scene.limits), len(register_words),
                                                       summary(scene, chip)))
     print("maxima: frames %d, pixel pairs %d, record bytes %d, map bytes %d" % (
         maxima["frames"], maxima["pairs"], maxima["records"], maxima["maps"]))
+    if failed:
+        print("written although their checks failed: %s" % " ".join(failed), file=sys.stderr)
+        sys.exit(1)
 
 
 if __name__ == "__main__":

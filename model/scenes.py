@@ -307,6 +307,73 @@ def side_piece_wide():
     return side_piece_scene("side_piece_wide", 20, side_piece_steep_positions, (4800, 14400))
 
 
+# enclosures: a line F at 430 - 20c pixels in columns 0 to 9 forks in column 10 into branches at
+# 230 - 20(c - 10) and 270 + 20(c - 10) pixels, level at 150 and 350 pixels from column 14. Both peaks of
+# column 10 are within the link window of column 9's peak, so F is one fragment (label 0). A line X (label 1)
+# lies between the branches, so only F and X may come in either order, and a third line (label 2) starts
+# later beside them. Link window 32 pixels, constant windows.
+
+WIDE = (3200, 14720)
+
+
+def enclosure_scene(name, seed, positions, bounds):
+    # positions(c): the runs of column c, a run at x covering pixels x - 2 to x + 1
+    columns = 64
+    bounds = list(bounds) + [(32767, 0)] * (LINES - len(bounds))
+    limits = [make_limit_word(lower, upper) for knot in range(KNOTS) for lower, upper in bounds]
+    spots = [[Spot(PIXEL * x - 16, 220, 2) for x in sorted(positions(c))] for c in range(columns)]
+    return Scene(name, seed, [SceneFrame(spots)], limits, link_window=0x400)
+
+
+def fork_positions(c, upper_last):
+    if c <= 9:
+        return [430 - 20 * c]
+    positions = [270 + 20 * min(c - 10, 4)]
+    if c <= upper_last:
+        positions.append(230 - 20 * min(c - 10, 4))
+    return positions
+
+
+# both branches to column 63, X at 250 pixels in columns 20 to 40, and Y at 400 pixels in columns 25 to 63,
+# 50 pixels below the lower branch
+
+def enclosure_below_positions(c):
+    positions = fork_positions(c, 63)
+    if 20 <= c <= 40:
+        positions.append(250)
+    if c >= 25:
+        positions.append(400)
+    return positions
+
+
+def enclosure_below():
+    return enclosure_scene("enclosure_below", 23, enclosure_below_positions, [WIDE, WIDE, (12160, 13440)])
+
+
+def enclosure_below_wide():
+    return enclosure_scene("enclosure_below_wide", 24, enclosure_below_positions, [WIDE] * 3)
+
+
+# the upper branch ends at column 30, X at 250 pixels in columns 20 to 63, and Z at 300 pixels in columns 35
+# to 63, between X and the lower branch
+
+def enclosure_opened_positions(c):
+    positions = fork_positions(c, 30)
+    if c >= 20:
+        positions.append(250)
+    if c >= 35:
+        positions.append(300)
+    return positions
+
+
+def enclosure_opened():
+    return enclosure_scene("enclosure_opened", 25, enclosure_opened_positions, [(6400, 8960), (8960, 10240), WIDE])
+
+
+def enclosure_opened_wide():
+    return enclosure_scene("enclosure_opened_wide", 26, enclosure_opened_positions, [WIDE] * 3)
+
+
 # labels reused by the next frame. In frame 0 a side piece at 276 pixels in column 2 joins the line at 300
 # pixels by a union in column 3 (labels 2 and 0), so the line's peaks carry label 2 with root 0. A second
 # side piece at 276 and 270 pixels in columns 6 to 8 is then the frame's last allocation with a label below
@@ -532,11 +599,20 @@ def shift():
     return Scene("shift", 13, [SceneFrame(lines_of(columns, line))], limits)
 
 
-# the heaviest column known for the link and merge budget, at any number of peaks. Runs of three pixels
-# start at pixels 30 + 26k, and the columns come in groups of four: no run, a run at the last place only,
-# a run at every place, and a run at each midpoint between two places. Each midpoint lies within the link
-# window of both places beside it, so the fourth column allocates a label for every peak of the third and
-# joins each neighbouring pair.
+# the heaviest columns known for the link and merge budget, at any number of peaks, with runs of three
+# pixels, a link window of 16 pixels and open windows. In the first frame runs start at pixels 30 + 26k, and
+# the columns come in groups of four: no run, a run at the last place only, a run at every place, and a run
+# at each midpoint between two places. Each midpoint lies within the link window of both places beside it,
+# so the fourth column allocates a label for every peak of the third and joins each neighbouring pair.
+# The second frame makes the most node moves that one column can, (PEAKS - 1) / 2, in forks nested around
+# pixel 500. Fork f (from 0) is one run at 500 in column 1 + 3f, and splits in the next column into branches
+# 12 pixels above and below it, both within the link window, so both carry its label and the upper one holds
+# its node. The branches move apart by 12 pixels a column to 24(levels - f) pixels out, levels being the
+# number of forks, and each fork starts when the branches around it are 24 pixels out, beyond the link
+# window. A line X starts at 500 three columns after the last fork and gets a label of its own in the next
+# column. Two columns later every upper branch ends, so each fork's node moves down past X and the lower
+# branches inside it. A short line at pixel 240 in columns 0 to 3 comes first in the list, so that the outer
+# fork's node also has a node before it.
 
 def column_budget(peaks):
     columns = 64
@@ -548,12 +624,35 @@ def column_budget(peaks):
     midpoints = [spot(30 + 26 * k + 13) for k in range(peaks - 1)]
     group = [[], places[-1:], places, midpoints]
     spots = [list(group[c % 4]) for c in range(columns)]
+
+    levels = (peaks - 1) // 2
+    centre = 500
+    forks = [1 + 3 * level for level in range(levels)]
+    inner = 1 + 3 * levels
+    upper_end = inner + 2
+    nested = []
+    for c in range(columns):
+        firsts = [centre - 260] if c <= 3 else []
+        for level, start in enumerate(forks):
+            if c == start:
+                firsts.append(centre)
+            elif c > start:
+                offset = min(24 * (levels - level), 12 * (c - start))
+                if c < upper_end:
+                    firsts.append(centre - offset)
+                firsts.append(centre + offset)
+        if c >= inner:
+            firsts.append(centre)
+        nested.append([spot(first) for first in sorted(firsts)])
+
     limits = [make_limit_word(0, 0x7FFF)] * (LINES * min(KNOTS, (columns - 1) // 16 + 2))
-    return Scene("column_budget", 21, [SceneFrame(spots)], limits, link_window=0x200, peaks=peaks)
+    return Scene("column_budget", 21, [SceneFrame(spots), SceneFrame(nested)], limits, link_window=0x200,
+                 peaks=peaks)
 
 
 SCENES = [workload, tilted, case2, s2, s2_falling, steep_start, side_piece_steep, side_piece_falling, side_piece_wide,
-          label_reuse, reflections, noise, curved, dense, lastknot, labels, resets, bist, spi, shift, frame_gap]
+          enclosure_below, enclosure_below_wide, enclosure_opened, enclosure_opened_wide, label_reuse, reflections,
+          noise, curved, dense, lastknot, labels, resets, bist, spi, shift, frame_gap]
 
 # made at any PEAKS for the column budget check, never committed
 BUDGET_SCENES = [column_budget]
