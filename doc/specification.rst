@@ -265,10 +265,14 @@ beside the macro, the next address is compared and selected in the following cyc
 registered at the macro pins.
 
 The link and merge of a column must finish within 512 core cycles of its hand-off. The chip measures the
-span from hand-off to the column's last table write, and keeps the largest in ``COLUMN_CYCLES_MAX``. A
-column without table writes is measured to the end of its last request. Apart from waits for ``u_limit``, which limit commands also use, the span depends
-only on the frame's requests up to that column, so a frame gives each column the same span in either table
-pair.
+span from hand-off to the end of the column end, the column's last request, and keeps the largest in
+``COLUMN_CYCLES_MAX``. An allocation takes its place in the cycle before it is carried out. The column end
+takes one cycle for each of the ``PEAKS`` peak registers, four cycles for each ended node-holding peak
+and four more for each node that moves, and each move reads and writes the fragment table: the moved
+node's word twice and the word before it and the word it goes after once each, where those are not the
+head. Apart from waits for ``u_limit``, which limit commands also use, the span depends only on the frame's
+requests up to that column, so a frame gives each column the same span in either table pair. The registers
+of the peaks are cleared when a frame ends.
 
 Frames and table pairs
 ----------------------

@@ -83,7 +83,7 @@ module merge_engine #(
   localparam TIDY_IDLE = 5'd0;
   localparam TIDY_DONE = 5'd1;
   localparam TIDY_BUILD = 5'd2;
-  localparam TIDY_SCAN = 5'd3;
+  localparam TIDY_PICK = 5'd3;
   localparam TIDY_READ_NODE = 5'd4;
   localparam TIDY_WAIT_NODE = 5'd5;
   localparam TIDY_READ_BEFORE = 5'd6;
@@ -99,6 +99,9 @@ module merge_engine #(
   localparam TIDY_WRITE_NODE = 5'd16;
   localparam TIDY_LINKED = 5'd17;
   localparam TIDY_COPY = 5'd18;
+  localparam TIDY_FIND = 5'd19;
+  localparam TIDY_AIM = 5'd20;
+  localparam TIDY_ACT = 5'd21;
 
   // a place or a node before one: a label, or the head of the list when bit 9 is set
   localparam [9:0] HEAD = 10'h200;
@@ -172,6 +175,20 @@ module merge_engine #(
   reg          tidy_down;
   reg  [PEAKS-1:0] tidy_between;
   reg  [8:0]   tidy_next;
+  reg  [PEAKS-1:0] pick_bit;
+  reg  [4:0]   pick_peak;
+  reg  [8:0]   pick_root;
+  reg  [9:0]   pick_before;
+  reg  [PEAKS-1:0] find_below;
+  reg  [PEAKS-1:0] find_above;
+  reg          aim_mine;
+  reg          aim_down;
+  reg  [PEAKS-1:0] aim_target_bit;
+  reg  [4:0]   aim_target;
+  reg  [PEAKS-1:0] aim_before_target;
+  reg  [PEAKS-1:0] aim_between;
+  reg  [9:0]   aim_old;
+  reg  [9:0]   allocate_after_held;
 
   wire        transfer;
   wire        head_valid;
@@ -388,7 +405,7 @@ module merge_engine #(
   assign equiv_find_label = (find_step == FIND_SECOND) ? head_label_b : head_label_a;
 
   // line bits are zero while a frame is merged, so a written word holds only the parent
-  assign allocate_now = head_valid & allocating & (find_step == FIND_FIRST);
+  assign allocate_now = head_valid & allocating & (find_step == LINK);
   assign link_now = head_valid & (head_op == UNION) & (find_step == LINK) & !same_root;
   assign equiv_access_request = (allocate_now | link_now) & update_free;
   assign equiv_access_write = 1'b1;
@@ -421,6 +438,10 @@ module merge_engine #(
     end else begin
       case (find_step)
         FIND_FIRST: begin
+          // an allocation's place is taken a cycle before it passes, outside a column end
+          if (head_valid && allocating && !tidy_busy && !(update_valid && update_op == COLUMN_END)) begin
+            find_step <= LINK;
+          end
           if (head_valid && (head_op == ADD || head_op == UNION)) begin
             if (hit_first) begin
               root_a <= hit_first_root;
@@ -574,10 +595,10 @@ module merge_engine #(
   assign upper_later = upper_root == high_root;
   assign ended = track_valid & track_home & ~track_continued;
 
-  assign match_link = (tidy_step == TIDY_SCAN) ? scan_old :
+  assign match_link = (tidy_step == TIDY_ACT) ? aim_old :
                       ((tidy_step == TIDY_UNLINKED) ? {1'b0, tidy_node} :
-                       ((tidy_step == TIDY_LINKED) ? tidy_after : allocate_after));
-  assign match_root = tidy_busy ? scan_root : high_root;
+                       ((tidy_step == TIDY_LINKED) ? tidy_after : allocate_after_held));
+  assign match_root = (tidy_step == TIDY_FIND || tidy_step == TIDY_ACT) ? pick_root : high_root;
 
   always @(*) begin
     for (k = 0; k < PEAKS; k = k + 1) begin
@@ -603,13 +624,13 @@ module merge_engine #(
       scan_before = scan_before | (track_link[10*k +: 10] & {10{scan_bit[k]}});
     end
     for (k = 0; k < PEAKS; k = k + 1) begin
-      scan_below[k] = next_valid[k] && next_root_match[k] && next_source[5*k +: 5] > scan_peak;
-      scan_above[k] = next_valid[k] && next_root_match[k] && next_source[5*k +: 5] < scan_peak;
+      scan_below[k] = next_valid[k] && next_root_match[k] && next_source[5*k +: 5] > pick_peak;
+      scan_above[k] = next_valid[k] && next_root_match[k] && next_source[5*k +: 5] < pick_peak;
     end
     // the lowest peak of the fragment above the ended one
     above_last = {PEAKS{1'b0}};
     for (k = 0; k < PEAKS; k = k + 1) begin
-      if (scan_above[k]) begin
+      if (find_above[k]) begin
         above_last = {PEAKS{1'b0}};
         above_last[k] = 1'b1;
       end
@@ -617,8 +638,8 @@ module merge_engine #(
   end
 
   // the nearest peak of the fragment below the ended one, else the nearest above it
-  assign below_first = scan_below & ~(scan_below - {{(PEAKS-1){1'b0}}, 1'b1});
-  assign scan_down = scan_below != {PEAKS{1'b0}};
+  assign below_first = find_below & ~(find_below - {{(PEAKS-1){1'b0}}, 1'b1});
+  assign scan_down = find_below != {PEAKS{1'b0}};
   assign scan_target_bit = scan_down ? below_first : above_last;
 
   always @(*) begin
@@ -633,10 +654,10 @@ module merge_engine #(
     target_before = scan_target_bit - {{(PEAKS-1){1'b0}}, 1'b1};
     for (k = 0; k < PEAKS; k = k + 1) begin
       if (scan_down) begin
-        scan_between[k] = next_valid[k] && target_before[k] && next_source[5*k +: 5] > scan_peak;
+        scan_between[k] = next_valid[k] && target_before[k] && next_source[5*k +: 5] > pick_peak;
       end else begin
         scan_between[k] = next_valid[k] && !target_before[k] && !scan_target_bit[k] &&
-                          next_source[5*k +: 5] < scan_peak;
+                          next_source[5*k +: 5] < pick_peak;
       end
     end
   end
@@ -697,7 +718,7 @@ module merge_engine #(
             track_valid[k] <= 1'b1;
             track_root[9*k +: 9] <= head_label_a;
             track_home[k] <= 1'b1;
-            track_link[10*k +: 10] <= allocate_after;
+            track_link[10*k +: 10] <= allocate_after_held;
           end
         end
         // an add that continues a previous peak, not as a further branch
@@ -757,15 +778,14 @@ module merge_engine #(
         end
         // a node that takes its next peak where it is; places of that fragment below it right after the same
         // node too
-        if (tidy_step == TIDY_SCAN && scan_found && scan_between == {PEAKS{1'b0}} &&
-            (scan_below | scan_above) != {PEAKS{1'b0}}) begin
-          if (!target_before[k] && !scan_target_bit[k] && next_valid[k] && !next_home[k] && next_link_match[k] &&
+        if (tidy_step == TIDY_ACT && aim_mine && aim_between == {PEAKS{1'b0}}) begin
+          if (!aim_before_target[k] && !aim_target_bit[k] && next_valid[k] && !next_home[k] && next_link_match[k] &&
               next_root_match[k]) begin
-            next_link[10*k +: 10] <= {1'b0, scan_root};
+            next_link[10*k +: 10] <= {1'b0, pick_root};
           end
-          if (scan_target_bit[k]) begin
+          if (aim_target_bit[k]) begin
             next_home[k] <= 1'b1;
-            next_link[10*k +: 10] <= scan_before;
+            next_link[10*k +: 10] <= pick_before;
           end
         end
         // places right after a node that moves out, and a node there, follow the node before it
@@ -803,11 +823,28 @@ module merge_engine #(
       tidy_down <= 1'b0;
       tidy_between <= {PEAKS{1'b0}};
       tidy_next <= 9'd0;
+      pick_bit <= {PEAKS{1'b0}};
+      pick_peak <= 5'd0;
+      pick_root <= 9'd0;
+      pick_before <= HEAD;
+      find_below <= {PEAKS{1'b0}};
+      find_above <= {PEAKS{1'b0}};
+      aim_mine <= 1'b0;
+      aim_down <= 1'b0;
+      aim_target_bit <= {PEAKS{1'b0}};
+      aim_target <= 5'd0;
+      aim_before_target <= {PEAKS{1'b0}};
+      aim_between <= {PEAKS{1'b0}};
+      aim_old <= HEAD;
+      allocate_after_held <= HEAD;
       list_head <= 9'd0;
     end else if (datapath_reset) begin
       tidy_step <= TIDY_IDLE;
     end else begin
-      if (pass && allocating && allocate_after[9]) begin
+      if (find_step == FIND_FIRST) begin
+        allocate_after_held <= allocate_after;
+      end
+      if (pass && allocating && allocate_after_held[9]) begin
         list_head <= head_label_a;
       end
 
@@ -825,13 +862,14 @@ module merge_engine #(
         TIDY_BUILD: begin
           tidy_index <= tidy_index + 5'd1;
           if (tidy_index == PEAKS - 1) begin
-            tidy_step <= TIDY_SCAN;
+            tidy_step <= TIDY_PICK;
           end
         end
 
         // first every ended node that no live peak separates from its fragment's next peak takes that peak
-        // where it is; then the others move past the peaks between
-        TIDY_SCAN: begin
+        // where it is; then the others move past the peaks between. Each ended node is seen to in four steps:
+        // pick it, find its fragment's current peaks, aim at the target and the peaks between, act.
+        TIDY_PICK: begin
           if (!scan_found) begin
             if (!tidy_phase) begin
               tidy_phase <= 1'b1;
@@ -839,17 +877,45 @@ module merge_engine #(
             end else begin
               tidy_step <= TIDY_COPY;
             end
-          end else if ((scan_below | scan_above) == {PEAKS{1'b0}} || scan_between == {PEAKS{1'b0}}) begin
-            tidy_todo <= tidy_todo & ~scan_bit;
-          end else if (!tidy_phase) begin
-            tidy_seen <= tidy_seen | scan_bit;
           end else begin
-            tidy_node <= scan_root;
-            tidy_before <= scan_before;
-            tidy_target <= scan_target;
-            tidy_down <= scan_down;
-            tidy_between <= scan_between;
-            tidy_todo <= tidy_todo & ~scan_bit;
+            pick_bit <= scan_bit;
+            pick_peak <= scan_peak;
+            pick_root <= scan_root;
+            pick_before <= scan_before;
+            tidy_step <= TIDY_FIND;
+          end
+        end
+
+        TIDY_FIND: begin
+          find_below <= scan_below;
+          find_above <= scan_above;
+          tidy_step <= TIDY_AIM;
+        end
+
+        TIDY_AIM: begin
+          aim_mine <= (find_below | find_above) != {PEAKS{1'b0}};
+          aim_down <= scan_down;
+          aim_target_bit <= scan_target_bit;
+          aim_target <= scan_target;
+          aim_before_target <= target_before;
+          aim_between <= scan_between;
+          aim_old <= scan_old;
+          tidy_step <= TIDY_ACT;
+        end
+
+        TIDY_ACT: begin
+          tidy_step <= TIDY_PICK;
+          if (!aim_mine || aim_between == {PEAKS{1'b0}}) begin
+            tidy_todo <= tidy_todo & ~pick_bit;
+          end else if (!tidy_phase) begin
+            tidy_seen <= tidy_seen | pick_bit;
+          end else begin
+            tidy_node <= pick_root;
+            tidy_before <= pick_before;
+            tidy_target <= aim_target;
+            tidy_down <= aim_down;
+            tidy_between <= aim_between;
+            tidy_todo <= tidy_todo & ~pick_bit;
             tidy_step <= TIDY_READ_NODE;
           end
         end
@@ -945,7 +1011,7 @@ module merge_engine #(
         end
 
         TIDY_LINKED: begin
-          tidy_step <= TIDY_SCAN;
+          tidy_step <= TIDY_PICK;
         end
 
         TIDY_COPY: begin
@@ -1029,10 +1095,10 @@ module merge_engine #(
       update_label <= (head_op == UNION) ? low_root : ((head_op == ADD) ? add_root : head_label_a);
       // an allocation at the head keeps the old head here, as the new fragment's link
       update_other <= (head_op == UNION) ? high_root :
-                      (allocating ? (allocate_after[9] ? list_head : allocate_after[8:0]) : head_label_b);
+                      (allocating ? (allocate_after_held[9] ? list_head : allocate_after_held[8:0]) : head_label_b);
       update_column <= head_column;
       update_key <= head_key;
-      update_after <= allocating & allocate_after[9];
+      update_after <= allocating & allocate_after_held[9];
       update_mask <= head_mask;
       update_start <= head_start;
     end
