@@ -1036,7 +1036,31 @@ whose case folder is empty must fail with no figure.
      - 16
      - 17
      - 18
-   * - release 1.5 (run release_1.5)
+   * - this tree, both frames (``make column-budget``)
+     - 265
+     - 288
+     - 311
+     - 334
+     - 357
+     - 380
+     - 403
+   * - this tree, first frame alone (scratch case folders, the same builds)
+     - 265
+     - 288
+     - 311
+     - 334
+     - 357
+     - 380
+     - 403
+   * - this tree, second frame alone (scratch case folders, the same builds)
+     - 207
+     - 243
+     - 244
+     - 280
+     - 281
+     - 317
+     - 318
+   * - release 1.5, first frame (run release_1.5)
      - 293
      - 319
      - 345
@@ -1044,26 +1068,13 @@ whose case folder is empty must fail with no figure.
      - 397
      - 423
      - 449
-   * - release 1.4 (scratch clone)
-     - 288
-     - 314
-     - 340
-     - 366
-     - 392
-     - 418
-     - 444
 
-The span grows by 26 cycles for each peak, and ``PEAKS`` 18 leaves 63 cycles of the budget. The finds
-of the fragments above and below an allocation, which release 1.5 adds, cost 5 cycles in this column.
-The fault test passed at a bound of 449 and failed at 448 with
-``COLUMN_CYCLES_MAX 449 is above the budget of 448``, and the run without a case failed with no figure.
-With ``COLUMN_BUDGET=400`` the target fails at ``PEAKS`` 17 and 18. The seven builds take about 3 minutes
-on four cores, and the seven runs about 40 s.
-
-Columns in which every allocation names a labelled peak above and below were tried once at ``PEAKS`` 18
-in scratch runs of the same build: lines at every other place running on and new peaks at the places
-between them, with the next column at the places (203 core cycles) or at the midpoints (358), stay below
-the pattern above (449 in the same runs).
+The first frame's column is the heaviest at every ``PEAKS``. Its span grows by 23 cycles for each peak, and
+``PEAKS`` 18 leaves 109 cycles of the budget; an allocation no longer finds the roots of the peaks around
+it, which costs release 1.5 26 cycles a peak, and the column end adds one cycle for each peak register. In
+the second frame each further move adds about 36 cycles. The fault test passed at a bound of 403 and
+failed at 402 with ``COLUMN_CYCLES_MAX 403 is above the budget of 402``, and the run without a case failed
+with no figure. The seven builds take about 3 minutes on four cores.
 
 Mutants
 -------

@@ -44,6 +44,22 @@ layout, so it left the build (6c65b8f): `flow/eco_setup.tcl` stays in the tree, 
 and runs in the flow of bea2e1e. No other ECO script or metal patch is in the tree. Thin margins and what
 is left open are listed in the release record.
 
+The tree after release 1.5 mends the order of fragments after an enclosure (commits fa656f5, 6ab3e34 and
+67bd857). The merge engine keeps, for each labelled peak of the previous column, its fragment and a list
+place, where a fragment that starts directly below it is linked; each fragment's node sits at one of its
+peaks, and when that peak ends the node goes to the fragment's next peak, moving past the peaks of other
+fragments that the ended branch enclosed. The line assigner raises each candidate's start key to the
+largest key of the candidates before it in the list that share a column with it. Of two fragments that
+share columns where one lies above the other in every column that they share, the upper one now reaches
+the pass first also after an enclosure, with one exception that the specification states under List
+places, where a node moves to a peak that came from a union. The four enclosure frames give 0x89 0xA0,
+0x89 0xA0, 0xA8 0x90 and 0xA8 0x90 in the bench on the RTL (release 1.5: 0x80 0x90, 0x8A 0x90, 0xA0 0x00,
+0x89 0xA0), and the earlier review cases keep their code bytes. `make order-check` runs the model on
+random branching frames (none out of order in 12,000), and `make order-check-forks` lists the exception on
+frames with forks in every column (44 of 4,000). Synthesis of this RTL gives 44,883 standard cells
+without buffers (release 1.5: 30,700), and its placement in the flow holds 51,858 cells at 59.4%
+utilization. **This RTL has not been signed off**; the last finished layout is release 1.5's (6c65b8f).
+
 Releases 1.4 (bea2e1e, `runs/release_1.4.rst`), 1.3 (8168de4, `runs/release_1.3.rst`), 1.2 (390e7b9,
 `runs/release_1.2.rst`), 1.1 (fea9fcb, `runs/release_1.1.rst`) and 1.0 (4e776fa, `runs/release_1.0.rst`)
 stay buildable from their commits. The last four side by side, each figure from the release run of its
@@ -81,9 +97,9 @@ Every figure below is of release 1.5's release run (`runs/release_1.5.rst`, run 
 | Core clock, func and bist, sign-off | 8.6956 ns | setup +0.218 ns at slow, +3.111 ns at fast; hold +0.054 ns at fast, +0.077 ns at slow | release_1.5, `slack` |
 | Shift and capture | 20 ns | shift setup +2.344 ns at slow, capture +4.006 ns; hold +0.051 ns at fast in shift and +0.054 ns in capture, +0.060 ns and +0.059 ns at slow, +0.045 ns and +0.044 ns at typical (pixel data pads); capture removal met | release_1.5, `slack` |
 | Flow against sign-off timing | same figures | `make timing` reads func slow setup +0.218 ns and fast hold +0.051 ns (shift), as sign-off does | release_1.5 |
-| Link and merge of a column | 512 core cycles or less at `PEAKS` 12 to 18 | 150 in the bench (`FIGURE column_cycles`); the heaviest known column 293 at `PEAKS` 12 to 449 at 18 (`make column-budget`) | release_1.5, `bench` and `make column-budget` |
-| Line assigner pass | 120,000 core cycles or less at 512 candidates | 46,928 (`FIGURE assigner_cycles`, case `labels`, measured at the ports) | release_1.5, `bench` |
-| Fragments in depth order | of two fragments that share columns where one lies above the other in every column that they share, the upper one first (requirements, line assigner; review cases 2 and S2) | code byte 0x89 for `case2`, `s2`, `s2_falling` and `steep_start`, and 0x88 0x90 for `side_piece_steep`, `side_piece_falling` and `side_piece_wide`, on the RTL and on both netlists; the specification states one exception after a fragment has lain between two branches of another | release_1.5, `bench` and `gatesim` |
+| Link and merge of a column | 512 core cycles or less at `PEAKS` 12 to 18 | release 1.5: 150 in the bench (`FIGURE column_cycles`), the heaviest known column 293 at `PEAKS` 12 to 449 at 18; 67bd857: 170 in the bench, 265 at `PEAKS` 12 to 403 at 18 over both frames of the budget scene (`make column-budget`) | release_1.5; `make bench` and `make column-budget` on 67bd857 |
+| Line assigner pass | 120,000 core cycles or less at 512 candidates | release 1.5: 46,928 (`FIGURE assigner_cycles`, case `labels`, measured at the ports); 67bd857, with the key pass: 55,121 | release_1.5, `bench`; `make bench` on 67bd857 |
+| Fragments in depth order | of two fragments that share columns where one lies above the other in every column that they share, the upper one first (requirements, line assigner; review cases 2 and S2) | release 1.5: code byte 0x89 for `case2`, `s2`, `s2_falling` and `steep_start`, 0x88 0x90 for the three side-piece frames, on the RTL and on both netlists, with an exception after an enclosure; 67bd857: the same on the RTL, and the enclosure frames 0x89 0xA0 (`enclosure_below`, `_wide`) and 0xA8 0x90 (`enclosure_opened`, `_wide`); the specification states one exception where a node moves to a peak that came from a union | release_1.5, `bench` and `gatesim`; `make bench` on 67bd857 |
 | Synthesized cells | at most 96,000 | 30,700 buffers and ties aside (`size`); 34,289 standard cells in the netlist, 7,641 flip-flops | release_1.5, `size` |
 | Placed standard cells | about 32,000 | 34,934 at detailed placement; 42,877 routed, 2,851 of them hold delay cells | release_1.5 |
 | `PEAKS` | 16 | 16 | rtl_freeze |
@@ -111,7 +127,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model's self-check, checks that the committed test cases are what the generator writes, runs
+It runs the model's self-check and its order check on random branching frames (`make order-check`), checks that the committed test cases are what the generator writes, runs
 `signoff` on the sources and the bench (lock, design, bench, and the mutants), runs `make column-budget`
 (the heaviest known column at every `PEAKS` from 12 to 18), runs the flow through detailed placement, runs `signoff --early` on the placed database, and runs the floorplan and scan check
 with its fault test. The last line counts the steps that passed and failed.
@@ -124,7 +140,7 @@ corners in one session), `make final` and `make gds`
 (the stages after it), `make timing` (every mode at the slow and fast corner, one a session, with the
 flow's extraction), `make cases` (regenerate `tests/cases` from the model), `make bench`, `make mutants`,
 `make early`, `make shift-sim` (scan shift through every chain of a netlist), `make four-state` (no
-unknown control output after reset), `make column-budget` (link and merge of the heaviest known column at
+unknown control output after reset), `make order-check-forks` (the model's order on frames with forks in every column; exits 1 on the exception that the specification states), `make column-budget` (link and merge of the heaviest known column at
 every `PEAKS` from 12 to 18 on the RTL; `make column-budget-fault` is its fault test), `make coverage`, `make stagger` (shift stagger and group skew on the
 routed database at fast and slow; `make stagger-faults` is its fault test), `make check-routing-layers`
 (no signal wire above Metal5; `make check-routing-layers-fault` is its fault test), `make hold-cells` (every hold cell by the crossing, mode and corner that need it, with its master and area), `make clock-groups` (shift timed on the routed database under the tester clock alone and under the group clocks, compared register by register and endpoint by endpoint; `make clock-groups-fault` is its fault test), `make port-budgets` (worst slack of each port budget's ports in every mode at both corners), `make scan-in-cells` (cells on each chain's scan-in path), `make handoff` (GDS,
