@@ -231,6 +231,29 @@ Cases
      - ``LINK_WINDOW`` 0x400
      - ``enclosure_opened`` with lines 0 to 2 all from 100 to 460 pixels. Code bytes 0xA8 0x90.
      - S2
+   * - ``node_moves``
+     - 1 of 64
+     - ``LINK_WINDOW`` 0x200, every window open
+     - Node moves of the column end with a node before them. A line S (label 0) at 60 pixels in every column
+       stays at the head of the list. Forks 0 and 1 (labels 1 and 2) start at 250 pixels in columns 2 and 5
+       and open 12 pixels a column to 48 and 24 pixels out, and a line X (label 3) lies between the inner
+       branches at 250 pixels from column 8. The upper branches end after column 11, so in column 12 both
+       nodes move down past X, and fork 1's node, which had fork 0's before it, is unlinked after fork 0's
+       has moved. A fork P (label 4) at 450 pixels in column 10 opens to 36 pixels out, and from column 15
+       its upper branch is two runs at 402 and 426 pixels. The run at 402 ends after column 16, so in column
+       17 the run at 426 takes P's node where it is while the lower branch has the same place. A fork R
+       (label 5) at 800 pixels in column 20 opens to 704 and 896 pixels. Between its branches a line W
+       (label 6) starts at 812 pixels in column 28 and a line B (label 7) at 788 pixels in column 30. In
+       column 32 a run at 800 pixels joins B under W and W goes on at 824 pixels, so W's node is held by its
+       lower peak and the joined peak is placed right after B's node. A line C (label 8) starts between the
+       two at 812 pixels in column 36 and is linked after B. R's upper branch and W end after column 39, so
+       in column 40 R's node moves down to right after C, right before W's node, and W's node then moves up
+       past C to right after B. No node moves to the head of the list. The generator fails unless the frame
+       has these nine labels and the one union, the column ends make two moves in column 12, two in column
+       40 and none in any other, S heads the list after every column end, fork 1's node lies right after fork
+       0's before column 12, P's three peaks have one place before column 17, and the list holds R, B, C and W
+       in this order before column 40 and B, W, C and R after it.
+     - none
    * - ``label_reuse``
      - 10 and 12
      - ``LINK_WINDOW`` 0x200
@@ -621,8 +644,8 @@ The bench has twelve runs. A run that names several cases plays them one after t
        0x88 0x90 (labels 0 and 1 on line 0, label 2 on line 1). After ``enclosure_below`` and
        ``enclosure_below_wide`` it must hold labels 0 to 2 with the code bytes 0x89 0xA0 or 0x98 0xA0, and
        after ``enclosure_opened`` and ``enclosure_opened_wide`` with 0xA8 0x90.
-   * - ``+test=noise``
-     - The case alone.
+   * - ``+test=noise+node_moves``
+     - Both cases.
    * - ``+test=dense+curved``
      - Both cases.
    * - ``+test=lastknot``

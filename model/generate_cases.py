@@ -128,6 +128,40 @@ def allocations(columns):
     return found
 
 
+def list_order(tables):
+    order = []
+    node = tables.head
+    while node is not None and len(order) <= len(tables.parent):
+        order.append(node)
+        node = tables.fragment[node].next
+    return order
+
+
+def replay(config, frame):
+    # the frame's requests again at peak level: for each column the registers of the previous column's peaks as
+    # the column end finds them (root, place, whether it holds its node, the node before it), the moves of the
+    # column end and the list after it
+    tables = model.Tables()
+    previous = None
+    steps = []
+    for column, pixels in enumerate(frame.columns):
+        depths = model.find_peaks(pixels, config.threshold, config.peaks)[0]
+        current = [{"depth": depth, "mask": model.line_mask(config, column, depth), "label": None} for depth in depths]
+        if previous is not None:
+            model.link_column(config, tables, previous, current, column)
+        before = [None if track is None else (track.root, track.point, track.home, track.pred)
+                  for track in tables.previous]
+        moves = tables.moves
+        tables.column_end(len(current))
+        steps.append({"before": before, "moves": tables.moves - moves, "order": list_order(tables)})
+        previous = current
+    return steps
+
+
+def within(order, run):
+    return any(order[index:index + len(run)] == run for index in range(len(order)))
+
+
 def check(scene, frames, config, chip):
     details = chip.frame_details
     peak_counts = [[len(model.find_peaks(column, scene.threshold, scene.peaks)[0]) for column in frame.columns]
@@ -157,6 +191,37 @@ def check(scene, frames, config, chip):
         expected = ENCLOSURE_CODES[scene.name]
         assert codes in expected, "%s: map code bytes %s, expected %s" % (
             scene.name, hex_text(codes), " or ".join(hex_text(choice) for choice in expected))
+    if scene.name == "node_moves":
+        # labels S 0, fork 0 1, fork 1 2, X 3, P 4, R 5, W 6, B 7, C 8, each a fragment of its own but B, joined
+        # under W
+        tables = details[0]["tables"]
+        assert details[0]["labels"] == 9, "node_moves: %d labels" % details[0]["labels"]
+        assert [request for request in tables.requests if request[0] == "union"] == [("union", 7, 6)]
+        assert [root_of(tables, label) for label in range(9)] == [0, 1, 2, 3, 4, 5, 6, 6, 8]
+        columns = column_labels(chip)[0]
+        assert all(labels[0] == 0 for labels in columns[1:]), "node_moves: S is not label 0 in every column"
+        steps = replay(config, frames[0])
+        moves = {column: step["moves"] for column, step in enumerate(steps) if step["moves"]}
+        assert moves == {12: 2, 40: 2} and tables.moves == 4, "node_moves: moves by column %r" % moves
+        # S heads the list after every column end, so no moved node is at the head or goes there
+        assert all(step["order"][:1] == [0] for step in steps[1:])
+        # column 12: both forks' upper branches end, fork 1's node right after fork 0's
+        assert columns[11][:6] == [0, 1, 2, 3, 2, 1] and columns[12][:4] == [0, 3, 2, 1]
+        homes = [track for track in steps[12]["before"] if track is not None and track[2]]
+        assert (1, 1, True, 0) in homes and (2, 2, True, 1) in homes, "node_moves: column 12 finds %r" % homes
+        # column 17: the upper one of P's three peaks ends; the one below it takes the node where it is, and the
+        # lowest has the same place, P's node
+        assert columns[16] == [0, 3, 2, 1, 4, 4, 4] and columns[17] == [0, 3, 2, 1, 4, 4]
+        tracks = [track for track in steps[17]["before"] if track is not None and track[0] == 4]
+        assert [track[1:3] for track in tracks] == [(4, True), (4, False), (4, False)], "node_moves: P %r" % tracks
+        # column 40: R's upper branch and W's lower peak end; W's node right after C's, which is right after B's,
+        # and W's upper peak placed right after B's node
+        assert columns[39][-5:] == [5, 7, 8, 6, 5] and columns[40][-3:] == [7, 8, 5]
+        tracks = [track for track in steps[40]["before"] if track is not None and track[0] in (5, 6, 8)][-5:]
+        assert tracks[0][:3] == (5, 5, True) and tracks[0][3] is not None, "node_moves: R finds %r" % tracks
+        assert tracks[1:4] == [(6, 7, False, None), (8, 8, True, 7), (6, 6, True, 8)], \
+            "node_moves: column 40 finds %r" % tracks
+        assert within(steps[39]["order"], [5, 7, 8, 6]) and within(steps[40]["order"], [7, 6, 8, 5])
     if scene.name == "label_reuse":
         columns = column_labels(chip)
         placed = [allocations(columns[frame]) for frame in (0, 1)]

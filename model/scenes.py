@@ -374,6 +374,74 @@ def enclosure_opened_wide():
     return enclosure_scene("enclosure_opened_wide", 26, enclosure_opened_positions, [WIDE] * 3)
 
 
+# node moves of the column end in three groups below a line S at 60 pixels in every column, which takes label 0
+# and stays at the head of the list, so that every node that moves has a node before it. Link window 16 pixels,
+# open windows, runs at least 24 pixels apart.
+#   Nested forks: fork 0 (label 1) at 250 pixels in column 2 and fork 1 (label 2) at 250 pixels in column 5
+#   split into branches 12 pixels a column above and below, to 48 and 24 pixels out; a line X (label 3) at 250
+#   pixels from column 8. The upper branches end after column 11, so in column 12 both nodes move down past X,
+#   fork 1's after fork 0's has left from right after it. All to column 40.
+#   A fork P (label 4) at 450 pixels in column 10 splits into branches 12 pixels a column above and below, to 36
+#   pixels out. From column 15 its upper branch is two runs 12 pixels above and below it (402 and 426 pixels);
+#   the run at 402 ends after column 16, so in column 17 the run at 426 takes P's node where it is while the
+#   lower branch below it has the same place. To column 30.
+#   A fork R (label 5) at 800 pixels in column 20 splits into branches 12 pixels a column above and below, to 96
+#   pixels out (704 and 896). A line W (label 6) lies between them at 812 pixels from column 28, and a line B
+#   (label 7) at 788 pixels in columns 30 and 31. In column 32 a run at 800 pixels links to both and joins B
+#   under W, and W goes on at 824 pixels, so W's node is held by its lower peak and the joined peak above it is
+#   placed right after B's node. The joined peak rises to 764 pixels and W falls to 860 pixels, 12 pixels a
+#   column, and a line C (label 8) starts between them at 812 pixels in column 36, linked after B. R's upper
+#   branch and W end after column 39, so in column 40 R's node moves down to right after C, right before W's
+#   node, and W's node moves up past C to right after B. To column 50.
+
+def node_moves_positions(c):
+    positions = [60]
+    for level, start in enumerate((2, 5)):
+        if c == start:
+            positions.append(250)
+        elif start < c <= 40:
+            offset = min(24 * (2 - level), 12 * (c - start))
+            if c <= 11:
+                positions.append(250 - offset)
+            positions.append(250 + offset)
+    if 8 <= c <= 40:
+        positions.append(250)
+    if c == 10:
+        positions.append(450)
+    elif 10 < c <= 30:
+        offset = min(36, 12 * (c - 10))
+        if c <= 14:
+            positions.append(450 - offset)
+        else:
+            positions += [402, 426] if c <= 16 else [426]
+        positions.append(450 + offset)
+    if c == 20:
+        positions.append(800)
+    elif 20 < c <= 50:
+        offset = min(96, 12 * (c - 20))
+        if c <= 39:
+            positions.append(800 - offset)
+        positions.append(800 + offset)
+    if 28 <= c <= 31:
+        positions.append(812)
+    elif 32 <= c <= 39:
+        positions.append(min(860, 824 + 12 * (c - 32)))
+    if c in (30, 31):
+        positions.append(788)
+    elif 32 <= c <= 50:
+        positions.append(max(764, 800 - 12 * (c - 32)))
+    if 36 <= c <= 50:
+        positions.append(812)
+    return sorted(positions)
+
+
+def node_moves():
+    columns = 64
+    spots = [[Spot(PIXEL * x - 16, 220, 2) for x in node_moves_positions(c)] for c in range(columns)]
+    limits = [make_limit_word(0, 0x7FFF)] * (LINES * ((columns - 1) // 16 + 2))
+    return Scene("node_moves", 27, [SceneFrame(spots)], limits, link_window=0x200)
+
+
 # labels reused by the next frame. In frame 0 a side piece at 276 pixels in column 2 joins the line at 300
 # pixels by a union in column 3 (labels 2 and 0), so the line's peaks carry label 2 with root 0. A second
 # side piece at 276 and 270 pixels in columns 6 to 8 is then the frame's last allocation with a label below
@@ -651,8 +719,8 @@ def column_budget(peaks):
 
 
 SCENES = [workload, tilted, case2, s2, s2_falling, steep_start, side_piece_steep, side_piece_falling, side_piece_wide,
-          enclosure_below, enclosure_below_wide, enclosure_opened, enclosure_opened_wide, label_reuse, reflections,
-          noise, curved, dense, lastknot, labels, resets, bist, spi, shift, frame_gap]
+          enclosure_below, enclosure_below_wide, enclosure_opened, enclosure_opened_wide, node_moves, label_reuse,
+          reflections, noise, curved, dense, lastknot, labels, resets, bist, spi, shift, frame_gap]
 
 # made at any PEAKS for the column budget check, never committed
 BUDGET_SCENES = [column_budget]
