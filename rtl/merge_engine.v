@@ -190,6 +190,22 @@ module merge_engine #(
   reg  [9:0]   aim_old;
   reg  [9:0]   allocate_after_held;
 
+  // a request's changes to the peak registers are made in the cycle after it passes, from these copies
+  reg          bank_allocate;
+  reg          bank_add;
+  reg          bank_union;
+  reg          bank_frame_end;
+  reg  [8:0]   bank_label;
+  reg  [4:0]   bank_peak_a;
+  reg  [4:0]   bank_peak_b;
+  reg          bank_branch;
+  reg  [9:0]   bank_after;
+  reg  [8:0]   bank_low;
+  reg  [8:0]   bank_high;
+  reg          bank_upper_later;
+  reg  [9:0]   bank_lower_place;
+  wire         bank_pending;
+
   wire        transfer;
   wire        head_valid;
   wire [2:0]  head_op;
@@ -417,7 +433,9 @@ module merge_engine #(
   assign add_held = head_valid & (find_step == PASS);
   assign add_root = add_hit ? hit_first_root : (add_found ? equiv_find_root : root_a);
 
-  assign pass = update_free & ((((allocate_now | link_now) & !equiv_busy) | add_hit | add_found | add_held) | (head_valid & (head_op == COLUMN_END || head_op == FRAME_END)));
+  assign pass = update_free & !bank_pending &
+                ((((allocate_now | link_now) & !equiv_busy) | add_hit | add_found | add_held) |
+                 (head_valid & (head_op == COLUMN_END || head_op == FRAME_END)));
   assign pop = pass | (head_valid & (head_op == UNION) & (find_step == LINK) & same_root);
 
   always @(posedge clk or negedge rst_n) begin
@@ -439,7 +457,7 @@ module merge_engine #(
       case (find_step)
         FIND_FIRST: begin
           // an allocation's place is taken a cycle before it passes, outside a column end
-          if (head_valid && allocating && !tidy_busy && !(update_valid && update_op == COLUMN_END)) begin
+          if (head_valid && allocating && !tidy_busy && !(update_valid && update_op == COLUMN_END) && !bank_pending) begin
             find_step <= LINK;
           end
           if (head_valid && (head_op == ADD || head_op == UNION)) begin
@@ -597,8 +615,8 @@ module merge_engine #(
 
   assign match_link = (tidy_step == TIDY_ACT) ? aim_old :
                       ((tidy_step == TIDY_UNLINKED) ? {1'b0, tidy_node} :
-                       ((tidy_step == TIDY_LINKED) ? tidy_after : allocate_after_held));
-  assign match_root = (tidy_step == TIDY_FIND || tidy_step == TIDY_ACT) ? pick_root : high_root;
+                       ((tidy_step == TIDY_LINKED) ? tidy_after : bank_after));
+  assign match_root = (tidy_step == TIDY_FIND || tidy_step == TIDY_ACT) ? pick_root : bank_high;
 
   always @(*) begin
     for (k = 0; k < PEAKS; k = k + 1) begin
@@ -688,6 +706,47 @@ module merge_engine #(
 
   assign tidy_busy = tidy_step != TIDY_IDLE;
 
+  assign bank_pending = bank_allocate | bank_add | bank_union | bank_frame_end;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_allocate <= 1'b0;
+      bank_add <= 1'b0;
+      bank_union <= 1'b0;
+      bank_frame_end <= 1'b0;
+      bank_label <= 9'd0;
+      bank_peak_a <= 5'd0;
+      bank_peak_b <= 5'd0;
+      bank_branch <= 1'b0;
+      bank_after <= HEAD;
+      bank_low <= 9'd0;
+      bank_high <= 9'd0;
+      bank_upper_later <= 1'b0;
+      bank_lower_place <= HEAD;
+    end else if (datapath_reset) begin
+      bank_allocate <= 1'b0;
+      bank_add <= 1'b0;
+      bank_union <= 1'b0;
+      bank_frame_end <= 1'b0;
+    end else begin
+      bank_allocate <= pass && allocating;
+      bank_add <= pass && head_op == ADD;
+      bank_union <= link_now && pass;
+      bank_frame_end <= pass && head_op == FRAME_END;
+      if (pass) begin
+        bank_label <= head_label_a;
+        bank_peak_a <= head_peak_a;
+        bank_peak_b <= head_peak_b;
+        bank_branch <= head_branch;
+        bank_after <= allocate_after_held;
+        bank_low <= low_root;
+        bank_high <= high_root;
+        bank_upper_later <= upper_later;
+        bank_lower_place <= lower_place;
+      end
+    end
+  end
+
   // registers of the previous column's peaks
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -696,7 +755,7 @@ module merge_engine #(
       track_home <= {PEAKS{1'b0}};
       track_link <= {PEAKS{HEAD}};
       track_continued <= {PEAKS{1'b0}};
-    end else if (datapath_reset || (pass && head_op == FRAME_END)) begin
+    end else if (datapath_reset || bank_frame_end) begin
       // the frame's registers go with it
       track_valid <= {PEAKS{1'b0}};
       track_continued <= {PEAKS{1'b0}};
@@ -710,34 +769,34 @@ module merge_engine #(
     end else begin
       for (k = 0; k < PEAKS; k = k + 1) begin
         // an allocation: places below the new peak right after the same node, and a node there, follow it
-        if (pass && allocating) begin
-          if (track_valid[k] && (track_home[k] || k > head_peak_a) && track_link_match[k]) begin
-            track_link[10*k +: 10] <= {1'b0, head_label_a};
+        if (bank_allocate) begin
+          if (track_valid[k] && (track_home[k] || k > bank_peak_a) && track_link_match[k]) begin
+            track_link[10*k +: 10] <= {1'b0, bank_label};
           end
-          if (head_peak_a == k[4:0]) begin
+          if (bank_peak_a == k[4:0]) begin
             track_valid[k] <= 1'b1;
-            track_root[9*k +: 9] <= head_label_a;
+            track_root[9*k +: 9] <= bank_label;
             track_home[k] <= 1'b1;
-            track_link[10*k +: 10] <= allocate_after_held;
+            track_link[10*k +: 10] <= bank_after;
           end
         end
         // an add that continues a previous peak, not as a further branch
-        if (pass && head_op == ADD && head_peak_b == k[4:0] && !head_branch) begin
+        if (bank_add && bank_peak_b == k[4:0] && !bank_branch) begin
           track_continued[k] <= 1'b1;
         end
         // a union: the later fragment's peaks join the earlier one and none holds a node any more, so a peak
         // that held one has that node as its place; the upper peak's place, where it came from the later
         // fragment, moves next to the lower peak's
-        if (link_now && pass) begin
+        if (bank_union) begin
           if (track_valid[k] && track_root_match[k]) begin
-            track_root[9*k +: 9] <= low_root;
+            track_root[9*k +: 9] <= bank_low;
             track_home[k] <= 1'b0;
             if (track_home[k]) begin
-              track_link[10*k +: 10] <= {1'b0, high_root};
+              track_link[10*k +: 10] <= {1'b0, bank_high};
             end
           end
-          if (head_peak_a == k[4:0] && upper_later) begin
-            track_link[10*k +: 10] <= lower_place;
+          if (bank_peak_a == k[4:0] && bank_upper_later) begin
+            track_link[10*k +: 10] <= bank_lower_place;
           end
         end
         // nodes before ended nodes still to be seen to follow a node that moves
@@ -760,14 +819,14 @@ module merge_engine #(
       next_root <= {9*PEAKS{1'b0}};
       next_home <= {PEAKS{1'b0}};
       next_link <= {PEAKS{HEAD}};
-    end else if (datapath_reset || (pass && head_op == FRAME_END) || tidy_step == TIDY_COPY) begin
+    end else if (datapath_reset || bank_frame_end || tidy_step == TIDY_COPY) begin
       next_valid <= {PEAKS{1'b0}};
     end else begin
       for (k = 0; k < PEAKS; k = k + 1) begin
-        if (pass && head_op == ADD && head_peak_a == k[4:0]) begin
+        if (bank_add && bank_peak_a == k[4:0]) begin
           next_valid[k] <= 1'b1;
-          next_source[5*k +: 5] <= head_peak_b;
-          next_branch[k] <= head_branch;
+          next_source[5*k +: 5] <= bank_peak_b;
+          next_branch[k] <= bank_branch;
         end
         // a current peak takes the registers of the previous peak it continues; a further branch holds no
         // node, and its place is the node of the peak it branches from
