@@ -266,7 +266,9 @@ registered at the macro pins.
 
 The link and merge of a column must finish within 512 core cycles of its hand-off. The chip measures the
 span from hand-off to the end of the column end, the column's last request, and keeps the largest in
-``COLUMN_CYCLES_MAX``. An allocation takes its place in the cycle before it is carried out. The column end
+``COLUMN_CYCLES_MAX``. An allocation takes its place in the cycle before it is carried out, a request's
+changes to the peak registers are made in the cycle after it is carried out, and the next request waits
+for them. The column end
 takes one cycle for each of the ``PEAKS`` peak registers, four cycles for each ended node-holding peak
 and four more for each node that moves, and each move reads and writes the fragment table: the moved
 node's word twice and the word before it and the word it goes after once each, where those are not the

@@ -1060,21 +1060,21 @@ whose case folder is empty must fail with no figure.
      - 17
      - 18
    * - this tree, both frames (``make column-budget``)
-     - 265
-     - 288
-     - 311
-     - 334
-     - 357
-     - 380
-     - 403
+     - 266
+     - 289
+     - 312
+     - 335
+     - 358
+     - 381
+     - 404
    * - this tree, first frame alone (scratch case folders, the same builds)
-     - 265
-     - 288
-     - 311
-     - 334
-     - 357
-     - 380
-     - 403
+     - 266
+     - 289
+     - 312
+     - 335
+     - 358
+     - 381
+     - 404
    * - this tree, second frame alone (scratch case folders, the same builds)
      - 207
      - 243
@@ -1093,10 +1093,10 @@ whose case folder is empty must fail with no figure.
      - 449
 
 The first frame's column is the heaviest at every ``PEAKS``. Its span grows by 23 cycles for each peak, and
-``PEAKS`` 18 leaves 109 cycles of the budget; an allocation no longer finds the roots of the peaks around
+``PEAKS`` 18 leaves 108 cycles of the budget; an allocation no longer finds the roots of the peaks around
 it, which costs release 1.5 26 cycles a peak, and the column end adds one cycle for each peak register. In
-the second frame each further move adds about 36 cycles. The fault test passed at a bound of 403 and
-failed at 402 with ``COLUMN_CYCLES_MAX 403 is above the budget of 402``, and the run without a case failed
+the second frame each further move adds about 36 cycles. The fault test passed at a bound of 404 and
+failed at 403 with ``COLUMN_CYCLES_MAX 404 is above the budget of 403``, and the run without a case failed
 with no figure. The seven builds take about 3 minutes on four cores.
 
 Mutants
@@ -1180,6 +1180,16 @@ behind a select in ``mutants/mutated.v``, and the command of its last run in
      - 1
      - 0
      - 92, 97
+   * - whole design, 64388b1 (run mutants_enclosure)
+     - 18 of 30
+     - 1
+     - 1
+     - 0, 1, 2, 3, 15, 17, 19, 21, 23, 28, 29, 31
+   * - control logic, 64388b1 (run mutants_enclosure)
+     - 17 of 20
+     - 3
+     - 0
+     - 91, 96, 100
 
 The RTL of release 1.3 moves lines in the line assigner, the merge engine and the SRAM wrappers, so the
 same draw and seed give other faults in the control part from number 90 on. The whole-design draw is the
@@ -1221,6 +1231,14 @@ it, and the adds to label 2 from column 2 on go to root 0. Fragment 0 then has n
 fragment 2 has two points, so the second map record carries 0x09 0x0b where the model has 0x89 0xab. The bench
 built against the mutated netlist fails with the mutant in ``+test=tilted+label_reuse`` and passes without it,
 and ``make mutants MUTANT_JOBS=4`` catches 109 in that run (910 s for the check).
+
+The merge engine of 64388b1 (the list places of the enclosure mend) moves the draw again. Run
+mutants_enclosure, ``make mutants`` on 64388b1 (1,298 s), caught 18 of 30 in the whole design and 17 of 20
+in control logic, which passes. Whole-design survivors 2 and 31 change the compare of a peak's source
+with the ended peak in the column end's search for the fragment's peaks above it, and 29 a constant in the
+union's update of the peak registers; the other nine are faults of the kinds that earlier draws left.
+Control survivors 91 and 100 lie in the merge engine's peak registers and column end, 96 in the line
+assigner's map readout. None of this draw's survivors has been traced to the ports.
 
 This is the third attempt at the whole-design bar. The `Port checks`_ compare every output in every cycle
 where :doc:`interface` fixes its value, and they catch control mutant 96. It holds true the compare

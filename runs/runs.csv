@@ -50,3 +50,8 @@ release_1.4_run2,01df250,eco,-0.047,-0.047,-0.149,0,,,,make signoff from an empt
 release_1.4,bea2e1e,final,0.141,,0.055,0,0,852108,42562,make signoff in a clone of bea2e1e on attempt 1's stages through 7_5 (same input hashes); 7_6_setup added one buffer and sized five cells; SIGNOFF OPEN on mutants routing sdc; make hold-cells 2924 cells 34067 um2; assigner_cycles 46928
 release_1.5_run1,bec4ab3,eco,0.218,,0.051,0,,,,make signoff from an empty clone stopped in 7_6_setup: the round changed no cell (func setup +0.218 ns at slow on the extracted wires of 7_5_electrical)
 release_1.5,6c65b8f,final,0.218,,0.051,0,0,855851,42877,make signoff in a clone of 6c65b8f on attempt 1's stages through 7_5 (same input hashes); 7_6_setup out of the build; SIGNOFF OPEN on mutants routing sdc; make hold-cells 2851 cells 31064 um2; column budget 293 to 449 at PEAKS 12 to 18
+layout_enclosure_1,67bd857,synth,,,,,,806107,51218,make signoff from an empty clone on eight threads; 44883 standard cells without buffers
+layout_enclosure_1,67bd857,place,-4.312,-74.077,-0.691,,,931577,51858,utilization 59.4%; worst setup on the output bus; inside the core the merge engine no longer leads
+layout_enclosure_1,67bd857,grt,-4.886,-96.669,0.042,0,,,,after the global routing repair; worst inside the core -0.535 ns into u_merge_engine.track_link through the pass
+layout_enclosure_1,67bd857,route,,,,,9058,,,stopped in detailed routing iteration 3 (26620 10003 9058 violations after iterations 0 to 2; Metal2 shorts and spacing)
+layout_enclosure_1,64388b1,place,-4.306,-67.262,-0.681,,,940603,52481,flow through detailed placement in a scratch clone on six threads; synthesis 51714 cells (45421 without buffers); not routed

@@ -44,8 +44,8 @@ layout, so it left the build (6c65b8f): `flow/eco_setup.tcl` stays in the tree, 
 and runs in the flow of bea2e1e. No other ECO script or metal patch is in the tree. Thin margins and what
 is left open are listed in the release record.
 
-The tree after release 1.5 mends the order of fragments after an enclosure (commits fa656f5, 6ab3e34 and
-67bd857). The merge engine keeps, for each labelled peak of the previous column, its fragment and a list
+The tree after release 1.5 mends the order of fragments after an enclosure (commits fa656f5, 6ab3e34,
+67bd857, f0c9671 and 64388b1). The merge engine keeps, for each labelled peak of the previous column, its fragment and a list
 place, where a fragment that starts directly below it is linked; each fragment's node sits at one of its
 peaks, and when that peak ends the node goes to the fragment's next peak, moving past the peaks of other
 fragments that the ended branch enclosed. The line assigner raises each candidate's start key to the
@@ -56,9 +56,14 @@ places, where a node moves to a peak that came from a union. The four enclosure 
 0x89 0xA0, 0xA8 0x90 and 0xA8 0x90 in the bench on the RTL (release 1.5: 0x80 0x90, 0x8A 0x90, 0xA0 0x00,
 0x89 0xA0), and the earlier review cases keep their code bytes. `make order-check` runs the model on
 random branching frames (none out of order in 12,000), and `make order-check-forks` lists the exception on
-frames with forks in every column (44 of 4,000). Synthesis of this RTL gives 44,883 standard cells
-without buffers (release 1.5: 30,700), and its placement in the flow holds 51,858 cells at 59.4%
-utilization. **This RTL has not been signed off**; the last finished layout is release 1.5's (6c65b8f).
+frames with forks in every column (44 of 4,000). The new registers cost area: synthesis of 67bd857 gave
+44,883 standard cells without buffers (release 1.5: 30,700), and its placement 51,858 cells at 59.4%
+utilization (release 1.5: 34,934 at 56.5%). A `make signoff` of 67bd857 (`runs/layout_enclosure_1.rst`)
+was stopped in detailed routing: after three of its iterations, ten minutes each, 9,058 violations were
+left, most of them shorts and spacing on Metal2, after 26,620 and 10,003 in the first two. Its worst
+func path after global routing (-0.53 ns at slow, into the merge engine's peak registers) is what
+64388b1 takes off the pass. **This RTL has not been laid out or signed off**; the last finished layout is
+release 1.5's (6c65b8f), and the figures below are of release 1.5 unless a row names another run.
 
 Releases 1.4 (bea2e1e, `runs/release_1.4.rst`), 1.3 (8168de4, `runs/release_1.3.rst`), 1.2 (390e7b9,
 `runs/release_1.2.rst`), 1.1 (fea9fcb, `runs/release_1.1.rst`) and 1.0 (4e776fa, `runs/release_1.0.rst`)
@@ -87,6 +92,9 @@ The open rows of release 1.5 are:
 | `clownfish:routing` | tool row: the check counts the bond pads, which are the signal ports' pins on TopMetal2, as wires above Metal5; `make check-routing-layers` stands in and passes |
 | `clownfish:sdc:input_delay/shift`, `clownfish:sdc:output_delay/shift` | tool rows: the check reads the shift port delays, given against `scan_clk` at the `core_clk` pad, against the group clock's edge at its multiplexer output, 0.928 ns later at slow in release 1.5; `make clock-groups` stands in (every endpoint timed as with the tester clock alone, under which the same delays passed in 1.1) |
 
+On 64388b1 the mutants row states that RTL's draw (run mutants_enclosure): 18 of 30 caught in the whole design, with
+survivors in the merge engine's peak registers that no case catches yet, and control 17 of 20 (passes).
+
 ## Targets and measured results
 
 Every figure below is of release 1.5's release run (`runs/release_1.5.rst`, run release_1.5) at commit
@@ -97,9 +105,9 @@ Every figure below is of release 1.5's release run (`runs/release_1.5.rst`, run 
 | Core clock, func and bist, sign-off | 8.6956 ns | setup +0.218 ns at slow, +3.111 ns at fast; hold +0.054 ns at fast, +0.077 ns at slow | release_1.5, `slack` |
 | Shift and capture | 20 ns | shift setup +2.344 ns at slow, capture +4.006 ns; hold +0.051 ns at fast in shift and +0.054 ns in capture, +0.060 ns and +0.059 ns at slow, +0.045 ns and +0.044 ns at typical (pixel data pads); capture removal met | release_1.5, `slack` |
 | Flow against sign-off timing | same figures | `make timing` reads func slow setup +0.218 ns and fast hold +0.051 ns (shift), as sign-off does | release_1.5 |
-| Link and merge of a column | 512 core cycles or less at `PEAKS` 12 to 18 | release 1.5: 150 in the bench (`FIGURE column_cycles`), the heaviest known column 293 at `PEAKS` 12 to 449 at 18; 67bd857: 170 in the bench, 265 at `PEAKS` 12 to 403 at 18 over both frames of the budget scene (`make column-budget`) | release_1.5; `make bench` and `make column-budget` on 67bd857 |
-| Line assigner pass | 120,000 core cycles or less at 512 candidates | release 1.5: 46,928 (`FIGURE assigner_cycles`, case `labels`, measured at the ports); 67bd857, with the key pass: 55,121 | release_1.5, `bench`; `make bench` on 67bd857 |
-| Fragments in depth order | of two fragments that share columns where one lies above the other in every column that they share, the upper one first (requirements, line assigner; review cases 2 and S2) | release 1.5: code byte 0x89 for `case2`, `s2`, `s2_falling` and `steep_start`, 0x88 0x90 for the three side-piece frames, on the RTL and on both netlists, with an exception after an enclosure; 67bd857: the same on the RTL, and the enclosure frames 0x89 0xA0 (`enclosure_below`, `_wide`) and 0xA8 0x90 (`enclosure_opened`, `_wide`); the specification states one exception where a node moves to a peak that came from a union | release_1.5, `bench` and `gatesim`; `make bench` on 67bd857 |
+| Link and merge of a column | 512 core cycles or less at `PEAKS` 12 to 18 | release 1.5: 150 in the bench (`FIGURE column_cycles`), the heaviest known column 293 at `PEAKS` 12 to 449 at 18; 64388b1: 170 in the bench, 266 at `PEAKS` 12 to 404 at 18 over both frames of the budget scene (`make column-budget`) | release_1.5; `make bench` and `make column-budget` on 64388b1 |
+| Line assigner pass | 120,000 core cycles or less at 512 candidates | release 1.5: 46,928 (`FIGURE assigner_cycles`, case `labels`, measured at the ports); 64388b1, with the key pass: 55,121 | release_1.5, `bench`; `make bench` on 64388b1 |
+| Fragments in depth order | of two fragments that share columns where one lies above the other in every column that they share, the upper one first (requirements, line assigner; review cases 2 and S2) | release 1.5: code byte 0x89 for `case2`, `s2`, `s2_falling` and `steep_start`, 0x88 0x90 for the three side-piece frames, on the RTL and on both netlists, with an exception after an enclosure; 64388b1: the same on the RTL, and the enclosure frames 0x89 0xA0 (`enclosure_below`, `_wide`) and 0xA8 0x90 (`enclosure_opened`, `_wide`); the specification states one exception where a node moves to a peak that came from a union | release_1.5, `bench` and `gatesim`; `make bench` on 64388b1 |
 | Synthesized cells | at most 96,000 | 30,700 buffers and ties aside (`size`); 34,289 standard cells in the netlist, 7,641 flip-flops | release_1.5, `size` |
 | Placed standard cells | about 32,000 | 34,934 at detailed placement; 42,877 routed, 2,851 of them hold delay cells | release_1.5 |
 | `PEAKS` | 16 | 16 | rtl_freeze |
