@@ -268,6 +268,54 @@ Cases
        the column records show this order, and labels 0 and 2 of frame 1 are roots on different lines whose
        masks have no line in common.
      - none
+   * - ``node_up``
+     - 1 of 24
+     - ``LINK_WINDOW`` 0x200
+     - A node that goes up to a joined peak at peak register 7. Constant windows, line 0 from 590 to 640
+       pixels and line 1 from 645 to 665 pixels, lines 2 to 7 empty. Seven runs 40 pixels apart lie above the
+       lines and move by 20 pixels in every odd column, so they never link and take no label. A line B
+       (label 0) at 626 pixels from column 0 and a line A (label 1) at 602 pixels from column 2 join at 614
+       pixels in column 6, where the joined peak is peak 7 and continues A's peak. B's peak ends, and its node
+       goes up to the joined peak where it is. A line C (label 2) at 654 pixels from column 10 is then linked
+       right after B's node. B and A take line 0 and C line 1 (code bytes 0x88 0x90). Had the joined peak no
+       node, C would be linked before B, come first in the pass and be left unassigned. The generator fails
+       unless the frame has these labels and the one union, the joined peak has index 7 and holds B's node
+       after column 6, and the list holds A, B and C in this order after column 11. Written for survivor 2 of
+       the whole-design draw, as described in `Mutants`_.
+     - none
+   * - ``node_up_deep``
+     - 1 of 24
+     - ``LINK_WINDOW`` 0x200
+     - ``node_up`` under ten runs, so that B's peak in column 5 is peak 11 and the joined peak is peak 10, an
+       ended peak at index 8 or more with a peak of its fragment above it. Code bytes 0x88 0x90, and the
+       same checks with index 10. Written for survivor 31 of the whole-design draw.
+     - none
+   * - ``union_below``
+     - 1 of 24
+     - ``LINK_WINDOW`` 0x200
+     - A union that leaves the later fragment's peak at register 11 without a node. Constant windows, line 0
+       from 490 to 510 pixels and line 1 from 590 to 640 pixels, lines 2 to 7 empty, and the ten runs of
+       ``node_up_deep``. A line A (label 0) at 602 pixels from column 0 and a line B (label 1) at 626 pixels
+       from column 2 join at 614 pixels in column 6 under A, so B's peak 11 holds no node after the union and
+       is not taken as an ended one, and the joined peak keeps A's node with the head before it. A line D
+       (label 2) at 500 pixels from column 10 has no labelled peak above it and goes to the head of the list,
+       right before A. A and B take line 1 and D line 0 (code bytes 0x99 0x80). The generator fails unless
+       the frame has these labels and the one union, the peaks have these indices, column 6 makes no move and
+       ends with the joined peak holding A's node at the head, and the list holds D, A and B in this order
+       after column 11. Written for survivor 29 of the whole-design draw.
+     - none
+   * - ``peak_sources``
+     - 1 of 24
+     - ``LINK_WINDOW`` 0x200
+     - Each current peak takes the registers of the previous peak that it continues, at peak register 11.
+       Constant windows, lines 0 to 2 from 590 to 615, 640 to 665 and 690 to 715 pixels, lines 3 to 7 empty.
+       Under eleven runs as in ``node_up``, a line P (label 0) at 602 pixels is peak 11 of every column and a
+       line Q (label 1) lies at 702 pixels, so the last add of every column is Q's. A line D (label 2) at 652
+       pixels from column 10 is linked right after P's node. P, D and Q take lines 0, 1 and 2 (code bytes
+       0x8A 0x90). The generator fails unless the column records carry these labels at these indices, P's
+       peak holds P's node after every column end, and the list holds P, D and Q in this order after column
+       11. Written for control survivor 91.
+     - none
    * - ``reflections``
      - 1 of 64
      - defaults
@@ -644,8 +692,10 @@ The bench has twelve runs. A run that names several cases plays them one after t
        0x88 0x90 (labels 0 and 1 on line 0, label 2 on line 1). After ``enclosure_below`` and
        ``enclosure_below_wide`` it must hold labels 0 to 2 with the code bytes 0x89 0xA0 or 0x98 0xA0, and
        after ``enclosure_opened`` and ``enclosure_opened_wide`` with 0xA8 0x90.
-   * - ``+test=noise+node_moves``
-     - Both cases.
+   * - ``+test=noise+node_moves+node_up+node_up_deep+union_below+peak_sources``
+     - The six cases. After ``node_up`` and ``node_up_deep`` the first map record must hold labels 0 to 2 with
+       the code bytes 0x88 0x90, after ``union_below`` with 0x99 0x80 and after ``peak_sources`` with
+       0x8A 0x90, apart from the comparison with ``maps.hex``.
    * - ``+test=dense+curved``
      - Both cases.
    * - ``+test=lastknot``
@@ -1190,6 +1240,16 @@ behind a select in ``mutants/mutated.v``, and the command of its last run in
      - 3
      - 0
      - 91, 96, 100
+   * - whole design, 64388b1 with ``node_up`` to ``peak_sources`` (run mutants_cases)
+     - 21 of 30
+     - 1
+     - 1
+     - 0, 1, 3, 15, 17, 19, 21, 23, 28
+   * - control logic, 64388b1 with ``node_up`` to ``peak_sources`` (run mutants_cases)
+     - 18 of 20
+     - 3
+     - 0
+     - 96, 100
 
 The RTL of release 1.3 moves lines in the line assigner, the merge engine and the SRAM wrappers, so the
 same draw and seed give other faults in the control part from number 90 on. The whole-design draw is the
@@ -1238,7 +1298,83 @@ in control logic, which passes. Whole-design survivors 2 and 31 change the compa
 with the ended peak in the column end's search for the fragment's peaks above it, and 29 a constant in the
 union's update of the peak registers; the other nine are faults of the kinds that earlier draws left.
 Control survivors 91 and 100 lie in the merge engine's peak registers and column end, 96 in the line
-assigner's map readout. None of this draw's survivors has been traced to the ports.
+assigner's map readout. The cases ``node_up``, ``node_up_deep``, ``union_below`` and ``peak_sources`` were
+written for 2, 31, 29 and 91. Each of these four changes the logic of one index of the peak registers, so each case puts its lines under runs that never link, at that index.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 56
+
+   * - Mutant
+     - Change
+     - What the case shows
+   * - 2
+     - ``next_source < pick_peak`` inverted in ``scan_above`` for current peak 7
+     - A peak of the ended peak's fragment that lies above it is missed, so a node whose fragment goes on only
+       above the ended peak is left without a peak. In ``node_up`` the joined peak is peak 7. It holds no
+       node, so C is linked right after A, before B, B's key is raised to C's, C reaches the pass first, and
+       C is left unassigned (code bytes 0x88 0x00).
+   * - 31
+     - bit 3 of ``pick_peak`` inverted in the same compare for current peak 10
+     - An ended peak at index 8 or more misses a peak of its fragment above it whose index is at most 8 lower.
+       In ``node_up_deep`` B's peak is peak 11 and the joined peak peak 10, with the outcome of ``node_up``.
+   * - 29
+     - ``track_home`` of previous peak 11 set instead of cleared where a union moves the peak to the other
+       root
+     - In ``union_below`` B's peak 11 keeps a node after the union and ends, so the column end gives A's node
+       to the joined peak with B as the node before it. D then goes right after B instead of at the head, A's
+       key raises D's, A reaches the pass first, and D is left unassigned (0x99 0x00).
+   * - 91
+     - ``next_source`` of current peak 11 loaded from ``bank_peak_b`` in every cycle
+     - At the column end peak 11 names the previous peak of the column's last add. In ``peak_sources`` that is
+       Q's, so P's peak takes Q's registers, D is linked right after Q, Q reaches the pass first, and D is left
+       unassigned (0x8A 0x00).
+
+Control survivor 100 never clears ``tidy_seen`` when a column end starts. The register is cleared when the
+column end's second phase starts and is not set in that phase, so it is zero after every column end that
+finishes. It keeps a bit only where the core-datapath soft reset cuts a column end in its first phase. That
+reset also clears ``track_valid`` and the linker's previous column, so the next column end is that of a
+frame's first column, which has no ended peak. ``tidy_seen`` is read only through ``tidy_todo & ~tidy_seen``,
+which is then zero, and that column end clears it when its second phase starts. The mutant is equivalent in
+every reachable state, and no case was written for it.
+
+Each case was played alone by the bench built with Verilator on the RTL, and by the bench built on the
+check's mutated netlist in place of the RTL, as the check builds it, with ``+verilator+rand+reset+1`` and
+with no mutant and each of 2, 29, 31, 91 and 100 selected by ``+signoff_mutant``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Case
+     - RTL
+     - mutated, no mutant
+     - mutated, with the mutant of the case
+   * - ``node_up``
+     - ``BENCH PASS``
+     - ``BENCH PASS``
+     - 2: ``map stream byte 6 ... expected 90, received 00``, ``map code bytes 88 00, expected 88 90``,
+       ``BENCH FAIL with 2 errors``
+   * - ``node_up_deep``
+     - ``BENCH PASS``
+     - ``BENCH PASS``
+     - 31: the same two errors, ``BENCH FAIL with 2 errors``
+   * - ``union_below``
+     - ``BENCH PASS``
+     - ``BENCH PASS``
+     - 29: ``expected 80, received 00``, ``map code bytes 99 00, expected 99 80``, ``BENCH FAIL with 2 errors``
+   * - ``peak_sources``
+     - ``BENCH PASS``
+     - ``BENCH PASS``
+     - 91: ``expected 90, received 00``, ``map code bytes 8a 00, expected 8a 90``, ``BENCH FAIL with 2 errors``
+
+Each case passes with the other four mutants. From seeds 1 to 5 (``+seed`` and ``+verilator+seed``), with
+starts of zeros and of all ones, each case passes with no mutant and fails with its own on the same map
+byte. The run ``+test=noise+node_moves+node_up+node_up_deep+union_below+peak_sources`` passes with no mutant
+and fails with each of the four in its case. The four cases add 0.91 ms of simulated time to that run, which
+took 10 s of the 168 s of the bench check (the command of ``make bench`` with ``-j 4``, 17 of 17 items).
+Run mutants_cases, ``make mutants MUTANT_JOBS=4`` on 64388b1 with the cases, catches 2, 29, 31 and 91 in that run, and gives
+21 of 30 for the whole design and 18 of 20 for control logic (2,037 s for the check).
 
 This is the third attempt at the whole-design bar. The `Port checks`_ compare every output in every cycle
 where :doc:`interface` fixes its value, and they catch control mutant 96. It holds true the compare

@@ -139,8 +139,8 @@ def list_order(tables):
 
 def replay(config, frame):
     # the frame's requests again at peak level: for each column the registers of the previous column's peaks as
-    # the column end finds them (root, place, whether it holds its node, the node before it), the moves of the
-    # column end and the list after it
+    # the column end finds them (root, place, whether it holds its node, the node before it), those of the
+    # column's own peaks after it, the moves of the column end and the list after it
     tables = model.Tables()
     previous = None
     steps = []
@@ -153,7 +153,9 @@ def replay(config, frame):
                   for track in tables.previous]
         moves = tables.moves
         tables.column_end(len(current))
-        steps.append({"before": before, "moves": tables.moves - moves, "order": list_order(tables)})
+        after = [None if track is None else (track.root, track.point, track.home, track.pred)
+                 for track in tables.previous]
+        steps.append({"before": before, "after": after, "moves": tables.moves - moves, "order": list_order(tables)})
         previous = current
     return steps
 
@@ -244,6 +246,54 @@ def check(scene, frames, config, chip):
         assert tables.fragment[reused].mask & tables.fragment[old_root].mask == 0
         assert None not in (tables.line[reused], tables.line[old_root])
         assert tables.line[reused] != tables.line[old_root]
+    if scene.name in ("node_up", "node_up_deep"):
+        # under unlabelled runs, B (label 0) and A (label 1) join in column 6 at the peak of index `slot`, which
+        # continues A's peak; B's peak, the next index, ends there and its node goes up to the joined peak where
+        # it is, with the node before it, A. C (label 2) is then linked right after B.
+        slot = 7 if scene.name == "node_up" else 10
+        tables = details[0]["tables"]
+        assert details[0]["labels"] == 3, "%s: %d labels" % (scene.name, details[0]["labels"])
+        assert [request for request in tables.requests if request[0] == "union"] == [("union", 1, 0)]
+        columns = column_labels(chip)[0]
+        assert columns[5] == [None] * slot + [1, 0] and columns[6] == [None] * slot + [1], \
+            "%s: columns 5 and 6 carry %r" % (scene.name, columns[5:7])
+        steps = replay(config, frames[0])
+        assert not any(step["moves"] for step in steps)
+        assert steps[6]["before"][slot + 1] == (0, 0, True, 1) and steps[6]["before"][slot][:3] == (0, 1, False)
+        assert steps[6]["after"][slot] == (0, 0, True, 1), "%s: column 6 ends with %r" % (scene.name, steps[6]["after"])
+        assert allocations(columns)[2] == (1, None) and steps[11]["order"] == [1, 0, 2]
+        assert chip.maps[5:] == [0x88, 0x90], "%s: map code bytes %s" % (scene.name, hex_text(chip.maps[5:]))
+    if scene.name == "union_below":
+        # under ten unlabelled runs, A (label 0, index 10) and B (label 1, index 11) join in column 6 under A, and
+        # B's peak holds no node after the union. The joined peak keeps A's node with the head before it, so D
+        # (label 2), which starts above it, goes to the head of the list.
+        tables = details[0]["tables"]
+        assert details[0]["labels"] == 3, "union_below: %d labels" % details[0]["labels"]
+        assert [request for request in tables.requests if request[0] == "union"] == [("union", 0, 1)]
+        columns = column_labels(chip)[0]
+        assert columns[5] == [None] * 10 + [0, 1] and columns[6] == [None] * 10 + [0], \
+            "union_below: columns 5 and 6 carry %r" % columns[5:7]
+        steps = replay(config, frames[0])
+        assert not any(step["moves"] for step in steps)
+        assert steps[6]["before"][11][:3] == (0, 1, False) and steps[6]["before"][10] == (0, 0, True, None)
+        assert steps[6]["after"][10] == (0, 0, True, None), "union_below: column 6 ends with %r" % steps[6]["after"]
+        assert allocations(columns)[2] == (None, 0) and steps[11]["order"] == [2, 0, 1]
+        assert chip.maps[5:] == [0x99, 0x80], "union_below: map code bytes %s" % hex_text(chip.maps[5:])
+    if scene.name == "peak_sources":
+        # under eleven unlabelled runs, P (label 0) at index 11 and Q (label 1) below it, each continued in every
+        # column, and D (label 2) between them from column 10, linked right after P's node. The last add of each
+        # column is Q's, and the previous peak that it names is not P's.
+        tables = details[0]["tables"]
+        assert details[0]["labels"] == 3, "peak_sources: %d labels" % details[0]["labels"]
+        assert all(tables.parent[label] == label for label in range(3)), "peak_sources: a union was made"
+        columns = column_labels(chip)[0]
+        assert all(labels == [None] * 11 + ([0, 1] if c < 10 else [0, 2, 1])
+                   for c, labels in enumerate(columns)), "peak_sources: labels by column %r" % columns
+        steps = replay(config, frames[0])
+        assert not any(step["moves"] for step in steps)
+        assert all(step["after"][11] == (0, 0, True, None) for step in steps[1:])
+        assert allocations(columns)[2] == (0, 1) and steps[11]["order"] == [0, 2, 1]
+        assert chip.maps[5:] == [0x8A, 0x90], "peak_sources: map code bytes %s" % hex_text(chip.maps[5:])
     if scene.name == "reflections":
         assert details[0]["labels"] == 8
         assert all(count == 16 for count in peak_counts[0])

@@ -472,6 +472,78 @@ def label_reuse():
     return Scene("label_reuse", 22, frames, limits, link_window=0x200)
 
 
+# deep peak registers: lines under runs that never link, 40 pixels apart and moved by 20 pixels in every odd
+# column, so that the lines' peaks take high indices in the merge engine's peak registers. Link window 16
+# pixels, constant windows, the lines that a scene does not name empty.
+
+def runs_above(count, c):
+    return [40 + 40 * index + 20 * (c % 2) for index in range(count)]
+
+
+def deep_scene(name, seed, columns, positions, bounds):
+    # positions(c): the runs of column c, a run at x covering pixels x - 2 to x + 1
+    bounds = list(bounds) + [(32767, 0)] * (LINES - len(bounds))
+    limits = [make_limit_word(PIXEL * lower, PIXEL * upper) for lower, upper in bounds]
+    limits = limits * ((columns - 1) // 16 + 2)
+    spots = [[Spot(PIXEL * x - 16, 220, 2) for x in sorted(positions(c))] for c in range(columns)]
+    return Scene(name, seed, [SceneFrame(spots)], limits, link_window=0x200)
+
+
+# a node that goes up to the joined peak: under `count` runs, a line B (label 0) at 626 pixels from column 0 and a
+# newer line A (label 1) at 602 pixels from column 2 join at 614 pixels in column 6, so B's peak ends and its
+# node goes up to the joined peak, which continues A's. A line C (label 2) at 654 pixels from column 10 is then
+# linked right after B's node.
+
+def node_up_positions(count, c):
+    positions = runs_above(count, c) + ([614] if c >= 6 else [626])
+    if 2 <= c <= 5:
+        positions.append(602)
+    if c >= 10:
+        positions.append(654)
+    return positions
+
+
+def node_up():
+    return deep_scene("node_up", 28, 24, lambda c: node_up_positions(7, c), [(590, 640), (645, 665)])
+
+
+def node_up_deep():
+    return deep_scene("node_up_deep", 29, 24, lambda c: node_up_positions(10, c), [(590, 640), (645, 665)])
+
+
+# a union that leaves the later fragment no node: under ten runs, a line A (label 0) at 602 pixels from column 0
+# and a newer line B (label 1) at 626 pixels from column 2 join at 614 pixels in column 6, where B's peak
+# ends. A line D (label 2) at 500 pixels from column 10 has no labelled peak above it and goes into the list right
+# before A's node.
+
+def union_below_positions(c):
+    positions = runs_above(10, c) + ([614] if c >= 6 else [602])
+    if 2 <= c <= 5:
+        positions.append(626)
+    if c >= 10:
+        positions.append(500)
+    return positions
+
+
+def union_below():
+    return deep_scene("union_below", 30, 24, union_below_positions, [(490, 510), (590, 640)])
+
+
+# each peak its own registers: under eleven runs, a line P (label 0) at 602 pixels and a line Q (label 1) at 702
+# pixels in every column, and a line D (label 2) between them at 652 pixels from column 10, linked right after
+# P's node.
+
+def peak_sources_positions(c):
+    positions = runs_above(11, c) + [602, 702]
+    if c >= 10:
+        positions.append(652)
+    return positions
+
+
+def peak_sources():
+    return deep_scene("peak_sources", 31, 24, peak_sources_positions, [(590, 615), (640, 665), (690, 715)])
+
+
 # isolated single-column reflections between the lines
 
 def reflections():
@@ -720,7 +792,8 @@ def column_budget(peaks):
 
 SCENES = [workload, tilted, case2, s2, s2_falling, steep_start, side_piece_steep, side_piece_falling, side_piece_wide,
           enclosure_below, enclosure_below_wide, enclosure_opened, enclosure_opened_wide, node_moves, label_reuse,
-          reflections, noise, curved, dense, lastknot, labels, resets, bist, spi, shift, frame_gap]
+          node_up, node_up_deep, union_below, peak_sources, reflections, noise, curved, dense, lastknot, labels,
+          resets, bist, spi, shift, frame_gap]
 
 # made at any PEAKS for the column budget check, never committed
 BUDGET_SCENES = [column_budget]

@@ -816,7 +816,9 @@ module clownfish_tb;
   // the long line and the last label the short line deeper than it, so the map's first record puts label 0 on
   // line 0 and the short line on line 1. A side piece is label 1, joined to the long line, so it shares line 0.
   // In the enclosures the forked line (label 0) and the line between its branches (label 1) may take lines 0
-  // and 1 in either order, so two sets of code bytes are accepted.
+  // and 1 in either order, so two sets of code bytes are accepted. In the cases with deep peak registers a line
+  // that starts beside two joined lines, or between two lines, is assigned only if it is linked on the right
+  // side of their node.
   task automatic map_code_check(input string name, input int labels, input logic [15:0] codes,
                                 input logic [15:0] other_codes, input string meaning);
     int bytes;
@@ -903,6 +905,13 @@ module clownfish_tb;
           if (name == "enclosure_opened" || name == "enclosure_opened_wide")
             map_code_check(name, 3, 16'hA890, 16'hA890,
                            "enclosed line on line 0, the line below it on line 1, forked line on line 2");
+          if (name == "node_up" || name == "node_up_deep")
+            map_code_check(name, 3, 16'h8890, 16'h8890, "joined lines on line 0, the line below them on line 1");
+          if (name == "union_below")
+            map_code_check(name, 3, 16'h9980, 16'h9980, "joined lines on line 1, the line above them on line 0");
+          if (name == "peak_sources")
+            map_code_check(name, 3, 16'h8A90, 16'h8A90,
+                           "upper line on line 0, lower line on line 2, middle line on line 1");
           if (name == "label_reuse")
             label_reuse_check();
           if (name == "labels")
