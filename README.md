@@ -92,8 +92,9 @@ The open rows of release 1.5 are:
 | `clownfish:routing` | tool row: the check counts the bond pads, which are the signal ports' pins on TopMetal2, as wires above Metal5; `make check-routing-layers` stands in and passes |
 | `clownfish:sdc:input_delay/shift`, `clownfish:sdc:output_delay/shift` | tool rows: the check reads the shift port delays, given against `scan_clk` at the `core_clk` pad, against the group clock's edge at its multiplexer output, 0.928 ns later at slow in release 1.5; `make clock-groups` stands in (every endpoint timed as with the tester clock alone, under which the same delays passed in 1.1) |
 
-On 64388b1 the mutants row states that RTL's draw (run mutants_enclosure): 18 of 30 caught in the whole design, with
-survivors in the merge engine's peak registers that no case catches yet, and control 17 of 20 (passes).
+On 64388b1 the mutants row states that RTL's draw: 21 of 30 caught in the whole design and 18 of 20 in control
+logic (passes), with the cases `node_up`, `node_up_deep`, `union_below` and `peak_sources` that catch the
+survivors of the merge engine's peak registers (run mutants_cases; 18 of 30 and 17 of 20 before them).
 
 ## Targets and measured results
 
