@@ -68,13 +68,24 @@ report_corner_timing 6_1_grt
 
 # repair with the parasitics of the routes
 # Nets that cross row N detour through the gap beside u_limit and come out longer than placement
-# estimated, so their paths are repaired again. Kept cells stay, the shift hold delay cells among them.
-# Setup is repaired to a margin of 0.2 ns, since the estimate and the extracted wires differ path by path
-# even where their worst slacks agree.
+# estimated, so their paths are repaired again. Kept cells stay through setup repair, the shift hold
+# delay cells among them. Setup is repaired to a margin of 0.2 ns, since the estimate and the extracted
+# wires differ path by path even where their worst slacks agree.
+# Hold repair stopped with RSZ-3009 where the only load of a driver that needed delay was a hold delay cell
+# held untouchable (64388b1: the scan path from u_limit_port.window[3].upper[2] through hold25785), so the
+# hold delay cells are free while hold is repaired, as in the ECO rounds.
 set kept [kept_cells]
 set_dont_touch $kept
 global_route -start_incremental
-repair_timing -setup -hold -setup_margin 0.2 -hold_margin 0.02 -max_passes 20
+repair_timing -setup -setup_margin 0.2 -max_passes 20
+set hold_cells {}
+foreach cell $kept {
+  if {[string match hold* [get_full_name $cell]]} {
+    lappend hold_cells $cell
+  }
+}
+unset_dont_touch $hold_cells
+repair_timing -hold -hold_margin 0.02
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/6_1_congestion_incremental.rpt
 unset_dont_touch $kept
