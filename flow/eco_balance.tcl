@@ -188,8 +188,11 @@ for {set round 0} {$round < 3} {incr round} {
   if {$balance_index == $before} {
     break
   }
-  if {$balance_index > 600} {
-    error "group balance needs more than 600 delay cells"
+  # The bound stops a balance that runs away. On 64388b1 the drawn wires spread G2 over 1.40 ns at slow
+  # (its late end 45 registers of u_limit_port's gated window clocks, spread over 300 um) and G1 over
+  # 0.83 ns, and the first round took 668 cells, over the 600 that earlier layouts never approached.
+  if {$balance_index > 1500} {
+    error "group balance needs more than 1500 delay cells"
   }
 }
 eco_end 7_0_balance

@@ -44,8 +44,12 @@ What it showed
 
 The new peak registers of the merge engine, with their compare and select paths, add 14,183 standard
 cells without buffers to the netlist (44,883 against release 1.5's 30,700). Placement stays below 60%, but detailed routing converges slowly, with
-Metal2 shorts and spacing violations in the thousands; the run would have needed several hours more, with
-no sign that it would end clean, so it was stopped. Where the violations lie was not looked at.
+Metal2 shorts and spacing violations in the thousands; the run was stopped then, taken to be one that
+would not end clean. The next layout (``runs/release_1.6.rst``) showed that this was too early: the same
+stage on 64388b1 went from 26,716, 10,260 and 9,436 violations after iterations 0 to 2 to 328 after
+iteration 3 and to none after iteration 11. Where the violations of iteration 1 lie was read in a scratch
+rerun of this route stage on the 67bd857 database (10,039 after iteration 1): spread over the whole core,
+more in the east half of the body, mostly 0.2 um markers on Metal2 between two nets.
 
 The worst path inside the core after global routing ran through the merge engine's pass to the enables
 of the peak registers' links. 64388b1 takes it off the pass: a request's changes to the peak registers
@@ -54,6 +58,5 @@ are made from registered copies in the cycle after it passes, and the next reque
 placement in a scratch clone (six threads) 52,481 cells at 59.4%, worst setup -4.306 ns on the output bus
 and -0.414 ns inside the core (``u_out_formatter``), total -67.3 ns; it was not routed.
 
-Open for the next attempt, before the layout is run again: the area of the peak registers (a column end
-that works on the previous column's registers and the current peaks' sources, without a second bank of
-full registers, is one way that was not tried), and where the Metal2 violations lie.
+The peak registers were not made smaller. In a scratch synthesis of each module alone (a plain mapping to
+the kit's cells, without buffers), the merge engine has 2,456 cells in release 1.5 and 14,441 in 64388b1.
