@@ -45,7 +45,7 @@ What it showed
 The new peak registers of the merge engine, with their compare and select paths, add 14,183 standard
 cells without buffers to the netlist (44,883 against release 1.5's 30,700). Placement stays below 60%, but detailed routing converges slowly, with
 Metal2 shorts and spacing violations in the thousands; the run was stopped then, taken to be one that
-would not end clean. The next layout (``runs/release_1.6.rst``) showed that this was too early: the same
+would not end clean. The next layout (``runs/layout_enclosure_2.rst``) showed that this was too early: the same
 stage on 64388b1 went from 26,716, 10,260 and 9,436 violations after iterations 0 to 2 to 328 after
 iteration 3 and to none after iteration 11. Where the violations of iteration 1 lie was read in a scratch
 rerun of this route stage on the 67bd857 database (10,039 after iteration 1): spread over the whole core,

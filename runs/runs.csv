@@ -55,3 +55,10 @@ layout_enclosure_1,67bd857,place,-4.312,-74.077,-0.691,,,931577,51858,utilizatio
 layout_enclosure_1,67bd857,grt,-4.886,-96.669,0.042,0,,,,after the global routing repair; worst inside the core -0.535 ns into u_merge_engine.track_link through the pass
 layout_enclosure_1,67bd857,route,,,,,9058,,,stopped in detailed routing iteration 3 (26620 10003 9058 violations after iterations 0 to 2; Metal2 shorts and spacing)
 layout_enclosure_1,64388b1,place,-4.306,-67.262,-0.681,,,940603,52481,flow through detailed placement in a scratch clone on six threads; synthesis 51714 cells (45421 without buffers); not routed
+layout_enclosure_2,f16d6bd,synth,,,,,,809415,51714,make gds of 64388b1 with the flow of 3ec868a and f16d6bd on eight threads; 45421 standard cells without buffers
+layout_enclosure_2,f16d6bd,place,-4.306,-67.262,-0.681,,,940603,52481,detailed placement; utilization 59.4%; worst setup on the output bus
+layout_enclosure_2,f16d6bd,cts,-5.397,-48.075,0.049,,,1097431,61064,after the tree repair; 2435 hold delay cells 3120 tree buffers 516 balance cells; 65.6%
+layout_enclosure_2,f16d6bd,grt,-5.598,-88.388,0.022,0,,,,after the global routing repair; 61 hold endpoints repaired with the hold delay cells free (3ec868a)
+layout_enclosure_2,f16d6bd,route,-5.615,-84.539,-0.587,0,0,,61383,detailed routing converged at iteration 11 (26716 10260 9436 328 violations after iterations 0 to 3); inside the core +0.24 ns
+layout_enclosure_2,f16d6bd,balance,,,,0,0,,62351,923 delay cells in three rounds (bound 1500 since f16d6bd); group spread at slow 0.367 0.428 0.329 0.356 ns
+layout_enclosure_2,f16d6bd,eco_func,-0.604,-99.399,-0.032,0,0,,62871,510 cells added 88 resized (477 hold buffers); worst func setup in u_out_formatter (launch clock 0.6 ns late)

@@ -56,14 +56,18 @@ places, where a node moves to a peak that came from a union. The four enclosure 
 0x89 0xA0, 0xA8 0x90 and 0xA8 0x90 in the bench on the RTL (release 1.5: 0x80 0x90, 0x8A 0x90, 0xA0 0x00,
 0x89 0xA0), and the earlier review cases keep their code bytes. `make order-check` runs the model on
 random branching frames (none out of order in 12,000), and `make order-check-forks` lists the exception on
-frames with forks in every column (44 of 4,000). The new registers cost area: synthesis of 67bd857 gave
-44,883 standard cells without buffers (release 1.5: 30,700), and its placement 51,858 cells at 59.4%
+frames with forks in every column (44 of 4,000). The new registers cost area: synthesis of 64388b1 gives
+45,421 standard cells without buffers (release 1.5: 30,700), and its placement 52,481 cells at 59.4%
 utilization (release 1.5: 34,934 at 56.5%). A `make signoff` of 67bd857 (`runs/layout_enclosure_1.rst`)
-was stopped in detailed routing: after three of its iterations, ten minutes each, 9,058 violations were
-left, most of them shorts and spacing on Metal2, after 26,620 and 10,003 in the first two. Its worst
-func path after global routing (-0.53 ns at slow, into the merge engine's peak registers) is what
-64388b1 takes off the pass. **This RTL has not been laid out or signed off**; the last finished layout is
-release 1.5's (6c65b8f), and the figures below are of release 1.5 unless a row names another run.
+was stopped in detailed routing after three iterations, too early as the next layout showed. That layout,
+`make gds` of 64388b1 with the flow of 3ec868a and f16d6bd (`runs/layout_enclosure_2.rst`), routed with
+no marker left (26,716, 10,260 and 9,436 violations after iterations 0 to 2, 328 after iteration 3, none
+after iteration 11), once the route stage repaired hold with the hold delay cells free (3ec868a), and it
+balanced the shift groups with 923 delay cells once the bound of that stage was raised (f16d6bd).
+When this tree landed that layout had passed the functional ECO round (`7_1_eco_func`, func setup -0.604 ns
+at slow after it, in `u_out_formatter`) and had not reached the final stage, so it has no sign-off run.
+**This RTL has not been signed off**; the last finished layout is release 1.5's (6c65b8f), and
+the figures below are of release 1.5 unless a row names another run.
 
 Releases 1.4 (bea2e1e, `runs/release_1.4.rst`), 1.3 (8168de4, `runs/release_1.3.rst`), 1.2 (390e7b9,
 `runs/release_1.2.rst`), 1.1 (fea9fcb, `runs/release_1.1.rst`) and 1.0 (4e776fa, `runs/release_1.0.rst`)
