@@ -101,4 +101,5 @@ Stages
 Where it stands
 ---------------
 
-STAND_TEXT
+When this tree landed the run had passed the functional ECO round and was in the later rounds; it had not
+reached the final stage, and no sign-off ran on it. The last finished layout is release 1.5's (6c65b8f).
