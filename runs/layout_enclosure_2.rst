@@ -95,11 +95,26 @@ Stages
      - 510 cells added (477 hold buffers) and 88 resized, 0 markers; on the extracted wires func setup
        -0.604 ns at slow, total -99.4 ns, hold -0.022 ns at slow and -0.032 ns at fast. The worst path runs
        inside ``u_out_formatter`` (``byte_index[0]`` to ``storage[33].entry_data[0]``), whose launch clock
-       arrives 0.6 ns after its capture clock: the group balance delays the early registers of a shift
-       group, and in func mode, where the groups are balanced as one, that delay is skew.
+       arrives 0.6 ns after its capture clock (5.255 against 4.649 ns; launch on G0's register tree, capture
+       behind the entry's clock gate). Whether the group balance's delay cells cause that skew was not
+       traced.
+   * - shift ECO round (``7_2_eco_shift``)
+     - 866 cells added, 0 markers, 63,741 standard cells; in shift on the extracted wires setup +0.157 ns at
+       slow and hold +0.065 ns at fast
+   * - hold trim (``7_3_trim``)
+     - 2,522 hold cells swapped for smaller ones, 0 markers. Read before it, over every scene: func setup
+       -1.261 ns at slow (total -315.2 ns), hold -0.008 ns at fast; capture hold -3.222 ns at slow and
+       -1.423 ns at fast, and the scan-in bound of 33.2 ns missed by 0.653 ns on ``pix_data[5]``, whose
+       delay line the shift round had lengthened with hold cells. The round's own figures are read by the
+       next stage, which repairs every mode on the parasitics extracted after it.
 
 Where it stands
 ---------------
 
-When this tree landed the run had passed the functional ECO round and was in the later rounds; it had not
-reached the final stage, and no sign-off ran on it. The last finished layout is release 1.5's (6c65b8f).
+When this tree landed the run had passed the functional and shift ECO rounds and the hold trim, and was in
+the repair round of every mode (``7_4_eco_modes``). It had not reached the final stage, and no sign-off ran
+on it. The last finished layout is release 1.5's (6c65b8f). A build folder that holds the run's stages
+resumes at the first stage that has not finished, since make keeps each stage by the hash of its inputs,
+the thread count (eight) among them.
+
+``runs/layout_enclosure_2_placement.png`` is the flow's picture of the detailed placement of this run.

@@ -61,4 +61,6 @@ layout_enclosure_2,f16d6bd,cts,-5.397,-48.075,0.049,,,1097431,61064,after the tr
 layout_enclosure_2,f16d6bd,grt,-5.598,-88.388,0.022,0,,,,after the global routing repair; 61 hold endpoints repaired with the hold delay cells free (3ec868a)
 layout_enclosure_2,f16d6bd,route,-5.615,-84.539,-0.587,0,0,,61383,detailed routing converged at iteration 11 (26716 10260 9436 328 violations after iterations 0 to 3); inside the core +0.24 ns
 layout_enclosure_2,f16d6bd,balance,,,,0,0,,62351,923 delay cells in three rounds (bound 1500 since f16d6bd); group spread at slow 0.367 0.428 0.329 0.356 ns
-layout_enclosure_2,f16d6bd,eco_func,-0.604,-99.399,-0.032,0,0,,62871,510 cells added 88 resized (477 hold buffers); worst func setup in u_out_formatter (launch clock 0.6 ns late)
+layout_enclosure_2,f16d6bd,eco_func,-0.604,-99.399,-0.032,0,0,,62871,510 cells added 88 resized (477 hold buffers); worst func setup in u_out_formatter (launch clock 0.6 ns later than capture; cause not traced)
+layout_enclosure_2,f16d6bd,eco_shift,0.157,0,0.065,0,0,,63741,shift mode on the extracted wires: 866 cells added; setup +0.157 ns at slow and hold +0.065 ns at fast in shift
+layout_enclosure_2,f16d6bd,trim,-1.261,-315.237,-3.222,0,0,,63743,hold trim: 2522 hold cells swapped for smaller ones; figures are those read before it (all scenes): func slow -1.261 ns; capture hold -3.222 ns at slow; scan-in max delay -0.653 ns on pix_data[5]

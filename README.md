@@ -64,8 +64,9 @@ was stopped in detailed routing after three iterations, too early as the next la
 no marker left (26,716, 10,260 and 9,436 violations after iterations 0 to 2, 328 after iteration 3, none
 after iteration 11), once the route stage repaired hold with the hold delay cells free (3ec868a), and it
 balanced the shift groups with 923 delay cells once the bound of that stage was raised (f16d6bd).
-When this tree landed that layout had passed the functional ECO round (`7_1_eco_func`, func setup -0.604 ns
-at slow after it, in `u_out_formatter`) and had not reached the final stage, so it has no sign-off run.
+When this tree landed that layout had passed the functional and shift ECO rounds and the hold trim, and read
+func setup -1.261 ns at slow and capture hold -3.222 ns before the repair round of every mode; it had not
+reached the final stage, so it has no sign-off run.
 **This RTL has not been signed off**; the last finished layout is release 1.5's (6c65b8f), and
 the figures below are of release 1.5 unless a row names another run.
 
@@ -97,7 +98,7 @@ The open rows of release 1.5 are:
 | `clownfish:sdc:input_delay/shift`, `clownfish:sdc:output_delay/shift` | tool rows: the check reads the shift port delays, given against `scan_clk` at the `core_clk` pad, against the group clock's edge at its multiplexer output, 0.928 ns later at slow in release 1.5; `make clock-groups` stands in (every endpoint timed as with the tester clock alone, under which the same delays passed in 1.1) |
 
 On 64388b1 the mutants row states that RTL's draw: 21 of 30 caught in the whole design and 18 of 20 in control
-logic (passes), with the cases `node_up`, `node_up_deep`, `union_below` and `peak_sources` that catch the
+logic (passes), with the cases `node_up`, `node_up_deep`, `union_below` and `peak_sources` (1019918) that catch the
 survivors of the merge engine's peak registers (run mutants_cases; 18 of 30 and 17 of 20 before them).
 
 ## Targets and measured results
