@@ -179,8 +179,9 @@ proc via_boxes {net rect} {
 
 # the parts of the span along a pad's edge that a link may use: the other net's straps on the link's
 # layers are kept clear by the spacing, and no part is wider than the width above which TopMetal needs slits
-# Straps of the link's own net just beside the span are kept clear too, since a finger beside one left a
-# TopMetal1 notch of 1.16 um at the north VSS pad (TM1.b, backend_06).
+# Straps of the link's own net that cross the span or run just beside it are kept clear too, since a finger
+# beside one leaves a notch below the spacing rule (TM1.b at the north VSS pad in backend_06, and TM2.b where
+# a VSS strap ran into the gap between two fingers of a side pad).
 proc link_fingers {own_net other_net layers rects side along0 along1} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set clearance [expr {round(2.5 * $dbu)}]
@@ -197,12 +198,7 @@ proc link_fingers {own_net other_net layers rects side along0 along1} {
       if {$side == "east" || $side == "west"} {
         set across [expr {!$across}]
       }
-      if {$side == "south" || $side == "north"} {
-        set outside [expr {[$shape xMax] <= $along0 || [$shape xMin] >= $along1}]
-      } else {
-        set outside [expr {[$shape yMax] <= $along0 || [$shape yMin] >= $along1}]
-      }
-      if {$across && $outside} {
+      if {$across} {
         lappend shapes $shape
       }
     }
