@@ -15,5 +15,12 @@ set_case_analysis 1 [get_ports scan_en]
 # The tester holds rst_n high while shifting, as an asynchronous reset would corrupt the chains.
 set_case_analysis 1 [get_ports rst_n]
 
+# pixel input registers
+# scan_en is high while shifting, so these scan flip-flops take SCD and their D pins, which the pixel pads
+# drive, are not sampled (make shift-sim shifts every chain of the final netlist through them). Their hold
+# on D in shift asked for 0.7 ns more delay at fast than capture does, where D is sampled, and each delay cell
+# on the pad path costs func setup about 2.4 times its fast delay at slow.
+set_false_path -hold -to [get_pins {u_core.u_pix_if.data_pad*_reg/D u_core.u_pix_if.fval_low_pad_reg/D u_core.u_pix_if.lval_pad_reg/D}]
+
 source constraints/ports_test.sdc
 source constraints/derate.sdc
