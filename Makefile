@@ -169,8 +169,10 @@ ECO_MODES_INPUTS := flow/eco_modes.tcl flow/hold_relocate.tcl flow/modes.tcl flo
   $(CONSTRAINTS) $(FLOW_DIR)/7_3_trim.odb
 ECO_ELECTRICAL_INPUTS := flow/eco_electrical.tcl flow/extract.tcl flow/modes.tcl flow/eco.tcl flow/reports.tcl \
   $(OPENROAD_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/7_4_eco_modes.odb
+ECO_SETUP_INPUTS := flow/eco_setup.tcl flow/extract.tcl flow/modes.tcl flow/eco.tcl flow/reports.tcl \
+  $(OPENROAD_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/7_5_electrical.odb
 FINAL_INPUTS := flow/final.tcl flow/reports.tcl flow/layout_image.py $(OPENROAD_COMMON) $(CONSTRAINTS) \
-  $(FLOW_DIR)/7_5_electrical.odb
+  $(FLOW_DIR)/7_6_setup.odb
 GDS_INPUTS := flow/gds.py flow/fill.py $(FLOW_COMMON) $(FLOW_DIR)/final.def
 
 TIMING_INPUTS := flow/timing.tcl flow/reports.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/final.odb
@@ -180,7 +182,7 @@ TIMING_RUNS := $(foreach mode,func bist shift capture,$(foreach corner,slow fast
 
 cts: $(FLOW_DIR)/5_cts.odb
 route: $(FLOW_DIR)/6_route.odb
-eco: $(FLOW_DIR)/7_5_electrical.odb
+eco: $(FLOW_DIR)/7_6_setup.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 timing: $(FLOW_DIR)/reports/final_timing_modes.txt
@@ -204,6 +206,8 @@ $(FLOW_DIR)/eco_trim.inputs: $(ECO_TRIM_INPUTS) FORCE
 $(FLOW_DIR)/eco_modes.inputs: $(ECO_MODES_INPUTS) FORCE
 	$(update_hash)
 $(FLOW_DIR)/eco_electrical.inputs: $(ECO_ELECTRICAL_INPUTS) FORCE
+	$(update_hash)
+$(FLOW_DIR)/eco_setup.inputs: $(ECO_SETUP_INPUTS) FORCE
 	$(update_hash)
 $(FLOW_DIR)/final.inputs: $(FINAL_INPUTS) FORCE
 	$(update_hash)
@@ -261,6 +265,15 @@ $(FLOW_DIR)/7_5_electrical.odb: $(FLOW_DIR)/eco_electrical.inputs
 	$(call run_stage,$(OPENROAD) flow/eco_electrical.tcl,eco_electrical)
 	@cat $(FLOW_DIR)/reports/7_5_electrical_before_timing.txt $(FLOW_DIR)/reports/7_5_electrical.txt \
 	  $(FLOW_DIR)/reports/7_5_electrical_changes.txt
+
+$(FLOW_DIR)/7_6_setup.odb: $(FLOW_DIR)/eco_setup.inputs
+	@mkdir -p $(FLOW_DIR)/logs
+	rm -f $@
+	EXTRACT_DB=$(FLOW_DIR)/7_5_electrical.odb EXTRACT_PREFIX=$(FLOW_DIR)/7_5_electrical $(OPENROAD) flow/extract.tcl \
+	  >$(FLOW_DIR)/logs/extract_electrical.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/extract_electrical.log; exit 1; }
+	$(call run_stage,$(OPENROAD) flow/eco_setup.tcl,eco_setup)
+	@cat $(FLOW_DIR)/reports/7_6_setup_before_timing.txt $(FLOW_DIR)/reports/7_6_setup_repaired_timing.txt \
+	  $(FLOW_DIR)/reports/7_6_setup_changes.txt
 
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(foreach corner,slow typ fast,$(FLOW_DIR)/final_$(corner).spef) &: \
   $(FLOW_DIR)/final.inputs

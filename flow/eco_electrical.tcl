@@ -24,12 +24,17 @@ puts $handle $violators
 close $handle
 
 eco_begin
+# Clock pins over 0.2 ns at slow, about 150 ps at typical, get a buffer of their own, as in the functional
+# round: in the layout of 64388b1 two registers of u_out_formatter read 186 ps at typical in sign-off after
+# the rounds that followed it.
+set clock_buffers [eco_clock_slew 0.2 sg13g2_buf_8]
 set count [eco_drive_long_nets sg13g2_buf_8 long_net_final]
 report_scene_timing 7_5_electrical_repaired
 eco_end 7_5_electrical
 
 set handle [open $report_dir/7_5_electrical.txt w]
 puts $handle [format "%-36s %8s" item value]
+puts $handle [format "%-36s %8d" "clock slew buffers added" $clock_buffers]
 puts $handle [format "%-36s %8d" "strong drivers added" $count]
 close $handle
 puts [exec cat $report_dir/7_5_electrical.txt]

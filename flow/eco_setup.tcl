@@ -1,6 +1,3 @@
-# Not part of the build. The Makefile of commit bea2e1e runs this round as the stage 7_6_setup between
-# 7_5_electrical and final (make eco there); the layout of release 1.5 needed no change from it (0 cells
-# added, resized or removed on its 7_5_electrical database), so final reads 7_5_electrical again.
 source flow/settings.tcl
 source flow/reports.tcl
 source flow/eco.tcl
@@ -9,6 +6,8 @@ file mkdir $report_dir
 set_thread_count $thread_count
 
 # setup round on the drawn wires of the electrical round, every mode at both corners in one session
+# In the layout of 64388b1 without this round, sign-off read the recovery of rst_n at the SPI slave 0.314 ns
+# short of its 8.6956 ns bound at slow, behind a chain of sg13g2_buf_1 on the slave's reset net.
 # The last repair round meets setup on its estimates of the wires that it draws again, and those wires can
 # take a near-critical path below zero once extracted: on the RTL of 363f278 the linker's start key
 # (request_key[13:12], behind the pick of the peak to label, its depth multiplexer and a 14-bit subtraction)
@@ -79,7 +78,10 @@ set_dont_use $dont_use_cells
 report_scene_timing 7_6_setup_before
 
 eco_begin
+# Delay cells and registers keep their masters. A register that is sized is placed again, and one that
+# lands away from its clock leaf takes a long clock wire whose slew no later round sees.
 set kept [get_cells {u_core.u_clock_ctrl.u_stagger.*.u_delay *.u_mux *.u_gate clock_balance_* clkbuf_* clock_slew_*}]
+set kept [concat $kept [get_cells -filter "ref_name =~ sg13g2_dlygate4sd*" *] [all_registers -cells]]
 set_dont_touch $kept
 set far_loads [eco_buffer_far_loads 0.1 150 sg13g2_buf_4]
 repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_size_down \

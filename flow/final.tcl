@@ -1,6 +1,6 @@
 source flow/setup.tcl
 source flow/reports.tcl
-read_db $flow_dir/7_5_electrical.odb
+read_db $flow_dir/7_6_setup.odb
 
 # extraction drops the router's patches, so the views are written first
 write_db $flow_dir/final.odb
