@@ -15,14 +15,5 @@ set_case_analysis 1 [get_ports scan_en]
 # The tester holds rst_n high while shifting, as an asynchronous reset would corrupt the chains.
 set_case_analysis 1 [get_ports rst_n]
 
-# pixel input registers of the scan inputs
-# scan_en is high while shifting, so these scan flip-flops take SCD, and the pixel pads that drive their D
-# pins are not sampled (make shift-sim shifts every chain of the final netlist through them). Their hold on
-# D in shift asked for 0.7 ns more delay at fast than capture does, where D is sampled, and each delay cell
-# on the pad path costs func setup about 2.4 times its fast delay at slow. Pads 0 to 7 keep their hold check
-# in shift on the scan-in branch; the other pixel pads reach only their input registers, so they keep it here.
-set_false_path -hold -to [get_pins {u_core.u_pix_if.data_pad\[0\]_reg/D u_core.u_pix_if.data_pad\[1\]_reg/D u_core.u_pix_if.data_pad\[2\]_reg/D u_core.u_pix_if.data_pad\[3\]_reg/D
-  u_core.u_pix_if.data_pad\[4\]_reg/D u_core.u_pix_if.data_pad\[5\]_reg/D u_core.u_pix_if.data_pad\[6\]_reg/D u_core.u_pix_if.data_pad\[7\]_reg/D}]
-
 source constraints/ports_test.sdc
 source constraints/derate.sdc
