@@ -262,8 +262,9 @@ Power grid
 The grid, the straps and the core ring follow the L-shaped outline, so none of them enters the
 reserved corner. The VDD ring lies outside the VSS ring. Each of the ten core supply pads is linked to its
 ring across a 60 um span, split into fingers of 28 um at most, because wider TopMetal needs slits. The
-fingers keep 2.5 um from the other net's straps, which run out to the rings under the links, and their
-TopVia2 cuts keep clear of the grid's own vias. A VDD pad is linked on TopMetal2 from its TopMetal2 supply band. A VSS pad
+fingers keep 2.5 um from every strap that runs out to the rings under the links, of either net, so that no
+gap or notch below the TopMetal spacing rule is left between a finger and a strap, and their TopVia2 cuts
+keep clear of the grid's own vias. A VDD pad is linked on TopMetal2 from its TopMetal2 supply band. A VSS pad
 has its band on TopMetal1 only: on the north and south sides it is linked on TopMetal1 under the VDD
 ring, and on the east and west sides it steps up to TopMetal2 between the pad and the rings. No other
 pad is connected to the core grid, so the core is fed only through the ten supply pads. The stage fails
