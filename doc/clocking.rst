@@ -211,19 +211,17 @@ Every clock multiplexer is an ``sg13g2_mux2_2`` inside the ``clock_mux`` wrapper
 G0 has no delay step, but its root is a multiplexer like the others so that all four roots have the same insertion delay when the line is bypassed. In test mode the pixel tree hangs from ``clk_g3``, the relay trees from ``clk_g1`` and ``clk_g2``, and the pixel input registers' tree and the SPI tree from ``clk_g0``, each behind one more multiplexer, so they must be balanced with those groups. The pixel domain shares G3 with the FIFO's read side because the read multiplexer lies between the FIFO storage and the read register, so that crossing could not take shift hold delay without costing functional setup. The pixel input registers stay in G0, because the pads ahead of them would otherwise need a step more of hold delay in shift, which the functional input budget cannot spare. The two relay stages carry the 18 pixel bits one step at a time, so that no pixel path holds more than one step of delay, and they delay every pixel event by two pixel clocks. They are cleared by the pixel reset like the input registers.
 
 In functional mode the pixel input registers' tree is short (18 registers behind ``u_mux_pix_in``), so
-without a correction it reaches them about 0.5 ns before the mean arrival of the pixel domain at the slow
-corner, which is the whole port skew bar of 0.5 ns and is taken from the pixel bus's input setup. The flow's
-last ECO round therefore puts one delay cell (``clock_balance_pixin``) on the ``pix_clk`` input of
-``u_mux_pix_in``. Test modes take the ``clk_g0`` input and do not pass through it. Release 1.0 used
-``sg13g2_dlygate4sd2_1``. In 1.1, G0 reaches the same registers 4.64 ns after the tester edge in shift at
-the slow corner, so their pads need about 4.3 ns of hold delay, and with that cell the pads' func setup
-and shift hold at slow missed together by 0.27 ns (backend_11: -0.065 and -0.202 ns) while the registers
-sat at the domain's mean (1.46 against 1.45 ns at slow). 1.1 and 1.2 used ``sg13g2_dlygate4sd3_1``, which
-took them about 0.3 ns later at slow and 0.13 ns at fast, inside the 0.5 ns that port skew allows. From
-1.3 on, the shift balance round leaves these registers early in G0, because a delay cell on their leaves
-also delays them in functional mode (0.696 ns from the mean at slow in the first 1.3 build). Their pads
-then need about 0.25 ns less hold delay in shift, and ``clock_balance_pixin`` is ``sg13g2_dlygate4sd2_1``
-again, which keeps the registers near the domain's mean.
+without a correction it reaches them well before the mean arrival of the pixel domain, which takes from
+the pixel bus's input setup and from the port skew bar of 0.5 ns. The flow's last ECO round therefore puts
+delay cells (``clock_balance_pixin`` and ``clock_balance_pixin_1``) on the ``pix_clk`` input of
+``u_mux_pix_in``. Test modes take the ``clk_g0`` input and do not pass through them. Their pads carry hold
+delay for capture, where the tester may change them right at its clock edge and G0 reaches the registers
+about 2.6 ns later at the fast corner, and that delay is two to three times longer at the slow corner,
+where it counts against the functional input setup. On the 2,499 um die of 64388b1 the registers sit 0.60
+to 0.63 ns before the domain's mean at slow and 0.25 ns at fast (extracted wires of the group balance
+round), and with the single ``sg13g2_dlygate4sd2_1`` of releases 1.3 to 1.5 the pads' func setup was
+0.40 ns short at slow in sign-off. ``sg13g2_dlygate4sd3_1`` followed by ``sg13g2_dlygate4sd1_1`` (about
+0.87 ns at slow) puts the registers about 0.24 ns after the mean at slow and 0.13 ns at fast.
 
 The multiplexers switch without any glitch protection. ``scan_en`` must therefore change only while the tester holds ``scan_clk`` low, for at least one full period before and after the change, so that no delay line still carries an edge when its multiplexer switches. ``test_mode`` is static.
 

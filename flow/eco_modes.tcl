@@ -23,27 +23,23 @@ report_scene_timing 7_4_eco_modes_before
 eco_begin
 
 # the pixel input registers' clock in functional mode
-# Their tree ends at 18 registers and reaches them 0.5 ns before the pixel domain's mean at slow (0.88 against
-# 1.38 ns), which breaks the port skew bar of 0.5 ns and takes the same time from their input setup.
-# A delay cell on the functional input of their clock mux moves them toward the domain's mean in functional
-# mode alone; in test modes the mux takes G0, which it leaves as it is.
-# In 1.1 the pixel pads' shift hold at slow asks for about 4.3 ns of delay from the pad to these registers,
-# since G0 reaches them 4.64 ns after the tester edge, while func setup allows at most 5.38 ns there: the
-# sg13g2_dlygate4sd2_1 of 1.0 left the two checks 0.27 ns apart (backend_11: func setup -0.065 ns and shift
-# hold -0.202 ns at slow on the same pads), with the registers at the domain's mean (1.46 against 1.45 ns
-# at slow). sg13g2_dlygate4sd3_1 took them 0.3 ns later at slow and 0.13 ns at fast, within the 0.5 ns of
-# the mean that port skew allows, and gave func setup that much room for the hold delay.
-# Since the shift balance round leaves these registers early in G0, their pads need about 0.25 ns less
-# hold delay in shift. With sg13g2_dlygate4sd3_1 and no balance cell they would sit about 0.44 ns after the
-# domain's mean at slow (release_1.3 attempt 1 read 0.696 ns with a 0.25 ns balance cell on their
-# leaves), too close to the bar, and their func setup had 0.6 ns to spare, so sg13g2_dlygate4sd2_1
-# (0.33 ns at slow) is used.
+# Their tree ends at 18 registers and reaches them well before the pixel domain's mean, which takes from
+# the pixel bus's input setup and from the port skew bar of 0.5 ns. Delay cells on the functional input of
+# their clock mux move them later in functional mode alone; in test modes the mux takes G0.
+# On the 2,499 um die (64388b1) they sit 0.60 to 0.63 ns before the mean at slow (1.344 to 1.370 against
+# 1.971 ns) and 0.25 ns at fast on the extracted wires of the group balance round, and their pads' hold
+# delay, which capture at fast sets, left func setup 0.40 ns short at slow in sign-off with the single
+# sg13g2_dlygate4sd2_1 (0.33 ns) of release 1.5. sg13g2_dlygate4sd3_1 and sg13g2_dlygate4sd1_1 (0.87 ns)
+# put them about 0.24 ns after the mean at slow and 0.13 ns at fast, and give func setup 0.54 ns more.
 set mux [$block findInst u_core.u_clock_ctrl.u_mux_pix_in.u_mux]
 lassign [$mux getLocation] mux_x mux_y
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
-insert_buffer -load_pins [get_pins u_core.u_clock_ctrl.u_mux_pix_in.u_mux/A0] -buffer_cell sg13g2_dlygate4sd2_1 \
+insert_buffer -load_pins [get_pins u_core.u_clock_ctrl.u_mux_pix_in.u_mux/A0] -buffer_cell sg13g2_dlygate4sd3_1 \
   -location [list [expr {$mux_x / $dbu}] [expr {$mux_y / $dbu}]] -buffer_name clock_balance_pixin \
   -net_name clock_balance_pixin_net
+insert_buffer -load_pins [get_pins u_core.u_clock_ctrl.u_mux_pix_in.u_mux/A0] -buffer_cell sg13g2_dlygate4sd1_1 \
+  -location [list [expr {$mux_x / $dbu}] [expr {$mux_y / $dbu}]] -buffer_name clock_balance_pixin_1 \
+  -net_name clock_balance_pixin_1_net
 
 # hold delay that sits ahead of a fan-out on a path short of the setup margin goes to the endpoint that
 # needs it (flow/hold_relocate.tcl), before repair, which cannot move it
