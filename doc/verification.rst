@@ -83,8 +83,8 @@ Each case folder holds plain hexadecimal text, one value per line, for ``$readme
 A gap code of 0xFF means that the next frame starts only after ``STATUS`` has been read with
 ``ASSIGNER_BUSY`` low, and 64 pixel clocks later. It is set before every frame from the third on, except
 the frame of the ``labels`` case that must be skipped, and before every frame after the first in the
-``resets`` and ``bist`` cases. The second frame of a case takes the table pair that no earlier frame has
-used, so it needs no wait. Only the knots that a case's columns use are loaded, which are
+``resets``, ``merge_reset`` and ``bist`` cases. The second frame of a case takes the table pair that no
+earlier frame has used, so it needs no wait. Only the knots that a case's columns use are loaded, which are
 knots 0 to ``(columns - 1) / 16 + 1``, except in the ``s2``, ``s2_falling``, ``steep_start``, side
 piece and enclosure cases, which load all 64 knots. The ``lastknot`` case has points only from column 992
 on and loads knots 62 and 63 alone (A = 496, L = 16). The model refuses a window of a knot that is not
@@ -363,6 +363,13 @@ Cases
      - Frames 1, 3 and 5 are cut in line 8 by ``rst_n``, the pixel-path soft reset and the core-datapath
        soft reset in turn, as described below.
      - L3, L4
+   * - ``merge_reset``
+     - 12, of 5 and 6 columns in turn
+     - ``LINK_WINDOW`` 48 pixels
+     - Sixteen peaks 26 pixels apart in every column, as in ``dense``, with open windows. The frames of five
+       columns are cut by the core-datapath soft reset while the linker and merge engine work on column 2,
+       as described below, and each frame of six columns after a cut is labelled and sends a map.
+     - none
    * - ``bist``
      - 2 of 32
      - defaults
@@ -414,6 +421,23 @@ playing the frame's remaining lines into the chip.
 
 In the ``bist`` case the core-datapath soft reset is held for memory BIST between the two frames, so the
 second frame is frame 0 again, and ``FRAMES`` counts both.
+
+The ``merge_reset`` case, played last in the ``resets`` run, cuts frames while the linker and merge engine
+work on a column. Frames 0, 2, 4, 6, 8 and 10 are cut by the core-datapath soft reset, written so that edge
+23 of the ``CONTROL`` write comes 16 pixel clocks before the fall of ``pix_lval`` at the end of line 2, and
+16, 48, 80, 128 and 192 pixel clocks after it. The interface fixes no time from the write to the reset, so
+the cuts are spread over the span in which the column's requests are carried out. Nothing of a cut frame is
+expected, and each frame after a cut must be taken as frame 0 with all of its records and its map. The run
+ends at the first such frame that fails, because each later cut would only wait out the time limits of the
+output. A scratch copy of the bench that reads the merge engine's ``queue_count`` as ``datapath_reset``
+rises (run queue_reset_probe) found the reset 14 core cycles before the end of line 2 and 24, 60, 98, 153
+and 226 cycles after it, with 0, 2, 3, 3, 3 and 4 requests queued. The cut in line 8 of frame 5 of the
+``resets`` case finds the queue empty. Run queue_reset_mutant was made on a copy of the RTL in which the
+datapath reset clears the queue's pointers but leaves ``queue_count``, so after the release the engine takes
+old entries and the pointers stay out of step. The first cut passes, the frame after the second cut sends
+no record (``records before frame 4: after 2000000 ns 1 of 2 frame records, record byte 420 of 840``), and
+the run ends with ``BENCH FAIL with 2 errors``. The case adds 0.51 ms of simulated time to the ``resets``
+run, which ends at 2.50 ms (run queue_reset).
 
 Timing of the skipped frame
 ---------------------------
@@ -666,8 +690,8 @@ The bench has twelve runs. A run that names several cases plays them one after t
        BIST run again by the register sequence of :doc:`bist` must pass within the run time.
    * - ``+test=resets +seed=3``
      - Cuts frames 1, 3 and 5 as described in `Frames cut by a reset`_, and checks each access that follows a
-       reset, as described below. Then plays the frames at the release of ``rst_n`` and the resets at the
-       end of an empty frame described below.
+       reset, as described below. Then plays the frames at the release of ``rst_n``, the resets at the
+       end of an empty frame described below, and the ``merge_reset`` case.
    * - ``+test=spi``
      - Checks the first transfer after ``rst_n``, every reset value, the writable fields of each read and
        write register, ``CONTROL`` against ``PIXEL_RESET_ACTIVE``, writes ignored by read-only and unlisted

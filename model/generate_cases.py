@@ -172,6 +172,13 @@ def check(scene, frames, config, chip):
     if scene.name == "workload":
         assert all(count == 16 for counts in peak_counts for count in counts)
         assert chip.counters["RUNS_DROPPED"] == 0
+    if scene.name == "merge_reset":
+        # full columns, unions before each cut, and a labelled frame with a map after it
+        assert all(count == scene.peaks for counts in peak_counts for count in counts)
+        for cut, after in zip(details[0::2], details[1::2]):
+            tables = cut["tables"]
+            assert cut["discarded"] and any(tables.parent[label] != label for label in range(cut["labels"]))
+            assert not after["discarded"] and not after["skipped"] and after["labels"] > 0 and after["codes"]
     if scene.name == "tilted":
         assert line_of_columns(details[0], 0, 50) == 5
         assert line_of_columns(details[0], 60, 100) == 5

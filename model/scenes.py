@@ -716,6 +716,30 @@ def resets():
     return Scene("resets", 10, frames, limits)
 
 
+# dense columns cut by the core-datapath soft reset while the linker and merge engine work on them. Each cut
+# frame ends in line 3, and the frame after it must come out whole. Each column has sixteen peaks 26 pixels
+# apart with a link window of 48 pixels, as in dense, so every column after the first makes adds and unions.
+MERGE_CUTS = 6
+
+
+def merge_reset():
+    random = Random(8)
+
+    def dense_columns(count):
+        layer = []
+        for c in range(count):
+            shift = random.between(-3 * PIXEL, 3 * PIXEL)
+            layer.append([Spot(PIXEL * (100 + 26 * i) + shift + random.between(-8, 8), 200, 2) for i in range(16)])
+        return layer
+
+    frames = []
+    for cut in range(MERGE_CUTS):
+        frames.append(SceneFrame(dense_columns(5), gap=0xFF, cut=("core", 3), wait_idle=True))
+        frames.append(SceneFrame(dense_columns(6), gap=0xFF, wait_idle=True))
+    limits = [make_limit_word(0, 0x7FFF)] * (LINES * 2)
+    return Scene("merge_reset", 32, frames, limits, link_window=48 * PIXEL)
+
+
 def bist():
     columns = 32
     line = plain_lines(columns, -4)
@@ -793,7 +817,7 @@ def column_budget(peaks):
 SCENES = [workload, tilted, case2, s2, s2_falling, steep_start, side_piece_steep, side_piece_falling, side_piece_wide,
           enclosure_below, enclosure_below_wide, enclosure_opened, enclosure_opened_wide, node_moves, label_reuse,
           node_up, node_up_deep, union_below, peak_sources, reflections, noise, curved, dense, lastknot, labels,
-          resets, bist, spi, shift, frame_gap]
+          resets, merge_reset, bist, spi, shift, frame_gap]
 
 # made at any PEAKS for the column budget check, never committed
 BUDGET_SCENES = [column_budget]

@@ -1862,6 +1862,55 @@ module clownfish_tb;
                    FRAME_END_FIRST / 2.0, FRAME_END_LAST / 2.0));
   endtask
 
+  // core-datapath soft reset while the linker and merge engine work on a dense column. Frames 0, 2, 4 and on of
+  // the merge_reset case are cut in line 3, and the frame after each cut must come out whole. The interface fixes
+  // no time from the CONTROL write to the reset, so edge 23 of the write comes at a different time in each cut,
+  // given in pixel clocks from the fall of pix_lval at the end of line 2.
+  localparam int MERGE_CUT_LINE = 3;
+  localparam int MERGE_CUTS = 6;
+  localparam int WRITE_PAIRS = 94;
+  localparam int MERGE_CUT_OFFSETS [0:MERGE_CUTS-1] = '{-16, 16, 48, 80, 128, 192};
+
+  task automatic test_reset_in_merge();
+    int step;
+    int blanking;
+    int errors_before;
+    start_case("merge_reset");
+    errors_before = errors;
+    if (frame_count != 2 * MERGE_CUTS)
+      fail($sformatf("case merge_reset has %0d frames, the bench cuts %0d of them", frame_count, MERGE_CUTS));
+    for (int frame = 0; frame < frame_count; frame++) begin
+      if (frame > 0)
+        gap_before(frame);
+
+      // the run ends at the first frame that fails, because each later cut would wait out the output time limits
+      if (errors > errors_before)
+        bench_end();
+
+      if (frame % 2 == 0) begin
+        // edge 23 of a write comes WRITE_PAIRS pixel clocks after the hook
+        blanking = int'(frame_words[frame][23:16]);
+        step = PAIRS_PER_LINE + MERGE_CUT_OFFSETS[frame / 2] - WRITE_PAIRS;
+        if (step < PAIRS_PER_LINE)
+          hook_at(frame, MERGE_CUT_LINE - 1, step);
+        else
+          hook_at(frame, MERGE_CUT_LINE, step < PAIRS_PER_LINE + blanking ? 0 : step - PAIRS_PER_LINE - blanking);
+        discard_bytes = 1'b1;
+        fork
+          play_frame(frame);
+          cut_by_soft_reset(16'h0002);
+        join
+      end else begin
+        release_soft_reset();
+        play_frame(frame);
+        frame_records_expected = frame_records_expected + 1;
+      end
+    end
+    finish_case();
+    note($sformatf("core-datapath soft reset from %0d to %0d pixel clocks after line %0d, each cut followed by a frame",
+                   MERGE_CUT_OFFSETS[0], MERGE_CUT_OFFSETS[MERGE_CUTS - 1], MERGE_CUT_LINE - 1));
+  endtask
+
   // scan shift
   task automatic scan_low(input real nanoseconds);
     core_scan_clock = 1'b0;
@@ -2050,6 +2099,7 @@ module clownfish_tb;
         test_resets();
         test_release_frames();
         test_reset_at_frame_end();
+        test_reset_in_merge();
       end
       "spi": test_spi();
       default: run_cases(test_name);
