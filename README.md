@@ -146,11 +146,12 @@ It runs the model's self-check and its order check on random branching frames (`
 (the heaviest known column at every `PEAKS` from 12 to 18), runs the flow through detailed placement, runs `signoff --early` on the placed database, and runs the floorplan and scan check
 with its fault test. The last line counts the steps that passed and failed.
 
-Other targets: `make place` (flow through detailed placement), `make cts`, `make route`, `make eco` (six
+Other targets: `make place` (flow through detailed placement), `make cts`, `make route`, `make eco` (seven
 rounds on the routed database: group balance in shift, func, shift, a trim of hold cells that no mode
-needs whole, a last repair round, and an electrical round that gives a strong driver to any pin the last
-round's wires leave over Liberty's slew or capacitance limit, the last three with every mode at both
-corners in one session), `make final` and `make gds`
+needs whole, a last repair round, an electrical round that gives a strong driver to any pin the last
+round's wires leave over Liberty's slew or capacitance limit and a buffer to any clock pin over 0.2 ns at
+slow, and a setup round that sizes gates on paths short of 0.1 ns on the electrical round's extracted
+wires, the last four with every mode at both corners in one session), `make final` and `make gds`
 (the stages after it), `make timing` (every mode at the slow and fast corner, one a session, with the
 flow's extraction), `make cases` (regenerate `tests/cases` from the model), `make bench`, `make mutants`,
 `make early`, `make shift-sim` (scan shift through every chain of a netlist), `make four-state` (no
