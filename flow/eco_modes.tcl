@@ -47,6 +47,28 @@ eco_relocate_hold 0.2 0.05 7_4_eco_modes
 
 set kept [get_cells {u_core.u_clock_ctrl.u_stagger.*.u_delay *.u_mux *.u_gate clock_balance_* clkbuf_* clock_slew_*}]
 set_dont_touch $kept
+
+# the rst_n trunk, from the pad through its delay line
+# Hold repair adds delay at the first net of a path that it may change, and for 0.01 ns of capture removal
+# at one SPI register it put an sg13g2_dlygate4sd3_1 (0.95 ns at slow) on the pad's net, ahead of every
+# register that rst_n clears, so the functional release missed its 8.6956 ns bound at the SPI slave by
+# 0.314 ns at slow. With the trunk's nets kept, hold delay goes on the branch that needs it.
+set reset_trunk {}
+set reset_net [[[$block findInst u_pad_rst_n] findITerm p2c] getNet]
+while {$reset_net != "NULL"} {
+  lappend reset_trunk [get_nets [$reset_net getName]]
+  set next "NULL"
+  foreach iterm [$reset_net getITerms] {
+    if {[$iterm isInputSignal] && [string match reset_delay_* [[$iterm getInst] getName]]} {
+      set next [[[$iterm getInst] findITerm X] getNet]
+    }
+  }
+  set reset_net $next
+}
+if {[llength $reset_trunk] < 2} {
+  error "rst_n trunk: no delay line behind the pad"
+}
+set_dont_touch $reset_trunk
 # Pins over Liberty's slew or capacitance get a strong driver, without repair_design, since this session's
 # timer counts a fanout of 15 on place12214/X where sign-off counts 8, and repair_design split that net with
 # two sg13g2_buf_1 whose drawn wires then took func slow setup to -1.374 ns on 322 endpoints (backend_08,
@@ -57,6 +79,7 @@ eco_drive_long_nets sg13g2_buf_8 long_net_modes
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 50
 repair_timing -hold -hold_margin 0.05
 unset_dont_touch $kept
+unset_dont_touch $reset_trunk
 report_scene_timing 7_4_eco_modes_repaired
 eco_end 7_4_eco_modes
 
