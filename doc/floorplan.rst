@@ -33,34 +33,36 @@ row, the 70 um bond pads and 70 um for the seal ring. The pad pitch is the lengt
 two corner cells and the ring depth, divided by 21. It must be at least 80 um, or the die grows until it
 is.
 
-.. list-table:: Size at the current netlist
+.. list-table:: Size at the current netlist (floorplan report of run layout_enclosure_3_base, RTL of 64388b1)
    :header-rows: 1
 
    * - quantity
      - value
    * - standard cell area after synthesis, without ABC buffers
-     - 567,174 um2 (29,795 cells)
+     - 754,360 um2 (45,421 cells)
    * - macro area
      - 550,263 um2
    * - W from 52% utilization
-     - 1,605.8 um
+     - 1,735.2 um
    * - least W for row N
      - 1,647.92 um
    * - core rectangle W by H
-     - 1,648.32 um by 1,648.08 um
+     - 1,735.20 um by 1,738.80 um
    * - L-shaped core area
-     - 2,261,726 um2
+     - 2,511,979 um2
    * - utilization at synthesis
-     - 49.4%
+     - 51.9%
    * - die side
-     - 2,409 um
+     - 2,499 um
    * - pad pitch
-     - 84.24 um
+     - 88.52 um
 
-The macro row sets the width at this netlist, so the utilization at synthesis is below 52%. Scan
-replacement, repair and the clock tree add area in later stages. A placed design is accepted when
-its standard cells and macros fill between ``utilization_min`` and ``utilization_max`` of the L-shaped
-core (``flow/settings.tcl``), which is 50% to 65%.
+At the netlist of the RTL freeze the macro row set the width (1,648.32 um by 1,648.08 um, a die of 2,409 um,
+utilization 49.4% at synthesis). At this netlist 52% sets it, so the die is 2,499 um, larger than the
+outline of the freeze, which the limits hold at 5,803,281 um2; ``signoff/pending`` lists that miss. Scan
+replacement, repair and the clock tree add area in later stages. A placed design is accepted when its
+standard cells and macros fill between ``utilization_min`` and ``utilization_max`` of the L-shaped core
+(``flow/settings.tcl``), which is 50% to 65%.
 
 The reserved corner starts at the last site and row boundary west of x0 + W/2 and south of y0 + 2H/3,
 so it is never smaller than W/2 by H/3. No row is created in it, because the core is initialized as an L-shaped polygon. A hard placement blockage and routing

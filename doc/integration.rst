@@ -1,7 +1,8 @@
 Integration notes
 =================
 
-Clownfish-SLP is a complete die, 2,409 um on a side, with a ring of 64 pads, a seal ring and fill. It is
+Clownfish-SLP is a complete die, 2,499 um on a side in the layout of the current RTL (2,409 um up to release
+1.5), with a ring of 64 pads, a seal ring and fill. It is
 placed on a board between the CMOS sensor and the host, and this section lists what the board, the host
 and the tester must provide. Figures are kept in tables, so that a later run can replace them. The
 static drop and the worst slack of each port budget are those of release 1.5's release run

@@ -64,3 +64,10 @@ layout_enclosure_2,f16d6bd,balance,,,,0,0,,62351,923 delay cells in three rounds
 layout_enclosure_2,f16d6bd,eco_func,-0.604,-99.399,-0.032,0,0,,62871,510 cells added 88 resized (477 hold buffers); worst func setup in u_out_formatter (launch clock 0.6 ns later than capture; cause not traced)
 layout_enclosure_2,f16d6bd,eco_shift,0.157,0,0.065,0,0,,63741,shift mode on the extracted wires: 866 cells added; setup +0.157 ns at slow and hold +0.065 ns at fast in shift
 layout_enclosure_2,f16d6bd,trim,-1.261,-315.237,-3.222,0,0,,63743,hold trim: 2522 hold cells swapped for smaller ones; figures are those read before it (all scenes): func slow -1.261 ns; capture hold -3.222 ns at slow; scan-in max delay -0.653 ns on pix_data[5]
+layout_enclosure_3_base,1e4d948,route,-5.615,-84.539,-0.587,0,0,,61383,make gds of 6f63f4e with the supply link mend; synthesis to detailed routing as layout_enclosure_2 to the last digit
+layout_enclosure_3_base,1e4d948,eco_modes,0.003,0,-0.546,0,0,,,last repair round on its estimates: pixel pad hold in shift and capture left at -0.546 ns at slow
+layout_enclosure_3_base,1e4d948,final,-0.465,,-0.357,0,0,1116914,63778,signoff --only slack clocks drc goals: rst_n recovery -0.314 ns; pixel pad setup -0.465 and hold -0.357 ns at slow; clock pin slew 186.06 ps at typical; capture port skew 0.857 ns; drc passes (TM2.b mended)
+layout_enclosure_3,b03bc40,eco_modes,0.002,0,0.051,0,0,,,from the base run's 7_3_trim; rst_n trunk kept; pixel input registers' func clock behind dlygate4sd3 and dlygate4sd1; every mode meets hold on its estimates
+layout_enclosure_3,b03bc40,electrical,-0.541,-1.716,0.051,0,0,,,on the extracted wires of 7_4: pixel pads only; rst_n recovery met; one clock slew buffer
+layout_enclosure_3,b03bc40,setup,-0.418,-0.993,0.042,0,0,,,7_6_setup: 32 cells resized (estimates)
+layout_enclosure_3,b03bc40,final,-0.479,-0.932,0.042,0,0,1117552,63782,make signoff: SIGNOFF FAIL on slack (func and bist setup -0.479 ns on six pixel pads) and clocks (capture port skew 0.860 ns); open on mutants routing sdc goals (die 6245001 um2); drc lvs ir gatesim pass; make stagger fails G2 to G3 0.802 ns at fast (0.802 in the base run too)

@@ -1,19 +1,19 @@
 name,figure,value
-clownfish,bench_assigner_cycles,46928
-clownfish,bench_column_cycles,150
-clownfish,bench_workload_end_ns,1.22265e+06
+clownfish,bench_assigner_cycles,55121
+clownfish,bench_column_cycles,170
+clownfish,bench_workload_end_ns,1.24856e+06
 clownfish,bench_workload_start_ns,179742
-clownfish,cell_area_um2,855851
-clownfish,core_area_um2,2.71656e+06
-clownfish,die_area_um2,5.80328e+06
-clownfish,excepted_endpoints,850
+clownfish,cell_area_um2,1.11755e+06
+clownfish,core_area_um2,3.01717e+06
+clownfish,die_area_um2,6.245e+06
+clownfish,excepted_endpoints,1213
 clownfish,exceptions,23
-clownfish,hold_slack_ns,0.044241
+clownfish,hold_slack_ns,0.042286
 clownfish,max_delays_ns,81.8956
 clownfish,multicycles,1
 clownfish,period_ns,8.6956
-clownfish,power_mw,38.8494
-clownfish,setup_slack_ns,0.21798
-clownfish,synth_cells,34289
-clownfish,timed_endpoints,86991
-clownfish,wire_length_um,2.45977e+06
+clownfish,power_mw,50.5816
+clownfish,setup_slack_ns,-0.478802
+clownfish,synth_cells,51751
+clownfish,timed_endpoints,99402
+clownfish,wire_length_um,4.10085e+06

@@ -11,7 +11,7 @@ The chip is implemented in IHP SG13G2 as one flat core at 115 MHz inside a 64-pa
 macros, an L-shaped core whose northeast corner is kept empty, full scan on eight chains with staggered
 shift clocks, and the project's own Yosys and OpenROAD flow. The sign-off level is `clownfish`.
 
-![Routed design, release 1.5 run](runs/release_1.5_final.png)
+![Routed design, run layout_enclosure_3 of b03bc40](runs/layout_enclosure_3_final.png)
 
 Release 1.5 is the tree of commit 6c65b8f. Its release run (`runs/release_1.5.rst`, run release_1.5) was
 `make signoff` in a clone of that commit on eight threads, whose build folder held the stages of attempt 1,
@@ -39,10 +39,9 @@ bytes 0x00 0x80, 0x00 0x80 and 0x99 0x80 on 1.4 and give 0x88 0x90 now, on the R
 review cases S2 and 2, S2 on a falling surface and the steep start still give 0x89. The bench gained those
 frames (e2ac019) and a two-frame case that catches control mutant 109 of the new draw (64c0e42), and `make
 column-budget` (69bcf83) shows the heaviest known column within 512 core cycles at every `PEAKS` from 12
-to 18 (449 at 18). The setup round `7_6_setup` that release 1.4 added found nothing to change in this
-layout, so it left the build (6c65b8f): `flow/eco_setup.tcl` stays in the tree, outside the build and CI,
-and runs in the flow of bea2e1e. No other ECO script or metal patch is in the tree. Thin margins and what
-is left open are listed in the release record.
+to 18 (449 at 18). The setup round `7_6_setup` that release 1.4 added found nothing to change in that
+layout, so it left the build at 6c65b8f; it is back in the build since bdea999. No metal patch is in the
+tree. Thin margins and what release 1.5 left open are listed in its release record.
 
 The tree after release 1.5 mends the order of fragments after an enclosure (commits fa656f5, 6ab3e34,
 67bd857, f0c9671 and 64388b1). The merge engine keeps, for each labelled peak of the previous column, its fragment and a list
@@ -64,11 +63,26 @@ was stopped in detailed routing after three iterations, too early as the next la
 no marker left (26,716, 10,260 and 9,436 violations after iterations 0 to 2, 328 after iteration 3, none
 after iteration 11), once the route stage repaired hold with the hold delay cells free (3ec868a), and it
 balanced the shift groups with 923 delay cells once the bound of that stage was raised (f16d6bd).
-When this tree landed that layout had passed the functional and shift ECO rounds and the hold trim, and read
-func setup -1.261 ns at slow and capture hold -3.222 ns before the repair round of every mode; it had not
-reached the final stage, so it has no sign-off run.
-**This RTL has not been signed off**; the last finished layout is release 1.5's (6c65b8f), and
-the figures below are of release 1.5 unless a row names another run.
+That layout was not finished.
+
+The layout of this RTL was finished and run through sign-off in run layout_enclosure_3 (`runs/layout_enclosure_3.rst`),
+`make signoff` of b03bc40 on eight threads, whose stages through `7_3_trim` came from run
+layout_enclosure_3_base (`make gds` of 1e4d948) with the same input hashes. The base run repeated the
+misses that `make signoff` of 6f63f4e had read, and the tree since mends five of them: the supply links'
+fingers keep clear of their own net's TopMetal2 straps (1e4d948, `drc` passes), the last repair round may
+not put hold delay on the `rst_n` trunk, where a cell had delayed the functional release at every
+register (b03bc40, recovery met), the pixel input registers' functional clock is moved 0.87 ns later at
+slow so that capture hold and shift hold on the pixel pads are met (934a003), the electrical round buffers
+clock pins over 0.2 ns at slow (bdea999, clock pin slew met), and the setup round is back in the build.
+Three misses are left, each in `signoff/pending` with its figure: func and bist setup on six pixel pads
+(-0.479 ns at slow), port skew in capture (0.860 ns against 0.6, the G2 registers of `u_limit_port` and
+`u_linker`), and the die, 2,499 um square (6,245,001 um2) against the 2,409 um outline of the RTL freeze,
+since this netlist would fill 65.9% of the frozen core at placement, above the floorplan check's 65%.
+The bench gained a case (`merge_reset`, b601ca1) in which the core-datapath soft reset comes while the
+merge engine's request queue holds requests; it catches a fault that leaves the queue's count as it is on
+that reset, which every earlier run missed.
+**This RTL has not been signed off**. The figures below are of run layout_enclosure_3 where the row says
+so, and of release 1.5 (6c65b8f) otherwise.
 
 Releases 1.4 (bea2e1e, `runs/release_1.4.rst`), 1.3 (8168de4, `runs/release_1.3.rst`), 1.2 (390e7b9,
 `runs/release_1.2.rst`), 1.1 (fea9fcb, `runs/release_1.1.rst`) and 1.0 (4e776fa, `runs/release_1.0.rst`)
@@ -100,40 +114,51 @@ The open rows of release 1.5 are:
 On 64388b1 the mutants row states that RTL's draw: 21 of 30 caught in the whole design and 18 of 20 in control
 logic (passes), with the cases `node_up`, `node_up_deep`, `union_below` and `peak_sources` (1019918) that catch the
 survivors of the merge engine's peak registers (run mutants_cases; 18 of 30 and 17 of 20 before them).
+Run layout_enclosure_3 read the same draw with `merge_reset` added (21 of 30, control 18 of 20).
+
+The tree's pending list adds three rows, each a miss of run layout_enclosure_3 with its figure:
+
+| Pending row | In plain words |
+|---|---|
+| `clownfish:slack:setup/func/slow_1p08V_125C`, `clownfish:slack:setup/bist/slow_1p08V_125C` | not met, -0.479 ns at slow on six pixel pads: their hold delay for capture, where the tester may change them at its edge and G0 reaches their registers about 2.6 ns later at fast, is 2.4 to 2.7 times longer at slow, against the 4.0 ns input budget |
+| `clownfish:clocks:port_skew/capture/slow_1p08V_125C/scan_clk` | not met, 0.860 ns against 0.6: the G2 registers of `u_limit_port` and `u_linker` arrive late in capture, after the group balance lifts G2 to its gated window clocks for shift; `make stagger` fails on the G2 to G3 step (0.802 ns at fast against 1.0) for the same reason |
+| `clownfish:goals:die_area_um2` | not met, 6,245,001 um2 against 5,803,281: this netlist would fill 65.9% of the frozen core at placement, above the floorplan check's 65% |
 
 ## Targets and measured results
 
-Every figure below is of release 1.5's release run (`runs/release_1.5.rst`, run release_1.5) at commit
-6c65b8f, unless the row names another run. Earlier releases' figures are in their own release records.
+Each row gives the figure of run layout_enclosure_3 (`runs/layout_enclosure_3.rst`, `make signoff` of
+b03bc40, the layout of the current RTL) first, and release 1.5's (`runs/release_1.5.rst`, run release_1.5,
+6c65b8f) after it where the row names it. Misses are marked. Earlier releases' figures are in their own
+release records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, func and bist, sign-off | 8.6956 ns | setup +0.218 ns at slow, +3.111 ns at fast; hold +0.054 ns at fast, +0.077 ns at slow | release_1.5, `slack` |
-| Shift and capture | 20 ns | shift setup +2.344 ns at slow, capture +4.006 ns; hold +0.051 ns at fast in shift and +0.054 ns in capture, +0.060 ns and +0.059 ns at slow, +0.045 ns and +0.044 ns at typical (pixel data pads); capture removal met | release_1.5, `slack` |
-| Flow against sign-off timing | same figures | `make timing` reads func slow setup +0.218 ns and fast hold +0.051 ns (shift), as sign-off does | release_1.5 |
+| Core clock, func and bist, sign-off | 8.6956 ns | **missed**: setup -0.479 ns at slow on six pixel pads (pending row), +1.008 ns at fast; hold +0.042 ns at fast, +0.053 ns at slow; `rst_n` recovery met. Release 1.5: setup +0.218 ns at slow, hold +0.054 ns at fast | layout_enclosure_3 and release_1.5, `slack` |
+| Shift and capture | 20 ns | shift setup +0.447 ns at slow, capture +0.446 ns; hold +0.042 ns at fast in both, +0.053 ns at slow; capture removal met. Release 1.5: shift setup +2.344 ns, capture +4.006 ns at slow | layout_enclosure_3 and release_1.5, `slack` |
+| Flow against sign-off timing | same figures | `make timing` reads func slow setup -0.479 ns and fast hold +0.042 ns, as sign-off does | layout_enclosure_3 |
 | Link and merge of a column | 512 core cycles or less at `PEAKS` 12 to 18 | release 1.5: 150 in the bench (`FIGURE column_cycles`), the heaviest known column 293 at `PEAKS` 12 to 449 at 18; 64388b1: 170 in the bench, 266 at `PEAKS` 12 to 404 at 18 over both frames of the budget scene (`make column-budget`) | release_1.5; `make bench` and `make column-budget` on 64388b1 |
 | Line assigner pass | 120,000 core cycles or less at 512 candidates | release 1.5: 46,928 (`FIGURE assigner_cycles`, case `labels`, measured at the ports); 64388b1, with the key pass: 55,121 | release_1.5, `bench`; `make bench` on 64388b1 |
 | Fragments in depth order | of two fragments that share columns where one lies above the other in every column that they share, the upper one first (requirements, line assigner; review cases 2 and S2) | release 1.5: code byte 0x89 for `case2`, `s2`, `s2_falling` and `steep_start`, 0x88 0x90 for the three side-piece frames, on the RTL and on both netlists, with an exception after an enclosure; 64388b1: the same on the RTL, and the enclosure frames 0x89 0xA0 (`enclosure_below`, `_wide`) and 0xA8 0x90 (`enclosure_opened`, `_wide`); the specification states one exception where a node moves to a peak that came from a union | release_1.5, `bench` and `gatesim`; `make bench` on 64388b1 |
-| Synthesized cells | at most 96,000 | 30,700 buffers and ties aside (`size`); 34,289 standard cells in the netlist, 7,641 flip-flops | release_1.5, `size` |
-| Placed standard cells | about 32,000 | 34,934 at detailed placement; 42,877 routed, 2,851 of them hold delay cells | release_1.5 |
+| Synthesized cells | at most 96,000 | 45,401 buffers and ties aside (`size`); 51,751 standard cells in the netlist, 8,769 flip-flops. Release 1.5: 30,700 and 34,289 | layout_enclosure_3 and release_1.5, `size` |
+| Placed standard cells | about 32,000 | 52,481 at detailed placement; 63,782 routed, 3,872 of them hold delay cells. Release 1.5: 34,934 and 42,877 | layout_enclosure_3 and release_1.5 |
 | `PEAKS` | 16 | 16 | rtl_freeze |
-| Utilization of the L-shaped core | 52% at RTL freeze | 50.1% at floorplan, 56.5% placed, 62.2% routed | release_1.5 |
-| Die (outline fixed at RTL freeze) | at most 5,803,281 um2 | 2,409 um by 2,409 um, 5,803,281 um2 (`goals` passes) | release_1.5 |
-| Scan chains | eight, within 1% | 955 to 956 flip-flops (0.10%), order G3, G2, G1, G0 | release_1.5, `make check-floorplan` |
-| Shift stagger | 1.0 ns per step at fast, group skew 0.6 ns | steps 1.185, 1.069, 1.078 ns at fast; group skew at most 0.207 ns at fast and 0.367 ns at slow | release_1.5, `make stagger` |
-| Port skew | 0.5 ns (2% or 300 ps; 3% or 500 ps with macros) | func at slow: pix_clk 0.123 ns, core_clk 0.229 ns, spi_sclk 0.123 ns (bar 1.2); shift by group clock at slow: G0 0.216 ns, G3 0.059 ns (bar 0.6), capture 0.407 ns | release_1.5, `clocks` |
-| Clock pin slew | 150 ps at typical | 84.3 ps | release_1.5, `clocks` |
-| Slew, capacitance, fanout | Liberty's, fanout 8 | no pin over in any mode or corner | release_1.5, `electrical` |
-| Routing | no marker, no antenna violation | 0 markers, 0 antenna violations; no signal wire above Metal5 (`make check-routing-layers`) | release_1.5 |
-| DRC, LVS | clean | drc passes every rule of the kit's decks on the GDS with seal ring and fill (894 Pad.fR markers where the kit's bond pad meets its I/O cell are noted and not counted by `signoff`); lvs 25 of 25 | release_1.5 |
-| Shift group clocks against the tester clock alone | no register or endpoint timed more kindly | `make clock-groups` passes; stands in for the two `sdc` tool rows | release_1.5 |
-| Static IR drop | 1.6% | 0.172% (2.06 mV) at 38.85 mW, full-rate workload; 0.209% (2.51 mV) at 54.33 mW, shift workload | release_1.5, `ir` and the shift run |
-| Mutants | 85% of 30, 70% of 20 in control | 21 of 30 (70%, 1 proved equivalent, 1 set aside), the whole draw open after three attempts; control 18 of 20 (90%, passes) | release_1.5, `mutants` |
-| Coverage on RTL | 90% | 99.01% lines, 98.01% branches | release_1.5, `coverage` |
-| Gate simulation | bench on both netlists | every run passes on the synthesized and the final netlist from four initial states each (24 items), the new cases included | release_1.5, `gatesim` |
-| Scan shift simulation | every chain | 3,088 to 3,090 bits through each chain of the final netlist, none wrong | release_1.5, `make shift-sim` |
-| Four-state simulation | no unknown control output after reset | FOUR-STATE PASS | release_1.5, `make four-state` |
-| Hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode | all written by `make handoff` after `make signoff` in the release clone; the shift SDC declares the group clocks | release_1.5 |
+| Utilization of the L-shaped core | 52% at RTL freeze | 51.9% at floorplan, 59.4% placed, 66.4% routed. Release 1.5: 50.1%, 56.5%, 62.2% | layout_enclosure_3 and release_1.5 |
+| Die (outline fixed at RTL freeze) | at most 5,803,281 um2 | **missed**: 2,499 um by 2,499 um, 6,245,001 um2 (pending row). Release 1.5: 2,409 um, 5,803,281 um2 | layout_enclosure_3 and release_1.5, `goals` |
+| Scan chains | eight, within 1% | 1,096 to 1,097 flip-flops, order G3, G2, G1, G0 | layout_enclosure_3, `make check-floorplan` |
+| Shift stagger | 1.0 ns per step at fast, group skew 0.6 ns | **missed**: steps 1.083, 1.255 and 0.802 ns at fast (G2 to G3 short); group skew at most 0.237 ns at fast and 0.547 ns at slow. Release 1.5: steps 1.185, 1.069, 1.078 ns | layout_enclosure_3 and release_1.5, `make stagger` |
+| Port skew | 0.5 ns (2% or 300 ps; 3% or 500 ps with macros) | func at slow: pix_clk 0.199 ns, core_clk 0.335 ns, spi_sclk 0.188 ns (bar 1.2); shift at slow: G0 0.174 ns, G3 0.108 ns (bar 0.6); **missed** in capture: 0.860 ns against 0.6 (pending row). Release 1.5: capture 0.407 ns | layout_enclosure_3 and release_1.5, `clocks` |
+| Clock pin slew | 150 ps at typical | 139.96 ps. Release 1.5: 84.3 ps | layout_enclosure_3 and release_1.5, `clocks` |
+| Slew, capacitance, fanout | Liberty's, fanout 8 | no pin over in any mode or corner | layout_enclosure_3, `electrical` |
+| Routing | no marker, no antenna violation | 0 markers, 0 antenna violations; no signal wire above Metal5 (`make check-routing-layers`) | layout_enclosure_3 |
+| DRC, LVS | clean | drc passes every rule of the kit's decks on the GDS with seal ring and fill (894 Pad.fR markers where the kit's bond pad meets its I/O cell are noted and not counted by `signoff`); lvs 26 of 26 | layout_enclosure_3 |
+| Shift group clocks against the tester clock alone | no register or endpoint timed more kindly | `make clock-groups` stopped at its stagger step, which fails as `make stagger` does; its comparisons, run by hand on the same database, pass (all 38,502 slacks of 19,251 endpoints equal within 1 ps at slow and at fast); stands in for the two `sdc` tool rows | layout_enclosure_3 |
+| Static IR drop | 1.6% | 0.212% (2.55 mV) at 50.58 mW, full-rate workload; 0.293% (3.52 mV) at 65.79 mW, shift workload | layout_enclosure_3, `ir` and the shift run |
+| Mutants | 85% of 30, 70% of 20 in control | 21 of 30 (70%, 1 proved equivalent, 1 set aside), the whole draw open (pending row); control 18 of 20 (90%, passes) | layout_enclosure_3, `mutants` |
+| Coverage on RTL | 90% | 98.84% lines, 97.41% branches | layout_enclosure_3, `coverage` |
+| Gate simulation | bench on both netlists | every run passes on the synthesized and the final netlist from four initial states each (24 items), `merge_reset` included | layout_enclosure_3, `gatesim` |
+| Scan shift simulation | every chain | 2,806 to 2,808 bits through each chain of the final netlist, none wrong | layout_enclosure_3, `make shift-sim` |
+| Four-state simulation | no unknown control output after reset | FOUR-STATE PASS | layout_enclosure_3, `make four-state` |
+| Hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode | all written by `make handoff` after `make signoff` in the release clone; the shift SDC declares the group clocks; not run on layout_enclosure_3 | release_1.5 |
 
 ## Using the repository
 
@@ -178,8 +203,7 @@ There is one level, the flat chip, so flat timing across a hierarchy does not ap
 The kit has no bond-pad abstract, so the flow reads the bond pad of the IHP SG13G2 platform under
 `$FLOW_HOME` in place. Timing reads that platform's copies of the kit's standard-cell Liberty, which are
 the views that `signoff` reads, and the estimates before routing read its wire values, with routing-layer values fitted to the extraction; extraction uses
-the kit's OpenRCX rules. None of these files is copied. The bench's twelve runs take about 44 s together on an idle machine and 75 s in the release run of 1.5,
-above the 40 s that `signoff` suggests for gate-level simulation and mutants.
+the kit's OpenRCX rules. None of these files is copied. The bench's twelve runs took 73 s together in the sign-off run of layout_enclosure_3 (75 s in the release run of 1.5), above the 40 s that `signoff` suggests for gate-level simulation and mutants.
 
 ## Layout of the repository
 
