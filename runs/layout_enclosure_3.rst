@@ -1,8 +1,8 @@
 layout_enclosure_3: the layout of 64388b1 through sign-off, with the mends of its sign-off misses
 ==================================================================================================
 
-``make signoff`` of 6f63f4e (the RTL of 64388b1 and the flow of 3ec868a and f16d6bd) failed on items that
-the pending list did not cover: the recovery of ``rst_n`` at the SPI slave, setup of the pixel pads in
+``make signoff`` of 6f63f4e (the RTL of 64388b1 and the flow of 3ec868a and f16d6bd), run from a clean
+checkout outside this record, failed on items that the pending list did not cover: the recovery of ``rst_n`` at the SPI slave, setup of the pixel pads in
 func and bist, clock pin slew at typical, TopMetal2 spacing at three supply links, and the die area. Two
 runs were made here on eight threads, each ``make`` keeping a stage whenever its input hashes matched.
 
