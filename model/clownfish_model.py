@@ -251,11 +251,24 @@ class Tables:
         if peak is None:
             return
         upper, lower = self.previous[peak], self.previous[peak + 1]
-        # the upper peak's track goes on; where it came from the later fragment, its place moves next to the
-        # lower one's, since only nodes of ended fragments lie between the two
+        # Only nodes of ended fragments lie between the places of the two peaks. The later fragment's places
+        # move across them: where the upper peak came from the later fragment, its place and every place of
+        # that fragment's peaks above it that equals it go right before the lower peak's node or to its
+        # place; where the lower peak did, its place and every equal place of that fragment's peaks below it
+        # go to the upper peak's place. The earlier fragment has peaks in the columns of each of those nodes
+        # (it started before the later one and is alive), so its node keeps them on their sides, and a later
+        # move of the joined fragment's node to a moved place does not pass them.
+        upper_place = upper.root if upper.home else upper.point
+        lower_place = lower.root if lower.home else lower.point
         if upper.root == high:
-            upper.point = lower.pred if lower.home else lower.point
-            upper.home = False
+            moved, target, peaks = upper_place, lower.pred if lower.home else lower.point, range(peak + 1)
+        else:
+            moved, target, peaks = lower_place, upper_place, range(peak + 1, len(self.previous))
+        for index in peaks:
+            track = self.previous[index]
+            if track is not None and track.root == high and (track.root if track.home else track.point) == moved:
+                track.point = target
+                track.home = False
         for track in self.previous:
             if track is None:
                 continue

@@ -271,9 +271,9 @@ def check(scene, frames, config, chip):
         assert allocations(columns)[2] == (1, None) and steps[11]["order"] == [1, 0, 2]
         assert chip.maps[5:] == [0x88, 0x90], "%s: map code bytes %s" % (scene.name, hex_text(chip.maps[5:]))
     if scene.name == "union_below":
-        # under ten unlabelled runs, A (label 0, index 10) and B (label 1, index 11) join in column 6 under A, and
-        # B's peak holds no node after the union. The joined peak keeps A's node with the head before it, so D
-        # (label 2), which starts above it, goes to the head of the list.
+        # under ten unlabelled runs, A (label 0, index 10) and B (label 1, index 11) join in column 6 under A.
+        # B's peak holds no node after the union, and its place moves up to A's node. The joined peak keeps A's
+        # node with the head before it, so D (label 2), which starts above it, goes to the head of the list.
         tables = details[0]["tables"]
         assert details[0]["labels"] == 3, "union_below: %d labels" % details[0]["labels"]
         assert [request for request in tables.requests if request[0] == "union"] == [("union", 0, 1)]
@@ -282,7 +282,7 @@ def check(scene, frames, config, chip):
             "union_below: columns 5 and 6 carry %r" % columns[5:7]
         steps = replay(config, frames[0])
         assert not any(step["moves"] for step in steps)
-        assert steps[6]["before"][11][:3] == (0, 1, False) and steps[6]["before"][10] == (0, 0, True, None)
+        assert steps[6]["before"][11][:3] == (0, 0, False) and steps[6]["before"][10] == (0, 0, True, None)
         assert steps[6]["after"][10] == (0, 0, True, None), "union_below: column 6 ends with %r" % steps[6]["after"]
         assert allocations(columns)[2] == (None, 0) and steps[11]["order"] == [2, 0, 1]
         assert chip.maps[5:] == [0x99, 0x80], "union_below: map code bytes %s" % hex_text(chip.maps[5:])

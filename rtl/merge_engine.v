@@ -204,6 +204,8 @@ module merge_engine #(
   reg  [8:0]   bank_high;
   reg          bank_upper_later;
   reg  [9:0]   bank_lower_place;
+  reg  [9:0]   bank_moved_place;
+  reg  [9:0]   bank_joined_place;
   wire         bank_pending;
 
   wire        transfer;
@@ -547,6 +549,9 @@ module merge_engine #(
   reg  [9:0]       source_link;
   reg  [8:0]       upper_root;
   reg  [9:0]       lower_place;
+  reg  [9:0]       upper_own_place;
+  reg  [9:0]       lower_own_place;
+  reg  [PEAKS-1:0] track_place_moved;
   wire             upper_later;
   wire [PEAKS-1:0] ended;
 
@@ -590,6 +595,8 @@ module merge_engine #(
     below_place = 10'd0;
     upper_root = 9'd0;
     lower_place = 10'd0;
+    upper_own_place = 10'd0;
+    lower_own_place = 10'd0;
     source_root = 9'd0;
     source_home = 1'b0;
     source_link = 10'd0;
@@ -603,6 +610,12 @@ module merge_engine #(
       below_place = below_place | (track_link[10*k +: 10] & {10{head_peak_c == k[4:0]}});
       upper_root = upper_root | (track_root[9*k +: 9] & {9{head_peak_a == k[4:0]}});
       lower_place = lower_place | (track_link[10*k +: 10] & {10{head_peak_a + 5'd1 == k[4:0]}});
+      upper_own_place = upper_own_place |
+                        ((track_home[k] ? {1'b0, track_root[9*k +: 9]} : track_link[10*k +: 10]) &
+                         {10{head_peak_a == k[4:0]}});
+      lower_own_place = lower_own_place |
+                        ((track_home[k] ? {1'b0, track_root[9*k +: 9]} : track_link[10*k +: 10]) &
+                         {10{head_peak_a + 5'd1 == k[4:0]}});
       source_root = source_root | (track_root[9*k +: 9] & {9{build_source == k[4:0]}});
       source_home = source_home | (track_home[k] & (build_source == k[4:0]));
       source_link = source_link | (track_link[10*k +: 10] & {10{build_source == k[4:0]}});
@@ -620,6 +633,8 @@ module merge_engine #(
 
   always @(*) begin
     for (k = 0; k < PEAKS; k = k + 1) begin
+      track_place_moved[k] = (track_home[k] ? {1'b0, track_root[9*k +: 9]} : track_link[10*k +: 10]) ==
+                             bank_moved_place;
       track_link_match[k] = track_link[10*k +: 10] == match_link;
       track_root_match[k] = track_root[9*k +: 9] == match_root;
       next_link_match[k] = next_link[10*k +: 10] == match_link;
@@ -723,6 +738,8 @@ module merge_engine #(
       bank_high <= 9'd0;
       bank_upper_later <= 1'b0;
       bank_lower_place <= HEAD;
+      bank_moved_place <= HEAD;
+      bank_joined_place <= HEAD;
     end else if (datapath_reset) begin
       bank_allocate <= 1'b0;
       bank_add <= 1'b0;
@@ -743,6 +760,8 @@ module merge_engine #(
         bank_high <= high_root;
         bank_upper_later <= upper_later;
         bank_lower_place <= lower_place;
+        bank_moved_place <= upper_later ? upper_own_place : lower_own_place;
+        bank_joined_place <= upper_later ? lower_place : upper_own_place;
       end
     end
   end
@@ -785,8 +804,9 @@ module merge_engine #(
           track_continued[k] <= 1'b1;
         end
         // a union: the later fragment's peaks join the earlier one and none holds a node any more, so a peak
-        // that held one has that node as its place; the upper peak's place, where it came from the later
-        // fragment, moves next to the lower peak's
+        // that held one has that node as its place. The joined peak of the later fragment, and its peaks on
+        // the far side that share that place, move across the ended nodes between the two joined peaks: up
+        // to right before the lower peak's node or to its place, or down to the upper peak's place.
         if (bank_union) begin
           if (track_valid[k] && track_root_match[k]) begin
             track_root[9*k +: 9] <= bank_low;
@@ -794,9 +814,9 @@ module merge_engine #(
             if (track_home[k]) begin
               track_link[10*k +: 10] <= {1'b0, bank_high};
             end
-          end
-          if (bank_peak_a == k[4:0] && bank_upper_later) begin
-            track_link[10*k +: 10] <= bank_lower_place;
+            if (track_place_moved[k] && (bank_upper_later ? k <= bank_peak_a : k > bank_peak_a)) begin
+              track_link[10*k +: 10] <= bank_joined_place;
+            end
           end
         end
         // nodes before ended nodes still to be seen to follow a node that moves
