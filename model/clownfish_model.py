@@ -251,13 +251,19 @@ class Tables:
         if peak is None:
             return
         upper, lower = self.previous[peak], self.previous[peak + 1]
-        # Only nodes of ended fragments lie between the places of the two peaks. The later fragment's places
-        # move across them: where the upper peak came from the later fragment, its place and every place of
-        # that fragment's peaks above it that equals it go right before the lower peak's node or to its
-        # place; where the lower peak did, its place and every equal place of that fragment's peaks below it
-        # go to the upper peak's place. The earlier fragment has peaks in the columns of each of those nodes
-        # (it started before the later one and is alive), so its node keeps them on their sides, and a later
-        # move of the joined fragment's node to a moved place does not pass them.
+        # the later root's node is left in the list as no fragment's own: places at it, and the place of the
+        # peak that held it, go to the node before it
+        home = [track for track in self.previous if track is not None and track.root == high and track.home]
+        assert len(home) == 1
+        before = home[0].pred
+        for track in self.previous:
+            if track is not None and not track.home and track.point == high:
+                track.point = before
+        home[0].home = False
+        home[0].point = before
+        # Only nodes of ended fragments lie between the places of the two peaks. The later fragment's joined
+        # peak, and its peaks on the far side whose place equals that peak's, take the other side of them:
+        # right before the lower peak's node or at its place, or at the upper peak's place.
         upper_place = upper.root if upper.home else upper.point
         lower_place = lower.root if lower.home else lower.point
         if upper.root == high:

@@ -203,9 +203,7 @@ module merge_engine #(
   reg  [8:0]   bank_low;
   reg  [8:0]   bank_high;
   reg          bank_upper_later;
-  reg  [9:0]   bank_lower_place;
-  reg  [9:0]   bank_moved_place;
-  reg  [9:0]   bank_joined_place;
+  reg  [9:0]   bank_high_before;
   wire         bank_pending;
 
   wire        transfer;
@@ -548,9 +546,11 @@ module merge_engine #(
   reg              source_home;
   reg  [9:0]       source_link;
   reg  [8:0]       upper_root;
-  reg  [9:0]       lower_place;
-  reg  [9:0]       upper_own_place;
-  reg  [9:0]       lower_own_place;
+  reg  [9:0]       high_before;
+  reg  [PEAKS-1:0] track_at_high;
+  reg  [10*PEAKS-1:0] track_place;
+  reg  [9:0]       moved_place;
+  reg  [9:0]       joined_place;
   reg  [PEAKS-1:0] track_place_moved;
   wire             upper_later;
   wire [PEAKS-1:0] ended;
@@ -594,9 +594,7 @@ module merge_engine #(
     above_place = 10'd0;
     below_place = 10'd0;
     upper_root = 9'd0;
-    lower_place = 10'd0;
-    upper_own_place = 10'd0;
-    lower_own_place = 10'd0;
+    high_before = 10'd0;
     source_root = 9'd0;
     source_home = 1'b0;
     source_link = 10'd0;
@@ -609,13 +607,9 @@ module merge_engine #(
                                    {10{head_peak_b == k[4:0]}});
       below_place = below_place | (track_link[10*k +: 10] & {10{head_peak_c == k[4:0]}});
       upper_root = upper_root | (track_root[9*k +: 9] & {9{head_peak_a == k[4:0]}});
-      lower_place = lower_place | (track_link[10*k +: 10] & {10{head_peak_a + 5'd1 == k[4:0]}});
-      upper_own_place = upper_own_place |
-                        ((track_home[k] ? {1'b0, track_root[9*k +: 9]} : track_link[10*k +: 10]) &
-                         {10{head_peak_a == k[4:0]}});
-      lower_own_place = lower_own_place |
-                        ((track_home[k] ? {1'b0, track_root[9*k +: 9]} : track_link[10*k +: 10]) &
-                         {10{head_peak_a + 5'd1 == k[4:0]}});
+      high_before = high_before |
+                    (track_link[10*k +: 10] & {10{track_valid[k] && track_home[k] &&
+                                                  track_root[9*k +: 9] == high_root}});
       source_root = source_root | (track_root[9*k +: 9] & {9{build_source == k[4:0]}});
       source_home = source_home | (track_home[k] & (build_source == k[4:0]));
       source_link = source_link | (track_link[10*k +: 10] & {10{build_source == k[4:0]}});
@@ -632,9 +626,22 @@ module merge_engine #(
   assign match_root = (tidy_step == TIDY_FIND || tidy_step == TIDY_ACT) ? pick_root : bank_high;
 
   always @(*) begin
+    // places in a union, with the later root's node as no fragment's own
+    moved_place = 10'd0;
+    joined_place = 10'd0;
     for (k = 0; k < PEAKS; k = k + 1) begin
-      track_place_moved[k] = (track_home[k] ? {1'b0, track_root[9*k +: 9]} : track_link[10*k +: 10]) ==
-                             bank_moved_place;
+      track_at_high[k] = track_link[10*k +: 10] == {1'b0, bank_high};
+      track_place[10*k +: 10] = track_home[k] ? (track_root_match[k] ? bank_high_before : {1'b0, track_root[9*k +: 9]}) :
+                                (track_at_high[k] ? bank_high_before : track_link[10*k +: 10]);
+      moved_place = moved_place | (track_place[10*k +: 10] &
+                                   {10{bank_upper_later ? bank_peak_a == k[4:0] : bank_peak_a + 5'd1 == k[4:0]}});
+      joined_place = joined_place |
+                     ((bank_upper_later ? (track_home[k] ? track_link[10*k +: 10] : track_place[10*k +: 10]) :
+                       track_place[10*k +: 10]) &
+                      {10{bank_upper_later ? bank_peak_a + 5'd1 == k[4:0] : bank_peak_a == k[4:0]}});
+    end
+    for (k = 0; k < PEAKS; k = k + 1) begin
+      track_place_moved[k] = track_place[10*k +: 10] == moved_place;
       track_link_match[k] = track_link[10*k +: 10] == match_link;
       track_root_match[k] = track_root[9*k +: 9] == match_root;
       next_link_match[k] = next_link[10*k +: 10] == match_link;
@@ -737,9 +744,7 @@ module merge_engine #(
       bank_low <= 9'd0;
       bank_high <= 9'd0;
       bank_upper_later <= 1'b0;
-      bank_lower_place <= HEAD;
-      bank_moved_place <= HEAD;
-      bank_joined_place <= HEAD;
+      bank_high_before <= HEAD;
     end else if (datapath_reset) begin
       bank_allocate <= 1'b0;
       bank_add <= 1'b0;
@@ -759,9 +764,7 @@ module merge_engine #(
         bank_low <= low_root;
         bank_high <= high_root;
         bank_upper_later <= upper_later;
-        bank_lower_place <= lower_place;
-        bank_moved_place <= upper_later ? upper_own_place : lower_own_place;
-        bank_joined_place <= upper_later ? lower_place : upper_own_place;
+        bank_high_before <= high_before;
       end
     end
   end
@@ -803,19 +806,23 @@ module merge_engine #(
         if (bank_add && bank_peak_b == k[4:0] && !bank_branch) begin
           track_continued[k] <= 1'b1;
         end
-        // a union: the later fragment's peaks join the earlier one and none holds a node any more, so a peak
-        // that held one has that node as its place. The joined peak of the later fragment, and its peaks on
-        // the far side that share that place, move across the ended nodes between the two joined peaks: up
-        // to right before the lower peak's node or to its place, or down to the upper peak's place.
+        // a union: the later fragment's peaks join the earlier one. Its node stays in the list as no
+        // fragment's own, so places at it and the peak that held it go to the node before it. The later
+        // fragment's joined peak, and its peaks on the far side with the same place, cross the ended nodes
+        // between the joined peaks, to right before the lower peak's node or its place, or to the upper
+        // peak's place.
         if (bank_union) begin
+          if (track_valid[k] && !track_home[k] && track_at_high[k]) begin
+            track_link[10*k +: 10] <= bank_high_before;
+          end
           if (track_valid[k] && track_root_match[k]) begin
             track_root[9*k +: 9] <= bank_low;
             track_home[k] <= 1'b0;
             if (track_home[k]) begin
-              track_link[10*k +: 10] <= {1'b0, bank_high};
+              track_link[10*k +: 10] <= bank_high_before;
             end
             if (track_place_moved[k] && (bank_upper_later ? k <= bank_peak_a : k > bank_peak_a)) begin
-              track_link[10*k +: 10] <= bank_joined_place;
+              track_link[10*k +: 10] <= joined_place;
             end
           end
         end
