@@ -103,7 +103,7 @@ model-selftest:
 	python3 model/clownfish_model.py --selftest
 
 # order of the candidates on random frames at peak level through the model: branching frames must all pass;
-# the frames with forks in every column show the misorders that the specification states (exit 1)
+# the frames with forks in every column still show the listed miss of the specification (exit 1)
 ORDER_PROCESSES ?= $(or $(NUM_THREADS),4)
 order-check:
 	cd model && python3 order_check.py branching 0 12000 $(ORDER_PROCESSES)

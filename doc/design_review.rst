@@ -126,17 +126,20 @@ bench run or flow run that covers it, as listed in :doc:`verification`.
        depth order, between fragments and between the branches of one fragment. A new fragment is linked
        right after the place of the peak above it, or right before the place of the peak below it. When
        the peak that holds a node ends, the node goes to the fragment's next peak, and moves past the
-       peaks of other fragments that lie between, which the ended branch enclosed. The line assigner
-       raises each candidate's start key to the largest key of the candidates before it in the list that
-       share a column with it, and sorts by key and then list place, so of two fragments that share
-       columns where one lies above the other in every column that they share, the upper one reaches the
-       pass first, also after an enclosure, with one exception that :doc:`specification` states under List
-       places: a node that moves to a peak that came from a union can pass a fragment that has ended. The
-       short line no longer displaces the long one, and a line below or beside a fork keeps its place.
+       peaks of other fragments that lie between, which the ended branch enclosed. In a union the later
+       fragment's joined peak, with its peaks on the far side at the same place, crosses the ended
+       fragments between the joined peaks. The line assigner raises each candidate's start key to the
+       largest key of the candidates before it in the list that share a column with it, and sorts by key
+       and then list place, so of two fragments that share columns where one lies above the other in every
+       column that they share, the upper one reaches the pass first, also after an enclosure and after a
+       union. The short line no longer displaces the long one, and a line below or beside a fork keeps its
+       place. Still missed where the later fragment of a union had peaks at more than one place (1 of
+       4,000 forks frames in the order check).
      - bench runs ``case2``, ``s2``, ``s2_falling`` and ``steep_start`` (each expecting code byte 0x89),
        the frames with a side piece (each expecting code bytes 0x88 0x90) and the enclosure frames (0x89
-       0xA0 or 0x98 0xA0 with a line below the fork, 0xA8 0x90 after a branch has ended); ``make
-       order-check`` runs the model on random branching frames
+       0xA0 or 0x98 0xA0 with a line below the fork, 0xA8 0x90 after a branch has ended) and the two
+       union frames (``union_passed``, ``union_passed_wide``); ``make order-check`` runs the model on random
+       branching frames, ``make order-check-forks`` on frames that fork in every column
    * - S3
      - Sixteen closely spaced peaks that all match each other would give 240 union requests in one column.
      - high

@@ -234,9 +234,12 @@ order, both between fragments and between the branches of one fragment.
 * Add: the new peak continues previous peak i with its fragment and place. A further branch of i takes the
   same place, after the branch above it, and holds no node.
 * Union of the fragments of peaks j and j+1: the peaks of the larger root join the smaller one and none of
-  them holds a node any more. Where peak j's fragment was the larger root, its place moves next to peak
-  j+1's, right before that peak's node or at its place. The two peaks are next to each other in the
-  column, so only nodes of fragments that have ended lie between their places.
+  them holds a node any more. The larger root's node stays in the list as no fragment's own, so each place
+  at that node, and the place of the peak that held it, becomes the node before it. The two peaks are next
+  to each other in the column, so only nodes of fragments that have ended lie between their places. The
+  one of the two that belonged to the larger root then crosses those nodes, together with every peak of
+  that fragment on its far side whose place is the same: peak j goes to right before peak j+1's node or
+  to its place, and peak j+1 goes to peak j's place.
 * Column end: the new peaks take the registers of the peaks they continue. Then each fragment whose
   node-holding peak has ended, and which has peaks in the new column, gives its node to one of them: the
   nearest below the ended peak, else the nearest above it. Where no peak of another fragment lies between
@@ -250,14 +253,18 @@ enclosing it, and precedes every one below it. A fragment that lies on both side
 keeps the other's place between its own peaks, so a fragment that starts below its lower branch goes
 after the enclosed one, and one that starts between its branches goes between them. When a branch ends,
 the fragments it enclosed no longer lie on both sides of it: the node moves past them, so a fragment that
-starts later between them and the remaining branch goes between them in the list. Of two fragments that
-share columns where one lies above the other in every column that they share, the upper one therefore
-comes first in the list, also after an enclosure, with the exception that follows. Where a fragment has
-peaks that came from a union, the places of those peaks can lie across nodes of fragments that have
-ended, and a node that moves to such a peak passes them. A fragment that lay above the moved one and ended
-before the union can then come after it, and likewise below. The order check of :doc:`verification`
-finds no such case in frames of lines that fork once, and finds it in about one frame in a hundred where
-lines fork in every column.
+starts later between them and the remaining branch goes between them in the list. The larger root of a
+union started after the smaller one. An ended fragment whose node lies between the two joined peaks'
+places and that shares no column with the later fragment must stay on its side of the earlier one. After
+the union the later fragment's places lie beyond it, so a node that later moves to one of those peaks does
+not pass it. Of two fragments that share columns where one lies above the other in every column that they
+share, the upper one therefore comes first in the list, also after an enclosure and after a union.
+
+The merge engine misses that order where the later fragment of a union had peaks at more than one place
+and an ended fragment lay between the joined peaks. Only the joined peak and the peaks that share its
+place cross, and a node that later moves to one of the other places can pass the ended fragment. The order
+check of :doc:`verification` finds this in 1 of 4,000 frames in which lines fork in every column, and in
+none of 12,000 frames of lines that fork once.
 
 The find loop is fixed by the macro's clock-to-output time of 6.48 ns at the slow corner. Each
 equivalence-table read issues at most three cycles after the previous one: the read data is registered
@@ -304,8 +311,9 @@ table pair. It performs these steps.
    key and its list place, the number of labels before it in the list.
 #. Sort. Candidates are sorted by key, and equal keys by list place, in increasing order. Two candidates
    that share a column are therefore in list order, and of two fragments that share columns where one
-   lies above the other in every column that they share, the upper one reaches the pass first, with the
-   exception stated under `List places`_. Fragments that share no column are in the order of their keys.
+   lies above the other in every column that they share, the upper one reaches the pass first wherever the
+   list holds them in depth order (`List places`_). Fragments that share no column are in the order of
+   their keys.
    A key stays the start key, which measures the fragment from line 0's window where it starts, unless a
    candidate before it in the list that shares a column with it holds a larger one, so a tilted surface
    whose windows follow the tilt keeps the pieces of one line together.

@@ -497,10 +497,14 @@ that share columns where one lies above the other in every column that they shar
 come first. The ``branching`` frames hold two to five lines, most of which fork once into branches that
 move apart and may end, with pieces between the branches and above and below the lines. The ``forks``
 frames start, end and fork lines at random in every column. ``make order-check`` runs 12,000 branching
-frames and is part of CI; ``make order-check-forks`` runs 4,000 forks frames and exits with 1, because it
-finds the misorders that :doc:`specification` states under List places (44 frames with 57 pairs, each with
-a fragment made by a union). With the node moves of the column end taken out of a scratch copy of the
-model, the branching run finds 99 of the 12,000 frames out of order, so the check can fail.
+frames and is part of CI, and finds none out of order. ``make order-check-forks`` runs 4,000 forks frames
+and exits with 1. It finds one frame out of order (seed 2145, one pair), the miss that
+:doc:`specification` lists under List places. A union joined a fragment whose peaks had two places, and a
+later node move passed an ended fragment. Wider runs of the check on 5f55209 found 7 of 40,000 forks frames
+out of order (seeds 1 to 40,000) and none of 40,000 branching frames. The model of 64388b1 gave 375 of the
+same 40,000 forks frames. In a scratch copy of the model in which every node takes its fragment's next
+peak where it is, without moving past other fragments, the branching run finds 107 of the 12,000 frames
+out of order, so the check can fail.
 
 Testbench
 ---------
