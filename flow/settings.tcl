@@ -75,8 +75,9 @@ set tie_low {sg13g2_tielo L_LO}
 set buffer_cell {sg13g2_buf_1 A X}
 
 # floorplan
-# the core is sized for 52% at synthesis, and a placed design with scan flops and repair stays in this band
-set core_utilization 0.52
+# the core is sized for 53.4% at synthesis, which holds the die at 2,499 um for this netlist; a placed
+# design with scan flops and repair stays in the band below
+set core_utilization 0.534
 set utilization_min 0.50
 set utilization_max 0.65
 set reserved_width_fraction 0.5
