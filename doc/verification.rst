@@ -22,11 +22,13 @@ The generator also checks the outcome that each scene is built for, such as the 
 review cases, and stops at the first scene whose check fails, before its files are written. With
 ``--keep-going`` it writes the files of such a scene as well, prints ``CHECK FAIL`` with the mismatch, and
 exits with status 1 after the last scene. The files then hold the model's outcome, and the bench's own
-checks of the code bytes still apply to them. The four enclosure cases are rewritten by one command.
+checks of the code bytes still apply to them. The four enclosure cases are rewritten by the first command
+below, and the two union cases by the second.
 
 .. code-block:: sh
 
    python3 model/generate_cases.py enclosure_below enclosure_below_wide enclosure_opened enclosure_opened_wide
+   python3 model/generate_cases.py union_passed union_passed_wide
 
 Scenes
 ------
@@ -86,9 +88,9 @@ the frame of the ``labels`` case that must be skipped, and before every frame af
 ``resets``, ``merge_reset`` and ``bist`` cases. The second frame of a case takes the table pair that no
 earlier frame has used, so it needs no wait. Only the knots that a case's columns use are loaded, which are
 knots 0 to ``(columns - 1) / 16 + 1``, except in the ``s2``, ``s2_falling``, ``steep_start``, side
-piece and enclosure cases, which load all 64 knots. The ``lastknot`` case has points only from column 992
-on and loads knots 62 and 63 alone (A = 496, L = 16). The model refuses a window of a knot that is not
-loaded, so no expected byte depends on the words left out.
+piece, enclosure and union cases, which load all 64 knots. The ``lastknot`` case has points only from
+column 992 on and loads knots 62 and 63 alone (A = 496, L = 16). The model refuses a window of a knot that
+is not loaded, so no expected byte depends on the words left out.
 
 Every case checks the registers in the table below after its last record has been received.
 
@@ -316,6 +318,34 @@ Cases
        peak holds P's node after every column end, and the list holds P, D and Q in this order after column
        11. Written for control survivor 91.
      - none
+   * - ``union_passed``
+     - 1 of 64
+     - ``LINK_WINDOW`` 0x400
+     - A union whose later fragment has two peaks at one place. Constant windows, line 0 from 100 to 200
+       pixels, line 1 from 250 to 350 pixels and lines 2 and 3 from 350 to 650 pixels, lines 4 to 7 empty. A
+       line U (label 0) lies at 150 pixels in every column, a line X (label 1) at 300 pixels in columns 0 to
+       9 and a line B (label 2) at 600 pixels in columns 0 to 24. A line D (label 3) at 400 pixels from
+       column 15 forks in column 20 into an upper branch at 390 pixels to column 63 and a lower one at 430
+       pixels, then 460, 490, 520 and 550 pixels in columns 21 to 24, so both branches have D's place. In
+       column 25 one run at 575 pixels lies within the link window of the lower branch and of B, so D joins
+       B, and that line goes on at 580 pixels to column 39. A line F (label 4) at 480 pixels from column 30
+       lies between D's upper branch and that line. After column 39 that line ends, and B's node moves up
+       past F to D's upper branch. The union must therefore move the upper branch's place across X's node
+       together with the lower branch's. Otherwise the node passes X, which then comes after B in the pass
+       and is left unassigned. U lies above every line and X above B in every column that they share, while
+       B's line lies on both sides of F, so U, X and then B and F in either order must reach the pass. U
+       takes line 0, X line 1, and B with D and F lines 2 and 3 in either order (code bytes 0x89 0xAA 0xB0
+       or 0x89 0xBB 0xA0). The generator fails unless the frame has these five labels and the one union, of
+       D under B, column 20 carries D's label on both branches, and the map holds one of these code bytes.
+     - S2
+   * - ``union_passed_wide``
+     - 1 of 64
+     - ``LINK_WINDOW`` 0x400
+     - ``union_passed`` with lines 0 to 3 all from 100 to 650 pixels, so every order of the lines fits the
+       windows and only the sort decides. Every label must be assigned to one of lines 0 to 3, with U's
+       line index smaller than X's and X's smaller than B's, D on B's line, and F on a line after U's other
+       than B's (0x89 0xAA 0xB0, for example). The generator and the bench check this rule, not fixed bytes.
+     - S2
    * - ``reflections``
      - 1 of 64
      - defaults
@@ -720,10 +750,12 @@ The bench has twelve runs. A run that names several cases plays them one after t
        0x88 0x90 (labels 0 and 1 on line 0, label 2 on line 1). After ``enclosure_below`` and
        ``enclosure_below_wide`` it must hold labels 0 to 2 with the code bytes 0x89 0xA0 or 0x98 0xA0, and
        after ``enclosure_opened`` and ``enclosure_opened_wide`` with 0xA8 0x90.
-   * - ``+test=noise+node_moves+node_up+node_up_deep+union_below+peak_sources``
-     - The six cases. After ``node_up`` and ``node_up_deep`` the first map record must hold labels 0 to 2 with
-       the code bytes 0x88 0x90, after ``union_below`` with 0x99 0x80 and after ``peak_sources`` with
-       0x8A 0x90, apart from the comparison with ``maps.hex``.
+   * - ``+test=noise+node_moves+node_up+node_up_deep+union_below+peak_sources+union_passed+union_passed_wide``
+     - The eight cases. After ``node_up`` and ``node_up_deep`` the first map record must hold labels 0 to 2
+       with the code bytes 0x88 0x90, after ``union_below`` with 0x99 0x80 and after ``peak_sources`` with
+       0x8A 0x90, apart from the comparison with ``maps.hex``. After ``union_passed`` it must hold labels 0
+       to 4 with the code bytes 0x89 0xAA 0xB0 or 0x89 0xBB 0xA0, and after ``union_passed_wide`` with codes
+       that keep the rule of its row in `Cases`_.
    * - ``+test=dense+curved``
      - Both cases.
    * - ``+test=lastknot``

@@ -25,6 +25,10 @@ ENCLOSURE_CODES = {"enclosure_below": ([0x89, 0xA0], [0x98, 0xA0]),
                    "enclosure_opened": ([0xA8, 0x90],),
                    "enclosure_opened_wide": ([0xA8, 0x90],)}
 
+# map code bytes of labels 0 to 4 in union_passed: U on line 0, X on line 1, and B with D and F on lines 2 and 3
+# in either order
+UNION_PASSED_CODES = ([0x89, 0xAA, 0xB0], [0x89, 0xBB, 0xA0])
+
 
 def write(folder, name, values, digits):
     with open(os.path.join(folder, name), "w") as handle:
@@ -88,6 +92,24 @@ def line_of_columns(detail, first, last):
 
 def hex_text(values):
     return " ".join("%02x" % value for value in values)
+
+
+def code_lines(codes, labels):
+    # line of each label from the map code bytes, None where its code is not an assigned one
+    nibbles = [(codes[label // 2] >> (0 if label % 2 else 4)) & 0xF for label in range(labels)]
+    return [nibble & 7 if nibble & 8 else None for nibble in nibbles]
+
+
+def union_order_holds(codes):
+    # lines 0 to 3 of union_passed_wide have the same window, so only the order is checked. F shares columns
+    # with U, which lies above it, and with B's line on both sides of it.
+    if len(codes) != 3 or codes[2] & 0xF:
+        return False
+    lines = code_lines(codes, 5)
+    if None in lines or max(lines) > 3:
+        return False
+    upper, middle, lower, joined, between = lines
+    return upper < middle < lower == joined and upper < between and between != lower
 
 
 def root_of(tables, label):
@@ -301,6 +323,24 @@ def check(scene, frames, config, chip):
         assert all(step["after"][11] == (0, 0, True, None) for step in steps[1:])
         assert allocations(columns)[2] == (0, 1) and steps[11]["order"] == [0, 2, 1]
         assert chip.maps[5:] == [0x8A, 0x90], "peak_sources: map code bytes %s" % hex_text(chip.maps[5:])
+    if scene.name in ("union_passed", "union_passed_wide"):
+        # U, X and B are labels 0 to 2, D label 3 on both branches, joined under B in column 25, and F label 4
+        tables = details[0]["tables"]
+        assert details[0]["labels"] == 5, "%s: %d labels" % (scene.name, details[0]["labels"])
+        assert [request for request in tables.requests if request[0] == "union"] == [("union", 3, 2)]
+        assert [root_of(tables, label) for label in range(5)] == [0, 1, 2, 2, 4]
+        columns = column_labels(chip)[0]
+        assert columns[20] == [0, 3, 3, 2] and columns[25] == [0, 3, 3] and columns[30] == [0, 3, 4, 3], \
+            "%s: columns 20, 25 and 30 carry %r" % (scene.name, [columns[20], columns[25], columns[30]])
+        assert chip.maps[:5] == [0x02, 0, 0, 0, 5], "%s: map record %s" % (scene.name, hex_text(chip.maps))
+        codes = chip.maps[5:]
+        if scene.name == "union_passed":
+            assert codes in UNION_PASSED_CODES, "union_passed: map code bytes %s, expected %s" % (
+                hex_text(codes), " or ".join(hex_text(choice) for choice in UNION_PASSED_CODES))
+        else:
+            assert union_order_holds(codes), "union_passed_wide: map code bytes %s, expected all five labels " \
+                "on lines 0 to 3, U's line below X's, X's below B's, D on B's line, F after U and off B's line" % (
+                    hex_text(codes))
     if scene.name == "reflections":
         assert details[0]["labels"] == 8
         assert all(count == 16 for count in peak_counts[0])

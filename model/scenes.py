@@ -544,6 +544,46 @@ def peak_sources():
     return deep_scene("peak_sources", 31, 24, peak_sources_positions, [(590, 615), (640, 665), (690, 715)])
 
 
+# a union that passes a line between the joined fragments' places: U at 150 pixels in every column, X at 300
+# pixels in columns 0 to 9 and B at 600 pixels in columns 0 to 24 (labels 0 to 2). D (label 3) at 400 pixels
+# from column 15 forks in column 20 into an upper branch at 390 pixels to column 63 and a lower one that falls
+# 30 pixels a column from 430 to 550 pixels in column 24. In column 25 one run at 575 pixels links to the lower
+# branch and to B, so D joins B, and that line goes on at 580 pixels to column 39. F (label 4) at 480 pixels
+# from column 30 lies between D's upper branch and that line. X lies above B and U above all, so U, X and then
+# B and F in either order must reach the pass.
+
+def union_passed_positions(c):
+    positions = [150]
+    if c <= 9:
+        positions.append(300)
+    if c <= 24:
+        positions.append(600)
+    if 15 <= c <= 19:
+        positions.append(400)
+    elif c >= 20:
+        positions.append(390)
+    if c == 20:
+        positions.append(430)
+    elif 21 <= c <= 24:
+        positions.append(460 + 30 * (c - 21))
+    if c == 25:
+        positions.append(575)
+    elif 26 <= c <= 39:
+        positions.append(580)
+    if c >= 30:
+        positions.append(480)
+    return positions
+
+
+def union_passed():
+    return enclosure_scene("union_passed", 33, union_passed_positions,
+                           [(3200, 6400), (8000, 11200), (11200, 20800), (11200, 20800)])
+
+
+def union_passed_wide():
+    return enclosure_scene("union_passed_wide", 34, union_passed_positions, [(3200, 20800)] * 4)
+
+
 # isolated single-column reflections between the lines
 
 def reflections():
@@ -816,8 +856,8 @@ def column_budget(peaks):
 
 SCENES = [workload, tilted, case2, s2, s2_falling, steep_start, side_piece_steep, side_piece_falling, side_piece_wide,
           enclosure_below, enclosure_below_wide, enclosure_opened, enclosure_opened_wide, node_moves, label_reuse,
-          node_up, node_up_deep, union_below, peak_sources, reflections, noise, curved, dense, lastknot, labels,
-          resets, merge_reset, bist, spi, shift, frame_gap]
+          node_up, node_up_deep, union_below, peak_sources, union_passed, union_passed_wide, reflections, noise,
+          curved, dense, lastknot, labels, resets, merge_reset, bist, spi, shift, frame_gap]
 
 # made at any PEAKS for the column budget check, never committed
 BUDGET_SCENES = [column_budget]
