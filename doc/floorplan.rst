@@ -18,11 +18,11 @@ Core and die size
 
 The core rectangle is W wide and H high. The core area is the rectangle less the reserved corner, so it
 is 5/6 of W by H. W and H are derived from the synthesized netlist after the buffers that ABC inserted
-have been removed. The standard cells and the macros must fill 52% of the L-shaped core:
+have been removed. The standard cells and the macros must fill 53.4% of the L-shaped core:
 
 .. math::
 
-   W = H = \sqrt{\frac{A_{cells} + A_{macros}}{0.52 \cdot 5/6}}
+   W = H = \sqrt{\frac{A_{cells} + A_{macros}}{0.534 \cdot 5/6}}
 
 Row N must also hold ``u_limit``, the 170 um gap, ``u_equiv0``, at least 40 um of spacing and
 ``u_frag0``, so W is never less than 1,647.92 um. W is rounded up to the 0.48 um site and H to the
@@ -33,33 +33,35 @@ row, the 70 um bond pads and 70 um for the seal ring. The pad pitch is the lengt
 two corner cells and the ring depth, divided by 21. It must be at least 80 um, or the die grows until it
 is.
 
-.. list-table:: Size at the current netlist (floorplan report of run layout_enclosure_3_base, RTL of 64388b1)
+.. list-table:: Size at the current netlist (floorplan report of run layout_union, RTL of 5f55209)
    :header-rows: 1
 
    * - quantity
      - value
    * - standard cell area after synthesis, without ABC buffers
-     - 754,360 um2 (45,421 cells)
+     - 793,893 um2 (48,990 cells)
    * - macro area
      - 550,263 um2
-   * - W from 52% utilization
-     - 1,735.2 um
+   * - W from 53.4% utilization
+     - 1,738.0 um
    * - least W for row N
      - 1,647.92 um
    * - core rectangle W by H
-     - 1,735.20 um by 1,738.80 um
+     - 1,738.08 um by 1,738.80 um
    * - L-shaped core area
-     - 2,511,979 um2
+     - 2,516,148 um2
    * - utilization at synthesis
-     - 51.9%
+     - 53.4%
    * - die side
      - 2,499 um
    * - pad pitch
      - 88.52 um
 
 At the netlist of the RTL freeze the macro row set the width (1,648.32 um by 1,648.08 um, a die of 2,409 um,
-utilization 49.4% at synthesis). At this netlist 52% sets it, so the die is 2,499 um, larger than the
-outline of the freeze, which the limits hold at 5,803,281 um2; ``signoff/pending`` lists that miss. Scan
+utilization 49.4% at synthesis). The netlist of 64388b1 filled 52% of a core that gave a die of 2,499 um,
+larger than the outline of the freeze, which the limits hold at 5,803,281 um2; ``signoff/pending`` lists
+that miss. The union logic of 5f55209 adds about 39,600 um2 of cells, which at 52% would have grown the
+die to 2,522 um. The target is 53.4% instead, which holds the die at 2,499 um. Scan
 replacement, repair and the clock tree add area in later stages. A placed design is accepted when its
 standard cells and macros fill between ``utilization_min`` and ``utilization_max`` of the L-shaped core
 (``flow/settings.tcl``), which is 50% to 65%.

@@ -23,12 +23,12 @@ review cases, and stops at the first scene whose check fails, before its files a
 ``--keep-going`` it writes the files of such a scene as well, prints ``CHECK FAIL`` with the mismatch, and
 exits with status 1 after the last scene. The files then hold the model's outcome, and the bench's own
 checks of the code bytes still apply to them. The four enclosure cases are rewritten by the first command
-below, and the two union cases by the second.
+below, and the three union cases by the second.
 
 .. code-block:: sh
 
    python3 model/generate_cases.py enclosure_below enclosure_below_wide enclosure_opened enclosure_opened_wide
-   python3 model/generate_cases.py union_passed union_passed_wide
+   python3 model/generate_cases.py union_passed union_passed_wide union_passed_deep
 
 Scenes
 ------
@@ -345,6 +345,14 @@ Cases
        windows and only the sort decides. Every label must be assigned to one of lines 0 to 3, with U's
        line index smaller than X's and X's smaller than B's, D on B's line, and F on a line after U's other
        than B's (0x89 0xAA 0xB0, for example). The generator and the bench check this rule, not fixed bytes.
+     - S2
+   * - ``union_passed_deep``
+     - 1 of 64
+     - ``LINK_WINDOW`` 0x400
+     - ``union_passed`` 300 pixels lower, with its windows 300 pixels lower too, under five runs 80 pixels
+       apart that move by 40 pixels in every odd column and never link. D's lower branch is then peak 7 of
+       column 24 when it joins B. Code bytes and generator checks as in ``union_passed``. Written for
+       mutant 28 of the draw of 5f55209 (the place that a union moves, read at peak 7).
      - S2
    * - ``reflections``
      - 1 of 64
@@ -750,12 +758,12 @@ The bench has twelve runs. A run that names several cases plays them one after t
        0x88 0x90 (labels 0 and 1 on line 0, label 2 on line 1). After ``enclosure_below`` and
        ``enclosure_below_wide`` it must hold labels 0 to 2 with the code bytes 0x89 0xA0 or 0x98 0xA0, and
        after ``enclosure_opened`` and ``enclosure_opened_wide`` with 0xA8 0x90.
-   * - ``+test=noise+node_moves+node_up+node_up_deep+union_below+peak_sources+union_passed+union_passed_wide``
-     - The eight cases. After ``node_up`` and ``node_up_deep`` the first map record must hold labels 0 to 2
+   * - ``+test=noise+node_moves+node_up+node_up_deep+union_below+peak_sources+union_passed+union_passed_wide+union_passed_deep``
+     - The nine cases. After ``node_up`` and ``node_up_deep`` the first map record must hold labels 0 to 2
        with the code bytes 0x88 0x90, after ``union_below`` with 0x99 0x80 and after ``peak_sources`` with
-       0x8A 0x90, apart from the comparison with ``maps.hex``. After ``union_passed`` it must hold labels 0
-       to 4 with the code bytes 0x89 0xAA 0xB0 or 0x89 0xBB 0xA0, and after ``union_passed_wide`` with codes
-       that keep the rule of its row in `Cases`_.
+       0x8A 0x90, apart from the comparison with ``maps.hex``. After ``union_passed`` and
+       ``union_passed_deep`` it must hold labels 0 to 4 with the code bytes 0x89 0xAA 0xB0 or 0x89 0xBB
+       0xA0, and after ``union_passed_wide`` with codes that keep the rule of its row in `Cases`_.
    * - ``+test=dense+curved``
      - Both cases.
    * - ``+test=lastknot``

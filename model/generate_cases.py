@@ -323,20 +323,22 @@ def check(scene, frames, config, chip):
         assert all(step["after"][11] == (0, 0, True, None) for step in steps[1:])
         assert allocations(columns)[2] == (0, 1) and steps[11]["order"] == [0, 2, 1]
         assert chip.maps[5:] == [0x8A, 0x90], "peak_sources: map code bytes %s" % hex_text(chip.maps[5:])
-    if scene.name in ("union_passed", "union_passed_wide"):
+    if scene.name in ("union_passed", "union_passed_wide", "union_passed_deep"):
         # U, X and B are labels 0 to 2, D label 3 on both branches, joined under B in column 25, and F label 4
         tables = details[0]["tables"]
         assert details[0]["labels"] == 5, "%s: %d labels" % (scene.name, details[0]["labels"])
         assert [request for request in tables.requests if request[0] == "union"] == [("union", 3, 2)]
         assert [root_of(tables, label) for label in range(5)] == [0, 1, 2, 2, 4]
         columns = column_labels(chip)[0]
-        assert columns[20] == [0, 3, 3, 2] and columns[25] == [0, 3, 3] and columns[30] == [0, 3, 4, 3], \
+        runs = 5 if scene.name == "union_passed_deep" else 0
+        assert columns[20] == [None] * runs + [0, 3, 3, 2] and columns[25] == [None] * runs + [0, 3, 3] and \
+            columns[30] == [None] * runs + [0, 3, 4, 3], \
             "%s: columns 20, 25 and 30 carry %r" % (scene.name, [columns[20], columns[25], columns[30]])
         assert chip.maps[:5] == [0x02, 0, 0, 0, 5], "%s: map record %s" % (scene.name, hex_text(chip.maps))
         codes = chip.maps[5:]
-        if scene.name == "union_passed":
-            assert codes in UNION_PASSED_CODES, "union_passed: map code bytes %s, expected %s" % (
-                hex_text(codes), " or ".join(hex_text(choice) for choice in UNION_PASSED_CODES))
+        if scene.name != "union_passed_wide":
+            assert codes in UNION_PASSED_CODES, "%s: map code bytes %s, expected %s" % (
+                scene.name, hex_text(codes), " or ".join(hex_text(choice) for choice in UNION_PASSED_CODES))
         else:
             assert union_order_holds(codes), "union_passed_wide: map code bytes %s, expected all five labels " \
                 "on lines 0 to 3, U's line below X's, X's below B's, D on B's line, F after U and off B's line" % (

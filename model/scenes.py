@@ -584,6 +584,19 @@ def union_passed_wide():
     return enclosure_scene("union_passed_wide", 34, union_passed_positions, [(3200, 20800)] * 4)
 
 
+# union_passed 300 pixels lower, under five runs 80 pixels apart that move by 40 pixels in every odd column and
+# never link, so that the lower branch of D is peak 7 when it joins B
+
+def union_passed_deep_positions(c):
+    runs = [30 + 80 * index + 40 * (c % 2) for index in range(5)]
+    return runs + [position + 300 for position in union_passed_positions(c)]
+
+
+def union_passed_deep():
+    return enclosure_scene("union_passed_deep", 35, union_passed_deep_positions,
+                           [(12800, 16000), (17600, 20800), (20800, 30400), (20800, 30400)])
+
+
 # isolated single-column reflections between the lines
 
 def reflections():
@@ -856,7 +869,8 @@ def column_budget(peaks):
 
 SCENES = [workload, tilted, case2, s2, s2_falling, steep_start, side_piece_steep, side_piece_falling, side_piece_wide,
           enclosure_below, enclosure_below_wide, enclosure_opened, enclosure_opened_wide, node_moves, label_reuse,
-          node_up, node_up_deep, union_below, peak_sources, union_passed, union_passed_wide, reflections, noise,
+          node_up, node_up_deep, union_below, peak_sources, union_passed, union_passed_wide,
+          union_passed_deep, reflections, noise,
           curved, dense, lastknot, labels, resets, merge_reset, bist, spi, shift, frame_gap]
 
 # made at any PEAKS for the column budget check, never committed

@@ -860,7 +860,7 @@ module clownfish_tb;
     received = {received_maps[5], received_maps[6], received_maps[7]};
     for (int label = 0; label < 5; label++)
       lines[label] = received[23 - 4 * label] === 1'b1 ? int'(received[22 - 4 * label -: 3]) : -1;
-    if (name == "union_passed") begin
+    if (name != "union_passed_wide") begin
       ordered = received === 24'h89AAB0 || received === 24'h89BBA0;
       expected = "89 aa b0 or 89 bb a0 (U on line 0, X on line 1, B with D and F on lines 2 and 3)";
     end else begin
@@ -946,7 +946,7 @@ module clownfish_tb;
           if (name == "peak_sources")
             map_code_check(name, 3, 16'h8A90, 16'h8A90,
                            "upper line on line 0, lower line on line 2, middle line on line 1");
-          if (name == "union_passed" || name == "union_passed_wide")
+          if (name == "union_passed" || name == "union_passed_wide" || name == "union_passed_deep")
             union_passed_check(name);
           if (name == "label_reuse")
             label_reuse_check();
