@@ -1318,6 +1318,21 @@ behind a select in ``mutants/mutated.v``, and the command of its last run in
      - 3
      - 0
      - 96, 100
+   * - whole design, 5f55209 without ``union_passed_deep`` (CI run of ed6f8c6)
+     - 20 of 30
+     - 1
+     - 1
+     - 0, 1, 3, 15, 17, 19, 21, 23, 28, 29
+   * - whole design, 5f55209 (run layout_union)
+     - 21 of 30
+     - 1
+     - 1
+     - 0, 1, 3, 15, 17, 19, 21, 23, 29
+   * - control logic, 5f55209 (run layout_union)
+     - 18 of 20
+     - 3
+     - 0
+     - 96, 100
 
 The RTL of release 1.3 moves lines in the line assigner, the merge engine and the SRAM wrappers, so the
 same draw and seed give other faults in the control part from number 90 on. The whole-design draw is the
@@ -1443,6 +1458,12 @@ and fails with each of the four in its case. The four cases add 0.91 ms of simul
 took 10 s of the 168 s of the bench check (the command of ``make bench`` with ``-j 4``, 17 of 17 items).
 Run mutants_cases, ``make mutants MUTANT_JOBS=4`` on 64388b1 with the cases, catches 2, 29, 31 and 91 in that run, and gives
 21 of 30 for the whole design and 18 of 20 for control logic (2,037 s for the check).
+
+The union logic of 5f55209 moves the draw from number 28 on. Whole-design mutant 28 of that draw inverts
+bit 9 of peak 7's place where the union reads the place to move, so a union whose later fragment's joined
+peak is peak 7 moves no place. No case had its joined peak there, and ``union_passed_deep`` was written for
+it. Mutant 29 inverts bit 9 of the candidate count in the test for the heap's first right child, so the sort
+may read the word just past the candidates. It has not been traced to the ports.
 
 This is the third attempt at the whole-design bar. The `Port checks`_ compare every output in every cycle
 where :doc:`interface` fixes its value, and they catch control mutant 96. It holds true the compare

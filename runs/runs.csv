@@ -71,3 +71,9 @@ layout_enclosure_3,b03bc40,eco_modes,0.002,0,0.051,0,0,,,from the base run's 7_3
 layout_enclosure_3,b03bc40,electrical,-0.541,-1.716,0.051,0,0,,,on the extracted wires of 7_4: pixel pads only; rst_n recovery met; one clock slew buffer
 layout_enclosure_3,b03bc40,setup,-0.418,-0.993,0.042,0,0,,,7_6_setup: 32 cells resized (estimates)
 layout_enclosure_3,b03bc40,final,-0.479,-0.932,0.042,0,0,1117552,63782,make signoff: SIGNOFF FAIL on slack (func and bist setup -0.479 ns on six pixel pads) and clocks (capture port skew 0.860 ns); open on mutants routing sdc goals (die 6245001 um2); drc lvs ir gatesim pass; make stagger fails G2 to G3 0.802 ns at fast (0.802 in the base run too)
+layout_union,e71d58b,synth,,,,,,793893,48990,standard cells without abc buffers; the floorplan sizes the core for 53.4% and keeps the die at 2499 um (52% gave 2522 um in a first start stopped after placement)
+layout_union,e71d58b,route,,,,0,0,,,no global route overflow; 30528 router violations after iteration 0 and none at the end; antenna repair clean
+layout_union,e71d58b,electrical,-0.062,-0.062,0.050,0,0,,,on the extracted wires of 7_4: u_merge_engine track_link (union logic) only; one clock slew buffer for five pins 1180 um apart
+layout_union,e71d58b,setup,0.102,0,0.017,0,0,,,7_6_setup: 2 cells added and 3 resized (estimates)
+layout_union,e71d58b,final,0.069,0,0.017,0,0,1157086,67214,make signoff: SIGNOFF FAIL on clocks (clock pin slew 199.17 ps at typical on five u_out_formatter registers) and on three pending rows whose misses are gone (pixel pad setup; capture port skew 0.260 ns); open on mutants routing sdc goals (die 6245001 um2); drc lvs ir gatesim pass
+layout_union_eco,f792a82,final,0.034,0,0.027,0,0,1157110,67215,make gds of f792a82 from layout_union's 7_4: a clock slew buffer for each group of slow pins; signoff --only: clock pin slew 129.24 ps at typical; every timing item passes

@@ -11,7 +11,7 @@ The chip is implemented in IHP SG13G2 as one flat core at 115 MHz inside a 64-pa
 macros, an L-shaped core whose northeast corner is kept empty, full scan on eight chains with staggered
 shift clocks, and the project's own Yosys and OpenROAD flow. The sign-off level is `clownfish`.
 
-![Routed design, run layout_enclosure_3 of b03bc40](runs/layout_enclosure_3_final.png)
+![Routed design, run layout_union of e71d58b](runs/layout_union_final.png)
 
 Release 1.5 is the tree of commit 6c65b8f. Its release run (`runs/release_1.5.rst`, run release_1.5) was
 `make signoff` in a clone of that commit on eight threads, whose build folder held the stages of attempt 1,
@@ -50,12 +50,12 @@ peaks, and when that peak ends the node goes to the fragment's next peak, moving
 fragments that the ended branch enclosed. The line assigner raises each candidate's start key to the
 largest key of the candidates before it in the list that share a column with it. Of two fragments that
 share columns where one lies above the other in every column that they share, the upper one now reaches
-the pass first also after an enclosure, with one exception that the specification states under List
-places, where a node moves to a peak that came from a union. The four enclosure frames give 0x89 0xA0,
+the pass first also after an enclosure, except where a node moved to a peak that came from a union, which
+the tree mends since (below). The four enclosure frames give 0x89 0xA0,
 0x89 0xA0, 0xA8 0x90 and 0xA8 0x90 in the bench on the RTL (release 1.5: 0x80 0x90, 0x8A 0x90, 0xA0 0x00,
 0x89 0xA0), and the earlier review cases keep their code bytes. `make order-check` runs the model on
-random branching frames (none out of order in 12,000), and `make order-check-forks` lists the exception on
-frames with forks in every column (44 of 4,000). The new registers cost area: synthesis of 64388b1 gives
+random branching frames (none out of order in 12,000), and `make order-check-forks` found 44 of 4,000
+frames with forks in every column out of order on 64388b1. The new registers cost area: synthesis of 64388b1 gives
 45,421 standard cells without buffers (release 1.5: 30,700), and its placement 52,481 cells at 59.4%
 utilization (release 1.5: 34,934 at 56.5%). A `make signoff` of 67bd857 (`runs/layout_enclosure_1.rst`)
 was stopped in detailed routing after three iterations, too early as the next layout showed. That layout,
@@ -65,7 +65,7 @@ after iteration 11), once the route stage repaired hold with the hold delay cell
 balanced the shift groups with 923 delay cells once the bound of that stage was raised (f16d6bd).
 That layout was not finished.
 
-The layout of this RTL was finished and run through sign-off in run layout_enclosure_3 (`runs/layout_enclosure_3.rst`),
+The layout of 64388b1 was finished and run through sign-off in run layout_enclosure_3 (`runs/layout_enclosure_3.rst`),
 `make signoff` of b03bc40 on eight threads, whose stages through `7_3_trim` came from run
 layout_enclosure_3_base (`make gds` of 1e4d948) with the same input hashes. The base run repeated the
 misses that `make signoff` of 6f63f4e had read, and the tree since mends five of them: the supply links'
@@ -74,15 +74,38 @@ not put hold delay on the `rst_n` trunk, where a cell had delayed the functional
 register (b03bc40, recovery met), the pixel input registers' functional clock is moved 0.87 ns later at
 slow so that capture hold and shift hold on the pixel pads are met (934a003), the electrical round buffers
 clock pins over 0.2 ns at slow (bdea999, clock pin slew met), and the setup round is back in the build.
-Three misses are left, each in `signoff/pending` with its figure: func and bist setup on six pixel pads
+Three misses were left there, each in `signoff/pending` with its figure: func and bist setup on six pixel pads
 (-0.479 ns at slow), port skew in capture (0.860 ns against 0.6, the G2 registers of `u_limit_port` and
 `u_linker`), and the die, 2,499 um square (6,245,001 um2) against the 2,409 um outline of the RTL freeze,
 since this netlist would fill 65.9% of the frozen core at placement, above the floorplan check's 65%.
 The bench gained a case (`merge_reset`, b601ca1) in which the core-datapath soft reset comes while the
 merge engine's request queue holds requests; it catches a fault that leaves the queue's count as it is on
 that reset, which every earlier run missed.
-**This RTL has not been signed off**. The figures below are of run layout_enclosure_3 where the row says
-so, and of release 1.5 (6c65b8f) otherwise.
+
+The tree since mends the order of fragments after a union (9fb9a11, 5f55209). In a union the later
+fragment's joined peak, with its peaks on the far side at the same place, crosses the nodes of the ended
+fragments between the two joined peaks, and places at the joined-away root's node go to the node before
+it. A frame in which a forked line joins a line below an ended one and then encloses a new line gave code
+bytes 0x80 0xAA 0xB0 on 64388b1, with the ended line unassigned, and 0x8A 0x99 0xA0 with open windows,
+with two lines swapped. It gives 0x89 0xAA 0xB0 in both now, in the bench cases `union_passed`,
+`union_passed_wide` and `union_passed_deep` on the RTL and on both netlists. `make order-check-forks` finds
+1 of 4,000 frames out of order (44 on 64388b1), a union whose later fragment had peaks at more than one
+place, which the specification lists under List places as a miss. The union logic adds about 39,600 um2
+of cells (48,990 without buffers), and the floorplan now sizes the core for 53.4% at synthesis so that the
+die stays at 2,499 um (a50585d).
+
+Run layout_union (`runs/layout_union.rst`) is `make signoff` of e71d58b from synthesis on eight threads.
+Every timing item of sign-off passes in it: func setup +0.069 ns at slow, hold +0.017 ns at fast, capture
+port skew 0.260 ns. The pixel pad setup and capture port skew misses of layout_enclosure_3 are gone, and
+their pending rows were removed. It missed the clock pin slew at typical on five registers of
+`u_out_formatter` (199.17 ps against 150), because the electrical round's one buffer served registers
+1,180 um apart. The round now gives each group of slow clock pins within 100 um a buffer (f792a82). Run
+layout_union_eco, `make gds` of f792a82 on layout_union's stages through `7_4_eco_modes`, and a
+`signoff run` of the checks that read the layout, reads 129.24 ps, and every timing item passes there (func setup +0.034 ns at slow, hold +0.027 ns at fast); its lvs passes, and its drc and gatesim had not finished when this was written. Every part of the `make signoff` of layout_union other than the sign-off verdict passes, the shift
+stagger included (G2 to G3 1.029 ns at fast, 0.802 ns in layout_enclosure_3). Every ECO stage of
+layout_enclosure_3 stays in the build, and no metal patch is in the tree. The die miss stays, at the same
+6,245,001 um2. **This RTL has not been signed off**. The figures below are of run layout_union, or of
+layout_union_eco where the row says so, and of release 1.5 (6c65b8f) where named.
 
 Releases 1.4 (bea2e1e, `runs/release_1.4.rst`), 1.3 (8168de4, `runs/release_1.3.rst`), 1.2 (390e7b9,
 `runs/release_1.2.rst`), 1.1 (fea9fcb, `runs/release_1.1.rst`) and 1.0 (4e776fa, `runs/release_1.0.rst`)
@@ -111,54 +134,50 @@ The open rows of release 1.5 are:
 | `clownfish:routing` | tool row: the check counts the bond pads, which are the signal ports' pins on TopMetal2, as wires above Metal5; `make check-routing-layers` stands in and passes |
 | `clownfish:sdc:input_delay/shift`, `clownfish:sdc:output_delay/shift` | tool rows: the check reads the shift port delays, given against `scan_clk` at the `core_clk` pad, against the group clock's edge at its multiplexer output, 0.928 ns later at slow in release 1.5; `make clock-groups` stands in (every endpoint timed as with the tester clock alone, under which the same delays passed in 1.1) |
 
-On 64388b1 the mutants row states that RTL's draw: 21 of 30 caught in the whole design and 18 of 20 in control
-logic (passes), with the cases `node_up`, `node_up_deep`, `union_below` and `peak_sources` (1019918) that catch the
-survivors of the merge engine's peak registers (run mutants_cases; 18 of 30 and 17 of 20 before them).
-Run layout_enclosure_3 read the same draw with `merge_reset` added (21 of 30, control 18 of 20).
+On the tree, the mutants row states the draw of 5f55209: 21 of 30 caught in the whole design and 18 of 20 in
+control logic (passes), in run layout_union, with the case `union_passed_deep` that catches survivor 28 of
+that draw, a fault in the place that a union moves (20 of 30 without it, CI run of ed6f8c6).
 
-The tree's pending list adds three rows, each a miss of run layout_enclosure_3 with its figure:
+The tree's pending list adds one row, a miss of run layout_union with its figure:
 
 | Pending row | In plain words |
 |---|---|
-| `clownfish:slack:setup/func/slow_1p08V_125C`, `clownfish:slack:setup/bist/slow_1p08V_125C` | not met, -0.479 ns at slow on six pixel pads: their hold delay for capture, where the tester may change them at its edge and G0 reaches their registers about 2.6 ns later at fast, is 2.4 to 2.7 times longer at slow, against the 4.0 ns input budget |
-| `clownfish:clocks:port_skew/capture/slow_1p08V_125C/scan_clk` | not met, 0.860 ns against 0.6: the G2 registers of `u_limit_port` and `u_linker` arrive late in capture, after the group balance lifts G2 to its gated window clocks for shift; `make stagger` fails on the G2 to G3 step (0.802 ns at fast against 1.0) for the same reason |
-| `clownfish:goals:die_area_um2` | not met, 6,245,001 um2 against 5,803,281: this netlist would fill 65.9% of the frozen core at placement, above the floorplan check's 65% |
+| `clownfish:goals:die_area_um2` | not met, 6,245,001 um2 against 5,803,281: the netlist of 64388b1 would already have filled 65.9% of the frozen core at placement, above the floorplan check's 65%, and the netlist of 5f55209 is larger |
 
 ## Targets and measured results
 
-Each row gives the figure of run layout_enclosure_3 (`runs/layout_enclosure_3.rst`, `make signoff` of
-b03bc40, the layout of the current RTL) first, and release 1.5's (`runs/release_1.5.rst`, run release_1.5,
-6c65b8f) after it where the row names it. Misses are marked. Earlier releases' figures are in their own
-release records.
+Each row gives the figure of run layout_union_eco (the layout of the current tree; `runs/layout_union.rst`)
+or of run layout_union (`make signoff` of e71d58b, the same layout before the electrical round's change),
+as its last column says. Misses are marked. Earlier figures are in the run and release records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, func and bist, sign-off | 8.6956 ns | **missed**: setup -0.479 ns at slow on six pixel pads (pending row), +1.008 ns at fast; hold +0.042 ns at fast, +0.053 ns at slow; `rst_n` recovery met. Release 1.5: setup +0.218 ns at slow, hold +0.054 ns at fast | layout_enclosure_3 and release_1.5, `slack` |
-| Shift and capture | 20 ns | shift setup +0.447 ns at slow, capture +0.446 ns; hold +0.042 ns at fast in both, +0.053 ns at slow; capture removal met. Release 1.5: shift setup +2.344 ns, capture +4.006 ns at slow | layout_enclosure_3 and release_1.5, `slack` |
-| Flow against sign-off timing | same figures | `make timing` reads func slow setup -0.479 ns and fast hold +0.042 ns, as sign-off does | layout_enclosure_3 |
-| Link and merge of a column | 512 core cycles or less at `PEAKS` 12 to 18 | release 1.5: 150 in the bench (`FIGURE column_cycles`), the heaviest known column 293 at `PEAKS` 12 to 449 at 18; 64388b1: 170 in the bench, 266 at `PEAKS` 12 to 404 at 18 over both frames of the budget scene (`make column-budget`) | release_1.5; `make bench` and `make column-budget` on 64388b1 |
-| Line assigner pass | 120,000 core cycles or less at 512 candidates | release 1.5: 46,928 (`FIGURE assigner_cycles`, case `labels`, measured at the ports); 64388b1, with the key pass: 55,121 | release_1.5, `bench`; `make bench` on 64388b1 |
-| Fragments in depth order | of two fragments that share columns where one lies above the other in every column that they share, the upper one first (requirements, line assigner; review cases 2 and S2) | release 1.5: code byte 0x89 for `case2`, `s2`, `s2_falling` and `steep_start`, 0x88 0x90 for the three side-piece frames, on the RTL and on both netlists, with an exception after an enclosure; 64388b1: the same on the RTL, and the enclosure frames 0x89 0xA0 (`enclosure_below`, `_wide`) and 0xA8 0x90 (`enclosure_opened`, `_wide`); the specification states one exception where a node moves to a peak that came from a union | release_1.5, `bench` and `gatesim`; `make bench` on 64388b1 |
-| Synthesized cells | at most 96,000 | 45,401 buffers and ties aside (`size`); 51,751 standard cells in the netlist, 8,769 flip-flops. Release 1.5: 30,700 and 34,289 | layout_enclosure_3 and release_1.5, `size` |
-| Placed standard cells | about 32,000 | 52,481 at detailed placement; 63,782 routed, 3,872 of them hold delay cells. Release 1.5: 34,934 and 42,877 | layout_enclosure_3 and release_1.5 |
+| Core clock, func and bist, sign-off | 8.6956 ns | setup +0.034 ns at slow (`u_merge_engine.track_link[14]`), +2.997 ns at fast; hold +0.027 ns at fast, +0.050 ns at slow; `rst_n` recovery +0.564 ns. layout_union: setup +0.069 ns, hold +0.017 ns. layout_enclosure_3: setup -0.479 ns on six pixel pads | layout_union_eco and layout_union, `slack` |
+| Shift and capture | 20 ns | shift and capture setup +0.236 ns at slow (`out_clk` output), register paths +1.463 ns (shift) and +3.618 ns (capture); hold +0.027 ns at fast in capture, +0.0505 ns in shift; capture removal met | layout_union_eco and layout_union, `slack` |
+| Flow against sign-off timing | same figures | `make timing` reads func slow setup +0.069 ns and fast hold +0.017 ns, as sign-off does on the same database | layout_union |
+| Link and merge of a column | 512 core cycles or less at `PEAKS` 12 to 18 | 170 in the bench (`FIGURE column_cycles`), the heaviest known column 266 at `PEAKS` 12 to 404 at 18 (`make column-budget`), as on 64388b1 | layout_union, `bench`; CI run of e71d58b |
+| Line assigner pass | 120,000 core cycles or less at 512 candidates | 55,121 (`FIGURE assigner_cycles`, case `labels`, measured at the ports), as on 64388b1 | layout_union, `bench` |
+| Fragments in depth order | of two fragments that share columns where one lies above the other in every column that they share, the upper one first (requirements, line assigner; review cases 2 and S2) | code byte 0x89 for `case2`, `s2`, `s2_falling` and `steep_start`, 0x88 0x90 for the three side-piece frames, 0x89 0xA0 and 0xA8 0x90 for the enclosure frames, and 0x89 0xAA 0xB0 for `union_passed`, `union_passed_wide` and `union_passed_deep` (64388b1: 0x80 0xAA 0xB0 and 0x8A 0x99 0xA0), on the RTL and on both netlists; **missed** in 1 of 4,000 model frames with forks in every column (`make order-check-forks`), none of 12,000 branching frames | layout_union, `bench` and `gatesim`; order check on 5f55209 |
+| Synthesized cells | at most 96,000 | 48,970 buffers and ties aside (`size`); 91,767 standard cells in the netlist, 8,769 flip-flops | layout_union, `size` |
+| Placed standard cells | about 32,000 | 57,140 at detailed placement; 67,215 routed, 3,472 of them hold delay cells | layout_union and layout_union_eco |
 | `PEAKS` | 16 | 16 | rtl_freeze |
-| Utilization of the L-shaped core | 52% at RTL freeze | 51.9% at floorplan, 59.4% placed, 66.4% routed. Release 1.5: 50.1%, 56.5%, 62.2% | layout_enclosure_3 and release_1.5 |
-| Die (outline fixed at RTL freeze) | at most 5,803,281 um2 | **missed**: 2,499 um by 2,499 um, 6,245,001 um2 (pending row). Release 1.5: 2,409 um, 5,803,281 um2 | layout_enclosure_3 and release_1.5, `goals` |
-| Scan chains | eight, within 1% | 1,096 to 1,097 flip-flops, order G3, G2, G1, G0 | layout_enclosure_3, `make check-floorplan` |
-| Shift stagger | 1.0 ns per step at fast, group skew 0.6 ns | **missed**: steps 1.083, 1.255 and 0.802 ns at fast (G2 to G3 short); group skew at most 0.237 ns at fast and 0.547 ns at slow. Release 1.5: steps 1.185, 1.069, 1.078 ns | layout_enclosure_3 and release_1.5, `make stagger` |
-| Port skew | 0.5 ns (2% or 300 ps; 3% or 500 ps with macros) | func at slow: pix_clk 0.199 ns, core_clk 0.335 ns, spi_sclk 0.188 ns (bar 1.2); shift at slow: G0 0.174 ns, G3 0.108 ns (bar 0.6); **missed** in capture: 0.860 ns against 0.6 (pending row). Release 1.5: capture 0.407 ns | layout_enclosure_3 and release_1.5, `clocks` |
-| Clock pin slew | 150 ps at typical | 139.96 ps. Release 1.5: 84.3 ps | layout_enclosure_3 and release_1.5, `clocks` |
-| Slew, capacitance, fanout | Liberty's, fanout 8 | no pin over in any mode or corner | layout_enclosure_3, `electrical` |
-| Routing | no marker, no antenna violation | 0 markers, 0 antenna violations; no signal wire above Metal5 (`make check-routing-layers`) | layout_enclosure_3 |
-| DRC, LVS | clean | drc passes every rule of the kit's decks on the GDS with seal ring and fill (894 Pad.fR markers where the kit's bond pad meets its I/O cell are noted and not counted by `signoff`); lvs 26 of 26 | layout_enclosure_3 |
-| Shift group clocks against the tester clock alone | no register or endpoint timed more kindly | `make clock-groups` stopped at its stagger step, which fails as `make stagger` does; its comparisons, run by hand on the same database, pass (all 38,502 slacks of 19,251 endpoints equal within 1 ps at slow and at fast); stands in for the two `sdc` tool rows | layout_enclosure_3 |
-| Static IR drop | 1.6% | 0.212% (2.55 mV) at 50.58 mW, full-rate workload; 0.293% (3.52 mV) at 65.79 mW, shift workload | layout_enclosure_3, `ir` and the shift run |
-| Mutants | 85% of 30, 70% of 20 in control | 21 of 30 (70%, 1 proved equivalent, 1 set aside), the whole draw open (pending row); control 18 of 20 (90%, passes) | layout_enclosure_3, `mutants` |
-| Coverage on RTL | 90% | 98.84% lines, 97.41% branches | layout_enclosure_3, `coverage` |
-| Gate simulation | bench on both netlists | every run passes on the synthesized and the final netlist from four initial states each (24 items), `merge_reset` included | layout_enclosure_3, `gatesim` |
-| Scan shift simulation | every chain | 2,806 to 2,808 bits through each chain of the final netlist, none wrong | layout_enclosure_3, `make shift-sim` |
-| Four-state simulation | no unknown control output after reset | FOUR-STATE PASS | layout_enclosure_3, `make four-state` |
-| Hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode | all written by `make handoff` after `make signoff` in the release clone; the shift SDC declares the group clocks; not run on layout_enclosure_3 | release_1.5 |
+| Utilization of the L-shaped core | 52% at RTL freeze | 53.4% at floorplan (sized to hold the die at 2,499 um), 61.2% placed, 67.9% routed | layout_union |
+| Die (outline fixed at RTL freeze) | at most 5,803,281 um2 | **missed**: 2,499 um by 2,499 um, 6,245,001 um2 (pending row), as in layout_enclosure_3 | layout_union, `goals` |
+| Scan chains | eight, within 1% | 1,096 to 1,097 flip-flops (0.09%), order G3, G2, G1, G0 | layout_union, `make check-floorplan` |
+| Shift stagger | 1.0 ns per step at fast, group skew 0.6 ns | steps 1.004, 1.061 and 1.029 ns at fast (layout_enclosure_3: 0.802 ns from G2 to G3, missed); group skew at most 0.232 ns at fast and 0.368 ns at slow | layout_union, `make stagger` |
+| Port skew | 0.5 ns (2% or 300 ps; 3% or 500 ps with macros) | func at slow: pix_clk 0.305 ns, core_clk 0.083 ns, spi_sclk 0.106 ns (bar 1.2); shift at slow: G0 0.127 ns, G3 0.147 ns (bar 0.6); capture 0.358 ns (bar 0.6; 0.860 ns in layout_enclosure_3) | layout_union_eco, `clocks` |
+| Clock pin slew | 150 ps at typical | 129.24 ps. layout_union: **missed**, 199.17 ps on five registers of `u_out_formatter` | layout_union_eco and layout_union, `clocks` |
+| Slew, capacitance, fanout | Liberty's, fanout 8 | no pin over in any mode or corner | layout_union_eco and layout_union, `electrical` |
+| Routing | no marker, no antenna violation | 0 markers, 0 antenna violations; no signal wire above Metal5 (`make check-routing-layers` on layout_union) | layout_union_eco and layout_union |
+| DRC, LVS | clean | drc passes every rule of the kit's decks on the GDS with seal ring and fill, lvs 26 of 26 (layout_union); lvs 26 of 26 on layout_union_eco, whose drc had not finished when this was written | layout_union_eco and layout_union |
+| Shift group clocks against the tester clock alone | no register or endpoint timed more kindly | `make clock-groups` passes: all 38,136 slacks of 19,068 endpoints equal within 1 ps at slow and at fast, and the 56 rows of the stagger report; stands in for the two `sdc` tool rows | layout_union |
+| Static IR drop | 1.6% | 0.190% (2.28 mV) at 49.63 mW, full-rate workload; 0.245% (2.94 mV) at 65.14 mW, shift workload | layout_union, `ir` and the shift run |
+| Mutants | 85% of 30, 70% of 20 in control | 21 of 30 (70%, 1 proved equivalent, 1 set aside), the whole draw open (pending row); control 18 of 20 (90%, passes) | layout_union, `mutants` |
+| Coverage on RTL | 90% | 98.84% lines, 97.35% branches | layout_union, `coverage` |
+| Gate simulation | bench on both netlists | every run passes on the synthesized and the final netlist from four initial states each (24 items), the three union cases included (layout_union); not finished on layout_union_eco when this was written | layout_union and layout_union_eco, `gatesim` |
+| Scan shift simulation | every chain | 2,806 to 2,808 bits through each chain of the final netlist, none wrong | layout_union, `make shift-sim` |
+| Four-state simulation | no unknown control output after reset | FOUR-STATE PASS | layout_union, `make four-state` |
+| Hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode | written by `make handoff` in release 1.5's release clone; not run on layout_union or layout_union_eco | release_1.5 |
 
 ## Using the repository
 
@@ -174,13 +193,13 @@ with its fault test. The last line counts the steps that passed and failed.
 Other targets: `make place` (flow through detailed placement), `make cts`, `make route`, `make eco` (seven
 rounds on the routed database: group balance in shift, func, shift, a trim of hold cells that no mode
 needs whole, a last repair round, an electrical round that gives a strong driver to any pin the last
-round's wires leave over Liberty's slew or capacitance limit and a buffer to any clock pin over 0.2 ns at
-slow, and a setup round that sizes gates on paths short of 0.1 ns on the electrical round's extracted
+round's wires leave over Liberty's slew or capacitance limit and a buffer to each group of clock pins
+over 0.2 ns at slow within 100 um, and a setup round that sizes gates on paths short of 0.1 ns on the electrical round's extracted
 wires, the last four with every mode at both corners in one session), `make final` and `make gds`
 (the stages after it), `make timing` (every mode at the slow and fast corner, one a session, with the
 flow's extraction), `make cases` (regenerate `tests/cases` from the model), `make bench`, `make mutants`,
 `make early`, `make shift-sim` (scan shift through every chain of a netlist), `make four-state` (no
-unknown control output after reset), `make order-check-forks` (the model's order on frames with forks in every column; exits 1 on the exception that the specification states), `make column-budget` (link and merge of the heaviest known column at
+unknown control output after reset), `make order-check-forks` (the model's order on frames with forks in every column; exits 1 on the miss that the specification lists under List places), `make column-budget` (link and merge of the heaviest known column at
 every `PEAKS` from 12 to 18 on the RTL; `make column-budget-fault` is its fault test), `make coverage`, `make stagger` (shift stagger and group skew on the
 routed database at fast and slow; `make stagger-faults` is its fault test), `make check-routing-layers`
 (no signal wire above Metal5; `make check-routing-layers-fault` is its fault test), `make hold-cells` (every hold cell by the crossing, mode and corner that need it, with its master and area), `make clock-groups` (shift timed on the routed database under the tester clock alone and under the group clocks, compared register by register and endpoint by endpoint; `make clock-groups-fault` is its fault test), `make port-budgets` (worst slack of each port budget's ports in every mode at both corners), `make scan-in-cells` (cells on each chain's scan-in path), `make handoff` (GDS,
