@@ -101,7 +101,7 @@ their pending rows were removed. It missed the clock pin slew at typical on five
 `u_out_formatter` (199.17 ps against 150), because the electrical round's one buffer served registers
 1,180 um apart. The round now gives each group of slow clock pins within 100 um a buffer (f792a82). Run
 layout_union_eco, `make gds` of f792a82 on layout_union's stages through `7_4_eco_modes`, and a
-`signoff run` of the checks that read the layout, reads 129.24 ps, and every timing item passes there (func setup +0.034 ns at slow, hold +0.027 ns at fast); its lvs passes, and its drc and gatesim had not finished when this was written. Every part of the `make signoff` of layout_union other than the sign-off verdict passes, the shift
+`signoff run` of the checks that read the layout, reads 129.24 ps, and every timing item passes there (func setup +0.034 ns at slow, hold +0.027 ns at fast); its drc (3 of 3), lvs (26 of 26) and gatesim (24 of 24) pass. Every part of the `make signoff` of layout_union other than the sign-off verdict passes, the shift
 stagger included (G2 to G3 1.029 ns at fast, 0.802 ns in layout_enclosure_3). Every ECO stage of
 layout_enclosure_3 stays in the build, and no metal patch is in the tree. The die miss stays, at the same
 6,245,001 um2. **This RTL has not been signed off**. The figures below are of run layout_union, or of
@@ -169,12 +169,12 @@ as its last column says. Misses are marked. Earlier figures are in the run and r
 | Clock pin slew | 150 ps at typical | 129.24 ps. layout_union: **missed**, 199.17 ps on five registers of `u_out_formatter` | layout_union_eco and layout_union, `clocks` |
 | Slew, capacitance, fanout | Liberty's, fanout 8 | no pin over in any mode or corner | layout_union_eco and layout_union, `electrical` |
 | Routing | no marker, no antenna violation | 0 markers, 0 antenna violations; no signal wire above Metal5 (`make check-routing-layers` on layout_union) | layout_union_eco and layout_union |
-| DRC, LVS | clean | drc passes every rule of the kit's decks on the GDS with seal ring and fill, lvs 26 of 26 (layout_union); lvs 26 of 26 on layout_union_eco, whose drc had not finished when this was written | layout_union_eco and layout_union |
+| DRC, LVS | clean | drc passes every rule of the kit's decks on the GDS with seal ring and fill, lvs 26 of 26, on both layouts | layout_union_eco and layout_union |
 | Shift group clocks against the tester clock alone | no register or endpoint timed more kindly | `make clock-groups` passes: all 38,136 slacks of 19,068 endpoints equal within 1 ps at slow and at fast, and the 56 rows of the stagger report; stands in for the two `sdc` tool rows | layout_union |
 | Static IR drop | 1.6% | 0.190% (2.28 mV) at 49.63 mW, full-rate workload; 0.245% (2.94 mV) at 65.14 mW, shift workload | layout_union, `ir` and the shift run |
 | Mutants | 85% of 30, 70% of 20 in control | 21 of 30 (70%, 1 proved equivalent, 1 set aside), the whole draw open (pending row); control 18 of 20 (90%, passes) | layout_union, `mutants` |
 | Coverage on RTL | 90% | 98.84% lines, 97.35% branches | layout_union, `coverage` |
-| Gate simulation | bench on both netlists | every run passes on the synthesized and the final netlist from four initial states each (24 items), the three union cases included (layout_union); not finished on layout_union_eco when this was written | layout_union and layout_union_eco, `gatesim` |
+| Gate simulation | bench on both netlists | every run passes on the synthesized and the final netlist from four initial states each (24 items), the three union cases included, on both layouts | layout_union and layout_union_eco, `gatesim` |
 | Scan shift simulation | every chain | 2,806 to 2,808 bits through each chain of the final netlist, none wrong | layout_union, `make shift-sim` |
 | Four-state simulation | no unknown control output after reset | FOUR-STATE PASS | layout_union, `make four-state` |
 | Hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode | written by `make handoff` in release 1.5's release clone; not run on layout_union or layout_union_eco | release_1.5 |
