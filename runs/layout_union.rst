@@ -108,8 +108,10 @@ gone read "remove the row" as before.
            pass port_skew/capture/slow_1p08V_125C/scan_clk: 0.35818 ns (at most 0.6)
    OPEN  routing      5 of 6 items passed        (the tool row of the bond pads)
    PASS  lvs          26 of 26 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
 
-Func setup reads +0.034 ns at slow (``u_merge_engine.track_link[14]``) and hold +0.027 ns at fast. The drc and gatesim parts had not finished when this record was written. The
+Func setup reads +0.034 ns at slow (``u_merge_engine.track_link[14]``) and hold +0.027 ns at fast. The
 rest of sign-off (bench, mutants, coverage, power and drop, the shift workload) reads the RTL or changes by
 two clock buffers, and was not run again on this database. Neither were the project's own scripts.
 
