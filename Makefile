@@ -636,6 +636,29 @@ check-routing-layers-fault: $(FLOW_DIR)/final.odb
 	tail -n 1 $(ROUTING_CHECK_DIR)/check.log | grep -q '^ROUTING LAYERS FAIL'
 	@echo "routing layer check named the planted TopMetal1 wire"
 
+# TopMetal2 space beside wide lines (TM2.bR) in the streamed die, by the rule's text (scripts/check_wide_space.py)
+WIDE_SPACE_DIR ?= build/wide_space
+.PHONY: check-wide-space check-wide-space-fault
+
+check-wide-space: $(FLOW_DIR)/final.gds
+	@mkdir -p $(WIDE_SPACE_DIR)
+	klayout -b -r scripts/check_wide_space.py -rd input=$(FLOW_DIR)/final.gds -rd report=$(WIDE_SPACE_DIR)/final.txt
+
+# the check must fail on the two planted breaks, name both places, and pass the shapes at the rule's edges
+check-wide-space-fault:
+	@mkdir -p $(WIDE_SPACE_DIR)
+	klayout -b -r tests/cases/wide_space_fault.py -rd bad=$(WIDE_SPACE_DIR)/bad.gds -rd good=$(WIDE_SPACE_DIR)/good.gds
+	klayout -b -r scripts/check_wide_space.py -rd input=$(WIDE_SPACE_DIR)/bad.gds >$(WIDE_SPACE_DIR)/bad.log; \
+	  test $$? -eq 1
+	cat $(WIDE_SPACE_DIR)/bad.log
+	tail -n 1 $(WIDE_SPACE_DIR)/bad.log | grep -q '^WIDE SPACE FAIL$$'
+	grep -q -F 'TM2.bR space 4.000 um over 300.0 um at (150.00, 12.00)' $(WIDE_SPACE_DIR)/bad.log
+	grep -q -F 'TM2.bR space 3.000 um over 70.0 um at (518.50, 35.00)' $(WIDE_SPACE_DIR)/bad.log
+	test $$(grep -c '^wide space: TM2.bR ' $(WIDE_SPACE_DIR)/bad.log) -eq 2
+	klayout -b -r scripts/check_wide_space.py -rd input=$(WIDE_SPACE_DIR)/good.gds >$(WIDE_SPACE_DIR)/good.log
+	tail -n 1 $(WIDE_SPACE_DIR)/good.log | grep -q '^WIDE SPACE PASS$$'
+	@echo "wide space check failed the two planted breaks and passed the shapes at the rule's edges"
+
 # hand-off views of the routed die, each written by the tool in a session of its own corner or mode
 HANDOFF_DIR ?= $(FLOW_DIR)/handoff
 HANDOFF_SPEF_SLOW ?= $(FLOW_DIR)/final_slow.spef

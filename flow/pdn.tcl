@@ -247,8 +247,10 @@ proc link_fingers {own_net other_net layers rects side along0 along1} {
     }
     set free $next
   }
+  # fingers are wider than 5.0 um and run more than 50.0 um side by side, so the gap between two is
+  # the space of TM2.bR (and of the TopMetal1 links, kept the same)
   set max_width [expr {round(28.0 * $dbu)}]
-  set gap [expr {round(3.0 * $dbu)}]
+  set gap [expr {round(5.0 * $dbu)}]
   set min_width [expr {round(5.0 * $dbu)}]
   set fingers {}
   foreach span [lsort -integer -index 0 $free] {

@@ -132,8 +132,10 @@ set pad_slots(west) {
 }
 
 # power grid
+# The rings run on TopMetal2 along the south and north edges, where their space is that beside a line
+# wider than 5.0 um over a run of more than 50.0 um (TM2.bR): 5.0 um at least.
 set ring_width 10.0
-set ring_spacing 4.0
+set ring_spacing 5.0
 set ring_core_offset 6.0
 set pad_link_width 60.0
 set rail_width 0.44

@@ -27,6 +27,7 @@ step flow make place
 step early make early
 step check-floorplan make check-floorplan
 step check-floorplan-faults make check-floorplan-faults
+step check-wide-space-fault make check-wide-space-fault
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

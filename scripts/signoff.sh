@@ -71,6 +71,7 @@ own four-state make four-state
 own column-budget make column-budget
 own check-floorplan make check-floorplan
 own check-routing-layers make check-routing-layers
+own check-wide-space make check-wide-space
 
 echo
 printf '%s\n' "${summary[@]}"
