@@ -265,8 +265,11 @@ Power grid
 
 The grid, the straps and the core ring follow the L-shaped outline, so none of them enters the
 reserved corner. The VDD ring lies outside the VSS ring. Each of the ten core supply pads is linked to its
-ring across a 60 um span, split into fingers of 28 um at most, because wider TopMetal needs slits. The
-fingers keep 2.5 um from every strap that runs out to the rings under the links, of either net, so that no
+ring across a 60 um span, split into fingers of 28 um at most, because wider TopMetal needs slits, with
+5.0 um between two fingers. The two rings stand 5.0 um apart. Both spaces are those that TM2.bR asks
+beside a line wider than 5.0 um over a run of more than 50.0 um, which the rings and fingers are; ``make
+check-wide-space`` reads that rule on the streamed die. The fingers keep 2.5 um from
+every strap that runs out to the rings under the links, of either net, so that no
 gap or notch below the TopMetal spacing rule is left between a finger and a strap, and their TopVia2 cuts
 keep clear of the grid's own vias. A VDD pad is linked on TopMetal2 from its TopMetal2 supply band. A VSS pad
 has its band on TopMetal1 only: on the north and south sides it is linked on TopMetal1 under the VDD

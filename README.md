@@ -187,8 +187,8 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the model's self-check and its order check on random branching frames (`make order-check`), checks that the committed test cases are what the generator writes, runs
 `signoff` on the sources and the bench (lock, design, bench, and the mutants), runs `make column-budget`
-(the heaviest known column at every `PEAKS` from 12 to 18), runs the flow through detailed placement, runs `signoff --early` on the placed database, and runs the floorplan and scan check
-with its fault test. The last line counts the steps that passed and failed.
+(the heaviest known column at every `PEAKS` from 12 to 18), runs the flow through detailed placement, runs `signoff --early` on the placed database, runs the floorplan and scan check
+with its fault test, and runs the fault test of the TopMetal2 wide-line space check (`make check-wide-space-fault`). The last line counts the steps that passed and failed.
 
 Other targets: `make place` (flow through detailed placement), `make cts`, `make route`, `make eco` (seven
 rounds on the routed database: group balance in shift, func, shift, a trim of hold cells that no mode
@@ -202,7 +202,7 @@ flow's extraction), `make cases` (regenerate `tests/cases` from the model), `mak
 unknown control output after reset), `make order-check-forks` (the model's order on frames with forks in every column; exits 1 on the miss that the specification lists under List places), `make column-budget` (link and merge of the heaviest known column at
 every `PEAKS` from 12 to 18 on the RTL; `make column-budget-fault` is its fault test), `make coverage`, `make stagger` (shift stagger and group skew on the
 routed database at fast and slow; `make stagger-faults` is its fault test), `make check-routing-layers`
-(no signal wire above Metal5; `make check-routing-layers-fault` is its fault test), `make hold-cells` (every hold cell by the crossing, mode and corner that need it, with its master and area), `make clock-groups` (shift timed on the routed database under the tester clock alone and under the group clocks, compared register by register and endpoint by endpoint; `make clock-groups-fault` is its fault test), `make port-budgets` (worst slack of each port budget's ports in every mode at both corners), `make scan-in-cells` (cells on each chain's scan-in path), `make handoff` (GDS,
+(no signal wire above Metal5; `make check-routing-layers-fault` is its fault test), `make check-wide-space` (the kit's rule TM2.bR as the kit states it, on the streamed die: 5.0 um of space beside TopMetal2 wider than 5.0 um over a run of more than 50.0 um; `make check-wide-space-fault` is its fault test), `make hold-cells` (every hold cell by the crossing, mode and corner that need it, with its master and area), `make clock-groups` (shift timed on the routed database under the tester clock alone and under the group clocks, compared register by register and endpoint by endpoint; `make clock-groups-fault` is its fault test), `make port-budgets` (worst slack of each port budget's ports in every mode at both corners), `make scan-in-cells` (cells on each chain's scan-in path), `make handoff` (GDS,
 LEF abstract, Liberty at each corner, netlists, SPEF per corner and SDC per mode under
 `build/flow/handoff`) and `make signoff`, which rebuilds everything from a clean checkout, runs both
 sign-off configurations and the project's own scripts, and ends with one line per part. In release 1.5's release
@@ -216,6 +216,8 @@ of 14 parts failed`, the failed part being the sign-off run's verdict `SIGNOFF O
 Tools needed: Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3,
 GNU make, the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`, and the `signoff` command, which is the project's
 sign-off tool. Only `SIGNOFF PASS` from `signoff run signoff/clownfish.toml` counts as signed off.
+
+Sign-off's drc passed the layout of run layout_union, whose TopMetal2 rings stood 4 um apart, and the kit's deck, run alone on its TopMetal2 table with the recommended rules on, flags TM2.bR only where a line of 5.0 um or less stands beside a wider one (two 10 um lines 4 um apart over 100 um pass it). `make check-wide-space` (`scripts/check_wide_space.py`, in `make signoff`) stands in for that rule: it counts every space or notch under 5.0 um between TopMetal2 edges that face each other over more than 50.0 um where one edge belongs to metal wider than 5.0 um.
 
 There is one level, the flat chip, so flat timing across a hierarchy does not apply.
 
