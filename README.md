@@ -11,7 +11,7 @@ The chip is implemented in IHP SG13G2 as one flat core at 115 MHz inside a 64-pa
 macros, an L-shaped core whose northeast corner is kept empty, full scan on eight chains with staggered
 shift clocks, and the project's own Yosys and OpenROAD flow. The sign-off level is `clownfish`.
 
-![Routed design, run layout_union of e71d58b](runs/layout_union_final.png)
+![Routed design, run layout_wide_space of ce339c8](runs/layout_wide_space_final.png)
 
 Release 1.5 is the tree of commit 6c65b8f. Its release run (`runs/release_1.5.rst`, run release_1.5) was
 `make signoff` in a clone of that commit on eight threads, whose build folder held the stages of attempt 1,
@@ -107,6 +107,24 @@ layout_enclosure_3 stays in the build, and no metal patch is in the tree. The di
 6,245,001 um2. **This RTL has not been signed off**. The figures below are of run layout_union, or of
 layout_union_eco where the row says so, and of release 1.5 (6c65b8f) where named.
 
+Run layout_wide_space (`runs/layout_wide_space.rst`) is `make signoff` of ce339c8 from synthesis on eight
+threads, 4 h 15 min. ce339c8 sets 5.0 um between the TopMetal2 core rings (4 um before) and between the
+fingers of each supply pad link (3 um before), the space that TM2.bR asks beside TopMetal2 wider than 5.0 um
+over a run of more than 50.0 um; `make check-wide-space` found 8 such places on the grid of the earlier
+setting and finds none on this run's final GDS. Sign-off reads `SIGNOFF OPEN` (open only on the pending
+rows mutants, routing, sdc and goals); every timing item passes (func setup +0.064 ns at slow, hold
++0.025 ns at fast, clock pin slew 129.23 ps), drc 3 of 3, lvs 26 of 26, gatesim 24 of 24.
+
+Known issues (run layout_wide_space):
+
+- `make stagger` fails: shift stagger step G0 to G1 0.958 ns at fast, against 1.0 ns (1.004 ns in
+  layout_union, before the electrical round's clock slew buffers; not measured in layout_union_eco). Not
+  worked on; cause not traced.
+- `make clock-groups` stops at its stagger step with the same miss, so its register and endpoint
+  comparison did not run on this layout; its last full pass is of layout_union.
+- TM2.bR is not read by sign-off's drc nor, as installed, by the kit's deck for two wide lines;
+  `make check-wide-space` stands in for it.
+
 Releases 1.4 (bea2e1e, `runs/release_1.4.rst`), 1.3 (8168de4, `runs/release_1.3.rst`), 1.2 (390e7b9,
 `runs/release_1.2.rst`), 1.1 (fea9fcb, `runs/release_1.1.rst`) and 1.0 (4e776fa, `runs/release_1.0.rst`)
 stay buildable from their commits. The last four side by side, each figure from the release run of its
@@ -146,32 +164,33 @@ The tree's pending list adds one row, a miss of run layout_union with its figure
 
 ## Targets and measured results
 
-Each row gives the figure of run layout_union_eco (the layout of the current tree; `runs/layout_union.rst`)
-or of run layout_union (`make signoff` of e71d58b, the same layout before the electrical round's change),
-as its last column says. Misses are marked. Earlier figures are in the run and release records.
+Each row gives the figure of the run that its last column names: layout_wide_space (`make signoff` of
+ce339c8 from synthesis, the layout of the current tree; `runs/layout_wide_space.rst`), layout_union_eco or
+layout_union (`runs/layout_union.rst`, the layout before the 5.0 um grid spaces). Misses are marked.
+Earlier figures are in the run and release records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, func and bist, sign-off | 8.6956 ns | setup +0.034 ns at slow (`u_merge_engine.track_link[14]`), +2.997 ns at fast; hold +0.027 ns at fast, +0.050 ns at slow; `rst_n` recovery +0.564 ns. layout_union: setup +0.069 ns, hold +0.017 ns. layout_enclosure_3: setup -0.479 ns on six pixel pads | layout_union_eco and layout_union, `slack` |
+| Core clock, func and bist, sign-off | 8.6956 ns | setup +0.064 ns at slow (`u_merge_engine.track_link[14]`); hold +0.025 ns at fast (func, capture), +0.053 ns in shift. layout_union_eco: setup +0.034 ns, hold +0.027 ns; layout_union: setup +0.069 ns, hold +0.017 ns | layout_wide_space, `slack` |
 | Shift and capture | 20 ns | shift and capture setup +0.236 ns at slow (`out_clk` output), register paths +1.463 ns (shift) and +3.618 ns (capture); hold +0.027 ns at fast in capture, +0.0505 ns in shift; capture removal met | layout_union_eco and layout_union, `slack` |
 | Flow against sign-off timing | same figures | `make timing` reads func slow setup +0.069 ns and fast hold +0.017 ns, as sign-off does on the same database | layout_union |
 | Link and merge of a column | 512 core cycles or less at `PEAKS` 12 to 18 | 170 in the bench (`FIGURE column_cycles`), the heaviest known column 266 at `PEAKS` 12 to 404 at 18 (`make column-budget`), as on 64388b1 | layout_union, `bench`; CI run of e71d58b |
 | Line assigner pass | 120,000 core cycles or less at 512 candidates | 55,121 (`FIGURE assigner_cycles`, case `labels`, measured at the ports), as on 64388b1 | layout_union, `bench` |
 | Fragments in depth order | of two fragments that share columns where one lies above the other in every column that they share, the upper one first (requirements, line assigner; review cases 2 and S2) | code byte 0x89 for `case2`, `s2`, `s2_falling` and `steep_start`, 0x88 0x90 for the three side-piece frames, 0x89 0xA0 and 0xA8 0x90 for the enclosure frames, and 0x89 0xAA 0xB0 for `union_passed`, `union_passed_wide` and `union_passed_deep` (64388b1: 0x80 0xAA 0xB0 and 0x8A 0x99 0xA0), on the RTL and on both netlists; **missed** in 1 of 4,000 model frames with forks in every column (`make order-check-forks`), none of 12,000 branching frames | layout_union, `bench` and `gatesim`; order check on 5f55209 |
 | Synthesized cells | at most 96,000 | 48,970 buffers and ties aside (`size`); 91,767 standard cells in the netlist, 8,769 flip-flops | layout_union, `size` |
-| Placed standard cells | about 32,000 | 57,140 at detailed placement; 67,215 routed, 3,472 of them hold delay cells | layout_union and layout_union_eco |
+| Placed standard cells | about 32,000 | 57,140 at detailed placement; 67,207 routed, 3,462 of them hold delay cells | layout_wide_space |
 | `PEAKS` | 16 | 16 | rtl_freeze |
-| Utilization of the L-shaped core | 52% at RTL freeze | 53.4% at floorplan (sized to hold the die at 2,499 um), 61.2% placed, 67.9% routed | layout_union |
+| Utilization of the L-shaped core | 52% at RTL freeze | 53.4% at floorplan (sized to hold the die at 2,499 um), 61.2% placed, 67.8% routed | layout_wide_space |
 | Die (outline fixed at RTL freeze) | at most 5,803,281 um2 | **missed**: 2,499 um by 2,499 um, 6,245,001 um2 (pending row), as in layout_enclosure_3 | layout_union, `goals` |
 | Scan chains | eight, within 1% | 1,096 to 1,097 flip-flops (0.09%), order G3, G2, G1, G0 | layout_union, `make check-floorplan` |
-| Shift stagger | 1.0 ns per step at fast, group skew 0.6 ns | steps 1.004, 1.061 and 1.029 ns at fast (layout_enclosure_3: 0.802 ns from G2 to G3, missed); group skew at most 0.232 ns at fast and 0.368 ns at slow | layout_union, `make stagger` |
+| Shift stagger | 1.0 ns per step at fast, group skew 0.6 ns | **missed**: steps 0.958 (G0 to G1), 1.062 and 1.027 ns at fast; group skew at most 0.236 ns at fast and 0.411 ns at slow. layout_union: 1.004, 1.061 and 1.029 ns | layout_wide_space, `make stagger` |
 | Port skew | 0.5 ns (2% or 300 ps; 3% or 500 ps with macros) | func at slow: pix_clk 0.305 ns, core_clk 0.083 ns, spi_sclk 0.106 ns (bar 1.2); shift at slow: G0 0.127 ns, G3 0.147 ns (bar 0.6); capture 0.358 ns (bar 0.6; 0.860 ns in layout_enclosure_3) | layout_union_eco, `clocks` |
-| Clock pin slew | 150 ps at typical | 129.24 ps. layout_union: **missed**, 199.17 ps on five registers of `u_out_formatter` | layout_union_eco and layout_union, `clocks` |
+| Clock pin slew | 150 ps at typical | 129.23 ps (layout_union_eco 129.24 ps; layout_union **missed**, 199.17 ps) | layout_wide_space, `clocks` |
 | Slew, capacitance, fanout | Liberty's, fanout 8 | no pin over in any mode or corner | layout_union_eco and layout_union, `electrical` |
 | Routing | no marker, no antenna violation | 0 markers, 0 antenna violations; no signal wire above Metal5 (`make check-routing-layers` on layout_union) | layout_union_eco and layout_union |
-| DRC, LVS | clean | drc passes every rule of the kit's decks on the GDS with seal ring and fill, lvs 26 of 26, on both layouts | layout_union_eco and layout_union |
-| Shift group clocks against the tester clock alone | no register or endpoint timed more kindly | `make clock-groups` passes: all 38,136 slacks of 19,068 endpoints equal within 1 ps at slow and at fast, and the 56 rows of the stagger report; stands in for the two `sdc` tool rows | layout_union |
-| Static IR drop | 1.6% | 0.190% (2.28 mV) at 49.63 mW, full-rate workload; 0.245% (2.94 mV) at 65.14 mW, shift workload | layout_union, `ir` and the shift run |
+| DRC, LVS | clean | drc 3 of 3 (the kit's decks on the GDS with seal ring and fill), lvs 26 of 26; TM2.bR by `make check-wide-space`: 0 places (8 on the grid before ce339c8) | layout_wide_space |
+| Shift group clocks against the tester clock alone | no register or endpoint timed more kindly | not judged on layout_wide_space: `make clock-groups` stops at its stagger step (G0 to G1 0.958 ns). layout_union: passes, all 38,136 slacks of 19,068 endpoints equal within 1 ps at slow and at fast; stands in for the two `sdc` tool rows | layout_wide_space and layout_union |
+| Static IR drop | 1.6% | 0.190% (2.28 mV) on VDD, 0.180% on VSS, at 49.64 mW, full-rate workload; 0.245% on VSS (2.94 mV), 0.237% on VDD, at 65.15 mW, shift workload | layout_wide_space, `ir` and the shift run |
 | Mutants | 85% of 30, 70% of 20 in control | 21 of 30 (70%, 1 proved equivalent, 1 set aside), the whole draw open (pending row); control 18 of 20 (90%, passes) | layout_union, `mutants` |
 | Coverage on RTL | 90% | 98.84% lines, 97.35% branches | layout_union, `coverage` |
 | Gate simulation | bench on both netlists | every run passes on the synthesized and the final netlist from four initial states each (24 items), the three union cases included, on both layouts | layout_union and layout_union_eco, `gatesim` |
