@@ -132,39 +132,102 @@ proc eco_end {stage} {
   report_route_figures $stage $drc_report
 }
 
-# clock pins whose slew passes a bound get a buffer of their own on their clock net, at their centre
-# A few registers far from the rest of their leaf cluster ended a long clock wire (249 ps at typical on
-# four relay registers, backend_05, against 150).
-proc eco_clock_slew {bound_ns buffer} {
+# clock pins whose slew passes a bound get one buffer for each group of them within reach on their net
+# A slow pin under an earlier round's buffer has that buffer removed and its loads grouped again, because
+# a second buffer below the first delayed the last G0 registers by 0.09 ns and cost the stagger step.
+# Each buffer sits halfway between the net's driver and its group, so that it splits the long wire.
+proc eco_clock_slew {bound_ns buffer reach_um {prefix clock_slew}} {
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
-  set slow_pins {}
+
+  # slow pins and the earlier buffers above them
+  set loads {}
+  set dissolved [dict create]
   foreach pin [get_pins -hierarchical */CLK] {
-    # slews read in ns, the highest of the loaded corners
-    set slew [get_property $pin slew_max]
-    if {$slew > $bound_ns} {
-      lappend slow_pins $pin
+    if {[get_property $pin slew_max] <= $bound_ns} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL" || ![string match clock_slew_* [[$driver getInst] getName]]} {
+      lappend loads [list [$net getName] $pin]
+      continue
+    }
+    set inst [$driver getInst]
+    if {[dict exists $dissolved [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    dict set dissolved [$inst getName] [$input getName]
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      lappend loads [list [$input getName] $load]
     }
   }
-  if {[llength $slow_pins] > 64} {
-    error "clock slew: [llength $slow_pins] clock pins over $bound_ns ns, more than a local fix can serve"
+
+  # groups within reach
+  set groups {}
+  foreach load $loads {
+    lassign $load net pin
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set joined 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] group_net group_x group_y group_pins
+      if {$group_net eq $net && abs($group_x - $x) + abs($group_y - $y) <= $reach_um} {
+        set size [llength $group_pins]
+        lappend group_pins $pin
+        set group_x [expr {($group_x * $size + $x) / ($size + 1)}]
+        set group_y [expr {($group_y * $size + $y) / ($size + 1)}]
+        lset groups $index [list $group_net $group_x $group_y $group_pins]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend groups [list $net $x $y [list $pin]]
+    }
   }
-  set nets [dict create]
-  foreach pin $slow_pins {
-    dict lappend nets [get_full_name [get_nets -of_objects $pin]] $pin
+  if {[llength $groups] > 64} {
+    error "clock slew: [llength $groups] groups of clock pins over $bound_ns ns, more than a local fix can serve"
   }
+
+  # earlier buffers removed
+  dict for {name input_name} $dissolved {
+    set inst [$block findInst $name]
+    set input [$block findNet $input_name]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output [$iterm getNet]
+      }
+    }
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    puts "clock slew: removed $name, its loads back on $input_name"
+  }
+
   set count 0
-  dict for {net_name pins} $nets {
-    set x 0.0
-    set y 0.0
-    foreach pin $pins {
-      set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $pins]}]
-      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $pins]}]
+  foreach group $groups {
+    lassign $group net x y pins
+    set driver [[$block findNet $net] getFirstOutput]
+    if {$driver != "NULL"} {
+      set box [[$driver getInst] getBBox]
+      set x [expr {($x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu) / 2.0}]
+      set y [expr {($y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu) / 2.0}]
     }
     insert_buffer -buffer_cell $buffer -load_pins $pins -location [list $x $y] \
-      -buffer_name clock_slew_$count -net_name clock_slew_net_$count
-    puts "clock slew: buffer clock_slew_$count on $net_name for [llength $pins] clock pins"
+      -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+    puts "clock slew: buffer ${prefix}_$count on $net for [llength $pins] clock pins at [format {%.0f %.0f} $x $y] um"
     incr count
   }
   return $count

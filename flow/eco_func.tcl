@@ -23,7 +23,7 @@ report_corner_timing ${stage}_before
 set_false_path -setup -to [get_ports {out_data* out_valid}]
 
 eco_begin
-eco_clock_slew 0.2 sg13g2_buf_8
+eco_clock_slew 0.2 sg13g2_buf_8 100.0
 eco_pad_drivers 1.1 sg13g2_buf_8
 
 # Hold cells are left free, since shift hold repair at the tree stage strung up to nine on a pixel input
