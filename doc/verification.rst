@@ -544,6 +544,55 @@ same 40,000 forks frames. In a scratch copy of the model in which every node tak
 peak where it is, without moving past other fragments, the branching run finds 107 of the 12,000 frames
 out of order, so the check can fail.
 
+Frames of the order miss
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two scenes hold the miss that :doc:`specification` lists under List places, in frames that the chip's
+ports give. They are made only when named (``MISSED_SCENES`` in ``model/scenes.py``) and are not committed
+cases, because the generator's own checks fail on them. ``make union-order`` writes them with
+``--keep-going`` into ``build/own-sims/union-order``, plays both in the testbench build of the column
+budget at 16 peaks (``+test=union_forked+union_forked_wide``), and fails unless the generator and the
+bench both pass. It is not part of CI or of the sign-off bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Frames
+     - Settings
+     - Content and checks
+   * - ``union_forked``
+     - 1 of 64
+     - ``LINK_WINDOW`` 0x400
+     - A line that starts between the branches of a fork. The windows and the lines U, X, B and D of
+       ``union_passed``, with D joined under B in column 25, and in F's place a line E (label 4) at 440 pixels
+       from column 23. In column 22 D's branches lie at 390 and 490 pixels, 50 pixels from E on either side,
+       so E starts with no link to either. X lies above B in every column that they share (0 to 9), so X must
+       reach the pass before B's line, which lies on both sides of E. Every fragment is assigned, U on line 0,
+       X on line 1, and B with D and E on lines 2 and 3 in either order (code bytes 0x89 0xAA 0xB0 or 0x89
+       0xBB 0xA0). The generator fails unless the frame has these five labels and the one union, of D under
+       B, columns 20 and 22 carry D's label on both branches, columns 25 and 30 carry E's label between D's
+       upper branch and the joined line, and the map holds one of these code bytes.
+   * - ``union_forked_wide``
+     - 1 of 64
+     - ``LINK_WINDOW`` 0x400
+     - ``union_forked`` with lines 0 to 3 all from 100 to 650 pixels. Every label must be assigned to one of
+       lines 0 to 3, with U's line index smaller than X's and X's smaller than B's, D on B's line, and E on a
+       line after U's other than B's (0x89 0xAA 0xB0, for example). X shares no column with D or E, so their
+       order is free. The generator and the bench check this rule, not fixed bytes.
+
+On this tree both fail, in the generator (``CHECK FAIL union_forked: map code bytes 80 aa b0``,
+``CHECK FAIL union_forked_wide: map code bytes 8a 99 a0``) and in the bench:
+
+.. code-block:: text
+
+   ERROR 1963810.5 ns: case union_forked: map code bytes 80 aa b0, expected 89 aa b0 or 89 bb a0 (U on line 0, X on line 1, B with D and E on lines 2 and 3)
+   ERROR 3927391.2 ns: case union_forked_wide: map code bytes 8a 99 a0, expected U, X and B on increasing lines up to 3, D on B's line, E after U and off B's line
+   BENCH FAIL with 2 errors
+
+In ``union_forked`` X is not assigned, because B comes before X in the list and X's window allows no line
+after B's. In ``union_forked_wide`` X takes line 2 after B's line 1.
+
 Testbench
 ---------
 

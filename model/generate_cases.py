@@ -25,8 +25,8 @@ ENCLOSURE_CODES = {"enclosure_below": ([0x89, 0xA0], [0x98, 0xA0]),
                    "enclosure_opened": ([0xA8, 0x90],),
                    "enclosure_opened_wide": ([0xA8, 0x90],)}
 
-# map code bytes of labels 0 to 4 in union_passed: U on line 0, X on line 1, and B with D and F on lines 2 and 3
-# in either order
+# map code bytes of labels 0 to 4 in union_passed and union_forked: U on line 0, X on line 1, and B with D and
+# the line between D's branches (F or E) on lines 2 and 3 in either order
 UNION_PASSED_CODES = ([0x89, 0xAA, 0xB0], [0x89, 0xBB, 0xA0])
 
 
@@ -101,8 +101,9 @@ def code_lines(codes, labels):
 
 
 def union_order_holds(codes):
-    # lines 0 to 3 of union_passed_wide have the same window, so only the order is checked. F shares columns
-    # with U, which lies above it, and with B's line on both sides of it.
+    # lines 0 to 3 of union_passed_wide and union_forked_wide have the same window, so only the order is
+    # checked. Label 4 (F or E) shares columns with U, which lies above it, and with B's line on both sides of
+    # it, and none with X.
     if len(codes) != 3 or codes[2] & 0xF:
         return False
     lines = code_lines(codes, 5)
@@ -343,6 +344,31 @@ def check(scene, frames, config, chip):
             assert union_order_holds(codes), "union_passed_wide: map code bytes %s, expected all five labels " \
                 "on lines 0 to 3, U's line below X's, X's below B's, D on B's line, F after U and off B's line" % (
                     hex_text(codes))
+    if scene.name in ("union_forked", "union_forked_wide"):
+        # U, X and B are labels 0 to 2, D label 3 on both branches, joined under B in column 25, and E label 4,
+        # which starts in column 23 between D's branches
+        tables = details[0]["tables"]
+        assert details[0]["labels"] == 5, "%s: %d labels" % (scene.name, details[0]["labels"])
+        assert [request for request in tables.requests if request[0] == "union"] == [("union", 3, 2)], \
+            "%s: unions %r, expected D under B" % (scene.name, [request for request in tables.requests
+                                                              if request[0] == "union"])
+        assert [root_of(tables, label) for label in range(5)] == [0, 1, 2, 2, 4], "%s: roots %r" % (
+            scene.name, [root_of(tables, label) for label in range(5)])
+        columns = column_labels(chip)[0]
+        expected = {20: [0, 3, 3, 2], 22: [0, 3, 3, 2], 25: [0, 3, 4, 3], 30: [0, 3, 4, 3]}
+        found = {column: columns[column] for column in expected}
+        assert found == expected, "%s: columns 20, 22, 25 and 30 carry %r, expected %r" % (scene.name, found,
+                                                                                           expected)
+        assert chip.maps[:5] == [0x02, 0, 0, 0, 5], "%s: map record %s" % (scene.name, hex_text(chip.maps))
+        codes = chip.maps[5:]
+        if scene.name == "union_forked":
+            assert codes in UNION_PASSED_CODES, "union_forked: map code bytes %s, expected %s (U on line 0, X " \
+                "on line 1, B with D and E on lines 2 and 3)" % (
+                    hex_text(codes), " or ".join(hex_text(choice) for choice in UNION_PASSED_CODES))
+        else:
+            assert union_order_holds(codes), "union_forked_wide: map code bytes %s, expected all five labels " \
+                "on lines 0 to 3, U's line below X's, X's below B's, D on B's line, E after U and off B's line" % (
+                    hex_text(codes))
     if scene.name == "reflections":
         assert details[0]["labels"] == 8
         assert all(count == 16 for count in peak_counts[0])
@@ -410,7 +436,7 @@ def main():
     keep_going = "--keep-going" in names
     names = [name for name in names if name != "--keep-going"]
     failed = []
-    makers = scenes.SCENES
+    makers = scenes.SCENES + (scenes.MISSED_SCENES if names else [])
     if names[:1] == ["--peaks"]:
         peaks = int(names[1])
         names = names[2:]

@@ -552,7 +552,7 @@ def peak_sources():
 # from column 30 lies between D's upper branch and that line. X lies above B and U above all, so U, X and then
 # B and F in either order must reach the pass.
 
-def union_passed_positions(c):
+def union_positions(c):
     positions = [150]
     if c <= 9:
         positions.append(300)
@@ -570,9 +570,11 @@ def union_passed_positions(c):
         positions.append(575)
     elif 26 <= c <= 39:
         positions.append(580)
-    if c >= 30:
-        positions.append(480)
     return positions
+
+
+def union_passed_positions(c):
+    return union_positions(c) + ([480] if c >= 30 else [])
 
 
 def union_passed():
@@ -595,6 +597,24 @@ def union_passed_deep_positions(c):
 def union_passed_deep():
     return enclosure_scene("union_passed_deep", 35, union_passed_deep_positions,
                            [(12800, 16000), (17600, 20800), (20800, 30400), (20800, 30400)])
+
+
+# a line that starts between the branches of a fork: the lines of union_passed without F, and E (label 4) at 440
+# pixels from column 23. In column 22 D's branches lie at 390 and 490 pixels, 50 pixels from E on either side,
+# so E starts with no link to either. X lies above B in every column that they share, so X must reach the pass
+# before B's line, which lies on both sides of E.
+
+def union_forked_positions(c):
+    return union_positions(c) + ([440] if c >= 23 else [])
+
+
+def union_forked():
+    return enclosure_scene("union_forked", 36, union_forked_positions,
+                           [(3200, 6400), (8000, 11200), (11200, 20800), (11200, 20800)])
+
+
+def union_forked_wide():
+    return enclosure_scene("union_forked_wide", 37, union_forked_positions, [(3200, 20800)] * 4)
 
 
 # isolated single-column reflections between the lines
@@ -872,6 +892,9 @@ SCENES = [workload, tilted, case2, s2, s2_falling, steep_start, side_piece_steep
           node_up, node_up_deep, union_below, peak_sources, union_passed, union_passed_wide,
           union_passed_deep, reflections, noise,
           curved, dense, lastknot, labels, resets, merge_reset, bist, spi, shift, frame_gap]
+
+# frames whose depth order the merge engine still misses, made only when named and never committed
+MISSED_SCENES = [union_forked, union_forked_wide]
 
 # made at any PEAKS for the column budget check, never committed
 BUDGET_SCENES = [column_budget]

@@ -844,9 +844,10 @@ module clownfish_tb;
 
   // the union that passes a line, checked apart from the case files. U (label 0) lies above every line and X
   // (label 1) above B (label 2), D (label 3) joins B in column 25, and F (label 4) lies between two parts of B's
-  // line, so B and F may take lines 2 and 3 in either order. In the wide frame lines 0 to 3 share one window and
-  // only the order of the lines is checked.
-  task automatic union_passed_check(input string name);
+  // line, so B and F may take lines 2 and 3 in either order. In the wide frames lines 0 to 3 share one window and
+  // only the order of the lines is checked. The forked frames have E (label 4) in F's place, starting between
+  // D's branches.
+  task automatic union_passed_check(input string name, input string enclosed);
     logic [23:0] received;
     int lines [0:4];
     bit ordered;
@@ -860,20 +861,23 @@ module clownfish_tb;
     received = {received_maps[5], received_maps[6], received_maps[7]};
     for (int label = 0; label < 5; label++)
       lines[label] = received[23 - 4 * label] === 1'b1 ? int'(received[22 - 4 * label -: 3]) : -1;
-    if (name != "union_passed_wide") begin
+    if (name != "union_passed_wide" && name != "union_forked_wide") begin
       ordered = received === 24'h89AAB0 || received === 24'h89BBA0;
-      expected = "89 aa b0 or 89 bb a0 (U on line 0, X on line 1, B with D and F on lines 2 and 3)";
+      expected = $sformatf("89 aa b0 or 89 bb a0 (U on line 0, X on line 1, B with D and %s on lines 2 and 3)",
+                           enclosed);
     end else begin
       ordered = received[3:0] === 4'h0 && lines[0] >= 0 && lines[1] > lines[0] && lines[2] > lines[1] &&
                 lines[2] <= 3 && lines[3] == lines[2] && lines[4] > lines[0] && lines[4] <= 3 && lines[4] != lines[2];
-      expected = "U, X and B on increasing lines up to 3, D on B's line, F after U and off B's line";
+      expected = $sformatf("U, X and B on increasing lines up to 3, D on B's line, %s after U and off B's line",
+                           enclosed);
     end
     if (!ordered)
       fail($sformatf("case %s: map code bytes %02x %02x %02x, expected %s", name, received[23:16], received[15:8],
                      received[7:0], expected));
     else
-      note($sformatf("case %s: map code bytes %02x %02x %02x, U on line %0d, X on %0d, B and D on %0d, F on %0d", name,
-                     received[23:16], received[15:8], received[7:0], lines[0], lines[1], lines[2], lines[4]));
+      note($sformatf("case %s: map code bytes %02x %02x %02x, U on line %0d, X on %0d, B and D on %0d, %s on %0d",
+                     name, received[23:16], received[15:8], received[7:0], lines[0], lines[1], lines[2], enclosed,
+                     lines[4]));
   endtask
 
   // labels reused by the next frame, checked apart from the case files. Label 2 joins root 0 on line 0 in the
@@ -947,7 +951,9 @@ module clownfish_tb;
             map_code_check(name, 3, 16'h8A90, 16'h8A90,
                            "upper line on line 0, lower line on line 2, middle line on line 1");
           if (name == "union_passed" || name == "union_passed_wide" || name == "union_passed_deep")
-            union_passed_check(name);
+            union_passed_check(name, "F");
+          if (name == "union_forked" || name == "union_forked_wide")
+            union_passed_check(name, "E");
           if (name == "label_reuse")
             label_reuse_check();
           if (name == "labels")

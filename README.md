@@ -176,7 +176,7 @@ Earlier figures are in the run and release records.
 | Flow against sign-off timing | same figures | `make timing` reads func slow setup +0.069 ns and fast hold +0.017 ns, as sign-off does on the same database | layout_union |
 | Link and merge of a column | 512 core cycles or less at `PEAKS` 12 to 18 | 170 in the bench (`FIGURE column_cycles`), the heaviest known column 266 at `PEAKS` 12 to 404 at 18 (`make column-budget`), as on 64388b1 | layout_union, `bench`; CI run of e71d58b |
 | Line assigner pass | 120,000 core cycles or less at 512 candidates | 55,121 (`FIGURE assigner_cycles`, case `labels`, measured at the ports), as on 64388b1 | layout_union, `bench` |
-| Fragments in depth order | of two fragments that share columns where one lies above the other in every column that they share, the upper one first (requirements, line assigner; review cases 2 and S2) | code byte 0x89 for `case2`, `s2`, `s2_falling` and `steep_start`, 0x88 0x90 for the three side-piece frames, 0x89 0xA0 and 0xA8 0x90 for the enclosure frames, and 0x89 0xAA 0xB0 for `union_passed`, `union_passed_wide` and `union_passed_deep` (64388b1: 0x80 0xAA 0xB0 and 0x8A 0x99 0xA0), on the RTL and on both netlists; **missed** in 1 of 4,000 model frames with forks in every column (`make order-check-forks`), none of 12,000 branching frames | layout_union, `bench` and `gatesim`; order check on 5f55209 |
+| Fragments in depth order | of two fragments that share columns where one lies above the other in every column that they share, the upper one first (requirements, line assigner; review cases 2 and S2) | code byte 0x89 for `case2`, `s2`, `s2_falling` and `steep_start`, 0x88 0x90 for the three side-piece frames, 0x89 0xA0 and 0xA8 0x90 for the enclosure frames, and 0x89 0xAA 0xB0 for `union_passed`, `union_passed_wide` and `union_passed_deep` (64388b1: 0x80 0xAA 0xB0 and 0x8A 0x99 0xA0), on the RTL and on both netlists; **missed** in 1 of 4,000 model frames with forks in every column (`make order-check-forks`), none of 12,000 branching frames, and in the frames `union_forked` (0x80 0xAA 0xB0, X unassigned) and `union_forked_wide` (0x8A 0x99 0xA0, X after B) of `make union-order` | layout_union, `bench` and `gatesim`; order check on 5f55209 |
 | Synthesized cells | at most 96,000 | 48,970 buffers and ties aside (`size`); 91,767 standard cells in the netlist, 8,769 flip-flops | layout_union, `size` |
 | Placed standard cells | about 32,000 | 57,140 at detailed placement; 67,207 routed, 3,462 of them hold delay cells | layout_wide_space |
 | `PEAKS` | 16 | 16 | rtl_freeze |
@@ -218,7 +218,7 @@ wires, the last four with every mode at both corners in one session), `make fina
 (the stages after it), `make timing` (every mode at the slow and fast corner, one a session, with the
 flow's extraction), `make cases` (regenerate `tests/cases` from the model), `make bench`, `make mutants`,
 `make early`, `make shift-sim` (scan shift through every chain of a netlist), `make four-state` (no
-unknown control output after reset), `make order-check-forks` (the model's order on frames with forks in every column; exits 1 on the miss that the specification lists under List places), `make column-budget` (link and merge of the heaviest known column at
+unknown control output after reset), `make order-check-forks` (the model's order on frames with forks in every column; exits 1 on the miss that the specification lists under List places), `make union-order` (the two frames of that miss at the chip's ports, in the generator and the testbench; fails until it is mended), `make column-budget` (link and merge of the heaviest known column at
 every `PEAKS` from 12 to 18 on the RTL; `make column-budget-fault` is its fault test), `make coverage`, `make stagger` (shift stagger and group skew on the
 routed database at fast and slow; `make stagger-faults` is its fault test), `make check-routing-layers`
 (no signal wire above Metal5; `make check-routing-layers-fault` is its fault test), `make check-wide-space` (the kit's rule TM2.bR as the kit states it, on the streamed die: 5.0 um of space beside TopMetal2 wider than 5.0 um over a run of more than 50.0 um; `make check-wide-space-fault` is its fault test), `make hold-cells` (every hold cell by the crossing, mode and corner that need it, with its master and area), `make clock-groups` (shift timed on the routed database under the tester clock alone and under the group clocks, compared register by register and endpoint by endpoint; `make clock-groups-fault` is its fault test), `make port-budgets` (worst slack of each port budget's ports in every mode at both corners), `make scan-in-cells` (cells on each chain's scan-in path), `make handoff` (GDS,
