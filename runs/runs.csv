@@ -78,3 +78,4 @@ layout_union,e71d58b,setup,0.102,0,0.017,0,0,,,7_6_setup: 2 cells added and 3 re
 layout_union,e71d58b,final,0.069,0,0.017,0,0,1157086,67214,make signoff: SIGNOFF FAIL on clocks (clock pin slew 199.17 ps at typical on five u_out_formatter registers) and on three pending rows whose misses are gone (pixel pad setup; capture port skew 0.260 ns); open on mutants routing sdc goals (die 6245001 um2); drc lvs ir gatesim pass
 layout_union_eco,f792a82,final,0.034,0,0.027,0,0,1157110,67215,make gds of f792a82 from layout_union's 7_4: a clock slew buffer for each group of slow pins; signoff --only: clock pin slew 129.24 ps at typical; every timing item passes
 layout_wide_space,ce339c8,final,0.064,0,0.025,0,0,1156921,67207,make signoff from synthesis: rings and supply link fingers 5.0 um apart on TopMetal2; make check-wide-space 0 markers (8 on the grid stage before the change); SIGNOFF OPEN on mutants routing sdc goals; make stagger FAIL G0->G1 0.958 ns at fast; make clock-groups stops at its stagger step
+layout_slew_groups,3824574,final,0.010,0,0.033,0,0,1157103,67213,make signoff on layout_wide_space's stages through 6_route: one clock slew buffer level per group of slow pins; make stagger G0->G1 1.040 ns at fast; make clock-groups passes; SIGNOFF OPEN on mutants routing sdc goals

@@ -11,7 +11,7 @@ The chip is implemented in IHP SG13G2 as one flat core at 115 MHz inside a 64-pa
 macros, an L-shaped core whose northeast corner is kept empty, full scan on eight chains with staggered
 shift clocks, and the project's own Yosys and OpenROAD flow. The sign-off level is `clownfish`.
 
-![Routed design, run layout_wide_space of ce339c8](runs/layout_wide_space_final.png)
+![Routed design, run layout_slew_groups of 3824574](runs/layout_slew_groups_final.png)
 
 Release 1.5 is the tree of commit 6c65b8f. Its release run (`runs/release_1.5.rst`, run release_1.5) was
 `make signoff` in a clone of that commit on eight threads, whose build folder held the stages of attempt 1,
@@ -115,13 +115,26 @@ setting and finds none on this run's final GDS. Sign-off reads `SIGNOFF OPEN` (o
 rows mutants, routing, sdc and goals); every timing item passes (func setup +0.064 ns at slow, hold
 +0.025 ns at fast, clock pin slew 129.23 ps), drc 3 of 3, lvs 26 of 26, gatesim 24 of 24.
 
-Known issues (run layout_wide_space):
+Run layout_slew_groups (`runs/layout_slew_groups.rst`) is `make signoff` of 3824574 on eight threads,
+3 h 04 min, in a clone whose build folder was a copy of layout_wide_space's, so that the stages through
+`6_route` were kept and every ECO stage ran again. It is the layout of the current tree's RTL and flow. In
+layout_wide_space the shift stagger step G0 to G1 read 0.958 ns at fast, because five `u_out_formatter`
+registers had two clock slew buffers in series, one from the functional ECO round and one from the
+electrical round below it. Both rounds now share one procedure (3824574) that gives each group of slow
+clock pins within 100 um one buffer, halfway between the net's driver and the group, and removes an
+earlier round's buffer before it groups that buffer's loads again. `make stagger` reads 1.040, 1.064 and
+1.029 ns at fast and passes, and `make clock-groups` runs through and passes. Sign-off reads
+`SIGNOFF OPEN`, open only on the pending rows; every timing item passes (func setup +0.0098 ns at slow,
+hold +0.033 ns), drc 3 of 3, lvs 26 of 26, gatesim 24 of 24. Every other part of `make signoff` passes.
 
-- `make stagger` fails: shift stagger step G0 to G1 0.958 ns at fast, against 1.0 ns (1.004 ns in
-  layout_union, before the electrical round's clock slew buffers; not measured in layout_union_eco). Not
-  worked on; cause not traced.
-- `make clock-groups` stops at its stagger step with the same miss, so its register and endpoint
-  comparison did not run on this layout; its last full pass is of layout_union.
+Known issues (run layout_slew_groups):
+
+- The merge engine still misses the depth order where the later fragment of a union had peaks at more
+  than one place (specification, List places). `make union-order` plays two frames of it at the chip's
+  ports and fails: `union_forked` gives 0x80 0xAA 0xB0 (X unassigned) and `union_forked_wide` 0x8A 0x99
+  0xA0 (X after B), against 0x89 0xAA 0xB0 or 0x89 0xBB 0xA0. The frames are not in CI or the sign-off
+  bench while the miss stands.
+- Func setup at slow keeps 0.0098 ns (`u_merge_engine.tidy_step[2]` to `track_link[14]`).
 - TM2.bR is not read by sign-off's drc nor, as installed, by the kit's deck for two wide lines;
   `make check-wide-space` stands in for it.
 
@@ -164,39 +177,39 @@ The tree's pending list adds one row, a miss of run layout_union with its figure
 
 ## Targets and measured results
 
-Each row gives the figure of the run that its last column names: layout_wide_space (`make signoff` of
-ce339c8 from synthesis, the layout of the current tree; `runs/layout_wide_space.rst`), layout_union_eco or
-layout_union (`runs/layout_union.rst`, the layout before the 5.0 um grid spaces). Misses are marked.
-Earlier figures are in the run and release records.
+Each row gives the figure of the run that its last column names: layout_slew_groups (`make signoff` of
+3824574, the layout of the current tree's RTL and flow; `runs/layout_slew_groups.rst`), layout_wide_space
+(`runs/layout_wide_space.rst`), layout_union_eco or layout_union (`runs/layout_union.rst`), whose RTL is the
+same. Misses are marked. Earlier figures are in the run and release records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, func and bist, sign-off | 8.6956 ns | setup +0.064 ns at slow (`u_merge_engine.track_link[14]`); hold +0.025 ns at fast (func, capture), +0.053 ns in shift. layout_union_eco: setup +0.034 ns, hold +0.027 ns; layout_union: setup +0.069 ns, hold +0.017 ns | layout_wide_space, `slack` |
-| Shift and capture | 20 ns | shift and capture setup +0.236 ns at slow (`out_clk` output), register paths +1.463 ns (shift) and +3.618 ns (capture); hold +0.027 ns at fast in capture, +0.0505 ns in shift; capture removal met | layout_union_eco and layout_union, `slack` |
-| Flow against sign-off timing | same figures | `make timing` reads func slow setup +0.069 ns and fast hold +0.017 ns, as sign-off does on the same database | layout_union |
-| Link and merge of a column | 512 core cycles or less at `PEAKS` 12 to 18 | 170 in the bench (`FIGURE column_cycles`), the heaviest known column 266 at `PEAKS` 12 to 404 at 18 (`make column-budget`), as on 64388b1 | layout_union, `bench`; CI run of e71d58b |
-| Line assigner pass | 120,000 core cycles or less at 512 candidates | 55,121 (`FIGURE assigner_cycles`, case `labels`, measured at the ports), as on 64388b1 | layout_union, `bench` |
+| Core clock, func and bist, sign-off | 8.6956 ns | setup +0.0098 ns at slow (`u_merge_engine.track_link[14]`); hold +0.033 ns at slow, +0.049 ns at fast (func, capture), +0.056 ns in shift at fast. layout_wide_space: setup +0.064 ns, hold +0.025 ns | layout_slew_groups, `slack` |
+| Shift and capture | 20 ns | shift and capture setup +0.236 ns at slow (`out_clk` output), register paths +1.484 ns (shift) and +3.636 ns (capture); hold +0.038 ns at typical in shift and capture, +0.056 ns at fast in shift; capture removal +0.283 ns | layout_slew_groups, `slack` |
+| Flow against sign-off timing | same figures | `make timing` reads func slow setup +0.010 ns and hold +0.033 ns, fast hold +0.049 ns, as sign-off does on the same database | layout_slew_groups |
+| Link and merge of a column | 512 core cycles or less at `PEAKS` 12 to 18 | 170 in the bench (`FIGURE column_cycles`), the heaviest known column 266 at `PEAKS` 12 to 404 at 18 (`make column-budget`) | layout_slew_groups, `bench` and `make column-budget` |
+| Line assigner pass | 120,000 core cycles or less at 512 candidates | 55,121 (`FIGURE assigner_cycles`, case `labels`, measured at the ports) | layout_slew_groups, `bench` |
 | Fragments in depth order | of two fragments that share columns where one lies above the other in every column that they share, the upper one first (requirements, line assigner; review cases 2 and S2) | code byte 0x89 for `case2`, `s2`, `s2_falling` and `steep_start`, 0x88 0x90 for the three side-piece frames, 0x89 0xA0 and 0xA8 0x90 for the enclosure frames, and 0x89 0xAA 0xB0 for `union_passed`, `union_passed_wide` and `union_passed_deep` (64388b1: 0x80 0xAA 0xB0 and 0x8A 0x99 0xA0), on the RTL and on both netlists; **missed** in 1 of 4,000 model frames with forks in every column (`make order-check-forks`), none of 12,000 branching frames, and in the frames `union_forked` (0x80 0xAA 0xB0, X unassigned) and `union_forked_wide` (0x8A 0x99 0xA0, X after B) of `make union-order` | layout_union, `bench` and `gatesim`; order check on 5f55209 |
-| Synthesized cells | at most 96,000 | 48,970 buffers and ties aside (`size`); 91,767 standard cells in the netlist, 8,769 flip-flops | layout_union, `size` |
-| Placed standard cells | about 32,000 | 57,140 at detailed placement; 67,207 routed, 3,462 of them hold delay cells | layout_wide_space |
+| Synthesized cells | at most 96,000 | 48,970 buffers and ties aside (`size`); 91,767 standard cells in the netlist, 8,769 flip-flops | layout_slew_groups, `size` |
+| Placed standard cells | about 32,000 | 57,140 at detailed placement; 67,213 routed, 3,472 of them hold delay cells | layout_slew_groups |
 | `PEAKS` | 16 | 16 | rtl_freeze |
-| Utilization of the L-shaped core | 52% at RTL freeze | 53.4% at floorplan (sized to hold the die at 2,499 um), 61.2% placed, 67.8% routed | layout_wide_space |
-| Die (outline fixed at RTL freeze) | at most 5,803,281 um2 | **missed**: 2,499 um by 2,499 um, 6,245,001 um2 (pending row), as in layout_enclosure_3 | layout_union, `goals` |
-| Scan chains | eight, within 1% | 1,096 to 1,097 flip-flops (0.09%), order G3, G2, G1, G0 | layout_union, `make check-floorplan` |
-| Shift stagger | 1.0 ns per step at fast, group skew 0.6 ns | **missed**: steps 0.958 (G0 to G1), 1.062 and 1.027 ns at fast; group skew at most 0.236 ns at fast and 0.411 ns at slow. layout_union: 1.004, 1.061 and 1.029 ns | layout_wide_space, `make stagger` |
-| Port skew | 0.5 ns (2% or 300 ps; 3% or 500 ps with macros) | func at slow: pix_clk 0.305 ns, core_clk 0.083 ns, spi_sclk 0.106 ns (bar 1.2); shift at slow: G0 0.127 ns, G3 0.147 ns (bar 0.6); capture 0.358 ns (bar 0.6; 0.860 ns in layout_enclosure_3) | layout_union_eco, `clocks` |
-| Clock pin slew | 150 ps at typical | 129.23 ps (layout_union_eco 129.24 ps; layout_union **missed**, 199.17 ps) | layout_wide_space, `clocks` |
-| Slew, capacitance, fanout | Liberty's, fanout 8 | no pin over in any mode or corner | layout_union_eco and layout_union, `electrical` |
-| Routing | no marker, no antenna violation | 0 markers, 0 antenna violations; no signal wire above Metal5 (`make check-routing-layers` on layout_union) | layout_union_eco and layout_union |
-| DRC, LVS | clean | drc 3 of 3 (the kit's decks on the GDS with seal ring and fill), lvs 26 of 26; TM2.bR by `make check-wide-space`: 0 places (8 on the grid before ce339c8) | layout_wide_space |
-| Shift group clocks against the tester clock alone | no register or endpoint timed more kindly | not judged on layout_wide_space: `make clock-groups` stops at its stagger step (G0 to G1 0.958 ns). layout_union: passes, all 38,136 slacks of 19,068 endpoints equal within 1 ps at slow and at fast; stands in for the two `sdc` tool rows | layout_wide_space and layout_union |
-| Static IR drop | 1.6% | 0.190% (2.28 mV) on VDD, 0.180% on VSS, at 49.64 mW, full-rate workload; 0.245% on VSS (2.94 mV), 0.237% on VDD, at 65.15 mW, shift workload | layout_wide_space, `ir` and the shift run |
-| Mutants | 85% of 30, 70% of 20 in control | 21 of 30 (70%, 1 proved equivalent, 1 set aside), the whole draw open (pending row); control 18 of 20 (90%, passes) | layout_union, `mutants` |
-| Coverage on RTL | 90% | 98.84% lines, 97.35% branches | layout_union, `coverage` |
-| Gate simulation | bench on both netlists | every run passes on the synthesized and the final netlist from four initial states each (24 items), the three union cases included, on both layouts | layout_union and layout_union_eco, `gatesim` |
-| Scan shift simulation | every chain | 2,806 to 2,808 bits through each chain of the final netlist, none wrong | layout_union, `make shift-sim` |
-| Four-state simulation | no unknown control output after reset | FOUR-STATE PASS | layout_union, `make four-state` |
-| Hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode | written by `make handoff` in release 1.5's release clone; not run on layout_union or layout_union_eco | release_1.5 |
+| Utilization of the L-shaped core | 52% at RTL freeze | 53.4% at floorplan (sized to hold the die at 2,499 um), 61.2% placed, 67.9% routed | layout_slew_groups |
+| Die (outline fixed at RTL freeze) | at most 5,803,281 um2 | **missed**: 2,499 um by 2,499 um, 6,245,001 um2 (pending row), as since layout_enclosure_3 | layout_slew_groups, `goals` |
+| Scan chains | eight, within 1% | 1,096 to 1,097 flip-flops (0.09%), order G3, G2, G1, G0 | layout_slew_groups, `make check-floorplan` |
+| Shift stagger | 1.0 ns per step at fast, group skew 0.6 ns | steps 1.040 (G0 to G1), 1.064 and 1.029 ns at fast; group skew at most 0.229 ns at fast and 0.351 ns at slow. layout_wide_space **missed**: 0.958 ns (G0 to G1) | layout_slew_groups, `make stagger` |
+| Port skew | 0.5 ns (2% or 300 ps; 3% or 500 ps with macros) | func at slow: pix_clk 0.321 ns, core_clk 0.080 ns, spi_sclk 0.106 ns (bar 1.2); shift at slow: G0 0.130 ns, G3 0.139 ns (bar 0.6); capture 0.254 ns (bar 0.6) | layout_slew_groups, `clocks` |
+| Clock pin slew | 150 ps at typical | 129.23 ps (layout_union **missed**, 199.17 ps) | layout_slew_groups, `clocks` |
+| Slew, capacitance, fanout | Liberty's, fanout 8 | no pin over in any mode or corner | layout_slew_groups, `electrical` |
+| Routing | no marker, no antenna violation | 0 violations, 0 antenna violations; no signal wire above Metal5 (`make check-routing-layers`) | layout_slew_groups |
+| DRC, LVS | clean | drc 3 of 3 (the kit's decks on the GDS with seal ring and fill), lvs 26 of 26; TM2.bR by `make check-wide-space`: 0 places (8 on the grid before ce339c8) | layout_slew_groups |
+| Shift group clocks against the tester clock alone | no register or endpoint timed more kindly | passes: all 38,136 slacks of 19,068 endpoints equal within 1 ps at slow and at fast, and the stagger report the same within 1 ps; stands in for the two `sdc` tool rows. layout_wide_space: not judged | layout_slew_groups, `make clock-groups` |
+| Static IR drop | 1.6% | 0.190% (2.28 mV) on VDD, 0.180% on VSS, at 49.63 mW, full-rate workload; 0.245% on VSS (2.94 mV), 0.237% on VDD, at 65.15 mW, shift workload | layout_slew_groups, `ir` and the shift run |
+| Mutants | 85% of 30, 70% of 20 in control | 21 of 30 (70%, 1 proved equivalent, 1 set aside), the whole draw open (pending row); control 18 of 20 (90%, passes) | layout_slew_groups, `mutants` |
+| Coverage on RTL | 90% | 98.84% lines, 97.35% branches | layout_slew_groups, `coverage` |
+| Gate simulation | bench on both netlists | every run passes on the synthesized and the final netlist from four initial states each (24 items), the three union cases included | layout_slew_groups, `gatesim` |
+| Scan shift simulation | every chain | 2,808 bits through each chain of the final netlist, none wrong | layout_slew_groups, `make shift-sim` |
+| Four-state simulation | no unknown control output after reset | FOUR-STATE PASS | layout_slew_groups, `make four-state` |
+| Hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode | written by `make handoff` in the clone of layout_slew_groups after its `make signoff`: GDS, LEF, Liberty at slow, typical and fast, the logical and physical netlists, SPEF per corner, SDC for func, bist, shift and capture | layout_slew_groups |
 
 ## Using the repository
 
