@@ -104,8 +104,7 @@ layout_union_eco, `make gds` of f792a82 on layout_union's stages through `7_4_ec
 `signoff run` of the checks that read the layout, reads 129.24 ps, and every timing item passes there (func setup +0.034 ns at slow, hold +0.027 ns at fast); its drc (3 of 3), lvs (26 of 26) and gatesim (24 of 24) pass. Every part of the `make signoff` of layout_union other than the sign-off verdict passes, the shift
 stagger included (G2 to G3 1.029 ns at fast, 0.802 ns in layout_enclosure_3). Every ECO stage of
 layout_enclosure_3 stays in the build, and no metal patch is in the tree. The die miss stays, at the same
-6,245,001 um2. **This RTL has not been signed off**. The figures below are of run layout_union, or of
-layout_union_eco where the row says so, and of release 1.5 (6c65b8f) where named.
+6,245,001 um2. **This RTL has not been signed off**.
 
 Run layout_wide_space (`runs/layout_wide_space.rst`) is `make signoff` of ce339c8 from synthesis on eight
 threads, 4 h 15 min. ce339c8 sets 5.0 um between the TopMetal2 core rings (4 um before) and between the
