@@ -97,19 +97,17 @@ clean-flow:
 # reference model and test cases
 CASE_NAMES := $(notdir $(patsubst %/,%,$(sort $(dir $(wildcard tests/cases/*/meta.hex)))))
 
-.PHONY: ci model-selftest order-check order-check-forks cases check-cases bench coverage mutants check-floorplan check-floorplan-faults early-check
+.PHONY: ci model-selftest order-check cases check-cases bench coverage mutants check-floorplan check-floorplan-faults early-check
 
 model-selftest:
 	python3 model/clownfish_model.py --selftest
 
-# order of the candidates on random frames at peak level through the model: branching frames must all pass;
-# the frames with forks in every column still show the listed miss of the specification (exit 1)
+# order of the candidates on random frames at peak level through the model, on frames of lines that fork once
+# and on frames with forks in every column; either exits 1 on a pair out of order
 ORDER_PROCESSES ?= $(or $(NUM_THREADS),4)
 order-check:
 	cd model && python3 order_check.py branching 0 12000 $(ORDER_PROCESSES)
-
-order-check-forks:
-	cd model && python3 order_check.py forks 0 4000 $(ORDER_PROCESSES)
+	cd model && python3 order_check.py forks 0 8000 $(ORDER_PROCESSES)
 
 cases: model-selftest
 	python3 model/generate_cases.py
@@ -513,24 +511,6 @@ column-budget-fault: $(COLUMN_DIR)/peaks_18/obj/column_sim $(COLUMN_DIR)/peaks_1
 	cat $(COLUMN_FAULT_DIR)/no_case.txt
 	grep -q '^column budget: PEAKS 18, no figure, budget 512, FAIL' $(COLUMN_FAULT_DIR)/no_case.txt
 	@echo "column budget check failed one cycle below the measured figure and on a run without a figure"
-
-# the union frames after a fork, which the merge engine still puts out of depth order: the generator's own
-# checks fail on the model and the bench's checks on the rtl, so this target fails until that miss is mended
-UNION_ORDER_DIR := $(OWN_SIMS)/union-order
-
-.PHONY: union-order
-union-order: $(OWN_SIMS)/cells.v
-	$(MAKE) --no-print-directory $(COLUMN_DIR)/peaks_16/obj/column_sim
-	rm -rf $(UNION_ORDER_DIR)
-	mkdir -p $(UNION_ORDER_DIR)
-	CASES_DIR=$(UNION_ORDER_DIR) python3 model/generate_cases.py --keep-going union_forked union_forked_wide \
-	  >$(UNION_ORDER_DIR)/cases.log 2>&1; echo $$? >$(UNION_ORDER_DIR)/cases.status
-	test -f $(UNION_ORDER_DIR)/union_forked/meta.hex && test -f $(UNION_ORDER_DIR)/union_forked_wide/meta.hex
-	$(COLUMN_DIR)/peaks_16/obj/column_sim +test=union_forked+union_forked_wide +cases=$(UNION_ORDER_DIR) \
-	  >$(UNION_ORDER_DIR)/bench.log 2>&1; echo $$? >$(UNION_ORDER_DIR)/bench.status
-	grep -E '^CHECK FAIL' $(UNION_ORDER_DIR)/cases.log; grep -E '^(ERROR|BENCH)' $(UNION_ORDER_DIR)/bench.log; true
-	test $$(cat $(UNION_ORDER_DIR)/cases.status) -eq 0 && test $$(cat $(UNION_ORDER_DIR)/bench.status) -eq 0 \
-	  && grep -q '^BENCH PASS$$' $(UNION_ORDER_DIR)/bench.log
 
 # shift stagger and group skew on the routed database with the flow's parasitics at each corner
 STAGGER_ODB ?= $(FLOW_DIR)/final.odb

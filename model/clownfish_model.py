@@ -163,6 +163,7 @@ class Tables:
         self.previous = []
         self.current = []
         self.moves = 0
+        self.carried = 0
 
     def find(self, label):
         while self.parent[label] != label:
@@ -182,6 +183,48 @@ class Tables:
     def link_after(self, node, after):
         self.fragment[node].next = self.next_of(after)
         self.set_next(after, node)
+
+    def carry(self, root, after, limit):
+        # A node that moves up past live peaks takes with it the ended nodes right before it that share a
+        # column with its fragment and with none of the nodes that they would pass. The nodes from right
+        # after `after` to `limit`, the place of the last peak passed, stay; so does each node between
+        # `limit` and the moved node that shares a column with the span (hull) of the columns of the nodes
+        # that stay before it or with none of the fragment's. The others, in their order, go with the moved
+        # node to right before it. Returns the first node of the moved block, the node that is now right
+        # before the moved node where it was, and the last node carried (None if none).
+        mover = self.fragment[root]
+        low = high = None
+        if after != limit:
+            node = self.next_of(after)
+            while True:
+                fragment = self.fragment[node]
+                low = fragment.first if low is None else min(low, fragment.first)
+                high = fragment.last if high is None else max(high, fragment.last)
+                if node == limit:
+                    break
+                node = fragment.next
+        kept = limit
+        moved = []
+        node = self.next_of(limit)
+        while node != root:
+            fragment = self.fragment[node]
+            follower = fragment.next
+            if (fragment.first <= mover.last and mover.first <= fragment.last and
+                    (low is None or fragment.first > high or fragment.last < low)):
+                moved.append(node)
+            else:
+                self.set_next(kept, node)
+                kept = node
+                low = fragment.first if low is None else min(low, fragment.first)
+                high = fragment.last if high is None else max(high, fragment.last)
+            node = follower
+        self.set_next(kept, root)
+        if not moved:
+            return root, kept, None
+        for node, follower in zip(moved, moved[1:] + [root]):
+            self.fragment[node].next = follower
+        self.carried += len(moved)
+        return moved[0], kept, moved[-1]
 
     def start_column(self, previous_peaks, current_peaks):
         assert len(self.previous) == previous_peaks
@@ -330,8 +373,16 @@ class Tables:
                     continue
                 done.add(index)
                 self.moves += 1
-                # unlink the node
                 before = previous[index].pred
+                start = root
+                carried = None
+                if not below:
+                    first = current[between[0]]
+                    last = current[between[-1]]
+                    limit = last.root if last.home else last.point
+                    if limit != before:
+                        start, before, carried = self.carry(root, first.pred if first.home else first.point, limit)
+                # unlink the node
                 self.set_next(before, self.fragment[root].next)
                 waiting = [previous[other] for other in ended if other not in done]
                 for track in current + waiting:
@@ -350,7 +401,8 @@ class Tables:
                     edge = target
                     first = current[between[0]]
                     after = first.pred if first.home else first.point
-                self.link_after(root, after)
+                self.fragment[root].next = self.next_of(after)
+                self.set_next(after, start)
                 for k, track in enumerate(current):
                     if track is None:
                         continue
@@ -361,7 +413,7 @@ class Tables:
                 for track in waiting:
                     if track.pred == after:
                         track.pred = root
-                current[target] = Track(root, root, True, after)
+                current[target] = Track(root, root, True, after if carried is None else carried)
         self.previous = current
         self.current = []
 

@@ -436,7 +436,7 @@ def main():
     keep_going = "--keep-going" in names
     names = [name for name in names if name != "--keep-going"]
     failed = []
-    makers = scenes.SCENES + (scenes.MISSED_SCENES if names else [])
+    makers = scenes.SCENES
     if names[:1] == ["--peaks"]:
         peaks = int(names[1])
         names = names[2:]

@@ -890,11 +890,8 @@ def column_budget(peaks):
 SCENES = [workload, tilted, case2, s2, s2_falling, steep_start, side_piece_steep, side_piece_falling, side_piece_wide,
           enclosure_below, enclosure_below_wide, enclosure_opened, enclosure_opened_wide, node_moves, label_reuse,
           node_up, node_up_deep, union_below, peak_sources, union_passed, union_passed_wide,
-          union_passed_deep, reflections, noise,
+          union_passed_deep, union_forked, union_forked_wide, reflections, noise,
           curved, dense, lastknot, labels, resets, merge_reset, bist, spi, shift, frame_gap]
-
-# frames whose depth order the merge engine still misses, made only when named and never committed
-MISSED_SCENES = [union_forked, union_forked_wide]
 
 # made at any PEAKS for the column budget check, never committed
 BUDGET_SCENES = [column_budget]

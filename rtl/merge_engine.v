@@ -102,6 +102,22 @@ module merge_engine #(
   localparam TIDY_FIND = 5'd19;
   localparam TIDY_AIM = 5'd20;
   localparam TIDY_ACT = 5'd21;
+  localparam TIDY_WALK_MOVER = 5'd22;
+  localparam TIDY_WALK_MOVER_WAIT = 5'd23;
+  localparam TIDY_WALK_AIM = 5'd24;
+  localparam TIDY_WALK_READ = 5'd25;
+  localparam TIDY_WALK_WAIT = 5'd26;
+  localparam TIDY_WALK_STEP = 5'd27;
+  localparam TIDY_WALK_END = 5'd28;
+  localparam TIDY_FIX_READ = 5'd29;
+  localparam TIDY_FIX_WAIT = 5'd30;
+  localparam TIDY_FIX_WRITE = 5'd31;
+
+  // parts of the walk before a node moves up: the node right before the first node to read, the nodes
+  // that stay, and the ended nodes between the last place passed and the moved node
+  localparam WALK_POINTER = 2'd0;
+  localparam WALK_STAY = 2'd1;
+  localparam WALK_RUN = 2'd2;
 
   // a place or a node before one: a label, or the head of the list when bit 9 is set
   localparam [9:0] HEAD = 10'h200;
@@ -189,6 +205,32 @@ module merge_engine #(
   reg  [PEAKS-1:0] aim_between;
   reg  [9:0]   aim_old;
   reg  [9:0]   allocate_after_held;
+  // the walk of a node that moves up: the span of columns of the moved fragment and of the nodes that stay,
+  // the node to read, the last node kept and the first and last node carried, and a link still to be fixed
+  reg  [1:0]   walk_phase;
+  reg          walk_stays;
+  reg  [9:0]   walk_cursor;
+  reg  [9:0]   walk_limit;
+  reg  [9:0]   walk_first;
+  reg  [9:0]   walk_last;
+  reg          walk_hull;
+  reg  [9:0]   walk_low;
+  reg  [9:0]   walk_high;
+  reg  [9:0]   read_first;
+  reg  [9:0]   read_last;
+  reg  [8:0]   read_next;
+  reg  [9:0]   keep_tail;
+  reg          keep_linked;
+  reg          carry_any;
+  reg          carry_linked;
+  reg  [8:0]   carry_head;
+  reg  [8:0]   carry_tail;
+  reg  [8:0]   fix_node;
+  reg  [8:0]   fix_link;
+  reg          fix_last;
+  wire         walk_at_node;
+  wire         walk_carry;
+  wire [8:0]   tidy_start;
 
   // a request's changes to the peak registers are made in the cycle after it passes, from these copies
   reg          bank_allocate;
@@ -586,6 +628,7 @@ module merge_engine #(
   wire [PEAKS-1:0] first_bit;
   reg  [4:0]       after_edge;
   reg  [9:0]       after_place;
+  reg  [9:0]       limit_place;
 
   integer k;
 
@@ -716,7 +759,11 @@ module merge_engine #(
     end
     after_edge = tidy_target;
     after_place = 10'd0;
+    limit_place = 10'd0;
     for (k = 0; k < PEAKS; k = k + 1) begin
+      // up: the place of the last peak between, where the walk's nodes that stay end
+      limit_place = limit_place | ((next_home[k] ? {1'b0, next_root[9*k +: 9]} : next_link[10*k +: 10]) &
+                                   {10{edge_bit[k]}});
       if (tidy_down && edge_bit[k]) begin
         after_edge = k[4:0];
       end
@@ -886,7 +933,7 @@ module merge_engine #(
           end
           if (tidy_target == k[4:0]) begin
             next_home[k] <= 1'b1;
-            next_link[10*k +: 10] <= tidy_after;
+            next_link[10*k +: 10] <= carry_any ? {1'b0, carry_tail} : tidy_after;
           end
         end
       end
@@ -924,6 +971,27 @@ module merge_engine #(
       aim_old <= HEAD;
       allocate_after_held <= HEAD;
       list_head <= 9'd0;
+      walk_phase <= WALK_POINTER;
+      walk_stays <= 1'b0;
+      walk_cursor <= HEAD;
+      walk_limit <= HEAD;
+      walk_first <= 10'd0;
+      walk_last <= 10'd0;
+      walk_hull <= 1'b0;
+      walk_low <= 10'd0;
+      walk_high <= 10'd0;
+      read_first <= 10'd0;
+      read_last <= 10'd0;
+      read_next <= 9'd0;
+      keep_tail <= HEAD;
+      keep_linked <= 1'b0;
+      carry_any <= 1'b0;
+      carry_linked <= 1'b0;
+      carry_head <= 9'd0;
+      carry_tail <= 9'd0;
+      fix_node <= 9'd0;
+      fix_link <= 9'd0;
+      fix_last <= 1'b0;
     end else if (datapath_reset) begin
       tidy_step <= TIDY_IDLE;
     end else begin
@@ -1002,7 +1070,141 @@ module merge_engine #(
             tidy_down <= aim_down;
             tidy_between <= aim_between;
             tidy_todo <= tidy_todo & ~pick_bit;
+            carry_any <= 1'b0;
+            tidy_step <= aim_down ? TIDY_READ_NODE : TIDY_WALK_MOVER;
+          end
+        end
+
+        // A node that moves up takes with it the ended nodes between the place of the last peak it passes and
+        // the node that share a column with its fragment and none with the span of the nodes that stay
+        // before them, from right after the place of the first peak passed (see the specification, Merge
+        // engine, List places). The walk reads the moved fragment's word, then each node in list order; links
+        // of the nodes that stay and of the nodes carried are fixed where the two chains change.
+        TIDY_WALK_MOVER: begin
+          if (!frag_busy) begin
+            tidy_step <= TIDY_WALK_MOVER_WAIT;
+          end
+        end
+
+        TIDY_WALK_MOVER_WAIT: begin
+          if (frag_access_done) begin
+            walk_first <= frag_access_rdata[9:0];
+            walk_last <= frag_access_rdata[19:10];
+            tidy_step <= TIDY_WALK_AIM;
+          end
+        end
+
+        TIDY_WALK_AIM: begin
+          walk_limit <= limit_place;
+          walk_stays <= after_place != limit_place;
+          walk_hull <= 1'b0;
+          keep_tail <= limit_place;
+          keep_linked <= 1'b1;
+          carry_linked <= 1'b0;
+          fix_last <= 1'b0;
+          if (limit_place == tidy_before) begin
             tidy_step <= TIDY_READ_NODE;
+          end else begin
+            tidy_step <= TIDY_WALK_READ;
+            if (after_place == limit_place) begin
+              walk_phase <= limit_place[9] ? WALK_RUN : WALK_POINTER;
+              walk_cursor <= limit_place[9] ? {1'b0, list_head} : limit_place;
+            end else begin
+              walk_phase <= after_place[9] ? WALK_STAY : WALK_POINTER;
+              walk_cursor <= after_place[9] ? {1'b0, list_head} : after_place;
+            end
+          end
+        end
+
+        TIDY_WALK_READ: begin
+          if (walk_at_node) begin
+            tidy_step <= TIDY_WALK_END;
+          end else if (!frag_busy) begin
+            tidy_step <= TIDY_WALK_WAIT;
+          end
+        end
+
+        TIDY_WALK_WAIT: begin
+          if (frag_access_done) begin
+            read_first <= frag_access_rdata[9:0];
+            read_last <= frag_access_rdata[19:10];
+            read_next <= frag_access_rdata[54:46];
+            tidy_step <= TIDY_WALK_STEP;
+          end
+        end
+
+        TIDY_WALK_STEP: begin
+          walk_cursor <= {1'b0, read_next};
+          tidy_step <= TIDY_WALK_READ;
+          if (walk_phase == WALK_POINTER) begin
+            walk_phase <= walk_stays ? WALK_STAY : WALK_RUN;
+          end else if (walk_phase == WALK_STAY || !walk_carry) begin
+            walk_hull <= 1'b1;
+            walk_low <= (walk_hull && walk_low < read_first) ? walk_low : read_first;
+            walk_high <= (walk_hull && walk_high > read_last) ? walk_high : read_last;
+            if (walk_phase == WALK_STAY) begin
+              if (walk_cursor == walk_limit) begin
+                walk_phase <= WALK_RUN;
+              end
+            end else begin
+              // a node that stays: the last node kept links to it unless it did already
+              keep_tail <= walk_cursor;
+              keep_linked <= 1'b1;
+              carry_linked <= 1'b0;
+              if (!keep_linked) begin
+                if (keep_tail[9]) begin
+                  list_head <= walk_cursor[8:0];
+                end else begin
+                  fix_node <= keep_tail[8:0];
+                  fix_link <= walk_cursor[8:0];
+                  tidy_step <= TIDY_FIX_READ;
+                end
+              end
+            end
+          end else begin
+            // a node carried: the last node carried links to it unless it did already
+            carry_any <= 1'b1;
+            carry_tail <= walk_cursor[8:0];
+            carry_linked <= 1'b1;
+            keep_linked <= 1'b0;
+            if (!carry_any) begin
+              carry_head <= walk_cursor[8:0];
+            end else if (!carry_linked) begin
+              fix_node <= carry_tail;
+              fix_link <= walk_cursor[8:0];
+              tidy_step <= TIDY_FIX_READ;
+            end
+          end
+        end
+
+        // the last node kept is now the node before the moved one, and the last node carried links to it
+        TIDY_WALK_END: begin
+          tidy_before <= keep_tail;
+          if (carry_any && !carry_linked) begin
+            fix_node <= carry_tail;
+            fix_link <= tidy_node;
+            fix_last <= 1'b1;
+            tidy_step <= TIDY_FIX_READ;
+          end else begin
+            tidy_step <= TIDY_READ_NODE;
+          end
+        end
+
+        TIDY_FIX_READ: begin
+          if (!frag_busy) begin
+            tidy_step <= TIDY_FIX_WAIT;
+          end
+        end
+
+        TIDY_FIX_WAIT: begin
+          if (frag_access_done) begin
+            tidy_step <= TIDY_FIX_WRITE;
+          end
+        end
+
+        TIDY_FIX_WRITE: begin
+          if (!frag_busy) begin
+            tidy_step <= fix_last ? TIDY_READ_NODE : TIDY_WALK_READ;
           end
         end
 
@@ -1051,7 +1253,7 @@ module merge_engine #(
           tidy_edge <= after_edge;
           if (after_place[9]) begin
             tidy_next <= list_head;
-            list_head <= tidy_node;
+            list_head <= tidy_start;
             tidy_step <= TIDY_REREAD_NODE;
           end else begin
             tidy_step <= TIDY_READ_AFTER;
@@ -1112,15 +1314,26 @@ module merge_engine #(
     end
   end
 
+  assign walk_at_node = walk_phase == WALK_RUN && walk_cursor == {1'b0, tidy_node};
+  assign walk_carry = read_first <= walk_last && walk_first <= read_last &&
+                      (!walk_hull || read_first > walk_high || read_last < walk_low);
+  assign tidy_start = carry_any ? carry_head : tidy_node;
+
   assign tidy_request = (tidy_step == TIDY_READ_NODE) || (tidy_step == TIDY_READ_BEFORE) ||
                         (tidy_step == TIDY_WRITE_BEFORE) || (tidy_step == TIDY_READ_AFTER) ||
                         (tidy_step == TIDY_WRITE_AFTER) || (tidy_step == TIDY_REREAD_NODE) ||
-                        (tidy_step == TIDY_WRITE_NODE);
-  assign tidy_write = (tidy_step == TIDY_WRITE_BEFORE) || (tidy_step == TIDY_WRITE_AFTER) || (tidy_step == TIDY_WRITE_NODE);
+                        (tidy_step == TIDY_WRITE_NODE) || (tidy_step == TIDY_WALK_MOVER) ||
+                        (tidy_step == TIDY_WALK_READ && !walk_at_node) || (tidy_step == TIDY_FIX_READ) ||
+                        (tidy_step == TIDY_FIX_WRITE);
+  assign tidy_write = (tidy_step == TIDY_WRITE_BEFORE) || (tidy_step == TIDY_WRITE_AFTER) ||
+                      (tidy_step == TIDY_WRITE_NODE) || (tidy_step == TIDY_FIX_WRITE);
   assign tidy_address = (tidy_step == TIDY_READ_BEFORE || tidy_step == TIDY_WRITE_BEFORE) ? tidy_before[8:0] :
-                        ((tidy_step == TIDY_READ_AFTER || tidy_step == TIDY_WRITE_AFTER) ? tidy_after[8:0] : tidy_node);
+                        ((tidy_step == TIDY_READ_AFTER || tidy_step == TIDY_WRITE_AFTER) ? tidy_after[8:0] :
+                         ((tidy_step == TIDY_WALK_READ) ? walk_cursor[8:0] :
+                          ((tidy_step == TIDY_FIX_READ || tidy_step == TIDY_FIX_WRITE) ? fix_node : tidy_node)));
   // each write changes only the link of the word just read, which the port's read data register still holds
-  assign tidy_wdata = {frag_access_rdata[63:55], (tidy_step == TIDY_WRITE_AFTER) ? tidy_node : tidy_next,
+  assign tidy_wdata = {frag_access_rdata[63:55],
+                       (tidy_step == TIDY_WRITE_AFTER) ? tidy_start : ((tidy_step == TIDY_FIX_WRITE) ? fix_link : tidy_next),
                        frag_access_rdata[45:0]};
 
   // update stage, on the fragment table
