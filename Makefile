@@ -512,6 +512,34 @@ column-budget-fault: $(COLUMN_DIR)/peaks_18/obj/column_sim $(COLUMN_DIR)/peaks_1
 	grep -q '^column budget: PEAKS 18, no figure, budget 512, FAIL' $(COLUMN_FAULT_DIR)/no_case.txt
 	@echo "column budget check failed one cycle below the measured figure and on a run without a figure"
 
+# cycles of a column whose move walks the nodes of many ended pieces for the carry, at PEAKS 16: each count
+# of pieces in WALK_PIECES is one run, judged against WALK_BUDGET
+WALK_DIR := $(OWN_SIMS)/column-walk
+WALK_PIECES ?= 10 40 80
+WALK_BUDGET ?= 512
+
+.PHONY: column-walk
+column-walk: $(OWN_SIMS)/cells.v
+	$(MAKE) --no-print-directory $(COLUMN_DIR)/peaks_16/obj/column_sim
+	rm -rf $(WALK_DIR)
+	for pieces in $(WALK_PIECES); do \
+	  mkdir -p $(WALK_DIR)/pieces_$$pieces && \
+	  CASES_DIR=$(WALK_DIR)/pieces_$$pieces python3 model/generate_cases.py --walk $$pieces \
+	    >$(WALK_DIR)/pieces_$$pieces/case.log || exit 1; \
+	done
+	failed=0; for pieces in $(WALK_PIECES); do \
+	  log=$(WALK_DIR)/pieces_$$pieces.log; \
+	  $(COLUMN_DIR)/peaks_16/obj/column_sim +test=column_walk +cases=$(WALK_DIR)/pieces_$$pieces \
+	    +budget=$(WALK_BUDGET) >$$log 2>&1; status=$$?; \
+	  cycles=$$(sed -n 's/^FIGURE column_cycles \([0-9][0-9]*\)$$/\1/p' $$log); \
+	  if [ $$status -eq 0 ] && [ -n "$$cycles" ] && grep -q '^BENCH PASS$$' $$log; then \
+	    echo "column walk: $$pieces pieces, $$cycles core cycles, budget $(WALK_BUDGET), pass"; \
+	  else \
+	    echo "column walk: $$pieces pieces, $${cycles:-no figure} core cycles, budget $(WALK_BUDGET), FAIL (exit $$status)"; \
+	    grep -m 3 -E '^(ERROR|%Error)' $$log; failed=1; \
+	  fi; \
+	done; test $$failed -eq 0
+
 # shift stagger and group skew on the routed database with the flow's parasitics at each corner
 STAGGER_ODB ?= $(FLOW_DIR)/final.odb
 STAGGER_SPEF_FAST ?= $(FLOW_DIR)/final_fast.spef

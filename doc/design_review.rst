@@ -132,14 +132,16 @@ bench run or flow run that covers it, as listed in :doc:`verification`.
        largest key of the candidates before it in the list that share a column with it, and sorts by key
        and then list place, so of two fragments that share columns where one lies above the other in every
        column that they share, the upper one reaches the pass first, also after an enclosure and after a
-       union. The short line no longer displaces the long one, and a line below or beside a fork keeps its
-       place. Still missed where the later fragment of a union had peaks at more than one place (1 of
-       4,000 forks frames in the order check).
+       union. A node that moves up past live peaks carries the ended nodes between the last place passed
+       and it that share a column with its fragment and none with the span of the nodes that stay, so the
+       order also holds where the later fragment of a union had peaks at more than one place. The carry's
+       walk is not bounded by ``PEAKS``, so a column with a long walk can pass the 512-cycle budget.
      - bench runs ``case2``, ``s2``, ``s2_falling`` and ``steep_start`` (each expecting code byte 0x89),
        the frames with a side piece (each expecting code bytes 0x88 0x90) and the enclosure frames (0x89
-       0xA0 or 0x98 0xA0 with a line below the fork, 0xA8 0x90 after a branch has ended) and the two
-       union frames (``union_passed``, ``union_passed_wide``); ``make order-check`` runs the model on random
-       branching frames, ``make order-check-forks`` on frames that fork in every column
+       0xA0 or 0x98 0xA0 with a line below the fork, 0xA8 0x90 after a branch has ended) and the union
+       frames (``union_passed``, ``union_passed_wide``, ``union_passed_deep``, ``union_forked``,
+       ``union_forked_wide``); ``make order-check`` runs the model on random branching frames and on frames
+       that fork in every column; ``make column-walk`` measures the walk's cycles
    * - S3
      - Sixteen closely spaced peaks that all match each other would give 240 union requests in one column.
      - high

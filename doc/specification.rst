@@ -247,6 +247,12 @@ order, both between fragments and between the branches of one fragment.
   left the fragment's side: the node moves past them, down to right after the place of the last of them,
   or up to right before the place of the first of them. Nodes that take a peak where they are go first,
   then the moves, each in order of the ended peaks.
+* Carry: a node that moves up takes ended nodes with it. The nodes from right after the place of the first
+  peak that it passes to the place of the last one stay where they are, and their columns, from the
+  smallest first column to the largest last column, make a span. Each node between that place and the
+  moving node, in list order, goes with the moving node if its fragment word shares a column with the
+  moving fragment's and its columns do not overlap the span; otherwise it stays, and the span grows to
+  take in its columns. The nodes that go keep their order and end right before the moving node.
 
 A new fragment thus follows every fragment that lies above it in the column where it starts, without
 enclosing it, and precedes every one below it. A fragment that lies on both sides of another in a column
@@ -260,11 +266,14 @@ the union the later fragment's places lie beyond it, so a node that later moves 
 not pass it. Of two fragments that share columns where one lies above the other in every column that they
 share, the upper one therefore comes first in the list, also after an enclosure and after a union.
 
-The merge engine misses that order where the later fragment of a union had peaks at more than one place
-and an ended fragment lay between the joined peaks. Only the joined peak and the peaks that share its
-place cross, and a node that later moves to one of the other places can pass the ended fragment. The order
-check of :doc:`verification` finds this in 1 of 4,000 frames in which lines fork in every column, and in
-none of 12,000 frames of lines that fork once.
+Only the joined peak and the peaks that share its place cross in a union, so where the later fragment had
+peaks at other places, ended nodes can lie between the fragment's node and a peak of it above live peaks
+of other fragments. When the node moves up to that peak, an ended node between the last place passed and
+the node lies above the moving fragment, or on both sides of it, in every column that they share, and the
+carry keeps it before the node. An ended node that shares a column with a node that stays before it must
+stay after that node, so it stays; so does a node that lies in the span without sharing a column with any
+node that stays, because the span is one interval. The order check of :doc:`verification` finds no pair
+out of order in 8,000 frames in which lines fork in every column and 12,000 frames of lines that fork once.
 
 The find loop is fixed by the macro's clock-to-output time of 6.48 ns at the slow corner. Each
 equivalence-table read issues at most three cycles after the previous one: the read data is registered
@@ -279,9 +288,17 @@ for them. The column end
 takes one cycle for each of the ``PEAKS`` peak registers, four cycles for each ended node-holding peak
 and four more for each node that moves, and each move reads and writes the fragment table: the moved
 node's word twice and the word before it and the word it goes after once each, where those are not the
-head. Apart from waits for ``u_limit``, which limit commands also use, the span depends only on the frame's
-requests up to that column, so a frame gives each column the same span in either table pair. The registers
-of the peaks are cleared when a frame ends.
+head. A move up whose last place passed is not the node right before the moving node first walks for the
+carry: it reads the moving fragment's word, and each node's word from the node that the moving node will
+follow (from the head where it goes first) to the node right before the moving node, five cycles for each
+read, and it reads and writes a node's word, five cycles more, where the chain of nodes kept or the chain
+of nodes carried changes. The walk is bounded by the number of nodes between those places, which ended
+fragments of any length, candidates or not, fill, and not by ``PEAKS``: next to the heaviest known column
+at ``PEAKS`` 16 (358 cycles), a walk of 30 nodes passes 512 cycles, and a column that does little else
+passes them with a walk of about 84 nodes (`Column walk` in :doc:`verification`). Apart from waits for
+``u_limit``, which limit commands also use,
+the span depends only on the frame's requests up to that column, so a frame gives each column the same
+span in either table pair. The registers of the peaks are cleared when a frame ends.
 
 Frames and table pairs
 ----------------------

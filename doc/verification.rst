@@ -23,12 +23,12 @@ review cases, and stops at the first scene whose check fails, before its files a
 ``--keep-going`` it writes the files of such a scene as well, prints ``CHECK FAIL`` with the mismatch, and
 exits with status 1 after the last scene. The files then hold the model's outcome, and the bench's own
 checks of the code bytes still apply to them. The four enclosure cases are rewritten by the first command
-below, and the three union cases by the second.
+below, and the five union cases by the second.
 
 .. code-block:: sh
 
    python3 model/generate_cases.py enclosure_below enclosure_below_wide enclosure_opened enclosure_opened_wide
-   python3 model/generate_cases.py union_passed union_passed_wide union_passed_deep
+   python3 model/generate_cases.py union_passed union_passed_wide union_passed_deep union_forked union_forked_wide
 
 Scenes
 ------
@@ -354,6 +354,30 @@ Cases
        column 24 when it joins B. Code bytes and generator checks as in ``union_passed``. Written for
        mutant 28 of the draw of 5f55209 (the place that a union moves, read at peak 7).
      - S2
+   * - ``union_forked``
+     - 1 of 64
+     - ``LINK_WINDOW`` 0x400
+     - A line that starts between the branches of a fork. The windows and the lines U, X, B and D of
+       ``union_passed``, with D joined under B in column 25, and in F's place a line E (label 4) at 440 pixels
+       from column 23. In column 22 D's branches lie at 390 and 490 pixels, 50 pixels from E on either side,
+       so E starts with no link to either, right after D's node and ahead of the lower branch's place. The
+       union crosses only the lower branch over X's node, so when the joined line ends after column 39, B's
+       node moves up past E to D's upper branch with X's node between E and it: the carry must take X along.
+       X lies above B in every column that they share (0 to 9), and B's line lies on both sides of E, so U, X
+       and then B and E in either order must reach the pass. Every fragment is assigned, U on line 0, X on
+       line 1, and B with D and E on lines 2 and 3 in either order (code bytes 0x89 0xAA 0xB0 or 0x89 0xBB
+       0xA0). The generator fails unless the frame has these five labels and the one union, of D under B,
+       columns 20 and 22 carry D's label on both branches, columns 25 and 30 carry E's label between D's
+       upper branch and the joined line, and the map holds one of these code bytes.
+     - S2
+   * - ``union_forked_wide``
+     - 1 of 64
+     - ``LINK_WINDOW`` 0x400
+     - ``union_forked`` with lines 0 to 3 all from 100 to 650 pixels. Every label must be assigned to one of
+       lines 0 to 3, with U's line index smaller than X's and X's smaller than B's, D on B's line, and E on a
+       line after U's other than B's (0x89 0xAA 0xB0, for example). X shares no column with D or E, so their
+       order is free. The generator and the bench check this rule, not fixed bytes.
+     - S2
    * - ``reflections``
      - 1 of 64
      - defaults
@@ -535,63 +559,22 @@ that share columns where one lies above the other in every column that they shar
 come first. The ``branching`` frames hold two to five lines, most of which fork once into branches that
 move apart and may end, with pieces between the branches and above and below the lines. The ``forks``
 frames start, end and fork lines at random in every column. ``make order-check`` runs 12,000 branching
-frames and is part of CI, and finds none out of order. ``make order-check-forks`` runs 4,000 forks frames
-and exits with 1. It finds one frame out of order (seed 2145, one pair), the miss that
-:doc:`specification` lists under List places. A union joined a fragment whose peaks had two places, and a
-later node move passed an ended fragment. Wider runs of the check on 5f55209 found 7 of 40,000 forks frames
-out of order (seeds 1 to 40,000) and none of 40,000 branching frames. The model of 64388b1 gave 375 of the
-same 40,000 forks frames. In a scratch copy of the model in which every node takes its fragment's next
-peak where it is, without moving past other fragments, the branching run finds 107 of the 12,000 frames
-out of order, so the check can fail.
+frames and 8,000 forks frames, is part of CI, and exits with 1 if any pair is out of order. On 5c37457 it
+finds none in either; a run of 21,000 forks frames (seeds 0 to 20,999) on the same model found none either.
+The check has failed on earlier models: on 0787a6c the forks frames from seed 0 showed 5 of 20,000 frames
+out of order (seeds 2145, 5319, 6824, 10805 and 14781, one pair each), each a node move that passed an
+ended fragment after a union whose later fragment had peaks at more than one place; on 5f55209 7 of 40,000
+forks frames from seed 1; on 64388b1 375 of the same 40,000. In a scratch copy of the model in which every
+node takes its fragment's next peak where it is, without moving past other fragments, the branching run
+finds 107 of the 12,000 frames out of order. Two scratch variants of the carry showed what its tests need:
+carrying every ended node between the last place passed and the moving node put 118 of 40,000 forks frames
+out of order, and judging each node only against the live fragments passed, 6 of 21,000.
 
-Frames of the order miss
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-Two scenes hold the miss that :doc:`specification` lists under List places, in frames that the chip's
-ports give. They are made only when named (``MISSED_SCENES`` in ``model/scenes.py``) and are not committed
-cases, because the generator's own checks fail on them. ``make union-order`` writes them with
-``--keep-going`` into ``build/own-sims/union-order``, plays both in the testbench build of the column
-budget at 16 peaks (``+test=union_forked+union_forked_wide``), and fails unless the generator and the
-bench both pass. It is not part of CI or of the sign-off bench.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Case
-     - Frames
-     - Settings
-     - Content and checks
-   * - ``union_forked``
-     - 1 of 64
-     - ``LINK_WINDOW`` 0x400
-     - A line that starts between the branches of a fork. The windows and the lines U, X, B and D of
-       ``union_passed``, with D joined under B in column 25, and in F's place a line E (label 4) at 440 pixels
-       from column 23. In column 22 D's branches lie at 390 and 490 pixels, 50 pixels from E on either side,
-       so E starts with no link to either. X lies above B in every column that they share (0 to 9), so X must
-       reach the pass before B's line, which lies on both sides of E. Every fragment is assigned, U on line 0,
-       X on line 1, and B with D and E on lines 2 and 3 in either order (code bytes 0x89 0xAA 0xB0 or 0x89
-       0xBB 0xA0). The generator fails unless the frame has these five labels and the one union, of D under
-       B, columns 20 and 22 carry D's label on both branches, columns 25 and 30 carry E's label between D's
-       upper branch and the joined line, and the map holds one of these code bytes.
-   * - ``union_forked_wide``
-     - 1 of 64
-     - ``LINK_WINDOW`` 0x400
-     - ``union_forked`` with lines 0 to 3 all from 100 to 650 pixels. Every label must be assigned to one of
-       lines 0 to 3, with U's line index smaller than X's and X's smaller than B's, D on B's line, and E on a
-       line after U's other than B's (0x89 0xAA 0xB0, for example). X shares no column with D or E, so their
-       order is free. The generator and the bench check this rule, not fixed bytes.
-
-On this tree both fail, in the generator (``CHECK FAIL union_forked: map code bytes 80 aa b0``,
-``CHECK FAIL union_forked_wide: map code bytes 8a 99 a0``) and in the bench:
-
-.. code-block:: text
-
-   ERROR 1963810.5 ns: case union_forked: map code bytes 80 aa b0, expected 89 aa b0 or 89 bb a0 (U on line 0, X on line 1, B with D and E on lines 2 and 3)
-   ERROR 3927391.2 ns: case union_forked_wide: map code bytes 8a 99 a0, expected U, X and B on increasing lines up to 3, D on B's line, E after U and off B's line
-   BENCH FAIL with 2 errors
-
-In ``union_forked`` X is not assigned, because B comes before X in the list and X's window allows no line
-after B's. In ``union_forked_wide`` X takes line 2 after B's line 1.
+Ten frames of the forks generator were also played at the chip's ports in a scratch run on 5c37457 (seeds
+5, 15, 37, 45, 59, 65, 161, 216, 294 and 529, runs kept 26 pixels apart, every window open), in the
+testbench build of the column budget at 16 peaks. They hold 12 walks, 41 carried nodes and 13 changes
+between the chains of kept and carried nodes, and the RTL gave the model's records and maps in all ten.
+These frames are not committed cases.
 
 Testbench
 ---------
@@ -807,12 +790,15 @@ The bench has twelve runs. A run that names several cases plays them one after t
        0x88 0x90 (labels 0 and 1 on line 0, label 2 on line 1). After ``enclosure_below`` and
        ``enclosure_below_wide`` it must hold labels 0 to 2 with the code bytes 0x89 0xA0 or 0x98 0xA0, and
        after ``enclosure_opened`` and ``enclosure_opened_wide`` with 0xA8 0x90.
-   * - ``+test=noise+node_moves+node_up+node_up_deep+union_below+peak_sources+union_passed+union_passed_wide+union_passed_deep``
-     - The nine cases. After ``node_up`` and ``node_up_deep`` the first map record must hold labels 0 to 2
+   * - ``+test=noise+node_moves+node_up+node_up_deep+union_below+peak_sources+union_passed+union_passed_wide+union_passed_deep+union_forked+union_forked_wide``
+     - The eleven cases. After ``node_up`` and ``node_up_deep`` the first map record must hold labels 0 to 2
        with the code bytes 0x88 0x90, after ``union_below`` with 0x99 0x80 and after ``peak_sources`` with
-       0x8A 0x90, apart from the comparison with ``maps.hex``. After ``union_passed`` and
-       ``union_passed_deep`` it must hold labels 0 to 4 with the code bytes 0x89 0xAA 0xB0 or 0x89 0xBB
-       0xA0, and after ``union_passed_wide`` with codes that keep the rule of its row in `Cases`_.
+       0x8A 0x90, apart from the comparison with ``maps.hex``. After ``union_passed``,
+       ``union_passed_deep`` and ``union_forked`` it must hold labels 0 to 4 with the code bytes 0x89 0xAA
+       0xB0 or 0x89 0xBB 0xA0, and after ``union_passed_wide`` and ``union_forked_wide`` with codes that keep
+       the rule of their rows in `Cases`_. On 0787a6c ``union_forked`` gave 0x80 0xAA 0xB0 (X unassigned)
+       and ``union_forked_wide`` 0x8A 0x99 0xA0 (X on line 2 after B's line 1), and the bench failed on
+       both; on 5c37457 both give 0x89 0xAA 0xB0.
    * - ``+test=dense+curved``
      - Both cases.
    * - ``+test=lastknot``
@@ -1265,6 +1251,37 @@ it, which costs release 1.5 26 cycles a peak, and the column end adds one cycle 
 the second frame each further move adds about 36 cycles. The fault test passed at a bound of 404 and
 failed at 403 with ``COLUMN_CYCLES_MAX 404 is above the budget of 403``, and the run without a case failed
 with no figure. The seven builds take about 3 minutes on four cores.
+
+Column walk
+~~~~~~~~~~~
+
+The carry's walk is not bounded by ``PEAKS``, so the heaviest known column does not bound a column's span.
+``make column-walk`` measures the walk on its own. The scene ``column_walk`` in ``model/scenes.py``, made by
+``model/generate_cases.py --walk N`` into ``build/own-sims/column-walk/pieces_N/`` and never committed, has
+the lines of ``union_forked`` with B's line at 580 pixels on to column 27 + 3N, and N two-column pieces at
+510 pixels between E and that line, one every three columns from column 27. Each piece ends between E and
+B's line; when B's line ends, B's node moves up past E to D's upper branch and the walk reads D's dead
+node, E's node, the N pieces and X. The pieces share columns with E, so none is carried. The target plays
+each case in the testbench build of the column budget at 16 peaks with ``+test=column_walk``, which compares
+records, maps and registers as for any case and reads ``COLUMN_CYCLES_MAX`` against ``WALK_BUDGET`` (512).
+
+Run on the tree after 5c37457 (``make column-walk WALK_PIECES="10 40 80 100"``):
+
+.. code-block:: text
+
+   column walk: 10 pieces, 151 core cycles, budget 512, pass
+   column walk: 40 pieces, 301 core cycles, budget 512, pass
+   column walk: 80 pieces, 501 core cycles, budget 512, pass
+   column walk: 100 pieces, 601 core cycles, budget 512, FAIL (exit 0)
+   ERROR 3384931.2 ns: COLUMN_CYCLES_MAX 601 is above the budget of 512
+
+Each piece adds five cycles, as :doc:`specification` states, so this column passes 512 cycles from 83
+pieces on. The default ``WALK_PIECES`` (10, 40 and 80) passes. Scratch runs of the same scene before the
+target existed, with 140 and 200 pieces, read 801 and 1,101 cycles; at 140 pieces the records and maps
+still matched the model, and at 200 they did too, but the register check failed, since the model expects
+``COLUMN_CYCLES_MAX`` below 1,024. So one long column was absorbed there by the peak finder's second list,
+and no column was lost; this was not tried with heavy columns after it. The walk is part of the design's
+order mend, and the budget miss that it can cause is listed in the README.
 
 Mutants
 -------

@@ -441,6 +441,10 @@ def main():
         peaks = int(names[1])
         names = names[2:]
         makers = [lambda make=make: make(peaks) for make in scenes.BUDGET_SCENES]
+    if names[:1] == ["--walk"]:
+        pieces = int(names[1])
+        names = names[2:]
+        makers = [lambda make=make: make(pieces) for make in scenes.WALK_SCENES]
     maxima = {"pairs": 0, "records": 0, "maps": 0, "frames": 0}
     print("%-21s %6s %7s %7s %5s %4s %3s  %s" % ("case", "frames", "pairs", "records", "maps", "L", "K",
                                                   "per frame: columns, labels, assigned"))

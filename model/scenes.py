@@ -887,6 +887,28 @@ def column_budget(peaks):
                  peaks=peaks)
 
 
+# A column whose move walks many nodes for the carry: the lines of union_forked with B's line at 580 pixels on
+# to column 27 + 3 * pieces, and as many two-column pieces at 510 pixels between E and that line from column
+# 27, one every three columns. Each piece ends between E and B's line, so when B's node moves up to D's upper
+# branch past E after B's line ends, the walk reads E's node, the pieces and X. The lines fall in open
+# windows on lines 0 to 3.
+
+def column_walk(pieces):
+    last = 27 + 3 * pieces
+
+    def positions(c):
+        found = union_forked_positions(c)
+        if 40 <= c <= last:
+            found.append(580)
+        if 0 <= c - 27 < 3 * pieces and (c - 27) % 3 < 2:
+            found.append(510)
+        return found
+
+    bounds = [(3200, 20800)] * 4 + [(32767, 0)] * (LINES - 4)
+    limits = [make_limit_word(lower, upper) for knot in range(KNOTS) for lower, upper in bounds]
+    spots = [[Spot(PIXEL * x - 16, 220, 2) for x in sorted(positions(c))] for c in range(last + 8)]
+    return Scene("column_walk", 50, [SceneFrame(spots)], limits, link_window=0x400)
+
 SCENES = [workload, tilted, case2, s2, s2_falling, steep_start, side_piece_steep, side_piece_falling, side_piece_wide,
           enclosure_below, enclosure_below_wide, enclosure_opened, enclosure_opened_wide, node_moves, label_reuse,
           node_up, node_up_deep, union_below, peak_sources, union_passed, union_passed_wide,
@@ -895,3 +917,6 @@ SCENES = [workload, tilted, case2, s2, s2_falling, steep_start, side_piece_steep
 
 # made at any PEAKS for the column budget check, never committed
 BUDGET_SCENES = [column_budget]
+
+# made with any number of pieces for the cycles of the carry's walk, never committed
+WALK_SCENES = [column_walk]

@@ -985,15 +985,16 @@ module clownfish_tb;
     column_cycles_check(512, "full-rate traffic");
   endtask
 
-  // the heaviest column known, made by the model at the PEAKS of the build into +cases
-  task automatic test_column_budget();
+  // the heaviest column known, made by the model at the PEAKS of the build into +cases, or a column whose
+  // move walks a given number of nodes (column_walk)
+  task automatic test_column_budget(input string name);
     int budget;
     if (!$value$plusargs("budget=%d", budget))
       budget = 512;
-    start_case("column_budget");
+    start_case(name);
     play_all();
     finish_case();
-    column_cycles_check(budget, "the heaviest column");
+    column_cycles_check(budget, name == "column_walk" ? "the walk" : "the heaviest column");
   endtask
 
   // spi
@@ -2133,7 +2134,8 @@ module clownfish_tb;
 
     case (test_name)
       "workload": test_workload();
-      "column_budget": test_column_budget();
+      "column_budget": test_column_budget("column_budget");
+      "column_walk": test_column_budget("column_walk");
       "shift": test_shift();
       "scan_power": test_scan_power();
       "bist": test_bist();
