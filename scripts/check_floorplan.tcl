@@ -29,8 +29,9 @@ lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
 lassign [box_um [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
-set corner_x [expr {$core_x0 + $core_width / 2.0}]
-set corner_y [expr {$core_y0 + 2.0 * $core_height / 3.0}]
+# on the database grid, as every box read here is, so that an edge on the corner's edge compares equal
+set corner_x [expr {round(($core_x0 + $core_width / 2.0) * $micron) / $micron}]
+set corner_y [expr {round(($core_y0 + 2.0 * $core_height / 3.0) * $micron) / $micron}]
 set reserved [list $corner_x $corner_y $core_x1 $core_y1]
 puts [format "check floorplan: core %.2f x %.2f um, reserved corner from (%.2f, %.2f)" $core_width $core_height $corner_x $corner_y]
 
