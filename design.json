@@ -73,7 +73,7 @@
       "+test=case2+s2+reflections+frame_gap",
       "+test=s2_falling+steep_start+side_piece_steep+side_piece_falling+side_piece_wide+enclosure_below+enclosure_below_wide+enclosure_opened+enclosure_opened_wide",
       "+test=noise+node_moves+node_up+node_up_deep+union_below+peak_sources+union_passed+union_passed_wide+union_passed_deep+union_forked+union_forked_wide",
-      "+test=dense+curved",
+      "+test=dense+curved+forks_walk",
       "+test=lastknot",
       "+test=labels"
     ]

@@ -378,6 +378,14 @@ Cases
        line after U's other than B's (0x89 0xAA 0xB0, for example). X shares no column with D or E, so their
        order is free. The generator and the bench check this rule, not fixed bytes.
      - S2
+   * - ``forks_walk``
+     - 2 of 64
+     - ``LINK_WINDOW`` 0x400, every window open
+     - The order check's forks generator at seeds 59 and 216, with runs kept 26 pixels apart: lines start,
+       end and fork in every column. In the model two nodes move up with a walk, carrying 8 ended nodes and
+       keeping 8, with 4 changes between the chains of kept and carried nodes, so the bench compares the
+       walk's link fixes. The bench compares records, maps and registers with the model.
+     - S2
    * - ``reflections``
      - 1 of 64
      - defaults
@@ -574,7 +582,7 @@ Ten frames of the forks generator were also played at the chip's ports in a scra
 5, 15, 37, 45, 59, 65, 161, 216, 294 and 529, runs kept 26 pixels apart, every window open), in the
 testbench build of the column budget at 16 peaks. They hold 12 walks, 41 carried nodes and 13 changes
 between the chains of kept and carried nodes, and the RTL gave the model's records and maps in all ten.
-These frames are not committed cases.
+These frames are not committed cases; two of them, with other noise, are the committed case ``forks_walk``.
 
 Testbench
 ---------
@@ -799,8 +807,8 @@ The bench has twelve runs. A run that names several cases plays them one after t
        the rule of their rows in `Cases`_. On 0787a6c ``union_forked`` gave 0x80 0xAA 0xB0 (X unassigned)
        and ``union_forked_wide`` 0x8A 0x99 0xA0 (X on line 2 after B's line 1), and the bench failed on
        both; on 5c37457 both give 0x89 0xAA 0xB0.
-   * - ``+test=dense+curved``
-     - Both cases.
+   * - ``+test=dense+curved+forks_walk``
+     - The three cases.
    * - ``+test=lastknot``
      - The case alone, 1,024 columns.
    * - ``+test=labels``

@@ -887,6 +887,27 @@ def column_budget(peaks):
                  peaks=peaks)
 
 
+# Two frames of the order check's forks generator (seeds 59 and 216), with runs kept 26 pixels apart and every
+# window open: lines start, end and fork in every column, and nodes that move up carry ended nodes, with
+# changes between the chains of nodes kept and nodes carried.
+
+def forks_walk():
+    import order_check
+    frames = []
+    for seed in (59, 216):
+        spots = []
+        for depths in order_check.frame("forks", seed)[0]:
+            kept = []
+            for depth in depths:
+                x = depth / 32.0
+                if 8 < x < 1010 and (not kept or x - kept[-1] >= 26):
+                    kept.append(x)
+            spots.append([Spot(int(PIXEL * x) - 16, 220, 2) for x in kept])
+        frames.append(SceneFrame(spots))
+    limits = [make_limit_word(0, 0x7FFF)] * (LINES * KNOTS)
+    return Scene("forks_walk", 38, frames, limits, link_window=0x400)
+
+
 # A column whose move walks many nodes for the carry: the lines of union_forked with B's line at 580 pixels on
 # to column 27 + 3 * pieces, and as many two-column pieces at 510 pixels between E and that line from column
 # 27, one every three columns. Each piece ends between E and B's line, so when B's node moves up to D's upper
@@ -912,7 +933,7 @@ def column_walk(pieces):
 SCENES = [workload, tilted, case2, s2, s2_falling, steep_start, side_piece_steep, side_piece_falling, side_piece_wide,
           enclosure_below, enclosure_below_wide, enclosure_opened, enclosure_opened_wide, node_moves, label_reuse,
           node_up, node_up_deep, union_below, peak_sources, union_passed, union_passed_wide,
-          union_passed_deep, union_forked, union_forked_wide, reflections, noise,
+          union_passed_deep, union_forked, union_forked_wide, forks_walk, reflections, noise,
           curved, dense, lastknot, labels, resets, merge_reset, bist, spi, shift, frame_gap]
 
 # made at any PEAKS for the column budget check, never committed
