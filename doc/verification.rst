@@ -1273,7 +1273,7 @@ node, E's node, the N pieces and X. The pieces share columns with E, so none is 
 each case in the testbench build of the column budget at 16 peaks with ``+test=column_walk``, which compares
 records, maps and registers as for any case and reads ``COLUMN_CYCLES_MAX`` against ``WALK_BUDGET`` (512).
 
-Run on the tree after 5c37457 (``make column-walk WALK_PIECES="10 40 80 100"``):
+Run on the tree of c78ac69 (``make column-walk WALK_PIECES="10 40 80 100"``):
 
 .. code-block:: text
 

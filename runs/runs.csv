@@ -79,3 +79,4 @@ layout_union,e71d58b,final,0.069,0,0.017,0,0,1157086,67214,make signoff: SIGNOFF
 layout_union_eco,f792a82,final,0.034,0,0.027,0,0,1157110,67215,make gds of f792a82 from layout_union's 7_4: a clock slew buffer for each group of slow pins; signoff --only: clock pin slew 129.24 ps at typical; every timing item passes
 layout_wide_space,ce339c8,final,0.064,0,0.025,0,0,1156921,67207,make signoff from synthesis: rings and supply link fingers 5.0 um apart on TopMetal2; make check-wide-space 0 markers (8 on the grid stage before the change); SIGNOFF OPEN on mutants routing sdc goals; make stagger FAIL G0->G1 0.958 ns at fast; make clock-groups stops at its stagger step
 layout_slew_groups,3824574,final,0.010,0,0.033,0,0,1157103,67213,make signoff on layout_wide_space's stages through 6_route: one clock slew buffer level per group of slow pins; make stagger G0->G1 1.040 ns at fast; make clock-groups passes; SIGNOFF OPEN on mutants routing sdc goals
+layout_carry,5c37457,7_1_eco_func,-0.036,-0.036,0.050,0,0,,67778,make signoff from synthesis of the carry; routed with 0 markers (cells without filler at 6_route); figures from the functional ECO round's reports on estimates; stopped later in 7_3_trim; no sign-off

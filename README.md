@@ -11,129 +11,57 @@ The chip is implemented in IHP SG13G2 as one flat core at 115 MHz inside a 64-pa
 macros, an L-shaped core whose northeast corner is kept empty, full scan on eight chains with staggered
 shift clocks, and the project's own Yosys and OpenROAD flow. The sign-off level is `clownfish`.
 
-![Routed design, run layout_slew_groups of 3824574](runs/layout_slew_groups_final.png)
+![Routed design, run layout_slew_groups of 3824574 (the RTL before the carry)](runs/layout_slew_groups_final.png)
 
 Release 1.5 is the tree of commit 6c65b8f. Its release run (`runs/release_1.5.rst`, run release_1.5) was
-`make signoff` in a clone of that commit on eight threads, whose build folder held the stages of attempt 1,
-a `make signoff` from an empty clone of bec4ab3 stopped in the setup round after the electrical round. The
-flow inputs through `7_5_electrical` are the same in both (same RTL, scripts, constraints and thread count),
-so make kept those stages by their hashes and ran the final stage, `make gds`, `make timing`, both sign-off
-configurations and the project's own scripts. The sign-off run ended with `SIGNOFF OPEN clownfish (not signed off): 25
-passed; open: mutants, routing, sdc`, open only on
-rows of `signoff/pending`, so it is **not signed off**. In that run every mode (func, bist, shift, capture)
-meets setup and hold at the slow and the fast corner, drc and lvs pass on the GDS with seal ring and fill,
-the bench passes on the RTL and on both netlists in gate simulation, static drop is 0.172% at the
-full-rate workload and 0.209% at the shift workload, and the project's own scripts pass on the final
-database.
+`make signoff` in a clone of that commit on eight threads. It ended with `SIGNOFF OPEN clownfish (not signed
+off): 25 passed; open: mutants, routing, sdc`, open only on rows of `signoff/pending`, so release 1.5 is
+**not signed off**. In that run every mode met setup and hold at the slow and the fast corner, drc and lvs
+passed on the GDS with seal ring and fill, and the bench passed on the RTL and on both netlists. The
+release record lists its thin margins and what it left open.
 
-1.5 mends the order of fragments made by unions in the line assigner (bec4ab3). An allocation in the merge
-engine now finds the fragments (roots) of the nearest labelled peaks above and below it and is keyed and
-linked against them, and a fragment made by unions keeps the key and list place of the one that started
-first. Candidates sort by key and then list place, so of two fragments that share columns where one lies
-above the other in every column that they share, the upper one reaches the pass first, whatever their
-first columns, their labels and the windows, also where a long line has joined a side piece, with one
-exception that the specification states under Merge engine: where a fragment has lain between two
-branches of another, so that their order is free, a fragment that starts later next to one of the two
-can come on the wrong side of the other. Three frames with a side piece joined to a long line gave code
-bytes 0x00 0x80, 0x00 0x80 and 0x99 0x80 on 1.4 and give 0x88 0x90 now, on the RTL and on both netlists;
-review cases S2 and 2, S2 on a falling surface and the steep start still give 0x89. The bench gained those
-frames (e2ac019) and a two-frame case that catches control mutant 109 of the new draw (64c0e42), and `make
-column-budget` (69bcf83) shows the heaviest known column within 512 core cycles at every `PEAKS` from 12
-to 18 (449 at 18). The setup round `7_6_setup` that release 1.4 added found nothing to change in that
-layout, so it left the build at 6c65b8f; it is back in the build since bdea999. No metal patch is in the
-tree. Thin margins and what release 1.5 left open are listed in its release record.
+The tree after release 1.5 keeps the fragments of a frame in depth order in the cases that release missed.
+The merge engine keeps, for each labelled peak of the previous column, its fragment and a list place; each
+fragment's node sits at one of its peaks and moves to the fragment's next peak when that peak ends; a union
+makes the later fragment's joined peak cross the ended nodes between the joined peaks; and a node that
+moves up past live peaks carries with it the ended nodes that must stay before it (specification, Merge
+engine, List places). The line assigner raises each candidate's start key to the largest key of the
+candidates before it in the list that share a column with it. Of two fragments that share columns where
+one lies above the other in every column that they share, the upper one reaches the pass first: the bench's
+enclosure, union and forked-union frames give the expected code bytes on the RTL, and
+`make order-check` finds no pair out of order in 12,000 model frames of lines that fork once and 8,000 in
+which lines fork in every column. The carry reads every node between the last place passed and the moving
+node, so its cycles are not bounded by `PEAKS` (known issues below). The flow gives each group of slow clock
+pins one buffer (`flow/eco.tcl`), sets 5.0 um between the TopMetal2 rings and between the fingers of each
+supply pad link, and sizes the core for 53.4% at synthesis.
 
-The tree after release 1.5 mends the order of fragments after an enclosure (commits fa656f5, 6ab3e34,
-67bd857, f0c9671 and 64388b1). The merge engine keeps, for each labelled peak of the previous column, its fragment and a list
-place, where a fragment that starts directly below it is linked; each fragment's node sits at one of its
-peaks, and when that peak ends the node goes to the fragment's next peak, moving past the peaks of other
-fragments that the ended branch enclosed. The line assigner raises each candidate's start key to the
-largest key of the candidates before it in the list that share a column with it. Of two fragments that
-share columns where one lies above the other in every column that they share, the upper one now reaches
-the pass first also after an enclosure, except where a node moved to a peak that came from a union, which
-the tree mends since (below). The four enclosure frames give 0x89 0xA0,
-0x89 0xA0, 0xA8 0x90 and 0xA8 0x90 in the bench on the RTL (release 1.5: 0x80 0x90, 0x8A 0x90, 0xA0 0x00,
-0x89 0xA0), and the earlier review cases keep their code bytes. `make order-check` runs the model on
-random branching frames (none out of order in 12,000), and `make order-check-forks` found 44 of 4,000
-frames with forks in every column out of order on 64388b1. The new registers cost area: synthesis of 64388b1 gives
-45,421 standard cells without buffers (release 1.5: 30,700), and its placement 52,481 cells at 59.4%
-utilization (release 1.5: 34,934 at 56.5%). A `make signoff` of 67bd857 (`runs/layout_enclosure_1.rst`)
-was stopped in detailed routing after three iterations, too early as the next layout showed. That layout,
-`make gds` of 64388b1 with the flow of 3ec868a and f16d6bd (`runs/layout_enclosure_2.rst`), routed with
-no marker left (26,716, 10,260 and 9,436 violations after iterations 0 to 2, 328 after iteration 3, none
-after iteration 11), once the route stage repaired hold with the hold delay cells free (3ec868a), and it
-balanced the shift groups with 923 delay cells once the bound of that stage was raised (f16d6bd).
-That layout was not finished.
+Run layout_slew_groups (`runs/layout_slew_groups.rst`) is `make signoff` of 3824574 on eight threads, on the
+routed stages of run layout_wide_space, whose RTL is that of 5f55209, the tree's RTL before the carry. Its
+sign-off reads `SIGNOFF OPEN`, open only on the pending rows: every timing item passes (func setup +0.0098
+ns at slow, hold +0.033 ns), drc 3 of 3, lvs 26 of 26, gatesim 24 of 24, and every other part of `make
+signoff` passes, the shift stagger (1.040, 1.064 and 1.029 ns at fast) and `make clock-groups` included.
 
-The layout of 64388b1 was finished and run through sign-off in run layout_enclosure_3 (`runs/layout_enclosure_3.rst`),
-`make signoff` of b03bc40 on eight threads, whose stages through `7_3_trim` came from run
-layout_enclosure_3_base (`make gds` of 1e4d948) with the same input hashes. The base run repeated the
-misses that `make signoff` of 6f63f4e had read, and the tree since mends five of them: the supply links'
-fingers keep clear of their own net's TopMetal2 straps (1e4d948, `drc` passes), the last repair round may
-not put hold delay on the `rst_n` trunk, where a cell had delayed the functional release at every
-register (b03bc40, recovery met), the pixel input registers' functional clock is moved 0.87 ns later at
-slow so that capture hold and shift hold on the pixel pads are met (934a003), the electrical round buffers
-clock pins over 0.2 ns at slow (bdea999, clock pin slew met), and the setup round is back in the build.
-Three misses were left there, each in `signoff/pending` with its figure: func and bist setup on six pixel pads
-(-0.479 ns at slow), port skew in capture (0.860 ns against 0.6, the G2 registers of `u_limit_port` and
-`u_linker`), and the die, 2,499 um square (6,245,001 um2) against the 2,409 um outline of the RTL freeze,
-since this netlist would fill 65.9% of the frozen core at placement, above the floorplan check's 65%.
-The bench gained a case (`merge_reset`, b601ca1) in which the core-datapath soft reset comes while the
-merge engine's request queue holds requests; it catches a fault that leaves the queue's count as it is on
-that reset, which every earlier run missed.
+Run layout_carry (`runs/layout_carry.rst`) is `make signoff` of 5c37457, the current RTL, from synthesis on
+eight threads. It was stopped in the hold-cell trim round, after routing with no marker and before the
+GDS: no sign-off check has read the layout of the carry. Synthesis gives 50,500 standard cells without
+buffers (48,990 on 5f55209), and the floorplan, which sizes the core for 53.4% at synthesis, grows the die
+to 2,511 um (2,499 um before). The figures in the table below are those of layout_slew_groups unless a row
+names another run. **This RTL has not been signed off**.
 
-The tree since mends the order of fragments after a union (9fb9a11, 5f55209). In a union the later
-fragment's joined peak, with its peaks on the far side at the same place, crosses the nodes of the ended
-fragments between the two joined peaks, and places at the joined-away root's node go to the node before
-it. A frame in which a forked line joins a line below an ended one and then encloses a new line gave code
-bytes 0x80 0xAA 0xB0 on 64388b1, with the ended line unassigned, and 0x8A 0x99 0xA0 with open windows,
-with two lines swapped. It gives 0x89 0xAA 0xB0 in both now, in the bench cases `union_passed`,
-`union_passed_wide` and `union_passed_deep` on the RTL and on both netlists. `make order-check-forks` finds
-1 of 4,000 frames out of order (44 on 64388b1), a union whose later fragment had peaks at more than one
-place, which the specification lists under List places as a miss. The union logic adds about 39,600 um2
-of cells (48,990 without buffers), and the floorplan now sizes the core for 53.4% at synthesis so that the
-die stays at 2,499 um (a50585d).
+Known issues:
 
-Run layout_union (`runs/layout_union.rst`) is `make signoff` of e71d58b from synthesis on eight threads.
-Every timing item of sign-off passes in it: func setup +0.069 ns at slow, hold +0.017 ns at fast, capture
-port skew 0.260 ns. The pixel pad setup and capture port skew misses of layout_enclosure_3 are gone, and
-their pending rows were removed. It missed the clock pin slew at typical on five registers of
-`u_out_formatter` (199.17 ps against 150), because the electrical round's one buffer served registers
-1,180 um apart. The round now gives each group of slow clock pins within 100 um a buffer (f792a82). Run
-layout_union_eco, `make gds` of f792a82 on layout_union's stages through `7_4_eco_modes`, and a
-`signoff run` of the checks that read the layout, reads 129.24 ps, and every timing item passes there (func setup +0.034 ns at slow, hold +0.027 ns at fast); its drc (3 of 3), lvs (26 of 26) and gatesim (24 of 24) pass. Every part of the `make signoff` of layout_union other than the sign-off verdict passes, the shift
-stagger included (G2 to G3 1.029 ns at fast, 0.802 ns in layout_enclosure_3). Every ECO stage of
-layout_enclosure_3 stays in the build, and no metal patch is in the tree. The die miss stays, at the same
-6,245,001 um2. **This RTL has not been signed off**.
-
-Run layout_wide_space (`runs/layout_wide_space.rst`) is `make signoff` of ce339c8 from synthesis on eight
-threads, 4 h 15 min. ce339c8 sets 5.0 um between the TopMetal2 core rings (4 um before) and between the
-fingers of each supply pad link (3 um before), the space that TM2.bR asks beside TopMetal2 wider than 5.0 um
-over a run of more than 50.0 um; `make check-wide-space` found 8 such places on the grid of the earlier
-setting and finds none on this run's final GDS. Sign-off reads `SIGNOFF OPEN` (open only on the pending
-rows mutants, routing, sdc and goals); every timing item passes (func setup +0.064 ns at slow, hold
-+0.025 ns at fast, clock pin slew 129.23 ps), drc 3 of 3, lvs 26 of 26, gatesim 24 of 24.
-
-Run layout_slew_groups (`runs/layout_slew_groups.rst`) is `make signoff` of 3824574 on eight threads,
-3 h 04 min, in a clone whose build folder was a copy of layout_wide_space's, so that the stages through
-`6_route` were kept and every ECO stage ran again. It is the layout of the current tree's RTL and flow. In
-layout_wide_space the shift stagger step G0 to G1 read 0.958 ns at fast, because five `u_out_formatter`
-registers had two clock slew buffers in series, one from the functional ECO round and one from the
-electrical round below it. Both rounds now share one procedure (3824574) that gives each group of slow
-clock pins within 100 um one buffer, halfway between the net's driver and the group, and removes an
-earlier round's buffer before it groups that buffer's loads again. `make stagger` reads 1.040, 1.064 and
-1.029 ns at fast and passes, and `make clock-groups` runs through and passes. Sign-off reads
-`SIGNOFF OPEN`, open only on the pending rows; every timing item passes (func setup +0.0098 ns at slow,
-hold +0.033 ns), drc 3 of 3, lvs 26 of 26, gatesim 24 of 24. Every other part of `make signoff` passes.
-
-Known issues (run layout_slew_groups):
-
-- The merge engine still misses the depth order where the later fragment of a union had peaks at more
-  than one place (specification, List places). `make union-order` plays two frames of it at the chip's
-  ports and fails: `union_forked` gives 0x80 0xAA 0xB0 (X unassigned) and `union_forked_wide` 0x8A 0x99
-  0xA0 (X after B), against 0x89 0xAA 0xB0 or 0x89 0xBB 0xA0. The frames are not in CI or the sign-off
-  bench while the miss stands.
-- Func setup at slow keeps 0.0098 ns (`u_merge_engine.tidy_step[2]` to `track_link[14]`).
+- The carry's walk is not bounded by `PEAKS`. It takes five cycles for each node between the place of the
+  first peak that a moving node passes and the node, so a column next to the heaviest known one (358 cycles
+  at `PEAKS` 16) passes the 512-cycle budget with a walk of 30 nodes, and a column that does little else
+  with about 84: `make column-walk WALK_PIECES=100` reads 601 cycles and fails. Such walks need ended
+  fragments, candidates or not, piled between two lines that a fragment's node later passes.
+- The layout of the carry is unfinished (run layout_carry): its ECO rounds, GDS, sign-off and the
+  project's own scripts have not run. In its functional ECO round func setup read -0.036 ns at slow on the
+  round's estimates (`u_merge_engine.track_link[98]`); layout_slew_groups kept only +0.0098 ns.
+- Mutant 28 of the draw of 5c37457, the place that a union's crossing moves read at peak 7, survives: with
+  the carry, `union_passed_deep` comes out in order even when that crossing fails. Frames of the forks
+  generator in which the crossing changes the map exist with the union at other peaks, none was found at
+  peak 7 (`signoff/pending`).
 - TM2.bR is not read by sign-off's drc nor, as installed, by the kit's deck for two wide lines;
   `make check-wide-space` stands in for it.
 
@@ -164,36 +92,39 @@ The open rows of release 1.5 are:
 | `clownfish:routing` | tool row: the check counts the bond pads, which are the signal ports' pins on TopMetal2, as wires above Metal5; `make check-routing-layers` stands in and passes |
 | `clownfish:sdc:input_delay/shift`, `clownfish:sdc:output_delay/shift` | tool rows: the check reads the shift port delays, given against `scan_clk` at the `core_clk` pad, against the group clock's edge at its multiplexer output, 0.928 ns later at slow in release 1.5; `make clock-groups` stands in (every endpoint timed as with the tester clock alone, under which the same delays passed in 1.1) |
 
-On the tree, the mutants row states the draw of 5f55209: 21 of 30 caught in the whole design and 18 of 20 in
-control logic (passes), in run layout_union, with the case `union_passed_deep` that catches survivor 28 of
-that draw, a fault in the place that a union moves (20 of 30 without it, CI run of ed6f8c6).
+On the tree, the mutants row states the draw of 5c37457: 20 of 30 caught in the whole design and 18 of 20
+in control logic (passes), in the CI dry runs of c78ac69 and 2ea21a2. Survivor 28 of that draw, the place that a union
+moves read at peak 7, was caught on 5f55209 by `union_passed_deep`; with the carry that frame comes out in
+order even when the union's crossing fails, and no frame with the crossing at peak 7 that changes the map
+has been found yet.
 
-The tree's pending list adds one row, a miss of run layout_union with its figure:
+The tree's pending list adds one row, a miss with its figure:
 
 | Pending row | In plain words |
 |---|---|
-| `clownfish:goals:die_area_um2` | not met, 6,245,001 um2 against 5,803,281: the netlist of 64388b1 would already have filled 65.9% of the frozen core at placement, above the floorplan check's 65%, and the netlist of 5f55209 is larger |
+| `clownfish:goals:die_area_um2` | not met, 6,305,121 um2 (2,511 um square) against 5,803,281: the netlist of 64388b1 would already have filled 65.9% of the frozen core at placement, above the floorplan check's 65%, and the netlist of 5c37457 is larger |
 
 ## Targets and measured results
 
 Each row gives the figure of the run that its last column names: layout_slew_groups (`make signoff` of
-3824574, the layout of the current tree's RTL and flow; `runs/layout_slew_groups.rst`), layout_wide_space
-(`runs/layout_wide_space.rst`), layout_union_eco or layout_union (`runs/layout_union.rst`), whose RTL is the
-same. Misses are marked. Earlier figures are in the run and release records.
+3824574, whose RTL is that of 5f55209, before the carry; `runs/layout_slew_groups.rst`), layout_carry (the
+unfinished layout of 5c37457, the current RTL; `runs/layout_carry.rst`), the CI dry run of 2ea21a2 or of an
+earlier commit named, or the target named on the tree. Misses are marked. Earlier figures are in the run
+and release records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, func and bist, sign-off | 8.6956 ns | setup +0.0098 ns at slow (`u_merge_engine.track_link[14]`); hold +0.033 ns at slow, +0.049 ns at fast (func, capture), +0.056 ns in shift at fast. layout_wide_space: setup +0.064 ns, hold +0.025 ns | layout_slew_groups, `slack` |
 | Shift and capture | 20 ns | shift and capture setup +0.236 ns at slow (`out_clk` output), register paths +1.484 ns (shift) and +3.636 ns (capture); hold +0.038 ns at typical in shift and capture, +0.056 ns at fast in shift; capture removal +0.283 ns | layout_slew_groups, `slack` |
 | Flow against sign-off timing | same figures | `make timing` reads func slow setup +0.010 ns and hold +0.033 ns, fast hold +0.049 ns, as sign-off does on the same database | layout_slew_groups |
-| Link and merge of a column | 512 core cycles or less at `PEAKS` 12 to 18 | 170 in the bench (`FIGURE column_cycles`), the heaviest known column 266 at `PEAKS` 12 to 404 at 18 (`make column-budget`) | layout_slew_groups, `bench` and `make column-budget` |
+| Link and merge of a column | 512 core cycles or less at `PEAKS` 12 to 18 | 170 in the bench (`FIGURE column_cycles`), the heaviest known column 266 at `PEAKS` 12 to 404 at 18 (`make column-budget`); **missed** where the carry walks many nodes: 151, 301, 501 and 601 cycles with 10, 40, 80 and 100 pieces (`make column-walk`) | `make bench`, `make column-budget` and `make column-walk` on c78ac69 |
 | Line assigner pass | 120,000 core cycles or less at 512 candidates | 55,121 (`FIGURE assigner_cycles`, case `labels`, measured at the ports) | layout_slew_groups, `bench` |
-| Fragments in depth order | of two fragments that share columns where one lies above the other in every column that they share, the upper one first (requirements, line assigner; review cases 2 and S2) | code byte 0x89 for `case2`, `s2`, `s2_falling` and `steep_start`, 0x88 0x90 for the three side-piece frames, 0x89 0xA0 and 0xA8 0x90 for the enclosure frames, and 0x89 0xAA 0xB0 for `union_passed`, `union_passed_wide` and `union_passed_deep` (64388b1: 0x80 0xAA 0xB0 and 0x8A 0x99 0xA0), on the RTL and on both netlists; **missed** in 1 of 4,000 model frames with forks in every column (`make order-check-forks`), none of 12,000 branching frames, and in the frames `union_forked` (0x80 0xAA 0xB0, X unassigned) and `union_forked_wide` (0x8A 0x99 0xA0, X after B) of `make union-order` | layout_union, `bench` and `gatesim`; order check on 5f55209 |
-| Synthesized cells | at most 96,000 | 48,970 buffers and ties aside (`size`); 91,767 standard cells in the netlist, 8,769 flip-flops | layout_slew_groups, `size` |
-| Placed standard cells | about 32,000 | 57,140 at detailed placement; 67,213 routed, 3,472 of them hold delay cells | layout_slew_groups |
+| Fragments in depth order | of two fragments that share columns where one lies above the other in every column that they share, the upper one first (requirements, line assigner; review cases 2 and S2) | code byte 0x89 for `case2`, `s2`, `s2_falling` and `steep_start`, 0x88 0x90 for the three side-piece frames, 0x89 0xA0 and 0xA8 0x90 for the enclosure frames, 0x89 0xAA 0xB0 for `union_passed`, `union_passed_wide`, `union_passed_deep`, `union_forked` and `union_forked_wide` (0787a6c: 0x80 0xAA 0xB0 and 0x8A 0x99 0xA0 for the last two), and `forks_walk` as the model gives it, on the RTL; none of 12,000 branching and 8,000 forks model frames out of order (`make order-check`). On both netlists only in layout_slew_groups, without the forked-union frames and the carry | `make bench` on 2ea21a2, `make order-check` in its CI dry run |
+| Synthesized cells | at most 96,000 | 94,541 standard cells in the netlist, 50,500 without buffers, 8,913 flip-flops (layout_slew_groups: 91,767, 48,970 buffers and ties aside by `size`) | layout_carry, synthesis |
+| Placed standard cells | about 32,000 | 58,678 at detailed placement, 67,046 after the clock trees (layout_slew_groups: 67,213 routed, 3,472 of them hold delay cells) | layout_carry |
 | `PEAKS` | 16 | 16 | rtl_freeze |
-| Utilization of the L-shaped core | 52% at RTL freeze | 53.4% at floorplan (sized to hold the die at 2,499 um), 61.2% placed, 67.9% routed | layout_slew_groups |
-| Die (outline fixed at RTL freeze) | at most 5,803,281 um2 | **missed**: 2,499 um by 2,499 um, 6,245,001 um2 (pending row), as since layout_enclosure_3 | layout_slew_groups, `goals` |
+| Utilization of the L-shaped core | 52% at RTL freeze | 53.4% at floorplan, 61.2% placed, 67.2% after the clock trees (layout_slew_groups: 67.9% routed) | layout_carry |
+| Die (outline fixed at RTL freeze) | at most 5,803,281 um2 | **missed**: 2,511 um by 2,511 um, 6,305,121 um2 (pending row); 2,499 um in layout_slew_groups | layout_carry, floorplan |
 | Scan chains | eight, within 1% | 1,096 to 1,097 flip-flops (0.09%), order G3, G2, G1, G0 | layout_slew_groups, `make check-floorplan` |
 | Shift stagger | 1.0 ns per step at fast, group skew 0.6 ns | steps 1.040 (G0 to G1), 1.064 and 1.029 ns at fast; group skew at most 0.229 ns at fast and 0.351 ns at slow. layout_wide_space **missed**: 0.958 ns (G0 to G1) | layout_slew_groups, `make stagger` |
 | Port skew | 0.5 ns (2% or 300 ps; 3% or 500 ps with macros) | func at slow: pix_clk 0.321 ns, core_clk 0.080 ns, spi_sclk 0.106 ns (bar 1.2); shift at slow: G0 0.130 ns, G3 0.139 ns (bar 0.6); capture 0.254 ns (bar 0.6) | layout_slew_groups, `clocks` |
@@ -203,8 +134,8 @@ same. Misses are marked. Earlier figures are in the run and release records.
 | DRC, LVS | clean | drc 3 of 3 (the kit's decks on the GDS with seal ring and fill), lvs 26 of 26; TM2.bR by `make check-wide-space`: 0 places (8 on the grid before ce339c8) | layout_slew_groups |
 | Shift group clocks against the tester clock alone | no register or endpoint timed more kindly | passes: all 38,136 slacks of 19,068 endpoints equal within 1 ps at slow and at fast, and the stagger report the same within 1 ps; stands in for the two `sdc` tool rows. layout_wide_space: not judged | layout_slew_groups, `make clock-groups` |
 | Static IR drop | 1.6% | 0.190% (2.28 mV) on VDD, 0.180% on VSS, at 49.63 mW, full-rate workload; 0.245% on VSS (2.94 mV), 0.237% on VDD, at 65.15 mW, shift workload | layout_slew_groups, `ir` and the shift run |
-| Mutants | 85% of 30, 70% of 20 in control | 21 of 30 (70%, 1 proved equivalent, 1 set aside), the whole draw open (pending row); control 18 of 20 (90%, passes) | layout_slew_groups, `mutants` |
-| Coverage on RTL | 90% | 98.84% lines, 97.35% branches | layout_slew_groups, `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | **missed**: 20 of 30 (67%, 1 proved equivalent, 1 set aside), the whole draw open (pending row); control 18 of 20 (90%, passes). layout_slew_groups: 21 of 30 | CI dry runs of c78ac69 and 2ea21a2, `mutants` |
+| Coverage on RTL | 90% | 98.70% lines, 96.53% branches | `make coverage` on 2ea21a2 |
 | Gate simulation | bench on both netlists | every run passes on the synthesized and the final netlist from four initial states each (24 items), the three union cases included | layout_slew_groups, `gatesim` |
 | Scan shift simulation | every chain | 2,808 bits through each chain of the final netlist, none wrong | layout_slew_groups, `make shift-sim` |
 | Four-state simulation | no unknown control output after reset | FOUR-STATE PASS | layout_slew_groups, `make four-state` |
@@ -216,7 +147,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model's self-check and its order check on random branching frames (`make order-check`), checks that the committed test cases are what the generator writes, runs
+It runs the model's self-check and its order check on random frames of both kinds (`make order-check`), checks that the committed test cases are what the generator writes, runs
 `signoff` on the sources and the bench (lock, design, bench, and the mutants), runs `make column-budget`
 (the heaviest known column at every `PEAKS` from 12 to 18), runs the flow through detailed placement, runs `signoff --early` on the placed database, runs the floorplan and scan check
 with its fault test, and runs the fault test of the TopMetal2 wide-line space check (`make check-wide-space-fault`). The last line counts the steps that passed and failed.
@@ -230,7 +161,7 @@ wires, the last four with every mode at both corners in one session), `make fina
 (the stages after it), `make timing` (every mode at the slow and fast corner, one a session, with the
 flow's extraction), `make cases` (regenerate `tests/cases` from the model), `make bench`, `make mutants`,
 `make early`, `make shift-sim` (scan shift through every chain of a netlist), `make four-state` (no
-unknown control output after reset), `make order-check-forks` (the model's order on frames with forks in every column; exits 1 on the miss that the specification lists under List places), `make union-order` (the two frames of that miss at the chip's ports, in the generator and the testbench; fails until it is mended), `make column-budget` (link and merge of the heaviest known column at
+unknown control output after reset), `make column-walk` (cycles of a column whose move walks the nodes of many ended pieces, at `PEAKS` 16; `WALK_PIECES` sets the counts and `WALK_BUDGET` the bound, and 100 pieces fail), `make column-budget` (link and merge of the heaviest known column at
 every `PEAKS` from 12 to 18 on the RTL; `make column-budget-fault` is its fault test), `make coverage`, `make stagger` (shift stagger and group skew on the
 routed database at fast and slow; `make stagger-faults` is its fault test), `make check-routing-layers`
 (no signal wire above Metal5; `make check-routing-layers-fault` is its fault test), `make check-wide-space` (the kit's rule TM2.bR as the kit states it, on the streamed die: 5.0 um of space beside TopMetal2 wider than 5.0 um over a run of more than 50.0 um; `make check-wide-space-fault` is its fault test), `make hold-cells` (every hold cell by the crossing, mode and corner that need it, with its master and area), `make clock-groups` (shift timed on the routed database under the tester clock alone and under the group clocks, compared register by register and endpoint by endpoint; `make clock-groups-fault` is its fault test), `make port-budgets` (worst slack of each port budget's ports in every mode at both corners), `make scan-in-cells` (cells on each chain's scan-in path), `make handoff` (GDS,
